@@ -1,0 +1,257 @@
+Meldorf-IWF design plan
+=======================
+
+Meldorf-IWF is the eCPRI-to-CPRI interworking block of a fronthaul gateway. It takes time-domain IQ in eCPRI messages from two 25GbE receive MACs (64-bit words at 390.625 MHz), holds it in a pool of eight 256x128 SRAMs, and plays it out at each antenna-carrier's air time on two CPRI lanes at option 10 or option 7. It is built flat, as the level ``meldorf_iwf``, in ASAP7 on a 1105.92 MHz core clock. What is seen at the ports and registers is given in the interface specification (Meldorf-IWF interface); this plan gives how the block is built.
+
+Data flow
+---------
+
+Each receive port has a parser in its MAC's clock domain. The parser checks the Ethernet header, one optional VLAN tag and the eCPRI common header, stamps the frame with the block's time, realigns the payload to 64-bit words and writes records into its ingress FIFO: a header record, the payload words and one end record with the frame's status. A frame that fails a header check leaves one drop record.
+
+In the core domain the classifier takes records from both ingress FIFOs in turn and matches each IQ header's PC_ID against the enabled contexts. The buffer manager places the message in its context's region by its SEQ_ID, gathers payload words in pairs into 128-bit pool words and writes them at an uncommitted slot. At a good end it asks the scheduler to commit the slot. Delay measurement messages go to the servo.
+
+The scheduler keeps each context's playout state: its reference sequence ID and slot, the committed flags of its slots and its read pointer. It issues one prefetch read per cycle at most, to the context with the fewest buffered words, so that each context's sample buffer holds up to three pool words ahead of need. The framers compare the frame timer's lane-word position with each context's container, take the samples from the buffers and write lane words into the egress FIFOs. The lane stages read one word per lane clock cycle and send it to the PCS.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Frequency
+     - SDC period (ps)
+     - Logic
+   * - ``core_clk``
+     - port, north
+     - 1105.92 MHz
+     - 904.224
+     - classifier, pool, scheduler, framers, frame timer, servo, registers
+   * - ``eth_rx_clk0``, ``eth_rx_clk1``
+     - ports, west
+     - 390.625 MHz
+     - 2560
+     - parsers, ingress FIFO write sides
+   * - ``cpri_clk_10``
+     - port, east
+     - 368.64 MHz
+     - 2712.673
+     - lane mux enable stages
+   * - ``cpri_clk_7``
+     - port, east
+     - 122.88 MHz
+     - 8138.020
+     - lane mux enable stages
+   * - ``lane_clk0``, ``lane_clk1``
+     - lane mux outputs
+     - as selected
+     - as selected
+     - egress FIFO read sides, lane stages
+   * - ``cfg_clk``
+     - port, north
+     - 100 MHz
+     - 10000
+     - register port request side
+
+The clocks are asynchronous to one another, except ``cpri_clk_10`` and ``cpri_clk_7``, which come from one PLL at 3:1. Every crossing goes through a Gray-pointer FIFO, a toggle handshake or a two-flop synchronizer behind ``iwf_sync``, and is bounded in the SDC by ``set_max_delay -ignore_clock_latency`` of one period of the faster clock.
+
+The frame timer's integer nanosecond count advances by at most one per core cycle, so its Gray code can be sampled in each Ethernet domain at any time: only one bit changes in any core cycle. The parser converts it back to binary and stamps each frame with it, about three Ethernet cycles late. That constant offset is part of the delay that the servo measures.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Held by case analysis
+     - Lane clocks
+     - Periods
+   * - ``func_opt10``
+     - ``scan_mode`` 0, ``scan_en`` 0, lane mux select on ``cpri_clk_10``
+     - 368.64 MHz
+     - functional
+   * - ``func_opt7``
+     - ``scan_mode`` 0, ``scan_en`` 0, lane mux select on ``cpri_clk_7``
+     - 122.88 MHz
+     - functional
+   * - ``scan_shift``
+     - ``scan_mode`` 1
+     - ``cpri_clk_10`` through each mux's test path
+     - 10 ns on every clock port
+
+One routed database serves all three modes. The flow times and repairs them together as scenes, so the lane trees below the muxes meet option-10 setup and option-7 hold at once. Every scene of the flow leaves ``scan_en`` free, because an ICG whose test pin is held at 1 passes no clock edge in OpenSTA. Shift paths then get their hold repair in the flow. The sign-off SDCs hold ``scan_en`` at 0 in the functional modes; in ``scan_shift`` it is left free as well, so that the flops behind clock gates are timed in shift.
+
+Resets
+------
+
+Each domain has one active-low reset port, and an ``iwf_reset_sync`` in the domain asserts asynchronously and releases after two clock edges. All other flops use a synchronous reset, because no ASAP7 scan flop has an asynchronous one. In ``scan_mode`` each reset synchronizer and each ``iwf_sync`` is bypassed by its input.
+
+A crossing whose two sides are reset apart flushes itself. Each side of an ``iwf_async_fifo`` holds its pointers at zero while its own reset, or the other side's reset seen through a synchronizer, is asserted. The egress FIFOs also take a flush from the core side, which acts as a core-side reset. A receive port in reset therefore ends its message in the core as a bad frame, and a lane in reset restarts at the next basic frame, because the lane stage drops words until it sees the first word of a basic frame.
+
+The minimum reset length is 100 ns. The longest chain that a reset must clear is a notice across a crossing: two stages of reset synchronizer, then two stages of ``iwf_sync`` in the far domain. At 10 ns (``cfg_clk``) that is 40 ns, and at 8.14 ns (option-7 lane clock) 33 ns, so 100 ns leaves more than a factor of two.
+
+Units
+-----
+
+``NUM_CONTEXTS`` sets the context count, within 8 to 24. It was set at the first synthesis to come nearest 50,000 placed cells (the run records in runs/ give the count).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Domain
+     - Function
+   * - ``iwf_eth_parser`` (2)
+     - Ethernet
+     - header checks, VLAN, eCPRI, realignment, arrival stamp, ingress records
+   * - ``iwf_async_fifo`` (4)
+     - both sides
+     - ingress (66 bits, 16 deep) and egress (73 bits, 16 deep)
+   * - ``iwf_classifier``
+     - core
+     - record arbitration between the ports, eAxC match, port counter events
+   * - ``iwf_buffer_manager``
+     - core
+     - placement, word assembly, write holding register, bank pairs, read pipeline, sample buffers
+   * - ``iwf_scheduler``
+     - core
+     - playout state, committed flags, air time, prefetch order
+   * - ``iwf_framer`` (2)
+     - core
+     - container gates, sample select, control words, pack register
+   * - ``iwf_option_switch``
+     - core
+     - option switch sequence, lane status synchronizers
+   * - ``iwf_lane_tx`` (2)
+     - lane
+     - start at a fixed FIFO level, output registers
+   * - ``iwf_frame_timer``
+     - core
+     - nanosecond and lane-word accumulators, X, hyperframe and BFN counters, frame sync
+   * - ``iwf_servo``
+     - core
+     - delay, outlier rejection, PI loop, PLL loop and frequency word
+   * - ``iwf_regs``
+     - core
+     - register file and counters
+   * - ``iwf_csr_port``
+     - cfg, core
+     - handshake and one-entry mailbox
+   * - wrappers
+     -
+     - ``iwf_sram_256x128``, ``iwf_clock_gate``, ``iwf_sync``, ``iwf_reset_sync``, ``iwf_clock_mux``
+
+Ingress records
+~~~~~~~~~~~~~~~
+
+An ingress record is 66 bits: a kind in bits 65:64 and 64 data bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Data
+   * - 1, header
+     - 63:56 message type, 55:40 PC_ID, 39:24 SEQ_ID, 23:8 payload size
+   * - 0, data
+     - eight payload bytes, first in 63:56, realigned from byte 22 or 26 (type 0) or 18 or 22 (type 5); the last word of a type 5 message is zero-filled
+   * - 2, end
+     - 63:56 status (bit 0 good, 1 MAC error, 2 length, 3 overflow), 55:24 arrival stamp, 23:16 frames lost to overflow before this one
+   * - 3, drop
+     - 63:56 status (bit 1 MAC error, 2 length, 3 overflow, 4 EtherType, 5 eCPRI header), 23:16 frames lost before this one
+
+The parser starts a frame only with two free FIFO entries, and keeps one entry for the end record. When the FIFO fills inside a frame, the rest of the frame is dropped and the end record carries the overflow bit. A frame that starts while the end record of the last one still waits is not received at all, and is counted in the next end or drop record.
+
+Pool and playout pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pool has one read and one write per core cycle. Word address bits 2:0 select the bank and bits 10:3 the row, so consecutive words of a context rotate through all eight banks. Each pair of banks has its logic in the channel between the two macros (``iwf_bank_pair``): the address, enable and write data registers of both macros and the pair's read register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read cycle
+     - Stage
+   * - r0
+     - scheduler registers the chosen context, address and zero flag
+   * - r1
+     - bank pair registers address and enable at the macro pins
+   * - r2
+     - macro read (218 ps clock to output at typical) into the pair read register
+   * - r3
+     - 4:1 pair select into the pool read register
+   * - r4
+     - word written into the context's sample buffer
+
+A write waits in the holding register while its bank is read in the same cycle, and the classifier stalls while the register is full. Reads never wait. A macro never sees a read and a write in one cycle, which an assertion in the buffer manager checks.
+
+Prefetch. Each context's sample buffer holds three pool words (12 samples) with reads in flight counted. The scheduler issues at most one read per cycle to the context with the fewest words held, lowest number first among equals. A context consumes at most two samples per lane word step, so at most one pool word per six core cycles at option 10, and both lanes together consume at most 180 + 180 samples per 288 cycles, which is 0.31 reads per cycle. A context is served as soon as it holds fewer than three words and no context holds fewer words than it. In the worst placement, every context is in that state at once; then at most N - 1 reads go first, which takes N - 1 cycles (23 at most), and each of those contexts still holds at least two words, 8 samples, which last at least 12 cycles at the full rate. Only contexts whose containers are in progress consume, and at most two per lane share a lane word, so at most four contexts are below three words at the full rate at any time. Their reads therefore wait at most three cycles, and with the five-cycle read pipeline a word lands within eight cycles, inside the twelve cycles that the two words held last. The buffer manager asserts that no sample is taken from an empty buffer.
+
+Gate to FIFO. A gate opening must reach the lane's egress FIFO in at most seven core cycles. The samples are already in the buffers, so the gate path holds no pool access. Counting edges from the registered gate event (e0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - e0
+     - framer registers the lane-word step, position and per-context gate compares
+   * - e1
+     - sample select from the context buffers
+   * - e2
+     - framer pack register (control word or IQ)
+   * - e3
+     - egress FIFO storage written
+
+The four remaining cycles are kept for registers that replicate the frame timer outputs across the floorplan. The framer asserts the bound on every gate event.
+
+Frame timer
+~~~~~~~~~~~
+
+The nanosecond accumulator has 32 integer and 32 fraction bits and adds a registered increment every core cycle, so the add closes in one cycle with nothing else in its loop. The nominal increment is 10^9 / 1,105,920,000 ns, 0xE77B425F in units of 2^-32 ns.
+
+The lane-word accumulator counts in units of 1/1,152 ns with 32 fraction bits. It adds 1,152 times the same increment every cycle and subtracts 3,125 when it passes it, and each such wrap is one option-10 lane word step. Because 1,152 lane words take exactly 3,125 ns and the two accumulators always add the same increment, the lane words never drift from the nanosecond count. The product of the increment and 1,152 (a shift and an add) is computed outside the loop, and a new trim loads both increment registers in the same cycle. The step comes nominally every 3 core cycles, and 2 or 4 cycles apart now and then when trimmed. Every step advances the option-10 word position (0 to 95), and every third the option-7 one (0 to 31). Position 0 starts a basic frame and advances X, the hyperframe number and BFN.
+
+Servo
+~~~~~
+
+The servo reduces the sender's time to 32 bits by a pipelined multiplication of the seconds by 10^9 (13 shifted terms), subtracts it and the compensation from the arrival stamp, and runs the outlier test and the PI loop described in the interface specification. The PLL loop measures lane 0's egress FIFO fill as seen by the write side at each basic frame start. Each pipeline stage closes in one core cycle, so the servo needs no multicycle path.
+
+Option switch
+~~~~~~~~~~~~~
+
+The option switch sequencer drives the select of both lane muxes, the framers' run enable and the egress FIFO flush. After a core reset it starts as if a switch to option 10 had been asked for. Its states are: run; stop at the next basic frame start; switch the mux select; wait until both muxes report the new clock on, through synchronizers; flush the egress FIFOs for 64 core cycles; restart at the next basic frame start.
+
+Lane clock mux
+~~~~~~~~~~~~~~
+
+Each ``iwf_clock_mux`` is built from instantiated ASAP7 cells so that synthesis keeps its structure. Each source has an enable stage of two flops in its own clock, fed by the select and by the other source's enable, and an ICG that passes its clock while the enable is high. The two gated clocks are ORed, so a switch leaves the output low for at least one cycle of each clock, and no pulse is shorter than one of the source's own. A static test mux after the glitch-free stage passes ``cpri_clk_10`` whenever ``scan_mode`` is 1, so no scan flop can stop or switch a lane clock during shift.
+
+Floorplan
+---------
+
+The outline is a 1.4:1 landscape rectangle, sized at the floorplan so that the cells and the macros fill 52% of the core. The figure is measured from the first placed netlist (runs/).
+
+The eight macros (16.72 x 84.0 um, pins on one edge on M4) sit in one row along the south edge, flush with the core, as four facing pairs. The left macro of a pair is mirrored (MY) so that its pins face east, and the right one is not, so both pin edges meet in a channel of 12 um. The pair's bank logic is held in its channel by a region. Pairs run west to east as banks 0-1, 2-3, 4-5 and 6-7.
+
+North of the macros, the west third holds the parsers, ingress FIFOs, classifier and write path. The middle holds the context state, scheduler, frame timer, servo and registers, next to their north pins. The east third holds the pool read register, sample buffers, framers, egress FIFOs, lane stages and lane muxes. Ethernet pins take the north half of the west edge, and CPRI pins the north half of the east edge, above the macro row. The register port, frequency word, frame sync, scan and their clocks sit on the north edge.
+
+Signals route on M1 to M7. One third of the M7 tracks stay free for the chip's buses, as routing obstructions in evenly spaced vertical stripes. The grid has M1 and M2 rails, M5 and M6 straps, M7 straps only outside the kept stripes, and M8 and M9 straps with the supply pins on M9. M5 straps cross the macros to reach their M4 supply pins.
+
+Power. At 3 mW per macro and the cells' switching power from the option-10 workload, static IR drop is held to 3% per rail, with the supply fed at points on the M9 straps on a fixed pitch rather than over every strap.
+
+Clock trees
+-----------
+
+``core_clk`` enters at the north centre and drives one tree for flops, clock gates and the eight macro clock pins, with its root buffer near the centre of its sinks. The macros' clock pins join the register tree rather than a separate macro tree. They may arrive up to 40 ps early, within the skew budget, to cover the macros' 50 ps hold. Clock buffers and gates are LVT.
+
+Insertion to the farthest sinks. The south end of a pair channel lies about 250 um of wire from the north-centre pin. On M5 (19 ohm/um, about 0.2 fF/um) a 250 um run buffered every 60 um by BUFx12 costs about 4 x 25 ps in the buffers and about 40 ps in the wire, and the leaf levels below (two buffer levels and an ICG) about 120 ps, which gives about 260 ps against the 350 ps limit.
+
+The lane trees start at the muxes near the east edge and stay within 400 ps from the ``cpri_clk_10`` or ``cpri_clk_7`` port. The Ethernet and ``cfg_clk`` trees are small and local to their units.
+
+Scan
+----
+
+The flow swaps flops for scan flops after the floorplan, and stitches chains by location after global placement. Each chain stays within one clock domain, so no lockup latch is needed, and no chain ends on a synchronizer's first stage. Chains hold at most 1,000 flops. The 32 scan ports serve one chain each for ``eth_rx_clk0``, ``eth_rx_clk1``, ``cfg_clk``, ``lane_clk0``, ``lane_clk1``, ``cpri_clk_10`` and ``cpri_clk_7``, and the rest for ``core_clk``. The reset synchronizers' flops, which need an asynchronous reset that no scan flop has, stay off the chains.
