@@ -268,7 +268,7 @@ Each lane sends one 64-bit word per lane clock cycle. A basic frame is 96 words 
 
 The IQ block holds 180 samples at option 10 and 60 at option 7. X counts 0 to 255 within a hyperframe, the hyperframe number 0 to 149 within a radio frame, and BFN 0 to 4,095. A lane sends idle words (all zero, ``ctrl`` and ``bf_start`` 0) while it is not running.
 
-The lane word timing follows the frame timer, which is trimmed to the sender's time by the servo. A basic frame therefore carries exactly 96 or 32 words however the timer is trimmed. The word written to a lane's egress FIFO appears at the lane port a fixed number of lane words later (``LANE_START_LEVEL``, 8), so the first word of each basic frame leaves the block at a fixed phase to the frame timer.
+The lane word timing follows the frame timer, which is trimmed to the sender's time by the servo. A basic frame therefore carries exactly 96 or 32 words however the timer is trimmed. The lane stage starts sending when four words wait in its egress FIFO, so a word leaves the block about six lane words after it was written, and that delay stays the same, within one lane word, until the lane restarts. The first word of each basic frame therefore leaves the block at a fixed phase to the frame timer.
 
 Option switch
 -------------

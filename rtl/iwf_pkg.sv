@@ -52,7 +52,7 @@ package iwf_pkg;
   localparam logic [43:0] WORD_MODULUS = 44'hC3500000000;
 
   // egress FIFO start level in words
-  localparam int LANE_START_LEVEL = 8;
+  localparam int LANE_START_LEVEL = 4;
 
   // scan
   localparam int SCAN_CHAINS = 32;

@@ -224,6 +224,8 @@ module meldorf_iwf #(
   logic        in1_valid;
   logic [65:0] in1_data;
   logic        in1_pop;
+  logic        in0_abort;
+  logic        in1_abort;
 
   iwf_eth_parser u_parser0 (
     .clk           (eth_rx_clk0),
@@ -273,6 +275,7 @@ module meldorf_iwf #(
     .rd_data   (in0_data),
     .rd_valid  (in0_valid),
     .rd_count  (),
+    .rd_peer_reset (in0_abort),
     .scan_mode (scan_mode)
   );
 
@@ -290,6 +293,7 @@ module meldorf_iwf #(
     .rd_data   (in1_data),
     .rd_valid  (in1_valid),
     .rd_count  (),
+    .rd_peer_reset (in1_abort),
     .scan_mode (scan_mode)
   );
 
@@ -318,8 +322,11 @@ module meldorf_iwf #(
     .in1_valid      (in1_valid),
     .in1_data       (in1_data),
     .in1_pop        (in1_pop),
+    .in0_abort      (in0_abort),
+    .in1_abort      (in1_abort),
     .ctx_enable     (ctx_enable),
     .ctx_eaxc       (ctx_eaxc),
+    .ctx_msg_len    (ctx_msg_len),
     .rec_valid      (rec_valid),
     .rec_port       (rec_port),
     .rec_kind       (rec_kind),
@@ -550,6 +557,7 @@ module meldorf_iwf #(
     .rd_data   (eg0_data),
     .rd_valid  (eg0_valid),
     .rd_count  (eg0_count),
+    .rd_peer_reset (),
     .scan_mode (scan_mode)
   );
 
@@ -567,6 +575,7 @@ module meldorf_iwf #(
     .rd_data   (eg1_data),
     .rd_valid  (eg1_valid),
     .rd_count  (eg1_count),
+    .rd_peer_reset (),
     .scan_mode (scan_mode)
   );
 

@@ -1,0 +1,55 @@
+# Meldorf-IWF clock crossings
+#
+# Every crossing between these clocks passes a Gray-pointer FIFO, a level
+# handshake or a two-flop synchronizer. Each is bounded to the faster clock's
+# period, so a Gray pointer or a held word is never seen as two values.
+
+proc iwf_bound {from to} {
+    set periods {}
+    foreach clock [list $from $to] {
+        lappend periods [get_property [get_clocks $clock] period]
+    }
+    return [tcl::mathfunc::min {*}$periods]
+}
+
+# receive ports and core
+foreach {from to} {eth_rx_clk0 core_clk core_clk eth_rx_clk0 eth_rx_clk1 core_clk core_clk eth_rx_clk1} {
+    # Ingress FIFO pointers and words, and the Gray time count, cross here through synchronizers.
+    set_max_delay -ignore_clock_latency [iwf_bound $from $to] -from [get_clocks $from] -to [get_clocks $to]
+    # Hold does not apply across these asynchronous clocks, because the synchronizer resolves the sample.
+    set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+}
+
+# lanes and core
+foreach {from to} {core_clk lane_clk0 lane_clk0 core_clk core_clk lane_clk1 lane_clk1 core_clk} {
+    # Egress FIFO pointers and words, and the lane status, cross here through synchronizers.
+    set_max_delay -ignore_clock_latency [iwf_bound $from $to] -from [get_clocks $from] -to [get_clocks $to]
+    # Hold does not apply across these asynchronous clocks, because the synchronizer resolves the sample.
+    set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+}
+
+# register port and core
+foreach {from to} {cfg_clk core_clk core_clk cfg_clk} {
+    # The mailbox words are held stable while the request and answer levels cross through synchronizers.
+    set_max_delay -ignore_clock_latency [iwf_bound $from $to] -from [get_clocks $from] -to [get_clocks $to]
+    # Hold does not apply across these asynchronous clocks, because the synchronizer resolves the sample.
+    set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+}
+
+# lane mux enable stages
+foreach {from to} {core_clk cpri_clk_10 core_clk cpri_clk_7 cpri_clk_10 cpri_clk_7 cpri_clk_7 cpri_clk_10 cpri_clk_10 core_clk cpri_clk_7 core_clk} {
+    # The option select and each source's enable state cross here through synchronizers.
+    set_max_delay -ignore_clock_latency [iwf_bound $from $to] -from [get_clocks $from] -to [get_clocks $to]
+    # Hold does not apply across these asynchronous clocks, because the synchronizer resolves the sample.
+    set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+}
+
+# asynchronous resets
+if {$iwf_mode ne "scan_shift"} {
+    foreach {port clock} {rst_core_n core_clk rst_eth0_n eth_rx_clk0 rst_eth1_n eth_rx_clk1 rst_cfg_n cfg_clk rst_lane0_n cpri_clk_10 rst_lane1_n cpri_clk_10} {
+        # A reset port asserts its synchronizer's flops asynchronously, so only its wire delay is bounded.
+        set_max_delay [get_property [get_clocks $clock] period] -from [get_ports $port]
+        # Removal does not apply to an asynchronous assertion, because release is synchronized inside.
+        set_false_path -hold -from [get_ports $port]
+    }
+}

@@ -1,0 +1,89 @@
+Meldorf-IWF design review
+=========================
+
+The plan was reviewed against the requirements before design work, by reviewers who saw only those two documents and worked concrete cases through them. A second review of the plan added R1 to R6. Each row gives the failing case as found, its severity, the fix now in the design, and the test or run that covers it. Bench runs are named by their ``+test`` value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 14
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - The core clock runs free while the servo steers the lane clocks. At +10 ppm a framer that writes a word every three core cycles sends 368.6437 M words/s against 368.6400 M read, and a small egress FIFO margin overflows within about 1 ms. Following a trimmed position that skips a value would drop a word instead.
+     - serious
+     - A lane-word accumulator of the frame timer steps once per option-10 lane word and never skips one. Framers write one word per step, every third at option 7, and containers open on a compare of at least.
+     - bench ``dr_timing``
+   * - DR2
+     - Four one-sample containers at sample positions 0 to 3 of one lane all need a pool read in one basic frame. With a read slot every other cycle the fourth reaches the egress FIFO at e8, past the seven-cycle bound.
+     - serious
+     - Each context keeps up to three pool words in its sample buffer, read ahead in order of need, so a gate opening packs only buffered samples (e0 to e3). The plan carries the prefetch proof.
+     - bench ``dr_pool``; the framer's gate-to-FIFO assertion and the buffer manager's empty-take assertion in every run
+   * - DR3
+     - Two lane reads one cycle apart on one bank sequence keep a bank busy for two cycles. A write that waited one cycle for that bank meets the second read on the single-port macro.
+     - moderate
+     - A write waits in its holding register until its bank is free, and the classifier stalls while the register is full.
+     - bench ``dr_pool``; the buffer manager's read-and-write assertion in every run
+   * - DR4
+     - The lane mux select and enable flops are scan flops. A shift pattern that loads 0 into an enable flop stops the lane clock, so the lane chains shift fewer times than the rest and their unload fails.
+     - serious
+     - A static test mux after each glitch-free stage passes ``cpri_clk_10`` while ``scan_mode`` is 1.
+     - scan shift simulation of the final netlist (not yet run); ``scan_shift`` timing
+   * - DR5
+     - The MAC marks an FCS error only with the end of frame. About 88 pool words of a 1,500-byte frame are written before the mark and would be played at their air time.
+     - serious
+     - A message is written into an uncommitted slot and committed only at a good end. An uncommitted slot plays as zero samples.
+     - bench ``errors``
+   * - DR6
+     - A lost SEQ_ID 7 lets message 8 take its place, so every later sample leaves 520.8 ns early. Messages 8 and 9 swapped both play in the wrong slot.
+     - serious
+     - A message's slot follows from its SEQ_ID distance to the context's reference. A lost message leaves only its own slot empty, which is counted, and a late one lands in place if its slot has not started playing.
+     - bench ``dr_pool``
+   * - DR7
+     - With ``scan_en`` held at 1 the inserted clock gates pass no edge in OpenSTA, and with it held at 0 the scan inputs are off, so no flow scene sees a Q to SI path. At FF a chain neighbour clocked a little later fails hold.
+     - serious
+     - Every flow scene leaves ``scan_en`` free, so shift paths get hold repair in the flow.
+     - flow hold report through the SI pins; ``signoff`` hold in ``scan_shift`` at FF (not yet run)
+   * - DR8
+     - RVT clock buffers and gates are about 1.25 times slower than LVT, which takes the tree to the farthest sinks at the south end of the pair channels to about 375 ps, past the 350 ps limit.
+     - moderate
+     - Clock buffers and gates are LVT, and the insertion to the channel ends is derived in the plan.
+     - insertion report after clock tree synthesis (not yet run)
+   * - DR9
+     - The unit estimates add up to about 52,000 synthesized cells, and scan, hold buffers and the tree take 16 contexts past 55,000 placed cells.
+     - moderate
+     - The first synthesis counts cells and flops, and ``NUM_CONTEXTS`` is set from that count to come nearest 50,000 placed cells.
+     - synthesis and placement counts in runs/
+   * - R1
+     - Nothing ties the lane clocks to the frame timer. A PLL output 0.1 ppm away from the timer gains or loses 37 lane words a second in the egress FIFO, which fails within a second.
+     - serious
+     - The servo's PLL loop steers ``pll_freq_word`` from lane 0's egress FIFO fill, which the write side sees through the FIFO's Gray read pointer, so the fill stays at its target.
+     - bench ``dr_timing`` with the bench's PLL model started off frequency
+   * - R2
+     - Message 103 with a corrupted SEQ_ID that reads 102 lands in slot 102, which holds committed IQ waiting to play, and its bad end comes too late to undo the writes.
+     - serious
+     - A message is dropped at its header when its slot is committed, is being written by the other port, or is the slot now playing. Only committed slots play as IQ.
+     - bench ``errors``
+   * - R3
+     - The sign-off SDCs held ``scan_en`` at 1 in ``scan_shift``, so no flop behind a clock gate had a clock in shift, and their shift paths went unchecked.
+     - serious
+     - The ``scan_shift`` SDC leaves ``scan_en`` free, as the flow does.
+     - ``signoff`` timing in ``scan_shift`` (not yet run)
+   * - R4
+     - A basic-frame accumulator with a step of 2^32 / 3 drifts from the nanosecond accumulator by 0.086 lane words a second, which the servo never sees, so the pool overruns after hours.
+     - serious
+     - The lane-word accumulator counts in units of 1/1,152 ns, adds 1,152 times the nanosecond increment and wraps at 3,125 ns, so both accumulators stay exactly in step.
+     - bench ``frame_sync``, which compares ``TIME_NS`` with the basic frames elapsed
+   * - R5
+     - An option write drives the muxes at once, while the framers still write the old format and leftover words in the egress FIFOs delay every later frame.
+     - serious
+     - A sequencer stops both framers at a basic frame, switches the muxes, waits until both new clocks run, clears the egress FIFOs and restarts at the next basic frame.
+     - bench ``option_switch``
+   * - R6
+     - Nothing says which SEQ_ID plays at a context's air time, and slot = SEQ_ID mod slots breaks at the wrap from 65,535 to 0 when the slot count is not a power of two.
+     - serious
+     - Each context has a start SEQ_ID, the message whose first sample plays at the air time. Later messages are placed by their SEQ_ID distance, modulo 65,536, from a reference that advances as slots are played.
+     - bench ``dr_pool`` with a start SEQ_ID just below the wrap
