@@ -275,12 +275,12 @@ Option switch
 
 Writing ``CONTROL.OPTION`` starts a switch when the new value differs from the option in force. Both lanes change together:
 
-1. Both framers finish the current basic frame and then stop. The lanes send the words still in their FIFOs and then idle words.
-2. Both lane clock muxes switch to the new clock.
+1. Both framers finish the current basic frame and then stop.
+2. Both lane clock muxes switch to the new clock. Words of that last frame that have not yet left a lane are sent on the new clock or cleared in the next step, so the last frame before a switch can end early at the lane port.
 3. The sequencer waits until both new clocks run, then clears both egress FIFOs.
 4. Both framers restart at the first word of the next basic frame, in the new format.
 
-``STATUS.SWITCH_BUSY`` is 1 from the write until the restart, and ``STATUS.OPTION_ACTIVE`` changes at the restart. A write to ``CONTROL.OPTION`` during a switch is taken when the switch ends. Traffic continues during a switch. Contexts keep playing from the frame timer, so samples whose positions pass while the lanes are stopped are not sent. A context whose container lies beyond the IQ block of the new option sends only its samples that fit. No lane clock pulse is shorter than half a period of ``cpri_clk_10``.
+``STATUS.SWITCH_BUSY`` is 1 from the write until the restart, and ``STATUS.OPTION_ACTIVE`` changes at the restart. A write to ``CONTROL.OPTION`` during a switch is taken when the switch ends. A switch waits at step 3 while a lane is held in reset, and goes on when the reset ends. Traffic continues during a switch. Contexts keep playing from the frame timer, so samples whose positions pass while the lanes are stopped are not sent. A context whose container lies beyond the IQ block of the new option sends only its samples that fit. No lane clock pulse is shorter than half a period of ``cpri_clk_10``.
 
 Frame timer and frame sync
 --------------------------
