@@ -32,4 +32,363 @@ module iwf_servo (
   output logic               ev_sample,
   output logic               ev_outlier
 );
+
+  import iwf_pkg::*;
+
+  localparam logic [31:0] BILLION      = 32'd1_000_000_000;
+  localparam int          BILLION_BITS = 13;
+
+  localparam logic signed [23:0] TRIM_LIMIT = 24'sh7FFFFF;
+  localparam logic signed [31:0] SUM_MAX    = 32'sh7FFFFFFF;
+  localparam logic signed [31:0] SUM_MIN    = 32'sh80000000;
+
+  // position of the set bit of 10^9 with the given index
+  function automatic int billion_shift(input int index);
+    int seen;
+    seen = 0;
+    billion_shift = 0;
+    for (int b = 0; b < 32; b++) begin
+      if (BILLION[b] && seen == index) begin
+        billion_shift = b;
+      end
+      seen = seen + int'(BILLION[b]);
+    end
+  endfunction
+
+  // carry-save step, three rows into sum and carry
+  function automatic logic [1:0][31:0] compress(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
+    compress[0] = a ^ b ^ c;
+    compress[1] = {(a[30:0] & b[30:0]) | (a[30:0] & c[30:0]) | (b[30:0] & c[30:0]), 1'b0};
+  endfunction
+
+  // delay measurement records
+  logic        in_message;
+  logic [1:0]  word_index;
+  logic        action_ok;
+  logic [31:0] seconds;
+  logic [31:0] nanoseconds;
+  logic [15:0] comp_high;
+  logic [15:0] comp_low;
+  logic [31:0] stamp;
+  logic        head_record;
+  logic        data_record;
+  logic        end_record;
+  logic        sample_end;
+  logic        message_done;
+
+  assign head_record = dm_valid && dm_kind == REC_HEAD;
+  assign data_record = dm_valid && dm_kind == REC_DATA && in_message;
+  assign end_record  = dm_valid && dm_kind == REC_END;
+  assign sample_end  = end_record && in_message && dm_data[56 + ST_GOOD] && word_index == 2'd3 && action_ok;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_message   <= 1'b0;
+      word_index   <= '0;
+      message_done <= 1'b0;
+    end else begin
+      message_done <= sample_end && servo_enable;
+      if (head_record) begin
+        in_message <= dm_data[63:56] == ECPRI_DM;
+        word_index <= '0;
+      end else if (dm_valid && dm_kind != REC_DATA) begin
+        in_message <= 1'b0;
+      end else if (data_record && word_index != 2'd3) begin
+        word_index <= word_index + 2'd1;
+      end
+    end
+  end
+
+  // Keep the stamp of a sample only, so that a short bad message behind it
+  // cannot change it while the delay is still being formed.
+  always_ff @(posedge clk) begin
+    if (data_record && word_index == 2'd0) begin
+      action_ok <= dm_data[55:49] == 7'd0;
+      seconds   <= dm_data[31:0];
+    end
+    if (data_record && word_index == 2'd1) begin
+      nanoseconds <= dm_data[63:32];
+      comp_high   <= dm_data[15:0];
+    end
+    if (data_record && word_index == 2'd2) begin
+      comp_low <= dm_data[63:48];
+    end
+    if (sample_end) begin
+      stamp <= dm_data[55:24];
+    end
+  end
+
+  // sender time tree
+  logic [14:0][31:0] terms;
+  logic [9:0][31:0]  level1;
+  logic [6:0][31:0]  level2;
+  logic [4:0][31:0]  level3;
+  logic [4:0][31:0]  rows;
+  logic [3:0][31:0]  level4;
+  logic [2:0][31:0]  level5;
+  logic [1:0][31:0]  level6;
+  logic [1:0][31:0]  row_pair;
+  logic [31:0]       sender_time;
+  logic              rows_valid;
+  logic              pair_valid;
+  logic              sender_valid;
+
+  // form seconds times 10^9 as shifted copies, plus ns and integer compensation
+  for (genvar i = 0; i < BILLION_BITS; i++) begin : g_term
+    assign terms[i] = seconds << billion_shift(i);
+  end
+
+  assign terms[13] = nanoseconds;
+  assign terms[14] = {comp_high, comp_low};
+
+  // reduce 15 rows to 5
+  for (genvar i = 0; i < 5; i++) begin : g_level1
+    assign {level1[2*i+1], level1[2*i]} = compress(terms[3*i], terms[3*i+1], terms[3*i+2]);
+  end
+
+  for (genvar i = 0; i < 3; i++) begin : g_level2
+    assign {level2[2*i+1], level2[2*i]} = compress(level1[3*i], level1[3*i+1], level1[3*i+2]);
+  end
+
+  assign level2[6] = level1[9];
+
+  for (genvar i = 0; i < 2; i++) begin : g_level3
+    assign {level3[2*i+1], level3[2*i]} = compress(level2[3*i], level2[3*i+1], level2[3*i+2]);
+  end
+
+  assign level3[4] = level2[6];
+
+  // reduce 5 rows to 2
+  assign {level4[1], level4[0]} = compress(rows[0], rows[1], rows[2]);
+  assign {level4[3], level4[2]} = {rows[4], rows[3]};
+  assign {level5[1], level5[0]} = compress(level4[0], level4[1], level4[2]);
+  assign level5[2]              = level4[3];
+  assign {level6[1], level6[0]} = compress(level5[0], level5[1], level5[2]);
+
+  always_ff @(posedge clk) begin
+    rows        <= level3;
+    row_pair    <= level6;
+    sender_time <= row_pair[0] + row_pair[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !servo_enable) begin
+      rows_valid   <= 1'b0;
+      pair_valid   <= 1'b0;
+      sender_valid <= 1'b0;
+    end else begin
+      rows_valid   <= message_done;
+      pair_valid   <= rows_valid;
+      sender_valid <= pair_valid;
+    end
+  end
+
+  // delay sample
+  logic signed [31:0] sample;
+  logic               sample_valid;
+
+  always_ff @(posedge clk) begin
+    if (sender_valid) begin
+      sample <= stamp - sender_time;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !servo_enable) begin
+      sample_valid <= 1'b0;
+    end else begin
+      sample_valid <= sender_valid;
+    end
+  end
+
+  // distances to the estimate and the reference
+  logic signed [31:0] estimate;
+  logic signed [31:0] reference;
+  logic signed [31:0] est_diff;
+  logic signed [31:0] error;
+  logic               first_sample;
+  logic               check_valid;
+
+  // Differences wrap at 2^32 like the delay itself, so a sample near the
+  // wrap is still measured by its short way round.
+  always_ff @(posedge clk) begin
+    est_diff     <= sample - estimate;
+    error        <= locked ? sample - reference : '0;
+    first_sample <= !locked;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !servo_enable) begin
+      check_valid <= 1'b0;
+    end else begin
+      check_valid <= sample_valid;
+    end
+  end
+
+  // outlier test and loop terms
+  logic signed [32:0] diff_wide;
+  logic signed [32:0] window_wide;
+  logic signed [31:0] est_step;
+  logic signed [31:0] p_term;
+  logic signed [31:0] i_step;
+  logic               outlier;
+  logic               first_update;
+  logic               update_valid;
+
+  assign diff_wide   = 33'(est_diff);
+  assign window_wide = signed'({1'b0, window});
+
+  // Test d < -w as ~d >= w, which needs no negation ahead of the compare.
+  always_ff @(posedge clk) begin
+    est_step     <= est_diff >>> est_shift;
+    p_term       <= error >>> kp_shift;
+    i_step       <= error >>> ki_shift;
+    outlier      <= !first_sample && (diff_wide > window_wide || ~diff_wide >= window_wide);
+    first_update <= first_sample;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !servo_enable) begin
+      update_valid <= 1'b0;
+    end else begin
+      update_valid <= check_valid;
+    end
+  end
+
+  // estimate, reference and integral
+  logic signed [32:0] integral_sum;
+  logic signed [31:0] integral;
+  logic               accept;
+  logic               pi_valid;
+
+  assign accept       = update_valid && !outlier;
+  assign integral_sum = 33'(integral) + 33'(i_step);
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      estimate   <= first_update ? sample : estimate + est_step;
+    end
+    if (accept && first_update) begin
+      reference  <= sample;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_delay <= '0;
+      ev_sample  <= 1'b0;
+      ev_outlier <= 1'b0;
+    end else begin
+      ev_sample  <= accept;
+      ev_outlier <= update_valid && outlier;
+      if (accept) begin
+        last_delay <= sample;
+      end
+    end
+  end
+
+  // Saturate the integral at 32 bits rather than let it wrap.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !servo_enable) begin
+      locked   <= 1'b0;
+      integral <= '0;
+      pi_valid <= 1'b0;
+    end else begin
+      pi_valid <= accept;
+      if (accept) begin
+        locked <= 1'b1;
+      end
+      if (accept && integral_sum[32] != integral_sum[31]) begin
+        integral <= integral_sum[32] ? SUM_MIN : SUM_MAX;
+      end else if (accept) begin
+        integral <= integral_sum[31:0];
+      end
+    end
+  end
+
+  // trim
+  logic signed [32:0] pi_sum;
+  logic signed [23:0] trim_next;
+  logic               pi_high;
+  logic               pi_low;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !servo_enable) begin
+      pi_sum <= '0;
+    end else if (pi_valid) begin
+      pi_sum <= 33'(p_term) + 33'(integral);
+    end
+  end
+
+  // limit the negated sum to the trim range
+  assign pi_high = !pi_sum[32] && (pi_sum[31:23] != '0);
+  assign pi_low  = pi_sum[32] && (pi_sum[31:23] != '1 || pi_sum[22:0] == '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      trim_next  <= '0;
+      trim       <= '0;
+      trim_valid <= 1'b0;
+    end else begin
+      trim_next  <= pi_high ? -TRIM_LIMIT : pi_low ? TRIM_LIMIT : -pi_sum[23:0];
+      trim       <= trim_next;
+      trim_valid <= trim_next != trim;
+    end
+  end
+
+  // PLL loop on lane 0 fill
+  logic signed [5:0]  fill_error;
+  logic               fill_valid;
+  logic [31:0]        kp_term;
+  logic [31:0]        ki_term;
+  logic               ki_valid;
+  logic [31:0]        pll_integral;
+  logic [31:0]        pll_base;
+  logic [31:0]        word_next;
+  logic               word_changed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !pll_enable) begin
+      fill_error   <= '0;
+      fill_valid   <= 1'b0;
+      ki_valid     <= 1'b0;
+      pll_integral <= '0;
+    end else begin
+      fill_valid <= bf_start;
+      ki_valid   <= fill_valid;
+      if (bf_start) begin
+        fill_error <= {1'b0, lane_fill} - {1'b0, fill_target};
+      end
+      if (ki_valid) begin
+        pll_integral <= pll_integral + ki_term;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    kp_term   <= 32'(fill_error) << pll_kp_shift;
+    ki_term   <= 32'(fill_error) << pll_ki_shift;
+    pll_base  <= pll_nominal + kp_term;
+    word_next <= pll_base + pll_integral;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pll_freq_word   <= '0;
+      word_changed    <= 1'b0;
+      pll_freq_update <= 1'b0;
+    end else begin
+      pll_freq_word   <= word_next;
+      word_changed    <= word_next != pll_freq_word;
+      pll_freq_update <= word_changed;
+    end
+  end
+
+  // invariants
+  assert property (@(posedge clk) disable iff (!rst_n) !(sample_valid && (check_valid || update_valid)))
+    else $error("delay sample entered while the estimate was being updated");
+
+  assert property (@(posedge clk) disable iff (!rst_n) trim >= -TRIM_LIMIT)
+    else $error("trim below its limit");
+
 endmodule
