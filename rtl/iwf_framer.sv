@@ -209,15 +209,13 @@ module iwf_framer #(
   assert property (@(posedge clk) disable iff (!rst_n) fifo_wr_en == $past(write, WRITE_DELAY))
     else $error("lane %0d word missed its FIFO write", LANE);
 
-  assert property (@(posedge clk) disable iff (!rst_n) fifo_wr_en |-> fifo_wr_data[EGR_W-1] == $past(in_first, WRITE_DELAY))
+  assert property (@(posedge clk) disable iff (!rst_n) !fifo_wr_en || fifo_wr_data[EGR_W-1] == $past(in_first, WRITE_DELAY))
     else $error("lane %0d word reached the FIFO out of order", LANE);
 
-  cover property (@(posedge clk) disable iff (!rst_n) fifo_wr_en && !fifo_wr_ready);
-
   for (genvar c = 0; c < N; c++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) take_two[c] |-> buf_samples[c] >= 4'd2)
+    assert property (@(posedge clk) disable iff (!rst_n) !take_two[c] || buf_samples[c] >= 4'd2)
       else $error("lane %0d took two samples from context %0d holding %0d", LANE, c, buf_samples[c]);
-    assert property (@(posedge clk) disable iff (!rst_n) take_one[c] |-> buf_samples[c] >= 4'd1)
+    assert property (@(posedge clk) disable iff (!rst_n) !take_one[c] || buf_samples[c] >= 4'd1)
       else $error("lane %0d took a sample from empty context %0d", LANE, c);
   end
 

@@ -115,13 +115,13 @@ module iwf_option_switch (
   end
 
   // invariants
-  assert property (@(posedge clk) disable iff (!rst_n) $rose(run) |-> $past(bf_start))
+  assert property (@(posedge clk) disable iff (!rst_n) !(run && !$past(run)) || $past(bf_start))
     else $error("framers restarted away from a basic frame start");
 
-  assert property (@(posedge clk) disable iff (!rst_n) $changed(opt7) || $changed(sel_opt7) |-> !$past(run) || $rose(run))
+  assert property (@(posedge clk) disable iff (!rst_n) !(opt7 != $past(opt7) || sel_opt7 != $past(sel_opt7)) || !$past(run))
     else $error("option changed while the framers ran");
 
-  assert property (@(posedge clk) disable iff (!rst_n) flush |-> !run)
+  assert property (@(posedge clk) disable iff (!rst_n) !flush || !run)
     else $error("egress flush while the framers ran");
 
 endmodule

@@ -375,13 +375,13 @@ module iwf_scheduler #(
   end
 
   // invariants
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(pick))
+  assert property (@(posedge clk) disable iff (!rst_n) (pick & (pick - 1'b1)) == '0)
     else $error("prefetch picked more than one context");
 
-  assert property (@(posedge clk) disable iff (!rst_n) rd_req_valid |-> buf_words[rd_req_ctx] != 2'd3)
+  assert property (@(posedge clk) disable iff (!rst_n) !rd_req_valid || buf_words[rd_req_ctx] != 2'd3)
     else $error("prefetch read for a full buffer of context %0d", rd_req_ctx);
 
-  assert property (@(posedge clk) disable iff (!rst_n) rd_req_valid |-> ctx_phase[rd_req_ctx][1])
+  assert property (@(posedge clk) disable iff (!rst_n) !rd_req_valid || ctx_phase[rd_req_ctx][1])
     else $error("prefetch read for context %0d before it reads ahead", rd_req_ctx);
 
   assert property (@(posedge clk) disable iff (!rst_n) !(accept && reject))
