@@ -183,7 +183,7 @@ Each reset is asserted asynchronously and released synchronously inside the bloc
      - a message of port P that is in progress in the core is ended as a bad frame and counted in ``RX_BAD``; the other port is unaffected
    * - ``rst_laneL_n``
      - lane L's output stage, the read side of its egress FIFO and its clock mux
-     - lane L sends idle words (all zero) and restarts at the next basic frame after the reset ends, with the same latency as before; the other lane and the core are unaffected
+     - lane L's clock stops after one edge, which sets the lane outputs to idle words (all zero); lane L restarts at the next basic frame after the reset ends, with the same latency as before; the other lane and the core are unaffected
    * - ``rst_cfg_n``
      - the register port's request side
      - a request in progress in the core completes there, and its answer is discarded
@@ -268,7 +268,7 @@ Each lane sends one 64-bit word per lane clock cycle. A basic frame is 96 words 
 
 The IQ block holds 180 samples at option 10 and 60 at option 7. X counts 0 to 255 within a hyperframe, the hyperframe number 0 to 149 within a radio frame, and BFN 0 to 4,095. A lane sends idle words (all zero, ``ctrl`` and ``bf_start`` 0) while it is not running.
 
-The lane word timing follows the frame timer, which is trimmed to the sender's time by the servo. A basic frame therefore carries exactly 96 or 32 words however the timer is trimmed. The lane stage starts sending when four words wait in its egress FIFO, so a word leaves the block about six lane words after it was written, and that delay stays the same, within one lane word, until the lane restarts. The first word of each basic frame therefore leaves the block at a fixed phase to the frame timer.
+The lane word timing follows the frame timer, which is trimmed to the sender's time by the servo. A basic frame therefore carries exactly 96 or 32 words however the timer is trimmed. The lane stage starts sending when four words wait in its egress FIFO, so a word leaves the block about seven lane words after it was written, and that delay stays the same, within one lane word, until the lane restarts. The first word of each basic frame therefore leaves the block at a fixed phase to the frame timer.
 
 Option switch
 -------------

@@ -6,4 +6,12 @@ module iwf_clock_gate (
   input  logic scan_en,
   output logic gclk
 );
+
+  ICGx2_ASAP7_75t_L u_icg (
+    .CLK  (clk),
+    .ENA  (en),
+    .SE   (scan_en),
+    .GCLK (gclk)
+  );
+
 endmodule

@@ -16,4 +16,45 @@ module iwf_lane_tx (
   output logic        running,
   output logic        underrun
 );
+
+  import iwf_pkg::*;
+
+  logic head_start;
+  logic start;
+  logic send;
+
+  // start on a basic frame head once the level is reached
+  assign head_start = fifo_valid && fifo_data[72];
+  assign start      = !running && head_start && (fifo_count >= 5'(LANE_START_LEVEL));
+  assign send       = start || (running && fifo_valid);
+
+  // drop words ahead of the first basic frame start
+  assign fifo_pop = fifo_valid && (running || !fifo_data[72] || start);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running  <= 1'b0;
+      underrun <= 1'b0;
+    end else if (start) begin
+      running  <= 1'b1;
+      underrun <= 1'b0;
+    end else if (running && !fifo_valid) begin
+      running  <= 1'b0;
+      underrun <= 1'b1;
+    end
+  end
+
+  // output registers, idle words unless sending
+  always_ff @(posedge clk) begin
+    if (!rst_n || !send) begin
+      tx_data     <= '0;
+      tx_ctrl     <= '0;
+      tx_bf_start <= 1'b0;
+    end else begin
+      tx_data     <= fifo_data[63:0];
+      tx_ctrl     <= fifo_data[71:64];
+      tx_bf_start <= fifo_data[72];
+    end
+  end
+
 endmodule
