@@ -1,15 +1,16 @@
 # Meldorf-IWF clock crossings
 #
 # Every crossing between these clocks passes a Gray-pointer FIFO, a level
-# handshake or a two-flop synchronizer. Each is bounded to the faster clock's
-# period, so a Gray pointer or a held word is never seen as two values.
+# handshake or a two-flop synchronizer. Each is bounded to 80% of the faster
+# clock's period; the rest covers the clock skew that the bound ignores, so a
+# Gray pointer that moves on consecutive edges never mixes three values.
 
 proc iwf_bound {from to} {
     set periods {}
     foreach clock [list $from $to] {
         lappend periods [get_property [get_clocks $clock] period]
     }
-    return [tcl::mathfunc::min {*}$periods]
+    return [expr {0.8 * [tcl::mathfunc::min {*}$periods]}]
 }
 
 # receive ports and core

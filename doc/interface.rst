@@ -188,7 +188,7 @@ Each reset is asserted asynchronously and released synchronously inside the bloc
      - the register port's request side
      - a request in progress in the core completes there, and its answer is discarded
 
-No port accepts a transfer while the logic behind it is in reset. A request whose ``csr_req`` is high in the first ``cfg_clk`` cycle after ``rst_cfg_n`` is released is served. A frame that starts in the first ``eth_rx_clkP`` cycle after the port's reset ends is received.
+No port accepts a transfer while the logic behind it is in reset. The inside of the block leaves reset two to three cycles of each clock after its reset port rises, and sees another domain's reset end two to three of its own cycles later still. A request whose ``csr_req`` is high in the first ``cfg_clk`` cycle after ``rst_cfg_n`` is released is served, because it is held until ``csr_ack``. A frame whose first word comes in the first three ``eth_rx_clkP`` cycles after its port's reset ends, or after ``rst_core_n`` ends, is either received whole or ignored whole; a frame that starts later is received. A register request in the first six ``cfg_clk`` cycles after ``rst_core_n`` ends may still be answered with ``csr_err``.
 
 Ethernet receive
 ----------------
@@ -235,7 +235,7 @@ Placement. The region of context c starts at pool word ``BASE`` and holds ``SLOT
 
 Commit. A message is written into its slot as it arrives but counts only from its good end. At a good end (no ``err``, enough bytes) the slot is marked committed, ``CNT_MESSAGES`` counts it, and if s differs from the expected sequence ID ``CNT_SEQ_ERRORS`` counts it. The expected sequence ID becomes s + 1 at every good end, and starts at ``START_SEQ``. A message whose end is bad leaves its slot uncommitted and changes nothing else. A message whose slot started playing before its good end is counted in ``CNT_OVERRUNS`` and not committed.
 
-Playout. At the start of the basic frame before the air time (``AIR_TIME`` minus one basic frame), the context starts reading its reference slot into its sample buffer. Each slot is played in full, in order. When a slot's first word is read, the slot is played as IQ if it is committed, and as zero samples otherwise, counting one ``CNT_UNDERRUNS``. When its last word has been read, the slot is cleared, and the reference sequence ID and slot advance by one. From the basic frame that starts at the air time on, the context sends ``LENGTH`` samples in every basic frame at sample positions ``POSITION`` to ``POSITION + LENGTH - 1`` of its lane's IQ block. Sample n of the context's playout (counting from 0 at the air time) is sample n mod (4 x ``MSG_LEN``) of message ``START_SEQ`` + n div (4 x ``MSG_LEN``). The sample buffer reads up to three words (12 samples) ahead of playout, so a message plays only if it is committed before the context's playout comes within 12 samples of its first sample, and before the basic frame ahead of the air time for the first message. The air time must lie at least two basic frames after the enable.
+Playout. At the start of the basic frame before the air time (``AIR_TIME`` minus one basic frame), the context starts reading its reference slot into its sample buffer. Each slot is played in full, in order. When a slot's first word is read, the slot is played as IQ if it is committed, and as zero samples otherwise, counting one ``CNT_UNDERRUNS``. When its last word has been read, the slot is cleared, and the reference sequence ID and slot advance by one. From the basic frame that starts at the air time on, the context sends ``LENGTH`` samples in every basic frame at sample positions ``POSITION`` to ``POSITION + LENGTH - 1`` of its lane's IQ block. Sample n of the context's playout (counting from 0 at the air time) is sample n mod (4 x ``MSG_LEN``) of message ``START_SEQ`` + n div (4 x ``MSG_LEN``). The sample buffer reads up to three words (12 samples) ahead of playout. A message that is committed while the context's playout is still more than 12 samples before its first sample always plays, and one committed after its first sample has been played never does; in between the outcome is free. Every message whose first sample is among the first 12 samples of playout must be committed before the basic frame ahead of the air time starts. The air time must lie at least two basic frames after the enable.
 
 Disable. Clearing ``ENABLE`` stops the context at once. Its container sends zero samples, its buffer is emptied, and a message of it that is in progress is dropped at its end without counting.
 
@@ -280,7 +280,7 @@ Writing ``CONTROL.OPTION`` starts a switch when the new value differs from the o
 3. The sequencer waits until both new clocks run, then clears both egress FIFOs.
 4. Both framers restart at the first word of the next basic frame, in the new format.
 
-``STATUS.SWITCH_BUSY`` is 1 from the write until the restart, and ``STATUS.OPTION_ACTIVE`` changes at the restart. A write to ``CONTROL.OPTION`` during a switch is taken when the switch ends. A switch waits at step 3 while a lane is held in reset, and goes on when the reset ends. Traffic continues during a switch. Contexts keep playing from the frame timer, so samples whose positions pass while the lanes are stopped are not sent. A context whose container lies beyond the IQ block of the new option sends only its samples that fit. No lane clock pulse is shorter than half a period of ``cpri_clk_10``.
+``STATUS.SWITCH_BUSY`` is 1 from the write until the restart, and ``STATUS.OPTION_ACTIVE`` changes at the restart. A write to ``CONTROL.OPTION`` during a switch is taken when the switch ends. A switch waits at step 3 while a lane is held in reset, and goes on when the reset ends. Traffic continues during a switch. Contexts keep playing from the frame timer, so samples whose positions pass while the lanes are stopped are not sent. A container that passes the IQ block of the new option takes only the samples that fit, so that context falls behind its air time until software corrects its ``LENGTH``. No lane clock pulse is shorter than half a period of ``cpri_clk_10``.
 
 Frame timer and frame sync
 --------------------------
@@ -294,7 +294,7 @@ Delay servo and PLL
 
 A delay measurement message with action type 0 or 1 gives one delay sample: the arrival stamp minus the sender's time (seconds x 10^9 + nanoseconds, modulo 2^32) minus the compensation value's integer nanoseconds. With ``CONTROL.SERVO_ENABLE`` 1, the first sample sets the servo's reference delay and its delay estimate. A later sample that differs from the estimate by more than ``SERVO_WINDOW`` ns is rejected and counted in ``SERVO_OUTLIERS``. Every other sample is counted in ``SERVO_SAMPLES``, moves the estimate by (sample - estimate) / 2^``EST_SHIFT``, and drives a PI loop on (sample - reference delay) that trims the frame timer: trim = -(error / 2^``KP_SHIFT`` + integral), where the integral adds error / 2^``KI_SHIFT`` at each sample. The trim is limited to plus or minus 2^23 - 1 units of 2^-32 ns per core cycle.
 
-With ``CONTROL.PLL_ENABLE`` 1, the PLL loop compares lane 0's egress FIFO fill with ``PLL_GAINS.FILL_TARGET`` at every basic frame and sets ``pll_freq_word`` to ``PLL_NOMINAL`` plus error x 2^``PLL_KP_SHIFT`` plus its integral, which adds error x 2^``PLL_KI_SHIFT`` each basic frame. This locks the lane clocks to the frame timer, so the egress FIFOs neither fill nor run dry. With ``PLL_ENABLE`` 0 the word is ``PLL_NOMINAL``. ``pll_freq_update`` pulses for one cycle in the cycle after each change of ``pll_freq_word``.
+With ``CONTROL.PLL_ENABLE`` 1, the PLL loop samples lane 0's egress FIFO fill, as the core side sees it, at every basic frame start. The first sample after lane 0 starts sending becomes the loop's target, which ``PLL_GAINS.FILL_TARGET`` reads. At every later basic frame the error is fill minus target, and ``pll_freq_word`` becomes ``PLL_NOMINAL`` plus error x 2^``PLL_KP_SHIFT`` plus an integral that adds error x 2^``PLL_KI_SHIFT`` each basic frame. A larger word raises the PLL frequency. This locks the lane clocks to the frame timer, so the egress FIFOs neither fill nor run dry, and the lane latency stays what it was at the start. While lane 0 is not sending, the loop holds its word and integral. With ``PLL_ENABLE`` 0 the word is ``PLL_NOMINAL``. ``pll_freq_update`` pulses for one cycle in the cycle after each change of ``pll_freq_word``.
 
 Register port
 -------------
@@ -326,7 +326,7 @@ All registers are 32 bits, at byte addresses. Fields not listed read 0 and ignor
    * - 0x008
      - STATUS
      - RO
-     - 0 OPTION_ACTIVE, 1 SWITCH_BUSY, 2 LANE0_RUNNING, 3 LANE1_RUNNING, 4 LANE0_UNDERRUN, 5 LANE1_UNDERRUN, 8 SERVO_LOCKED
+     - 0 OPTION_ACTIVE, 1 SWITCH_BUSY, 2 LANE0_RUNNING and 3 LANE1_RUNNING (the lane sends words from its FIFO), 4 LANE0_UNDERRUN and 5 LANE1_UNDERRUN (the FIFO ran dry while sending; cleared when the lane starts again), 8 SERVO_LOCKED (a delay sample was accepted since ``SERVO_ENABLE`` was set)
    * - 0x00C
      - SYNC_BFN
      - RW
@@ -374,7 +374,7 @@ All registers are 32 bits, at byte addresses. Fields not listed read 0 and ignor
    * - 0x038
      - PLL_GAINS
      - RW
-     - 4:0 PLL_KP_SHIFT (4), 12:8 PLL_KI_SHIFT (0), 20:16 FILL_TARGET (8)
+     - 4:0 PLL_KP_SHIFT (4), 12:8 PLL_KI_SHIFT (0), 20:16 FILL_TARGET (read-only, the loop's target)
    * - 0x03C
      - PLL_WORD
      - RO
@@ -465,7 +465,7 @@ Requests that meet
    * - pool write and prefetch read on one bank in one cycle
      - the read goes first, and the write waits in its holding register until its bank is free; no data is lost
    * - both ports on one context
-     - each message is placed by its own SEQ_ID; when both aim at one slot, the one whose header came second is dropped and counted in ``CNT_OVERRUNS``
+     - each message is placed by its own SEQ_ID; when both aim at one slot, the one whose header reaches the core second is dropped and counted in ``CNT_OVERRUNS``; for headers less than 20 ns apart at the ports, either may be the one dropped
    * - a commit and the start of playout of the same slot in one cycle
      - the playout goes first, so the slot plays as zero samples and the message counts as an overrun
    * - ``CONTROL.OPTION`` write during traffic

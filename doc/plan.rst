@@ -54,7 +54,7 @@ Clocks
      - 10000
      - register port request side
 
-The clocks are asynchronous to one another, except ``cpri_clk_10`` and ``cpri_clk_7``, which come from one PLL at 3:1. Every crossing goes through a Gray-pointer FIFO, a toggle handshake or a two-flop synchronizer behind ``iwf_sync``, and is bounded in the SDC by ``set_max_delay -ignore_clock_latency`` of one period of the faster clock.
+The clocks are asynchronous to one another, except ``cpri_clk_10`` and ``cpri_clk_7``, which come from one PLL at 3:1. Every crossing goes through a Gray-pointer FIFO, a toggle handshake or a two-flop synchronizer behind ``iwf_sync``, and is bounded in the SDC by ``set_max_delay -ignore_clock_latency`` of 80% of the faster clock's period. The 20% left covers the clock skew that the bound ignores, so the bits of a Gray pointer that changes on consecutive core edges never mix more than two successive values.
 
 The frame timer's integer nanosecond count advances by at most one per core cycle, so its Gray code can be sampled in each Ethernet domain at any time: only one bit changes in any core cycle. The parser converts it back to binary and stamps each frame with it, about three Ethernet cycles late. That constant offset is part of the delay that the servo measures.
 
@@ -187,7 +187,11 @@ The pool has one read and one write per core cycle. Word address bits 2:0 select
 
 A write waits in the holding register while its bank is read in the same cycle, and the classifier stalls while the register is full. Reads never wait. A macro never sees a read and a write in one cycle, which an assertion in the buffer manager checks.
 
-Prefetch. Each context's sample buffer holds three pool words (12 samples) with reads in flight counted. The scheduler issues at most one read per cycle to the context with the fewest words held, lowest number first among equals. A context consumes at most two samples per lane word step, so at most one pool word per six core cycles at option 10, and both lanes together consume at most 180 + 180 samples per 288 cycles, which is 0.31 reads per cycle. A context is served as soon as it holds fewer than three words and no context holds fewer words than it. In the worst placement, every context is in that state at once; then at most N - 1 reads go first, which takes N - 1 cycles (23 at most), and each of those contexts still holds at least two words, 8 samples, which last at least 12 cycles at the full rate. Only contexts whose containers are in progress consume, and at most two per lane share a lane word, so at most four contexts are below three words at the full rate at any time. Their reads therefore wait at most three cycles, and with the five-cycle read pipeline a word lands within eight cycles, inside the twelve cycles that the two words held last. The buffer manager asserts that no sample is taken from an empty buffer.
+Prefetch. Each context's sample buffer holds three pool words (12 samples) with reads in flight counted. The scheduler issues at most one read per cycle. It serves contexts that are playing before contexts that are reading ahead of their air time, and within each group the context with the fewest words, lowest number first among equals. A context consumes at most two samples per lane word step, so at most one pool word per six core cycles at option 10, and both lanes together consume at most 180 + 180 samples per 288 cycles, which is 0.31 reads per cycle.
+
+The bound follows from the consumers. Only contexts whose containers are in progress consume, and at most two per lane share a lane word, so at most four playing contexts are below three words at any time; contexts reading ahead never go first. A playing context that drops below three words therefore waits at most three cycles behind the others, plus at most two cycles while the scheduler keeps off the bank of a pool write that has waited, and the read pipeline from the pick to the buffer takes seven cycles (the scheduler's two stages and r1 to r4 and the write into the buffer). That is twelve cycles at most. The two words still held (8 samples) last four lane word steps, which are at least 2 + 3 + 3 + 3 = 11 cycles under the largest trim, and 12 at the nominal rate. The margin is therefore zero at the trim limit in the worst placement, and the buffer manager asserts on every take that no sample is taken from an empty buffer.
+
+Write wait. A pool write whose bank is read waits in the holding register. From the next cycle the scheduler skips contexts whose next read falls in that bank, so a write waits at most three cycles while the reads already in the pipeline drain, and the ingress FIFOs, which fill at 0.35 words per core cycle per port, never fill during a wait.
 
 Gate to FIFO. A gate opening must reach the lane's egress FIFO in at most seven core cycles. The samples are already in the buffers, so the gate path holds no pool access. Counting edges from the registered gate event (e0):
 
@@ -229,6 +233,10 @@ Lane clock mux
 
 Each ``iwf_clock_mux`` is built from instantiated ASAP7 cells so that synthesis keeps its structure. Each source has an enable stage of two flops in its own clock, fed by the select and by the other source's enable, and an ICG that passes its clock while the enable is high. The two gated clocks are ORed, so a switch leaves the output low for at least one cycle of each clock, and no pulse is shorter than one of the source's own. A static test mux after the glitch-free stage passes ``cpri_clk_10`` whenever ``scan_mode`` is 1, so no scan flop can stop or switch a lane clock during shift.
 
+Each enable stage has its own ``iwf_reset_sync`` of the lane reset in its source clock. While the lane reset is low both enables are cleared, so the lane clock stops one source edge after the reset falls; that edge, with the lane's own reset synchronizer already asserted, sets the lane outputs to idle words. When the reset rises, the enable stage of the selected clock leaves reset after two source edges and turns the clock on after two more, and the lane domain then leaves reset two lane edges later.
+
+The pulse width is measured at the mux output in a zero-delay simulation of the final netlist. There every pulse equals a phase of its source clock, so no pulse may be shorter than half a ``cpri_clk_10`` period, to within 1 ps of rounding.
+
 Floorplan
 ---------
 
@@ -254,4 +262,4 @@ The lane trees start at the muxes near the east edge and stay within 400 ps from
 Scan
 ----
 
-The flow swaps flops for scan flops after the floorplan, and stitches chains by location after global placement. Each chain stays within one clock domain, so no lockup latch is needed, and no chain ends on a synchronizer's first stage. Chains hold at most 1,000 flops. The 32 scan ports serve one chain each for ``eth_rx_clk0``, ``eth_rx_clk1``, ``cfg_clk``, ``lane_clk0``, ``lane_clk1``, ``cpri_clk_10`` and ``cpri_clk_7``, and the rest for ``core_clk``. The reset synchronizers' flops, which need an asynchronous reset that no scan flop has, stay off the chains.
+The flow swaps flops for scan flops after the floorplan, and stitches chains by location after global placement. Each chain stays within one clock domain, so no lockup latch is needed, and no chain ends on a synchronizer's first stage. Chains hold at most 1,000 flops. The 32 scan ports serve two chains each for ``eth_rx_clk0`` and ``eth_rx_clk1`` (each domain holds its parser and its ingress FIFO storage, about 1,400 flops), one each for ``cfg_clk``, ``lane_clk0``, ``lane_clk1``, ``cpri_clk_10`` and ``cpri_clk_7``, and the other 23 for ``core_clk``. The reset synchronizers' flops, which need an asynchronous reset that no scan flop has, stay off the chains.

@@ -34,6 +34,8 @@ module iwf_scheduler #(
   output logic [10:0]                    rd_req_addr,
   output logic                           rd_req_zero,
   input  logic [NUM_CONTEXTS-1:0][1:0]   buf_words,
+  input  logic                           wr_wait_valid,
+  input  logic [2:0]                     wr_wait_bank,
   output logic [NUM_CONTEXTS-1:0]        buf_clear,
 
   output logic [NUM_CONTEXTS-1:0]        ctx_playing,
@@ -83,6 +85,8 @@ module iwf_scheduler #(
 
   // per-context state seen by the pick and commit stages
   logic [N-1:0]        reading;
+  logic [N-1:0]        playing;
+  logic [N-1:0]        bank_free;
   logic [N-1:0]        active;
   logic [N-1:0]        zero_now;
   logic [N-1:0]        closed_q;
@@ -114,13 +118,21 @@ module iwf_scheduler #(
   logic [N-1:0] need2;
   logic [N-1:0] pick;
 
-  assign need0 = reading & need0_q & ~issued_q;
-  assign need1 = reading & ((need1_q & ~issued_q) | (need0_q & issued_q));
-  assign need2 = reading & ((need2_q & ~issued_q) | (need1_q & issued_q));
+  assign need0 = reading & bank_free & need0_q & ~issued_q;
+  assign need1 = reading & bank_free & ((need1_q & ~issued_q) | (need0_q & issued_q));
+  assign need2 = reading & bank_free & ((need2_q & ~issued_q) | (need1_q & issued_q));
 
-  // pick the emptiest buffer, lowest number first
+  // Serve playing contexts before those reading ahead, because a context that
+  // starts reading ahead holds fewer words than one that plays at full rate
+  // and would otherwise win the tie.
   always_comb begin
-    if (|need0) begin
+    if (|(need0 & playing)) begin
+      pick = lowest_set(need0 & playing);
+    end else if (|(need1 & playing)) begin
+      pick = lowest_set(need1 & playing);
+    end else if (|(need2 & playing)) begin
+      pick = lowest_set(need2 & playing);
+    end else if (|need0) begin
       pick = lowest_set(need0);
     end else if (|need1) begin
       pick = lowest_set(need1);
@@ -362,6 +374,10 @@ module iwf_scheduler #(
     end
 
     assign reading[c]   = phase_q[1] && ctx_enable[c];
+    assign playing[c]   = phase_q == PHASE_PLAY;
+
+    // Keep off the bank of a pool write that has waited, so the write goes next.
+    assign bank_free[c] = !wr_wait_valid || read_addr[c][2:0] != wr_wait_bank;
     assign active[c]    = (phase_q != PHASE_IDLE);
     assign zero_now[c]  = open_q ? zero_q : !ref_committed;
     assign read_addr[c] = addr_q;
