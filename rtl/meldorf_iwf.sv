@@ -362,6 +362,8 @@ module meldorf_iwf #(
   logic [10:0]        rd_req_addr;
   logic               rd_req_zero;
   logic [N-1:0]       buf_clear;
+  logic               wr_wait_valid;
+  logic [2:0]         wr_wait_bank;
   logic [N-1:0][1:0]  buf_words;
   logic [N-1:0][3:0]  buf_samples;
   logic [N-1:0][31:0] buf_sample0;
@@ -407,7 +409,9 @@ module meldorf_iwf #(
     .buf_sample0      (buf_sample0),
     .buf_sample1      (buf_sample1),
     .take_one         (take_one0 | take_one1),
-    .take_two         (take_two0 | take_two1)
+    .take_two         (take_two0 | take_two1),
+    .wr_wait_valid    (wr_wait_valid),
+    .wr_wait_bank     (wr_wait_bank)
   );
 
   iwf_scheduler #(.NUM_CONTEXTS(N)) u_scheduler (
@@ -436,6 +440,8 @@ module meldorf_iwf #(
     .rd_req_addr      (rd_req_addr),
     .rd_req_zero      (rd_req_zero),
     .buf_words        (buf_words),
+    .wr_wait_valid    (wr_wait_valid),
+    .wr_wait_bank     (wr_wait_bank),
     .buf_clear        (buf_clear),
     .ctx_playing      (ctx_playing),
     .ctx_phase        (ctx_phase),
