@@ -11,11 +11,8 @@ package iwf_pkg;
   // per-context fields
   localparam int SLOT_W    = 5;
   localparam int MAX_SLOTS = 32;
-  localparam int SLOTS_W   = 6;
   localparam int MSGLEN_W  = 7;
   localparam int SEQ_W     = 16;
-  localparam int AIR_W     = 28;
-  localparam int POS_W     = 8;
 
   // ingress record, two kind bits above 64 data bits
   localparam int REC_W = 66;
@@ -41,11 +38,8 @@ package iwf_pkg;
 
   // lane framing
   localparam int WORDS_OPT10 = 96;
-  localparam int WORDS_OPT7  = 32;
   localparam int CW_OPT10    = 6;
   localparam int CW_OPT7     = 2;
-  localparam int IQ_OPT10    = 180;
-  localparam int IQ_OPT7     = 60;
 
   // frame timer
   localparam logic [31:0] INC_NOMINAL  = 32'hE77B425F;
@@ -53,8 +47,5 @@ package iwf_pkg;
 
   // egress FIFO start level in words
   localparam int LANE_START_LEVEL = 4;
-
-  // scan
-  localparam int SCAN_CHAINS = 32;
 
 endpackage

@@ -38,7 +38,6 @@ module iwf_regs #(
   output logic [31:0]                    pll_nominal,
   output logic [4:0]                     pll_kp_shift,
   output logic [4:0]                     pll_ki_shift,
-  output logic [4:0]                     pll_fill_target,
 
   input  logic                           opt7_active,
   input  logic                           switch_busy,
@@ -53,6 +52,7 @@ module iwf_regs #(
   input  logic signed [23:0]             trim,
   input  logic [31:0]                    servo_delay,
   input  logic [31:0]                    pll_word,
+  input  logic [4:0]                     pll_fill_target,
   input  logic [4:0]                     lane0_fill,
   input  logic [4:0]                     lane1_fill,
   input  logic [NUM_CONTEXTS-1:0][15:0]  ref_seq,
@@ -289,13 +289,11 @@ module iwf_regs #(
   always_ff @(posedge clk) begin
     if (!rst_n || global_write[W_PLL_GAINS]) begin
       if (!rst_n) begin
-        pll_kp_shift    <= 5'd4;
-        pll_ki_shift    <= 5'd0;
-        pll_fill_target <= 5'd8;
+        pll_kp_shift <= 5'd4;
+        pll_ki_shift <= 5'd0;
       end else begin
-        pll_kp_shift    <= reg_wdata[4:0];
-        pll_ki_shift    <= reg_wdata[12:8];
-        pll_fill_target <= reg_wdata[20:16];
+        pll_kp_shift <= reg_wdata[4:0];
+        pll_ki_shift <= reg_wdata[12:8];
       end
     end
   end

@@ -18,7 +18,8 @@ module iwf_servo (
   input  logic [31:0]        pll_nominal,
   input  logic [4:0]         pll_kp_shift,
   input  logic [4:0]         pll_ki_shift,
-  input  logic [4:0]         fill_target,
+  input  logic               lane_running,
+  output logic [4:0]         fill_target,
   input  logic               bf_start,
   input  logic [4:0]         lane_fill,
 
@@ -347,16 +348,29 @@ module iwf_servo (
   logic [31:0]        word_next;
   logic               word_changed;
 
+  logic target_valid;
+
+  // Take the first fill after lane 0 starts as the target, so the loop keeps
+  // the lane latency that the start gave, and hold the loop while the lane
+  // is stopped so the integral does not wind up on an empty FIFO.
   always_ff @(posedge clk) begin
     if (!rst_n || !pll_enable) begin
       fill_error   <= '0;
       fill_valid   <= 1'b0;
       ki_valid     <= 1'b0;
       pll_integral <= '0;
+      fill_target  <= '0;
+      target_valid <= 1'b0;
     end else begin
-      fill_valid <= bf_start;
+      fill_valid <= bf_start && lane_running && target_valid;
       ki_valid   <= fill_valid;
-      if (bf_start) begin
+      if (!lane_running) begin
+        target_valid <= 1'b0;
+      end else if (bf_start && !target_valid) begin
+        fill_target  <= lane_fill;
+        target_valid <= 1'b1;
+        fill_error   <= '0;
+      end else if (bf_start) begin
         fill_error <= {1'b0, lane_fill} - {1'b0, fill_target};
       end
       if (ki_valid) begin
