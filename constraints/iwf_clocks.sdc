@@ -76,6 +76,15 @@ if {$iwf_mode eq "func_opt7"} {
 }
 set_clock_uncertainty -setup [expr {0.03 * $lane_period}] [get_clocks {lane_clk0 lane_clk1}]
 
+# periods by clock name, for the crossing bounds
+array set iwf_period [list \
+    core_clk $core_period eth_rx_clk0 $eth_period eth_rx_clk1 $eth_period cfg_clk $cfg_period \
+    cpri_clk_10 $opt10_period cpri_clk_7 $opt7_period lane_clk0 $lane_period lane_clk1 $lane_period]
+if {$shift} {
+    set iwf_period(lane_clk0) $opt10_period
+    set iwf_period(lane_clk1) $opt10_period
+}
+
 # propagated clocks once the tree is built
 if {[info exists clock_tree_built] && $clock_tree_built} {
     set_propagated_clock [all_clocks]

@@ -6,11 +6,7 @@
 # Gray pointer that moves on consecutive edges never mixes three values.
 
 proc iwf_bound {from to} {
-    set periods {}
-    foreach clock [list $from $to] {
-        lappend periods [get_property [get_clocks $clock] period]
-    }
-    return [expr {0.8 * [tcl::mathfunc::min {*}$periods]}]
+    return [expr {0.8 * min($::iwf_period($from), $::iwf_period($to))}]
 }
 
 # receive ports and core
@@ -45,11 +41,19 @@ foreach {from to} {core_clk cpri_clk_10 core_clk cpri_clk_7 cpri_clk_10 cpri_clk
     set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
 }
 
+# FIFO storage
+# A stored word is written at least one source cycle before its pointer moves, and the pointer
+# takes two destination edges to cross, so each word gets one destination period.
+foreach {cells to} {{u_ingress0.mem* u_ingress1.mem*} core_clk {u_egress0.mem*} lane_clk0 {u_egress1.mem*} lane_clk1} {
+    # Storage words are held for two destination edges before they are read, so one destination period bounds them.
+    set_max_delay -ignore_clock_latency $iwf_period($to) -from [get_cells $cells] -to [get_clocks $to]
+}
+
 # asynchronous resets
 if {$iwf_mode ne "scan_shift"} {
     foreach {port clock} {rst_core_n core_clk rst_eth0_n eth_rx_clk0 rst_eth1_n eth_rx_clk1 rst_cfg_n cfg_clk rst_lane0_n cpri_clk_10 rst_lane1_n cpri_clk_10} {
         # A reset port asserts its synchronizer's flops asynchronously, so only its wire delay is bounded.
-        set_max_delay [get_property [get_clocks $clock] period] -from [get_ports $port]
+        set_max_delay $iwf_period($clock) -from [get_ports $port]
         # Removal does not apply to an asynchronous assertion, because release is synchronized inside.
         set_false_path -hold -from [get_ports $port]
     }
