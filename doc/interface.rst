@@ -222,7 +222,7 @@ A frame is accepted as eCPRI when its EtherType is 0xAEFE, either at bytes 12 an
      - 12 to 19 (type 5)
      - signed, in units of 2^-16 ns
 
-The payload size of the common header counts the bytes after it. For type 0 it must be 4 plus 16 times the context's message length (``MSG_LEN``), and for type 5 at least 20. The frame must hold at least that many bytes, and any bytes beyond them are ignored. A frame that fails any of these checks is dropped and counted in ``RX_DROPPED``. A frame with ``err`` set on its last word is counted in ``RX_BAD``, whatever it holds. An IQ message whose PC_ID matches no enabled context is counted in ``RX_UNKNOWN``. ``RX_FRAMES`` counts every frame that ends while the port and the core are out of reset.
+The payload size of the common header counts the bytes after it. For type 0 it must be 4 plus 16 times the context's message length (``MSG_LEN``), and for type 5 at least 20. The frame must hold at least that many bytes, and any bytes beyond them are ignored. A frame that fails any of these checks is dropped and counted in ``RX_DROPPED``, also when the shortage shows only at its end. A frame with ``err`` set on its last word is counted in ``RX_BAD``, whatever it holds. An IQ message whose PC_ID matches no enabled context is counted in ``RX_UNKNOWN``. ``RX_FRAMES`` counts every frame that ends while the port and the core are out of reset.
 
 Each frame is stamped with the block's time (``TIME_NS``) as its first word is received.
 
@@ -231,7 +231,7 @@ Contexts
 
 A context is one antenna-carrier. Software gives it an eAxC ID, a lane, a region of the pool and a message length, a start sequence ID, an air time and a container in the lane's basic frame. The pool holds 2,048 words of 128 bits, which is four IQ samples.
 
-Placement. The region of context c starts at pool word ``BASE`` and holds ``SLOTS`` message slots of ``MSG_LEN`` words each. Word addresses wrap at 2,048. The context keeps a reference sequence ID and a reference slot, which start at ``START_SEQ`` and 0 when the context is enabled. A message with sequence ID s has the distance d = (s - reference) mod 65,536. It goes to slot (reference slot + d) mod ``SLOTS`` when d is less than ``SLOTS``, and is dropped and counted in ``CNT_OVERRUNS`` otherwise. It is also dropped and counted there when its slot already holds a committed message, when the other port is writing that slot, or when d is 0 and the reference slot is already being played.
+Placement. The region of context c starts at pool word ``BASE`` and holds ``SLOTS`` message slots of ``MSG_LEN`` words each. Word addresses wrap at 2,048. The context keeps a reference sequence ID and a reference slot, which start at ``START_SEQ`` and 0 when the context is enabled. A message with sequence ID s has the distance d = (s - reference) mod 65,536. It goes to slot (reference slot + d) mod ``SLOTS`` when d is less than ``SLOTS``, and is dropped otherwise. It is also dropped when its slot already holds a committed message, when the other port is writing that slot, or when d is 0 and the reference slot is already being played. A dropped message is counted in ``CNT_OVERRUNS`` at its end, if the end is good.
 
 Commit. A message is written into its slot as it arrives but counts only from its good end. At a good end (no ``err``, enough bytes) the slot is marked committed, ``CNT_MESSAGES`` counts it, and if s differs from the expected sequence ID ``CNT_SEQ_ERRORS`` counts it. The expected sequence ID becomes s + 1 at every good end, and starts at ``START_SEQ``. A message whose end is bad leaves its slot uncommitted and changes nothing else. A message whose slot started playing before its good end is counted in ``CNT_OVERRUNS`` and not committed.
 

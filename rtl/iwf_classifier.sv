@@ -268,6 +268,7 @@ module iwf_classifier #(
             to_dm = open_state == MSG_DM;
             frame_end = 1'b1;
             frame_bad = sel_data[56 + ST_MAC_ERR];
+            frame_dropped = !sel_data[56 + ST_MAC_ERR] && sel_data[56 + ST_LENGTH];
             frame_overflow = 1'b1;
             next_state = MSG_IDLE;
           end

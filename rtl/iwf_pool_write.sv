@@ -167,12 +167,21 @@ module iwf_pool_write #(
     end
   end
 
-  // Decode the overrun a cycle late to keep the slot lookup alone in its stage
+  // Hold a placement drop until the message ends, because a frame that ends
+  // bad must leave no trace but its port counters.
+  logic [1:0] msg_rejected;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ev_overrun_wr <= '0;
+      msg_rejected <= '0;
     end else begin
-      ev_overrun_wr <= (place_stage[3] && place_reject) ? place_select : '0;
+      for (int p = 0; p < 2; p++) begin
+        if (take_head && rec_port == p[0]) begin
+          msg_rejected[p] <= 1'b0;
+        end else if (place_stage[3] && place_reject && place_port == p[0]) begin
+          msg_rejected[p] <= 1'b1;
+        end
+      end
     end
   end
 
@@ -249,12 +258,15 @@ module iwf_pool_write #(
 
   // commit request
   logic end_good;
+  logic end_rejected;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       end_good <= 1'b0;
+      end_rejected <= 1'b0;
       commit_req_valid <= 1'b0;
     end else begin
+      end_rejected <= take_end && rec_data[56 + ST_GOOD] && msg_left[rec_port] == 8'd0 && msg_live[rec_port] && msg_rejected[rec_port];
       end_good <= take_end && rec_data[56 + ST_GOOD] && msg_left[rec_port] == 8'd0 && msg_live[rec_port];
       commit_req_valid <= take_end && rec_data[56 + ST_GOOD] && msg_left[rec_port] == 8'd0 && msg_writing[rec_port];
     end
@@ -295,8 +307,10 @@ module iwf_pool_write #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ev_seqerr <= '0;
+      ev_overrun_wr <= '0;
     end else begin
       for (int c = 0; c < N; c++) begin
+        ev_overrun_wr[c] <= end_rejected && commit_req_ctx == CTX_W'(c);
         ev_seqerr[c] <= commit_req_valid && commit_req_seq != end_expected && ctx_enable[c] && commit_req_ctx == CTX_W'(c);
       end
     end
