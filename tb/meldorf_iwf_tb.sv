@@ -1,0 +1,2033 @@
+// Meldorf-IWF top-level testbench
+
+`timescale 1ns/1ps
+
+module meldorf_iwf_tb;
+  import iwf_model_pkg::*;
+
+  localparam real BF_NS      = 3125.0 / 12.0;
+  localparam real CPRI10_NS  = 2.712673;
+  localparam real ETH_NS     = 2.56;
+  localparam real CFG_NS     = 10.0;
+  localparam real RESET_NS   = 100.0;
+  localparam real INC_NS     = 1.0e9 / 1105920000.0;
+
+  // ports
+  logic        core_clk = 0;
+  logic        rst_core_n = 0;
+  logic        tu_frame_sync = 0;
+  logic [31:0] pll_freq_word;
+  logic        pll_freq_update;
+  logic        eth_rx_clk0 = 0;
+  logic        eth_rx_clk1 = 0;
+  logic        rst_eth_n [2] = '{0, 0};
+  logic [63:0] eth_data [2] = '{0, 0};
+  logic        eth_valid [2] = '{0, 0};
+  logic        eth_sop [2] = '{0, 0};
+  logic        eth_eop [2] = '{0, 0};
+  logic [2:0]  eth_empty [2] = '{0, 0};
+  logic        eth_err [2] = '{0, 0};
+  logic        cpri_clk_10 = 0;
+  logic        cpri_clk_7 = 0;
+  logic        rst_lane_n [2] = '{0, 0};
+  logic [63:0] cpri_data [2];
+  logic [7:0]  cpri_ctrl [2];
+  logic        cpri_bf_start [2];
+  logic        cfg_clk = 0;
+  logic        rst_cfg_n = 0;
+  logic        csr_req = 0;
+  logic        csr_we = 0;
+  logic [11:0] csr_addr = 0;
+  logic [31:0] csr_wdata = 0;
+  logic        csr_ack;
+  logic [31:0] csr_rdata;
+  logic        csr_err;
+  logic [31:0] scan_out;
+
+  meldorf_iwf dut (
+    .core_clk          (core_clk),
+    .rst_core_n        (rst_core_n),
+    .tu_frame_sync     (tu_frame_sync),
+    .pll_freq_word     (pll_freq_word),
+    .pll_freq_update   (pll_freq_update),
+    .eth_rx_clk0       (eth_rx_clk0),
+    .rst_eth0_n        (rst_eth_n[0]),
+    .eth0_rx_data      (eth_data[0]),
+    .eth0_rx_valid     (eth_valid[0]),
+    .eth0_rx_sop       (eth_sop[0]),
+    .eth0_rx_eop       (eth_eop[0]),
+    .eth0_rx_empty     (eth_empty[0]),
+    .eth0_rx_err       (eth_err[0]),
+    .eth_rx_clk1       (eth_rx_clk1),
+    .rst_eth1_n        (rst_eth_n[1]),
+    .eth1_rx_data      (eth_data[1]),
+    .eth1_rx_valid     (eth_valid[1]),
+    .eth1_rx_sop       (eth_sop[1]),
+    .eth1_rx_eop       (eth_eop[1]),
+    .eth1_rx_empty     (eth_empty[1]),
+    .eth1_rx_err       (eth_err[1]),
+    .cpri_clk_10       (cpri_clk_10),
+    .cpri_clk_7        (cpri_clk_7),
+    .rst_lane0_n       (rst_lane_n[0]),
+    .rst_lane1_n       (rst_lane_n[1]),
+    .cpri0_tx_data     (cpri_data[0]),
+    .cpri0_tx_ctrl     (cpri_ctrl[0]),
+    .cpri0_tx_bf_start (cpri_bf_start[0]),
+    .cpri1_tx_data     (cpri_data[1]),
+    .cpri1_tx_ctrl     (cpri_ctrl[1]),
+    .cpri1_tx_bf_start (cpri_bf_start[1]),
+    .cfg_clk           (cfg_clk),
+    .rst_cfg_n         (rst_cfg_n),
+    .csr_req           (csr_req),
+    .csr_we            (csr_we),
+    .csr_addr          (csr_addr),
+    .csr_wdata         (csr_wdata),
+    .csr_ack           (csr_ack),
+    .csr_rdata         (csr_rdata),
+    .csr_err           (csr_err),
+    .scan_mode         (1'b0),
+    .scan_en           (1'b0),
+    .scan_in           (32'h0),
+    .scan_out          (scan_out)
+  );
+
+  // run state
+  string   test_name = "workload_opt10";
+  real     core_period = 0.904224;
+  real     core_ppm;
+  real     pll_offset_ppm;
+  bit      pll_follow;
+  int      errors;
+  int      contexts = 16;
+  iwf_model model;
+
+  function automatic void say(string text);
+    $display("[%0t] %s: %s", $time, test_name, text);
+  endfunction
+
+  int sample_fails;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors - sample_fails <= 60) $display("[%0t] BENCH FAIL %s: %s", $time, test_name, text);
+  endfunction
+
+  function automatic void fail_sample(string text);
+    sample_fails++;
+    errors++;
+    if (sample_fails <= 12) $display("[%0t] BENCH FAIL %s: %s", $time, test_name, text);
+  endfunction
+
+  function automatic void check(bit ok, string text);
+    if (!ok) fail(text);
+  endfunction
+
+  function automatic void check_count(string what, longint got, longint expected);
+    if (got != expected) fail($sformatf("%s is %0d, model %0d", what, got, expected));
+  endfunction
+
+  // clocks
+  initial begin : core_clock
+    real edge_at = 0.13;
+    forever begin
+      #(edge_at - $realtime);
+      core_clk = ~core_clk;
+      edge_at += core_period / (1.0 + core_ppm * 1.0e-6) / 2.0;
+    end
+  end
+
+  initial begin : eth0_clock
+    real edge_at = 0.37;
+    forever begin
+      #(edge_at - $realtime);
+      eth_rx_clk0 = ~eth_rx_clk0;
+      edge_at += ETH_NS / 2.0;
+    end
+  end
+
+  initial begin : eth1_clock
+    real edge_at = 1.61;
+    forever begin
+      #(edge_at - $realtime);
+      eth_rx_clk1 = ~eth_rx_clk1;
+      edge_at += ETH_NS / 2.0;
+    end
+  end
+
+  initial begin : cfg_clock
+    real edge_at = 3.3;
+    forever begin
+      #(edge_at - $realtime);
+      cfg_clk = ~cfg_clk;
+      edge_at += CFG_NS / 2.0;
+    end
+  end
+
+  // PLL model, 1 ppm per 2^12 of pll_freq_word above 0x80000000, held to 2000 ppm
+  function automatic real pll_ppm();
+    real ppm;
+    ppm = pll_offset_ppm;
+    if (pll_follow && !$isunknown(pll_freq_word))
+      ppm += real'($signed(pll_freq_word - 32'h8000_0000)) / 4096.0;
+    if (ppm > 2000.0) ppm = 2000.0;
+    if (ppm < -2000.0) ppm = -2000.0;
+    return ppm;
+  endfunction
+
+  initial begin : cpri_clocks
+    real edge_at = 0.71;
+    int  toggle = 0;
+    forever begin
+      #(edge_at - $realtime);
+      cpri_clk_10 = ~cpri_clk_10;
+      if (toggle % 3 == 0) cpri_clk_7 = ~cpri_clk_7;
+      toggle++;
+      edge_at += CPRI10_NS / (1.0 + pll_ppm() * 1.0e-6) / 2.0;
+    end
+  end
+
+  // core cycles as the bench's timebase
+  longint core_cycles;
+  always @(posedge core_clk) core_cycles <= core_cycles + 1;
+
+  // frame time estimate, anchored on lane word 0
+  real    anchor_frame;
+  longint anchor_cycle;
+  longint timer_zero_cycle;
+
+  function automatic real bf_now();
+    return anchor_frame + real'(core_cycles - anchor_cycle) / real'(CORE_PER_BF);
+  endfunction
+
+  function automatic longint time_ns_now();
+    return longint'(real'(core_cycles - timer_zero_cycle) * INC_NS);
+  endfunction
+
+  task automatic wait_bf(real t);
+    real left;
+    forever begin
+      left = t - bf_now();
+      if (left <= 0.0) break;
+      #(left * BF_NS * 0.8 + 1.0);
+    end
+  endtask
+
+  // frequency word update pulse
+  logic [31:0] pll_word_last;
+  longint      pll_updates;
+  longint      pll_changes;
+  bit          pll_changed;
+  always @(posedge core_clk) begin
+    if (rst_core_n && !$isunknown(pll_freq_word)) begin
+      if (pll_freq_update !== pll_changed) fail($sformatf("pll_freq_update is %b, word change one cycle before %b", pll_freq_update, pll_changed));
+      pll_changed = (pll_freq_word !== pll_word_last);
+      if (pll_changed) pll_changes++;
+      if (pll_freq_update === 1'b1) pll_updates++;
+    end else begin
+      pll_changed = 0;
+    end
+    pll_word_last = pll_freq_word;
+  end
+
+  // register port
+  bit csr_busy;
+  int csr_timeouts;
+
+  task automatic csr_raw(bit we, logic [11:0] addr, logic [31:0] wdata, output logic [31:0] rdata,
+                         output bit err, output bit lost, input bit now = 0);
+    int wait_cycles;
+    while (csr_busy) @(negedge cfg_clk);
+    csr_busy = 1;
+    lost = 0;
+    rdata = 0;
+    err = 0;
+    if (!now) begin
+      @(negedge cfg_clk);
+      while (!rst_cfg_n) @(negedge cfg_clk);
+    end
+    csr_we = we;
+    csr_addr = addr;
+    csr_wdata = wdata;
+    csr_req = 1;
+    wait_cycles = 0;
+    do begin
+      @(posedge cfg_clk);
+      wait_cycles++;
+      if (!rst_cfg_n) lost = 1;
+    end while (csr_ack !== 1'b1 && !lost && wait_cycles < 300);
+    if (!lost && csr_ack !== 1'b1) begin
+      csr_timeouts++;
+      fail($sformatf("no csr_ack for %s 0x%03h", we ? "write" : "read", addr));
+      lost = 1;
+    end
+    if (!lost) begin
+      rdata = csr_rdata;
+      err = csr_err;
+    end
+    @(negedge cfg_clk);
+    csr_req = 0;
+    if (!lost) begin
+      if (csr_rdata !== rdata || csr_err !== err) fail("csr_rdata or csr_err moved while csr_ack was high");
+      wait_cycles = 0;
+      do begin
+        @(posedge cfg_clk);
+        wait_cycles++;
+      end while (csr_ack !== 1'b0 && wait_cycles < 300 && rst_cfg_n);
+      if (csr_ack !== 1'b0 && rst_cfg_n) fail("csr_ack stays high after csr_req fell");
+    end
+    csr_busy = 0;
+  endtask
+
+  task automatic wr(logic [11:0] addr, logic [31:0] data);
+    logic [31:0] rdata;
+    bit err, lost;
+    csr_raw(1, addr, data, rdata, err, lost);
+    if (!lost && err) fail($sformatf("write 0x%08h to 0x%03h answered with csr_err", data, addr));
+  endtask
+
+  task automatic rd(logic [11:0] addr, output logic [31:0] data);
+    bit err, lost;
+    csr_raw(0, addr, 0, data, err, lost);
+    if (!lost && err) fail($sformatf("read of 0x%03h answered with csr_err", addr));
+  endtask
+
+  // Ethernet senders
+  eth_frame tx_queue [2][$];
+  int       tx_idle [2] = '{2, 2};
+  int       tx_aborted [2];
+  bit       tx_count_off [2];
+  longint   tx_frames_sent [2];
+  bit       tx_busy [2];
+  bit       tx_hold [2];
+  eth_frame tx_resend [2];
+  real      tx_eop_at [2][$];
+
+  task automatic eth_edge(int port);
+    if (port == 0) @(negedge eth_rx_clk0);
+    else @(negedge eth_rx_clk1);
+  endtask
+
+  task automatic eth_idle(int port);
+    eth_valid[port] = 0;
+    eth_sop[port] = 0;
+    eth_eop[port] = 0;
+    eth_err[port] = 0;
+    eth_empty[port] = 0;
+    eth_data[port] = 0;
+  endtask
+
+  // send one frame, with the model told of its header and end
+  task automatic send_frame(int port, eth_frame f, bit now = 0);
+    byte unsigned bytes[$];
+    int words;
+    logic [63:0] data;
+    rx_handle handle;
+    frame_class_e outcome;
+    bit aborted;
+    f.build(bytes);
+    words = (bytes.size() + 7) / 8;
+    aborted = 0;
+    tx_busy[port] = 1;
+    for (int w = 0; w < words; w++) begin
+      if (!(now && w == 0)) eth_edge(port);
+      if (f.gaps && w > 0 && $urandom_range(0, 5) == 0) begin
+        eth_idle(port);
+        eth_edge(port);
+      end
+      if (!rst_eth_n[port]) begin
+        aborted = 1;
+        break;
+      end
+      data = 0;
+      for (int b = 0; b < 8; b++)
+        if (8 * w + b < bytes.size()) data[63 - 8*b -: 8] = bytes[8 * w + b];
+      eth_data[port] = data;
+      eth_valid[port] = 1;
+      eth_sop[port] = (w == 0);
+      eth_eop[port] = (w == words - 1);
+      eth_empty[port] = (w == words - 1) ? 3'(8 * words - bytes.size()) : 3'd0;
+      eth_err[port] = (w == words - 1) && f.err;
+      if (w == 0) begin
+        handle = model.rx_start(port, f, bf_now());
+      end
+    end
+    eth_edge(port);
+    eth_idle(port);
+    if (aborted) begin
+      tx_aborted[port]++;
+      tx_resend[port] = f;
+      if (handle != null) begin
+        eth_frame cut = new f;
+        cut.err = 1;
+        void'(model.rx_end(port, cut, handle, bf_now(), 0));
+      end
+    end else begin
+      outcome = model.rx_end(port, f, handle, bf_now(), !tx_count_off[port]);
+      tx_frames_sent[port]++;
+      tx_eop_at[port].push_back($realtime);
+      if (outcome == FR_DM) dm_sample(f);
+    end
+    repeat (tx_idle[port] - 1) eth_edge(port);
+    tx_busy[port] = 0;
+  endtask
+
+  task automatic eth_sender(int port);
+    eth_frame f;
+    forever begin
+      while (tx_queue[port].size() == 0 || tx_hold[port] || !rst_eth_n[port]) eth_edge(port);
+      f = tx_queue[port].pop_front();
+      send_frame(port, f);
+    end
+  endtask
+
+  task automatic eth_drain(int port);
+    while (tx_queue[port].size() != 0 || tx_busy[port]) eth_edge(port);
+  endtask
+
+  // delay sample as the bench aims it, relative to the arrival stamp estimate
+  longint dm_target [int];
+  bit     servo_on;
+
+  function automatic void dm_sample(eth_frame f);
+    if (!servo_on) return;
+    if (f.action > 8'd1) return;
+    if (dm_target.exists(f.meas_id)) void'(model.servo.sample(dm_target[f.meas_id]));
+  endfunction
+
+  // frame builders
+  function automatic eth_frame iq_frame(int eaxc, int seq, int msg_len, int unsigned seed, bit vlan = 0);
+    eth_frame f = new();
+    f.pc_id = 16'(eaxc);
+    f.seq_id = 16'(seq);
+    f.msg_len = msg_len;
+    f.seed = seed;
+    f.vlan = vlan;
+    return f;
+  endfunction
+
+  function automatic eth_frame unknown_frame(int eaxc);
+    eth_frame f = iq_frame(eaxc, 0, 1, 32'h5A5A_0001);
+    f.tag = "unknown";
+    return f;
+  endfunction
+
+  // delay message whose delay, as the bench estimates the stamp, is target ns
+  int dm_next_id;
+
+  task automatic send_dm(int port, longint target, longint comp_ns = 0, int comp_frac = 0,
+                         logic [7:0] action = 8'd0);
+    eth_frame f = new();
+    longint stamp;
+    longint sender;
+    longint total;
+    f.msg_type = 8'd5;
+    f.meas_id = 8'(dm_next_id);
+    dm_next_id++;
+    f.action = action;
+    f.comp = (comp_ns <<< 16) + comp_frac;
+    dm_target[f.meas_id] = target;
+    eth_drain(port);
+    eth_edge(port);
+    stamp = time_ns_now() + longint'(ETH_NS * 2.0);
+    sender = (stamp - target - comp_ns) & 64'hFFFF_FFFF;
+    total = sender + 64'd300 * 64'h1_0000_0000;
+    f.ts_sec = 48'(total / 64'd1000000000);
+    f.ts_ns = 32'(total % 64'd1000000000);
+    tx_queue[port].push_back(f);
+    eth_drain(port);
+  endtask
+
+  // lane monitors
+  bit      mon_on;
+  bit      mon_opt7 [2];
+  bit      mon_synced [2];
+  int      mon_word [2];
+  longint  mon_frame [2];
+  longint  mon_frames [2];
+  longint  mon_last_cycle [2];
+  longint  mon_last_frame [2];
+  bit      mon_after_stop [2];
+  real     lenient_until [2];
+  bit      opt_pending [2][$];
+  bit      sync_expected;
+  longint  mon_mismatch [2];
+  longint  mon_words_checked [2];
+  bit      phase_on;
+  longint  phase_min [2];
+  longint  phase_max [2];
+  longint  phase_last [2];
+  bit      fig_on;
+  longint  fig_samples [2];
+  longint  fig_frames [2];
+  longint  restarts [2];
+  real     switch_frac_max;
+  bit      iq_check = 1;
+
+  typedef struct {
+    longint cycle;
+    longint frame;
+    int     prev_words;
+    bit     after_stop;
+  } bf_log_t;
+  bf_log_t bf_log [2][$];
+
+  function automatic bit lenient(int lane);
+    return $realtime < lenient_until[lane];
+  endfunction
+
+  function automatic void lane_stop(int lane, string why);
+    if (opt_pending[lane].size() != 0) begin
+      mon_opt7[lane] = opt_pending[lane].pop_front();
+      model.set_option(mon_opt7[lane]);
+    end else if (!lenient(lane)) begin
+      fail($sformatf("lane %0d stopped after frame %0d: %s", lane, mon_frame[lane], why));
+    end
+    mon_synced[lane] = 0;
+    mon_after_stop[lane] = 1;
+  endfunction
+
+  int    frame_bad [2];
+  int    frame_committed [2];
+  string frame_first [2];
+
+  function automatic void frame_report(int lane);
+    if (frame_bad[lane] != 0)
+      fail_sample($sformatf("lane %0d frame %0d: %0d samples differ, first %s", lane, mon_frame[lane],
+                            frame_bad[lane], frame_first[lane]));
+    frame_bad[lane] = 0;
+  endfunction
+
+  function automatic void lane_frame_start(int lane, logic [63:0] data, logic [7:0] ctrl);
+    longint f;
+    longint guess;
+    longint phase;
+    real    elapsed;
+    real    frac;
+    bf_log_t entry;
+    if (data[63:56] !== 8'hBC || data[27:0] !== 28'h0 || ctrl !== 8'h80)
+      fail($sformatf("lane %0d word 0 is %016h ctrl %02h", lane, data, ctrl));
+    guess = mon_synced[lane] ? mon_frame[lane] + 1 : longint'(bf_now());
+    f = frame_unwrap(frame_index(int'(data[39:28]), int'(data[47:40]), int'(data[55:48])), guess);
+    if (data[47:40] >= 8'd150) fail($sformatf("lane %0d hyperframe %0d", lane, data[47:40]));
+    entry.cycle = core_cycles;
+    entry.frame = f;
+    entry.prev_words = mon_synced[lane] ? mon_word[lane] : -1;
+    entry.after_stop = !mon_synced[lane];
+    if (bf_log[lane].size() < 4000) bf_log[lane].push_back(entry);
+    if (mon_synced[lane]) begin
+      if (mon_word[lane] != lane_words(mon_opt7[lane]) && !lenient(lane) && !sync_expected)
+        fail($sformatf("lane %0d frame %0d has %0d words", lane, mon_frame[lane], mon_word[lane]));
+      if (f != mon_frame[lane] + 1 && !lenient(lane) && !sync_expected)
+        fail($sformatf("lane %0d frame %0d follows frame %0d", lane, f, mon_frame[lane]));
+      if (mon_word[lane] == lane_words(mon_opt7[lane])) mon_frames[lane]++;
+      if (fig_on && mon_word[lane] == lane_words(mon_opt7[lane])) begin
+        fig_frames[lane]++;
+        fig_samples[lane] += frame_committed[lane];
+      end
+    end else if (mon_after_stop[lane]) begin
+      restarts[lane]++;
+      elapsed = real'(core_cycles - mon_last_cycle[lane]) / real'(CORE_PER_BF);
+      frac = elapsed - real'(f - mon_last_frame[lane]);
+      if (frac < 0) frac = -frac;
+      if (frac > switch_frac_max) switch_frac_max = frac;
+      if (frac > 0.35 && !lenient(lane))
+        fail($sformatf("lane %0d restarts at frame %0d, %0.2f frames from the timer", lane, f, frac));
+    end
+    phase = core_cycles - longint'(CORE_PER_BF) * f;
+    phase_last[lane] = phase;
+    if (phase_on) begin
+      if (phase < phase_min[lane]) phase_min[lane] = phase;
+      if (phase > phase_max[lane]) phase_max[lane] = phase;
+    end
+    mon_synced[lane] = 1;
+    mon_after_stop[lane] = 0;
+    frame_committed[lane] = 0;
+    mon_word[lane] = 1;
+    mon_frame[lane] = f;
+    mon_last_cycle[lane] = core_cycles;
+    mon_last_frame[lane] = f;
+    if (lane == 0 || !mon_synced[0]) begin
+      anchor_frame = real'(f) + (mon_opt7[lane] ? 0.22 : 0.1);
+      anchor_cycle = core_cycles;
+    end
+  endfunction
+
+  function automatic void lane_word(int lane, logic [63:0] data, logic [7:0] ctrl, logic bf_start);
+    int k;
+    logic [31:0] expected [2];
+    bit dont_care [2];
+    bit from_message [2];
+    real t;
+    if (!mon_on) return;
+    if ($isunknown({data, ctrl, bf_start})) begin
+      if (!lenient(lane)) fail($sformatf("lane %0d output is unknown", lane));
+      return;
+    end
+    if (bf_start) begin
+      frame_report(lane);
+      lane_frame_start(lane, data, ctrl);
+      return;
+    end
+    if (!mon_synced[lane]) begin
+      if ((data != 0 || ctrl != 0) && !lenient(lane))
+        fail($sformatf("lane %0d sends %016h ctrl %02h outside a frame", lane, data, ctrl));
+      return;
+    end
+    if (mon_word[lane] >= lane_words(mon_opt7[lane])) begin
+      if (data != 0 || ctrl != 0) begin
+        if (!lenient(lane)) fail($sformatf("lane %0d word %0d of frame %0d is %016h ctrl %02h without bf_start",
+                                           lane, mon_word[lane], mon_frame[lane], data, ctrl));
+        mon_synced[lane] = 0;
+        mon_after_stop[lane] = 1;
+      end else begin
+        mon_frames[lane]++;
+        if (fig_on) begin
+          fig_frames[lane]++;
+          fig_samples[lane] += frame_committed[lane];
+        end
+        mon_word[lane] = 0;
+        frame_report(lane);
+        lane_stop(lane, "no word 0 after a full frame");
+      end
+      return;
+    end
+    if (ctrl != 0 && !lenient(lane))
+      fail($sformatf("lane %0d word %0d of frame %0d has ctrl %02h", lane, mon_word[lane], mon_frame[lane], ctrl));
+    if (mon_word[lane] < lane_first_iq(mon_opt7[lane])) begin
+      if (data != 0 && !lenient(lane))
+        fail($sformatf("lane %0d control word %0d of frame %0d is %016h", lane, mon_word[lane], mon_frame[lane], data));
+    end else if (iq_check && !lenient(lane)) begin
+      k = mon_word[lane] - lane_first_iq(mon_opt7[lane]);
+      t = bf_now();
+      for (int i = 0; i < 2; i++)
+        model.expect_sample(lane, mon_frame[lane], 2 * k + i, t, expected[i], dont_care[i], from_message[i]);
+      mon_words_checked[lane]++;
+      for (int i = 0; i < 2; i++) begin
+        if (dont_care[i]) continue;
+        if ((i == 0 ? data[63:32] : data[31:0]) !== expected[i]) begin
+          mon_mismatch[lane]++;
+          if (frame_bad[lane] == 0)
+            frame_first[lane] = $sformatf("sample %0d is %08h, model %08h (%s, %s)", 2 * k + i,
+                                          i == 0 ? data[63:32] : data[31:0], expected[i], model.describe(lane, mon_frame[lane], 2 * k + i),
+                                          model.locate(lane, mon_frame[lane], 2 * k + i, i == 0 ? data[63:32] : data[31:0]));
+          frame_bad[lane]++;
+        end else if (from_message[i]) begin
+          frame_committed[lane]++;
+        end
+      end
+    end
+    mon_word[lane]++;
+  endfunction
+
+  always @(negedge cpri_clk_10) begin
+    if (!mon_opt7[0]) lane_word(0, cpri_data[0], cpri_ctrl[0], cpri_bf_start[0]);
+    if (!mon_opt7[1]) lane_word(1, cpri_data[1], cpri_ctrl[1], cpri_bf_start[1]);
+  end
+
+  always @(negedge cpri_clk_7) begin
+    if (mon_opt7[0]) lane_word(0, cpri_data[0], cpri_ctrl[0], cpri_bf_start[0]);
+    if (mon_opt7[1]) lane_word(1, cpri_data[1], cpri_ctrl[1], cpri_bf_start[1]);
+  end
+
+  task automatic wait_lane_frames(int lane, int count, real timeout_ns);
+    longint start = mon_frames[lane];
+    real limit = $realtime + timeout_ns;
+    while (mon_frames[lane] < start + count && $realtime < limit) #(BF_NS / 4.0);
+    if (mon_frames[lane] < start + count)
+      fail($sformatf("lane %0d sent %0d of %0d frames in %0.0f ns", lane, mon_frames[lane] - start, count, timeout_ns));
+  endtask
+
+  // resets
+  task automatic hold_reset(string which, real length);
+    say($sformatf("reset %s for %0.0f ns", which, length));
+    set_reset(which, 0);
+    #(length);
+    set_reset(which, 1);
+  endtask
+
+  function automatic void set_reset(string which, bit level);
+    real release_at;
+    release_at = level ? $realtime + 800.0 : 1.0e18;
+    case (which)
+      "core": begin
+        rst_core_n = level;
+        lenient_until[0] = release_at;
+        lenient_until[1] = release_at;
+        if (!level) begin
+          model.core_reset(bf_now());
+          servo_on = 0;
+        end else begin
+          timer_zero_cycle = core_cycles + 2;
+          anchor_frame = 0.0;
+          anchor_cycle = core_cycles + 2;
+          opt_pending[0].delete();
+          opt_pending[1].delete();
+          mon_opt7[0] = 0;
+          mon_opt7[1] = 0;
+          model.set_option(0);
+        end
+      end
+      "eth0": rst_eth_n[0] = level;
+      "eth1": rst_eth_n[1] = level;
+      "lane0": begin
+        rst_lane_n[0] = level;
+        lenient_until[0] = release_at;
+      end
+      "lane1": begin
+        rst_lane_n[1] = level;
+        lenient_until[1] = release_at;
+      end
+      "cfg": rst_cfg_n = level;
+      default: fail({"no reset named ", which});
+    endcase
+  endfunction
+
+  // context set-up
+  class stream;
+    ctx_session session;
+    int  port;
+    int  count;
+    int  next;
+    real lead;
+    bit  vlan;
+    bit  gaps;
+    bit  stop;
+    bit  done;
+    int  skip [int];
+    int  early [int];
+    eth_frame inject [int];
+  endclass
+
+  stream streams [$];
+  int    region_next;
+
+  // context set-up in two passes, so that the air time can be chosen late
+  task automatic ctx_prepare(int ctx, int base, int msg_len, int slots, int start_seq, int position, int length);
+    wr(ctx_reg(ctx, C_CONTROL), 32'h0);
+    wr(ctx_reg(ctx, C_REGION), {2'b00, 6'(slots), 1'b0, 7'(msg_len), 5'b0, 11'(base)});
+    wr(ctx_reg(ctx, C_START), 32'(start_seq & 16'hFFFF));
+    wr(ctx_reg(ctx, C_CONTAINER), {8'h0, 8'(length), 8'h0, 8'(position)});
+  endtask
+
+  task automatic ctx_arm(int ctx, int lane, int eaxc, int base, int msg_len, int slots, int start_seq,
+                         longint air, int position, int length, output ctx_session session);
+    real t;
+    wr(ctx_reg(ctx, C_AIR_TIME), {4'h0, frame_fields(air)});
+    t = bf_now();
+    if (real'(air) < t + 2.5) fail($sformatf("context %0d air time %0d is too close to its enable at %0.1f", ctx, air, t));
+    wr(ctx_reg(ctx, C_CONTROL), {16'(eaxc), 14'h0, 1'(lane), 1'b1});
+    session = model.enable(ctx, lane, eaxc, base, msg_len, slots, start_seq, air, position, length,
+                           mon_opt7[lane], bf_now());
+  endtask
+
+  task automatic ctx_setup(int ctx, int lane, int eaxc, int base, int msg_len, int slots, int start_seq,
+                           longint air, int position, int length, output ctx_session session);
+    ctx_prepare(ctx, base, msg_len, slots, start_seq, position, length);
+    ctx_arm(ctx, lane, eaxc, base, msg_len, slots, start_seq, air, position, length, session);
+  endtask
+
+  task automatic ctx_disable(int ctx);
+    real t0;
+    // tell the model first, because the lanes show the disable before the write completes
+    t0 = bf_now() + 0.18;
+    model.disable_ctx(ctx, t0);
+    wr(ctx_reg(ctx, C_CONTROL), 32'h0);
+    say($sformatf("context %0d disabled at frame %0.2f", ctx, t0));
+  endtask
+
+  // message stream of one context
+  function automatic stream new_stream(ctx_session session, int port, int count, real lead);
+    stream st = new();
+    st.session = session;
+    st.port = port;
+    st.count = count;
+    st.lead = lead;
+    streams.push_back(st);
+    return st;
+  endfunction
+
+  function automatic eth_frame stream_frame(stream st, int index, int variant = 0);
+    eth_frame f;
+    f = iq_frame(st.session.eaxc, st.session.start_seq + index, st.session.msg_len,
+                 msg_seed(st.session.uid, index, variant), st.vlan);
+    f.gaps = st.gaps;
+    return f;
+  endfunction
+
+  function automatic real due_bf(stream st, int index);
+    return real'(st.session.air) + real'(index * st.session.per_msg) / real'(st.session.length) - st.lead;
+  endfunction
+
+  task automatic stream_run(stream st);
+    int index;
+    while (!st.stop && st.next < st.count) begin
+      index = st.next;
+      wait_bf(due_bf(st, index));
+      if (st.stop) break;
+      if (st.inject.exists(index)) tx_queue[st.port].push_back(st.inject[index]);
+      if (st.early.exists(index)) tx_queue[st.port].push_back(stream_frame(st, st.early[index]));
+      if (!st.skip.exists(index)) tx_queue[st.port].push_back(stream_frame(st, index));
+      st.next++;
+    end
+    st.done = 1;
+  endtask
+
+  task automatic start_streams();
+    foreach (streams[i]) begin
+      automatic stream st = streams[i];
+      if (!st.done && st.next == 0) fork stream_run(st); join_none
+    end
+  endtask
+
+  task automatic wait_streams();
+    foreach (streams[i]) while (!streams[i].done) #(BF_NS);
+    eth_drain(0);
+    eth_drain(1);
+  endtask
+
+  // time at which no read decision of the session lies within the next span frames
+  function automatic bit session_quiet(ctx_session s, real t, real span);
+    window_t win;
+    if (t < real'(s.air) + 1.0 && t + span > real'(s.air) - 1.5) return 0;
+    for (int i = s.decided; i < s.decided + 3; i++) begin
+      win = s.first_read(i);
+      if (win.lo < t + span + 0.2 && win.hi > t - 0.2) return 0;
+    end
+    for (int i = s.released; i < s.released + 3; i++) begin
+      win = s.last_read(i);
+      if (win.lo < t + span + 0.2 && win.hi > t - 0.2) return 0;
+    end
+    return 1;
+  endfunction
+
+  // disable a context where its counters are settled
+  task automatic ctx_disable_quiet(int ctx);
+    ctx_session s = model.current[ctx];
+    real limit = bf_now() + 6.0;
+    model.advance(bf_now());
+    while (!session_quiet(s, bf_now(), 0.8) && bf_now() < limit) begin
+      #(BF_NS / 8.0);
+      s.advance(bf_now());
+    end
+    ctx_disable(ctx);
+  endtask
+
+  // counters of a context against the model
+  task automatic check_ctx_counters(int ctx);
+    ctx_session s = model.current[ctx];
+    logic [31:0] v;
+    s.advance(bf_now());
+    rd(ctx_reg(ctx, C_MESSAGES), v);
+    check_count($sformatf("context %0d CNT_MESSAGES", ctx), v, s.messages);
+    rd(ctx_reg(ctx, C_SEQ_ERRORS), v);
+    check_count($sformatf("context %0d CNT_SEQ_ERRORS", ctx), v, s.seq_errors);
+    rd(ctx_reg(ctx, C_OVERRUNS), v);
+    check_count($sformatf("context %0d CNT_OVERRUNS", ctx), v, s.overruns);
+    rd(ctx_reg(ctx, C_UNDERRUNS), v);
+    if (v < s.underruns || v > s.underruns + s.underruns_open())
+      fail($sformatf("context %0d CNT_UNDERRUNS is %0d, model %0d to %0d", ctx, v, s.underruns, s.underruns + s.underruns_open()));
+    if (s.ambiguous != 0) begin
+      fail($sformatf("context %0d: %0d model outcomes were too close to call", ctx, s.ambiguous));
+      foreach (s.notes[i]) say({"  ", s.notes[i]});
+    end
+  endtask
+
+  task automatic clear_ctx_counters(int ctx);
+    wr(ctx_reg(ctx, C_MESSAGES), 0);
+    wr(ctx_reg(ctx, C_SEQ_ERRORS), 0);
+    wr(ctx_reg(ctx, C_OVERRUNS), 0);
+    wr(ctx_reg(ctx, C_UNDERRUNS), 0);
+  endtask
+
+  task automatic check_port_counters(int port, int frames_slack = 0, int frames_lag = 0);
+    logic [31:0] v;
+    rd(port_reg(port, R_RX_FRAMES), v);
+    if (v + frames_lag < model.rx_frames[port] || v > model.rx_frames[port] + frames_slack)
+      fail($sformatf("port %0d RX_FRAMES is %0d, model %0d", port, v, model.rx_frames[port]));
+    rd(port_reg(port, R_RX_BAD), v);
+    check_count($sformatf("port %0d RX_BAD", port), v, model.rx_bad[port]);
+    rd(port_reg(port, R_RX_DROPPED), v);
+    check_count($sformatf("port %0d RX_DROPPED", port), v, model.rx_dropped[port]);
+    rd(port_reg(port, R_RX_OVERFLOW), v);
+    check_count($sformatf("port %0d RX_OVERFLOW", port), v, model.rx_overflow[port]);
+    rd(port_reg(port, R_RX_UNKNOWN), v);
+    check_count($sformatf("port %0d RX_UNKNOWN", port), v, model.rx_unknown[port]);
+  endtask
+
+  task automatic clear_port_counters(int port);
+    wr(port_reg(port, R_RX_FRAMES), 0);
+    wr(port_reg(port, R_RX_BAD), 0);
+    wr(port_reg(port, R_RX_DROPPED), 0);
+    wr(port_reg(port, R_RX_OVERFLOW), 0);
+    wr(port_reg(port, R_RX_UNKNOWN), 0);
+    model.rx_frames[port] = 0;
+    model.rx_bad[port] = 0;
+    model.rx_dropped[port] = 0;
+    model.rx_overflow[port] = 0;
+    model.rx_unknown[port] = 0;
+  endtask
+
+  // CTX_STATE against the model
+  task automatic check_ctx_state(int ctx);
+    ctx_session s = model.current[ctx];
+    logic [31:0] v;
+    real t0;
+    int phase;
+    int reference;
+    t0 = bf_now();
+    rd(ctx_reg(ctx, C_STATE), v);
+    phase = s.phase_at((t0 + bf_now()) / 2.0);
+    reference = s.reference_at((t0 + bf_now()) / 2.0);
+    if (phase >= 0 && int'(v[25:24]) != phase)
+      fail($sformatf("context %0d CTX_STATE phase %0d, model %0d", ctx, v[25:24], phase));
+    if (phase == 3 && reference >= 0) begin
+      if (int'(v[15:0]) != reference)
+        fail($sformatf("context %0d reference sequence ID %0d, model %0d", ctx, v[15:0], reference));
+      if (int'(v[20:16]) != ((reference - s.start_seq) & 16'hFFFF) % s.slots)
+        fail($sformatf("context %0d reference slot %0d, model %0d", ctx, v[20:16], ((reference - s.start_seq) & 16'hFFFF) % s.slots));
+    end
+  endtask
+
+  // option switch through CONTROL
+  bit     opt_requested;
+  logic [31:0] control_bits;
+
+  task automatic write_control(logic [31:0] value);
+    if (value[CTL_OPTION] != opt_requested) begin
+      opt_pending[0].push_back(value[CTL_OPTION]);
+      opt_pending[1].push_back(value[CTL_OPTION]);
+      opt_requested = value[CTL_OPTION];
+    end
+    control_bits = value & 32'h0000_0301;
+    servo_on = value[CTL_SERVO_ENABLE];
+    model.servo.enabled = servo_on;
+    wr(R_CONTROL, value);
+  endtask
+
+  task automatic wait_switch_done(real timeout_ns, output real took);
+    logic [31:0] v;
+    real start = $realtime;
+    do begin
+      rd(R_STATUS, v);
+    end while (v[ST_SWITCH_BUSY] && $realtime < start + timeout_ns);
+    took = $realtime - start;
+    if (v[ST_SWITCH_BUSY]) fail($sformatf("STATUS.SWITCH_BUSY still 1 after %0.0f ns", timeout_ns));
+  endtask
+
+  // bring the block up from reset at option 10
+  task automatic bring_up();
+    logic [31:0] v;
+    real took;
+    mon_on = 1;
+    for (int l = 0; l < 2; l++) begin
+      lenient_until[l] = 1.0e18;
+      eth_idle(l);
+    end
+    #(150.0);
+    set_reset("core", 1);
+    #(7.3);
+    set_reset("eth0", 1);
+    #(5.1);
+    set_reset("eth1", 1);
+    #(4.9);
+    set_reset("lane0", 1);
+    #(6.2);
+    set_reset("lane1", 1);
+    #(3.7);
+    set_reset("cfg", 1);
+    rd(R_ID, v);
+    if (v[31:8] !== 24'h4957_01) fail($sformatf("ID reads %08h", v));
+    contexts = int'(v[7:0]);
+    if (contexts < 8 || contexts > 24) fail($sformatf("ID gives %0d contexts", contexts));
+    model.contexts = contexts;
+    say($sformatf("ID %08h, %0d contexts", v, contexts));
+    wait_switch_done(3000.0, took);
+    wait_lane_frames(0, 2, 3000.0);
+    wait_lane_frames(1, 2, 3000.0);
+    rd(R_STATUS, v);
+    check(v[ST_LANE0_RUNNING] && v[ST_LANE1_RUNNING], $sformatf("STATUS %08h after start-up, lanes not running", v));
+    check(!v[ST_OPTION_ACTIVE], $sformatf("STATUS %08h after start-up, not option 10", v));
+    say($sformatf("lanes running, frame %0.1f", bf_now()));
+  endtask
+
+  task automatic go_option7();
+    real took;
+    write_control(control_bits | 32'h1);
+    wait_switch_done(5000.0, took);
+    wait_lane_frames(0, 2, 3000.0);
+    wait_lane_frames(1, 2, 3000.0);
+    say($sformatf("option 7 in force after %0.0f ns", took));
+  endtask
+
+  // load plan: lane L takes its contexts from port L
+  typedef struct {
+    int ctx;
+    int lane;
+    int position;
+    int length;
+    int msg_len;
+    int slots;
+    int start_seq;
+    real lead;
+  } plan_t;
+
+  plan_t plan [$];
+
+  function automatic void plan_add(int ctx, int lane, int position, int length, int msg_len, int slots,
+                                   int start_seq, real lead);
+    plan_t p;
+    p.ctx = ctx;
+    p.lane = lane;
+    p.position = position;
+    p.length = length;
+    p.msg_len = msg_len;
+    p.slots = slots;
+    p.start_seq = start_seq;
+    p.lead = lead;
+    plan.push_back(p);
+  endfunction
+
+  // enable every planned context with one air time, and create its stream
+  task automatic plan_start(int frames, real air_gap = 2.0);
+    longint air;
+    real max_lead = 0;
+    real t0;
+    real per_write;
+    int base [$];
+    ctx_session s;
+    stream st;
+    foreach (plan[i]) if (plan[i].lead > max_lead) max_lead = plan[i].lead;
+    t0 = bf_now();
+    foreach (plan[i]) begin
+      base.push_back(region_next);
+      ctx_prepare(plan[i].ctx, region_next, plan[i].msg_len, plan[i].slots, plan[i].start_seq,
+                  plan[i].position, plan[i].length);
+      region_next = (region_next + plan[i].msg_len * plan[i].slots) % POOL_WORDS;
+    end
+    per_write = (bf_now() - t0) / real'(4 * plan.size());
+    air = longint'(bf_now() + per_write * real'(2 * plan.size()) + max_lead + air_gap + 1.5);
+    foreach (plan[i]) begin
+      ctx_arm(plan[i].ctx, plan[i].lane, 16'h1000 + 16'h0111 * plan[i].ctx, base[i], plan[i].msg_len,
+              plan[i].slots, plan[i].start_seq, air, plan[i].position, plan[i].length, s);
+      st = new_stream(s, plan[i].lane, (frames * plan[i].length + s.per_msg - 1) / s.per_msg, plan[i].lead);
+      st.vlan = plan[i].lane;
+    end
+    if (bf_now() > real'(air) - max_lead - 0.5) fail($sformatf("set-up ran into the first messages, frame %0.1f", bf_now()));
+    say($sformatf("%0d contexts enabled, air time frame %0d, %0.2f frames a write", plan.size(), air, per_write));
+  endtask
+
+  function automatic stream find_stream(int ctx);
+    for (int i = streams.size() - 1; i >= 0; i--) if (streams[i].session.ctx == ctx) return streams[i];
+    return null;
+  endfunction
+
+  // end of a traffic phase: settle, disable each context quietly, check counters
+  task automatic plan_finish(bit check_state = 1);
+    wait_streams();
+    #(BF_NS * 2.0);
+    foreach (plan[i]) begin
+      if (check_state) check_ctx_state(plan[i].ctx);
+      ctx_disable_quiet(plan[i].ctx);
+    end
+    foreach (plan[i]) check_ctx_counters(plan[i].ctx);
+    check_port_counters(0);
+    check_port_counters(1);
+    plan.delete();
+  endtask
+
+  // full-load workload of four containers a lane
+  task automatic workload(bit opt7, int frames);
+    int per_lane = opt7 ? 60 : 180;
+    int length = per_lane / 4;
+    int msg_len = length;
+    real words;
+    if (opt7) go_option7();
+    for (int l = 0; l < 2; l++)
+      for (int c = 0; c < 4; c++)
+        plan_add(4 * l + c, l, c * length, length, msg_len, 5, (c == 3) ? 65500 - 7 * l : 100 * (4 * l + c), 6.0 + c);
+    plan_start(frames + 12);
+    start_streams();
+    wait_bf(real'(plan[0].start_seq >= 0 ? model.current[0].air : 0) + 2.0);
+    fig_on = 1;
+    for (int l = 0; l < 2; l++) begin
+      fig_samples[l] = 0;
+      fig_frames[l] = 0;
+    end
+    say($sformatf("measuring %0d frames", frames));
+    wait_bf(real'(model.current[0].air) + 2.0 + real'(frames));
+    fig_on = 0;
+    words = 0;
+    for (int l = 0; l < 2; l++)
+      if (fig_frames[l] != 0) words += real'(fig_samples[l]) / 4.0 / real'(fig_frames[l]);
+    say($sformatf("lane frames measured %0d and %0d, words checked %0d and %0d",
+                  fig_frames[0], fig_frames[1], mon_words_checked[0], mon_words_checked[1]));
+    if (!opt7) $display("FIGURE iq_words_per_frame %0.2f", words);
+    else say($sformatf("iq words per frame %0.2f", words));
+    check(words >= (opt7 ? 29.99 : 89.99), $sformatf("%0.2f IQ words per frame from committed messages", words));
+    for (int c = 0; c < 8; c++) check_ctx_state(c);
+    plan_finish(0);
+  endtask
+
+  // option switch under traffic
+  task automatic test_option_switch();
+    real took;
+    logic [31:0] v;
+    for (int l = 0; l < 2; l++) begin
+      plan_add(2 * l, l, 0, 30, 30, 6, 7 + 40 * l, 8.0);
+      plan_add(2 * l + 1, l, 30, 30, 15, 8, 3000 + 40 * l, 9.0);
+    end
+    plan_start(130);
+    start_streams();
+    wait_bf(real'(model.current[0].air) + 6.0);
+    for (int round = 0; round < 3; round++) begin
+      bit target = (round == 1) ? 0 : 1;
+      say($sformatf("switch to option %0d", target ? 7 : 10));
+      restarts[0] = 0;
+      restarts[1] = 0;
+      write_control(target ? 32'h1 : 32'h0);
+      rd(R_STATUS, v);
+      check(v[ST_SWITCH_BUSY] == 1, $sformatf("STATUS %08h right after the option write, SWITCH_BUSY not set", v));
+      check(v[ST_OPTION_ACTIVE] == !target, $sformatf("STATUS %08h during the switch, OPTION_ACTIVE already moved", v));
+      if (round == 2) begin
+        say("write option 10 during the switch, taken when it ends");
+        write_control(32'h0);
+        rd(R_CONTROL, v);
+        check(v[0] == 0, $sformatf("CONTROL %08h after the second option write", v));
+        target = 0;
+        wait_switch_done(6000.0, took);
+        rd(R_STATUS, v);
+        if (v[ST_SWITCH_BUSY] == 0 && v[ST_OPTION_ACTIVE] == 1) begin
+          say("first switch ended, the pending write follows");
+        end
+        #(BF_NS * 2);
+      end
+      wait_switch_done(6000.0, took);
+      rd(R_STATUS, v);
+      check(v[ST_OPTION_ACTIVE] == target, $sformatf("STATUS %08h after the switch to option %0d", v, target ? 7 : 10));
+      check(v[ST_SWITCH_BUSY] == 0, $sformatf("STATUS %08h after the switch", v));
+      say($sformatf("switch done in %0.0f ns", took));
+      wait_lane_frames(0, 6, 4000.0);
+      wait_lane_frames(1, 6, 4000.0);
+      check(restarts[0] == (round == 2 ? 2 : 1) && restarts[1] == restarts[0],
+            $sformatf("lanes restarted %0d and %0d times", restarts[0], restarts[1]));
+      check(opt_pending[0].size() == 0 && opt_pending[1].size() == 0, "a lane did not follow the option switch");
+      check(mon_frame[0] == mon_frame[1] || mon_frame[0] == mon_frame[1] + 1 || mon_frame[0] + 1 == mon_frame[1],
+            $sformatf("lanes at frames %0d and %0d after the switch", mon_frame[0], mon_frame[1]));
+      #(BF_NS * 10);
+    end
+    say($sformatf("worst restart offset from the timer %0.2f frames", switch_frac_max));
+    plan_finish();
+  endtask
+
+  bit streaming;
+
+  // register port
+  task automatic test_regs();
+    logic [31:0] v;
+    logic [31:0] v2;
+    logic [31:0] pattern;
+    logic [31:0] mask;
+    logic [11:0] a;
+    logic [11:0] addrs [$];
+    logic [11:0] bad [$];
+    bit err, lost;
+    reg_kind_e kind;
+    int checked;
+    mon_on = 0;
+    for (int g = 0; g < 'h100; g += 4) addrs.push_back(12'(g));
+    for (int c = 0; c <= contexts && c < 40; c++)
+      for (int o = 0; o < 'h40; o += 4) addrs.push_back(ctx_reg(c, 12'(o)));
+
+    say("reset values of every address");
+    checked = 0;
+    foreach (addrs[i]) begin
+      a = addrs[i];
+      kind = reg_kind(a, contexts);
+      csr_raw(0, a, 0, v, err, lost);
+      if (kind == REG_NONE) begin
+        check(err && v == 0, $sformatf("read of unmapped 0x%03h gives err %0d data %08h", a, err, v));
+      end else begin
+        check(!err, $sformatf("read of 0x%03h answered with csr_err", a));
+        if (a == R_STATUS) check((v & ~32'h0000_000C) == 0, $sformatf("STATUS %08h after reset", v));
+        else if (!reg_live(a) || a >= 12'h400)
+          check(v == reg_reset(a, contexts), $sformatf("0x%03h reads %08h after reset, expected %08h", a, v, reg_reset(a, contexts)));
+        checked++;
+      end
+    end
+    say($sformatf("%0d registers read", checked));
+
+    say("read-write fields");
+    foreach (addrs[i]) begin
+      a = addrs[i];
+      if (reg_kind(a, contexts) != REG_RW || a == R_CONTROL || a == R_INC_NOMINAL) continue;
+      mask = reg_rw_mask(a);
+      if (a >= 12'h400 && (a & 12'h03F) == C_CONTROL) mask = 32'hFFFF_0002;
+      wr(a, 32'hFFFF_FFFF & (a >= 12'h400 && (a & 12'h03F) == C_CONTROL ? 32'hFFFF_FFFE : 32'hFFFF_FFFF));
+      rd(a, v);
+      check(v == mask, $sformatf("0x%03h reads %08h after writing ones, expected %08h", a, v, mask));
+      pattern = $urandom();
+      if (a >= 12'h400 && (a & 12'h03F) == C_CONTROL) pattern[0] = 0;
+      wr(a, pattern);
+      rd(a, v);
+      check(v == (pattern & mask), $sformatf("0x%03h reads %08h after writing %08h", a, v, pattern));
+      wr(a, 32'h0);
+      rd(a, v);
+      check(v == 0, $sformatf("0x%03h reads %08h after writing zero", a, v));
+      wr(a, reg_reset(a, contexts));
+    end
+    wr(R_CONTROL, 32'h0000_0300);
+    rd(R_CONTROL, v);
+    check(v == 32'h0000_0300, $sformatf("CONTROL reads %08h after enabling servo and PLL loop", v));
+    wr(R_CONTROL, 32'h0);
+    rd(R_CONTROL, v);
+    check(v == 32'h0, $sformatf("CONTROL reads %08h after writing zero", v));
+    wr(R_INC_NOMINAL, 32'hE77B_4260);
+    rd(R_INC_NOMINAL, v);
+    check(v == 32'hE77B_4260, $sformatf("INC_NOMINAL reads %08h", v));
+    wr(R_INC_NOMINAL, 32'hE77B_425F);
+
+    say("CONTROL.SYNC_ARM is set by a one and reads the arm state");
+    wr(R_CONTROL, 32'h0001_0000);
+    rd(R_CONTROL, v);
+    check(v[CTL_SYNC_ARM] == 1, $sformatf("CONTROL %08h after arming", v));
+    wr(R_CONTROL, 32'h0);
+    rd(R_CONTROL, v);
+    check(v[CTL_SYNC_ARM] == 1, $sformatf("CONTROL %08h after writing zero to an armed SYNC_ARM", v));
+
+    say("option write and STATUS");
+    wr(R_CONTROL, 32'h1);
+    rd(R_STATUS, v);
+    check(v[ST_SWITCH_BUSY] == 1, $sformatf("STATUS %08h right after the option write", v));
+    begin
+      real took;
+      wait_switch_done(5000.0, took);
+    end
+    rd(R_STATUS, v);
+    rd(R_CONTROL, v2);
+    check(v[ST_OPTION_ACTIVE] == 1 && v2[CTL_OPTION] == 1, $sformatf("STATUS %08h CONTROL %08h after the switch", v, v2));
+    wr(R_CONTROL, 32'h0);
+    begin
+      real took;
+      wait_switch_done(5000.0, took);
+    end
+
+    say("read-only registers refuse writes");
+    foreach (addrs[i]) begin
+      a = addrs[i];
+      if (reg_kind(a, contexts) != REG_RO) continue;
+      rd(a, v);
+      csr_raw(1, a, 32'hFFFF_FFFF, v2, err, lost);
+      check(err && v2 == 0, $sformatf("write to read-only 0x%03h gives err %0d data %08h", a, err, v2));
+      if (!reg_live(a)) begin
+        rd(a, v2);
+        check(v2 == v, $sformatf("read-only 0x%03h moved from %08h to %08h on a write", a, v, v2));
+      end
+    end
+
+    say("unmapped and misaligned addresses");
+    wr(R_SYNC_BFN, 32'h123);
+    bad = '{12'h001, 12'h002, 12'h003, 12'h00D, 12'h00E, 12'h00F, 12'h054, 12'h058, 12'h05C, 12'h074,
+            12'h078, 12'h07C, 12'h084, 12'h0FC, 12'h100, 12'h3FC, 12'h405, 12'h418, 12'h41C, 12'h430,
+            12'h43C, 12'h42F, 12'hFFC};
+    bad.push_back(ctx_reg(contexts, C_CONTROL));
+    bad.push_back(ctx_reg(contexts, C_MESSAGES));
+    foreach (bad[i]) begin
+      csr_raw(0, bad[i], 0, v, err, lost);
+      check(err && v == 0, $sformatf("read of 0x%03h gives err %0d data %08h", bad[i], err, v));
+      csr_raw(1, bad[i], 32'h0000_0FFF, v, err, lost);
+      check(err && v == 0, $sformatf("write to 0x%03h gives err %0d data %08h", bad[i], err, v));
+    end
+    rd(R_SYNC_BFN, v);
+    check(v == 32'h123, $sformatf("SYNC_BFN reads %08h after misaligned writes next to it", v));
+    rd(ctx_reg(0, C_CONTROL), v);
+    check(v == 0, $sformatf("CTX_CONTROL 0 reads %08h after misaligned writes next to it", v));
+
+    say("counters count, wrap-free, and clear on any write");
+    repeat (5) tx_queue[0].push_back(unknown_frame(16'h0F0F));
+    repeat (3) tx_queue[1].push_back(unknown_frame(16'h0F0E));
+    eth_drain(0);
+    eth_drain(1);
+    #(200.0);
+    check_port_counters(0);
+    check_port_counters(1);
+    csr_raw(1, port_reg(0, R_RX_UNKNOWN), 32'h1234_5678, v, err, lost);
+    check(!err, "write to a counter answered with csr_err");
+    model.rx_unknown[0] = 0;
+    check_port_counters(0);
+    check_port_counters(1);
+
+    say("counter clear while frames end, swept over a frame period");
+    begin
+      real t_req, t_ack;
+      int after_ack, after_req;
+      streaming = 1;
+      fork
+        while (streaming) begin
+          if (tx_queue[0].size() < 2) tx_queue[0].push_back(unknown_frame(16'h0F0D));
+          eth_edge(0);
+        end
+      join_none
+      for (int k = 0; k < 14; k++) begin
+        #(50.0 + 1.93 * k);
+        tx_eop_at[0].delete();
+        t_req = $realtime;
+        csr_raw(1, port_reg(0, R_RX_FRAMES), 0, v, err, lost);
+        t_ack = $realtime;
+        #(300.0);
+        rd(port_reg(0, R_RX_FRAMES), v);
+        after_ack = 0;
+        after_req = 0;
+        foreach (tx_eop_at[0][i]) begin
+          if (tx_eop_at[0][i] > t_ack && tx_eop_at[0][i] < $realtime - 140.0) after_ack++;
+          if (tx_eop_at[0][i] > t_req - 40.0 && tx_eop_at[0][i] < $realtime - 60.0) after_req++;
+        end
+        check(v >= after_ack && v <= after_req + 3,
+              $sformatf("RX_FRAMES %0d after a clear, %0d to %0d frames ended after it", v, after_ack, after_req + 3));
+      end
+      streaming = 0;
+      eth_drain(0);
+    end
+
+    say("back-to-back transfers");
+    begin
+      logic [31:0] values [$];
+      for (int c = 0; c < contexts; c++) begin
+        values.push_back($urandom() & 32'hFFFF);
+        wr(ctx_reg(c, C_START), values[c]);
+      end
+      for (int c = 0; c < contexts; c++) begin
+        rd(ctx_reg(c, C_START), v);
+        check(v == values[c], $sformatf("CTX_START %0d reads %08h, written %08h", c, v, values[c]));
+      end
+    end
+
+    say("requests while the core is in reset");
+    set_reset("core", 0);
+    #(20.0);
+    csr_raw(0, R_ID, 0, v, err, lost);
+    check(err && v == 0, $sformatf("read of ID in core reset gives err %0d data %08h", err, v));
+    csr_raw(1, R_SYNC_BFN, 32'h456, v, err, lost);
+    check(err && v == 0, $sformatf("write in core reset gives err %0d data %08h", err, v));
+    #(40.0);
+    set_reset("core", 1);
+    #(30.0);
+    rd(R_SYNC_BFN, v);
+    check(v == 0, $sformatf("SYNC_BFN reads %08h after the core reset", v));
+    rd(R_ID, v);
+    check(v == reg_reset(R_ID, contexts), $sformatf("ID reads %08h after the core reset", v));
+  endtask
+
+  // traffic of two containers a lane, for the tests that disturb it
+  task automatic light_plan(int frames, int first_seq = 0);
+    for (int l = 0; l < 2; l++) begin
+      plan_add(2 * l, l, 0, 60, 30, 6, first_seq + 1000 * l, 6.0 + l);
+      plan_add(2 * l + 1, l, 90, 40, 20, 6, first_seq + 1000 * l + 500, 6.5 + l);
+    end
+    plan_start(frames);
+    start_streams();
+  endtask
+
+  // errors
+  task automatic test_errors();
+    stream st [4];
+    eth_frame f;
+    int k;
+    int bad_before;
+    logic [31:0] v;
+    plan_add(0, 0, 0, 46, 92, 4, 200, 10.0);
+    plan_add(1, 0, 46, 40, 20, 6, 300, 6.0);
+    plan_add(2, 1, 0, 60, 30, 6, 400, 6.0);
+    plan_add(3, 1, 60, 60, 30, 6, 500, 6.5);
+    plan_start(80);
+    for (int c = 0; c < 4; c++) st[c] = find_stream(c);
+    st[0].vlan = 1;
+    st[3].count = 24;
+    start_streams();
+    wait_bf(real'(model.current[0].air) + 4.0);
+
+    say("case DR6 bad 1500-byte IQ frame ahead of its good copy");
+    k = st[0].next + 1;
+    f = stream_frame(st[0], k, 7);
+    f.err = 1;
+    f.seq_id = 16'(st[0].session.start_seq + k);
+    begin
+      byte unsigned bytes[$];
+      f.build(bytes);
+      say($sformatf("bad frame of %0d bytes for context 0 SEQ_ID %0d", bytes.size(), f.seq_id));
+    end
+    st[0].inject[k] = f;
+    wait_bf(due_bf(st[0], k + 1) + 0.5);
+    eth_drain(0);
+    #(300.0);
+    check_port_counters(0, 0, 2);
+    check_ctx_state(0);
+
+    say("case DR6 bad FCS with SEQ_ID pointing at a committed slot waiting to play");
+    k = st[1].next + 1;
+    f = stream_frame(st[1], k - 1, 9);
+    f.seq_id = 16'(st[1].session.start_seq + k - 1);
+    f.err = 1;
+    st[1].inject[k] = f;
+    wait_bf(due_bf(st[1], k) + 0.5);
+    eth_drain(0);
+    #(300.0);
+    check_port_counters(0, 0, 2);
+    check_ctx_state(1);
+
+    say("unknown eAxC");
+    tx_queue[1].push_back(unknown_frame(16'h0BAD));
+    eth_drain(1);
+    #(300.0);
+    check_port_counters(1, 0, 2);
+
+    say("wrong EtherType, plain and behind a VLAN tag");
+    f = iq_frame(16'h1000, 0, 1, 1);
+    f.ethertype = 16'h0800;
+    tx_queue[0].push_back(f);
+    f = iq_frame(16'h1000, 0, 1, 1, 1);
+    f.ethertype = 16'h88F7;
+    tx_queue[1].push_back(f);
+    eth_drain(0);
+    eth_drain(1);
+    #(300.0);
+    check_port_counters(0, 0, 2);
+    check_port_counters(1, 0, 2);
+
+    say("bad eCPRI revision, concatenation bit, message type 2");
+    f = iq_frame(st[2].session.eaxc, 0, 30, 1);
+    f.revision = 4'd2;
+    tx_queue[1].push_back(f);
+    f = iq_frame(st[2].session.eaxc, 0, 30, 1);
+    f.concat = 1;
+    tx_queue[1].push_back(f);
+    f = iq_frame(st[2].session.eaxc, 0, 30, 1);
+    f.msg_type = 8'd2;
+    tx_queue[1].push_back(f);
+    eth_drain(1);
+    #(300.0);
+    check_port_counters(1, 0, 2);
+
+    say("payload size not matching MSG_LEN");
+    f = iq_frame(st[2].session.eaxc, st[2].session.start_seq + st[2].next + 3, 29, 1);
+    tx_queue[1].push_back(f);
+    eth_drain(1);
+    #(300.0);
+    check_port_counters(1, 0, 2);
+    say("frame shorter than its payload size");
+    f = stream_frame(st[2], st[2].next + 3, 3);
+    f.cut = 64;
+    tx_queue[1].push_back(f);
+    eth_drain(1);
+    #(300.0);
+    check_port_counters(1, 0, 2);
+    say("delay message with a payload size of 12");
+    f = new();
+    f.msg_type = 8'd5;
+    f.payload_size = 12;
+    tx_queue[1].push_back(f);
+    eth_drain(1);
+    #(300.0);
+    check_port_counters(1, 0, 2);
+
+    say("underrun: context 2 misses a message");
+    k = st[2].next + 2;
+    st[2].skip[k] = 1;
+    wait_bf(real'(st[2].session.air) + real'((k + 1) * st[2].session.per_msg) / real'(st[2].session.length) + 1.0);
+    say($sformatf("context 2 underruns %0d, sequence errors %0d in the model", st[2].session.underruns, st[2].session.seq_errors));
+
+    say("overruns on context 3: duplicate, too far ahead, late");
+    while (!st[3].done) #(BF_NS);
+    k = st[3].count;
+    tx_queue[1].push_back(stream_frame(st[3], k - 1, 5));
+    tx_queue[1].push_back(stream_frame(st[3], k - 1 + st[3].session.slots + 2, 5));
+    wait_bf(real'(st[3].session.air) + real'(k * st[3].session.per_msg) / real'(st[3].session.length) + 0.8);
+    tx_queue[1].push_back(stream_frame(st[3], k, 5));
+    eth_drain(1);
+    wait_bf(bf_now() + 1.0);
+    say($sformatf("context 3 overruns %0d, underruns %0d in the model", st[3].session.overruns, st[3].session.underruns));
+    plan_finish();
+  endtask
+
+  // resets alone
+  logic [31:0] fork_rdata;
+  bit          fork_err;
+  bit          fork_lost;
+
+  task automatic eth_reset_mid_frame(int port);
+    string name = port ? "eth1" : "eth0";
+    eth_frame f;
+    tx_resend[port] = null;
+    while (!(tx_busy[port] && tx_queue[port].size() == 0)) eth_edge(port);
+    #(40.0 + 2.56 * $urandom_range(0, 8));
+    tx_hold[port] = 1;
+    say($sformatf("reset %s mid-frame", name));
+    set_reset(name, 0);
+    #(RESET_NS);
+    while (tx_busy[port]) eth_edge(port);
+    eth_edge(port);
+    set_reset(name, 1);
+    f = tx_resend[port];
+    if (f == null) begin
+      fail($sformatf("no frame was cut by the %s reset", name));
+      f = unknown_frame(16'h0F0C);
+    end
+    say("frame in the first cycle after the reset");
+    send_frame(port, f, 1);
+    tx_hold[port] = 0;
+  endtask
+
+  task automatic lane_reset_alone(int lane);
+    string name = lane ? "lane1" : "lane0";
+    longint phase_before;
+    longint restart_before;
+    longint other_frames;
+    longint release_cycle;
+    bf_log_t entry;
+    wait_bf(bf_now() + 0.37 + 0.1 * $urandom_range(0, 5));
+    phase_before = phase_last[lane];
+    restart_before = restarts[lane];
+    other_frames = mon_frames[1 - lane];
+    set_reset(name, 0);
+    #(RESET_NS);
+    set_reset(name, 1);
+    release_cycle = core_cycles;
+    wait_lane_frames(lane, 3, 3000.0);
+    check(restarts[lane] == restart_before + 1, $sformatf("%s restarted %0d times", name, restarts[lane] - restart_before));
+    foreach (bf_log[lane][i]) if (bf_log[lane][i].cycle > release_cycle && bf_log[lane][i].after_stop) entry = bf_log[lane][i];
+    check(entry.cycle - release_cycle < 2 * CORE_PER_BF + 100,
+          $sformatf("%s restarted %0d core cycles after its reset", name, entry.cycle - release_cycle));
+    check(phase_last[lane] - phase_before <= 4 && phase_before - phase_last[lane] <= 4,
+          $sformatf("%s frame start moved by %0d core cycles across its reset", name, phase_last[lane] - phase_before));
+    check(mon_frames[1 - lane] > other_frames + 2, "the other lane stalled");
+    say($sformatf("%s back, latency moved %0d core cycles", name, phase_last[lane] - phase_before));
+  endtask
+
+  task automatic test_resets_alone();
+    logic [31:0] v;
+    bit err, lost;
+    light_plan(150);
+    wait_bf(real'(model.current[0].air) + 3.0);
+
+    eth_reset_mid_frame(0);
+    wait_bf(bf_now() + 6.0);
+    eth_reset_mid_frame(1);
+    wait_bf(bf_now() + 6.0);
+
+    say("reset lane0");
+    lane_reset_alone(0);
+    say("reset lane1");
+    lane_reset_alone(1);
+
+    say("reset cfg in the middle of a write");
+    rd(R_SYNC_BFN, v);
+    fork
+      wr(R_SYNC_BFN, 32'h321);
+    join_none
+    @(posedge csr_req);
+    repeat (4) @(posedge cfg_clk);
+    #(1.3);
+    set_reset("cfg", 0);
+    #(RESET_NS / 2);
+    check(csr_ack !== 1'b1, "csr_ack high while the register port is in reset");
+    #(RESET_NS / 2);
+    @(negedge cfg_clk);
+    set_reset("cfg", 1);
+    csr_raw(0, R_SYNC_BFN, 0, v, err, lost, 1);
+    check(!err && !lost && (v == 32'h321 || v == 32'h0),
+          $sformatf("read in the first cycle after the cfg reset gives err %0d data %08h", err, v));
+    rd(R_ID, v);
+    check(v == reg_reset(R_ID, contexts), $sformatf("ID reads %08h after the cfg reset", v));
+    wait_bf(bf_now() + 4.0);
+
+    say("end the traffic before the core reset");
+    foreach (streams[i]) streams[i].stop = 1;
+    wait_streams();
+    plan_finish();
+
+    say("reset core with a long frame crossing it on port 0");
+    clear_port_counters(0);
+    clear_port_counters(1);
+    begin
+      eth_frame f = iq_frame(16'h0F01, 0, 92, 3);
+      tx_count_off[0] = 1;
+      tx_queue[0].push_back(f);
+      while (!tx_busy[0]) eth_edge(0);
+      #(30.0);
+      set_reset("core", 0);
+      #(RESET_NS);
+      tx_hold[1] = 1;
+      eth_drain(1);
+      eth_edge(1);
+      set_reset("core", 1);
+      fork
+        csr_raw(0, R_ID, 0, fork_rdata, fork_err, fork_lost, 1);
+      join_none
+      say("frame on port 1 and register read in the first cycle after the core reset");
+      send_frame(1, unknown_frame(16'h0F02), 1);
+      tx_hold[1] = 0;
+      eth_drain(0);
+      tx_count_off[0] = 0;
+      while (csr_busy) @(negedge cfg_clk);
+      check(!fork_err && fork_rdata == reg_reset(R_ID, contexts),
+            $sformatf("ID read in the first cycle after the core reset gives err %0d data %08h", fork_err, fork_rdata));
+    end
+    #(400.0);
+    rd(port_reg(0, R_RX_FRAMES), v);
+    check(v <= 1, $sformatf("port 0 RX_FRAMES %0d after the frame that crossed the core reset", v));
+    rd(port_reg(0, R_RX_UNKNOWN), v);
+    check(v == 0, $sformatf("port 0 RX_UNKNOWN %0d after the frame that crossed the core reset", v));
+    model.rx_unknown[0] = 0;
+    model.rx_frames[0] = v;
+    check_port_counters(1);
+    say("registers after the core reset");
+    foreach (model.current[c]) begin
+      rd(ctx_reg(c, C_CONTROL), v);
+      check(v == 0, $sformatf("CTX_CONTROL %0d reads %08h after the core reset", c, v));
+      rd(ctx_reg(c, C_MESSAGES), v);
+      check(v == 0, $sformatf("CNT_MESSAGES %0d reads %08h after the core reset", c, v));
+    end
+    rd(R_TIME_NS, v);
+    check(v < longint'(real'(core_cycles - timer_zero_cycle) * INC_NS) + 50,
+          $sformatf("TIME_NS %0d after the core reset, %0d ns since", v, time_ns_now()));
+    wait_lane_frames(0, 3, 3000.0);
+    wait_lane_frames(1, 3, 3000.0);
+    say("traffic after the core reset");
+    light_plan(30, 40000);
+    plan_finish();
+  endtask
+
+  // resets together and at random
+  bit  chaos;
+  real core_reset_seen;
+
+  task automatic chaos_reader();
+    logic [31:0] v;
+    bit err, lost;
+    real start;
+    while (chaos) begin
+      start = $realtime;
+      csr_raw(0, R_ID, 0, v, err, lost);
+      if (lost) continue;
+      if (err) begin
+        if (!(rst_core_n == 0 || core_reset_seen > start - 400.0))
+          fail($sformatf("ID read answered with csr_err outside a core reset"));
+      end else if (v != reg_reset(R_ID, contexts)) begin
+        fail($sformatf("ID reads %08h during the reset run", v));
+      end
+    end
+  endtask
+
+  task automatic chaos_noise(int port);
+    eth_frame f;
+    while (chaos) begin
+      if (tx_queue[port].size() < 2) begin
+        f = unknown_frame(16'h0E00 + port);
+        f.msg_len = $urandom_range(1, 40);
+        f.gaps = $urandom_range(0, 1);
+        tx_queue[port].push_back(f);
+      end
+      eth_edge(port);
+    end
+  endtask
+
+  task automatic test_resets_together();
+    string names [6] = '{"cfg", "core", "eth0", "eth1", "lane0", "lane1"};
+    real length;
+    int offset;
+    light_plan(20);
+    wait_bf(real'(model.current[0].air) + 4.0);
+
+    say("all six resets together");
+    foreach (streams[i]) streams[i].stop = 1;
+    for (int i = 0; i < 6; i++) set_reset(names[i], 0);
+    #(RESET_NS);
+    for (int i = 0; i < 6; i++) set_reset(names[i], 1);
+    eth_drain(0);
+    eth_drain(1);
+    plan.delete();
+    wait_lane_frames(0, 3, 3000.0);
+    wait_lane_frames(1, 3, 3000.0);
+    light_plan(25, 2000);
+    plan_finish();
+
+    say("each reset alone at random points of the transfers");
+    chaos = 1;
+    fork
+      chaos_reader();
+      chaos_noise(0);
+      chaos_noise(1);
+    join_none
+    for (int k = 0; k < 48; k++) begin
+      int which = (k < 24) ? k % 2 : 2 + (k % 4);
+      length = RESET_NS + real'($urandom_range(0, 150));
+      offset = (k / 2) % 12;
+      if (which <= 1) begin
+        @(posedge csr_req);
+        repeat (offset) @(posedge cfg_clk);
+      end else if (which <= 3) begin
+        while (!tx_busy[which - 2]) eth_edge(which - 2);
+        repeat ($urandom_range(1, 12)) eth_edge(which - 2);
+      end
+      #(real'($urandom_range(0, 999)) / 100.0);
+      if (which == 1) core_reset_seen = 1.0e18;
+      set_reset(names[which], 0);
+      #(length);
+      set_reset(names[which], 1);
+      if (which == 1) core_reset_seen = $realtime;
+      #(real'($urandom_range(150, 500)));
+    end
+    chaos = 0;
+    while (csr_busy) @(negedge cfg_clk);
+    eth_drain(0);
+    eth_drain(1);
+    #(1000.0);
+    say("traffic after the reset run");
+    for (int p = 0; p < 2; p++) clear_port_counters(p);
+    for (int c = 0; c < 4; c++) clear_ctx_counters(c);
+    model.servo = new();
+    wait_lane_frames(0, 2, 3000.0);
+    wait_lane_frames(1, 2, 3000.0);
+    light_plan(40, 5000);
+    plan_finish();
+  endtask
+
+  // delay servo and PLL loop
+  task automatic test_servo();
+    logic [31:0] v;
+    logic [31:0] word;
+    longint d0;
+    longint delay;
+    longint trim_tol;
+    longint updates;
+    int fill;
+
+    say("delay messages with the servo off are not counted");
+    send_dm(0, 0);
+    send_dm(1, 10);
+    #(300.0);
+    rd(R_SERVO_SAMPLES, v);
+    check(v == 0, $sformatf("SERVO_SAMPLES %0d with the servo off", v));
+
+    say("servo on, first sample sets the reference");
+    wr(R_SERVO_GAINS, 32'h0003_0402);
+    model.servo.kp_shift = 2;
+    model.servo.ki_shift = 4;
+    model.servo.est_shift = 3;
+    write_control(32'h100);
+    send_dm(0, 0);
+    #(300.0);
+    rd(R_SERVO_DELAY, v);
+    d0 = longint'($signed(v));
+    say($sformatf("reference delay %0d ns as the block measured it", d0));
+
+    say("steady delay with a drift of 3 ns a sample and outliers");
+    for (int k = 1; k <= 24; k++) begin
+      longint target = 3 * k;
+      if (k == 6) target = 4000;
+      if (k == 13) target = -4000;
+      if (k == 19) target = 2500;
+      send_dm(k % 2, target, 0, 0, (k == 10) ? 8'd2 : (k % 3 == 0 ? 8'd1 : 8'd0));
+      #(100.0);
+    end
+    say("compensation value of 100.5 ns");
+    send_dm(0, 75, 100, 16'h8000);
+    #(400.0);
+    rd(R_SERVO_SAMPLES, v);
+    check_count("SERVO_SAMPLES", v, model.servo.samples);
+    rd(R_SERVO_OUTLIERS, v);
+    check_count("SERVO_OUTLIERS", v, model.servo.outliers);
+    rd(R_SERVO_DELAY, v);
+    delay = longint'($signed(v)) - d0;
+    check(delay >= model.servo.last_delay - 4 && delay <= model.servo.last_delay + 4,
+          $sformatf("SERVO_DELAY %0d ns above the reference, model %0d", delay, model.servo.last_delay));
+    rd(R_TRIM, v);
+    trim_tol = 3 * (model.servo.samples + 2);
+    say($sformatf("TRIM %0d, model %0d", $signed(v), model.servo.trim));
+    check($signed(v) < 0, $sformatf("TRIM %0d is not negative for a delay above the reference", $signed(v)));
+    check(longint'($signed(v)) >= model.servo.trim - trim_tol && longint'($signed(v)) <= model.servo.trim + trim_tol,
+          $sformatf("TRIM %0d, model %0d", $signed(v), model.servo.trim));
+
+    say("outlier window of 100 ns");
+    wr(R_SERVO_WINDOW, 100);
+    model.servo.window = 100;
+    send_dm(0, model.servo.estimate + 160);
+    send_dm(1, model.servo.estimate + 50);
+    send_dm(0, model.servo.estimate - 160);
+    #(400.0);
+    rd(R_SERVO_SAMPLES, v);
+    check_count("SERVO_SAMPLES", v, model.servo.samples);
+    rd(R_SERVO_OUTLIERS, v);
+    check_count("SERVO_OUTLIERS", v, model.servo.outliers);
+    rd(R_TRIM, v);
+    check($signed(v) < 0, $sformatf("TRIM %0d after the window samples", $signed(v)));
+
+    say("PLL loop off: the word follows PLL_NOMINAL");
+    updates = pll_updates;
+    wr(R_PLL_NOMINAL, 32'h8001_2345);
+    #(100.0);
+    check(pll_freq_word == 32'h8001_2345, $sformatf("pll_freq_word %08h after PLL_NOMINAL 80012345", pll_freq_word));
+    rd(R_PLL_WORD, v);
+    check(v == 32'h8001_2345, $sformatf("PLL_WORD %08h", v));
+    check(pll_updates == updates + 1, $sformatf("%0d pll_freq_update pulses for one change", pll_updates - updates));
+    wr(R_PLL_NOMINAL, 32'h8000_0000);
+
+    say("PLL loop on, fill above and below the target");
+    pll_follow = 1;
+    rd(R_LANE_FILL, v);
+    fill = int'(v[4:0]);
+    say($sformatf("lane fills %0d and %0d", v[4:0], v[12:8]));
+    check(fill >= 2 && fill <= 12, $sformatf("lane 0 fill %0d", fill));
+    wr(R_PLL_GAINS, {11'h0, 5'(fill > 2 ? fill - 2 : 0), 3'h0, 5'd0, 3'h0, 5'd16});
+    write_control(32'h300);
+    wait_bf(bf_now() + 3.0);
+    word = pll_freq_word;
+    check(word > 32'h8000_0000, $sformatf("pll_freq_word %08h with the fill above the target", word));
+    rd(R_PLL_WORD, v);
+    check(v == pll_freq_word || v == word, $sformatf("PLL_WORD %08h, pll_freq_word %08h", v, pll_freq_word));
+    wr(R_PLL_GAINS, {11'h0, 5'(fill + 3), 3'h0, 5'd0, 3'h0, 5'd16});
+    wait_bf(bf_now() + 3.0);
+    check(pll_freq_word < word, $sformatf("pll_freq_word %08h with the fill below the target, was %08h", pll_freq_word, word));
+    write_control(32'h100);
+    #(100.0);
+    check(pll_freq_word == 32'h8000_0000, $sformatf("pll_freq_word %08h with the loop off", pll_freq_word));
+    check(pll_changes == pll_updates, $sformatf("%0d word changes, %0d update pulses", pll_changes, pll_updates));
+    pll_follow = 0;
+  endtask
+
+  // frame sync
+  task automatic pulse_sync(output longint cycle);
+    @(negedge core_clk);
+    tu_frame_sync = 1;
+    @(posedge core_clk);
+    cycle = core_cycles;
+    @(negedge core_clk);
+    tu_frame_sync = 0;
+  endtask
+
+  // a frame already in the lane pipeline at the pulse may still show up after it
+  function automatic longint sync_latency(longint cycle, int lane, logic [27:0] fields);
+    foreach (bf_log[lane][i]) begin
+      if (bf_log[lane][i].cycle <= cycle) continue;
+      if (frame_fields(bf_log[lane][i].frame) != fields) begin
+        if (bf_log[lane][i].cycle - cycle < 60) continue;
+        fail($sformatf("lane %0d frame %0d core cycles after the sync is %07h, expected %07h", lane,
+                       bf_log[lane][i].cycle - cycle, frame_fields(bf_log[lane][i].frame), fields));
+        return -1;
+      end
+      if (i + 3 < bf_log[lane].size())
+        for (int j = 1; j <= 3; j++)
+          check(bf_log[lane][i + j].frame == bf_log[lane][i].frame + j, "frames after the sync do not follow on");
+      return bf_log[lane][i].cycle - cycle;
+    end
+    fail($sformatf("lane %0d sent no frame after the sync", lane));
+    return -1;
+  endfunction
+
+  task automatic test_frame_sync();
+    longint cycle;
+    longint latency [$];
+    longint lo, hi;
+    logic [31:0] v;
+    logic [27:0] sync_fields;
+    wr(R_SYNC_BFN, 32'h5A5);
+    sync_fields = {12'h5A5, 8'h0, 8'h0};
+
+    say("pulse while not armed");
+    pulse_sync(cycle);
+    #(BF_NS * 5.0);
+    foreach (bf_log[0][i]) if (bf_log[0][i].cycle > cycle && frame_fields(bf_log[0][i].frame) == sync_fields)
+      fail("an unarmed sync started a radio frame");
+
+    for (int k = 0; k < 3; k++) begin
+      say($sformatf("armed sync %0d", k));
+      write_control(control_bits | 32'h0001_0000);
+      rd(R_CONTROL, v);
+      check(v[CTL_SYNC_ARM] == 1, $sformatf("CONTROL %08h after arming", v));
+      repeat ($urandom_range(1, 300)) @(posedge core_clk);
+      sync_expected = 1;
+      pulse_sync(cycle);
+      #(BF_NS * 5.0);
+      sync_expected = 0;
+      for (int l = 0; l < 2; l++) latency.push_back(sync_latency(cycle, l, sync_fields));
+      say($sformatf("lane frame start %0d and %0d core cycles after the pulse", latency[2 * k], latency[2 * k + 1]));
+      rd(R_CONTROL, v);
+      check(v[CTL_SYNC_ARM] == 0, $sformatf("CONTROL %08h after the sync, arm not cleared", v));
+      rd(R_FRAME, v);
+      check(v[27:16] == 12'h5A5 && v[15:8] == 0, $sformatf("FRAME %08h after the sync", v));
+      say("pulse after the arm was cleared");
+      pulse_sync(cycle);
+      #(BF_NS * 3.0);
+      foreach (bf_log[0][i]) if (bf_log[0][i].cycle > cycle && frame_fields(bf_log[0][i].frame) == sync_fields)
+        fail("a sync pulse after the arm was cleared started a radio frame");
+    end
+    lo = latency[0];
+    hi = latency[0];
+    foreach (latency[i]) begin
+      if (latency[i] < lo) lo = latency[i];
+      if (latency[i] > hi) hi = latency[i];
+    end
+    say($sformatf("sync to lane frame start %0d to %0d core cycles", lo, hi));
+    check(hi - lo <= 4, $sformatf("sync to lane frame start varies from %0d to %0d core cycles", lo, hi));
+    check(lo >= 2, $sformatf("lane frame starts %0d core cycles after the sync", lo));
+
+    say("sync with a trim arriving around it");
+    wr(R_SERVO_GAINS, 32'h0003_0000);
+    model.servo.kp_shift = 0;
+    model.servo.ki_shift = 0;
+    model.servo.est_shift = 3;
+    write_control(32'h100);
+    send_dm(0, 0);
+    for (int k = 0; k < 4; k++) begin
+      write_control(control_bits | 32'h0001_0000);
+      fork
+        send_dm(k % 2, 20 + 10 * k);
+      join_none
+      while (!tx_busy[k % 2]) @(posedge core_clk);
+      repeat (20 + 9 * k) @(posedge core_clk);
+      sync_expected = 1;
+      pulse_sync(cycle);
+      #(BF_NS * 4.0);
+      sync_expected = 0;
+      void'(sync_latency(cycle, 0, sync_fields));
+      rd(R_TRIM, v);
+      check(longint'($signed(v)) >= model.servo.trim - 8 * (k + 2) && longint'($signed(v)) <= model.servo.trim + 8 * (k + 2),
+            $sformatf("TRIM %0d after the sync, model %0d", $signed(v), model.servo.trim));
+    end
+  endtask
+
+  // core clock against the CPRI clocks
+  task automatic dr_timing_phase(string name, real frames, real expected_ppm);
+    logic [31:0] v;
+    int fill_lo = 99, fill_hi = -1;
+    real end_at;
+    real ppm_sum = 0;
+    int ppm_count = 0;
+    real ppm_mean;
+    phase_min = '{64'h7FFF_FFFF_FFFF, 64'h7FFF_FFFF_FFFF};
+    phase_max = '{-64'h7FFF_FFFF_FFFF, -64'h7FFF_FFFF_FFFF};
+    end_at = bf_now() + frames;
+    while (bf_now() < end_at) begin
+      if (bf_now() > end_at - frames * 0.5) begin
+        phase_on = 1;
+        ppm_sum += pll_ppm() - pll_offset_ppm;
+        ppm_count++;
+      end
+      rd(R_LANE_FILL, v);
+      for (int l = 0; l < 2; l++) begin
+        int fill = int'(l ? v[12:8] : v[4:0]);
+        if (fill < fill_lo) fill_lo = fill;
+        if (fill > fill_hi) fill_hi = fill;
+      end
+      wait_bf(bf_now() + 2.0);
+    end
+    phase_on = 0;
+    ppm_mean = ppm_sum / real'(ppm_count);
+    rd(R_STATUS, v);
+    check(v[ST_LANE0_UNDER] == 0 && v[ST_LANE1_UNDER] == 0, $sformatf("%s: STATUS %08h shows a lane underrun", name, v));
+    say($sformatf("%s: fill %0d to %0d, frame start phase %0d..%0d and %0d..%0d core cycles, PLL word %0.1f ppm",
+                  name, fill_lo, fill_hi, phase_min[0], phase_max[0], phase_min[1], phase_max[1], ppm_mean));
+    check(fill_lo >= 2 && fill_hi <= 13, $sformatf("%s: LANE_FILL from %0d to %0d", name, fill_lo, fill_hi));
+    for (int l = 0; l < 2; l++)
+      check(phase_max[l] - phase_min[l] <= 10,
+            $sformatf("%s: lane %0d frame start moves over %0d core cycles", name, l, phase_max[l] - phase_min[l]));
+    check(ppm_mean > expected_ppm * 0.7 && ppm_mean < expected_ppm * 1.3,
+          $sformatf("%s: PLL word gives %0.1f ppm, %0.1f ppm needed", name, ppm_mean, expected_ppm));
+  endtask
+
+  task automatic test_dr_timing();
+    logic [31:0] v;
+    int fill;
+    light_plan(560);
+    rd(R_LANE_FILL, v);
+    fill = int'(v[4:0]);
+    say($sformatf("fills at start %0d and %0d", v[4:0], v[12:8]));
+    wr(R_PLL_GAINS, {11'h0, 5'(fill), 3'h0, 5'd14, 3'h0, 5'd20});
+    pll_follow = 1;
+    write_control(32'h200);
+
+    say("case DR1 PLL model starts 300 ppm slow, the PLL loop alone holds the fill");
+    pll_offset_ppm = -300.0;
+    dr_timing_phase("DR1 PLL off frequency", 250.0, 300.0);
+
+    say("case DR1 core clock 300 ppm fast, the PLL loop brings the lanes to the timer");
+    pll_offset_ppm = 0.0;
+    core_ppm = 300.0;
+    dr_timing_phase("DR1 core clock offset", 250.0, 300.0);
+    foreach (streams[i]) streams[i].stop = 1;
+    plan_finish();
+  endtask
+
+  // pool cases
+  task automatic test_dr_pool();
+    stream st;
+    say("case DR2 eight adjacent one-sample containers on lane 0, four on lane 1");
+    say("case DR3 one-sample contexts read one bank sequence while context 14 writes every bank");
+    region_next = 0;
+    for (int c = 0; c < 8; c++) plan_add(c, 0, 20 + c, 1, 1, 8, 10 * c, 20.0);
+    for (int c = 8; c < 12; c++) plan_add(c, 1, 40 + (c - 8), 1, 1, 8, 10 * c, 20.0);
+    say("case DR2 two containers sharing a lane word");
+    plan_add(12, 1, 80, 11, 11, 6, 7000, 10.0);
+    plan_add(13, 1, 91, 9, 9, 6, 7100, 11.0);
+    plan_add(14, 0, 100, 40, 10, 8, 65533, 4.5);
+    say("case DR5 lost SEQ_ID 7, swapped 8 and 9, start SEQ_ID 65530 across the wrap");
+    plan_add(15, 1, 120, 30, 15, 8, 65530, 7.0);
+    plan_start(90);
+    st = find_stream(15);
+    st.skip[13] = 1;
+    st.early[14] = 15;
+    st.skip[15] = 1;
+    start_streams();
+    wait_streams();
+    #(BF_NS * 2);
+    say($sformatf("context 15 in the model: %0d messages, %0d sequence errors, %0d underruns",
+                  st.session.messages, st.session.seq_errors, st.session.underruns));
+    check(st.session.seq_errors == 3 && st.session.underruns >= 1, "model of context 15 does not see the lost and swapped messages");
+    plan_finish();
+  endtask
+
+  // watchdog
+  real watchdog_ns = 400000.0;
+  initial begin : watchdog
+    #(1.0);
+    #(watchdog_ns);
+    fail($sformatf("watchdog after %0.0f ns", watchdog_ns));
+    $display("BENCH FAIL %s", test_name);
+    $finish;
+  end
+
+  // test selection
+  initial begin : main
+    real period;
+    if ($value$plusargs("test=%s", test_name)) ;
+    if ($value$plusargs("period_ns=%f", period)) core_period = period;
+    model = new(16);
+    void'($urandom(test_name.len() * 7919 + 17));
+    phase_min = '{64'h7FFF_FFFF_FFFF, 64'h7FFF_FFFF_FFFF};
+    phase_max = '{-64'h7FFF_FFFF_FFFF, -64'h7FFF_FFFF_FFFF};
+    say($sformatf("core clock period %0.6f ns", core_period));
+    fork
+      eth_sender(0);
+      eth_sender(1);
+    join_none
+    bring_up();
+    case (test_name)
+      "workload_opt10": workload(0, 60);
+      "workload_opt7":  workload(1, 60);
+      "option_switch":  test_option_switch();
+      "resets_alone":   test_resets_alone();
+      "resets_together": test_resets_together();
+      "errors":         test_errors();
+      "regs":           test_regs();
+      "servo":          test_servo();
+      "frame_sync":     test_frame_sync();
+      "dr_timing":      test_dr_timing();
+      "dr_pool":        test_dr_pool();
+      default: fail({"no test named ", test_name});
+    endcase
+    if (model.ambiguous_count() != 0) fail($sformatf("%0d model outcomes too close to call", model.ambiguous_count()));
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    $finish;
+  end
+
+endmodule
