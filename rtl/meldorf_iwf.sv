@@ -1,7 +1,7 @@
 // Meldorf-IWF eCPRI to CPRI interworking block
 
 module meldorf_iwf #(
-  parameter int NUM_CONTEXTS = 16
+  parameter int NUM_CONTEXTS = 8
 ) (
   // core clock and timing unit
   input  logic        core_clk,
