@@ -262,4 +262,4 @@ The lane trees start at the muxes near the east edge and stay within 400 ps from
 Scan
 ----
 
-The flow swaps flops for scan flops after the floorplan, and stitches chains by location after global placement. Each chain stays within one clock domain, so no lockup latch is needed, and no chain ends on a synchronizer's first stage. Chains hold at most 1,000 flops. The 32 scan ports serve two chains each for ``eth_rx_clk0`` and ``eth_rx_clk1`` (each domain holds its parser and its ingress FIFO storage, about 1,400 flops), one each for ``cfg_clk``, ``lane_clk0``, ``lane_clk1``, ``cpri_clk_10`` and ``cpri_clk_7``, and the other 23 for ``core_clk``. The reset synchronizers' flops, which need an asynchronous reset that no scan flop has, stay off the chains.
+The flow swaps flops for scan flops after the floorplan, and stitches chains by location after global placement. Each chain stays within one clock domain, so no lockup latch is needed, and no chain ends on a synchronizer's first stage. Chains hold at most 1,000 flops. The 32 scan ports serve ``core_clk`` on chains 0 to 22, then two chains each for ``eth_rx_clk0`` and ``eth_rx_clk1`` (each domain holds its parser and its ingress FIFO storage, 1,481 flops), and one each for ``cfg_clk``, ``lane_clk0``, ``lane_clk1``, ``cpri_clk_10`` and ``cpri_clk_7``. At eight contexts the core chains hold 579 flops each. The reset synchronizers' flops, which need an asynchronous reset that no scan flop has, stay off the chains.

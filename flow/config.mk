@@ -1,0 +1,98 @@
+# Meldorf-IWF flow settings
+
+# Design
+DESIGN       := meldorf_iwf
+NUM_CONTEXTS ?= 8
+THREADS      ?= 8
+BUILD_DIR    ?= build/flow
+
+# Kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+MACRO_MASTER := fakeram_256x128
+MACRO_LEF    := $(PLATFORM_DIR)/lef/$(MACRO_MASTER).lef
+MACRO_LIB    := $(LIB_DIR)/$(MACRO_MASTER).lib
+SITE         := asap7sc7p5t
+
+# Standard cell views for a threshold (LVT, RVT, SLVT) at a corner (SS, FF, TT)
+vt_tag   = $(patsubst %VT,%,$(1))
+cell_lef = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(1))_1x_220121a.lef
+cell_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
+
+# Synthesis
+SYNTH_VT        := LVT RVT
+SYNTH_LIBS      := $(foreach vt,$(SYNTH_VT),$(call cell_libs,$(vt),SS))
+SYNTH_DFF_LIB   := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+SYNTH_CLOCK_PS  := 904
+SYNTH_KEEP      := iwf_eth_parser iwf_async_fifo iwf_classifier iwf_buffer_manager \
+                   iwf_bank_pair iwf_pool_write iwf_scheduler iwf_framer iwf_option_switch \
+                   iwf_lane_tx iwf_frame_timer iwf_servo iwf_regs iwf_csr_port
+CLOCK_GATE_CELL := ICGx2_ASAP7_75t_L
+CLOCK_GATE_MIN  := 4
+TIE_HI          := TIEHIx1_ASAP7_75t_L H
+TIE_LO          := TIELOx1_ASAP7_75t_L L
+PASS_BUFFER     := BUFx2_ASAP7_75t_L A Y
+ABC_SCRIPT      := $(FLOW_HOME)/scripts/abc_speed.script
+ABC_DRIVER      := BUFx2_ASAP7_75t_L
+ABC_LOAD_FF     := 3.898
+ADDER_EXTRA_MAP := $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# DFFHQx4 and DFFLQx4 have no scan twin, so registers must map to DFFHQN
+DONT_USE        := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *SRAM*
+
+# Physical views
+PLACE_VT   := LVT RVT SLVT
+CELL_LEFS  := $(foreach vt,$(PLACE_VT),$(call cell_lef,$(vt)))
+SLOW_LIBS  := $(foreach vt,$(PLACE_VT),$(call cell_libs,$(vt),SS)) $(MACRO_LIB)
+FAST_LIBS  := $(foreach vt,$(PLACE_VT),$(call cell_libs,$(vt),FF)) $(MACRO_LIB)
+
+# Floorplan
+CORE_UTIL       := 0.52
+ASPECT          := 1.4
+# A multiple of both the row height and the M4 pitch, so that the macros sit
+# on the core edge with their M4 pins on track
+CORE_MARGIN     := 2.16
+MACRO_CHANNEL   := 12.0
+MACRO_HALO      := 2.0
+PAIR_PREFIX     := u_buffer_manager.u_pair
+TAP_CELL        := TAPCELL_ASAP7_75t_L
+TAP_DISTANCE    := 25
+PIN_LAYER_H     := M4
+PIN_LAYER_V     := M5
+M7_KEEP_FRACTION := 0.3333
+M7_STRIPE_COUNT := 8
+MIN_LAYER       := M1
+MAX_LAYER       := M7
+
+# Power grid, M7 straps follow the kept stripes
+PDN_M5_PITCH := 10.8
+PDN_M6_PITCH := 10.8
+PDN_M8_PITCH := 32.4
+PDN_M9_PITCH := 32.4
+
+# Scan
+SCAN_CHAINS    := 32
+SCAN_MAX_FLOPS := 1000
+# The first domain takes every chain that the others leave
+SCAN_DOMAINS   := core_clk eth_rx_clk0 eth_rx_clk1 cfg_clk lane_clk0 lane_clk1 cpri_clk_10 cpri_clk_7
+SCAN_EXCLUDE   := u_rst_* *.u_rst10.* *.u_rst7.*
+
+# Placement and repair
+CLOCK_PORTS      := core_clk eth_rx_clk0 eth_rx_clk1 cfg_clk cpri_clk_10 cpri_clk_7
+PORT_BUFFER      := BUFx4_ASAP7_75t_L
+PLACE_DENSITY    := 0.62
+SETUP_MARGIN_PS  := 10
+REPAIR_MODES     := func_opt10 func_opt7 scan_shift
+# Share of the violating endpoints that setup repair works on, which bounds its run time
+REPAIR_TNS_PCT   := 20
+MAX_SLVT_PCT     := 32
+CLOCK_WIRE_LAYER := M5
+
+# Constraints, one file a mode
+SDC_FUNC_OPT10 ?= constraints/func_opt10.sdc
+SDC_FUNC_OPT7  ?= constraints/func_opt7.sdc
+SDC_SCAN_SHIFT ?= constraints/scan_shift.sdc

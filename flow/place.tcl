@@ -1,0 +1,79 @@
+# Detailed placement and repair
+source [file join [file dirname [info script]] common.tcl]
+
+load_checkpoint scan_stitch
+# Repair setup at the slow corner; hold waits for the clock trees
+load_modes $::env(REPAIR_MODES) slow
+set_wire_parasitics
+set_dont_use $::env(DONT_USE)
+
+# Legalize
+log_step "detailed placement"
+adopt_region_strays
+detailed_placement
+estimate_parasitics -placement
+report_tns
+report_wns
+
+# Buffer the ports
+log_step "buffer_ports"
+buffer_ports -inputs -outputs
+
+# Buffer by hand the inputs that case analysis hides from buffer_ports
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $::env(CLOCK_PORTS)} {
+    continue
+  }
+  set loads [$net getITerms]
+  set first [lindex $loads 0]
+  if {[llength $loads] == 1 && [regexp {^BUF} [[[$first getInst] getMaster] getName]]} {
+    continue
+  }
+  if {[llength $loads] > 0} {
+    log_step "buffering [$bterm getName] with [llength $loads] loads"
+    # Name the buffer and its net, since insert_buffer crashes when it has to invent them
+    insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [$net getName] \
+      -buffer_name "port_buffer_[$bterm getName]" -net_name "[$bterm getName]_buffered"
+  }
+}
+
+# Repair slew, load and fanout, then setup
+log_step "repair_design"
+repair_design
+log_step "repair_timing"
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT)
+
+# Legalize the repaired netlist
+adopt_region_strays
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report timing per clock at the slow corner
+set report $build/reports/place_timing.txt
+file delete $report
+foreach mode $::env(REPAIR_MODES) {
+  log_step "timing, ${mode}_slow"
+  report_checks -scenes ${mode}_slow -path_delay max -group_path_count 1 -format end >> $report
+  report_checks -scenes ${mode}_slow -path_delay max -fields {slew cap fanout} >> $report
+}
+report_check_types -scenes func_opt10_slow -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area
+
+# Count cells by threshold, since repair may use SLVT on at most a third of them
+array set by_vt {L 0 R 0 SL 0}
+set cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> vt]} {
+    incr by_vt($vt)
+    incr cells
+  }
+}
+set slvt_pct [expr {100.0 * $by_vt(SL) / $cells}]
+log_step [format "%d cells: %d LVT, %d RVT, %d SLVT (%.1f%%)" $cells $by_vt(L) $by_vt(R) $by_vt(SL) $slvt_pct]
+if {$slvt_pct > $::env(MAX_SLVT_PCT)} {
+  error [format "SLVT cells are %.1f%% of the design, above %s%%" $slvt_pct $::env(MAX_SLVT_PCT)]
+}
+global_connect
+save_checkpoint place
