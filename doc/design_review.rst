@@ -1,7 +1,7 @@
 Meldorf-IWF design review
 =========================
 
-The plan was reviewed against the requirements before design work, by reviewers who saw only those two documents and worked concrete cases through them. A second review of the plan added R1 to R6. Each row gives the failing case as found, its severity, the fix now in the design, and the test or run that covers it. Bench runs are named by their ``+test`` value.
+The plan was reviewed against the requirements before design work, by reviewers who saw only those two documents and worked concrete cases through them. A second review of the plan added R1 to R6. After the plan changed (sample buffers in the buffer manager, the PLL loop, the option switch sequencer, SEQ_ID placement from a start SEQ_ID), a fresh review of the changed plan added C1 to C10. Each row gives the failing case as found, its severity, the fix now in the design, and the test or run that covers it. Bench runs are named by their ``+test`` value.
 
 .. list-table::
    :header-rows: 1
@@ -87,3 +87,54 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - serious
      - Each context has a start SEQ_ID, the message whose first sample plays at the air time. Later messages are placed by their SEQ_ID distance, modulo 65,536, from a reference that advances as slots are played.
      - bench ``dr_pool`` with a start SEQ_ID just below the wrap
+   * - C1
+     - 24 contexts with a common air time all read their first word, in bank 0, in one burst. A pool write held for bank 0 waits 24 cycles, the next one for bank 1 another 24, and the ingress FIFOs of two full-rate ports overflow.
+     - serious
+     - A pool write that has waited one cycle makes the scheduler skip contexts whose next read falls in its bank, so a write waits at most three cycles.
+     - bench ``dr_pool`` (same-bank reads against writes); the buffer manager's read-and-write assertion in every run
+   * - C2
+     - Lowest fill first lets 23 contexts that start reading ahead outrank a context playing at full rate, which runs dry at t = 36 in the worst case with more than 16 contexts.
+     - serious
+     - Playing contexts are served before contexts that read ahead. The plan's prefetch bound is redone with the two-cycle steps of a trimmed timer.
+     - the buffer manager's empty-take assertion in every run; not yet run at 24 contexts
+   * - C3
+     - A lane reset clears the mux enables, so the lane clock stops, and the lane's own reset synchronizer could never release.
+     - serious (of the plan text)
+     - Each enable stage has a reset synchronizer in its own source clock, so the clock comes back after the reset and the lane domain then leaves reset. The plan now says so.
+     - bench ``resets_alone`` and ``resets_together``
+   * - C4
+     - A fixed FILL_TARGET above the fill that the start level gives makes the PLL loop move the lane latency by one to three words, and a long lane reset winds its integral up and moves lane 1's clock.
+     - moderate
+     - The loop takes its target from the first fill after lane 0 starts, and holds while lane 0 is stopped. FILL_TARGET reads the target.
+     - bench ``servo`` and ``dr_timing``
+   * - C5
+     - The interface promised that a frame or request in the first cycle after a reset ends is served, which the reset synchronizers' two to three cycles make false.
+     - moderate
+     - The interface now gives the cycles in which the outcome is free and says from which cycle a transfer is served.
+     - bench ``resets_alone`` and ``resets_together``
+   * - C6
+     - The commit deadline of "12 samples before the first sample" was wrong by up to 4 samples and depended on arbitration.
+     - moderate
+     - The interface gives a window: committed more than 12 samples ahead always plays, after the first sample never; in between the outcome is free.
+     - bench ``errors`` (late message) and ``dr_pool``
+   * - C7
+     - Each Ethernet domain holds about 1,400 flops, more than its one 1,000-flop chain.
+     - moderate
+     - Each Ethernet domain takes two chains and the core 23.
+     - floorplan and scan check in CI (chains of at most 1,000 flops)
+   * - C8
+     - Outcomes left open: samples of a container beyond the new option's IQ block, the status bits' set and clear rules, and which of two headers aimed at one slot is dropped.
+     - minor
+     - The interface now states each one.
+     - bench ``option_switch`` and ``regs``
+   * - C9
+     - The lane-clock pulse check has no margin at gate level, where unequal rise and fall delays shorten one phase in every cycle.
+     - minor
+     - The pulse width is measured at the mux output in a zero-delay simulation of the final netlist, where each pulse equals a source phase.
+     - switchover simulation of the final netlist (not yet run)
+   * - C10
+     - A crossing bound of one faster period plus the 80 ps of skew that it ignores lets a Gray pointer that changes on consecutive core edges mix three values.
+     - minor
+     - Pointers and handshake levels are bounded to 80% of the faster period. Stored FIFO words, which wait two destination edges, take one destination period.
+     - ``signoff`` timing (not yet run); the flow's placement timing
+

@@ -119,7 +119,7 @@ package iwf_model_pkg;
       R_SERVO_WINDOW: return 32'hFFFF_FFFF;
       R_SERVO_GAINS:  return 32'h001F_1F1F;
       R_PLL_NOMINAL:  return 32'hFFFF_FFFF;
-      R_PLL_GAINS:    return 32'h001F_1F1F;
+      R_PLL_GAINS:    return 32'h0000_1F1F;
       default:        return 32'h0;
     endcase
   endfunction
@@ -138,7 +138,7 @@ package iwf_model_pkg;
       R_SERVO_WINDOW: return 32'd1000;
       R_SERVO_GAINS:  return 32'h0003_0804;
       R_PLL_NOMINAL:  return 32'h8000_0000;
-      R_PLL_GAINS:    return 32'h0008_0004;
+      R_PLL_GAINS:    return 32'h0000_0004;
       R_PLL_WORD:     return 32'h8000_0000;
       default:        return 32'h0;
     endcase
@@ -369,6 +369,8 @@ package iwf_model_pkg;
     int     position;
     int     length;
     bit     opt7;
+    longint opt_from [$];
+    bit     opt_value [$];
     real    t_enable;
     real    t_disable = 1.0e18;
     real    margin = 0.3;
@@ -435,11 +437,27 @@ package iwf_model_pkg;
       if (notes.size() < 8) notes.push_back(text);
     endfunction
 
+    // option in force in basic frame f
+    function bit opt_at(longint f);
+      bit value = opt7;
+      foreach (opt_from[i]) if (f >= opt_from[i]) value = opt_value[i];
+      return value;
+    endfunction
+
+    function void set_option(bit value, longint from_frame);
+      opt_from.push_back(from_frame);
+      opt_value.push_back(value);
+    endfunction
+
     // time at which playout sample n passes its lane position
     function real t_sample(longint n);
       int p;
+      longint f;
+      bit o;
       p = position + int'(n % length);
-      return real'(air) + real'(n / length) + (real'(lane_first_iq(opt7)) + real'(p / 2)) / real'(lane_words(opt7));
+      f = air + n / length;
+      o = opt_at(f);
+      return real'(f) + (real'(lane_first_iq(o)) + real'(p / 2)) / real'(lane_words(o));
     endfunction
 
     // time by which v samples have been played
@@ -456,8 +474,14 @@ package iwf_model_pkg;
       return win;
     endfunction
 
+    // A message plays when committed before lo, and never when committed after hi.
     function window_t first_read(int slot_index);
-      return read_window(longint'(slot_index) * msg_len);
+      window_t win;
+      longint first;
+      first = longint'(slot_index) * per_msg;
+      win.lo = t_played(first - 12) - margin;
+      win.hi = t_played(first + 1) + margin;
+      return win;
     endfunction
 
     function window_t last_read(int slot_index);
@@ -470,14 +494,15 @@ package iwf_model_pkg;
       if (t > t_disable) t = t_disable;
       forever begin
         win = first_read(decided);
-        if (win.hi >= t) break;
         if (committed.exists(decided) && commit_time[decided] < win.lo) begin
           played[decided] = committed[decided];
-        end else begin
-          if (committed.exists(decided)) note($sformatf("ctx %0d message %0d committed inside its read window", ctx, decided));
-          played[decided] = 0;
-          underruns++;
+          decided++;
+          continue;
         end
+        if (win.hi >= t) break;
+        if (committed.exists(decided)) note($sformatf("ctx %0d message %0d committed inside its commit window", ctx, decided));
+        played[decided] = 0;
+        underruns++;
         decided++;
       end
       forever begin
@@ -520,11 +545,16 @@ package iwf_model_pkg;
       return index;
     endfunction
 
+    // header of a frame that the block may have ignored
+    function void forget(int index);
+      if (index >= 0 && writer.exists(index)) writer.delete(index);
+    endfunction
+
     // good or bad end of a message that was matched at its header
     function void finish(int index, int seq, int unsigned seed, bit good, real t);
       bit seq_ok;
       advance(t);
-      if (index >= 0 && writer.exists(index)) writer.delete(index);
+      forget(index);
       if (!good || t >= t_disable) return;
       seq_ok = (seq == expected_seq);
       expected_seq = (seq + 1) & 16'hFFFF;
@@ -532,7 +562,7 @@ package iwf_model_pkg;
         overruns++;
         return;
       end
-      if (in_window(first_read(index), t)) note($sformatf("ctx %0d seq %0d ends inside its read window", ctx, seq));
+      if (in_window(first_read(index), t)) note($sformatf("ctx %0d seq %0d ends inside its commit window", ctx, seq));
       if (decided > index) begin
         overruns++;
         return;
@@ -559,9 +589,13 @@ package iwf_model_pkg;
       advance(t);
       n = (f - air) * length + (p - position);
       index = int'(n / per_msg);
+
+      // A message not committed by the time its sample is on the lane can no longer play.
       if (!played.exists(index)) begin
-        dont_care = 1;
-        note($sformatf("ctx %0d message %0d seen before its read was settled", ctx, index));
+        if (committed.exists(index)) begin
+          dont_care = 1;
+          note($sformatf("ctx %0d message %0d seen before its read was settled", ctx, index));
+        end
         return;
       end
       if (played[index] != 0) begin
@@ -642,8 +676,9 @@ package iwf_model_pkg;
       end
     endfunction
 
-    function void set_option(bit opt7);
-      foreach (sessions[i]) sessions[i].opt7 = opt7;
+    // option of a lane from basic frame from_frame on
+    function void set_option(int lane, bit opt7, longint from_frame);
+      foreach (sessions[i]) if (sessions[i].lane == lane) sessions[i].set_option(opt7, from_frame);
     endfunction
 
     function ctx_session match(int eaxc, real t);

@@ -127,6 +127,8 @@ module meldorf_iwf_tb;
   endfunction
 
   // clocks
+  longint eth_cycles [2];
+
   initial begin : core_clock
     real edge_at = 0.13;
     forever begin
@@ -141,6 +143,7 @@ module meldorf_iwf_tb;
     forever begin
       #(edge_at - $realtime);
       eth_rx_clk0 = ~eth_rx_clk0;
+      if (eth_rx_clk0) eth_cycles[0]++;
       edge_at += ETH_NS / 2.0;
     end
   end
@@ -150,6 +153,7 @@ module meldorf_iwf_tb;
     forever begin
       #(edge_at - $realtime);
       eth_rx_clk1 = ~eth_rx_clk1;
+      if (eth_rx_clk1) eth_cycles[1]++;
       edge_at += ETH_NS / 2.0;
     end
   end
@@ -229,12 +233,23 @@ module meldorf_iwf_tb;
     pll_word_last = pll_freq_word;
   end
 
-  // register port
-  bit csr_busy;
-  int csr_timeouts;
+  // cycle counts for the windows after a reset
+  longint cfg_cycles;
+  longint core_ready_cycle;
+  longint eth_ready_cycle [2];
+  int     core_asserts;
 
+  always @(posedge cfg_clk) cfg_cycles <= cfg_cycles + 1;
+
+  // register port
+  bit     csr_busy;
+  int     csr_timeouts;
+  longint csr_req_cycle;
+
+  // A request first sampled in the six cfg_clk cycles after the core reset may be refused, so
+  // ordinary transfers wait for the seventh.
   task automatic csr_raw(bit we, logic [11:0] addr, logic [31:0] wdata, output logic [31:0] rdata,
-                         output bit err, output bit lost, input bit now = 0);
+                         output bit err, output bit lost, input bit now = 0, input bit core_ready = 0);
     int wait_cycles;
     while (csr_busy) @(negedge cfg_clk);
     csr_busy = 1;
@@ -243,12 +258,13 @@ module meldorf_iwf_tb;
     err = 0;
     if (!now) begin
       @(negedge cfg_clk);
-      while (!rst_cfg_n) @(negedge cfg_clk);
+      while (!rst_cfg_n || (core_ready && cfg_cycles + 1 < core_ready_cycle)) @(negedge cfg_clk);
     end
     csr_we = we;
     csr_addr = addr;
     csr_wdata = wdata;
     csr_req = 1;
+    csr_req_cycle = cfg_cycles + 1;
     wait_cycles = 0;
     do begin
       @(posedge cfg_clk);
@@ -281,13 +297,13 @@ module meldorf_iwf_tb;
   task automatic wr(logic [11:0] addr, logic [31:0] data);
     logic [31:0] rdata;
     bit err, lost;
-    csr_raw(1, addr, data, rdata, err, lost);
+    csr_raw(1, addr, data, rdata, err, lost, 0, 1);
     if (!lost && err) fail($sformatf("write 0x%08h to 0x%03h answered with csr_err", data, addr));
   endtask
 
   task automatic rd(logic [11:0] addr, output logic [31:0] data);
     bit err, lost;
-    csr_raw(0, addr, 0, data, err, lost);
+    csr_raw(0, addr, 0, data, err, lost, 0, 1);
     if (!lost && err) fail($sformatf("read of 0x%03h answered with csr_err", addr));
   endtask
 
@@ -299,8 +315,13 @@ module meldorf_iwf_tb;
   longint   tx_frames_sent [2];
   bit       tx_busy [2];
   bit       tx_hold [2];
+  bit       tx_guard [2] = '{1, 1};
   eth_frame tx_resend [2];
   real      tx_eop_at [2][$];
+  bit       tx_open [2];
+  eth_frame open_frame [2];
+  rx_handle open_handle [2];
+  real      open_end [2];
 
   task automatic eth_edge(int port);
     if (port == 0) @(negedge eth_rx_clk0);
@@ -361,6 +382,12 @@ module meldorf_iwf_tb;
         cut.err = 1;
         void'(model.rx_end(port, cut, handle, bf_now(), 0));
       end
+    end else if (tx_open[port]) begin
+      open_frame[port] = f;
+      open_handle[port] = handle;
+      open_end[port] = bf_now();
+      tx_open[port] = 0;
+      tx_frames_sent[port]++;
     end else begin
       outcome = model.rx_end(port, f, handle, bf_now(), !tx_count_off[port]);
       tx_frames_sent[port]++;
@@ -371,10 +398,12 @@ module meldorf_iwf_tb;
     tx_busy[port] = 0;
   endtask
 
+  // Queued frames keep out of the three cycles after a reset, where the block may ignore them.
   task automatic eth_sender(int port);
     eth_frame f;
     forever begin
-      while (tx_queue[port].size() == 0 || tx_hold[port] || !rst_eth_n[port]) eth_edge(port);
+      while (tx_queue[port].size() == 0 || tx_hold[port] || !rst_eth_n[port] ||
+             (tx_guard[port] && eth_cycles[port] + 1 < eth_ready_cycle[port])) eth_edge(port);
       f = tx_queue[port].pop_front();
       send_frame(port, f);
     end
@@ -448,7 +477,6 @@ module meldorf_iwf_tb;
   longint  mon_last_frame [2];
   bit      mon_after_stop [2];
   real     lenient_until [2];
-  bit      opt_pending [2][$];
   bit      sync_expected;
   longint  mon_mismatch [2];
   longint  mon_words_checked [2];
@@ -471,19 +499,42 @@ module meldorf_iwf_tb;
   } bf_log_t;
   bf_log_t bf_log [2][$];
 
+  // option switches asked for, with the first frame that can be the restart
+  typedef struct {
+    bit     opt7;
+    longint earliest;
+  } switch_t;
+  switch_t opt_pending [2][$];
+  bit      switching [2];
+  longint  switch_earliest [2];
+  bit      tail_done [2];
+  longint  last_restart [2];
+
   function automatic bit lenient(int lane);
     return $realtime < lenient_until[lane];
   endfunction
 
   function automatic void lane_stop(int lane, string why);
-    if (opt_pending[lane].size() != 0) begin
-      mon_opt7[lane] = opt_pending[lane].pop_front();
-      model.set_option(mon_opt7[lane]);
-    end else if (!lenient(lane)) begin
-      fail($sformatf("lane %0d stopped after frame %0d: %s", lane, mon_frame[lane], why));
-    end
+    if (!lenient(lane)) fail($sformatf("lane %0d stopped after frame %0d: %s", lane, mon_frame[lane], why));
     mon_synced[lane] = 0;
     mon_after_stop[lane] = 1;
+  endfunction
+
+  // A lane in reset goes idle and starts again at a basic frame, which may directly follow its last one.
+  int reset_samples [2];
+
+  function automatic void lane_reset_seen(int lane);
+    frame_report(lane);
+    reset_samples[lane] = 0;
+    if (mon_synced[lane]) mon_after_stop[lane] = 1;
+    mon_synced[lane] = 0;
+  endfunction
+
+  function automatic void begin_switch(int lane);
+    switching[lane] = 1;
+    tail_done[lane] = 0;
+    switch_earliest[lane] = opt_pending[lane][0].earliest;
+    if (switch_earliest[lane] < last_restart[lane] + 2) switch_earliest[lane] = last_restart[lane] + 2;
   endfunction
 
   int    frame_bad [2];
@@ -619,14 +670,62 @@ module meldorf_iwf_tb;
     mon_word[lane]++;
   endfunction
 
+  function automatic longint word_frame(logic [63:0] data);
+    return frame_unwrap(frame_index(int'(data[39:28]), int'(data[47:40]), int'(data[55:48])), longint'(bf_now()));
+  endfunction
+
+  // The lane clock changes at an unknown point of a switch. The old frame is checked on the old
+  // clock up to ten words before its end, and the restart is looked for on the new clock only.
+  function automatic void lane_sample(int lane, bit clock7, logic [63:0] data, logic [7:0] ctrl, logic bf_start);
+    longint f;
+    if (!mon_on) return;
+    if (!switching[lane]) begin
+      if (clock7 != mon_opt7[lane]) return;
+      if (!rst_lane_n[lane]) begin
+        reset_samples[lane]++;
+        if (reset_samples[lane] > 2 && {data, ctrl, bf_start} !== '0)
+          fail($sformatf("lane %0d sends %016h ctrl %02h bf_start %b in its reset", lane, data, ctrl, bf_start));
+        return;
+      end
+      lane_word(lane, data, ctrl, bf_start);
+      return;
+    end
+
+    // old clock
+    if (clock7 == mon_opt7[lane]) begin
+      if (tail_done[lane]) return;
+      if (bf_start === 1'b1 || !mon_synced[lane] || mon_word[lane] >= lane_words(mon_opt7[lane]) - 10) begin
+        frame_report(lane);
+        tail_done[lane] = 1;
+        return;
+      end
+      lane_word(lane, data, ctrl, bf_start);
+      return;
+    end
+
+    // new clock
+    if (clock7 != opt_pending[lane][0].opt7 || bf_start !== 1'b1 || $isunknown(data)) return;
+    f = word_frame(data);
+    if (f < switch_earliest[lane]) return;
+    mon_opt7[lane] = opt_pending[lane][0].opt7;
+    void'(opt_pending[lane].pop_front());
+    model.set_option(lane, mon_opt7[lane], f);
+    last_restart[lane] = f;
+    switching[lane] = 0;
+    mon_synced[lane] = 0;
+    mon_after_stop[lane] = 1;
+    lane_frame_start(lane, data, ctrl);
+    if (opt_pending[lane].size() != 0) begin_switch(lane);
+  endfunction
+
   always @(negedge cpri_clk_10) begin
-    if (!mon_opt7[0]) lane_word(0, cpri_data[0], cpri_ctrl[0], cpri_bf_start[0]);
-    if (!mon_opt7[1]) lane_word(1, cpri_data[1], cpri_ctrl[1], cpri_bf_start[1]);
+    lane_sample(0, 0, cpri_data[0], cpri_ctrl[0], cpri_bf_start[0]);
+    lane_sample(1, 0, cpri_data[1], cpri_ctrl[1], cpri_bf_start[1]);
   end
 
   always @(negedge cpri_clk_7) begin
-    if (mon_opt7[0]) lane_word(0, cpri_data[0], cpri_ctrl[0], cpri_bf_start[0]);
-    if (mon_opt7[1]) lane_word(1, cpri_data[1], cpri_ctrl[1], cpri_bf_start[1]);
+    lane_sample(0, 1, cpri_data[0], cpri_ctrl[0], cpri_bf_start[0]);
+    lane_sample(1, 1, cpri_data[1], cpri_ctrl[1], cpri_bf_start[1]);
   end
 
   task automatic wait_lane_frames(int lane, int count, real timeout_ns);
@@ -645,6 +744,11 @@ module meldorf_iwf_tb;
     set_reset(which, 1);
   endtask
 
+  // first cycle of a port that is sure to see a frame start
+  function automatic void eth_window(int port);
+    eth_ready_cycle[port] = (rst_core_n && rst_eth_n[port]) ? eth_cycles[port] + 4 : 64'h3FFF_FFFF_FFFF_FFFF;
+  endfunction
+
   function automatic void set_reset(string which, bit level);
     real release_at;
     release_at = level ? $realtime + 800.0 : 1.0e18;
@@ -653,29 +757,41 @@ module meldorf_iwf_tb;
         rst_core_n = level;
         lenient_until[0] = release_at;
         lenient_until[1] = release_at;
+        eth_window(0);
+        eth_window(1);
+        core_ready_cycle = level ? cfg_cycles + 7 : 64'h3FFF_FFFF_FFFF_FFFF;
         if (!level) begin
+          core_asserts++;
           model.core_reset(bf_now());
           servo_on = 0;
         end else begin
           timer_zero_cycle = core_cycles + 2;
           anchor_frame = 0.0;
           anchor_cycle = core_cycles + 2;
-          opt_pending[0].delete();
-          opt_pending[1].delete();
-          mon_opt7[0] = 0;
-          mon_opt7[1] = 0;
-          model.set_option(0);
+          for (int l = 0; l < 2; l++) begin
+            opt_pending[l].delete();
+            switching[l] = 0;
+            mon_opt7[l] = 0;
+          end
         end
       end
-      "eth0": rst_eth_n[0] = level;
-      "eth1": rst_eth_n[1] = level;
+      "eth0": begin
+        rst_eth_n[0] = level;
+        eth_window(0);
+      end
+      "eth1": begin
+        rst_eth_n[1] = level;
+        eth_window(1);
+      end
       "lane0": begin
         rst_lane_n[0] = level;
         lenient_until[0] = release_at;
+        if (!level) lane_reset_seen(0);
       end
       "lane1": begin
         rst_lane_n[1] = level;
         lenient_until[1] = release_at;
+        if (!level) lane_reset_seen(1);
       end
       "cfg": rst_cfg_n = level;
       default: fail({"no reset named ", which});
@@ -892,10 +1008,18 @@ module meldorf_iwf_tb;
   bit     opt_requested;
   logic [31:0] control_bits;
 
+  // An option write is made early in a basic frame, so that the frame it stops is known.
   task automatic write_control(logic [31:0] value);
+    switch_t request;
     if (value[CTL_OPTION] != opt_requested) begin
-      opt_pending[0].push_back(value[CTL_OPTION]);
-      opt_pending[1].push_back(value[CTL_OPTION]);
+      while (bf_now() - real'(longint'($floor(bf_now()))) < 0.15 || bf_now() - real'(longint'($floor(bf_now()))) > 0.45)
+        #(BF_NS / 32.0);
+      request.opt7 = value[CTL_OPTION];
+      request.earliest = longint'($floor(bf_now())) + 2;
+      for (int l = 0; l < 2; l++) begin
+        opt_pending[l].push_back(request);
+        if (!switching[l]) begin_switch(l);
+      end
       opt_requested = value[CTL_OPTION];
     end
     control_bits = value & 32'h0000_0301;
@@ -1345,7 +1469,7 @@ module meldorf_iwf_tb;
     start_streams();
     wait_bf(real'(model.current[0].air) + 4.0);
 
-    say("case DR6 bad 1500-byte IQ frame ahead of its good copy");
+    say("case DR5 bad 1500-byte IQ frame ahead of its good copy");
     k = st[0].next + 1;
     f = stream_frame(st[0], k, 7);
     f.err = 1;
@@ -1362,7 +1486,7 @@ module meldorf_iwf_tb;
     check_port_counters(0, 0, 2);
     check_ctx_state(0);
 
-    say("case DR6 bad FCS with SEQ_ID pointing at a committed slot waiting to play");
+    say("case R2 bad FCS with SEQ_ID pointing at a committed slot waiting to play");
     k = st[1].next + 1;
     f = stream_frame(st[1], k - 1, 9);
     f.seq_id = 16'(st[1].session.start_seq + k - 1);
@@ -1453,6 +1577,33 @@ module meldorf_iwf_tb;
   bit          fork_err;
   bit          fork_lost;
 
+  // A frame sent in the first cycles after a reset is received whole or not at all. Settle it from
+  // RX_FRAMES, then check that its other counts went the same way.
+  task automatic settle_open_frame(int port);
+    eth_frame    f = open_frame[port];
+    rx_handle    h = open_handle[port];
+    logic [31:0] frames;
+    logic [31:0] v;
+    bit          received;
+    string       outcome;
+    #(200.0);
+    rd(port_reg(port, R_RX_FRAMES), frames);
+    received = (frames == model.rx_frames[port] + 1);
+    if (!received && frames != model.rx_frames[port])
+      fail($sformatf("port %0d RX_FRAMES %0d, model %0d without the open frame", port, frames, model.rx_frames[port]));
+    if (received) void'(model.rx_end(port, f, h, open_end[port]));
+    else if (h.placed) h.session.forget(h.index);
+    outcome = received ? "counted in RX_FRAMES" : "not counted in RX_FRAMES";
+    say({"the frame was ", outcome});
+    if (h.placed) begin
+      rd(ctx_reg(h.session.ctx, C_MESSAGES), v);
+      check_count($sformatf("context %0d CNT_MESSAGES after a frame %s", h.session.ctx, outcome), v, h.session.messages);
+    end else begin
+      rd(port_reg(port, R_RX_UNKNOWN), v);
+      check_count($sformatf("port %0d RX_UNKNOWN after a frame %s", port, outcome), v, model.rx_unknown[port]);
+    end
+  endtask
+
   task automatic eth_reset_mid_frame(int port);
     string name = port ? "eth1" : "eth0";
     eth_frame f;
@@ -1472,7 +1623,10 @@ module meldorf_iwf_tb;
       f = unknown_frame(16'h0F0C);
     end
     say("frame in the first cycle after the reset");
+    tx_open[port] = 1;
     send_frame(port, f, 1);
+    settle_open_frame(port);
+    say("the frames that follow must be received");
     tx_hold[port] = 0;
   endtask
 
@@ -1563,21 +1717,29 @@ module meldorf_iwf_tb;
         csr_raw(0, R_ID, 0, fork_rdata, fork_err, fork_lost, 1);
       join_none
       say("frame on port 1 and register read in the first cycle after the core reset");
+      tx_open[1] = 1;
       send_frame(1, unknown_frame(16'h0F02), 1);
+      say("a second frame on port 1 right behind it");
+      send_frame(1, unknown_frame(16'h0F03));
+      while (csr_busy) @(negedge cfg_clk);
+      check(!fork_lost && (fork_err ? fork_rdata == 0 : fork_rdata == reg_reset(R_ID, contexts)),
+            $sformatf("ID read in the first cycle after the core reset gives err %0d data %08h", fork_err, fork_rdata));
+      if (fork_err) say("the first read was refused");
+      else say("the first read was served");
+      rd(R_ID, v);
+      check(v == reg_reset(R_ID, contexts), $sformatf("ID reads %08h seven cycles after the core reset", v));
+      settle_open_frame(1);
       tx_hold[1] = 0;
       eth_drain(0);
       tx_count_off[0] = 0;
-      while (csr_busy) @(negedge cfg_clk);
-      check(!fork_err && fork_rdata == reg_reset(R_ID, contexts),
-            $sformatf("ID read in the first cycle after the core reset gives err %0d data %08h", fork_err, fork_rdata));
     end
     #(400.0);
     rd(port_reg(0, R_RX_FRAMES), v);
     check(v <= 1, $sformatf("port 0 RX_FRAMES %0d after the frame that crossed the core reset", v));
+    model.rx_frames[0] = v;
     rd(port_reg(0, R_RX_UNKNOWN), v);
     check(v == 0, $sformatf("port 0 RX_UNKNOWN %0d after the frame that crossed the core reset", v));
     model.rx_unknown[0] = 0;
-    model.rx_frames[0] = v;
     check_port_counters(1);
     say("registers after the core reset");
     foreach (model.current[c]) begin
@@ -1598,19 +1760,24 @@ module meldorf_iwf_tb;
 
   // resets together and at random
   bit  chaos;
-  real core_reset_seen;
 
+  // A refusal is allowed when the core was in reset during the transfer or had left it six or fewer
+  // cfg_clk cycles before the request.
   task automatic chaos_reader();
     logic [31:0] v;
     bit err, lost;
-    real start;
+    int asserts;
+    bit core_low;
     while (chaos) begin
-      start = $realtime;
+      asserts = core_asserts;
+      core_low = !rst_core_n;
       csr_raw(0, R_ID, 0, v, err, lost);
       if (lost) continue;
       if (err) begin
-        if (!(rst_core_n == 0 || core_reset_seen > start - 400.0))
-          fail($sformatf("ID read answered with csr_err outside a core reset"));
+        if (!(core_low || core_asserts != asserts || csr_req_cycle < core_ready_cycle))
+          fail($sformatf("ID read answered with csr_err %0d cfg_clk cycles after the core reset",
+                         csr_req_cycle - core_ready_cycle + 7));
+        if (v != 0) fail($sformatf("refused ID read gives data %08h", v));
       end else if (v != reg_reset(R_ID, contexts)) begin
         fail($sformatf("ID reads %08h during the reset run", v));
       end
@@ -1652,6 +1819,7 @@ module meldorf_iwf_tb;
 
     say("each reset alone at random points of the transfers");
     chaos = 1;
+    tx_guard = '{0, 0};
     fork
       chaos_reader();
       chaos_noise(0);
@@ -1669,14 +1837,13 @@ module meldorf_iwf_tb;
         repeat ($urandom_range(1, 12)) eth_edge(which - 2);
       end
       #(real'($urandom_range(0, 999)) / 100.0);
-      if (which == 1) core_reset_seen = 1.0e18;
       set_reset(names[which], 0);
       #(length);
       set_reset(names[which], 1);
-      if (which == 1) core_reset_seen = $realtime;
       #(real'($urandom_range(150, 500)));
     end
     chaos = 0;
+    tx_guard = '{1, 1};
     while (csr_busy) @(negedge cfg_clk);
     eth_drain(0);
     eth_drain(1);
@@ -1700,6 +1867,9 @@ module meldorf_iwf_tb;
     longint trim_tol;
     longint updates;
     int fill;
+    int fill_lo;
+    int fill_hi;
+    int target;
 
     say("delay messages with the servo off are not counted");
     send_dm(0, 0);
@@ -1771,22 +1941,55 @@ module meldorf_iwf_tb;
     check(pll_updates == updates + 1, $sformatf("%0d pll_freq_update pulses for one change", pll_updates - updates));
     wr(R_PLL_NOMINAL, 32'h8000_0000);
 
-    say("PLL loop on, fill above and below the target");
+    say("PLL loop on, the first fill becomes the target");
     pll_follow = 1;
-    rd(R_LANE_FILL, v);
-    fill = int'(v[4:0]);
-    say($sformatf("lane fills %0d and %0d", v[4:0], v[12:8]));
-    check(fill >= 2 && fill <= 12, $sformatf("lane 0 fill %0d", fill));
-    wr(R_PLL_GAINS, {11'h0, 5'(fill > 2 ? fill - 2 : 0), 3'h0, 5'd0, 3'h0, 5'd16});
+    fill_lo = 99;
+    fill_hi = -1;
+    repeat (4) begin
+      rd(R_LANE_FILL, v);
+      if (int'(v[4:0]) < fill_lo) fill_lo = int'(v[4:0]);
+      if (int'(v[4:0]) > fill_hi) fill_hi = int'(v[4:0]);
+    end
+    wr(R_PLL_GAINS, {11'h0, 5'd31, 3'h0, 5'd0, 3'h0, 5'd21});
     write_control(32'h300);
     wait_bf(bf_now() + 3.0);
-    word = pll_freq_word;
-    check(word > 32'h8000_0000, $sformatf("pll_freq_word %08h with the fill above the target", word));
-    rd(R_PLL_WORD, v);
-    check(v == pll_freq_word || v == word, $sformatf("PLL_WORD %08h, pll_freq_word %08h", v, pll_freq_word));
-    wr(R_PLL_GAINS, {11'h0, 5'(fill + 3), 3'h0, 5'd0, 3'h0, 5'd16});
-    wait_bf(bf_now() + 3.0);
-    check(pll_freq_word < word, $sformatf("pll_freq_word %08h with the fill below the target, was %08h", pll_freq_word, word));
+    rd(R_PLL_GAINS, v);
+    target = int'(v[20:16]);
+    say($sformatf("FILL_TARGET %0d, lane 0 fill %0d to %0d before the loop", target, fill_lo, fill_hi));
+    check(v[12:0] == 13'h0015, $sformatf("PLL_GAINS %08h, gains written 0015", v));
+    check(target >= fill_lo - 1 && target <= fill_hi + 1,
+          $sformatf("FILL_TARGET %0d, lane 0 fill %0d to %0d", target, fill_lo, fill_hi));
+
+    // PLL model off frequency in both directions
+    for (int k = 0; k < 2; k++) begin
+      int  sign = k ? 1 : -1;
+      int  wrong = 0;
+      int  off_target = 0;
+      int  worst = 0;
+      pll_offset_ppm = 1500.0 * real'(sign);
+      say($sformatf("PLL model %0.0f ppm, the word must %s", pll_offset_ppm, k ? "fall" : "rise"));
+      for (int n = 0; n < 50; n++) begin
+        wait_bf(bf_now() + 1.0);
+        rd(R_LANE_FILL, v);
+        fill = int'(v[4:0]);
+        word = pll_freq_word;
+        if ((fill - target) * -sign > worst) worst = (fill - target) * -sign;
+        if (fill >= target + 2 && word <= 32'h8000_0000) wrong++;
+        if (fill <= target - 2 && word >= 32'h8000_0000) wrong++;
+        if (fill != target) off_target++;
+      end
+      rd(R_PLL_WORD, v);
+      say($sformatf("fill %0d from the target at most, PLL_WORD %08h", worst, v));
+      check(wrong == 0, $sformatf("%0d samples with the word on the wrong side of PLL_NOMINAL", wrong));
+      check(off_target != 0, "the fill never left the target");
+      check(k ? v < 32'h8000_0000 : v > 32'h8000_0000,
+            $sformatf("PLL_WORD %08h with the PLL model at %0.0f ppm", v, pll_offset_ppm));
+      check(worst <= 5, $sformatf("fill %0d from the target with the loop on", worst));
+    end
+    pll_offset_ppm = 0.0;
+    rd(R_PLL_GAINS, v);
+    check(int'(v[20:16]) == target, $sformatf("FILL_TARGET %0d, was %0d", v[20:16], target));
+
     write_control(32'h100);
     #(100.0);
     check(pll_freq_word == 32'h8000_0000, $sformatf("pll_freq_word %08h with the loop off", pll_freq_word));
@@ -1936,18 +2139,19 @@ module meldorf_iwf_tb;
 
   task automatic test_dr_timing();
     logic [31:0] v;
-    int fill;
     light_plan(560);
     rd(R_LANE_FILL, v);
-    fill = int'(v[4:0]);
     say($sformatf("fills at start %0d and %0d", v[4:0], v[12:8]));
-    wr(R_PLL_GAINS, {11'h0, 5'(fill), 3'h0, 5'd14, 3'h0, 5'd20});
+    wr(R_PLL_GAINS, {19'h0, 5'd14, 3'h0, 5'd20});
     pll_follow = 1;
     write_control(32'h200);
+    wait_bf(bf_now() + 2.0);
+    rd(R_PLL_GAINS, v);
+    say($sformatf("FILL_TARGET %0d", v[20:16]));
 
-    say("case DR1 PLL model starts 300 ppm slow, the PLL loop alone holds the fill");
+    say("case R1 PLL model starts 300 ppm slow, the PLL loop alone holds the fill");
     pll_offset_ppm = -300.0;
-    dr_timing_phase("DR1 PLL off frequency", 250.0, 300.0);
+    dr_timing_phase("R1 PLL off frequency", 250.0, 300.0);
 
     say("case DR1 core clock 300 ppm fast, the PLL loop brings the lanes to the timer");
     pll_offset_ppm = 0.0;
@@ -1960,28 +2164,35 @@ module meldorf_iwf_tb;
   // pool cases
   task automatic test_dr_pool();
     stream st;
-    say("case DR2 eight adjacent one-sample containers on lane 0, four on lane 1");
-    say("case DR3 one-sample contexts read one bank sequence while context 14 writes every bank");
+    int ones = (contexts > 16 ? 16 : contexts) - 4;
+    int lane0 = ones > 8 ? 8 : ones;
+    int pair = ones;
+    int writer = ones + 2;
+    int late = ones + 3;
+    say($sformatf("case DR2 %0d adjacent one-sample containers on lane 0, %0d on lane 1", lane0, ones - lane0));
+    say($sformatf("case DR3 one-sample contexts read one bank sequence while context %0d writes every bank", writer));
     region_next = 0;
-    for (int c = 0; c < 8; c++) plan_add(c, 0, 20 + c, 1, 1, 8, 10 * c, 20.0);
-    for (int c = 8; c < 12; c++) plan_add(c, 1, 40 + (c - 8), 1, 1, 8, 10 * c, 20.0);
+    for (int c = 0; c < lane0; c++) plan_add(c, 0, 20 + c, 1, 1, 8, 10 * c, 20.0);
+    for (int c = lane0; c < ones; c++) plan_add(c, 1, 40 + (c - lane0), 1, 1, 8, 10 * c, 20.0);
     say("case DR2 two containers sharing a lane word");
-    plan_add(12, 1, 80, 11, 11, 6, 7000, 10.0);
-    plan_add(13, 1, 91, 9, 9, 6, 7100, 11.0);
-    plan_add(14, 0, 100, 40, 10, 8, 65533, 4.5);
-    say("case DR5 lost SEQ_ID 7, swapped 8 and 9, start SEQ_ID 65530 across the wrap");
-    plan_add(15, 1, 120, 30, 15, 8, 65530, 7.0);
+    plan_add(pair, 1, 80, 11, 11, 6, 7000, 10.0);
+    plan_add(pair + 1, 1, 91, 9, 9, 6, 7100, 11.0);
+    plan_add(writer, 0, 100, 40, 10, 8, 65533, 4.5);
+    say("case DR6 lost SEQ_ID 7, swapped 8 and 9");
+    say("case R6 start SEQ_ID 65530 across the wrap");
+    plan_add(late, 1, 120, 30, 15, 8, 65530, 7.0);
     plan_start(90);
-    st = find_stream(15);
+    st = find_stream(late);
     st.skip[13] = 1;
     st.early[14] = 15;
     st.skip[15] = 1;
     start_streams();
     wait_streams();
     #(BF_NS * 2);
-    say($sformatf("context 15 in the model: %0d messages, %0d sequence errors, %0d underruns",
-                  st.session.messages, st.session.seq_errors, st.session.underruns));
-    check(st.session.seq_errors == 3 && st.session.underruns >= 1, "model of context 15 does not see the lost and swapped messages");
+    say($sformatf("context %0d in the model: %0d messages, %0d sequence errors, %0d underruns",
+                  late, st.session.messages, st.session.seq_errors, st.session.underruns));
+    check(st.session.seq_errors == 3 && st.session.underruns >= 1,
+          $sformatf("model of context %0d does not see the lost and swapped messages", late));
     plan_finish();
   endtask
 
