@@ -230,11 +230,12 @@ module iwf_classifier #(
     frame_dropped = 1'b0;
     frame_unknown = 1'b0;
     frame_overflow = 1'b0;
+    // A message cut by its port's reset ends in the core as bad, but no frame
+    // ended while the port was out of reset, so RX_FRAMES does not take it.
     if (sel_abort) begin
       if (open_state != MSG_IDLE) begin
         to_rec = open_state == MSG_IQ;
         to_dm = open_state == MSG_DM;
-        frame_end = 1'b1;
         frame_bad = 1'b1;
         next_state = MSG_IDLE;
       end
@@ -268,7 +269,7 @@ module iwf_classifier #(
             to_dm = open_state == MSG_DM;
             frame_end = 1'b1;
             frame_bad = sel_data[56 + ST_MAC_ERR];
-            frame_dropped = !sel_data[56 + ST_MAC_ERR] && sel_data[56 + ST_LENGTH];
+            frame_dropped = open_state != MSG_SKIP && !sel_data[56 + ST_MAC_ERR] && sel_data[56 + ST_LENGTH];
             frame_overflow = 1'b1;
             next_state = MSG_IDLE;
           end

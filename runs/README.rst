@@ -1,0 +1,60 @@
+Runs
+====
+
+Each row is one run of the flow or of the testbench that decided something. Slacks are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 10% on the macros, with ideal clocks before the clock tree. A dash means the stage was not reached or the figure was not measured in that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC count
+     - Area
+     - Record
+   * - synth-n16
+     - 27484dc (working tree)
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 121,996 cells
+     - sizing.rst
+   * - synth-n8
+     - 27484dc (working tree)
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 72,739 cells
+     - sizing.rst
+   * - place-1
+     - 754232e (working tree)
+     - detailed placement and repair
+     - -383.8 (crossing bound)
+     - -598,688
+     - -
+     - -
+     - -
+     - 22,724 um2 placed
+     - place_crossing_bound.rst
+   * - place-2
+     - 05e9237 (working tree)
+     - detailed placement and repair
+     - +20.5 (core_clk)
+     - 0
+     - -
+     - -
+     - -
+     - 78,791 cells, 22,778 um2
+     - place.rst
+
+Bench runs are recorded in bench.rst.
