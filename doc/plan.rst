@@ -240,7 +240,7 @@ The pulse width is measured at the mux output in a zero-delay simulation of the 
 Floorplan
 ---------
 
-The outline is a 1.4:1 landscape rectangle, sized at the floorplan so that the cells and the macros fill 52% of the core. The figure is measured from the first placed netlist (runs/).
+The outline is a 1.4:1 landscape rectangle, sized at the floorplan so that the cells and the macros fill 52% of the core. At eight contexts (run place-2 in runs/) the synthesized cells take 10,165 um2 and the macros 11,236 um2, which gives a core of 240.03 x 171.45 um and a die of 244.35 x 175.77 um (42,949 um2) with a 2.16 um margin. The margin is a multiple of both the row height and the M4 pitch, so the macros sit on the core edge with their pins on track. After placement, with taps, scan flops and repair buffers, the core is 55% full.
 
 The eight macros (16.72 x 84.0 um, pins on one edge on M4) sit in one row along the south edge, flush with the core, as four facing pairs. The left macro of a pair is mirrored (MY) so that its pins face east, and the right one is not, so both pin edges meet in a channel of 12 um. The pair's bank logic is held in its channel by a region. Pairs run west to east as banks 0-1, 2-3, 4-5 and 6-7.
 
@@ -248,7 +248,9 @@ North of the macros, the west third holds the parsers, ingress FIFOs, classifier
 
 Signals route on M1 to M7. One third of the M7 tracks stay free for the chip's buses, as routing obstructions in evenly spaced vertical stripes. The grid has M1 and M2 rails, M5 and M6 straps, M7 straps only outside the kept stripes, and M8 and M9 straps with the supply pins on M9. M5 straps cross the macros to reach their M4 supply pins.
 
-Power. At 3 mW per macro and the cells' switching power from the option-10 workload, static IR drop is held to 3% per rail, with the supply fed at points on the M9 straps on a fixed pitch rather than over every strap.
+Power. The grid uses M5 straps of 0.12 um and M6 straps of 0.288 um on a 10.8 um pitch, M7 straps of 0.544 um between the kept stripes, and M8 and M9 straps of 1.6 um on a 32.4 um pitch, with the supply pins on M9. At 3 mW per macro (24 mW) and an estimated 80 to 120 mW for the cells at 0.7 V, the block draws about 150 to 200 mA. Fed at points on the M9 straps on a 32.4 um pitch, each point serves about 1,050 um2 and 5 mA, and the drop is estimated at under 10 mV on each rail against the 21 mV (3%) limit. These are estimates; the static IR check of the routed layout has not been run.
+
+SRAM read path. The macro's clock to output is 218 ps in its typical view, 240 ps with the 10% derate that a typical-only view takes. The pair read register sits in the channel, at most 84 um of wire from the farthest output pin (about 40 ps buffered), behind a 2:1 select (about 25 ps), with about 25 ps of setup and 27 ps of setup uncertainty. That is about 360 ps of the 904 ps period, and the macro's clock, which may arrive up to 40 ps before the register's, only adds to the margin. The 4:1 pair select into the pool read register in the east third crosses up to 200 um and has a cycle of its own (r3).
 
 Clock trees
 -----------
