@@ -141,7 +141,7 @@ early: scan_stitch
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(B)/scan_stitch.odb --out $(SIGNOFF_OUT)/early -j $(THREADS)
 
 # The test command: every step runs, and the summary line counts them
-CI_STEPS := bench ci-flow early
+CI_STEPS := bench unit ci-flow early
 
 ci:
 	@passed=0; failed=0; \
@@ -154,3 +154,17 @@ ci:
 	test $$failed -eq 0
 
 .PHONY: bench mutants early ci
+
+# Frame timer unit test: 1,152 lane words in exactly 3,125 ns of timer time, under trims and syncs
+UNIT_OUT := build/unit
+
+unit:
+	@mkdir -p $(UNIT_OUT)
+	verilator --binary --timing --assert -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module iwf_frame_timer_tb -Mdir $(UNIT_OUT)/frame_timer \
+	  rtl/iwf_pkg.sv rtl/iwf_frame_timer.sv tests/iwf_frame_timer_tb.sv > $(UNIT_OUT)/frame_timer.build.log 2>&1
+	$(UNIT_OUT)/frame_timer/Viwf_frame_timer_tb > $(UNIT_OUT)/frame_timer.log 2>&1 || true
+	@tail -3 $(UNIT_OUT)/frame_timer.log
+	@grep -q '^PASS iwf_frame_timer_tb' $(UNIT_OUT)/frame_timer.log
+
+.PHONY: unit

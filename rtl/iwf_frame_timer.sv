@@ -213,6 +213,11 @@ module iwf_frame_timer (
   end
 
   // invariants
+  // The word increment is exactly 1,152 times the nanosecond increment in
+  // every cycle, so the two accumulators cannot drift apart by rounding.
+  assert property (@(posedge clk) disable iff (!rst_n) inc_word == 43'(inc_ns) * 43'd1152)
+    else $error("word increment is not 1152 times the nanosecond increment");
+
   assert property (@(posedge clk) disable iff (!rst_n) word_acc < WORD_MODULUS)
     else $error("lane word accumulator at or above the modulus");
 

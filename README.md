@@ -1,29 +1,51 @@
 # Meldorf-IWF
 
-Meldorf-IWF is the eCPRI-to-CPRI interworking block of a fronthaul gateway. It receives time-domain IQ in eCPRI messages from two 25GbE receive MACs, holds it in a pool of eight 256x128 SRAMs, and plays it out at each antenna-carrier's air time on two CPRI lanes at option 10 or option 7. A servo trims the block's frame timer to the sender's time and steers the PLL that makes the CPRI clocks. The block is implemented flat, as `meldorf_iwf`, in ASAP7 on a 1105.92 MHz core clock, with three timing modes (`func_opt10`, `func_opt7`, `scan_shift`) on one layout.
+Meldorf-IWF is the eCPRI-to-CPRI interworking block of a fronthaul gateway. It receives time-domain IQ in eCPRI messages from two 25GbE receive MACs, holds it in a pool of eight 256x128 SRAMs, and plays it out at each antenna-carrier's air time on two CPRI lanes at option 10 or option 7. A servo trims the block's frame timer to the sender's time, and a second loop steers the PLL that makes the CPRI clocks so that the lanes stay locked to the frame timer. The block is implemented flat, as `meldorf_iwf`, in ASAP7 on a 1105.92 MHz core clock, with three timing modes (`func_opt10`, `func_opt7`, `scan_shift`) on one layout, and `NUM_CONTEXTS` = 8 antenna-carrier contexts.
 
-**Status: not signed off.** The design has been taken through placement only. The open items stand in `signoff/pending` with their figures.
+![Placed layout: cells coloured by unit, macros grey, kept M7 stripes light](runs/layout_place.png)
 
-## Results
+**Status: not signed off.** The design has been taken through detailed placement. Clock trees, routing, GDS and the full sign-off run have not been run yet, so every target that needs them is open.
 
-RESULTS_TABLE
+## Targets and results
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| IQ words per basic frame, both lanes, option 10 | 90 | 90.00 | bench `workload_opt10`, PLACE_COMMIT |
+| Bench runs passing on the RTL | all | 11 of 11 | `make bench`, PLACE_COMMIT |
+| core_clk setup after placement, SS, 5% OCV | -45 ps or better | CORE_WNS ps | PLACE_RUN, PLACE_COMMIT |
+| Other clocks after placement | met | lowest +1,204 ps (lane clocks) | PLACE_RUN, PLACE_COMMIT |
+| Placed cells | about 50,000 | PLACED_CELLS (taps included), at the lowest context count | PLACE_RUN, PLACE_COMMIT |
+| Utilization at the floorplan, outline | 52%, 1.4:1 | 52.0%, 240.03 x 171.45 um core, 1.400:1 | PLACE_RUN, PLACE_COMMIT |
+| M7 tracks kept free | one third | 1,248 of 3,750 (33.3%) | PLACE_RUN, PLACE_COMMIT |
+| SLVT share of cells | at most 32% | SLVT_PCT after placement | PLACE_RUN, PLACE_COMMIT |
+| Scan chains | one domain each, at most 1,000 flops | 32 chains, 741 flops at most | PLACE_RUN, PLACE_COMMIT |
+| Constraints, early sign-off | clean | `signoff run --early`: sdc, constrained, exceptions and taps pass | EARLY_RUN |
+| Hold at FF, skew, insertion, clock slew | 8 ps, 80 ps, 350/400 ps | not run (no clock tree yet) | |
+| Static IR drop | 3% per rail | not run (estimated under 10 mV in the plan) | |
+| Routing, DRC, LVS, antennas | clean | not run | |
+| Mutants | 85% all, 70% control | MUTANTS_RESULT | MUTANTS_RUN |
+
+The placed cell count is 58% above the plan's 50,000, at the lowest context count that the specification allows; runs/sizing.rst gives the per-unit counts and the reasons.
 
 ## Building
 
-The project needs the machine's `signoff` command (the project's sign-off), Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator and Icarus Verilog, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Make `build/` a link to a cache folder before the first run if you want results to survive a fresh checkout; every result is rebuilt from committed files otherwise.
+The project needs the machine's `signoff` command (the project's sign-off), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator and Icarus Verilog, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Make `build/` a link to a cache folder before the first run if you want results to survive a fresh checkout; otherwise every result is rebuilt from committed files.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design and bench checks, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check |
-| `make synth` | synthesis and the cell and flop count |
-| `make place` | floorplan, power grid, scan replacement, placement, scan stitching and repair |
-| `make bench` | the testbench runs on the RTL, through `signoff run --only bench` |
+| `make ci` | the test command: sign-off's lock, design and bench checks, the flow through global placement and scan stitching with the floorplan, scan and constraint checks, and `signoff run --early` on that database; it ends with a line `N passed, N failed` |
+| `make synth` | synthesis and the cell and flop count by unit |
+| `make place` | floorplan, power grid, scan replacement, global placement, scan stitching, detailed placement and repair |
+| `make check` | `make place`, then the floorplan and scan check and the constraint check in every mode |
+| `make bench` | the eleven testbench runs through `signoff run --only lock,design,bench` |
+| `make mutants` | the mutation run of `signoff` |
 
-A stage is rerun when the content of its inputs changes, so a checkout laid anew over a kept `build/` reuses what is still valid.
+A stage is rerun when the content of its inputs changes, so a checkout laid anew over a kept `build/` reuses what is still valid. Each stage's log is in `build/flow/logs/` and its reports in `build/flow/reports/`.
 
 ## Documents
 
-- `doc/plan.rst`: the design plan, which is the specification's floorplan, clocking and unit description.
+- `doc/plan.rst`: the design plan, which is the specification's floorplan, clocking, units and derived sizes.
 - `doc/interface.rst`: the ports, frame formats and registers, with the outcome wherever requests meet.
 - `doc/design_review.rst`: the review findings, their fixes and the tests that cover them.
 - `runs/`: the run table and a record of each run that decided something.
+- `signoff/`: the sign-off configuration, the locked limits and the list of open items.
