@@ -76,7 +76,7 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - A basic-frame accumulator with a step of 2^32 / 3 drifts from the nanosecond accumulator by 0.086 lane words a second, which the servo never sees, so the pool overruns after hours.
      - serious
      - The lane-word accumulator counts in units of 1/1,152 ns, adds 1,152 times the nanosecond increment and wraps at 3,125 ns, so both accumulators stay exactly in step.
-     - bench ``frame_sync``, which compares ``TIME_NS`` with the basic frames elapsed
+     - the frame timer's assertion that the word increment is exactly 1,152 times the nanosecond increment, in every bench run; ``make unit`` (1,152 steps in every 3,125 ns over 12 million cycles with trims and syncs)
    * - R5
      - An option write drives the muxes at once, while the framers still write the old format and leftover words in the egress FIFOs delay every later frame.
      - serious
