@@ -1570,6 +1570,69 @@ module meldorf_iwf_tb;
     wait_bf(bf_now() + 1.0);
     say($sformatf("context 3 overruns %0d, underruns %0d in the model", st[3].session.overruns, st[3].session.underruns));
     plan_finish();
+    shared_eaxc();
+  endtask
+
+  // two enabled contexts with one eAxC: the lower number takes each message
+  task automatic shared_eaxc();
+    int lo = 4;
+    int hi = contexts - 1;
+    int eaxc = 16'h0E2C;
+    int seq = 3000;
+    int base [2];
+    longint air;
+    ctx_session s_lo;
+    ctx_session s_hi;
+    logic [31:0] v_lo;
+    logic [31:0] v_hi;
+    say($sformatf("case shared eAxC %04h on contexts %0d and %0d", eaxc, lo, hi));
+
+    // prepare both on lane 1 with the same start sequence ID
+    for (int i = 0; i < 2; i++) begin
+      base[i] = region_next;
+      region_next = (region_next + 5 * 4) % POOL_WORDS;
+    end
+    ctx_prepare(lo, base[0], 5, 4, seq, 120, 20);
+    ctx_prepare(hi, base[1], 5, 4, seq, 150, 20);
+
+    // enable both, the higher one playing well after the lower one
+    air = longint'($ceil(bf_now())) + 5;
+    ctx_arm(lo, 1, eaxc, base[0], 5, 4, seq, air, 120, 20, s_lo);
+    ctx_arm(hi, 1, eaxc, base[1], 5, 4, seq, air + 16, 150, 20, s_hi);
+    say($sformatf("contexts %0d and %0d enabled, air time frames %0d and %0d", lo, hi, air, air + 16));
+
+    // send three messages with the shared PC_ID
+    for (int i = 0; i < 3; i++)
+      tx_queue[1].push_back(iq_frame(eaxc, seq + i, 5, msg_seed(s_lo.uid, i, 0), 1));
+    eth_drain(1);
+    check(bf_now() < real'(air) - 1.5, $sformatf("shared eAxC messages sent late, frame %0.2f", bf_now()));
+
+    // let the lower context play them, then read both counters
+    wait_bf(real'(air) + 3.5);
+    rd(ctx_reg(lo, C_MESSAGES), v_lo);
+    rd(ctx_reg(hi, C_MESSAGES), v_hi);
+    say($sformatf("CNT_MESSAGES %0d on context %0d, %0d on context %0d", v_lo, lo, v_hi, hi));
+    check(v_lo == 3, $sformatf("context %0d CNT_MESSAGES is %0d after 3 shared messages", lo, v_lo));
+    check(v_hi == 0, $sformatf("context %0d CNT_MESSAGES is %0d while context %0d is enabled", hi, v_hi, lo));
+
+    // disable the lower one, and the next message goes to the higher one
+    ctx_disable(lo);
+    say($sformatf("shared eAxC message with context %0d disabled", lo));
+    tx_queue[1].push_back(iq_frame(eaxc, seq, 5, msg_seed(s_hi.uid, 0, 0), 1));
+    eth_drain(1);
+    #(300.0);
+    rd(ctx_reg(lo, C_MESSAGES), v_lo);
+    rd(ctx_reg(hi, C_MESSAGES), v_hi);
+    say($sformatf("CNT_MESSAGES %0d on context %0d, %0d on context %0d", v_lo, lo, v_hi, hi));
+    check(v_lo == 3, $sformatf("context %0d CNT_MESSAGES is %0d after its disable", lo, v_lo));
+    check(v_hi == 1, $sformatf("context %0d CNT_MESSAGES is %0d after 1 message of its own", hi, v_hi));
+
+    // let the higher one play its message, then close both
+    wait_bf(real'(air) + 16.0 + 1.5);
+    ctx_disable(hi);
+    check_ctx_counters(lo);
+    check_ctx_counters(hi);
+    check_port_counters(1);
   endtask
 
   // resets alone
