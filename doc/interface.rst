@@ -231,7 +231,7 @@ Contexts
 
 A context is one antenna-carrier. Software gives it an eAxC ID, a lane, a region of the pool and a message length, a start sequence ID, an air time and a container in the lane's basic frame. The pool holds 2,048 words of 128 bits, which is four IQ samples.
 
-Placement. The region of context c starts at pool word ``BASE`` and holds ``SLOTS`` message slots of ``MSG_LEN`` words each. Word addresses wrap at 2,048. The context keeps a reference sequence ID and a reference slot, which start at ``START_SEQ`` and 0 when the context is enabled. A message with sequence ID s has the distance d = (s - reference) mod 65,536. It goes to slot (reference slot + d) mod ``SLOTS`` when d is less than ``SLOTS``, and is dropped otherwise. It is also dropped when its slot already holds a committed message, when the other port is writing that slot, or when d is 0 and the reference slot is already being played. A dropped message is counted in ``CNT_OVERRUNS`` at its end, if the end is good.
+Placement. The region of context c starts at pool word ``BASE`` and holds ``SLOTS`` message slots of ``MSG_LEN`` words each. Word addresses wrap at 2,048. The context keeps a reference sequence ID and a reference slot, which start at ``START_SEQ`` and 0 when the context is enabled. A message with sequence ID s has the distance d = (s - reference) mod 65,536. It goes to slot (reference slot + d) mod ``SLOTS`` when d is less than ``SLOTS``, and is dropped otherwise. It is also dropped when its slot already holds a committed message, when the other port is writing that slot, or when d is 0 and the reference slot is already being played. A dropped message is counted in ``CNT_OVERRUNS`` at its end, if the end is good. A slot counts as committed from its message's good end on, and for the first 15 core cycles after that end a second message for the same slot is dropped even if the slot has already been played in that time.
 
 Commit. A message is written into its slot as it arrives but counts only from its good end. At a good end (no ``err``, enough bytes) the slot is marked committed, ``CNT_MESSAGES`` counts it, and if s differs from the expected sequence ID ``CNT_SEQ_ERRORS`` counts it. The expected sequence ID becomes s + 1 at every good end, and starts at ``START_SEQ``. A message whose end is bad leaves its slot uncommitted and changes nothing else. A message whose slot started playing before its good end is counted in ``CNT_OVERRUNS`` and not committed.
 

@@ -93,6 +93,9 @@ module iwf_pool_write #(
   logic             place_fits;
   logic [31:0]      place_row;
   logic             place_occupied;
+  logic [3:0]       recent_count;
+  logic [CTX_W-1:0] recent_ctx;
+  logic [4:0]       recent_slot;
   logic             place_accept;
   logic             place_reject;
   logic [10:0]      place_product;
@@ -157,7 +160,9 @@ module iwf_pool_write #(
   end
 
   // slot decision
-  assign place_occupied = place_row[place_slot] || (msg_writing[!place_port] && msg_ctx[!place_port] == place_ctx && msg_slot[!place_port] == place_slot);
+  assign place_occupied = place_row[place_slot]
+                       || (msg_writing[!place_port] && msg_ctx[!place_port] == place_ctx && msg_slot[!place_port] == place_slot)
+                       || (recent_count != 4'd0 && recent_ctx == place_ctx && recent_slot == place_slot);
   assign place_accept = place_fits && !place_occupied;
 
   always_ff @(posedge clk) begin
@@ -253,6 +258,26 @@ module iwf_pool_write #(
     if (issue_write) begin
       wr_addr <= msg_addr[rec_port];
       wr_data <= {msg_half[rec_port], rec_data};
+    end
+  end
+
+  // The scheduler shows a commit in its committed flags a few cycles after the
+  // request, so hold the last committed slot as taken for 15 cycles to keep
+  // a duplicate that follows at once from being placed over it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recent_count <= '0;
+    end else if (commit_req_valid) begin
+      recent_count <= 4'd15;
+    end else if (recent_count != 4'd0) begin
+      recent_count <= recent_count - 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit_req_valid) begin
+      recent_ctx  <= commit_req_ctx;
+      recent_slot <= commit_req_slot;
     end
   end
 
