@@ -58,3 +58,23 @@ Each row is one run of the flow or of the testbench that decided something. Slac
      - place.rst
 
 Bench runs are recorded in bench.rst.
+   * - place-rb
+     - 31c8612 (working tree, synthesis buffers removed)
+     - detailed placement and repair
+     - +20.3 (core_clk)
+     - 0
+     - -
+     - -
+     - -
+     - 80,365 cells, 23,261 um2
+     - place.rst
+   * - place-3
+     - 31c8612
+     - detailed placement and repair
+     - +12.3 (core_clk)
+     - 0
+     - -
+     - -
+     - -
+     - 79,577 cells, 22,945 um2
+     - place.rst

@@ -10,22 +10,22 @@ Meldorf-IWF is the eCPRI-to-CPRI interworking block of a fronthaul gateway. It r
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| IQ words per basic frame, both lanes, option 10 | 90 | 90.00 | bench `workload_opt10`, PLACE_COMMIT |
-| Bench runs passing on the RTL | all | 11 of 11 | `make bench`, PLACE_COMMIT |
-| core_clk setup after placement, SS, 5% OCV | -45 ps or better | CORE_WNS ps | PLACE_RUN, PLACE_COMMIT |
-| Other clocks after placement | met | lowest +1,204 ps (lane clocks) | PLACE_RUN, PLACE_COMMIT |
-| Placed cells | about 50,000 | PLACED_CELLS (taps included), at the lowest context count | PLACE_RUN, PLACE_COMMIT |
-| Utilization at the floorplan, outline | 52%, 1.4:1 | 52.0%, 240.03 x 171.45 um core, 1.400:1 | PLACE_RUN, PLACE_COMMIT |
-| M7 tracks kept free | one third | 1,248 of 3,750 (33.3%) | PLACE_RUN, PLACE_COMMIT |
-| SLVT share of cells | at most 32% | SLVT_PCT after placement | PLACE_RUN, PLACE_COMMIT |
-| Scan chains | one domain each, at most 1,000 flops | 32 chains, 741 flops at most | PLACE_RUN, PLACE_COMMIT |
+| IQ words per basic frame, both lanes, option 10 | 90 | 90.00 | bench `workload_opt10`, 31c8612 |
+| Bench runs passing on the RTL | all | 11 of 11 | `make bench`, 31c8612 |
+| core_clk setup after placement, SS, 5% OCV | -45 ps or better | +12.3 ps | place-3, 31c8612 |
+| Other clocks after placement | met | no path of any mode violates; lowest +386 ps (crossing bounds) | place-3, 31c8612 |
+| Placed cells | about 50,000 | 79,577 (taps included), at the lowest context count | place-3, 31c8612 |
+| Utilization at the floorplan, outline | 52%, 1.4:1 | 52.0%, 241.16 x 172.26 um core, 1.400:1 | place-3, 31c8612 |
+| M7 tracks kept free | one third | 1,256 of 3,768 (33.3%) | place-3, 31c8612 |
+| SLVT share of cells | at most 32% | 0.02% (17 cells) after placement | place-3, 31c8612 |
+| Scan chains | one domain each, at most 1,000 flops | 32 chains, 741 flops at most | place-3, 31c8612 |
 | Constraints, early sign-off | clean | `signoff run --early`: sdc, constrained, exceptions and taps pass | EARLY_RUN |
 | Hold at FF, skew, insertion, clock slew | 8 ps, 80 ps, 350/400 ps | not run (no clock tree yet) | |
 | Static IR drop | 3% per rail | not run (estimated under 10 mV in the plan) | |
 | Routing, DRC, LVS, antennas | clean | not run | |
 | Mutants | 85% all, 70% control | MUTANTS_RESULT | MUTANTS_RUN |
 
-The placed cell count is 58% above the plan's 50,000, at the lowest context count that the specification allows; runs/sizing.rst gives the per-unit counts and the reasons.
+The placed cell count is 59% above the plan's 50,000, at the lowest context count that the specification allows; runs/sizing.rst gives the per-unit counts and the reasons.
 
 ## Building
 
