@@ -141,7 +141,7 @@ early: scan_stitch
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(B)/scan_stitch.odb --out $(SIGNOFF_OUT)/early -j $(THREADS)
 
 # The test command: every step runs, and the summary line counts them
-CI_STEPS := bench unit ci-flow early
+CI_STEPS := bench unit mutants ci-flow early
 
 ci:
 	@passed=0; failed=0; \

@@ -1573,7 +1573,7 @@ module meldorf_iwf_tb;
     shared_eaxc();
   endtask
 
-  // two enabled contexts with one eAxC: the lower number takes each message
+  // enabled contexts sharing one eAxC: the lowest number takes each message
   task automatic shared_eaxc();
     int lo = 4;
     int hi = contexts - 1;
@@ -1585,6 +1585,10 @@ module meldorf_iwf_tb;
     ctx_session s_hi;
     logic [31:0] v_lo;
     logic [31:0] v_hi;
+    int all_base [];
+    ctx_session s_all [];
+    logic [31:0] v;
+    string counts;
     say($sformatf("case shared eAxC %04h on contexts %0d and %0d", eaxc, lo, hi));
 
     // prepare both on lane 1 with the same start sequence ID
@@ -1632,6 +1636,62 @@ module meldorf_iwf_tb;
     ctx_disable(hi);
     check_ctx_counters(lo);
     check_ctx_counters(hi);
+    check_port_counters(1);
+
+    // all contexts on one eAxC
+    say($sformatf("case shared eAxC %04h on all %0d contexts", eaxc, contexts));
+    seq = 3100;
+    all_base = new[contexts];
+    s_all = new[contexts];
+
+    // clear what the earlier cases counted
+    for (int c = 0; c < contexts; c++) clear_ctx_counters(c);
+
+    // prepare each with two 1-word slots and a 4-sample container of its own
+    for (int c = 0; c < contexts; c++) begin
+      all_base[c] = region_next;
+      region_next = (region_next + 2) % POOL_WORDS;
+      ctx_prepare(c, all_base[c], 1, 2, seq, 8 * (c / 2), 4);
+    end
+
+    // enable all, air time well past the checks so that none plays
+    air = longint'($ceil(bf_now())) + 40;
+    for (int c = 0; c < contexts; c++)
+      ctx_arm(c, c % 2, eaxc, all_base[c], 1, 2, seq, air, 8 * (c / 2), 4, s_all[c]);
+    say($sformatf("all %0d contexts enabled on eAxC %04h, air time frame %0d", contexts, eaxc, air));
+
+    // send two messages, then only context 0 may count them
+    for (int i = 0; i < 2; i++)
+      tx_queue[1].push_back(iq_frame(eaxc, seq + i, 1, msg_seed(s_all[0].uid, i, 0), 1));
+    eth_drain(1);
+    #(300.0);
+    counts = "";
+    for (int c = 0; c < contexts; c++) begin
+      rd(ctx_reg(c, C_MESSAGES), v);
+      counts = {counts, $sformatf(" %0d", v)};
+      check(v == (c == 0 ? 2 : 0), $sformatf("context %0d CNT_MESSAGES is %0d after 2 messages for all", c, v));
+    end
+    say({"all contexts: CNT_MESSAGES after 2 shared messages:", counts});
+
+    // disable context 0, and the next message goes to context 1 only
+    ctx_disable(0);
+    say("all contexts: shared eAxC message with context 0 disabled");
+    tx_queue[1].push_back(iq_frame(eaxc, seq, 1, msg_seed(s_all[1].uid, 0, 0), 1));
+    eth_drain(1);
+    #(300.0);
+    counts = "";
+    for (int c = 0; c < contexts; c++) begin
+      rd(ctx_reg(c, C_MESSAGES), v);
+      counts = {counts, $sformatf(" %0d", v)};
+      check(v == (c == 0 ? 2 : c == 1 ? 1 : 0),
+            $sformatf("context %0d CNT_MESSAGES is %0d with context 0 disabled", c, v));
+    end
+    say({"all contexts: CNT_MESSAGES after 1 more:", counts});
+
+    // close the rest before any plays, then check all against the model
+    check(bf_now() < real'(air) - 2.0, $sformatf("all-context step ran to frame %0.2f, air time %0d", bf_now(), air));
+    for (int c = 1; c < contexts; c++) ctx_disable(c);
+    for (int c = 0; c < contexts; c++) check_ctx_counters(c);
     check_port_counters(1);
   endtask
 

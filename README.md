@@ -33,7 +33,7 @@ The project needs the machine's `signoff` command (the project's sign-off), Yosy
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design and bench checks, the flow through global placement and scan stitching with the floorplan, scan and constraint checks, and `signoff run --early` on that database; it ends with a line `N passed, N failed` |
+| `make ci` | the test command: sign-off's lock, design and bench checks, the frame timer unit test, the mutation run, the flow through global placement and scan stitching with the floorplan, scan and constraint checks, and `signoff run --early` on that database; it ends with a line `N passed, N failed` |
 | `make synth` | synthesis and the cell and flop count by unit |
 | `make place` | floorplan, power grid, scan replacement, global placement, scan stitching, detailed placement and repair |
 | `make check` | `make place`, then the floorplan and scan check and the constraint check in every mode |
