@@ -47,8 +47,10 @@ if {$iwf_mode ne "scan_shift"} {
     set_output_delay {*}$cfg_arrival -max 4500.0 [get_ports {csr_ack csr_rdata* csr_err}]
     set_output_delay {*}$cfg_arrival -min 0.0 [get_ports {csr_ack csr_rdata* csr_err}]
 
-    # Scan ports have no functional budget, so they take half of their chain clock's period.
-    set scan_share 0.5
+    # The scan chain ends carry nothing while scan_en is 0, so they have no functional budget.
+    set_false_path -from [get_ports scan_in*]
+    # The scan chain ends carry nothing while scan_en is 0, so they have no functional budget.
+    set_false_path -to [get_ports scan_out*]
 
     if {[info exists iwf_flow] && $iwf_flow} {
         # The flow leaves scan_en free for shift hold repair, and it is static in the functional modes.
@@ -85,7 +87,18 @@ if {$iwf_mode ne "scan_shift"} {
     set_output_delay {*}$cfg_arrival -max 4000.0 [get_ports {csr_ack csr_rdata* csr_err}]
     set_output_delay {*}$cfg_arrival -min 0.0 [get_ports {csr_ack csr_rdata* csr_err}]
 
-    set scan_share 0.4
+    # scan chains, one port each, in the order that the flow stitches them:
+    # core_clk on 0 to 22, then the small domains
+    set chain_clocks {eth_rx_clk0 eth_rx_clk0 eth_rx_clk1 eth_rx_clk1 cfg_clk lane_clk0 lane_clk1 cpri_clk_10 cpri_clk_7}
+    for {set chain 0} {$chain < 32} {incr chain} {
+        set small [expr {$chain - 23}]
+        set clock [expr {$small >= 0 ? [lindex $chain_clocks $small] : "core_clk"}]
+        set arrival [at_mean_arrival $clock]
+        set_input_delay {*}$arrival -max 4000.0 [get_ports "scan_in\[$chain\]"]
+        set_input_delay {*}$arrival -min 0.0 [get_ports "scan_in\[$chain\]"]
+        set_output_delay {*}$arrival -max 4000.0 [get_ports "scan_out\[$chain\]"]
+        set_output_delay {*}$arrival -min 0.0 [get_ports "scan_out\[$chain\]"]
+    }
 
     # scan enable reaches every domain
     set first 1
@@ -96,18 +109,4 @@ if {$iwf_mode ne "scan_shift"} {
         set_input_delay {*}$arrival -add_delay -min 0.0 [get_ports scan_en]
         set first 0
     }
-}
-
-# scan chains, one port each, in the order that the flow stitches them:
-# core_clk on 0 to 22, then the small domains
-set chain_clocks {eth_rx_clk0 eth_rx_clk0 eth_rx_clk1 eth_rx_clk1 cfg_clk lane_clk0 lane_clk1 cpri_clk_10 cpri_clk_7}
-for {set chain 0} {$chain < 32} {incr chain} {
-    set small [expr {$chain - 23}]
-    set clock [expr {$small >= 0 ? [lindex $chain_clocks $small] : "core_clk"}]
-    set arrival [at_mean_arrival $clock]
-    set scan_budget [expr {$scan_share * $iwf_period($clock)}]
-    set_input_delay {*}$arrival -max $scan_budget [get_ports "scan_in\[$chain\]"]
-    set_input_delay {*}$arrival -min 0.0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$arrival -max $scan_budget [get_ports "scan_out\[$chain\]"]
-    set_output_delay {*}$arrival -min 0.0 [get_ports "scan_out\[$chain\]"]
 }

@@ -23,7 +23,7 @@ Meldorf-IWF is the eCPRI-to-CPRI interworking block of a fronthaul gateway. It r
 | Hold at FF, skew, insertion, clock slew | 8 ps, 80 ps, 350/400 ps | not run (no clock tree yet) | |
 | Static IR drop | 3% per rail | not run (estimated under 10 mV in the plan) | |
 | Routing, DRC, LVS, antennas | clean | not run | |
-| Mutants | 85% all, 70% control | MUTANTS_RESULT | MUTANTS_RUN |
+| Mutants | 85% all, 70% control | 26 of 30 (86.7%) all, 16 of 20 control | ci-mutants, fd4d3c6 (runs/mutants.rst) |
 
 The placed cell count is 59% above the plan's 50,000, at the lowest context count that the specification allows; runs/sizing.rst gives the per-unit counts and the reasons.
 
