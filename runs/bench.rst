@@ -31,7 +31,7 @@ The testbench is run by ``signoff run signoff/meldorf_iwf.toml --only lock,desig
      - every register's reset value, fields, errors and counters
      - pass
    * - servo
-     - delay samples with drift and outliers, trim sign, the PLL loop against its target
+     - delay samples with drift and outliers, trim sign, the PLL loop against its target and its hold while lane 0 is in reset
      - pass
    * - frame_sync
      - armed and unarmed syncs, BFN, a sync with a trim
@@ -45,7 +45,7 @@ The testbench is run by ``signoff run signoff/meldorf_iwf.toml --only lock,desig
 
 Each passing run was seen to fail on a deliberately broken copy of the design or its inputs (corrupted IQ bytes, a wrong SYNC_BFN, a PLL that ignores its word, a wrong expected SEQ_ID). All eleven runs take 1.7 s of simulation together; the Verilator build takes about six minutes.
 
-Not checked by the bench: the last words of a frame in progress at an option write, the PLL loop's hold while lane 0 is stopped, containers that run past the IQ block of a new option, a register read in the same cycle as a counter event, frame sync during playout, overlapping containers and ``RX_OVERFLOW`` above zero.
+Not checked by the bench: the last words of a frame in progress at an option write, containers that run past the IQ block of a new option, a register read in the same cycle as a counter event, frame sync during playout, overlapping containers and ``RX_OVERFLOW`` above zero.
 
 At commit ac7293c resets_alone failed: a frame resent in the first cycle after a receive port reset seemed to be counted in ``RX_FRAMES`` but was never committed. A trace showed that the resent frame was ignored whole, which the interface allows, and that the extra count came from the end record that the classifier makes up for the message cut by the port reset. The specification counts a frame in ``RX_FRAMES`` only when it ends while its port is out of reset, so the made-up end now counts in ``RX_BAD`` alone. With the start of the resent frame held back by one, two or three cycles in scratch copies of the bench, the frame was ignored or received whole, and every run passed. A truncated frame whose header was already dropped for its size was counted twice in ``RX_DROPPED``; that was fixed in the same change. All eleven runs pass after it.
 

@@ -1552,6 +1552,13 @@ module meldorf_iwf_tb;
     eth_drain(1);
     #(300.0);
     check_port_counters(1, 0, 2);
+    say("frame of a single word, sop and eop together");
+    f = iq_frame(16'h0BAD, 0, 1, 1);
+    f.cut = 54;
+    tx_queue[0].push_back(f);
+    eth_drain(0);
+    #(300.0);
+    check_port_counters(0, 0, 2);
 
     say("underrun: context 2 misses a message");
     k = st[2].next + 2;
@@ -1570,7 +1577,59 @@ module meldorf_iwf_tb;
     wait_bf(bf_now() + 1.0);
     say($sformatf("context 3 overruns %0d, underruns %0d in the model", st[3].session.overruns, st[3].session.underruns));
     plan_finish();
+    two_port_ends();
     shared_eaxc();
+  endtask
+
+  // Port 0 repeats a committed message while port 1 brings a new one. Port 1 starts 1.24 ns
+  // behind port 0, so the two end records reach the core in order and often in consecutive
+  // cycles, where the second end must see the expected SEQ_ID that the first one set.
+  task automatic two_port_ends();
+    int ctx = 5;
+    int eaxc = 16'h0E51;
+    int seq = 9000;
+    int base;
+    longint air;
+    ctx_session s;
+    say($sformatf("case duplicate on port 0 and a new message on port 1 for context %0d, ending together", ctx));
+
+    // enable the context on lane 0, with an air time past the end of the case
+    base = region_next;
+    region_next = (region_next + 8) % POOL_WORDS;
+    ctx_prepare(ctx, base, 1, 8, seq, 0, 4);
+    air = longint'($ceil(bf_now())) + 40;
+    ctx_arm(ctx, 0, eaxc, base, 1, 8, seq, air, 0, 4, s);
+
+    // commit the first message, which port 0 then repeats
+    tx_queue[0].push_back(iq_frame(eaxc, seq, 1, msg_seed(s.uid, 0, 0)));
+    eth_drain(0);
+    #(100.0);
+
+    // release both senders just after an eth_rx_clk1 edge, so that port 0 starts first
+    for (int k = 1; k < 6; k++) begin
+      tx_hold[0] = 1;
+      tx_hold[1] = 1;
+      tx_queue[0].push_back(iq_frame(eaxc, seq, 1, msg_seed(s.uid, 0, k)));
+      tx_queue[1].push_back(iq_frame(eaxc, seq + k, 1, msg_seed(s.uid, k, 0)));
+      @(negedge eth_rx_clk1);
+      #(0.1);
+      tx_hold[0] = 0;
+      tx_hold[1] = 0;
+      eth_drain(0);
+      eth_drain(1);
+      #(100.0 + 7.3 * k);
+    end
+    say($sformatf("context %0d in the model: %0d messages, %0d sequence errors, %0d overruns",
+                  ctx, s.messages, s.seq_errors, s.overruns));
+    check(s.messages == 6 && s.seq_errors == 4 && s.overruns == 5,
+          $sformatf("model of context %0d does not see 5 duplicates and 5 new messages", ctx));
+
+    // close the context before it plays, then check its counters
+    check(bf_now() < real'(air) - 2.0, $sformatf("two-port case ran to frame %0.2f, air time %0d", bf_now(), air));
+    ctx_disable(ctx);
+    check_ctx_counters(ctx);
+    check_port_counters(0);
+    check_port_counters(1);
   endtask
 
   // enabled contexts sharing one eAxC: the lowest number takes each message
@@ -2054,6 +2113,23 @@ module meldorf_iwf_tb;
     rd(R_TRIM, v);
     check($signed(v) < 0, $sformatf("TRIM %0d after the window samples", $signed(v)));
 
+    say("a write of any value clears SERVO_SAMPLES and SERVO_OUTLIERS");
+    wr(R_SERVO_SAMPLES, 32'h0000_0005);
+    wr(R_SERVO_OUTLIERS, 32'hFFFF_FFFF);
+    model.servo.samples = 0;
+    model.servo.outliers = 0;
+    rd(R_SERVO_SAMPLES, v);
+    check_count("SERVO_SAMPLES after a write", v, 0);
+    rd(R_SERVO_OUTLIERS, v);
+    check_count("SERVO_OUTLIERS after a write", v, 0);
+    send_dm(1, model.servo.estimate + 20);
+    send_dm(0, model.servo.estimate + 400);
+    #(400.0);
+    rd(R_SERVO_SAMPLES, v);
+    check_count("SERVO_SAMPLES after the clear", v, model.servo.samples);
+    rd(R_SERVO_OUTLIERS, v);
+    check_count("SERVO_OUTLIERS after the clear", v, model.servo.outliers);
+
     say("PLL loop off: the word follows PLL_NOMINAL");
     updates = pll_updates;
     wr(R_PLL_NOMINAL, 32'h8001_2345);
@@ -2113,11 +2189,68 @@ module meldorf_iwf_tb;
     rd(R_PLL_GAINS, v);
     check(int'(v[20:16]) == target, $sformatf("FILL_TARGET %0d, was %0d", v[20:16], target));
 
+    // The core sees lane 0 stop a few cycles after the reset, so the word is taken 50 ns in.
+    say("lane 0 in reset for five basic frames: the PLL word holds");
+    begin
+      int changes = 0;
+      real stop_at;
+      set_reset("lane0", 0);
+      #(50.0);
+      word = pll_freq_word;
+      stop_at = $realtime + 5.0 * BF_NS;
+      while ($realtime < stop_at) begin
+        @(posedge core_clk);
+        if (pll_freq_word !== word) changes++;
+      end
+      set_reset("lane0", 1);
+      check(changes == 0, $sformatf("pll_freq_word moved in %0d cycles while lane 0 was stopped", changes));
+      say($sformatf("PLL word %08h held while lane 0 was stopped", word));
+    end
+    wait_lane_frames(0, 4, 4000.0);
+    fill_lo = 99;
+    fill_hi = -1;
+    repeat (4) begin
+      rd(R_LANE_FILL, v);
+      if (int'(v[4:0]) < fill_lo) fill_lo = int'(v[4:0]);
+      if (int'(v[4:0]) > fill_hi) fill_hi = int'(v[4:0]);
+    end
+    rd(R_PLL_GAINS, v);
+    say($sformatf("FILL_TARGET %0d after lane 0 restarted, fill %0d to %0d", v[20:16], fill_lo, fill_hi));
+    check(int'(v[20:16]) >= fill_lo - 1 && int'(v[20:16]) <= fill_hi + 1,
+          $sformatf("FILL_TARGET %0d after the restart, lane 0 fill %0d to %0d", v[20:16], fill_lo, fill_hi));
+
     write_control(32'h100);
     #(100.0);
     check(pll_freq_word == 32'h8000_0000, $sformatf("pll_freq_word %08h with the loop off", pll_freq_word));
     check(pll_changes == pll_updates, $sformatf("%0d word changes, %0d update pulses", pll_changes, pll_updates));
     pll_follow = 0;
+
+    // Errors of 1.5e9 and -1.9e9 ns with both shifts at 0 drive the trim to either limit. The
+    // timer runs 0.2% off while a limit holds, so each phase stays within about a microsecond.
+    say("delays of +1.5 s and -1.9 s: the trim stops at its limits");
+    wr(R_SERVO_WINDOW, 32'hFFFF_FFFF);
+    model.servo.window = 64'hFFFF_FFFF;
+    wr(R_SERVO_GAINS, 32'h0003_0000);
+    model.servo.kp_shift = 0;
+    model.servo.ki_shift = 0;
+    model.servo.est_shift = 3;
+    repeat (2) send_dm(0, 64'sd1_500_000_000);
+    #(200.0);
+    rd(R_TRIM, v);
+    say($sformatf("TRIM %0d, model %0d", $signed(v), model.servo.trim));
+    check(model.servo.trim == -64'sd8388607, $sformatf("model trim %0d after two +1.5 s delays", model.servo.trim));
+    check_count("TRIM after two +1.5 s delays", longint'($signed(v)), model.servo.trim);
+    repeat (3) send_dm(1, -64'sd1_900_000_000);
+    #(200.0);
+    rd(R_TRIM, v);
+    say($sformatf("TRIM %0d, model %0d", $signed(v), model.servo.trim));
+    check(model.servo.trim == 64'sd8388607, $sformatf("model trim %0d after three -1.9 s delays", model.servo.trim));
+    check_count("TRIM after three -1.9 s delays", longint'($signed(v)), model.servo.trim);
+    rd(R_SERVO_SAMPLES, v);
+    check_count("SERVO_SAMPLES after the limit samples", v, model.servo.samples);
+    rd(R_SERVO_OUTLIERS, v);
+    check_count("SERVO_OUTLIERS after the limit samples", v, model.servo.outliers);
+    write_control(32'h0);
   endtask
 
   // frame sync
@@ -2196,6 +2329,8 @@ module meldorf_iwf_tb;
     check(hi - lo <= 4, $sformatf("sync to lane frame start varies from %0d to %0d core cycles", lo, hi));
     check(lo >= 2, $sformatf("lane frame starts %0d core cycles after the sync", lo));
 
+    sync_into_read_ahead();
+
     say("sync with a trim arriving around it");
     wr(R_SERVO_GAINS, 32'h0003_0000);
     model.servo.kp_shift = 0;
@@ -2219,6 +2354,53 @@ module meldorf_iwf_tb;
       check(longint'($signed(v)) >= model.servo.trim - 8 * (k + 2) && longint'($signed(v)) <= model.servo.trim + 8 * (k + 2),
             $sformatf("TRIM %0d after the sync, model %0d", $signed(v), model.servo.trim));
     end
+  endtask
+
+  // A second sync lands a few cycles after the basic frame ahead of the air time has begun, so
+  // the contexts start to play before their buffers are full. No message is sent, so every
+  // sample they play must be zero, as the model expects of positions that it knows no context for.
+  task automatic sync_into_read_ahead();
+    int count = 4;
+    longint first;
+    longint cycle;
+    longint target;
+    logic [31:0] v;
+    say($sformatf("case frame sync into the read-ahead frame of %0d contexts", count));
+
+    // place each context, with its air time at X 2 after a sync
+    for (int c = 0; c < count; c++) begin
+      ctx_prepare(c, 40 * c, 4, 4, 100 * c, 8 + 10 * c, 8);
+      wr(ctx_reg(c, C_AIR_TIME), {4'h0, 12'h5A5, 8'h0, 8'h2});
+    end
+
+    // sweep the second sync from one cycle before to four after the start of X 1
+    for (int offset = -1; offset <= 4; offset++) begin
+      for (int c = 0; c < count; c++) wr(ctx_reg(c, C_CONTROL), {16'(16'h0C00 + c), 14'h0, 1'(c % 2), 1'b1});
+      write_control(control_bits | 32'h0001_0000);
+      sync_expected = 1;
+      pulse_sync(first);
+      write_control(control_bits | 32'h0001_0000);
+      target = first + CORE_PER_BF + offset;
+      check(core_cycles < target - 2, $sformatf("second sync armed %0d cycles too late", core_cycles - target + 3));
+      while (core_cycles < target - 1) @(posedge core_clk);
+      pulse_sync(cycle);
+      #(BF_NS * 3.0);
+      sync_expected = 0;
+      for (int c = 0; c < count; c++) begin
+        rd(ctx_reg(c, C_STATE), v);
+        check(v[25:24] == 2'd3, $sformatf("context %0d phase %0d after syncs %0d cycles apart", c, v[25:24], cycle - first));
+        rd(ctx_reg(c, C_UNDERRUNS), v);
+        check(v != 0, $sformatf("context %0d played without a message and counted no underrun", c));
+      end
+      for (int c = 0; c < count; c++) begin
+        wr(ctx_reg(c, C_CONTROL), 32'h0);
+        wr(ctx_reg(c, C_UNDERRUNS), 32'h0);
+      end
+      say($sformatf("syncs %0d cycles apart, every context played", cycle - first));
+    end
+
+    // let the disabled containers clear
+    #(BF_NS * 2.0);
   endtask
 
   // core clock against the CPRI clocks
