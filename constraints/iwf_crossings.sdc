@@ -42,8 +42,9 @@ foreach {from to} {core_clk cpri_clk_10 core_clk cpri_clk_7 cpri_clk_10 cpri_clk
 }
 
 # FIFO storage
-# A stored word is written at least one source cycle before its pointer moves, and the pointer
-# takes two destination edges to cross, so each word gets one destination period.
+# A stored word and its pointer change on the same write edge, but the pointer takes two
+# destination edges to cross and the word is read at least one edge after that, so each word
+# gets one destination period.
 foreach {cells to} {{u_ingress0.mem* u_ingress1.mem*} core_clk {u_egress0.mem*} lane_clk0 {u_egress1.mem*} lane_clk1} {
     # Storage words are held for two destination edges before they are read, so one destination period bounds them.
     set_max_delay -ignore_clock_latency $iwf_period($to) -from [get_cells $cells] -to [get_clocks $to]

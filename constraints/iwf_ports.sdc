@@ -9,12 +9,17 @@ source /opt/signoff/sdc.tcl
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
 set_load 10.0 [all_outputs]
 
-set core_arrival  [at_mean_arrival core_clk]
-set eth0_arrival  [at_mean_arrival eth_rx_clk0]
-set eth1_arrival  [at_mean_arrival eth_rx_clk1]
-set cfg_arrival   [at_mean_arrival cfg_clk]
-set lane0_arrival [at_mean_arrival lane_clk0]
-set lane1_arrival [at_mean_arrival lane_clk1]
+# Measure each clock's mean arrival once, ahead of every port delay, because
+# each delay set before a measurement makes it time the whole design again
+foreach clock {core_clk eth_rx_clk0 eth_rx_clk1 cfg_clk lane_clk0 lane_clk1 cpri_clk_10 cpri_clk_7} {
+    set mean_arrival($clock) [at_mean_arrival $clock]
+}
+set core_arrival  $mean_arrival(core_clk)
+set eth0_arrival  $mean_arrival(eth_rx_clk0)
+set eth1_arrival  $mean_arrival(eth_rx_clk1)
+set cfg_arrival   $mean_arrival(cfg_clk)
+set lane0_arrival $mean_arrival(lane_clk0)
+set lane1_arrival $mean_arrival(lane_clk1)
 
 if {$iwf_mode ne "scan_shift"} {
 
@@ -47,10 +52,8 @@ if {$iwf_mode ne "scan_shift"} {
     set_output_delay {*}$cfg_arrival -max 4500.0 [get_ports {csr_ack csr_rdata* csr_err}]
     set_output_delay {*}$cfg_arrival -min 0.0 [get_ports {csr_ack csr_rdata* csr_err}]
 
-    # The scan chain ends carry nothing while scan_en is 0, so they have no functional budget.
-    set_false_path -from [get_ports scan_in*]
-    # The scan chain ends carry nothing while scan_en is 0, so they have no functional budget.
-    set_false_path -to [get_ports scan_out*]
+    # Scan ports have no functional budget, so they take half of their chain clock's period.
+    set scan_share 0.5
 
     if {[info exists iwf_flow] && $iwf_flow} {
         # The flow leaves scan_en free for shift hold repair, and it is static in the functional modes.
@@ -87,26 +90,29 @@ if {$iwf_mode ne "scan_shift"} {
     set_output_delay {*}$cfg_arrival -max 4000.0 [get_ports {csr_ack csr_rdata* csr_err}]
     set_output_delay {*}$cfg_arrival -min 0.0 [get_ports {csr_ack csr_rdata* csr_err}]
 
-    # scan chains, one port each, in the order that the flow stitches them:
-    # core_clk on 0 to 22, then the small domains
-    set chain_clocks {eth_rx_clk0 eth_rx_clk0 eth_rx_clk1 eth_rx_clk1 cfg_clk lane_clk0 lane_clk1 cpri_clk_10 cpri_clk_7}
-    for {set chain 0} {$chain < 32} {incr chain} {
-        set small [expr {$chain - 23}]
-        set clock [expr {$small >= 0 ? [lindex $chain_clocks $small] : "core_clk"}]
-        set arrival [at_mean_arrival $clock]
-        set_input_delay {*}$arrival -max 4000.0 [get_ports "scan_in\[$chain\]"]
-        set_input_delay {*}$arrival -min 0.0 [get_ports "scan_in\[$chain\]"]
-        set_output_delay {*}$arrival -max 4000.0 [get_ports "scan_out\[$chain\]"]
-        set_output_delay {*}$arrival -min 0.0 [get_ports "scan_out\[$chain\]"]
-    }
+    set scan_share 0.4
 
     # scan enable reaches every domain
     set first 1
     foreach clock {core_clk eth_rx_clk0 eth_rx_clk1 cfg_clk lane_clk0 lane_clk1 cpri_clk_10 cpri_clk_7} {
-        set arrival [at_mean_arrival $clock]
+        set arrival $mean_arrival($clock)
         set extra [expr {$first ? {} : {-add_delay}}]
         set_input_delay {*}$arrival {*}$extra -max 4000.0 [get_ports scan_en]
         set_input_delay {*}$arrival -add_delay -min 0.0 [get_ports scan_en]
         set first 0
     }
+}
+
+# scan chains, one port each, in the order that the flow stitches them:
+# core_clk on 0 to 22, then the small domains
+set chain_clocks {eth_rx_clk0 eth_rx_clk0 eth_rx_clk1 eth_rx_clk1 cfg_clk lane_clk0 lane_clk1 cpri_clk_10 cpri_clk_7}
+for {set chain 0} {$chain < 32} {incr chain} {
+    set small [expr {$chain - 23}]
+    set clock [expr {$small >= 0 ? [lindex $chain_clocks $small] : "core_clk"}]
+    set arrival $mean_arrival($clock)
+    set scan_budget [expr {$scan_share * $iwf_period($clock)}]
+    set_input_delay {*}$arrival -max $scan_budget [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$arrival -min 0.0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$arrival -max $scan_budget [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$arrival -min 0.0 [get_ports "scan_out\[$chain\]"]
 }

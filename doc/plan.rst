@@ -54,7 +54,7 @@ Clocks
      - 10000
      - register port request side
 
-The clocks are asynchronous to one another, except ``cpri_clk_10`` and ``cpri_clk_7``, which come from one PLL at 3:1. Every crossing goes through a Gray-pointer FIFO, a toggle handshake or a two-flop synchronizer behind ``iwf_sync``, and is bounded in the SDC by ``set_max_delay -ignore_clock_latency`` of 80% of the faster clock's period. The 20% left covers the clock skew that the bound ignores, so the bits of a Gray pointer that changes on consecutive core edges never mix more than two successive values.
+The clocks are asynchronous to one another, except ``cpri_clk_10`` and ``cpri_clk_7``, which come from one PLL at 3:1. Every crossing goes through a Gray-pointer FIFO, a four-phase level handshake (the register port) or a two-flop synchronizer behind ``iwf_sync``, and is bounded in the SDC by ``set_max_delay -ignore_clock_latency`` of 80% of the faster clock's period. The 20% left covers the clock skew that the bound ignores, so the bits of a Gray pointer that changes on consecutive core edges never mix more than two successive values.
 
 The frame timer's integer nanosecond count advances by at most one per core cycle, so its Gray code can be sampled in each Ethernet domain at any time: only one bit changes in any core cycle. The parser converts it back to binary and stamps each frame with it, about three Ethernet cycles late. That constant offset is part of the delay that the servo measures.
 

@@ -24,67 +24,17 @@ if {![file exists $sdc]} {
     }
   }
 
-  # The functional modes false-path the scan chain heads, which then read as
-  # unconstrained; count only the endpoints that no written exception covers.
-  set excepted {}
-  if {$mode ne "scan_shift"} {
-    foreach bterm [[ord::get_db_block] getBTerms] {
-      if {[string match {scan_out*} [$bterm getName]]} {
-        lappend excepted [$bterm getName]
-      }
-      if {![string match {scan_in*} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
-        continue
-      }
-      set nets [list [$bterm getNet]]
-      while {[llength $nets] > 0} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach iterm [$net getITerms] {
-          if {![$iterm isInputSignal]} {
-            continue
-          }
-          set inst [$iterm getInst]
-          if {[string match {BUF*} [[$inst getMaster] getName]]} {
-            foreach out [$inst getITerms] {
-              if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                lappend nets [$out getNet]
-              }
-            }
-          } else {
-            lappend excepted [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
-          }
-        }
-      }
-    }
-  }
-
   # Look for endpoints and registers that nothing times
   tee -variable setup {check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops}
+  set section ""
   set handle [open $build/logs/check_setup_$mode.log w]
   puts $handle $setup
   close $handle
-  set what ""
-  set listed {}
   foreach line [split $setup \n] {
     if {[regexp {^Warning: There (is|are) ([0-9]+) (.*)\.$} $line -> verb count what]} {
-      dict set listed $what {}
-    } elseif {[regexp {^\s+(\S+)} $line -> name] && $what ne ""} {
-      dict lappend listed $what $name
-    } elseif {[string trim $line] ne ""} {
+      lappend misses "$count $what"
+    } elseif {[string trim $line] ne "" && ![regexp {^\s} $line]} {
       lappend misses "check_setup: $line"
-    }
-  }
-  dict for {what names} $listed {
-    set left {}
-    foreach name $names {
-      if {$what ne "unconstrained endpoints" || [lsearch -exact $excepted $name] < 0} {
-        lappend left $name
-      }
-    }
-    if {[llength $left] > 0 || [llength $names] == 0} {
-      lappend misses "[llength $left] $what: [lrange $left 0 4]"
-    } else {
-      puts "check_constraints: [llength $names] $what are scan chain ends under the functional false paths"
     }
   }
 }

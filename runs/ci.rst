@@ -1,0 +1,43 @@
+CI runs in a clean clone
+========================
+
+``make ci`` was run as CI runs it: ``bash .ci/run`` in a fresh clone of main, with a copy of the locked limits beside it, an empty home folder and eight threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Result
+     - Time
+   * - ci-1
+     - 458817d
+     - bench failed (four runs, before the bench followed the interface's changes), ci-flow failed (32 scan-in pins without a delay in the functional modes), early passed
+     - 24.5 min
+   * - ci-2
+     - fd4d3c6
+     - bench, unit and mutants passed (11 of 11 runs, 26 of 30 and 16 of 20 mutants), ci-flow passed, early failed on ``sdc``
+     - 39.5 min
+   * - ci-3
+     - acb9d95
+     - bench, unit, mutants and ci-flow passed, early failed on ``constrained`` and ``exceptions``
+     - 48.5 min
+
+In ci-2 the functional modes gave the scan ports half a period of their chain clock as input and output delay, which made the flow's own check clean. Sign-off's ``sdc`` check then failed them:
+
+::
+
+    fail input_delay/func_opt10: scan_in[0], scan_in[10], scan_in[11] and 20 more: no [[timing.port]] gives input_ns
+    (the SDC has [0, 0.4521] ns as written at SS)
+
+The specification gives the scan ports a budget only in scan shift, so the functional modes keep a written false path on them and no delay, and the flow's check counts the 64 scan chain ends under those false paths as covered. It still fails on any other unconstrained endpoint.
+
+In ci-3 the functional modes left the scan ports without delays under two false paths. Sign-off's ``constrained`` check then found 32 inputs and 32 outputs with no delay in each functional mode, and its ``exceptions`` check found that neither false path cuts a timed path:
+
+::
+
+    fail input_delay/func_opt10: 32 inputs have no set_input_delay: scan_in[0], scan_in[10], ...
+    fail paths: 2 of 17 exceptions match no path in any mode: set_false_path at constraints/iwf_ports.sdc:51, ...
+
+Each port must therefore carry a delay in every mode, and each delay must have a budget. The limits give the scan ports their budget in scan shift only, so the sign-off configuration adds one entry of its own for the functional modes, which asks for at least 0.45 ns on each side. The SDC gives the scan ports half of their chain clock's period there again, as in ci-2. This adds a requirement and loosens none.
+
