@@ -24,6 +24,8 @@ export PDN_M5_PITCH PDN_M6_PITCH PDN_M8_PITCH PDN_M9_PITCH
 export SCAN_CHAINS SCAN_MAX_FLOPS SCAN_EXCLUDE SCAN_DOMAINS
 export REPAIR_MODES CLOCK_PORTS PORT_BUFFER PLACE_DENSITY SETUP_MARGIN_PS REPAIR_TNS_PCT MAX_SLVT_PCT CLOCK_WIRE_LAYER
 export SDC_FUNC_OPT10 SDC_FUNC_OPT7 SDC_SCAN_SHIFT
+export CTS_BUFFERS CTS_ROOT_BUFFER CTS_PORT_BUFFER CTS_MACRO_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN_PS HOLD_BUFFER_PCT
+export ROUTE_MIN_LAYER CLOCK_MIN_LAYER ROUTE_ADJUSTMENT ROUTE_END_ITER FILL_CELLS RCX_RULES POWER_SOURCE_LAYER POWER_SOURCE_PITCH POWER_SOURCES
 
 # Settings that each stage's hash covers
 settings = $(foreach v,$(1),$(v)=$($(v));)
@@ -80,6 +82,57 @@ place: scan_stitch
 	@STAGE_SETTINGS='$(call settings,$(REPAIR_SETTINGS))' $(STAGE) place $(B)/place.odb \
 	  $(B)/scan_stitch.hash $(COMMON_TCL) flow/place.tcl $(SDC_ALL) -- \
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/place.tcl
+
+# Clock trees, repair and routing
+CTS_SETTINGS := CTS_BUFFERS CTS_ROOT_BUFFER CTS_PORT_BUFFER CTS_MACRO_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER DONT_USE THREADS
+CTS_REPAIR_SETTINGS := $(REPAIR_SETTINGS) FAST_LIBS HOLD_MARGIN_PS HOLD_BUFFER_PCT
+ROUTE_SETTINGS := $(CTS_REPAIR_SETTINGS) ROUTE_MIN_LAYER CLOCK_MIN_LAYER ROUTE_ADJUSTMENT
+DETAIL_SETTINGS := ROUTE_MIN_LAYER MAX_LAYER ROUTE_END_ITER THREADS
+FINISH_SETTINGS := FILL_CELLS RCX_RULES REPAIR_MODES
+GDS_SETTINGS := CELL_GDS KLAYOUT_TECH_TEMPLATE GDS_ALLOW_EMPTY TECH_LEF CELL_LEFS MACRO_LEF
+
+clock_tree: place
+	@STAGE_SETTINGS='$(call settings,$(CTS_SETTINGS))' $(STAGE) clock_tree $(B)/clock_tree.odb \
+	  $(B)/place.hash $(COMMON_TCL) flow/clock_tree.tcl $(SDC_ALL) -- \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/clock_tree.tcl
+
+cts: clock_tree
+	@STAGE_SETTINGS='$(call settings,$(CTS_REPAIR_SETTINGS))' $(STAGE) cts $(B)/cts.odb \
+	  $(B)/clock_tree.hash $(COMMON_TCL) flow/reports.tcl flow/cts.tcl $(SDC_ALL) -- \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/cts.tcl
+
+global_route: cts
+	@STAGE_SETTINGS='$(call settings,$(ROUTE_SETTINGS))' $(STAGE) global_route $(B)/global_route.odb \
+	  $(B)/cts.hash $(COMMON_TCL) flow/reports.tcl flow/global_route.tcl $(SDC_ALL) -- \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/global_route.tcl
+
+detailed_route: global_route
+	@STAGE_SETTINGS='$(call settings,$(DETAIL_SETTINGS))' $(STAGE) detailed_route $(B)/detailed_route.odb \
+	  $(B)/global_route.hash $(COMMON_TCL) flow/detailed_route.tcl -- \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/detailed_route.tcl
+
+finish: detailed_route
+	@STAGE_SETTINGS='$(call settings,$(FINISH_SETTINGS))' $(STAGE) finish $(B)/final.odb \
+	  $(B)/detailed_route.hash $(COMMON_TCL) flow/reports.tcl flow/finish.tcl $(SDC_ALL) -- \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/finish.tcl
+
+# Stream out with the cells' layouts, the macros staying abstracts
+gds: finish
+	@STAGE_SETTINGS='$(call settings,$(GDS_SETTINGS))' $(STAGE) gds $(B)/final.gds \
+	  $(B)/finish.hash -- \
+	  sh -c '$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH_TEMPLATE) \
+	           --output $(B)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) --reference-dir $(B) && \
+	         GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(B)/final.def \
+	           -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(B)/final.gds \
+	           -rd tech_file=$(B)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py'
+
+.PHONY: clock_tree cts global_route detailed_route finish gds
+
+# Sign-off feed points, regenerated and committed when the grid changes
+power-sources: pdn
+	$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/power_sources.tcl
+
+.PHONY: power-sources
 
 # Checks
 MODES := func_opt10 func_opt7 scan_shift
@@ -155,6 +208,13 @@ ci:
 
 .PHONY: bench mutants early ci
 
+# Full sign-off of the routed design, then the project's own checks
+signoff: gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full -j $(THREADS)
+	$(MAKE) --no-print-directory own-checks BENCH_OUT=$(SIGNOFF_OUT)/full
+
+.PHONY: signoff
+
 # Frame timer unit test: 1,152 lane words in exactly 3,125 ns of timer time, under trims and syncs
 UNIT_OUT := build/unit
 
@@ -168,3 +228,170 @@ unit:
 	@grep -q '^PASS iwf_frame_timer_tb' $(UNIT_OUT)/frame_timer.log
 
 .PHONY: unit
+
+# Own sign-off checks of the routed design, for the targets that signoff does not measure
+CHECK_DB    ?= $(B)/final.odb
+# The kit has one extraction rule set, which serves both corners
+SPEF_SLOW   ?= $(B)/final.spef
+SPEF_FAST   ?= $(B)/final.spef
+BENCH_OUT   ?= $(SIGNOFF_OUT)/function
+OWN_THREADS ?= 2
+OWN_SCRATCH := build/checks
+OWN_REPORTS := $(B)/reports
+OWN_CHECKS  := own-floorplan own-cells own-clocks own-gate-bound
+CLOCK_LIMITS := SKEW_LIMIT_PS=80 INSERTION_LIMIT_PS=350 LANE_INSERTION_LIMIT_PS=400
+OWN_OPENROAD = THREADS=$(OWN_THREADS) $(OPENROAD) -no_init -no_splash -threads $(OWN_THREADS) -exit
+
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== own-checks: $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== own-checks: $$check failed"; fi; \
+	done; \
+	echo "own-checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+own-floorplan:
+	@rm -f $(OWN_REPORTS)/own_floorplan.txt
+	CHECK_LEGAL=1 CHECK_DB=$(CHECK_DB) CHECK_REPORT=$(OWN_REPORTS)/own_floorplan.txt $(OWN_OPENROAD) flow/check_floorplan.tcl
+
+own-cells:
+	@rm -f $(OWN_REPORTS)/own_cells.txt
+	CHECK_DB=$(CHECK_DB) CHECK_REPORT=$(OWN_REPORTS)/own_cells.txt $(OWN_OPENROAD) flow/check_cells.tcl
+
+# Two sessions run at once, each on OWN_THREADS threads
+own-clocks:
+	@rm -f $(OWN_REPORTS)/own_clocks*.txt
+	CHECK_DB=$(CHECK_DB) SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST) CHECK_MODES="$(MODES)" CHECK_CORNERS="slow fast" \
+	  $(CLOCK_LIMITS) CHECK_REPORT=$(OWN_REPORTS)/own_clocks.txt $(OWN_OPENROAD) flow/check_clocks.tcl
+
+own-gate-bound:
+	$(PYTHON) tests/check_gate_bound.py --out $(BENCH_OUT) --report $(OWN_REPORTS)/own_gate_bound.txt
+
+# Each check must miss, naming the items, on one broken input
+expect_miss = rm -f $(OWN_SCRATCH)/$(2)*.txt; \
+	if $(1) > $(OWN_SCRATCH)/$(2).log 2>&1; then \
+	  echo "own-checks-fails: $(2) passed"; exit 1; \
+	fi; \
+	set -f; for item in $(3); do \
+	  if grep -q "^MISS $$item" $(OWN_SCRATCH)/$(2).txt; then \
+	    echo "own-checks-fails: $(2) caught"; grep "^MISS $$item" $(OWN_SCRATCH)/$(2).txt | head -2; \
+	  else \
+	    echo "own-checks-fails: $(2) failed without naming $$item, see $(OWN_SCRATCH)/$(2).log"; exit 1; \
+	  fi; \
+	done
+
+own-checks-fails:
+	@mkdir -p $(OWN_SCRATCH)
+	CHECK_DB=$(CHECK_DB) CHECK_SCRATCH=$(OWN_SCRATCH) $(OWN_OPENROAD) flow/break_own_checks.tcl > $(OWN_SCRATCH)/break.log 2>&1
+
+	@$(call expect_miss,CHECK_LEGAL=1 CHECK_DB=$(OWN_SCRATCH)/m7_used.odb CHECK_REPORT=$(OWN_SCRATCH)/m7_used.txt \
+	  $(OWN_OPENROAD) flow/check_floorplan.tcl,m7_used,m7_free_tracks)
+
+	@$(call expect_miss,CHECK_DB=$(OWN_SCRATCH)/slvt.odb CHECK_REPORT=$(OWN_SCRATCH)/slvt.txt \
+	  $(OWN_OPENROAD) flow/check_cells.tcl,slvt,slvt_share)
+
+	@printf 'source %s\nset_max_transition -clock_path 5 [all_clocks]\n' $(SDC_FUNC_OPT10) > $(OWN_SCRATCH)/tight_slew.sdc
+	@$(call expect_miss,CHECK_DB=$(CHECK_DB) SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST) CHECK_MODES=func_opt10 \
+	  CHECK_CORNERS=slow SDC_FUNC_OPT10=$(OWN_SCRATCH)/tight_slew.sdc SKEW_LIMIT_PS=1 INSERTION_LIMIT_PS=1 LANE_INSERTION_LIMIT_PS=1 \
+	  CHECK_REPORT=$(OWN_SCRATCH)/tight_clocks.txt $(OWN_OPENROAD) flow/check_clocks.tcl,tight_clocks,clock_skew insertion clock_slew)
+	@grep '^note: .*clock-path slew limits' $(OWN_SCRATCH)/tight_clocks.txt
+
+	@rm -rf $(OWN_SCRATCH)/failed_bench && mkdir -p $(OWN_SCRATCH)/failed_bench/bench
+	@cp $(BENCH_OUT)/report.json $(OWN_SCRATCH)/failed_bench/
+	@cp $(BENCH_OUT)/bench/run.*.log $(OWN_SCRATCH)/failed_bench/bench/
+	@sed -i 's/^BENCH PASS$$/[1000] %Error: iwf_framer.sv:210: Assertion failed in meldorf_iwf_tb.dut.u_framer1: lane 1 word missed its FIFO write/' \
+	  '$(OWN_SCRATCH)/failed_bench/bench/run.test=workload_opt7.log'
+	@$(call expect_miss,$(PYTHON) tests/check_gate_bound.py --out $(OWN_SCRATCH)/failed_bench \
+	  --report $(OWN_SCRATCH)/failed_bench.txt,failed_bench,bench_run.*workload_opt7)
+
+	@rm -rf $(OWN_SCRATCH)/counted_bench* && mkdir -p $(OWN_SCRATCH)/counted_bench/bench
+	@cp $(BENCH_OUT)/report.json $(OWN_SCRATCH)/counted_bench/
+	@cp $(BENCH_OUT)/bench/run.*.log $(OWN_SCRATCH)/counted_bench/bench/
+	@for test in workload_opt10 workload_opt7; do \
+	  sed -i "s/^BENCH PASS$$/[1000] $$test: gate events checked 10 and 10 within 7 core cycles\nBENCH PASS/" \
+	    "$(OWN_SCRATCH)/counted_bench/bench/run.test=$$test.log"; \
+	done
+	@$(PYTHON) tests/check_gate_bound.py --out $(OWN_SCRATCH)/counted_bench --report $(OWN_SCRATCH)/counted_bench.txt \
+	  > $(OWN_SCRATCH)/counted_bench.log 2>&1 || { echo "own-checks-fails: the gate count line was not accepted"; exit 1; }
+	@echo "own-checks-fails: the gate count line is accepted"; grep '^ok   gate_events' $(OWN_SCRATCH)/counted_bench.txt
+
+.PHONY: own-checks own-checks-fails $(OWN_CHECKS)
+
+# Gate-level simulations of the final netlist
+NETLIST      ?= $(B)/final.v
+SCAN_REPORT  ?= $(B)/reports/scan_chains.txt
+NETSIM       := build/netsim
+NETSIM_DB    ?= $(B)/place.odb
+NETSIM_JOBS  := 4
+CELL_MODELS  := $(NETSIM)/asap7_cells.v
+SCAN_OUT     ?= $(NETSIM)/scan
+XPROP_OUT    := $(NETSIM)/xprop
+BROKEN_OUT   := $(NETSIM)/broken
+BROKEN_CHAIN := 5
+SCAN_TARGETS := u_lane_mux0.* u_lane_mux1.* u_option_switch.sel_opt7_reg u_option_switch.opt7_reg \
+                u_option_switch.target_reg u_regs.opt7_req_reg
+GATE_SOURCES  = $(NETLIST) tb/fakeram_256x128.sv $(CELL_MODELS)
+
+.PHONY: netsim-netlist scan-sim scan-sim-fails xprop-sim xprop-sim-fails
+
+$(CELL_MODELS): tests/asap7_cells.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) tests/asap7_cells.py $@
+
+# Netlist of a placed database before the final one exists, for example NETSIM_DB=build/flow/scan_stitch.odb
+netsim-netlist:
+	@mkdir -p $(NETSIM)
+	NETSIM_DB=$(NETSIM_DB) NETSIM_NETLIST=$(NETSIM)/$(notdir $(basename $(NETSIM_DB))).v \
+	  $(OPENROAD) -no_init -no_splash -threads 1 -exit tests/write_netlist.tcl
+
+# Verilator builds the netlist's C++ at -O0, in 2 minutes instead of 25 at the default -Os, for a 3 minute run
+scan-sim: $(CELL_MODELS)
+	@test -f $(NETLIST) || { echo "scan-sim: no netlist $(NETLIST)"; exit 1; }
+	@mkdir -p $(SCAN_OUT)
+	$(PYTHON) tests/scan_chains.py --netlist $(NETLIST) --report $(SCAN_REPORT) \
+	  --targets '$(SCAN_TARGETS)' --table $(SCAN_OUT)/scan_chains.svh
+	verilator --binary --timing -j $(NETSIM_JOBS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  -MAKEFLAGS 'OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0' \
+	  --top-module scan_shift_tb -I$(SCAN_OUT) -Mdir $(SCAN_OUT)/obj \
+	  tests/scan_shift_tb.sv $(GATE_SOURCES) > $(SCAN_OUT)/build.log 2>&1 \
+	  || { tail -20 $(SCAN_OUT)/build.log; exit 1; }
+	$(SCAN_OUT)/obj/Vscan_shift_tb 2>&1 | tee $(SCAN_OUT)/scan_shift.log
+	@grep -q '^PASS scan_shift_tb' $(SCAN_OUT)/scan_shift.log
+
+# The simulation must fail on a netlist with two SI connections of one chain swapped, naming that chain only
+scan-sim-fails: $(CELL_MODELS)
+	@mkdir -p $(BROKEN_OUT)
+	@rm -f $(BROKEN_OUT)/scan_shift.log
+	$(PYTHON) tests/scan_chains.py --netlist $(NETLIST) --report $(SCAN_REPORT) \
+	  --break-chain $(BROKEN_CHAIN) --broken $(BROKEN_OUT)/netlist.v
+	@if $(MAKE) --no-print-directory scan-sim NETLIST=$(BROKEN_OUT)/netlist.v SCAN_OUT=$(BROKEN_OUT) \
+	      > $(BROKEN_OUT)/make.log 2>&1; then \
+	  echo "scan-sim-fails: the simulation passed a broken chain $(BROKEN_CHAIN)"; exit 1; \
+	elif ! grep -q '^FAIL chain $(BROKEN_CHAIN) ' $(BROKEN_OUT)/scan_shift.log; then \
+	  echo "scan-sim-fails: the simulation failed without naming chain $(BROKEN_CHAIN)"; exit 1; \
+	elif grep '^FAIL chain ' $(BROKEN_OUT)/scan_shift.log | grep -qv '^FAIL chain $(BROKEN_CHAIN) '; then \
+	  echo "scan-sim-fails: the simulation also blamed a chain that was not broken"; exit 1; \
+	else \
+	  echo "scan-sim-fails: the broken chain was caught"; grep '^FAIL' $(BROKEN_OUT)/scan_shift.log | head -8; \
+	fi
+
+xprop-sim: $(CELL_MODELS)
+	@test -f $(NETLIST) || { echo "xprop-sim: no netlist $(NETLIST)"; exit 1; }
+	@mkdir -p $(XPROP_OUT)
+	iverilog -g2012 -s reset_x_tb -o $(XPROP_OUT)/reset_x.vvp tests/reset_x_tb.sv $(GATE_SOURCES) \
+	  > $(XPROP_OUT)/build.log 2>&1 || { tail -20 $(XPROP_OUT)/build.log; exit 1; }
+	vvp -n $(XPROP_OUT)/reset_x.vvp 2>&1 | tee $(XPROP_OUT)/reset_x.log
+	@grep -q '^PASS reset_x_tb' $(XPROP_OUT)/reset_x.log
+
+# The check must fail when the resets are never asserted
+xprop-sim-fails: xprop-sim
+	@vvp -n $(XPROP_OUT)/reset_x.vvp +skip_reset > $(XPROP_OUT)/skip_reset.log 2>&1 || true
+	@if grep -q '^PASS reset_x_tb' $(XPROP_OUT)/skip_reset.log; then \
+	  echo "xprop-sim-fails: the check passed without a reset"; exit 1; \
+	elif grep -q '^FAIL .* is unknown' $(XPROP_OUT)/skip_reset.log; then \
+	  echo "xprop-sim-fails: the missing reset was caught"; grep '^FAIL' $(XPROP_OUT)/skip_reset.log | head -5; \
+	else \
+	  echo "xprop-sim-fails: the check failed without naming an unknown output"; exit 1; \
+	fi

@@ -255,7 +255,9 @@ SRAM read path. The macro's clock to output is 218 ps in its typical view, 240 p
 Clock trees
 -----------
 
-``core_clk`` enters at the north centre and drives one tree for flops, clock gates and the eight macro clock pins, with its root buffer near the centre of its sinks. The macros' clock pins join the register tree rather than a separate macro tree. They may arrive up to 40 ps early, within the skew budget, to cover the macros' 50 ps hold. Clock buffers and gates are LVT.
+``core_clk`` enters at the north centre and drives one tree for flops, clock gates and the eight macro clock pins, with its root buffer near the centre of its sinks. The macros' clock pins join the register tree rather than a separate macro tree. The tree is built with the macro pins taken off, and each macro then gets a buffer of its own in its pair channel, fed from the net that feeds the nearest leaf buffer, so that it is clocked together with the pair's registers. The macros' 50 ps hold is left to hold repair on their inputs. Clock buffers and gates are LVT, and each clock port drives its tree through a BUFx16f.
+
+The tree builder balances the gated branches (about 200 clock gates of ``core_clk``, each with its own small tree) against the ungated registers by adding delay buffers at the root of the register tree. Repair must keep out of the clock nets until the tree is built, because a buffer that it leaves there splits the tree into pieces that the builder balances with thousands of delay buffers.
 
 Insertion to the farthest sinks. The south end of a pair channel lies about 250 um of wire from the north-centre pin. On M5 (19 ohm/um, about 0.2 fF/um) a 250 um run buffered every 60 um by BUFx12 costs about 4 x 25 ps in the buffers and about 40 ps in the wire, and the leaf levels below (two buffer levels and an ICG) about 120 ps, which gives about 260 ps against the 350 ps limit.
 

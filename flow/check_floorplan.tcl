@@ -260,6 +260,7 @@ foreach obstruction [$block getObstructions] {
 set kept [lsort -integer -index 0 $kept]
 set tracks 0
 set covered 0
+set kept_tracks {}
 foreach x [$track_grid getGridX] {
   if {$x < [$core xMin] || $x > [$core xMax]} {
     continue
@@ -268,6 +269,7 @@ foreach x [$track_grid getGridX] {
   foreach stripe $kept {
     if {$x > [lindex $stripe 0] && $x < [lindex $stripe 1]} {
       incr covered
+      lappend kept_tracks $x
       break
     }
   }
@@ -311,6 +313,57 @@ foreach net_name {VDD VSS} {
   }
 }
 result [expr {$in_stripe == 0}] m7_straps "$in_stripe M7 supply shapes in kept stripes"
+
+# Count the kept M7 tracks that no signal wire or via touches
+array set used_tracks {}
+set half_pitch [expr {[$m7 getPitch] / 2}]
+set m7_nets 0
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set on_m7 0
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set uses [expr {[$via getTopLayer] eq $m7 || [$via getBottomLayer] eq $m7}]
+      } else {
+        set uses [expr {[$shape getTechLayer] eq $m7}]
+      }
+      if {!$uses} {
+        continue
+      }
+      set on_m7 1
+      set low [expr {[$shape xMin] - $half_pitch}]
+      set high [expr {[$shape xMax] + $half_pitch}]
+      for {set k [expr {max(0, [lsearch -bisect -integer $kept_tracks $low])}]} {$k < [llength $kept_tracks]} {incr k} {
+        set x [lindex $kept_tracks $k]
+        if {$x >= $high} {
+          break
+        }
+        if {$x > $low} {
+          set used_tracks($x) 1
+        }
+      }
+    }
+  }
+  incr m7_nets $on_m7
+}
+set free [expr {[llength $kept_tracks] - [array size used_tracks]}]
+set needed [expr {int(ceil($::env(M7_KEEP_FRACTION) * $tracks))}]
+result [expr {$tracks > 0 && $free >= $needed}] m7_free_tracks \
+  [format "%d of %d M7 tracks free (%.1f%%), %d needed, %d kept tracks used, %d nets on M7" \
+     $free $tracks [expr {$tracks ? 100.0 * $free / $tracks : 0}] $needed [array size used_tracks] $m7_nets]
 
 # Supplies: every supply pin on its net, and each grid connected
 set open_supply {}

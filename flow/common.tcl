@@ -142,6 +142,12 @@ proc load_modes {modes corners} {
   set ::iwf_flow 1
   set ::sdc_warnings {}
   foreach mode $modes {
+    # The sign-off SDC helper refuses a port that already has an input delay
+    # with a reference pin, and after the tree every mode sets its own: forget
+    # the last mode's before reading the next
+    if {[info exists ::clock_arrival::referenced]} {
+      set ::clock_arrival::referenced {}
+    }
     set sdc $::env([dict get $files $mode])
     if {![file exists $sdc]} {
       error "no constraints for mode $mode: $sdc"

@@ -96,3 +96,32 @@ CLOCK_WIRE_LAYER := M5
 SDC_FUNC_OPT10 ?= constraints/func_opt10.sdc
 SDC_FUNC_OPT7  ?= constraints/func_opt7.sdc
 SDC_SCAN_SHIFT ?= constraints/scan_shift.sdc
+
+# Clock trees, on LVT buffers
+CTS_BUFFERS          := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+CTS_ROOT_BUFFER      := BUFx12_ASAP7_75t_L
+CTS_PORT_BUFFER      := BUFx16f_ASAP7_75t_L
+CTS_MACRO_BUFFER     := BUFx8_ASAP7_75t_L
+CTS_CLUSTER_SIZE     := 20
+CTS_CLUSTER_DIAMETER := 50
+HOLD_MARGIN_PS       := 15
+HOLD_BUFFER_PCT      := 20
+
+# Routing
+ROUTE_MIN_LAYER   := M2
+CLOCK_MIN_LAYER   := M4
+ROUTE_ADJUSTMENT  := 0.25
+ROUTE_END_ITER    := 64
+
+# Finishing
+FILL_CELLS  := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+RCX_RULES   := $(PLATFORM_DIR)/rcx_patterns.rules
+CELL_GDS    := $(foreach vt,$(PLACE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+KLAYOUT_TECH_TEMPLATE := $(PLATFORM_DIR)/KLayout/asap7.lyt
+# The kit's fakeram has an abstract only
+GDS_ALLOW_EMPTY := fakeram.*
+
+# Sign-off IR feed points, one for each bump site
+POWER_SOURCE_LAYER := M9
+POWER_SOURCE_PITCH := 32.4
+POWER_SOURCES      := signoff/power_sources.toml

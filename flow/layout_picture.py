@@ -98,4 +98,5 @@ def main():
     print("layout_picture: wrote %s (%d x %d)" % (picture, width, height))
 
 
-main()
+if __name__ == "__main__":
+    main()

@@ -38,11 +38,47 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 
+# Keep repair out of the clock networks, which the tree builder buffers.
+# Buffers left there split a tree into pieces that it balances with delay cells.
+set clock_nets {}
+set pending {}
+foreach port $::env(CLOCK_PORTS) {
+  lappend pending [[[ord::get_db_block] findBTerm $port] getNet]
+}
+foreach lane {0 1} {
+  lappend pending [[[[ord::get_db_block] findInst u_lane_mux${lane}.u_test_mux] findITerm Y] getNet]
+}
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net]
+  if {$net eq "NULL" || $net in $clock_nets} {
+    continue
+  }
+  lappend clock_nets $net
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {[$pin isInputSignal] && [regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+}
+log_step "[llength $clock_nets] clock nets kept out of repair"
+foreach net $clock_nets {
+  $net setDoNotTouch 1
+}
+
 # Repair slew, load and fanout, then setup
 log_step "repair_design"
 repair_design
 log_step "repair_timing"
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT)
+
+foreach net $clock_nets {
+  $net setDoNotTouch 0
+}
 
 # Legalize the repaired netlist
 adopt_region_strays

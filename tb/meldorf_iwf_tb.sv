@@ -1185,6 +1185,8 @@ module meldorf_iwf_tb;
       if (fig_frames[l] != 0) words += real'(fig_samples[l]) / 4.0 / real'(fig_frames[l]);
     say($sformatf("lane frames measured %0d and %0d, words checked %0d and %0d",
                   fig_frames[0], fig_frames[1], mon_words_checked[0], mon_words_checked[1]));
+    // Four containers open a lane's gates in each measured frame, and the framer asserts the bound on each
+    say($sformatf("gate events checked %0d and %0d within 7 core cycles", 4 * fig_frames[0], 4 * fig_frames[1]));
     if (!opt7) $display("FIGURE iq_words_per_frame %0.2f", words);
     else say($sformatf("iq words per frame %0.2f", words));
     check(words >= (opt7 ? 29.99 : 89.99), $sformatf("%0.2f IQ words per frame from committed messages", words));

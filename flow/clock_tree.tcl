@@ -1,0 +1,134 @@
+# Clock tree synthesis
+source [file join [file dirname [info script]] common.tcl]
+
+load_checkpoint place
+# Build the trees in the main mode alone, since each mode puts its own
+# generated clock on a lane mux output and two on one pin stop the tree builder
+load_modes func_opt10 slow
+set_wire_parasitics
+set_dont_use $::env(DONT_USE)
+
+# Take the macro clock pins off the tree
+set macro_clock_net ""
+set macro_pins {}
+foreach macro [macros] {
+  set pin [$macro findITerm clk]
+  set macro_clock_net [[$pin getNet] getName]
+  lappend macro_pins $pin
+  $pin disconnect
+}
+log_step "[llength $macro_pins] macro clock pins taken off $macro_clock_net"
+
+# Drive each tree from a strong LVT port buffer
+foreach port $::env(CLOCK_PORTS) {
+  foreach pin [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+    set inst [$pin getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster $::env(CTS_PORT_BUFFER)]
+      log_step "$port buffer [$inst getName] now $::env(CTS_PORT_BUFFER)"
+    }
+  }
+}
+
+# Build the trees
+repair_clock_inverters
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
+
+# Find the buffers of the ungated core_clk register tree that drive flops
+proc ungated_core_buffer {inst} {
+  set current $inst
+  for {set depth 0} {$depth < 30} {incr depth} {
+    if {![regexp {^BUF} [[$current getMaster] getName]]} {
+      return 0
+    }
+    set net [[$current getFirstInput] getNet]
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq "core_clk"}]
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set current $driver
+  }
+  return 0
+}
+
+set leaves {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^BUF} [[$inst getMaster] getName]] || ![regexp {^clkbuf} [$inst getName]]} {
+    continue
+  }
+  set drives_flop 0
+  foreach pin [[[$inst findITerm Y] getNet] getITerms] {
+    if {[is_flop [[[$pin getInst] getMaster] getName]]} {
+      set drives_flop 1
+      break
+    }
+  }
+  if {$drives_flop && [ungated_core_buffer $inst]} {
+    lappend leaves $inst
+  }
+}
+log_step "[llength $leaves] leaf buffers on the ungated core_clk tree"
+if {[llength $leaves] == 0} {
+  error "no leaf buffer of the core_clk tree found"
+}
+
+# Give each macro a buffer of its own at its clock pin, fed from the net that
+# feeds its nearest leaf buffer, so that it is clocked with the flops
+set block [ord::get_db_block]
+set macro_buffer [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
+set index 0
+foreach pin $macro_pins {
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 1e18
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+
+  # Place the buffer in the channel beside the pin
+  set macro [$pin getInst]
+  set macro_box [$macro getBBox]
+  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
+  if {$pin_x < [expr {([$macro_box xMin] + [$macro_box xMax]) / 2}]} {
+    set x [expr {[$macro_box xMin] - [dbu 2.0] - [$macro_buffer getWidth]}]
+  } else {
+    set x [expr {[$macro_box xMax] + [dbu 2.0]}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+
+  set net [odb::dbNet_create $block clknet_macro_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best getFirstInput] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  log_step [format "%s clk by %s from %s, %.1f um from %s" [$macro getName] [$buffer getName] \
+    [[[$best getFirstInput] getNet] getName] [microns $best_distance] [$best getName]]
+  incr index
+}
+
+# Legalize the tree buffers
+adopt_region_strays
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_skew
+global_connect
+save_checkpoint clock_tree

@@ -1,0 +1,205 @@
+Own sign-off checks
+===================
+
+Several targets of the Meldorf-IWF design plan are not measured by ``signoff``: the floorplan and scan targets on the final layout, clock skew, insertion delay and clock slew in every mode and corner, the SLVT share, the placed cell count and the gate-to-FIFO bound. The project measures them with four checks of its own. ``make own-checks`` runs all four and ends with a line ``own-checks: N passed, N failed``, and ``make signoff`` calls it after the sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Make target
+     - Script
+     - Measures
+     - Report
+   * - ``own-floorplan``
+     - flow/check_floorplan.tcl
+     - utilization at the floorplan (52%), outline (1.4:1), macro placement and orientation, pin sides, free M7 tracks, supplies, scan chains
+     - own_floorplan.txt
+   * - ``own-cells``
+     - flow/check_cells.tcl
+     - SLVT share of the standard cells, placed cells against 50,000
+     - own_cells.txt
+   * - ``own-clocks``
+     - flow/check_clocks.tcl
+     - skew, insertion delay and slew of every clock tree, three modes at SS and FF
+     - own_clocks.txt
+   * - ``own-gate-bound``
+     - tests/check_gate_bound.py
+     - bench runs and the gate events checked against the bound of seven core cycles
+     - own_gate_bound.txt
+
+Every report is written to ``build/flow/reports/``. It has one line per item, starting with ``ok`` or ``MISS``, and ends with ``misses: N``. A check exits with 1 on a miss and also when it cannot read its database, parasitics, constraints or logs, so a missing input never passes.
+
+Running the checks
+------------------
+
+By default the checks read ``build/flow/final.odb``, ``build/flow/final_slow.spef``, ``build/flow/final_fast.spef`` and the bench logs of ``signoff run ... --only lock,design,bench`` in ``build/signoff/function``. You can point them elsewhere with make variables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Use
+   * - ``CHECK_DB``
+     - ``build/flow/final.odb``
+     - database of the floorplan, cell and clock checks
+   * - ``SPEF_SLOW``, ``SPEF_FAST``
+     - ``build/flow/final_slow.spef``, ``build/flow/final_fast.spef``
+     - parasitics of each corner; an empty value estimates them from placement, and the report says so in a ``note:`` line
+   * - ``BENCH_OUT``
+     - ``build/signoff/function``
+     - output folder of the bench run
+   * - ``OWN_THREADS``
+     - 2
+     - threads of each OpenROAD session
+
+For example, ``make own-checks CHECK_DB=build/flow/cts.odb SPEF_SLOW= SPEF_FAST=`` checks the clock trees before routing.
+
+Limits
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit
+   * - ``clock_skew``
+     - 80 ps in every clock domain
+   * - ``insertion``
+     - 350 ps, and 400 ps for ``lane_clk0`` and ``lane_clk1``, measured from the ``cpri_clk_10`` or ``cpri_clk_7`` port through the lane mux
+   * - ``clock_slew``
+     - the SDC's ``set_max_transition -clock_path`` where one is set, and the Liberty ``max_transition`` of every pin
+   * - ``slvt_share``
+     - 32% of the placed standard cells (masters ending in ``_SL``)
+   * - ``placed_cells``
+     - 45,000 to 55,000 placed standard cells without taps, fills and decaps
+   * - ``m7_free_tracks``
+     - one third of the M7 tracks in the core (1,256 of 3,768)
+   * - ``gate_events``
+     - seven core cycles from a gate event to the egress FIFO
+
+The floorplan check is the one that ``make check`` and CI run on the placed database. On a routed database it also counts the M7 tracks in the kept stripes that no signal wire or via touches, and one third of all M7 tracks must stay free that way.
+
+Clock trees
+~~~~~~~~~~~
+
+The clock check runs one OpenROAD session for each mode and corner, two sessions at a time, because OpenSTA mixes the source latencies of generated clocks across corners when several are loaded. Each session reads the libraries of its corner (``SLOW_LIBS`` or ``FAST_LIBS``, with the one macro view in both), the mode's SDC with ``clock_tree_built`` set, so that every clock is propagated, and the corner's SPEF.
+
+Each clock's tree is traced from its source through buffers, clock gates and the lane mux cells to the register clock pins, which are the flops (including those behind clock gates) and the macros' ``CLK`` pins. The arrival at each sink is the late arrival of its active edge with the SDC's derates, less the edge time at the source, so a lane clock's arrival includes the path from the CPRI port through the mux. Skew is the spread of these arrivals within one domain, and insertion delay is the largest of them. Slew is read at every pin of the tree.
+
+The constraints set no ``set_max_transition -clock_path``, so every report says so and holds the clock pins to the Liberty ``max_transition`` (320 ps for the standard cells). Note that ``report_check_types`` leaves a clock-path limit out in this OpenROAD, so the check compares each tree pin's slew with such a limit itself.
+
+Gate to FIFO
+~~~~~~~~~~~~
+
+The design plan (section Gate to FIFO) allows seven core cycles from a gate event to the egress FIFO. The framer asserts that every accepted lane-word step is written to the egress FIFO three cycles later (``WRITE_DELAY``), which with the input register and the FIFO edge is five core edges. The check reads that assertion from the RTL, the sign-off verdict of every bench run and each run's log (``BENCH PASS`` and no ``BENCH FAIL``, ``%Error`` or failed assertion). The bench prints no count of the gate events that it checked, so the check misses ``gate_events`` on both workload runs until each of them prints a line of this form before ``BENCH PASS``:
+
+::
+
+    [<time>] workload_opt10: gate events checked <lane 0 count> and <lane 1 count> within 7 core cycles
+
+Both counts must be above zero. The bench cannot reach inside the design, so the count has to come from the gate openings that its own model predicts and its lane monitor checks.
+
+Results
+-------
+
+The final database and its SPEF files did not exist while these checks were written. The checks were run instead on two databases of the main flow at this working tree, with parasitics estimated from placement: ``build/flow/place.odb`` after detailed placement, and a copy of ``build/flow/clock_tree.odb``, taken after clock tree synthesis and before the repair of the ``cts`` stage, which had stopped on an error. The gate check read the bench logs of a ``signoff run ... --only lock,design,bench`` of the same working tree (11 of 11 runs pass).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - place.odb
+     - clock_tree.odb
+   * - ``own-floorplan``
+     - 92 ok, no miss
+     - 92 ok, no miss
+   * - ``own-cells``
+     - 1 SLVT cell, ``placed_cells`` missed at 71,876
+     - 517 SLVT cells (0.69%), ``placed_cells`` missed at 74,918
+   * - ``own-clocks``
+     - 93 ok, 51 missed (no clock tree)
+     - 126 ok, 18 missed, all on ``core_clk``
+   * - ``own-gate-bound``
+     - ``gate_events`` missed on both workload runs
+     - the same
+
+The miss of ``placed_cells`` is expected, because the design is 44% to 50% above the plan's 50,000 cells at the lowest context count (see the run record First synthesis and the context count). ``m7_free_tracks`` found 1,256 of 3,768 tracks free (33.3%) on both databases, which have no routed wires yet.
+
+The clock figures below are the worst over the three modes at the SS corner, which was the worse corner for each of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - place.odb
+     - clock_tree.odb
+     - Limit
+   * - core_clk skew
+     - 966.5 ps
+     - 273.7 ps
+     - 80 ps
+   * - core_clk insertion
+     - 1,023.1 ps
+     - 634.7 ps
+     - 350 ps
+   * - core_clk worst slew
+     - 309.6 ps
+     - 497.2 ps
+     - 320 ps
+   * - largest skew of the other domains
+     - 438.4 ps (eth_rx_clk0)
+     - 52.8 ps (eth_rx_clk0)
+     - 80 ps
+   * - lane_clk0, lane_clk1 insertion
+     - 436.5 ps, 438.3 ps
+     - 347.8 ps, 366.6 ps
+     - 400 ps
+
+On the clock tree database the ``core_clk`` tree misses all three limits, and the other seven domains meet them in every mode and corner. Some lines of its report:
+
+::
+
+    MISS clock_skew             func_opt10 slow core_clk: 13337 sinks, arrival 360.9 to 634.7 ps, skew 273.7 ps, limit 80 ps (earliest u_buffer_manager.hold_addr[9]_reg/CLK)
+    MISS clock_slew             func_opt10 slow core_clk: 2227 nets, worst 497.2 ps at clkbuf_leaf_123_net8628_regs/A, limit 320.0 ps (Liberty)
+    ok   insertion              func_opt10 slow lane_clk1: 366.6 ps at u_lane_tx1.tx_ctrl[2]_reg/CLK, limit 400 ps
+    MISS gate_events            test=workload_opt10: the bench prints no count of checked gate events; ...
+
+As a cross-check, ``report_clock_latency`` on the same database and mode gives the same latest ``core_clk`` sink (634.68 ps at ``u_buffer_manager.u_pair3.rd_side_reg/CLK``) and the same earliest one. Its skew pairs the early arrival with the late one and so reads higher (321.3 ps for ``core_clk``, 79.5 ps for ``eth_rx_clk0``). For the lane clocks it adds the mux path twice, once as source latency and once inside the network latency, so its totals must not be compared with the 400 ps limit.
+
+Failing inputs
+--------------
+
+``make own-checks-fails`` feeds each check one broken input in ``build/checks`` and requires it to fail and to name the item. flow/break_own_checks.tcl makes the broken databases from ``CHECK_DB``. The target was run with ``CHECK_DB`` on each of the two databases and estimated parasitics, and every case was caught both times. The figures below are from the clock tree database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Broken input
+     - Missed item
+   * - floorplan
+     - one signal net routed on M7 up a track of a kept stripe
+     - ``m7_free_tracks``, 1,255 of 3,768 free
+   * - cells
+     - two cells in five swapped to their SLVT twins
+     - ``slvt_share``, 40.41%
+   * - clocks
+     - skew and insertion limits of 1 ps, and an SDC that adds ``set_max_transition -clock_path 5 [all_clocks]``
+     - ``clock_skew``, ``insertion`` and ``clock_slew`` (SDC clock path)
+   * - gate bound
+     - the ``BENCH PASS`` of workload_opt7 replaced by a failed framer assertion
+     - ``bench_run``, workload_opt7
+
+The same target also adds the gate count line, with a made-up count of 10, to a copy of both workload logs and requires ``gate_events`` to pass, which shows that the check accepts the line above. That count is a test input and not a result.
+
+CI's floorplan check (``CHECK_LEGAL=0`` on ``build/flow/scan_stitch.odb``) was run again with the changed script and a report of its own, and all items passed, ``m7_free_tracks`` included.
+
+Not checked
+-----------
+
+- Nothing ran on ``final.odb`` or the extracted SPEF files, which did not exist yet, so no clock figure above is a sign-off result. The ``own-checks`` run on the final database is still to be done.
+- The M7 wire count has seen only the one wire of the broken database, not a routed design.
+- The gate bound stays open until the bench prints its count of gate events.
+- ``placed_cells`` misses on every database so far and was not loosened, so ``make own-checks`` exits with 1 until the cell count or the target changes.
+- ``own-gate-bound`` reads ``build/signoff/function`` by default. Within ``make signoff`` the full run's bench logs are in ``build/signoff/full``, so pass ``BENCH_OUT`` there to judge that run's logs instead.
