@@ -41,6 +41,7 @@ PLACE_SETTINGS := SLOW_LIBS PLACE_DENSITY SETUP_MARGIN_PS MAX_SLVT_PCT CLOCK_WIR
 REPAIR_SETTINGS := $(PLACE_SETTINGS) REPAIR_MODES CLOCK_PORTS PORT_BUFFER REPAIR_TNS_PCT
 
 COMMON_TCL := flow/common.tcl
+HOLD_SESSION = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/hold.tcl
 
 .PHONY: all synth floorplan pdn scan_replace global_place scan_stitch place check ci-flow check-constraints check-fails clean-flow
 
@@ -96,10 +97,18 @@ clock_tree: place
 	  $(B)/place.hash $(COMMON_TCL) flow/clock_tree.tcl $(SDC_ALL) -- \
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/clock_tree.tcl
 
-cts: clock_tree
-	@STAGE_SETTINGS='$(call settings,$(CTS_REPAIR_SETTINGS))' $(STAGE) cts $(B)/cts.odb \
+cts_setup: clock_tree
+	@STAGE_SETTINGS='$(call settings,$(REPAIR_SETTINGS))' $(STAGE) cts_setup $(B)/cts_setup.odb \
 	  $(B)/clock_tree.hash $(COMMON_TCL) flow/reports.tcl flow/cts.tcl $(SDC_ALL) -- \
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/cts.tcl
+
+# Hold repair one mode a session, scan shift first, since it has most of the misses
+cts: cts_setup
+	@STAGE_SETTINGS='$(call settings,$(CTS_REPAIR_SETTINGS))' $(STAGE) cts $(B)/cts.odb \
+	  $(B)/cts_setup.hash $(COMMON_TCL) flow/reports.tcl flow/hold.tcl $(SDC_ALL) -- \
+	  sh -c 'HOLD_MODE=scan_shift HOLD_INPUT=cts_setup HOLD_OUTPUT=hold_scan_shift $(HOLD_SESSION) && \
+	         HOLD_MODE=func_opt10 HOLD_INPUT=hold_scan_shift HOLD_OUTPUT=hold_func_opt10 $(HOLD_SESSION) && \
+	         HOLD_MODE=func_opt7 HOLD_INPUT=hold_func_opt10 HOLD_OUTPUT=cts $(HOLD_SESSION)'
 
 global_route: cts
 	@STAGE_SETTINGS='$(call settings,$(ROUTE_SETTINGS))' $(STAGE) global_route $(B)/global_route.odb \
@@ -126,7 +135,7 @@ gds: finish
 	           -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(B)/final.gds \
 	           -rd tech_file=$(B)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py'
 
-.PHONY: clock_tree cts global_route detailed_route finish gds
+.PHONY: clock_tree cts_setup cts global_route detailed_route finish gds
 
 # Sign-off feed points, regenerated and committed when the grid changes
 power-sources: pdn

@@ -17,12 +17,13 @@ global_route -congestion_iterations 50 -congestion_report_file $build/reports/co
 estimate_parasitics -global_routing
 report_timing_summary global_route_before {slow fast}
 
-# Repair on the routed estimates, rerouting only what changes
+# Repair setup on the routed estimates, rerouting only what changes. Hold was
+# repaired after the tree with its margin; hold repair with six scenes loaded is
+# slow, because it finds the worst setup slack of every scene around each buffer.
 log_step "repair on global route"
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
 adopt_region_strays
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt

@@ -1,0 +1,81 @@
+Hold repair after the clock trees
+=================================
+
+Hold is repaired after the tree in ``make cts`` at the fast corner (FF, 0.77 V, 0 C), with a 15 ps margin and placement parasitics.
+
+First run, six scenes. The stage loaded the three modes at both corners and ran ``repair_timing -hold`` once. It found 12,184 endpoints with hold violations and printed no further progress in 40 minutes. A stack sample showed the repair inside ``Sta::worstSlack``: around each buffer that it inserts, the repair computes the worst setup slack over every loaded scene, to undo a buffer that costs setup. The run was stopped.
+
+Second run, one mode a session. The stage loaded one mode at the fast corner in each of three sessions, scan shift first, each read with ``read_sdc -mode``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Endpoints violating
+     - Hold buffers
+     - Worst hold after
+   * - scan_shift
+     - 16,939
+     - 15,068
+     - -189.0 ps (a scan input, mended by the next session)
+   * - func_opt10
+     - 3,224
+     - 5,579
+     - +14.1 ps
+   * - func_opt7
+     - 10
+     - 10
+     - +15.0 ps
+
+The three sessions took 354 s together and raised the cell count from 79,213 to 103,559. Of the 20,657 buffers, 9,105 drive scan inputs (SI) and 9,412 drive another hold buffer, so most of the count is in chains. The longest chains sit on input ports, for example 24 buffers between ``tu_frame_sync`` and its first register.
+
+Cause of the port chains. The flow reads each mode with ``read_sdc -mode``, and in that case the input delays lose their reference pin, so a port is launched at the clock edge rather than at the mean register arrival:
+
+::
+
+    0.0    0.0   clock network delay (propagated)
+    0.0    0.0 v input external delay
+    1.6    1.6 v tu_frame_sync (in)
+
+The same database and SDC read by a plain ``read_sdc``, as sign-off reads them, count the port from the reference register, 192.6 ps later at FF:
+
+::
+
+    1.7  192.6 ^ u_regs.pll_nominal[0]_reg/CLK (SDFHx1_ASAP7_75t_L)
+    0.0  192.6 v input external delay
+
+Every input therefore took about 190 ps of hold buffering that sign-off does not ask for, and the same delay counts against its setup budget. The scan chains' own hold buffers (one or two a link) come from skew between neighbours on different leaves, since the chains are stitched by location before the tree exists.
+
+Third run, plain SDC. Each hold session now reads the fast corner's Liberty alone and its mode's SDC without ``-mode``, as sign-off does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Endpoints violating
+     - Hold buffers
+     - Worst hold after
+   * - scan_shift
+     - 12,183
+     - 14,678
+     - -40.8 ps (``addr_in[3]`` of a macro, which the repair could not mend)
+   * - func_opt10
+     - 3,223
+     - 4,651
+     - +14.8 ps
+   * - func_opt7
+     - 10
+     - 9
+     - +15.0 ps
+
+The sessions took 335 s and left 102,240 cells, so the ports' share was about 1,300 buffers. Most of the rest sit on scan links. A typical one is a QN to SI connection of 30 ps between two registers of one clock, where the capture register hangs below a clock gate and is reached 21 ps later, and the 5% late derate on the capture clock, the 8 ps uncertainty and the 4 to 5 ps hold time of SI come on top:
+
+::
+
+   12.0   60.4 ^ u_csr_port._197_/GCLK (ICGx2_ASAP7_75t_L)
+   ...
+    0.2   94.7 ^ u_csr_port.csr_rdata[7]_reg/CLK (SDFHx1_ASAP7_75t_L)
+    8.0  102.7   clock uncertainty
+    4.4  103.9   library hold time
+
+Open. The chains are stitched by location before the tree exists, so neighbours often sit on different leaves or on both sides of a clock gate. Reordering each chain by clock leaf after the tree should remove most of the 14,678 scan-shift buffers, and the placed cell count would fall towards the 79,213 before hold repair. This has not been run. The setup repairs after the tree and at global route still load all modes with ``-mode``, so they time the ports from the clock edge too.
