@@ -88,7 +88,7 @@ place: scan_stitch
 CTS_SETTINGS := CTS_BUFFERS CTS_ROOT_BUFFER CTS_PORT_BUFFER CTS_MACRO_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER DONT_USE THREADS
 CTS_REPAIR_SETTINGS := $(REPAIR_SETTINGS) FAST_LIBS HOLD_MARGIN_PS HOLD_BUFFER_PCT
 ROUTE_SETTINGS := $(CTS_REPAIR_SETTINGS) ROUTE_MIN_LAYER CLOCK_MIN_LAYER ROUTE_ADJUSTMENT
-DETAIL_SETTINGS := ROUTE_MIN_LAYER MAX_LAYER ROUTE_END_ITER THREADS
+DETAIL_SETTINGS := ROUTE_MIN_LAYER CLOCK_MIN_LAYER MAX_LAYER ROUTE_END_ITER THREADS
 FINISH_SETTINGS := FILL_CELLS RCX_RULES REPAIR_MODES
 GDS_SETTINGS := CELL_GDS KLAYOUT_TECH_TEMPLATE GDS_ALLOW_EMPTY TECH_LEF CELL_LEFS MACRO_LEF
 
@@ -136,6 +136,14 @@ gds: finish
 	           -rd tech_file=$(B)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py'
 
 .PHONY: clock_tree cts_setup cts global_route detailed_route finish gds
+
+# Pictures for runs/, rewritten from the databases and committed
+pictures: finish
+	$(OPENROAD) -python -no_splash -exit flow/layout_picture.py $(B)/final.odb runs/layout_final.png
+	$(OPENROAD) -python -no_splash -exit flow/congestion_picture.py $(B)/global_route.odb \
+	  runs/congestion_global_route.png runs/congestion_global_route.txt
+
+.PHONY: pictures
 
 # Sign-off feed points, regenerated and committed when the grid changes
 power-sources: pdn
@@ -199,11 +207,14 @@ bench:
 mutants:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants -j $(THREADS)
 
+coverage:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage -j $(THREADS)
+
 early: scan_stitch
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(B)/scan_stitch.odb --out $(SIGNOFF_OUT)/early -j $(THREADS)
 
 # The test command: every step runs, and the summary line counts them
-CI_STEPS := bench unit mutants ci-flow early
+CI_STEPS := bench unit mutants coverage ci-flow early
 
 ci:
 	@passed=0; failed=0; \
@@ -215,7 +226,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: bench mutants early ci
+.PHONY: bench mutants coverage early ci
 
 # Full sign-off of the routed design, then the project's own checks
 signoff: gds

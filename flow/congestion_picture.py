@@ -1,9 +1,10 @@
 # Congestion map of a globally routed database
 #
 # Run as: openroad -python -no_splash -exit flow/congestion_picture.py DB PNG REPORT
-# Each gcell is coloured by the worst usage over capacity of the routing layers
-# M2 to M7, from dark blue (empty) through green and yellow to red (full) and
-# white (overflow).
+# Each gcell is coloured by its usage over capacity summed over M2 to M6, from
+# dark blue (empty) through green and yellow to red (full) and white (overflow).
+# The grid counts blockages as usage, so M7, whose kept stripes are blocked,
+# is left out of the colour and only listed.
 
 import os
 import sys
@@ -15,6 +16,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from layout_picture import SCALE, write_png  # noqa: E402
 
 LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
+MAPPED = ["M2", "M3", "M4", "M5", "M6"]
 RAMP = [(0.0, (20, 30, 90)), (0.5, (40, 170, 90)), (0.8, (230, 210, 40)), (1.0, (220, 40, 30))]
 
 
@@ -43,7 +45,8 @@ def main():
     ys = list(grid.getGridY()) + [die.yMax()]
 
     # Read usage and capacity of each gcell and layer
-    worst = numpy.zeros((len(ys) - 1, len(xs) - 1))
+    cell_use = numpy.zeros((len(ys) - 1, len(xs) - 1))
+    cell_cap = numpy.zeros((len(ys) - 1, len(xs) - 1))
     totals = {}
     for name in LAYERS:
         layer = tech.findLayer(name)
@@ -54,11 +57,11 @@ def main():
                 use = grid.getUsage(layer, i, j)
                 used += use
                 capacity += cap
-                if cap > 0:
-                    worst[j, i] = max(worst[j, i], use / cap)
-                elif use > 0:
-                    worst[j, i] = max(worst[j, i], 2.0)
+                if name in MAPPED:
+                    cell_use[j, i] += use
+                    cell_cap[j, i] += cap
         totals[name] = (used, capacity)
+    worst = numpy.where(cell_cap > 0, cell_use / numpy.maximum(cell_cap, 1), 0.0)
     if sum(capacity for _, capacity in totals.values()) == 0:
         sys.exit("congestion_picture: the gcell grid holds no capacity")
 
@@ -90,7 +93,7 @@ def main():
             out.write("%-5s %7d %9d %5.1f%%\n" % (name, used, capacity, share))
         cells = worst.size
         for level in (0.8, 0.9, 1.0):
-            out.write("gcells above %3.0f%% on some layer: %d of %d\n" % (100 * level, int((worst > level).sum()), cells))
+            out.write("gcells above %3.0f%% over M2 to M6: %d of %d\n" % (100 * level, int((worst > level).sum()), cells))
     print("congestion_picture: wrote %s and %s" % (picture, report))
 
 

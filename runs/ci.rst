@@ -22,6 +22,10 @@ CI runs in a clean clone
      - acb9d95
      - bench, unit, mutants and ci-flow passed, early failed on ``constrained`` and ``exceptions``
      - 48.5 min
+   * - ci-4
+     - 0e6932a
+     - all five steps passed (11 of 11 runs, 26 of 30 and 17 of 20 mutants, early clean in every mode)
+     - 61.3 min, beside a flow run on eight threads
 
 In ci-2 the functional modes gave the scan ports half a period of their chain clock as input and output delay, which made the flow's own check clean. Sign-off's ``sdc`` check then failed them:
 

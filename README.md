@@ -33,12 +33,20 @@ The project needs the machine's `signoff` command (the project's sign-off), Yosy
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design and bench checks, the frame timer unit test, the mutation run, the flow through global placement and scan stitching with the floorplan, scan and constraint checks, and `signoff run --early` on that database; it ends with a line `N passed, N failed` |
+| `make ci` | the test command: sign-off's lock, design and bench checks, the frame timer unit test, the mutation run, coverage, the flow through global placement and scan stitching with the floorplan, scan and constraint checks, and `signoff run --early` on that database; it ends with a line `N passed, N failed` |
 | `make synth` | synthesis and the cell and flop count by unit |
 | `make place` | floorplan, power grid, scan replacement, global placement, scan stitching, detailed placement and repair |
 | `make check` | `make place`, then the floorplan and scan check and the constraint check in every mode |
-| `make bench` | the eleven testbench runs through `signoff run --only lock,design,bench` |
-| `make mutants` | the mutation run of `signoff` |
+| `make cts` | clock trees, setup repair on all modes at SS, hold repair one mode a session at FF |
+| `make gds` | global route with setup repair, detailed route, fill, the final database, netlist, DEF and SPEF, and the GDS |
+| `make signoff` | `make gds`, then `signoff run` in full and the own checks |
+| `make own-checks` | the targets that `signoff` does not measure: utilization and outline at the floorplan, pin sides, M7 tracks, skew, insertion and clock slew in every mode and corner, SLVT share, placed cells, the gate-to-FIFO bound; `make own-checks-fails` shows each one failing on a broken input |
+| `make scan-sim`, `make xprop-sim` | the scan shift simulation of every chain and the four-state reset simulation of the final netlist, with `scan-sim-fails` and `xprop-sim-fails` on broken copies |
+| `make bench`, `make mutants`, `make coverage` | the eleven testbench runs, the mutation run and the coverage run of `signoff` |
+| `make pictures` | the layout picture and the congestion map in `runs/` |
+| `make power-sources` | the IR check's feed points on the M9 straps, written to `signoff/power_sources.toml` |
+
+The design is flat, so sign-off's timing is already flat timing of the whole block and no separate flat timing script is needed.
 
 A stage is rerun when the content of its inputs changes, so a checkout laid anew over a kept `build/` reuses what is still valid. Each stage's log is in `build/flow/logs/` and its reports in `build/flow/reports/`.
 
