@@ -56,6 +56,56 @@ Each row is one run of the flow or of the testbench that decided something. Slac
      - -
      - 78,791 cells, 22,778 um2
      - place.rst
+   * - cts-3
+     - 0e6932a
+     - clock trees and setup repair
+     - -98.9 before repair (a clock gate enable)
+     - -4,236
+     - -83.1 (FF, before hold repair)
+     - -
+     - -
+     - 79,213 cells
+     - cts.rst
+   * - hold-1
+     - 0e6932a
+     - hold repair, six scenes in one session
+     - -
+     - -
+     - -
+     - -
+     - -
+     - stopped after 40 minutes
+     - hold.rst
+   * - hold-2
+     - 0e6932a (working tree)
+     - hold repair one mode a session, read with -mode
+     - -
+     - -
+     - +14.1 (FF, functional modes)
+     - -
+     - -
+     - 103,559 cells
+     - hold.rst
+   * - hold-3
+     - bbf4b69
+     - hold repair one mode a session
+     - -
+     - -
+     - +14.8 (FF, functional modes); -40.8 (scan shift, one macro pin)
+     - -
+     - -
+     - 102,240 cells
+     - hold.rst
+   * - route-1
+     - bbf4b69
+     - global route and setup repair; detailed route started
+     - +12.4 (all modes, estimated)
+     - 0
+     - -9.1 (FF)
+     - 0
+     - -
+     - 102,258 cells
+     - congestion_global_route.txt
 
 Bench runs are recorded in bench.rst.
    * - place-rb

@@ -3,9 +3,9 @@ Hold repair after the clock trees
 
 Hold is repaired after the tree in ``make cts`` at the fast corner (FF, 0.77 V, 0 C), with a 15 ps margin and placement parasitics.
 
-First run, six scenes. The stage loaded the three modes at both corners and ran ``repair_timing -hold`` once. It found 12,184 endpoints with hold violations and printed no further progress in 40 minutes. A stack sample showed the repair inside ``Sta::worstSlack``: around each buffer that it inserts, the repair computes the worst setup slack over every loaded scene, to undo a buffer that costs setup. The run was stopped.
+First run (hold-1), six scenes. The stage loaded the three modes at both corners and ran ``repair_timing -hold`` once. It found 12,184 endpoints with hold violations and printed no further progress in 40 minutes. A stack sample showed the repair inside ``Sta::worstSlack``: around each buffer that it inserts, the repair computes the worst setup slack over every loaded scene, to undo a buffer that costs setup. The run was stopped.
 
-Second run, one mode a session. The stage loaded one mode at the fast corner in each of three sessions, scan shift first, each read with ``read_sdc -mode``.
+Second run (hold-2), one mode a session. The stage loaded one mode at the fast corner in each of three sessions, scan shift first, each read with ``read_sdc -mode``.
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +46,7 @@ The same database and SDC read by a plain ``read_sdc``, as sign-off reads them, 
 
 Every input therefore took about 190 ps of hold buffering that sign-off does not ask for, and the same delay counts against its setup budget. The scan chains' own hold buffers (one or two a link) come from skew between neighbours on different leaves, since the chains are stitched by location before the tree exists.
 
-Third run, plain SDC. Each hold session now reads the fast corner's Liberty alone and its mode's SDC without ``-mode``, as sign-off does.
+Third run (hold-3), plain SDC. Each hold session now reads the fast corner's Liberty alone and its mode's SDC without ``-mode``, as sign-off does.
 
 .. list-table::
    :header-rows: 1

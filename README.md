@@ -4,28 +4,38 @@ Meldorf-IWF is the eCPRI-to-CPRI interworking block of a fronthaul gateway. It r
 
 ![Placed layout: cells coloured by unit, macros grey, kept M7 stripes light](runs/layout_place.png)
 
-**Status: not signed off.** The design has been taken through detailed placement. Clock trees, routing, GDS and the full sign-off run have not been run yet, so every target that needs them is open.
+**Status: not signed off.** The design has been taken through clock trees, hold repair and global routing, and detailed routing was started on that database. The sign-off checks that need only the sources pass. Of those that read the netlist, equivalence, structure, crossings and size pass, while the gate-level bench and the RTL-to-netlist check fail. Those that need the routed, extracted layout have not run, and each open item is listed in `signoff/pending` with its figure and cause. The RTL is not frozen yet (see below).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| IQ words per basic frame, both lanes, option 10 | 90 | 90.00 | bench `workload_opt10`, 31c8612 |
-| Bench runs passing on the RTL | all | 11 of 11 | `make bench`, 31c8612 |
+| IQ words per basic frame, both lanes, option 10 | 90 | 90.00 | bench `workload_opt10` in signoff-function, bbf4b69 (runs/signoff_partial.rst) |
+| Bench runs passing on the RTL | all | 11 of 11 | signoff-function, bbf4b69 |
+| Line and branch coverage | 90% each | 99.5% lines, 99.1% branches, four exclusions with reasons | signoff-function, bbf4b69 (runs/coverage.rst) |
+| Mutants | 26 of 30 all, 14 of 20 control | 26 of 30 all, 17 of 20 control | signoff-function, bbf4b69 (runs/mutants.rst) |
+| Equivalence, structure, crossings, size | clean | pass on the globally routed netlist | netlist-gr, bbf4b69, and crossings-gr, 2d4fe31 (runs/signoff_partial.rst) |
+| Gate-level bench, RTL against netlist | clean | fail: lane outputs hold their power-up value in a lane reset; register pairing of the two-dimensional arrays | netlist-gr, bbf4b69 (runs/signoff_partial.rst) |
 | core_clk setup after placement, SS, 5% OCV | -45 ps or better | +12.3 ps | place-3, 31c8612 |
-| Other clocks after placement | met | no path of any mode violates; lowest +386 ps (crossing bounds) | place-3, 31c8612 |
-| Placed cells | about 50,000 | 79,577 (taps included), at the lowest context count | place-3, 31c8612 |
-| Utilization at the floorplan, outline | 52%, 1.4:1 | 52.0%, 241.16 x 172.26 um core, 1.400:1 | place-3, 31c8612 |
+| Setup after the tree and global route, SS, all modes | met | +12.4 ps worst, estimated parasitics | route-1, bbf4b69 (runs/README.rst) |
+| Hold after repair, FF, all modes | met with 8 ps uncertainty | +14.8 ps in the functional modes; -40.8 ps at one macro address pin in scan shift, -9.1 ps after global route, estimated parasitics | route-1, bbf4b69 (runs/hold.rst) |
+| Skew, insertion | 80 ps, 350 ps (400 ps lane clocks) | about 410 ps to the latest core_clk register at SS, estimated after the tree; not measured on the routed layout | cts-3, 0e6932a (runs/cts.rst) |
+| Placed cells | about 50,000 | 79,213 before hold repair and 102,258 after it, at the lowest context count | route-1, bbf4b69 |
+| Utilization at the floorplan, outline | 52%, 1.4:1 | 52.1%, 241.16 x 172.26 um core, 1.400:1 | route-1, bbf4b69 |
 | M7 tracks kept free | one third | 1,256 of 3,768 (33.3%) | place-3, 31c8612 |
-| SLVT share of cells | at most 32% | 0.02% (17 cells) after placement | place-3, 31c8612 |
-| Scan chains | one domain each, at most 1,000 flops | 32 chains, 741 flops at most | place-3, 31c8612 |
-| Constraints, early sign-off | clean | `signoff run --early`: sdc, constrained, exceptions and taps pass | EARLY_RUN |
-| Hold at FF, skew, insertion, clock slew | 8 ps, 80 ps, 350/400 ps | not run (no clock tree yet) | |
-| Static IR drop | 3% per rail | not run (estimated under 10 mV in the plan) | |
-| Routing, DRC, LVS, antennas | clean | not run | |
-| Mutants | 85% all, 70% control | 26 of 30 (86.7%) all, 16 of 20 control | ci-mutants, fd4d3c6 (runs/mutants.rst) |
+| SLVT share of cells | at most 32% | 1.0% (1,009 cells) after global route | route-1, bbf4b69 |
+| Scan chains | one domain each, at most 1,000 flops | 32 chains, 741 flops at most; the gate-level shift simulation passes every chain | place-3, 31c8612; runs/netlist_sim.rst |
+| Global route | no overflow | no overflow, 21.9% of the resources in demand | route-1, bbf4b69 (runs/congestion_global_route.png) |
+| Constraints, early sign-off | clean | `signoff run --early`: sdc, constrained, exceptions and taps pass in every mode | ci-4, 0e6932a (runs/ci.rst) |
+| Static IR drop, DRC, LVS, antennas, extracted timing | clean, 3% per rail | not run: they need the routed, filled database | |
 
-The placed cell count is 59% above the plan's 50,000, at the lowest context count that the specification allows; runs/sizing.rst gives the per-unit counts and the reasons.
+The placed cell count is far above the plan's 50,000, at the lowest context count that the specification allows. Synthesis gives 72,739 cells (runs/sizing.rst), and hold repair adds about 23,000 buffers, most of them on scan links whose neighbours hang on different clock leaves (runs/hold.rst).
+
+## RTL freeze and outline
+
+The RTL is not frozen yet. The gate-level bench of sign-off found that the lane outputs keep their power-up value through a lane reset (runs/signoff_partial.rst), which calls for an RTL change; the freeze follows that change. The last RTL change so far is commit 24243d1. The 52% utilization at the floorplan gives a core of 241.164 x 172.260 um and a die of 245.484 x 176.580 um, which is 43,347.6 um2 of die area (floorplan stage at bbf4b69, the same at every run since place-3).
+
+![Congestion after global route: usage over M2 to M6 from dark (empty) to red (full); the macros read as full because their obstructions count as used](runs/congestion_global_route.png)
 
 ## Building
 
