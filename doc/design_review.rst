@@ -46,12 +46,12 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - With ``scan_en`` held at 1 the inserted clock gates pass no edge in OpenSTA, and with it held at 0 the scan inputs are off, so no flow scene sees a Q to SI path. At FF a chain neighbour clocked a little later fails hold.
      - serious
      - Every flow scene leaves ``scan_en`` free, so shift paths get hold repair in the flow.
-     - flow hold report through the SI pins; ``signoff`` hold in ``scan_shift`` at FF (not yet run)
+     - flow hold repair in ``scan_shift`` at FF with ``scan_en`` free (run hold-3: 12,183 endpoints, 14,678 buffers, one macro address pin left at -40.8 ps); ``signoff`` hold in ``scan_shift`` at FF not yet run
    * - DR8
      - RVT clock buffers and gates are about 1.25 times slower than LVT, which takes the tree to the farthest sinks at the south end of the pair channels to about 375 ps, past the 350 ps limit.
      - moderate
      - Clock buffers and gates are LVT, and the insertion to the channel ends is derived in the plan.
-     - insertion report after clock tree synthesis (not yet run)
+     - insertion after clock tree synthesis, estimated: about 410 ps at SS to the latest ``core_clk`` register (run cts-3), which misses the limit; the routed figure is not yet measured
    * - DR9
      - The unit estimates add up to about 52,000 synthesized cells, and scan, hold buffers and the tree take 16 contexts past 55,000 placed cells.
      - moderate
