@@ -51,7 +51,7 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - RVT clock buffers and gates are about 1.25 times slower than LVT, which takes the tree to the farthest sinks at the south end of the pair channels to about 375 ps, past the 350 ps limit.
      - moderate
      - Clock buffers and gates are LVT, and the insertion to the channel ends is derived in the plan.
-     - insertion after clock tree synthesis, estimated: about 410 ps at SS to the latest ``core_clk`` register (run cts-3), which misses the limit; the routed figure is not yet measured
+     - own clock check after global route, estimated wires: 426.0 ps at SS to the latest ``core_clk`` sink, a macro clock pin in the east pair, and 256.4 ps at FF (run route-1), so the limit is missed at SS; the routed figure is not yet measured
    * - DR9
      - The unit estimates add up to about 52,000 synthesized cells, and scan, hold buffers and the tree take 16 contexts past 55,000 placed cells.
      - moderate

@@ -203,3 +203,26 @@ Not checked
 - The gate bound stays open until the bench prints its count of gate events.
 - ``placed_cells`` misses on every database so far and was not loosened, so ``make own-checks`` exits with 1 until the cell count or the target changes.
 - ``own-gate-bound`` reads ``build/signoff/function`` by default. Within ``make signoff`` the full run's bench logs are in ``build/signoff/full``, so pass ``BENCH_OUT`` there to judge that run's logs instead.
+
+Run on the globally routed database
+-----------------------------------
+
+``make own-clocks own-cells CHECK_DB=build/flow/global_route.odb`` with no SPEF, so with parasitics estimated from placement, on the database of run route-1 (bbf4b69):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - core_clk at SS, every mode
+     - arrival 334.3 to 426.0 ps over 13,337 sinks: skew 91.7 ps and insertion 426.0 ps, both missed (the latest sink is the clock pin of ``u_buffer_manager.u_pair3.u_bank1.u_macro``)
+   * - core_clk at FF, every mode
+     - skew 62.5 ps, insertion 256.4 ps, met
+   * - lane_clk0 at SS
+     - skew 6.7 ps, insertion 305.7 ps from the CPRI port, met
+   * - other clocks, clock-pin slew
+     - met in every mode and corner; worst clock-pin slew 83.9 ps at SS against the Liberty limit (the SDC sets no clock-path limit)
+   * - SLVT share
+     - 1,009 of 94,433 cells (1.07%), met
+   * - placed cells
+     - 94,433 without taps, fill and decap, 88.9% above 50,000, missed

@@ -19,8 +19,8 @@ Meldorf-IWF is the eCPRI-to-CPRI interworking block of a fronthaul gateway. It r
 | core_clk setup after placement, SS, 5% OCV | -45 ps or better | +12.3 ps | place-3, 31c8612 |
 | Setup after the tree and global route, SS, all modes | met | +12.4 ps worst, estimated parasitics | route-1, bbf4b69 (runs/README.rst) |
 | Hold after repair, FF, all modes | met with 8 ps uncertainty | +14.8 ps in the functional modes; -40.8 ps at one macro address pin in scan shift, -9.1 ps after global route, estimated parasitics | route-1, bbf4b69 (runs/hold.rst) |
-| Skew, insertion | 80 ps, 350 ps (400 ps lane clocks) | about 410 ps to the latest core_clk register at SS, estimated after the tree; not measured on the routed layout | cts-3, 0e6932a (runs/cts.rst) |
-| Placed cells | about 50,000 | 79,213 before hold repair and 102,258 after it, at the lowest context count | route-1, bbf4b69 |
+| Skew, insertion | 80 ps, 350 ps (400 ps lane clocks), every mode and corner | core_clk at SS: 91.7 ps and 426.0 ps (latest at a macro clock pin); at FF 62.5 ps and 256.4 ps; every other clock met, lane clocks 305.7 ps at SS; estimated wires | own-clocks on route-1, bbf4b69 (runs/own_checks.rst) |
+| Placed cells | about 50,000 | 94,433 without taps after global route (102,258 with taps), 79,213 with taps before hold repair, at the lowest context count | own-cells on route-1, bbf4b69 |
 | Utilization at the floorplan, outline | 52%, 1.4:1 | 52.1%, 241.16 x 172.26 um core, 1.400:1 | route-1, bbf4b69 |
 | M7 tracks kept free | one third | 1,256 of 3,768 (33.3%) | place-3, 31c8612 |
 | SLVT share of cells | at most 32% | 1.0% (1,009 cells) after global route | route-1, bbf4b69 |
