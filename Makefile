@@ -81,7 +81,7 @@ scan_stitch: global_place
 
 place: scan_stitch
 	@STAGE_SETTINGS='$(call settings,$(REPAIR_SETTINGS))' $(STAGE) place $(B)/place.odb \
-	  $(B)/scan_stitch.hash $(COMMON_TCL) flow/place.tcl $(SDC_ALL) -- \
+	  $(B)/scan_stitch.hash $(COMMON_TCL) flow/reports.tcl flow/place.tcl $(SDC_ALL) -- \
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/place.tcl
 
 # Clock trees, repair and routing

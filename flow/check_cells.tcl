@@ -11,13 +11,6 @@ set block [ord::get_db_block]
 
 set results {}
 set misses 0
-proc result {ok name detail} {
-  lappend ::results [format "%-4s %-22s %s" [expr {$ok ? "ok" : "MISS"}] $name $detail]
-  if {!$ok} {
-    incr ::misses
-  }
-  puts [lindex $::results end]
-}
 
 # Count placed standard cells by kind
 set placed 0

@@ -9,13 +9,6 @@ set lane_insertion_limit $::env(LANE_INSERTION_LIMIT_PS)
 
 set results {}
 set misses 0
-proc result {ok name detail} {
-  lappend ::results [format "%-4s %-22s %s" [expr {$ok ? "ok" : "MISS"}] $name $detail]
-  if {!$ok} {
-    incr ::misses
-  }
-  puts [lindex $::results end]
-}
 
 proc write_report {file title notes} {
   set handle [open $file w]
@@ -106,16 +99,7 @@ set sdc $::env([dict get {func_opt10 SDC_FUNC_OPT10 func_opt7 SDC_FUNC_OPT7 scan
 set notes {}
 
 # Read the views of this corner alone
-read_lef $::env(TECH_LEF)
-foreach lef $::env(CELL_LEFS) {
-  read_lef $lef
-}
-read_lef $::env(MACRO_LEF)
-suppress_message STA 1212
-suppress_message STA 1111
-foreach lib $libs {
-  read_liberty $lib
-}
+read_views $libs
 read_db $db_file
 
 # Read the constraints with the clocks propagated, noting clock-path slew limits

@@ -13,13 +13,6 @@ set core [$block getCoreArea]
 
 set results {}
 set misses 0
-proc result {ok name detail} {
-  lappend ::results [format "%-4s %-22s %s" [expr {$ok ? "ok" : "MISS"}] $name $detail]
-  if {!$ok} {
-    incr ::misses
-  }
-  puts [lindex $::results end]
-}
 proc near {value target tolerance} {
   return [expr {abs($value - $target) <= $tolerance}]
 }

@@ -7,7 +7,11 @@ proc log_step {text} {
   puts "== [file rootname [file tail [info script]]]: $text"
 }
 
-proc read_views {} {
+# Read the LEFs and one corner's Liberty, the slow one unless given
+proc read_views {{libs {}}} {
+  if {$libs eq {}} {
+    set libs $::env(SLOW_LIBS)
+  }
   read_lef $::env(TECH_LEF)
   foreach lef $::env(CELL_LEFS) {
     read_lef $lef
@@ -16,9 +20,18 @@ proc read_views {} {
   # The kit's libraries time some pins from outputs, which is harmless
   suppress_message STA 1212
   suppress_message STA 1111
-  foreach lib $::env(SLOW_LIBS) {
+  foreach lib $libs {
     read_liberty $lib
   }
+}
+
+# One line of a check report, counted in ::misses when it fails
+proc result {ok name detail} {
+  lappend ::results [format "%-4s %-22s %s" [expr {$ok ? "ok" : "MISS"}] $name $detail]
+  if {!$ok} {
+    incr ::misses
+  }
+  puts [lindex $::results end]
 }
 
 proc load_checkpoint {name} {

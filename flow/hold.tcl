@@ -8,16 +8,7 @@ source [file join [file dirname [info script]] reports.tcl]
 # repair also finds the worst setup slack of every loaded scene around each
 # buffer, which with six scenes had not finished after 40 minutes.
 set mode $::env(HOLD_MODE)
-read_lef $::env(TECH_LEF)
-foreach lef $::env(CELL_LEFS) {
-  read_lef $lef
-}
-read_lef $::env(MACRO_LEF)
-suppress_message STA 1212
-suppress_message STA 1111
-foreach lib $::env(FAST_LIBS) {
-  read_liberty $lib
-}
+read_views $::env(FAST_LIBS)
 read_db $build/$::env(HOLD_INPUT).odb
 set ::clock_tree_built 1
 set ::iwf_flow 1

@@ -1,5 +1,6 @@
 # Detailed placement and repair
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] reports.tcl]
 
 load_checkpoint scan_stitch
 # Repair setup at the slow corner; hold waits for the clock trees
@@ -97,19 +98,6 @@ foreach mode $::env(REPAIR_MODES) {
 report_check_types -scenes func_opt10_slow -max_slew -max_capacitance -max_fanout -violators >> $report
 report_design_area
 
-# Count cells by threshold, since repair may use SLVT on at most a third of them
-array set by_vt {L 0 R 0 SL 0}
-set cells 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> vt]} {
-    incr by_vt($vt)
-    incr cells
-  }
-}
-set slvt_pct [expr {100.0 * $by_vt(SL) / $cells}]
-log_step [format "%d cells: %d LVT, %d RVT, %d SLVT (%.1f%%)" $cells $by_vt(L) $by_vt(R) $by_vt(SL) $slvt_pct]
-if {$slvt_pct > $::env(MAX_SLVT_PCT)} {
-  error [format "SLVT cells are %.1f%% of the design, above %s%%" $slvt_pct $::env(MAX_SLVT_PCT)]
-}
+check_slvt_share
 global_connect
 save_checkpoint place
