@@ -200,9 +200,9 @@ Not checked
 
 - Nothing ran on ``final.odb`` or the extracted SPEF files, which did not exist yet, so no clock figure above is a sign-off result. The ``own-checks`` run on the final database is still to be done.
 - The M7 wire count has seen only the one wire of the broken database, not a routed design.
-- The gate bound stays open until the bench prints its count of gate events.
+- The gate bound was open until the bench printed its count of gate events; it now does (see below).
 - ``placed_cells`` misses on every database so far and was not loosened, so ``make own-checks`` exits with 1 until the cell count or the target changes.
-- ``own-gate-bound`` reads ``build/signoff/function`` by default. Within ``make signoff`` the full run's bench logs are in ``build/signoff/full``, so pass ``BENCH_OUT`` there to judge that run's logs instead.
+- ``own-gate-bound`` reads ``build/signoff/function`` by default; ``make signoff`` passes the full run's folder.
 
 Run on the globally routed database
 -----------------------------------
@@ -226,3 +226,14 @@ Run on the globally routed database
      - 1,009 of 94,433 cells (1.07%), met
    * - placed cells
      - 94,433 without taps, fill and decap, 88.9% above 50,000, missed
+
+Gate bound with the bench's count
+---------------------------------
+
+The workload runs now print the gate events that the framer checks (four containers a lane in each measured frame). ``make own-gate-bound BENCH_OUT=build/signoff/full_function`` on the bench of run signoff-function (bbf4b69) passes every item:
+
+::
+
+    ok   gate_events            test=workload_opt10: 240 and 240 gate events checked within 7 core cycles by workload_opt10, bound 7
+    ok   gate_events            test=workload_opt7: 240 and 240 gate events checked within 7 core cycles by workload_opt7, bound 7
+

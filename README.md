@@ -29,7 +29,7 @@ Meldorf-IWF is the eCPRI-to-CPRI interworking block of a fronthaul gateway. It r
 | Constraints, early sign-off | clean | `signoff run --early`: sdc, constrained, exceptions and taps pass in every mode | ci-4, 0e6932a (runs/ci.rst) |
 | Static IR drop, DRC, LVS, antennas, extracted timing | clean, 3% per rail | not run: they need the routed, filled database | |
 
-The placed cell count is far above the plan's 50,000, at the lowest context count that the specification allows. Synthesis gives 72,739 cells (runs/sizing.rst), and hold repair adds about 23,000 buffers, most of them on scan links whose neighbours hang on different clock leaves (runs/hold.rst).
+The placed cell count is far above the plan's 50,000, at the lowest context count that the specification allows. Synthesis gives 72,739 cells (runs/sizing.rst), and hold repair adds 19,338 buffers (hold-3), most of them on scan links whose neighbours hang on different clock leaves (runs/hold.rst).
 
 ## RTL freeze and outline
 
