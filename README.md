@@ -12,6 +12,7 @@ Meldorf-IWF is the eCPRI-to-CPRI interworking block of a fronthaul gateway. It r
 |---|---|---|---|
 | IQ words per basic frame, both lanes, option 10 | 90 | 90.00 | bench `workload_opt10` in signoff-function, bbf4b69 (runs/signoff_partial.rst) |
 | Bench runs passing on the RTL | all | 11 of 11 | signoff-function, bbf4b69 |
+| Gate opening to egress FIFO | at most 7 core cycles | asserted by the framer on every gate event, 240 events a lane in each workload run, all runs pass | own-gate-bound on signoff-function, bbf4b69 (runs/own_checks.rst) |
 | Line and branch coverage | 90% each | 99.5% lines, 99.1% branches, four exclusions with reasons | signoff-function, bbf4b69 (runs/coverage.rst) |
 | Mutants | 26 of 30 all, 14 of 20 control | 26 of 30 all, 17 of 20 control | signoff-function, bbf4b69 (runs/mutants.rst) |
 | Equivalence, structure, crossings, size | clean | pass on the globally routed netlist | netlist-gr, bbf4b69, and crossings-gr, 2d4fe31 (runs/signoff_partial.rst) |
