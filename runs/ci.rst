@@ -26,6 +26,10 @@ CI runs in a clean clone
      - 0e6932a
      - all five steps passed (11 of 11 runs, 26 of 30 and 17 of 20 mutants, early clean in every mode)
      - 61.3 min, beside a flow run on eight threads
+   * - ci-5
+     - 9b0c45b
+     - all six steps passed, coverage included (11 of 11 runs, 26 of 30 and 17 of 20 mutants, coverage, early clean in every mode)
+     - 64.3 min, beside a detailed route on eight threads
 
 In ci-2 the functional modes gave the scan ports half a period of their chain clock as input and output delay, which made the flow's own check clean. Sign-off's ``sdc`` check then failed them:
 

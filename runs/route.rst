@@ -28,4 +28,4 @@ Detailed route. The first pass took 41 minutes and 28 GB and left 31,349 violati
     Short                0   3116    118    797     20    525
     eolKeepOut           0   9246      0   1193      0    906
 
-DETAILED_ROUTE_STATUS
+Iteration 1 left 4,759 violations and iteration 2 left 3,344; iteration 3 was at 60% with 1,686 when the session ended, about 2 hours 20 minutes into detailed routing. The stage had not finished, so no routed database, fill, extraction or GDS exists yet. Most of the time went to M2 end-of-line and short markers in the dense north half; raising the M2 adjustment at global route, so that more wires go up to the nearly empty M5 and M7, is the next change to judge at global route. It has not been run.

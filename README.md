@@ -4,7 +4,7 @@ Meldorf-IWF is the eCPRI-to-CPRI interworking block of a fronthaul gateway. It r
 
 ![Layout after global route (route-1): cells coloured by unit, macros grey, kept M7 stripes light](runs/layout_global_route.png)
 
-**Status: not signed off.** The design has been taken through clock trees, hold repair and global routing, and detailed routing was started on that database. The sign-off checks that need only the sources pass. Of those that read the netlist, equivalence, structure, crossings and size pass, while the gate-level bench and the RTL-to-netlist check fail. Those that need the routed, extracted layout have not run, and each open item is listed in `signoff/pending` with its figure and cause. The RTL is not frozen yet (see below).
+**Status: not signed off.** The design has been taken through clock trees, hold repair and global routing, and detailed routing reached 1,686 violations in its fourth pass without finishing (runs/route.rst). The sign-off checks that need only the sources pass. Of those that read the netlist, equivalence, structure, crossings and size pass, while the gate-level bench and the RTL-to-netlist check fail. Those that need the routed, extracted layout have not run, and each open item is listed in `signoff/pending` with its figure and cause. The RTL is not frozen yet (see below).
 
 ## Targets and results
 
@@ -27,7 +27,7 @@ Meldorf-IWF is the eCPRI-to-CPRI interworking block of a fronthaul gateway. It r
 | SLVT share of cells | at most 32% | 1.0% (1,009 cells) after global route | route-1, bbf4b69 |
 | Scan chains | one domain each, at most 1,000 flops | 32 chains, 741 flops at most; the gate-level shift simulation passes every chain | place-3, 31c8612; runs/netlist_sim.rst |
 | Global route | no overflow | no overflow, 21.9% of the resources in demand | route-1, bbf4b69 (runs/congestion_global_route.png) |
-| Constraints, early sign-off | clean | `signoff run --early`: sdc, constrained, exceptions and taps pass in every mode | ci-4, 0e6932a (runs/ci.rst) |
+| Constraints, early sign-off | clean | `signoff run --early`: sdc, constrained, exceptions and taps pass in every mode | ci-5, 9b0c45b (runs/ci.rst) |
 | Static IR drop, DRC, LVS, antennas, extracted timing | clean, 3% per rail | not run: they need the routed, filled database | |
 
 The placed cell count is far above the plan's 50,000, at the lowest context count that the specification allows. Synthesis gives 72,739 cells (runs/sizing.rst), and hold repair adds 19,338 buffers (hold-3), most of them on scan links whose neighbours hang on different clock leaves (runs/hold.rst).
