@@ -23,6 +23,10 @@ module iwf_lane_tx (
   logic start;
   logic send;
 
+  logic [63:0] word_data;
+  logic [7:0]  word_ctrl;
+  logic        word_bf_start;
+
   // start on a basic frame head once the level is reached
   assign head_start = fifo_valid && fifo_data[72];
   assign start      = !running && head_start && (fifo_count >= 5'(LANE_START_LEVEL));
@@ -47,14 +51,20 @@ module iwf_lane_tx (
   // output registers, idle words unless sending
   always_ff @(posedge clk) begin
     if (!rst_n || !send) begin
-      tx_data     <= '0;
-      tx_ctrl     <= '0;
-      tx_bf_start <= 1'b0;
+      word_data     <= '0;
+      word_ctrl     <= '0;
+      word_bf_start <= 1'b0;
     end else begin
-      tx_data     <= fifo_data[63:0];
-      tx_ctrl     <= fifo_data[71:64];
-      tx_bf_start <= fifo_data[72];
+      word_data     <= fifo_data[63:0];
+      word_ctrl     <= fifo_data[71:64];
+      word_bf_start <= fifo_data[72];
     end
   end
+
+  // Force idle words while the reset is asserted. After power-up both mux enables can start
+  // cleared, so the lane clock may give the registers no edge during the reset.
+  assign tx_data     = word_data & {64{rst_n}};
+  assign tx_ctrl     = word_ctrl & {8{rst_n}};
+  assign tx_bf_start = word_bf_start & rst_n;
 
 endmodule

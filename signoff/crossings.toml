@@ -59,8 +59,8 @@ to = [
   "u_egress*.rd_bin_seen[*]_reg",
   "u_egress*.rd_active_reg", "u_egress*.rd_bin[*]_reg", "u_egress*.rd_gray[*]_reg",
   "u_egress*.wr_bin_seen[*]_reg",
-  "u_lane_tx*.running_reg", "u_lane_tx*.underrun_reg", "u_lane_tx*.tx_data[*]_reg",
-  "u_lane_tx*.tx_ctrl[*]_reg", "u_lane_tx*.tx_bf_start_reg",
+  "u_lane_tx*.running_reg", "u_lane_tx*.underrun_reg", "u_lane_tx*.word_data[*]_reg",
+  "u_lane_tx*.word_ctrl[*]_reg", "u_lane_tx*.word_bf_start_reg",
 ]
 reason = "In scan_mode the FIFO pointer and active flag synchronizers are bypassed by their inputs, and scan_en overrides the functional inputs of these flops and clock gates in shift."
 
@@ -179,6 +179,6 @@ from = ["u_egress*.mem[*][*]_reg"]
 to = [
   "u_egress*.rd_bin[*]_reg", "u_egress*.rd_gray[*]_reg",
   "u_lane_tx*.running_reg", "u_lane_tx*.underrun_reg",
-  "u_lane_tx*.tx_data[*]_reg", "u_lane_tx*.tx_ctrl[*]_reg", "u_lane_tx*.tx_bf_start_reg",
+  "u_lane_tx*.word_data[*]_reg", "u_lane_tx*.word_ctrl[*]_reg", "u_lane_tx*.word_bf_start_reg",
 ]
 reason = "The lane stage uses an egress word only while the synchronized write pointer shows it written."
