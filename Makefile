@@ -43,7 +43,7 @@ REPAIR_SETTINGS := $(PLACE_SETTINGS) REPAIR_MODES CLOCK_PORTS PORT_BUFFER REPAIR
 COMMON_TCL := flow/common.tcl
 HOLD_SESSION = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/hold.tcl
 
-.PHONY: all synth floorplan pdn scan_replace global_place scan_stitch place check ci-flow check-constraints check-fails clean-flow
+.PHONY: all synth floorplan pdn scan_replace global_place scan_stitch place scan_reorder check ci-flow check-constraints check-fails clean-flow
 
 all: check
 
@@ -76,7 +76,7 @@ global_place: scan_replace
 
 scan_stitch: global_place
 	@STAGE_SETTINGS='$(call settings,$(STITCH_SETTINGS))' $(STAGE) scan_stitch $(B)/scan_stitch.odb \
-	  $(B)/global_place.hash $(COMMON_TCL) flow/scan_stitch.tcl -- \
+	  $(B)/global_place.hash $(COMMON_TCL) flow/scan_chains.tcl flow/scan_stitch.tcl -- \
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/scan_stitch.tcl
 
 place: scan_stitch
@@ -97,9 +97,15 @@ clock_tree: place
 	  $(B)/place.hash $(COMMON_TCL) flow/clock_tree.tcl $(SDC_ALL) -- \
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/clock_tree.tcl
 
-cts_setup: clock_tree
+# Restitch the chains leaf by leaf, which spares most of the shift hold buffers
+scan_reorder: clock_tree
+	@STAGE_SETTINGS='$(call settings,$(STITCH_SETTINGS))' $(STAGE) scan_reorder $(B)/scan_reorder.odb \
+	  $(B)/clock_tree.hash $(COMMON_TCL) flow/scan_chains.tcl flow/scan_reorder.tcl -- \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/scan_reorder.tcl
+
+cts_setup: scan_reorder
 	@STAGE_SETTINGS='$(call settings,$(REPAIR_SETTINGS))' $(STAGE) cts_setup $(B)/cts_setup.odb \
-	  $(B)/clock_tree.hash $(COMMON_TCL) flow/reports.tcl flow/cts.tcl $(SDC_ALL) -- \
+	  $(B)/scan_reorder.hash $(COMMON_TCL) flow/reports.tcl flow/cts.tcl $(SDC_ALL) -- \
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/cts.tcl
 
 # Hold repair one mode a session, scan shift first, since it has most of the misses
