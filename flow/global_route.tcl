@@ -11,7 +11,9 @@ set_dont_use $::env(DONT_USE)
 # Route on M2 to M7, clocks from M4
 set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(MAX_LAYER) \
   -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_LAYER)
-set_global_routing_layer_adjustment $::env(ROUTE_MIN_LAYER)-$::env(MAX_LAYER) $::env(ROUTE_ADJUSTMENT)
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 log_step "global_route"
 global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
