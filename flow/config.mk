@@ -110,9 +110,9 @@ HOLD_BUFFER_PCT      := 20
 # Routing
 ROUTE_MIN_LAYER   := M2
 CLOCK_MIN_LAYER   := M4
-# Capacity held back by global route on each layer. M2 carries the cell pins'
-# end-of-line keep-outs, which made most of the detailed router's markers.
-ROUTE_ADJUSTMENT  := M2 0.5 M3 0.35 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+# Capacity held back by global route on each layer. Holding back 0.5 of M2
+# and 0.35 of M3 overflowed after the repair on global route.
+ROUTE_ADJUSTMENT  := M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 ROUTE_END_ITER    := 64
 
 # Finishing

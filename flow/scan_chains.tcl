@@ -78,28 +78,36 @@ proc past_buffers {net} {
   return $net
 }
 
-# Input pin of the buffer chain between a scan flop and a port, so that a
-# restitched chain keeps the port buffer
+# Input pin of the buffers that lead from a chain's last flop to its port
+# alone, so that a restitched chain keeps the port buffer. A buffer whose
+# output also feeds logic ends the walk.
 proc buffer_from_flop {net} {
+  set pin ""
   for {set depth 0} {$depth < 10 && $net ne "NULL"} {incr depth} {
+    set sinks [llength [$net getBTerms]]
     set driver ""
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} {
-        set driver [$pin getInst]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr sinks
       }
     }
-    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
-      return ""
+    if {$sinks != 1 || $driver eq ""} {
+      break
     }
-    set input [$driver getFirstInput]
-    set net [$input getNet]
-    if {$net eq "NULL"} {
-      return ""
+    if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      break
     }
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal] && [regexp {^SDFH} [[[$pin getInst] getMaster] getName]]} {
-        return $input
-      }
+    set pin [$driver getFirstInput]
+    set net [$pin getNet]
+  }
+  if {$pin eq "" || $net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^(SDFH|BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      return $pin
     }
   }
   return ""
