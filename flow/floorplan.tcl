@@ -113,7 +113,8 @@ set grid [$block findTrackGrid $m7]
 set m7_offset [microns [lindex [$grid getGridX] 0]]
 set stripes $::env(M7_STRIPE_COUNT)
 set stripe_pitch [expr {$core_width / $stripes}]
-set stripe_tracks [expr {round($core_width * $::env(M7_KEEP_FRACTION) / $stripes / $m7_pitch)}]
+# Round up, since rounding to nearest left 1,256 of the 1,258 tracks needed
+set stripe_tracks [expr {int(ceil($core_width * $::env(M7_KEEP_FRACTION) / $stripes / $m7_pitch))}]
 for {set k 0} {$k < $stripes} {incr k} {
   set centre [expr {$margin + ($k + 0.5) * $stripe_pitch}]
   set first [expr {round(($centre - $m7_offset) / $m7_pitch - $stripe_tracks / 2.0)}]
