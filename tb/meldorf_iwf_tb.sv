@@ -1006,7 +1006,7 @@ module meldorf_iwf_tb;
 
   // option switch through CONTROL
   bit     opt_requested;
-  logic [31:0] control_bits;
+  logic [31:0] control_bits = '0;
 
   // An option write is made early in a basic frame, so that the frame it stops is known.
   task automatic write_control(logic [31:0] value);
