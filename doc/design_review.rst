@@ -1,7 +1,7 @@
 Meldorf-IWF design review
 =========================
 
-The plan was reviewed against the requirements before design work, by reviewers who saw only those two documents and worked concrete cases through them. A second review of the plan added R1 to R6. After the plan changed (sample buffers in the buffer manager, the PLL loop, the option switch sequencer, SEQ_ID placement from a start SEQ_ID), a fresh review of the changed plan added C1 to C10. Each row gives the failing case as found, its severity, the fix now in the design, and the test or run that covers it. Bench runs are named by their ``+test`` value.
+The plan was reviewed against the requirements before design work, by reviewers who saw only those two documents and worked concrete cases through them. A second review of the plan added R1 to R6. After the plan changed (sample buffers in the buffer manager, the PLL loop, the option switch sequencer, SEQ_ID placement from a start SEQ_ID), a fresh review of the changed plan added C1 to C10. A further change (lane outputs gated by the lane reset, chains restitched leaf by leaf after the clock trees) was reviewed the same way and added L1 to L3. Each row gives the failing case as found, its severity, the fix now in the design, and the test or run that covers it. Bench runs are named by their ``+test`` value.
 
 .. list-table::
    :header-rows: 1
@@ -137,4 +137,18 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - minor
      - Pointers and handshake levels are bounded to 80% of the faster period. Stored FIFO words, which wait two destination edges, take one destination period.
      - ``signoff`` timing (not yet run); the flow's placement timing
-
+   * - L1
+     - Were the output gate to follow the reset port, it would open about four source edges before the first lane edge after a reset from power-up (10.9 ns at option 10, 32.6 ns at option 7), and the registers' power-up contents would go out.
+     - serious
+     - The gate follows the lane domain's own reset synchronizer, which releases two lane edges after the clock has returned, when the registers have been cleared. The plan now says so.
+     - sign-off's gate-level bench from random starts on the synthesized and the globally routed netlists; ``make xprop-sim``
+   * - L2
+     - A lane reset that falls within a word changes the outputs inside the window that the output budget keeps stable, so the PCS can capture a mix of the word and zero.
+     - moderate
+     - The interface now says that the word during which the lane reset is asserted is undefined and that the PCS lane must be reset with the lane.
+     - bench ``resets_alone`` (idle words from the third lane sample in reset); the mixed word itself is not simulated
+   * - L3
+     - The chain rules are checked in CI on the database after global placement, so the chains restitched after the tree are not checked there.
+     - minor
+     - The restitch uses the same procedure as the first stitch, which never ends a chain on a synchronizer's first stage, and writes the chain report that the scan shift simulation compares against.
+     - ``make scan-sim`` on the restitched netlist; sign-off's crossings check on the netlist

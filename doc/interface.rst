@@ -183,7 +183,7 @@ Each reset is asserted asynchronously and released synchronously inside the bloc
      - a message of port P that is in progress in the core is ended as a bad frame and counted in ``RX_BAD``; the other port is unaffected
    * - ``rst_laneL_n``
      - lane L's output stage, the read side of its egress FIFO and its clock mux
-     - lane L's clock stops after one edge, which sets the lane outputs to idle words (all zero); lane L restarts at the next basic frame after the reset ends, with the same latency as before; the other lane and the core are unaffected
+     - the lane outputs are idle words (all zero) from the moment the reset is asserted, and the word during which it is asserted is undefined, so the PCS lane must be reset with it; lane L's clock stops after one edge; lane L restarts at the next basic frame after the reset ends, with the same latency as before; the other lane and the core are unaffected
    * - ``rst_cfg_n``
      - the register port's request side
      - a request in progress in the core completes there, and its answer is discarded

@@ -233,7 +233,7 @@ Lane clock mux
 
 Each ``iwf_clock_mux`` is built from instantiated ASAP7 cells so that synthesis keeps its structure. Each source has an enable stage of two flops in its own clock, fed by the select and by the other source's enable, and an ICG that passes its clock while the enable is high. The two gated clocks are ORed, so a switch leaves the output low for at least one cycle of each clock, and no pulse is shorter than one of the source's own. A static test mux after the glitch-free stage passes ``cpri_clk_10`` whenever ``scan_mode`` is 1, so no scan flop can stop or switch a lane clock during shift.
 
-Each enable stage has its own ``iwf_reset_sync`` of the lane reset in its source clock. While the lane reset is low both enables are cleared, so the lane clock stops one source edge after the reset falls; that edge, with the lane's own reset synchronizer already asserted, sets the lane outputs to idle words. When the reset rises, the enable stage of the selected clock leaves reset after two source edges and turns the clock on after two more, and the lane domain then leaves reset two lane edges later.
+Each enable stage has its own ``iwf_reset_sync`` of the lane reset in its source clock. While the lane reset is low both enables are cleared, so the lane clock stops one source edge after the reset falls; that edge, with the lane's own reset synchronizer already asserted, clears the lane's output registers. The outputs are also gated by the output of the lane domain's own reset synchronizer, which asserts asynchronously, so they are idle words from the moment the reset falls. The gate opens two lane edges after the lane clock has returned, and those edges have cleared the registers by their synchronous reset. This matters after power-up, when both enables can start cleared and the lane clock then gives no edge during the reset. When the reset rises, the enable stage of the selected clock leaves reset after two source edges and turns the clock on after two more, and the lane domain then leaves reset two lane edges later.
 
 The pulse width is measured at the mux output in a zero-delay simulation of the final netlist. There every pulse equals a phase of its source clock, so no pulse may be shorter than half a ``cpri_clk_10`` period, to within 1 ps of rounding.
 
@@ -266,4 +266,4 @@ The lane trees start at the muxes near the east edge and stay within 400 ps from
 Scan
 ----
 
-The flow swaps flops for scan flops after the floorplan, and stitches chains by location after global placement. Each chain stays within one clock domain, so no lockup latch is needed, and no chain ends on a synchronizer's first stage. Chains hold at most 1,000 flops. The 32 scan ports serve ``core_clk`` on chains 0 to 22, then two chains each for ``eth_rx_clk0`` and ``eth_rx_clk1`` (each domain holds its parser and its ingress FIFO storage, 1,481 flops), and one each for ``cfg_clk``, ``lane_clk0``, ``lane_clk1``, ``cpri_clk_10`` and ``cpri_clk_7``. At eight contexts the core chains hold 579 flops each. The reset synchronizers' flops, which need an asynchronous reset that no scan flop has, stay off the chains.
+The flow swaps flops for scan flops after the floorplan, and stitches chains by location after global placement. Once the clock trees are built, it stitches each domain again, leaf by leaf, so that a shift path crosses between clock leaves only once every leaf or so and needs few hold buffers. Each chain stays within one clock domain, so no lockup latch is needed, and no chain ends on a synchronizer's first stage. Chains hold at most 1,000 flops. The 32 scan ports serve ``core_clk`` on chains 0 to 22, then two chains each for ``eth_rx_clk0`` and ``eth_rx_clk1`` (each domain holds its parser and its ingress FIFO storage, 1,481 flops), and one each for ``cfg_clk``, ``lane_clk0``, ``lane_clk1``, ``cpri_clk_10`` and ``cpri_clk_7``. At eight contexts the core chains hold 579 flops each. The reset synchronizers' flops, which need an asynchronous reset that no scan flop has, stay off the chains.
