@@ -106,6 +106,46 @@ Each row is one run of the flow or of the testbench that decided something. Slac
      - -
      - 102,258 cells
      - congestion_global_route.txt
+   * - hold-4
+     - cb754b9
+     - chains restitched by clock leaf, setup repair, hold repair one mode a session
+     - -224.8 before repair, +10.5 after (all modes)
+     - 0
+     - +14.8 (FF, all modes)
+     - -
+     - -
+     - 90,461 cells
+     - hold.rst
+   * - route-2
+     - d3df08a
+     - global route with 0.5 of M2 and 0.35 of M3 held back
+     - -
+     - -
+     - -
+     - congestion after the repair
+     - -
+     - -
+     - route.rst
+   * - route-3
+     - cb754b9
+     - global route and setup repair
+     - +10.1 (all modes, estimated)
+     - 0
+     - +5.3 (FF, estimated)
+     - 0
+     - -
+     - 90,543 cells
+     - route.rst
+   * - route-4
+     - 903e4a8
+     - floorplan to global route and setup repair, M7 stripes rounded up
+     - +10.2 (all modes, estimated)
+     - 0
+     - +4.8 (FF, estimated)
+     - 0
+     - -
+     - 90,533 cells
+     - route.rst
 
 Bench runs are recorded in bench.rst.
    * - place-rb

@@ -78,4 +78,28 @@ The sessions took 335 s and left 102,240 cells, so the ports' share was about 1,
     8.0  102.7   clock uncertainty
     4.4  103.9   library hold time
 
-Open. The chains are stitched by location before the tree exists, so neighbours often sit on different leaves or on both sides of a clock gate. Reordering each chain by clock leaf after the tree should remove most of the 14,678 scan-shift buffers, and the placed cell count would fall towards the 79,213 before hold repair. This has not been run. The setup repairs after the tree and at global route still load all modes with ``-mode``, so they time the ports from the clock edge too.
+Fourth run (hold-4), chains restitched by leaf. A new stage, ``make scan_reorder``, runs after the clock trees. It orders each domain's flops leaf by leaf (a nearest-neighbour tour over the leaves' centres, then over the flops of each leaf), cuts the domain into balanced chains again and keeps the port buffers. The 1,016 repair buffers that had driven SI pins alone were left without loads and removed. The hold sessions were those of hold-3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Endpoints violating
+     - Hold buffers
+     - Worst hold after
+   * - scan_shift
+     - 3,607
+     - 7,616
+     - +14.8 ps
+   * - func_opt10
+     - 12
+     - 12
+     - +15.0 ps
+   * - func_opt7
+     - 0
+     - 0
+     - +15.0 ps
+
+Hold repair inserted 7,628 buffers in place of 19,338, and the macro address pin that hold-3 left at -40.8 ps was mended. The functional sessions found 12 endpoints in place of 3,233. Why the functional count fell that far was not examined. The first restitch also moved the input of a repair buffer that fed logic besides the chain's port buffer, and sign-off's equivalence check found seven registers of ``u_parser1`` changed on that database. The walk from a chain's port now stops at the first net with another sink, and ``equiv`` passes on the restitched database (run equiv-reorder, 6 of 6 items). The figures above come from the second restitch (commit cb754b9), which removed the same 1,016 buffers. The first had given 3,608 endpoints and 7,617 buffers in scan shift.
+
+Open. About 3,600 shift paths still need hold buffers, which is more than the roughly 800 leaf changes along the chains. Their cause has not been read from the paths yet. The setup repairs after the tree and at global route still load all modes with ``-mode``, so they time the ports from the clock edge.

@@ -150,7 +150,21 @@ The reset run on the clock-tree netlist ends with::
 
 Every control output is known from the first edges of its clock while the resets are still low (the lane outputs from 5 ns). With ``+skip_reset`` every control output stays unknown, for example ``FAIL csr_ack is unknown at 300.000 ns``.
 
+Runs on the restitched chains
+-----------------------------
+
+After the chains were restitched by clock leaf, ``make scan-sim`` ran on the netlist of the first restitched database (commit ce30205, written with ``make netsim-netlist NETSIM_DB=build/flow/scan_reorder.odb``) and passed with 102,006 bits compared and 12 flops held 0 and 1. That database also carried the repair-buffer fault that sign-off's ``equiv`` found, which the shift simulation cannot see, since it holds ``scan_en`` at 1.
+
+On the globally routed database of route-4 (903e4a8), ``make netsim-netlist NETSIM_DB=build/flow/global_route.odb`` and then ``make xprop-sim`` and ``make scan-sim`` with ``NETLIST=build/netsim/global_route.v`` both passed:
+
+::
+
+   PASS reset_x_tb: 6 control outputs known from 300.0 to 2200.0 ns
+   PASS scan_shift_tb: 32 chains, 102006 bits compared, 12 flops held 0 and 1
+
+The reset simulation now includes the lane output gate of commit 44323ba. The failing-input targets were not run again on these netlists.
+
 Not covered
 -----------
 
-Both simulations are zero-delay, so they check function and connection, not timing. The scan simulation holds ``scan_en`` at 1 throughout, so no capture cycle is simulated. Verilator is two-state, so an X on a scan path shows as a wrong bit rather than as X. The Icarus run on the stitched netlist covers the same patterns four-state. The run on ``build/flow/final.v`` is open.
+Both simulations are zero-delay, so they check function and connection, not timing. The scan simulation holds ``scan_en`` at 1 throughout, so no capture cycle is simulated. Verilator is two-state, so an X on a scan path shows as a wrong bit rather than as X. The Icarus run on the stitched netlist covers the same patterns four-state. The runs on ``build/flow/final.v`` are open, since no final netlist exists yet.

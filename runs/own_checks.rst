@@ -227,6 +227,35 @@ Run on the globally routed database
    * - placed cells
      - 94,433 without taps, fill and decap, 88.9% above 50,000, missed
 
+Run on the database of route-4
+------------------------------
+
+``make own-cells own-floorplan CHECK_DB=build/flow/global_route.odb`` and ``make own-clocks`` on the same database with no SPEF, at 903e4a8. Each target stops at its first failing check, so the three ran one by one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - core_clk at SS, every mode
+     - arrival 345.5 to 444.4 ps over 13,337 sinks: skew 98.8 ps and insertion 444.4 ps, both missed (latest sink ``u_regs.ctx_start_seq[109]_reg``)
+   * - core_clk at FF, every mode
+     - skew 59.9 ps, insertion 260.6 ps, met
+   * - lane_clk0 at SS
+     - insertion 312.7 ps from the CPRI port, met
+   * - other clocks, clock-pin slew
+     - met in every mode and corner
+   * - utilization, outline
+     - 51.9% at the floorplan, core 241.54 x 172.53 um, 1.400:1, met
+   * - M7 tracks
+     - 1,264 of 3,774 free (33.5%), 1,258 needed, met
+   * - scan chains
+     - 32 chains, 741 flops at most, every one of the 16,586 scan flops on a chain, met
+   * - SLVT share
+     - 433 of 82,702 cells (0.52%), met
+   * - placed cells
+     - 82,702 without taps, fill and decap, 65.4% above 50,000, missed
+
 Gate bound with the bench's count
 ---------------------------------
 

@@ -29,3 +29,56 @@ Detailed route. The first pass took 41 minutes and 28 GB and left 31,349 violati
     eolKeepOut           0   9246      0   1193      0    906
 
 Iteration 1 left 4,759 violations and iteration 2 left 3,344; iteration 3 was at 60% with 1,686 when the session ended, about 2 hours 20 minutes into detailed routing. The stage had not finished, so no routed database, fill, extraction or GDS exists yet. Most of the time went to M2 end-of-line and short markers in the dense north half; raising the M2 adjustment at global route, so that more wires go up to the nearly empty M5 and M7, is the next change to judge at global route. It has not been run.
+
+Routing run route-2
+===================
+
+Global route with 0.5 of M2 and 0.35 of M3 held back, 0.25 above, on the hold-4 database (lane output gate, first restitch, commit d3df08a). It moved wires up as intended, with demand on M4 and M5 at 339,035 and 145,033 against 219,476 and 71,751 in route-1, but the first route needed extra iterations to clear its overflow, and the incremental route after the setup repair ended with congestion:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              531729        231812           43.60%             0 /  0 /  0
+    M3              943687        368205           39.02%             0 /  0 /  0
+    Total          4544622       1285635           28.29%             0 /  0 /  0
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The adjustment went back to 0.25 on every layer. Detailed routing was not started on this database, so its effect on the router's M2 markers is not known.
+
+Routing run route-3
+===================
+
+``make global_route`` at cb754b9, on the hold-4 database, with 0.25 held back on every layer. Global route ended with no overflow, and the setup repair on its estimates took setup from -351.7 ps to +10.1 ps in every mode, with hold at +5.3 ps at FF. The database holds 90,543 cells with taps.
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              802407        314851           39.24%             0 /  0 /  0
+    M3             1133669        402679           35.52%             0 /  0 /  0
+    M4              864062        293477           33.96%             0 /  0 /  0
+    M5              944496         97162           10.29%             0 /  0 /  0
+    M6              754680        160756           21.30%             0 /  0 /  0
+    M7              505968          3695            0.73%             0 /  0 /  0
+    Total          5005282       1272620           25.43%             0 /  0 /  0
+
+The wire length grew from 775,221 um (route-1) to 885,132 um, although 11,700 fewer cells were placed. The chains restitched by leaf are longer than the stitch by location, since a leaf spans up to 50 um. The layout picture and the congestion map show the cause of the dense areas. Every standard cell sits in the north half above the eight macros, so the logic is far denser there than the 52% of the whole core, and the channels between the macros hold only a few buffers. The warmest gcells lie over the context registers (``u_regs``, grey) and the buffer manager (blue), as in route-1.
+
+Routing run route-4
+===================
+
+CI's floorplan check failed on the database of route-3 (``m7_free_tracks``: 1,256 of 3,774 M7 tracks free, 1,258 needed). The lane output gate had grown the core to 241.54 um, and stripes of 157 tracks, rounded to nearest, fell two tracks short. The stripes now take the share rounded up (158 tracks each), and ``make global_route`` at 903e4a8 ran every stage again from the floorplan. Hold repair gave the same figures as hold-4 (3,607 endpoints and 7,616 buffers in scan shift, 12 in ``func_opt10``).
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              802407        315584           39.33%             0 /  0 /  0
+    M3             1133669        404196           35.65%             0 /  0 /  0
+    M4              864062        293370           33.95%             0 /  0 /  0
+    M5              944496         94307            9.98%             0 /  0 /  0
+    M6              754680        160391           21.25%             0 /  0 /  0
+    M7              509412          3523            0.69%             0 /  0 /  0
+    Total          5008726       1271371           25.38%             0 /  0 /  0
+
+Global route ended with no overflow and 884,405 um of wire. After the repair on its estimates, setup is +10.2 ps in every mode and hold +4.8 ps at FF, with 90,533 cells. The congestion map (congestion_global_route.png) and the layout picture (layout_global_route.png) are from this run and look as those of route-3.
+
+Detailed routing was not started on this database. At about 2.5 hours for the earlier netlist it could not have finished in the time left, and a run stopped part way leaves no database. Spreading the logic over the channels between the macros, or a larger share of the core for it, is the change to judge at global route before the next detailed route.

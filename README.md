@@ -2,9 +2,9 @@
 
 Meldorf-IWF is the eCPRI-to-CPRI interworking block of a fronthaul gateway. It receives time-domain IQ in eCPRI messages from two 25GbE receive MACs, holds it in a pool of eight 256x128 SRAMs, and plays it out at each antenna-carrier's air time on two CPRI lanes at option 10 or option 7. A servo trims the block's frame timer to the sender's time, and a second loop steers the PLL that makes the CPRI clocks so that the lanes stay locked to the frame timer. The block is implemented flat, as `meldorf_iwf`, in ASAP7 on a 1105.92 MHz core clock, with three timing modes (`func_opt10`, `func_opt7`, `scan_shift`) on one layout, and `NUM_CONTEXTS` = 8 antenna-carrier contexts.
 
-![Layout after global route (route-1): cells coloured by unit, macros grey, kept M7 stripes light](runs/layout_global_route.png)
+![Layout after global route (route-4): cells coloured by unit, macros grey, kept M7 stripes light](runs/layout_global_route.png)
 
-**Status: not signed off.** The design has been taken through clock trees, hold repair and global routing, and detailed routing reached 1,686 violations in its fourth pass without finishing (runs/route.rst). The sign-off checks that need only the sources pass. Of those that read the netlist, equivalence, structure, crossings and size pass, while the gate-level bench and the RTL-to-netlist check fail. Those that need the routed, extracted layout have not run, and each open item is listed in `signoff/pending` with its figure and cause. The RTL is not frozen yet (see below).
+**Status: not signed off.** The design has been taken through clock trees, hold repair and global routing (route-4, runs/route.rst). Detailed routing has not been run on this database, and an earlier attempt on the previous netlist reached 1,686 violations in its fourth pass without finishing. The sign-off checks that need only the sources pass. Of those that read the netlist, equivalence, structure, crossings and size pass, while the gate-level bench fails in one run and the RTL-to-netlist check fails. Those that need the routed, extracted layout have not run, and each open item is listed in `signoff/pending` with its figure and cause. The RTL is not frozen yet (see below).
 
 ## Targets and results
 
@@ -15,26 +15,26 @@ Meldorf-IWF is the eCPRI-to-CPRI interworking block of a fronthaul gateway. It r
 | Gate opening to egress FIFO | at most 7 core cycles | asserted by the framer on every gate event, 240 events a lane in each workload run, all runs pass | own-gate-bound on signoff-function, bbf4b69 (runs/own_checks.rst) |
 | Line and branch coverage | 90% each | 99.5% lines, 99.1% branches, four exclusions with reasons | signoff-function, bbf4b69 (runs/coverage.rst) |
 | Mutants | 26 of 30 all, 14 of 20 control | 26 of 30 all, 17 of 20 control | signoff-function, bbf4b69 (runs/mutants.rst) |
-| Equivalence, structure, crossings, size | clean | pass on the globally routed netlist | netlist-gr, bbf4b69, and crossings-gr, 2d4fe31 (runs/signoff_partial.rst) |
-| Gate-level bench, RTL against netlist | clean | fail: lane outputs hold their power-up value in a lane reset; register pairing of the two-dimensional arrays | netlist-gr, bbf4b69 (runs/signoff_partial.rst) |
+| Equivalence, structure, crossings, size | clean | pass on the globally routed netlist | netlist-gr3, cb754b9 (runs/signoff_partial.rst) |
+| Gate-level bench, RTL against netlist | clean | synthesized netlist: 42 of 44 runs pass, `frame_sync` fails from all ones and from the third start; RTL against netlist fails on register pairing of the two-dimensional arrays | netlist-gr3, cb754b9 (runs/signoff_partial.rst) |
 | core_clk setup after placement, SS, 5% OCV | -45 ps or better | +12.3 ps | place-3, 31c8612 |
-| Setup after the tree and global route, SS, all modes | met | +12.4 ps worst, estimated parasitics | route-1, bbf4b69 (runs/README.rst) |
-| Hold after repair, FF, all modes | met with 8 ps uncertainty | +14.8 ps in the functional modes; -40.8 ps at one macro address pin in scan shift, -9.1 ps after global route, estimated parasitics | route-1, bbf4b69 (runs/hold.rst) |
-| Skew, insertion | 80 ps, 350 ps (400 ps lane clocks), every mode and corner | core_clk at SS: 91.7 ps and 426.0 ps (latest at a macro clock pin); at FF 62.5 ps and 256.4 ps; every other clock met, lane clocks 305.7 ps at SS; estimated wires | own-clocks on route-1, bbf4b69 (runs/own_checks.rst) |
-| Placed cells | about 50,000 | 94,433 without taps after global route (102,258 with taps), 79,213 with taps before hold repair, at the lowest context count | own-cells on route-1, bbf4b69 |
-| Utilization at the floorplan, outline | 52%, 1.4:1 | 52.1%, 241.16 x 172.26 um core, 1.400:1 | route-1, bbf4b69 |
-| M7 tracks kept free | one third | 1,256 of 3,768 (33.3%) | place-3, 31c8612 |
-| SLVT share of cells | at most 32% | 1.0% (1,009 cells) after global route | route-1, bbf4b69 |
-| Scan chains | one domain each, at most 1,000 flops | 32 chains, 741 flops at most; the gate-level shift simulation passes every chain | place-3, 31c8612; runs/netlist_sim.rst |
-| Global route | no overflow | no overflow, 21.9% of the resources in demand | route-1, bbf4b69 (runs/congestion_global_route.png) |
+| Setup after the tree and global route, SS, all modes | met | +10.2 ps worst, estimated parasitics | route-4, 903e4a8 (runs/route.rst) |
+| Hold after repair, FF, all modes | met with 8 ps uncertainty | +14.8 ps after hold repair in every mode, +4.8 ps after global route, estimated parasitics | route-4, 903e4a8 (runs/hold.rst, runs/route.rst) |
+| Skew, insertion | 80 ps, 350 ps (400 ps lane clocks), every mode and corner | core_clk at SS: 98.8 ps and 444.4 ps; at FF 59.9 ps and 260.6 ps; every other clock met, lane clocks 312.7 ps at SS; estimated wires | own-clocks on route-4, 903e4a8 (runs/own_checks.rst) |
+| Placed cells | about 50,000 | 82,702 without taps after global route (90,533 with taps), at the lowest context count | own-cells on route-4, 903e4a8 |
+| Utilization at the floorplan, outline | 52%, 1.4:1 | 51.9%, 241.54 x 172.53 um core, 1.400:1 | own-floorplan on route-4, 903e4a8 |
+| M7 tracks kept free | one third | 1,264 of 3,774 (33.5%) | own-floorplan on route-4, 903e4a8 |
+| SLVT share of cells | at most 32% | 0.52% (433 cells) after global route | own-cells on route-4, 903e4a8 |
+| Scan chains | one domain each, at most 1,000 flops | 32 chains restitched by clock leaf, 741 flops at most, every scan flop on a chain | own-floorplan on route-4, 903e4a8; runs/netlist_sim.rst |
+| Global route | no overflow | no overflow, 25.4% of the resources in demand | route-4, 903e4a8 (runs/congestion_global_route.png) |
 | Constraints, early sign-off | clean | `signoff run --early`: sdc, constrained, exceptions and taps pass in every mode | ci-5, 9b0c45b (runs/ci.rst) |
 | Static IR drop, DRC, LVS, antennas, extracted timing | clean, 3% per rail | not run: they need the routed, filled database | |
 
-The placed cell count is far above the plan's 50,000, at the lowest context count that the specification allows. Synthesis gives 72,739 cells (runs/sizing.rst), and hold repair adds 19,338 buffers (hold-3), most of them on scan links whose neighbours hang on different clock leaves (runs/hold.rst).
+The placed cell count is far above the plan's 50,000, at the lowest context count that the specification allows. Synthesis gives 72,739 cells (runs/sizing.rst). Hold repair added 19,338 buffers (hold-3) while the chains were stitched by location, and 7,628 (hold-4) once they were restitched leaf by leaf after the clock trees (runs/hold.rst).
 
 ## RTL freeze and outline
 
-The RTL is not frozen yet. The gate-level bench of sign-off found that the lane outputs keep their power-up value through a lane reset (runs/signoff_partial.rst), which calls for an RTL change; the freeze follows that change. The last RTL change so far is commit 24243d1. The 52% utilization at the floorplan gives a core of 241.164 x 172.260 um and a die of 245.484 x 176.580 um, which is 43,347.6 um2 of die area (floorplan stage at bbf4b69, the same at every run since place-3).
+The RTL is not frozen yet. Commit 44323ba gates the lane outputs by the lane reset, and sign-off's gate-level bench on the synthesized netlist then passes every run from every start except `frame_sync` from all ones and from the third random start (run netlist-gr3, runs/signoff_partial.rst). That failure is not understood yet and may call for another RTL change, so the freeze waits for it. The 52% utilization at the floorplan gives a core of 241.542 x 172.530 um (1.400:1) and a die of 245.862 x 176.850 um, which is 43,480.7 um2 of die area (floorplan stage at 903e4a8).
 
 ![Congestion after global route: usage over M2 to M6 from dark (empty) to red (full); the macros read as full because their obstructions count as used](runs/congestion_global_route.png)
 
