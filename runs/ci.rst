@@ -34,6 +34,10 @@ CI runs in a clean clone
      - d3df08a
      - bench, unit, mutants, coverage and early passed, ci-flow failed on ``m7_free_tracks`` (1,256 of 3,774 M7 tracks free, 1,258 needed)
      - 58.6 min, beside a flow run on eight threads
+   * - ci-7
+     - 903e4a8
+     - all six steps passed (19 of 19 bench items, mutants, coverage, floorplan and scan check, early clean in every mode)
+     - 62.5 min, beside a flow run on eight threads and sign-off's gate-level bench
 
 In ci-2 the functional modes gave the scan ports half a period of their chain clock as input and output delay, which made the flow's own check clean. Sign-off's ``sdc`` check then failed them:
 
@@ -54,4 +58,4 @@ In ci-3 the functional modes left the scan ports without delays under two false 
 Each port must therefore carry a delay in every mode, and each delay must have a budget. The limits give the scan ports their budget in scan shift only, so the sign-off configuration adds one entry of its own for the functional modes, which asks for at least 0.45 ns on each side. The SDC gives the scan ports half of their chain clock's period there again, as in ci-2. This adds a requirement and loosens none.
 
 
-In ci-6 the lane output gate had grown the core from 241.16 to 241.54 um, so the M7 tracks rose from 3,768 to 3,774, and eight kept stripes of 157 tracks fell two tracks short of one third. The floorplan now rounds the stripe width up (158 tracks, 1,264 kept).
+In ci-6 the lane output gate had grown the core from 241.16 to 241.54 um, so the M7 tracks rose from 3,768 to 3,774, and eight kept stripes of 157 tracks fell two tracks short of one third. The floorplan now rounds the stripe width up (158 tracks, 1,264 kept), and ci-7 passed. Commits after 903e4a8 change the testbench's initial value of its ``CONTROL`` copy, documents and records, and no CI dry run was made on them.

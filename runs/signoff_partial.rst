@@ -80,7 +80,7 @@ Frame 55,488,000 is BFN 0x5A5, hyperframe 0, basic frame 0, which is the frame t
     [3398000] DBG sync_start bfn 5a5
     [3459000] DBG running 11 underrun 00 run 1 flush 0 busy 0 active0 1
 
-The testbench wrote ``CONTROL`` from its own copy of the register (``control_bits``), which had no initial value, so the all-ones start asked for option 7 together with the arm. This is a testbench fault, and the copy now starts at the register's reset value of 0 (commit 00a24d7).
+The testbench wrote ``CONTROL`` from its own copy of the register (``control_bits``), which had no initial value, so the all-ones start asked for option 7 together with the arm. This is a testbench fault, and the copy now starts at the register's reset value of 0 (commit 00a24d7). ``make bench`` at 00a24d7 passes 19 of 19 items, as before.
 
 The ``rtl`` check again pairs the buffer manager's two-dimensional arrays wrongly (5,742 of 15,882 registers differ, 2,405 RTL registers without a partner), as in netlist-gr. ``equiv`` between the synthesized and the routed netlist passes.
 

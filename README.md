@@ -27,7 +27,7 @@ Meldorf-IWF is the eCPRI-to-CPRI interworking block of a fronthaul gateway. It r
 | SLVT share of cells | at most 32% | 0.52% (433 cells) after global route | own-cells on route-4, 903e4a8 |
 | Scan chains | one domain each, at most 1,000 flops | 32 chains restitched by clock leaf, 741 flops at most, every scan flop on a chain | own-floorplan on route-4, 903e4a8; runs/netlist_sim.rst |
 | Global route | no overflow | no overflow, 25.4% of the resources in demand | route-4, 903e4a8 (runs/congestion_global_route.png) |
-| Constraints, early sign-off | clean | `signoff run --early`: sdc, constrained, exceptions and taps pass in every mode | ci-5, 9b0c45b (runs/ci.rst) |
+| Constraints, early sign-off | clean | `signoff run --early`: sdc, constrained, exceptions and taps pass in every mode | ci-7, 903e4a8 (runs/ci.rst) |
 | Static IR drop, DRC, LVS, antennas, extracted timing | clean, 3% per rail | not run: they need the routed, filled database | |
 
 The placed cell count is far above the plan's 50,000, at the lowest context count that the specification allows. Synthesis gives 72,739 cells (runs/sizing.rst). Hold repair added 19,338 buffers (hold-3) while the chains were stitched by location, and 7,628 (hold-4) once they were restitched leaf by leaf after the clock trees (runs/hold.rst).
