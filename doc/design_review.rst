@@ -141,7 +141,7 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - Were the output gate to follow the reset port, it would open about four source edges before the first lane edge after a reset from power-up (10.9 ns at option 10, 32.6 ns at option 7), and the registers' power-up contents would go out.
      - serious
      - The gate follows the lane domain's own reset synchronizer, which releases two lane edges after the clock has returned, when the registers have been cleared. The plan now says so.
-     - sign-off's gate-level bench from random starts on the synthesized and the globally routed netlists; ``make xprop-sim``
+     - sign-off's gate-level bench from random starts on the synthesized and the globally routed netlists (run gatesim-gr4, pass); ``make xprop-sim`` on the route-4 netlist (pass)
    * - L2
      - A lane reset that falls within a word changes the outputs inside the window that the output budget keeps stable, so the PCS can capture a mix of the word and zero.
      - moderate

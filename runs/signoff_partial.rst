@@ -82,6 +82,8 @@ Frame 55,488,000 is BFN 0x5A5, hyperframe 0, basic frame 0, which is the frame t
 
 The testbench wrote ``CONTROL`` from its own copy of the register (``control_bits``), which had no initial value, so the all-ones start asked for option 7 together with the arm. This is a testbench fault, and the copy now starts at the register's reset value of 0 (commit 00a24d7). ``make bench`` at 00a24d7 passes 19 of 19 items, as before.
 
+Run gatesim-gr4. ``signoff run --only gatesim`` at 00a24d7 on the synthesized netlist and the globally routed database of route-4 passed all 22 items (eleven runs on each netlist, each from three random starts and from all ones) in 1,661 s. With this run the RTL freeze was declared at 44323ba.
+
 The ``rtl`` check again pairs the buffer manager's two-dimensional arrays wrongly (5,742 of 15,882 registers differ, 2,405 RTL registers without a partner), as in netlist-gr. ``equiv`` between the synthesized and the routed netlist passes.
 
 Not run: placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained and exceptions on the routed layout, and the record. ``signoff/pending`` lists each with its latest figure.

@@ -4,7 +4,7 @@ Meldorf-IWF is the eCPRI-to-CPRI interworking block of a fronthaul gateway. It r
 
 ![Layout after global route (route-4): cells coloured by unit, macros grey, kept M7 stripes light](runs/layout_global_route.png)
 
-**Status: not signed off.** The design has been taken through clock trees, hold repair and global routing (route-4, runs/route.rst). Detailed routing has not been run on this database, and an earlier attempt on the previous netlist reached 1,686 violations in its fourth pass without finishing. The sign-off checks that need only the sources pass. Of those that read the netlist, equivalence, structure, crossings and size pass, while the gate-level bench fails in one run and the RTL-to-netlist check fails. Those that need the routed, extracted layout have not run, and each open item is listed in `signoff/pending` with its figure and cause. The RTL is not frozen yet (see below).
+**Status: not signed off.** The design has been taken through clock trees, hold repair and global routing (route-4, runs/route.rst). Detailed routing has not been run on this database, and an earlier attempt on the previous netlist reached 1,686 violations in its fourth pass without finishing. The sign-off checks that need only the sources pass. Of those that read the netlist, the gate-level bench, equivalence, structure, crossings and size pass, and the RTL-to-netlist check fails. Those that need the routed, extracted layout have not run, and each open item is listed in `signoff/pending` with its figure and cause. The RTL is frozen (see below).
 
 ## Targets and results
 
@@ -16,7 +16,7 @@ Meldorf-IWF is the eCPRI-to-CPRI interworking block of a fronthaul gateway. It r
 | Line and branch coverage | 90% each | 99.5% lines, 99.1% branches, four exclusions with reasons | signoff-function, bbf4b69 (runs/coverage.rst) |
 | Mutants | 26 of 30 all, 14 of 20 control | 26 of 30 all, 17 of 20 control | signoff-function, bbf4b69 (runs/mutants.rst) |
 | Equivalence, structure, crossings, size | clean | pass on the globally routed netlist | netlist-gr3, cb754b9 (runs/signoff_partial.rst) |
-| Gate-level bench, RTL against netlist | clean | synthesized netlist: 42 of 44 runs pass, `frame_sync` fails from all ones and from the third start; RTL against netlist fails on register pairing of the two-dimensional arrays | netlist-gr3, cb754b9 (runs/signoff_partial.rst) |
+| Gate-level bench, RTL against netlist | clean | gate-level bench 22 of 22 items on the synthesized and the globally routed netlist; RTL against netlist fails on register pairing of the two-dimensional arrays | gatesim-gr4, 00a24d7, and netlist-gr3, cb754b9 (runs/signoff_partial.rst) |
 | core_clk setup after placement, SS, 5% OCV | -45 ps or better | +12.3 ps | place-3, 31c8612 |
 | Setup after the tree and global route, SS, all modes | met | +10.2 ps worst, estimated parasitics | route-4, 903e4a8 (runs/route.rst) |
 | Hold after repair, FF, all modes | met with 8 ps uncertainty | +14.8 ps after hold repair in every mode, +4.8 ps after global route, estimated parasitics | route-4, 903e4a8 (runs/hold.rst, runs/route.rst) |
@@ -34,7 +34,7 @@ The placed cell count is far above the plan's 50,000, at the lowest context coun
 
 ## RTL freeze and outline
 
-The RTL is not frozen yet. Commit 44323ba gates the lane outputs by the lane reset, and sign-off's gate-level bench on the synthesized netlist then passes every run from every start except `frame_sync` from all ones and from the third random start (run netlist-gr3, runs/signoff_partial.rst). That failure is not understood yet and may call for another RTL change, so the freeze waits for it. The 52% utilization at the floorplan gives a core of 241.542 x 172.530 um (1.400:1) and a die of 245.862 x 176.850 um, which is 43,480.7 um2 of die area (floorplan stage at 903e4a8).
+The RTL is frozen at commit 44323ba, which gates the lane outputs by the lane reset so that they are idle words from the start of a reset after power-up. With it, sign-off's gate-level bench passes every run from every start on the synthesized and the globally routed netlist (run gatesim-gr4 at 00a24d7, whose testbench starts its copy of `CONTROL` at the reset value). Later RTL changes cite a report, a review finding or a failing test. The 52% utilization at the floorplan gives a core of 241.542 x 172.530 um (1.400:1) and a die of 245.862 x 176.850 um, which is 43,480.7 um2 of die area (floorplan stage at 903e4a8).
 
 ![Congestion after global route: usage over M2 to M6 from dark (empty) to red (full); the macros read as full because their obstructions count as used](runs/congestion_global_route.png)
 
