@@ -102,4 +102,27 @@ Fourth run (hold-4), chains restitched by leaf. A new stage, ``make scan_reorder
 
 Hold repair inserted 7,628 buffers in place of 19,338, and the macro address pin that hold-3 left at -40.8 ps was mended. The functional sessions found 12 endpoints in place of 3,233. Why the functional count fell that far was not examined. The first restitch also moved the input of a repair buffer that fed logic besides the chain's port buffer, and sign-off's equivalence check found seven registers of ``u_parser1`` changed on that database. The walk from a chain's port now stops at the first net with another sink, and ``equiv`` passes on the restitched database (run equiv-reorder, 6 of 6 items). The figures above come from the second restitch (commit cb754b9), which removed the same 1,016 buffers. The first had given 3,608 endpoints and 7,617 buffers in scan shift.
 
-Open. About 3,600 shift paths still need hold buffers, which is more than the roughly 800 leaf changes along the chains. Their cause has not been read from the paths yet. The setup repairs after the tree and at global route still load all modes with ``-mode``, so they time the ports from the clock edge.
+Cause of the shift repairs, read on the database before hold repair (``cts_setup`` of route-4, commit 903e4a8) with estimated wires at FF, by a probe script that was not committed. In ``scan_shift``, 1,989 endpoints have less than the 15 ps repair margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - ``scan_shift``
+     - ``func_opt10``
+   * - macro inputs (``wd_in``, ``addr_in``, ``ce_in``, ``we_in`` of the eight SRAMs)
+     - 1,104
+     - 1,104
+   * - SI pins, launch and capture on the same clock leaf
+     - 361
+     - 361
+   * - D pins
+     - 516
+     - 374
+   * - asynchronous reset pins
+     - 8
+     - 0
+
+Most of the 7,616 buffers therefore sit ahead of the macros, whose Liberty view asks 50 ps of hold at every input in every corner (a flat table), and the same pins need them in the functional modes, where the ``scan_shift`` session had already mended them. The SI links that miss share their clock leaf with the register that drives them: the QN to SI connection of about 30 ps is shorter than the SI hold time, the 8 ps uncertainty and the margin. The D pins that only ``scan_shift`` shows are 142 registers of the two Ethernet parsers, reached from their input ports. The flow times D pins in ``scan_shift`` because it leaves ``scan_en`` free; sign-off holds ``scan_en`` at 1 in that mode.
+
+Open. The setup repairs after the tree and at global route still load all modes with ``-mode``, so they time the ports from the clock edge.
