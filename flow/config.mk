@@ -116,7 +116,8 @@ ROUTE_ADJUSTMENT  := M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 ROUTE_END_ITER    := 64
 
 # Finishing
-FILL_CELLS  := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+# One set a threshold, since the filler placer matches each gap's implant
+FILL_CELLS  := $(foreach vt,$(PLACE_VT),FILLER_ASAP7_75t_$(call vt_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)))
 RCX_RULES   := $(PLATFORM_DIR)/rcx_patterns.rules
 CELL_GDS    := $(foreach vt,$(PLACE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 KLAYOUT_TECH_TEMPLATE := $(PLATFORM_DIR)/KLayout/asap7.lyt
