@@ -46,12 +46,12 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - With ``scan_en`` held at 1 the inserted clock gates pass no edge in OpenSTA, and with it held at 0 the scan inputs are off, so no flow scene sees a Q to SI path. At FF a chain neighbour clocked a little later fails hold.
      - serious
      - Every flow scene leaves ``scan_en`` free, so shift paths get hold repair in the flow.
-     - flow hold repair in ``scan_shift`` at FF with ``scan_en`` free (run hold-3: 12,183 endpoints, 14,678 buffers, one macro address pin left at -40.8 ps); ``signoff`` hold in ``scan_shift`` at FF not yet run
+     - flow hold repair in ``scan_shift`` at FF with ``scan_en`` free (run hold-3: 12,183 endpoints, 14,678 buffers, one macro address pin left at -40.8 ps); ``signoff`` on the routed database (run signoff-full-1): hold in ``scan_shift`` at FF -2.2 ps on one path from the ``scan_in[14]`` port, 1 of 51,047 endpoints; every register-to-register shift path meets hold
    * - DR8
      - RVT clock buffers and gates are about 1.25 times slower than LVT, which takes the tree to the farthest sinks at the south end of the pair channels to about 375 ps, past the 350 ps limit.
      - moderate
      - Clock buffers and gates are LVT, and the insertion to the channel ends is derived in the plan.
-     - own clock check after global route, estimated wires: 426.0 ps at SS to the latest ``core_clk`` sink, a macro clock pin in the east pair, and 256.4 ps at FF (run route-1), so the limit is missed at SS; the routed figure is not yet measured
+     - own clock check after global route, estimated wires: 426.0 ps at SS to the latest ``core_clk`` sink, a macro clock pin in the east pair, and 256.4 ps at FF (run route-1), so the limit is missed at SS; on the routed database with extracted wires (route-5), the macro clock pins at SS are reached at 389.6 to 399.2 ps and the latest ``core_clk`` register at 440.4 ps, 259.3 ps at FF: still missed at SS
    * - DR9
      - The unit estimates add up to about 52,000 synthesized cells, and scan, hold buffers and the tree take 16 contexts past 55,000 placed cells.
      - moderate

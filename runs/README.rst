@@ -56,6 +56,26 @@ Each row is one run of the flow or of the testbench that decided something. Slac
      - -
      - 78,791 cells, 22,778 um2
      - place.rst
+   * - place-rb
+     - 31c8612 (working tree, synthesis buffers removed)
+     - detailed placement and repair
+     - +20.3 (core_clk)
+     - 0
+     - -
+     - -
+     - -
+     - 80,365 cells, 23,261 um2
+     - place.rst
+   * - place-3
+     - 31c8612
+     - detailed placement and repair
+     - +12.3 (core_clk)
+     - 0
+     - -
+     - -
+     - -
+     - 79,577 cells, 22,945 um2
+     - place.rst
    * - cts-3
      - 0e6932a
      - clock trees and setup repair
@@ -146,27 +166,27 @@ Each row is one run of the flow or of the testbench that decided something. Slac
      - -
      - 90,533 cells
      - route.rst
+   * - route-5
+     - eea61a9
+     - detailed route, fill, extraction and GDS on the route-4 database
+     - -5.3 (flow's timing, extracted)
+     - -32.5
+     - +5.7 (flow's timing, extracted)
+     - -
+     - 0 router violations
+     - 82,702 placed cells without taps and fill
+     - route.rst
+   * - signoff-full-1
+     - eea61a9
+     - full ``signoff run --record``
+     - -5.3 (func_opt10, func_opt7)
+     - -32.5
+     - -2.2 (FF, one port path)
+     - -
+     - 0 (drc)
+     - 12,917 um2 of cells
+     - signoff.rst
 
 The RTL was frozen at commit 44323ba, after run gatesim-gr4 passed every gate-level bench run (signoff_partial.rst). The floorplan at 903e4a8 gives a core of 241.542 x 172.530 um and a die of 245.862 x 176.850 um (43,480.7 um2) at 52% utilization.
 
 Bench runs are recorded in bench.rst.
-   * - place-rb
-     - 31c8612 (working tree, synthesis buffers removed)
-     - detailed placement and repair
-     - +20.3 (core_clk)
-     - 0
-     - -
-     - -
-     - -
-     - 80,365 cells, 23,261 um2
-     - place.rst
-   * - place-3
-     - 31c8612
-     - detailed placement and repair
-     - +12.3 (core_clk)
-     - 0
-     - -
-     - -
-     - -
-     - 79,577 cells, 22,945 um2
-     - place.rst

@@ -164,7 +164,21 @@ On the globally routed database of route-4 (903e4a8), ``make netsim-netlist NETS
 
 The reset simulation now includes the lane output gate of commit 44323ba. The failing-input targets were not run again on these netlists.
 
+Runs on the final netlist
+-------------------------
+
+On the routed database of route-5 (eea61a9), ``make scan-sim`` and ``make xprop-sim`` with the default ``NETLIST=build/flow/final.v`` both passed:
+
+::
+
+   scan_chains: 82710 cells, 16586 scan flops
+   PASS scan_shift_tb: 32 chains, 102006 bits compared, 12 flops held 0 and 1
+   reset_x_tb: not checked, unknown bits at the end: pll_freq_word 0, cpri0_tx_data 0, cpri1_tx_data 0, csr_rdata 0
+   PASS reset_x_tb: 6 control outputs known from 300.0 to 2200.0 ns
+
+The failing-input targets (``scan-sim-fails``, ``xprop-sim-fails``) were not run again on this netlist.
+
 Not covered
 -----------
 
-Both simulations are zero-delay, so they check function and connection, not timing. The scan simulation holds ``scan_en`` at 1 throughout, so no capture cycle is simulated. Verilator is two-state, so an X on a scan path shows as a wrong bit rather than as X. The Icarus run on the stitched netlist covers the same patterns four-state. The runs on ``build/flow/final.v`` are open, since no final netlist exists yet.
+Both simulations are zero-delay, so they check function and connection, not timing. The scan simulation holds ``scan_en`` at 1 throughout, so no capture cycle is simulated. Verilator is two-state, so an X on a scan path shows as a wrong bit rather than as X. The Icarus run on the stitched netlist covers the same patterns four-state.

@@ -32,7 +32,7 @@ Every report is written to ``build/flow/reports/``. It has one line per item, st
 Running the checks
 ------------------
 
-By default the checks read ``build/flow/final.odb``, ``build/flow/final_slow.spef``, ``build/flow/final_fast.spef`` and the bench logs of ``signoff run ... --only lock,design,bench`` in ``build/signoff/function``. You can point them elsewhere with make variables:
+By default the checks read ``build/flow/final.odb``, ``build/flow/final.spef`` for both corners (the kit has one extraction rule set) and the bench logs of ``signoff run ... --only lock,design,bench`` in ``build/signoff/function``. You can point them elsewhere with make variables:
 
 .. list-table::
    :header-rows: 1
@@ -44,11 +44,11 @@ By default the checks read ``build/flow/final.odb``, ``build/flow/final_slow.spe
      - ``build/flow/final.odb``
      - database of the floorplan, cell and clock checks
    * - ``SPEF_SLOW``, ``SPEF_FAST``
-     - ``build/flow/final_slow.spef``, ``build/flow/final_fast.spef``
+     - ``build/flow/final.spef`` for both
      - parasitics of each corner; an empty value estimates them from placement, and the report says so in a ``note:`` line
    * - ``BENCH_OUT``
      - ``build/signoff/function``
-     - output folder of the bench run
+     - output folder of the bench run; ``make signoff`` passes ``build/signoff/full``
    * - ``OWN_THREADS``
      - 2
      - threads of each OpenROAD session
@@ -266,3 +266,40 @@ The workload runs now print the gate events that the framer checks (four contain
     ok   gate_events            test=workload_opt10: 240 and 240 gate events checked within 7 core cycles by workload_opt10, bound 7
     ok   gate_events            test=workload_opt7: 240 and 240 gate events checked within 7 core cycles by workload_opt7, bound 7
 
+
+Run on the routed database (route-5)
+------------------------------------
+
+``make own-floorplan``, ``make own-cells`` and ``make own-clocks`` on ``build/flow/final.odb`` with its SPEF at eea61a9, then ``make own-gate-bound BENCH_OUT=build/signoff/full`` on the bench of run signoff-full-1. The floorplan and gate checks pass; the cell check misses ``placed_cells`` and the clock check misses ``core_clk`` at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - core_clk at SS, every mode
+     - arrival 327.8 to 440.4 ps over 13,337 sinks: skew 112.6 ps and insertion 440.4 ps, both missed (latest ``u_regs.ctx_start_seq[96]_reg``, earliest ``u_buffer_manager.u_pair3.rd_data[118]_reg``)
+   * - core_clk at FF, every mode
+     - skew 63.9 ps, insertion 259.3 ps, met
+   * - eth_rx_clk0 and eth_rx_clk1 at SS
+     - skew 45.2 and 45.1 ps, insertion 241.3 and 271.8 ps, met
+   * - lane_clk0 and lane_clk1 at SS
+     - insertion 294.3 and 305.2 ps from the CPRI ports through the mux (``func_opt10``), limit 400 ps, met
+   * - cfg_clk, cpri_clk_10, cpri_clk_7
+     - met in every mode and corner
+   * - clock-pin slew
+     - worst 69.0 ps at SS against the Liberty limit of 320 ps, met
+   * - utilization, outline
+     - 51.9% at the floorplan, 58.5% now with taps, scan and repair; core 241.54 x 172.53 um, 1.400:1, met
+   * - M7 tracks
+     - 1,264 of 3,774 free (33.5%), 1,258 needed, no kept track used, 304 nets on M7, met
+   * - pin sides, scan chains
+     - met; 32 chains, every one of the 16,586 scan flops on a chain
+   * - SLVT share
+     - 433 of 82,702 cells (0.52%), met
+   * - placed cells
+     - 82,702 without taps, fill and decap, 65.4% above 50,000, missed
+   * - gate to FIFO
+     - 240 and 240 gate events a lane in each workload run within 7 core cycles, every bench run passes, met
+
+Routing made ``core_clk`` at SS a little faster at the end (440.4 ps in place of 444.4 ps) and spread it more (112.6 ps in place of 98.8 ps): the earliest sink is now a register in the east pair's channel, at 327.8 ps. The own failing-input targets (``own-checks-fails``) were not run again on this database.

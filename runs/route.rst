@@ -82,3 +82,34 @@ CI's floorplan check failed on the database of route-3 (``m7_free_tracks``: 1,25
 Global route ended with no overflow and 884,405 um of wire. After the repair on its estimates, setup is +10.2 ps in every mode and hold +4.8 ps at FF, with 90,533 cells. The congestion map (congestion_global_route.png) and the layout picture (layout_global_route.png) are from this run and look as those of route-3.
 
 Detailed routing was not started on this database. At about 2.5 hours for the earlier netlist it could not have finished in the time left, and a run stopped part way leaves no database. Spreading the logic over the channels between the macros, or a larger share of the core for it, is the change to judge at global route before the next detailed route.
+
+Routing run route-5
+===================
+
+``make gds`` at eea61a9 on the database of route-4 (the flow's stages up to global route were unchanged since 903e4a8). Detailed routing ran on 8 threads and took 2 hours 58 minutes, with a peak of 32.4 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations after it
+     - Elapsed
+   * - 0
+     - 35,461
+     - 40 min 55 s
+   * - 1
+     - 6,301
+     - 58 min 29 s
+   * - 2
+     - 4,867
+     - 47 min 32 s
+   * - 3
+     - 151
+     - 24 min 28 s
+   * - 4 to 7
+     - 6, 1, 1, 0
+     - 6 min 46 s
+
+After iteration 0, most markers were on M2 (10,347 end-of-line keep-out, 4,071 shorts) and M3, in the dense north half. The routed wire is 730,374 um (M2 143,862, M3 241,548, M4 194,567, M5 52,896, M6 95,390, M7 2,108) with 1,024,492 vias.
+
+The first ``finish`` stopped at fill (DPL-0050, no filler for the LVT implant), since only the RVT fillers were listed. The fill now lists the fillers of all three thresholds (eea61a9). Fill, extraction and the GDS then took 3 minutes. The flow's own timing of the extracted database, which loads the modes with ``-mode``, reads -5.3 ps setup (TNS -32.5 ps) and +5.7 ps hold; sign-off's figures are in runs/signoff.rst. The layout picture ``layout_final.png`` is from this run.

@@ -1,0 +1,98 @@
+Sign-off of the routed database
+===============================
+
+``signoff run signoff/meldorf_iwf.toml --record`` on the routed, filled database and GDS of route-5 (commit eea61a9, the flow's stages unchanged since 903e4a8 apart from the fill list), 8 jobs, 59 minutes. Run signoff-full-1 wrote ``runs/signoff.csv``. Every check ran, in all three modes and at SS, TT and FF.
+
+Verdict of signoff-full-1: SIGNOFF FAIL. Fourteen checks passed on the design and failed only on their item ``pending/*``, because ``signoff/pending`` still held rows written before the routed database existed (equiv, structure, crossings, placement, macros, grid, routing, antenna, power, drc, lvs, corners, parasitics, record). Five checks are open on design misses. ``signoff/pending`` now lists these five only, and signoff-full-2 runs the command again at the commit that changes it (see the run table).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - signoff-full-1
+   * - lock, design, size, sdc, constrained, exceptions, goals
+     - pass
+   * - bench, coverage, mutants
+     - pass: 19 of 19 items, ``iq_words_per_frame`` 90; 99.5% of lines and 99.1% of branches; 86.7% of all mutants and 85.0% of control mutants killed
+   * - gatesim
+     - pass, 22 of 22 items
+   * - equiv, structure, crossings
+     - pass on the design (items other than ``pending/*``)
+   * - placement, macros, grid, routing, antenna
+     - pass on the design; 0 router violations; the kit has no antenna rules
+   * - drc
+     - pass on the design: 0 violations in the 90 windows of 450 that the deck ran on; 38,458 markers in 20 rules that stock blocks break too, which the check does not judge
+   * - lvs
+     - pass on the design: the kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins; the macros are black boxes with their LEF pins
+   * - power, corners, parasitics
+     - pass on the design: 62.76 mW on the workload at 904.2 ps (48.85 mW of it in the macros, from their Liberty view)
+   * - rtl
+     - open: 5,748 of 15,890 registers differ from the RTL
+   * - slack
+     - open: setup -5.3 ps at SS in ``func_opt10`` and ``func_opt7``; hold -2.2 ps at FF in every mode
+   * - clocks
+     - open: ``core_clk`` port skew at SS 50.9 ps against 45.2 ps
+   * - electrical
+     - open: 41 pins over the 0.32 ns slew limit at SS
+   * - ir
+     - open: 5.99% on VDD, 5.80% on VSS, against 3%
+   * - record
+     - wrote 14 figures (``--record``); failed only on its stale pending row
+
+Figures recorded: die 43,480.7 um2, core 41,673.2 um2, 82,702 placed cells, 12,917 um2 of cells, 58.5% utilisation with the macros, 730,374 um of wire, 1,024,492 vias, setup -5.294 ps, hold -2.197 ps, 120,613 timed endpoints.
+
+Timing, worst slack by mode and corner (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func_opt10
+     - -5.3
+     - +142.3
+     - +195.8
+     - +12.4
+     - +5.8
+     - -2.2
+   * - func_opt7
+     - -5.3
+     - +142.3
+     - +195.8
+     - +12.4
+     - +5.8
+     - -2.2
+   * - scan_shift
+     - +250.2
+     - +1,104.1
+     - +1,348.2
+     - +12.4
+     - +5.8
+     - -2.2
+
+The setup misses are 11 endpoints with -32.5 ps in all; the worst runs from ``u_regs.ctx_enable[7]`` to ``u_scheduler.g_ctx[4].left_q[4]``. The hold miss is one path, ``scan_in[14]`` to the SI pin of ``u_regs.ctx_air_time[67]``, in every mode. The flow's own timing of the extracted database had read -5.3 ps setup and +5.7 ps hold; it loads the modes with ``-mode``, which times the port paths from the clock edge, so it did not show the port's hold miss. Neither has been repaired on the routed database.
+
+Design review figures from this run. DR7, hold on the shift paths at FF: -2.2 ps on one path from the ``scan_in[14]`` port, 1 of 51,047 endpoints in ``scan_shift``; every register-to-register shift path meets hold. DR8, insertion at SS: the macro clock pins at the south end of the pair channels are reached at 389.6 to 399.2 ps (a probe script on the final database and SPEF, ``func_opt10``, 5% late derate; not committed), and the latest ``core_clk`` register at 440.4 ps (own-clocks, runs/own_checks.rst), both past 350 ps.
+
+Electrical. The slew misses are 0.384 ns at most (u_buffer_manager._9756_/C), on buffer manager nets and on the scan enable's branches to ``u_regs`` registers (SE pins up to 0.342 ns). 9 pins miss at TT and 18 at FF. They come from the routed wires' resistance, which the estimates at global route left out; repair_design has not run on the extracted database.
+
+IR drop. Static drop with the feed points of ``signoff/power_sources.toml`` (40 points on the M9 straps, 32.4 um pitch): average 19.4 mV (2.8%), worst 41.9 mV (5.99%) on VDD at the east pair's macro. The drop over the die, worst percentage in 25 um squares, north at the top (read from ``ir/VDD.voltage.csv`` of the run):
+
+::
+
+    1.5  1.5  1.5  1.7  2.0  2.5  2.5  2.2  2.0  1.9
+    1.6  1.8  1.8  1.9  2.0  2.3  2.4  2.5  2.1  1.9
+    2.2  2.8  2.8  2.9  3.1  2.9  2.7  2.6  2.5  2.5
+    3.1  4.0  4.3  5.2  4.8  4.8  4.8  4.4  5.2  5.6
+    3.8  4.6  4.9  5.5  5.3  5.3  5.3  5.1  5.5  6.0
+    4.9  5.2  5.0  5.6  5.6  5.8  5.7  5.9  5.6  6.0
+    4.4  4.8  5.0  5.6  5.5  5.5  5.5  5.4  5.6  6.0
+
+The south half, where the eight macros draw 48.85 mW of the 62.76 mW, is over the limit everywhere; the north half, with the logic, is under 2.5%. The grid over the macro rows has to carry each macro's 6 mW, and is the change that the ir check asks for. It needs a new power grid and so a new run from the grid stage.
+
+RTL check. The points file lists 2,396 RTL registers and 790 netlist registers without a partner, mostly the bits of the buffer manager's ``head_word``, ``next_word`` and ``last_word`` (eight contexts of 128 bits each), which synthesis names in two rows of 512 bits (``head_word[0][128]_reg`` holds a bit of context 1), and the bits of the four clock-crossing FIFO memories (``mem``). Equivalence with the synthesized netlist passes, so the layout does not change the logic; the naming is synthesis's, and has not been changed.

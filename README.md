@@ -2,9 +2,9 @@
 
 Meldorf-IWF is the eCPRI-to-CPRI interworking block of a fronthaul gateway. It receives time-domain IQ in eCPRI messages from two 25GbE receive MACs, holds it in a pool of eight 256x128 SRAMs, and plays it out at each antenna-carrier's air time on two CPRI lanes at option 10 or option 7. A servo trims the block's frame timer to the sender's time, and a second loop steers the PLL that makes the CPRI clocks so that the lanes stay locked to the frame timer. The block is implemented flat, as `meldorf_iwf`, in ASAP7 on a 1105.92 MHz core clock, with three timing modes (`func_opt10`, `func_opt7`, `scan_shift`) on one layout, and `NUM_CONTEXTS` = 8 antenna-carrier contexts.
 
-![Layout after global route (route-4): cells coloured by unit, macros grey, kept M7 stripes light](runs/layout_global_route.png)
+![Routed layout (route-5): cells coloured by unit, macros grey, kept M7 stripes light; fill not drawn](runs/layout_final.png)
 
-**Status: not signed off.** The design has been taken through clock trees, hold repair and global routing (route-4, runs/route.rst). Detailed routing has not been run on this database, and an earlier attempt on the previous netlist reached 1,686 violations in its fourth pass without finishing. The sign-off checks that need only the sources pass. Of those that read the netlist, the gate-level bench, equivalence, structure, crossings and size pass, and the RTL-to-netlist check fails. Those that need the routed, extracted layout have not run, and each open item is listed in `signoff/pending` with its figure and cause. The RTL is frozen (see below).
+**Status: not signed off.** The design is routed with no router violation, filled and streamed to GDS (route-5, runs/route.rst), and `signoff run` has run in full on that database in all three modes and three corners (signoff-full-1, runs/signoff.rst). Every check passes on the design but five, which are open and listed in `signoff/pending` with their figures and causes: setup -5.3 ps at SS and hold -2.2 ps at FF on one port path (slack), `core_clk` port skew (clocks), 41 pins over the slew limit (electrical), static IR drop of 5.99% against 3% (ir), and the RTL-to-netlist register pairing (rtl). The RTL is frozen (see below).
 
 ## Targets and results
 
@@ -15,20 +15,25 @@ Meldorf-IWF is the eCPRI-to-CPRI interworking block of a fronthaul gateway. It r
 | Gate opening to egress FIFO | at most 7 core cycles | asserted by the framer on every gate event, 240 events a lane in each workload run, all runs pass | own-gate-bound on signoff-function, bbf4b69 (runs/own_checks.rst) |
 | Line and branch coverage | 90% each | 99.5% lines, 99.1% branches, four exclusions with reasons | signoff-function, bbf4b69 (runs/coverage.rst) |
 | Mutants | 26 of 30 all, 14 of 20 control | 26 of 30 all, 17 of 20 control | signoff-function, bbf4b69 (runs/mutants.rst) |
-| Equivalence, structure, crossings, size | clean | pass on the globally routed netlist | netlist-gr3, cb754b9 (runs/signoff_partial.rst) |
-| Gate-level bench, RTL against netlist | clean | gate-level bench 22 of 22 items on the synthesized and the globally routed netlist; RTL against netlist fails on register pairing of the two-dimensional arrays | gatesim-gr4, 00a24d7, and netlist-gr3, cb754b9 (runs/signoff_partial.rst) |
+| Equivalence, structure, crossings, size | clean | pass on the final netlist | signoff-full-1, eea61a9 (runs/signoff.rst) |
+| Gate-level bench, RTL against netlist | clean | gate-level bench 22 of 22 items on the synthesized and the final netlist; RTL against netlist open: 5,748 of 15,890 registers paired wrongly or not at all in the arrays and FIFO memories | signoff-full-1, eea61a9 (runs/signoff.rst) |
 | core_clk setup after placement, SS, 5% OCV | -45 ps or better | +12.3 ps | place-3, 31c8612 |
 | Setup after the tree and global route, SS, all modes | met | +10.2 ps worst, estimated parasitics | route-4, 903e4a8 (runs/route.rst) |
+| Setup, routed and extracted, SS | met | -5.3 ps in `func_opt10` and `func_opt7` (11 endpoints, -32.5 ps in all); +250.2 ps in `scan_shift`; +142.3 ps at TT | signoff-full-1, eea61a9 (runs/signoff.rst) |
+| Hold, routed and extracted, FF | met | -2.2 ps on one path from `scan_in[14]`, every mode; all register paths met | signoff-full-1, eea61a9 |
 | Hold after repair, FF, all modes | met with 8 ps uncertainty | +14.8 ps after hold repair in every mode, +4.8 ps after global route, estimated parasitics | route-4, 903e4a8 (runs/hold.rst, runs/route.rst) |
-| Skew, insertion | 80 ps, 350 ps (400 ps lane clocks), every mode and corner | core_clk at SS: 98.8 ps and 444.4 ps; at FF 59.9 ps and 260.6 ps; every other clock met, lane clocks 312.7 ps at SS; estimated wires | own-clocks on route-4, 903e4a8 (runs/own_checks.rst) |
-| Placed cells | about 50,000 | 82,702 without taps after global route (90,533 with taps), at the lowest context count | own-cells on route-4, 903e4a8 |
-| Utilization at the floorplan, outline | 52%, 1.4:1 | 51.9%, 241.54 x 172.53 um core, 1.400:1 | own-floorplan on route-4, 903e4a8 |
-| M7 tracks kept free | one third | 1,264 of 3,774 (33.5%) | own-floorplan on route-4, 903e4a8 |
-| SLVT share of cells | at most 32% | 0.52% (433 cells) after global route | own-cells on route-4, 903e4a8 |
-| Scan chains | one domain each, at most 1,000 flops | 32 chains restitched by clock leaf, 741 flops at most, every scan flop on a chain | own-floorplan on route-4, 903e4a8; runs/netlist_sim.rst |
+| Skew, insertion | 80 ps, 350 ps (400 ps lane clocks), every mode and corner | core_clk at SS: 112.6 ps and 440.4 ps (missed); at FF 63.9 ps and 259.3 ps; every other clock met, lane clocks 305.2 ps at SS; extracted wires | own-clocks on route-5, eea61a9 (runs/own_checks.rst) |
+| Placed cells | about 50,000 | 82,702 without taps, fill and decap (missed), at the lowest context count | own-cells on route-5, eea61a9 |
+| Utilization at the floorplan, outline | 52%, 1.4:1 | 51.9%, 241.54 x 172.53 um core, 1.400:1 | own-floorplan on route-5, eea61a9 |
+| M7 tracks kept free | one third | 1,264 of 3,774 (33.5%), routed | own-floorplan on route-5, eea61a9 |
+| SLVT share of cells | at most 32% | 0.52% (433 cells), routed | own-cells on route-5, eea61a9 |
+| Scan chains | one domain each, at most 1,000 flops | 32 chains restitched by clock leaf, 741 flops at most, every scan flop on a chain; the shift simulation of the final netlist passes (102,006 bits) | own-floorplan and scan-sim on route-5, eea61a9 (runs/netlist_sim.rst) |
 | Global route | no overflow | no overflow, 25.4% of the resources in demand | route-4, 903e4a8 (runs/congestion_global_route.png) |
 | Constraints, early sign-off | clean | `signoff run --early`: sdc, constrained, exceptions and taps pass in every mode | ci-7, 903e4a8 (runs/ci.rst) |
-| Static IR drop, DRC, LVS, antennas, extracted timing | clean, 3% per rail | not run: they need the routed, filled database | |
+| Detailed route, DRC, LVS | clean | 0 router violations; drc and lvs pass (the kit has no LVS deck and no antenna rules) | route-5 and signoff-full-1, eea61a9 |
+| Static IR drop | 3% per rail | 5.99% on VDD and 5.80% on VSS at the macros, under 2.5% over the logic (missed) | signoff-full-1, eea61a9 (runs/signoff.rst) |
+| Max slew | 0.32 ns | 41 pins over at SS, worst 0.384 ns (missed) | signoff-full-1, eea61a9 |
+| Power on the workload | reported | 62.76 mW at 904.2 ps, 48.85 mW of it in the macros | signoff-full-1, eea61a9 |
 
 The placed cell count is far above the plan's 50,000, at the lowest context count that the specification allows. Synthesis gives 72,739 cells (runs/sizing.rst). Hold repair added 19,338 buffers (hold-3) while the chains were stitched by location, and 7,628 (hold-4) once they were restitched leaf by leaf after the clock trees (runs/hold.rst).
 
