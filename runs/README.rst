@@ -186,6 +186,16 @@ Each row is one run of the flow or of the testbench that decided something. Slac
      - 0 (drc)
      - 12,917 um2 of cells
      - signoff.rst
+   * - signoff-full-2
+     - c0c3d65
+     - full ``signoff run`` with the five design misses pending
+     - -5.3 (func_opt10, func_opt7)
+     - -32.5
+     - -2.2 (FF, one port path)
+     - -
+     - 0 (drc)
+     - SIGNOFF OPEN, 24 checks pass
+     - signoff.rst
 
 The RTL was frozen at commit 44323ba, after run gatesim-gr4 passed every gate-level bench run (signoff_partial.rst). The floorplan at 903e4a8 gives a core of 241.542 x 172.530 um and a die of 245.862 x 176.850 um (43,480.7 um2) at 52% utilization.
 

@@ -3,7 +3,7 @@ Sign-off of the routed database
 
 ``signoff run signoff/meldorf_iwf.toml --record`` on the routed, filled database and GDS of route-5 (commit eea61a9, the flow's stages unchanged since 903e4a8 apart from the fill list), 8 jobs, 59 minutes. Run signoff-full-1 wrote ``runs/signoff.csv``. Every check ran, in all three modes and at SS, TT and FF.
 
-Verdict of signoff-full-1: SIGNOFF FAIL. Fourteen checks passed on the design and failed only on their item ``pending/*``, because ``signoff/pending`` still held rows written before the routed database existed (equiv, structure, crossings, placement, macros, grid, routing, antenna, power, drc, lvs, corners, parasitics, record). Five checks are open on design misses. ``signoff/pending`` now lists these five only, and signoff-full-2 runs the command again at the commit that changes it (see the run table).
+Verdict of signoff-full-1: SIGNOFF FAIL. Fourteen checks passed on the design and failed only on their item ``pending/*``, because ``signoff/pending`` still held rows written before the routed database existed (equiv, structure, crossings, placement, macros, grid, routing, antenna, power, drc, lvs, corners, parasitics, record). Five checks are open on design misses. ``signoff/pending`` now lists these five only (commit c0c3d65). Run signoff-full-2, ``signoff run signoff/meldorf_iwf.toml`` without ``--record`` at c0c3d65 on the same database, ended SIGNOFF OPEN: 24 checks passed, ``record`` among them (the figures within 2% of runs/signoff.csv), the five open ones failed only on what their pending rows name, and antenna, frozen, rebuilt, levels and faults were not applicable. It took 71 minutes beside a CI dry run.
 
 .. list-table::
    :header-rows: 1

@@ -4,7 +4,7 @@ Meldorf-IWF is the eCPRI-to-CPRI interworking block of a fronthaul gateway. It r
 
 ![Routed layout (route-5): cells coloured by unit, macros grey, kept M7 stripes light; fill not drawn](runs/layout_final.png)
 
-**Status: not signed off.** The design is routed with no router violation, filled and streamed to GDS (route-5, runs/route.rst), and `signoff run` has run in full on that database in all three modes and three corners (signoff-full-1, runs/signoff.rst). Every check passes on the design but five, which are open and listed in `signoff/pending` with their figures and causes: setup -5.3 ps at SS and hold -2.2 ps at FF on one port path (slack), `core_clk` port skew (clocks), 41 pins over the slew limit (electrical), static IR drop of 5.99% against 3% (ir), and the RTL-to-netlist register pairing (rtl). The RTL is frozen (see below).
+**Status: not signed off.** The design is routed with no router violation, filled and streamed to GDS (route-5, runs/route.rst), and `signoff run` has run in full on that database in all three modes and three corners (signoff-full-1, runs/signoff.rst). The verdict is SIGNOFF OPEN (signoff-full-2 at c0c3d65): 24 checks pass, and five are open, each listed in `signoff/pending` with its figure and cause: setup -5.3 ps at SS and hold -2.2 ps at FF on one port path (slack), `core_clk` port skew (clocks), 41 pins over the slew limit (electrical), static IR drop of 5.99% against 3% (ir), and the RTL-to-netlist register pairing (rtl). The RTL is frozen (see below).
 
 ## Targets and results
 
