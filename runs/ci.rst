@@ -59,3 +59,5 @@ Each port must therefore carry a delay in every mode, and each delay must have a
 
 
 In ci-6 the lane output gate had grown the core from 241.16 to 241.54 um, so the M7 tracks rose from 3,768 to 3,774, and eight kept stripes of 157 tracks fell two tracks short of one third. The floorplan now rounds the stripe width up (158 tracks, 1,264 kept), and ci-7 passed. Commits after 903e4a8 change the testbench's initial value of its ``CONTROL`` copy, documents and records, and no CI dry run was made on them.
+
+ci-8, a dry run of ``.ci/run`` on a clean clone at c0c3d65 with an empty environment, beside sign-off run signoff-full-2, passed: ``6 passed, 0 failed`` in 77.0 minutes. Since 903e4a8 it covers the testbench's initial value, the fill list (used only after detailed routing) and the records.
