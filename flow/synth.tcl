@@ -33,8 +33,35 @@ foreach module $::env(SYNTH_KEEP) {
 # Mark the cells that the RTL instantiates
 setattr -set iwf_kit_cell 1 t:*_ASAP7_75t_* t:$::env(MACRO_MASTER)
 
+# Keep registers apart until they are mapped
+# opt_merge would fold a register into a twin with the same next state (the
+# top bits of a FIFO's binary and Gray pointers), and the sign-off RTL check
+# then finds no partner for the RTL's copy. Unused registers still go after
+# dfflibmap, where the attribute is dropped again.
+yosys proc
+setattr -set iwf_keep_register 1 -set keep 1 t:\$dff t:\$adff t:\$dffe t:\$adffe t:\$sdff t:\$sdffe t:\$sdffce t:\$aldff t:\$aldffe t:\$dffsr t:\$dffsre
+
 # Coarse synthesis
-synth -top $top -flatten -run :fine -extra-map $::env(ADDER_EXTRA_MAP)
+# These are synth's coarse steps with memory -nowiden. Widened ports turn an
+# unpacked array into rows of several words (head_word became two rows of 512
+# bits), and its registers would be named by row, not by element and bit.
+synth -top $top -run :coarse
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+fsm
+opt
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt
+memory -nomap -nowiden
+opt_clean
 
 # Fine synthesis without the stock adder map
 synth -top $top -run fine:check -noabc -extra-map $::env(ADDER_EXTRA_MAP)
@@ -50,6 +77,8 @@ yosys rename -wire -suffix _reg t:\$_*DFF*
 
 # Map registers
 dfflibmap -liberty $::env(SYNTH_DFF_LIB) {*}[dont_use_args]
+setattr -unset keep a:iwf_keep_register
+setattr -unset iwf_keep_register
 opt
 
 # Map logic for the core clock at the slow corner

@@ -14,8 +14,8 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power]
-macro_mw.fakeram_256x128 = 3.0
+# No macro power is added: the SRAM's Liberty clock-pin energy already gives
+# about 3 mW per SRAM at the core clock, the specification's figure.
 
 # Functional clocks
 [[timing.clock]]
@@ -119,3 +119,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_iq_words_per_frame"
 min = 90
+
+# Outline fixed at RTL freeze: 52% utilization, 1.4:1, die 245.862 x 176.850 um
+[[goal]]
+figure = "die_area_um2"
+min = 43480
+max = 43481
