@@ -37,6 +37,12 @@ proc result {ok name detail} {
 proc load_checkpoint {name} {
   read_views
   read_db $::build/$name.odb
+  set_cell_padding
+}
+
+# Keep a free site beside every cell, which eases pin access on M1 and M2
+proc set_cell_padding {} {
+  set_placement_padding -global -right $::env(CELL_PAD_SITES)
 }
 
 proc save_checkpoint {name} {

@@ -50,7 +50,9 @@ CELL_LEFS  := $(foreach vt,$(PLACE_VT),$(call cell_lef,$(vt)))
 SLOW_LIBS  := $(foreach vt,$(PLACE_VT),$(call cell_libs,$(vt),SS)) $(MACRO_LIB)
 FAST_LIBS  := $(foreach vt,$(PLACE_VT),$(call cell_libs,$(vt),FF)) $(MACRO_LIB)
 
-# Floorplan
+# Floorplan: the outline declared at the RTL freeze, 52% utilization at 1.4:1
+DIE_WIDTH       := 245.862
+DIE_HEIGHT      := 176.850
 CORE_UTIL       := 0.52
 ASPECT          := 1.4
 # A multiple of both the row height and the M4 pitch, so that the macros sit
@@ -71,6 +73,7 @@ MAX_LAYER       := M7
 # Power grid, M7 straps follow the kept stripes
 PDN_M5_PITCH := 10.8
 PDN_M6_PITCH := 10.8
+PDN_M7_PAIR_PITCH := 5.0
 PDN_M8_PITCH := 32.4
 PDN_M9_PITCH := 32.4
 
@@ -84,7 +87,10 @@ SCAN_EXCLUDE   := u_rst_* *.u_rst10.* *.u_rst7.*
 # Placement and repair
 CLOCK_PORTS      := core_clk eth_rx_clk0 eth_rx_clk1 cfg_clk cpri_clk_10 cpri_clk_7
 PORT_BUFFER      := BUFx4_ASAP7_75t_L
-PLACE_DENSITY    := 0.62
+# A density below the 0.62 of the earlier runs spreads the logic from the north
+# half into the channels between the pairs, where the router found room
+PLACE_DENSITY    := 0.50
+CELL_PAD_SITES   := 1
 SETUP_MARGIN_PS  := 10
 REPAIR_MODES     := func_opt10 func_opt7 scan_shift
 # Share of the violating endpoints that setup repair works on, which bounds its run time

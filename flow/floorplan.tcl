@@ -8,7 +8,7 @@ link_design $::env(DESIGN)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
-# Size the core from the cell and macro area
+# Measure the cell and macro area
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -32,14 +32,19 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set row_height [microns [$site getHeight]]
 set site_width [microns [$site getWidth]]
-set core_area [expr {($cell_area + $macro_area) / $::env(CORE_UTIL)}]
-set core_height [snap [expr {sqrt($core_area / $::env(ASPECT))}] $row_height]
-set core_width [snap [expr {$core_height * $::env(ASPECT)}] $site_width]
+
+# Take the outline declared at the RTL freeze, so that a netlist change cannot move it
 set margin $::env(CORE_MARGIN)
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-log_step [format "cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+if {abs([snap $core_width $site_width] - $core_width) > 1e-6 || abs([snap $core_height $row_height] - $core_height) > 1e-6} {
+  error [format "core %.3f x %.3f um is not a whole number of sites and rows" $core_width $core_height]
+}
+log_step [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, %.1f%% utilization" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Build the rows and tracks
 initialize_floorplan -site $::env(SITE) \

@@ -10,6 +10,7 @@ source [file join [file dirname [info script]] reports.tcl]
 set mode $::env(HOLD_MODE)
 read_views $::env(FAST_LIBS)
 read_db $build/$::env(HOLD_INPUT).odb
+set_cell_padding
 set ::clock_tree_built 1
 set ::iwf_flow 1
 set sdc $::env([dict get {func_opt10 SDC_FUNC_OPT10 func_opt7 SDC_FUNC_OPT7 scan_shift SDC_SCAN_SHIFT} $mode])

@@ -234,6 +234,12 @@ proc remove_unloaded_buffers {} {
       if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
         continue
       }
+
+      # Keep the tree builder's dummy loads, which balance its leaves
+      set input [[$inst getFirstInput] getNet]
+      if {[string match clkload* [$inst getName]] || ($input ne "NULL" && [$input getSigType] eq "CLOCK")} {
+        continue
+      }
       set output ""
       foreach pin [$inst getITerms] {
         if {[$pin isOutputSignal]} {

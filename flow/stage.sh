@@ -21,7 +21,8 @@ mkdir -p "$build/logs" "$build/reports"
 hash_file=$build/$name.hash
 log=$build/logs/$name.log
 
-# Hash the inputs' content, the settings and the tool versions, never dates
+# Hash the inputs' content, the settings and the tool versions, never dates,
+# and name the build folder's own files from inside it, so that it can move
 for input in "${inputs[@]}"; do
   if [ ! -f "$input" ]; then
     echo "stage $name: missing input $input" >&2
@@ -31,7 +32,7 @@ done
 hash=$(
   {
     for input in "${inputs[@]}"; do
-      printf '== %s\n' "$input"
+      printf '== %s\n' "${input#"$build"/}"
       cat "$input"
     done
     printf '== settings\n%s\n' "${STAGE_SETTINGS:-}"
