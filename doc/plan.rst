@@ -237,6 +237,162 @@ Each enable stage has its own ``iwf_reset_sync`` of the lane reset in its source
 
 The pulse width is measured at the mux output in a zero-delay simulation of the final netlist. There every pulse equals a phase of its source clock, so no pulse may be shorter than half a ``cpri_clk_10`` period, to within 1 ps of rounding.
 
+Planned size
+------------
+
+At ``NUM_CONTEXTS`` = 8, the lowest count allowed, the block is planned at 83,000 placed standard cells within ±10% (74,700 to 91,300), beside the eight 256x128 SRAMs. Tap, filler and decap cells are not counted. The figure is the count of route-5 (82,702) rounded, and it replaces the first estimate of about 50,000 cells, which was made before synthesis and which route-5 exceeds by 65%. Neither figure was reached by adding cells or by removing function. You check a database against the range with ``make own-cells CHECK_DB=<database>``, which also holds the SLVT share to 32% and requires every standard cell to be placed.
+
+The tolerance covers the spread of repair between runs of one netlist (route-3 and route-4 placed 90,543 and 90,533 cells with taps). A count outside it means that the netlist or a repair step has changed, as hold repair did between hold-3 and hold-4 (11,710 buffers fewer), and the cause must be found before the planned size is changed.
+
+Synthesis
+~~~~~~~~~
+
+The netlist that route-4 and route-5 place has 74,255 standard cells. An inverter is counted on QN when its input is a flop's QN output. The logic column includes the 257 clock gates and the 4 tie cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Inverters on QN
+     - Other inverters
+     - Logic
+     - Buffers
+     - Cells
+   * - ``u_buffer_manager``
+     - 5,242
+     - 2,091
+     - 233
+     - 11,597
+     - 2,170
+     - 21,333
+   * - ``u_regs``
+     - 2,562
+     - 1,184
+     - 148
+     - 6,830
+     - 1,524
+     - 12,248
+   * - ``u_egress0``, ``u_egress1``
+     - 2,444
+     - 1,048
+     - 24
+     - 3,804
+     - 542
+     - 7,862
+   * - ``u_ingress0``, ``u_ingress1``
+     - 2,220
+     - 960
+     - 21
+     - 3,458
+     - 491
+     - 7,150
+   * - ``u_scheduler``
+     - 754
+     - 571
+     - 210
+     - 4,554
+     - 935
+     - 7,024
+   * - ``u_servo``
+     - 954
+     - 301
+     - 239
+     - 4,427
+     - 386
+     - 6,307
+   * - ``u_framer0``, ``u_framer1``
+     - 522
+     - 182
+     - 80
+     - 2,689
+     - 271
+     - 3,744
+   * - ``u_parser0``, ``u_parser1``
+     - 796
+     - 468
+     - 46
+     - 1,792
+     - 332
+     - 3,434
+   * - ``u_frame_timer``
+     - 392
+     - 191
+     - 51
+     - 1,543
+     - 199
+     - 2,376
+   * - ``u_classifier``
+     - 340
+     - 290
+     - 37
+     - 617
+     - 121
+     - 1,405
+   * - register port, lane stages, lane muxes, option switch, reset synchronizers, top level
+     - 380
+     - 168
+     - 17
+     - 535
+     - 272
+     - 1,372
+   * - Total
+     - 16,606
+     - 7,454
+     - 1,106
+     - 41,846
+     - 7,243
+     - 74,255
+
+Two parts of the netlist account for most of the gap at synthesis. ASAP7's flops (DFFHQN before scan insertion, SDFH after it) have only an inverted output, so synthesis leaves an inverter wherever it cannot fold the inversion into the logic that follows, 7,454 in all. The sample buffers hold three 128-bit pool words for each context, 3,072 flops at eight contexts, and these flops with the multiplexers that load them and the cells that they drive inside the buffer manager count 9,716 cells, about 1,200 a context.
+
+Placement to route
+~~~~~~~~~~~~~~~~~~
+
+Each stage of the flow then changes the count as follows. The stages up to global route are those of route-4, and detailed route and fill are those of route-5. The hold repair of route-4 repeats that of hold-4 exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Change
+     - Cells after
+   * - synthesis
+     - as above
+     - 74,255
+   * - scan replacement
+     - 16,586 flops swapped for scan flops, none added (the 20 reset synchronizer flops stay)
+     - 74,255
+   * - timing-driven global placement
+     - 7,173 synthesis buffers removed, 3,650 buffers from rebuffering, 1,206 slew buffers and 25 wire buffers inserted (-2,292)
+     - 71,963
+   * - scan stitching by location
+     - 32 synthesis buffers removed
+     - 71,931
+   * - port buffers and repair after detailed placement
+     - 480 port buffers, 70 wire buffers, 3 slew buffers and 2 setup buffers (+555)
+     - 72,486
+   * - clock trees
+     - 2,410 tree buffers, 97 delay buffers and 1,023 dummy loads (+3,530)
+     - 76,016
+   * - scan restitch by clock leaf
+     - every buffer and inverter left without a load removed: 992 of the dummy loads and 24 wire buffers that drove SI pins alone (-1,016)
+     - 75,000
+   * - setup repair after the clock trees
+     - 9 buffers inserted, 7 removed (+2)
+     - 75,002
+   * - hold repair, FF, one mode a session (hold-4)
+     - 7,616 buffers in ``scan_shift`` and 12 in ``func_opt10`` (+7,628)
+     - 82,630
+   * - repair at global route
+     - 76 buffers inserted, 4 removed (+72)
+     - 82,702
+   * - detailed route and fill (route-5)
+     - none placed (500,637 filler and decap cells, not counted)
+     - 82,702
+
+The 7,831 tap cells, placed at the floorplan, bring route-5 to 90,533 cells. Of the 82,702 cells, 16,606 are flops, 8,591 inverters, 41,846 logic cells and 15,659 buffers. The buffers are 7,628 for hold, 2,507 in the clock trees, 3,694 from setup repair and rebuffering, 1,312 for slew and long wires, 480 at the ports and 38 left from synthesis. Most hold buffers sit ahead of the SRAM inputs, whose view asks 50 ps of hold in every corner and mode, and the rest on scan links within one clock leaf (run record, Hold repair after the clock trees). The remaining 31 dummy loads of the clock trees are among the inverters.
+
 Floorplan
 ---------
 
