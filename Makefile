@@ -424,3 +424,4 @@ xprop-sim-fails: xprop-sim
 	fi
 
 include flow/cells_fails.mk
+include flow/handoff.mk
