@@ -24,7 +24,7 @@ export PDN_M5_PITCH PDN_M6_PITCH PDN_M7_PAIR_PITCH PDN_M8_PITCH PDN_M9_PITCH
 export SCAN_CHAINS SCAN_MAX_FLOPS SCAN_EXCLUDE SCAN_DOMAINS
 export REPAIR_MODES CLOCK_PORTS PORT_BUFFER PLACE_DENSITY CELL_PAD_SITES SETUP_MARGIN_PS REPAIR_TNS_PCT MAX_SLVT_PCT CLOCK_WIRE_LAYER
 export SDC_FUNC_OPT10 SDC_FUNC_OPT7 SDC_SCAN_SHIFT
-export CTS_BUFFERS CTS_ROOT_BUFFER CTS_PORT_BUFFER CTS_MACRO_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN_PS HOLD_BUFFER_PCT
+export CTS_BUFFERS CTS_ROOT_BUFFER CTS_PORT_BUFFER CTS_MACRO_BUFFER CTS_LEAF_BUFFER CTS_GATE_FLOPS CTS_GATE_SPAN CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN_PS HOLD_BUFFER_PCT
 export ROUTE_MIN_LAYER CLOCK_MIN_LAYER ROUTE_ADJUSTMENT ROUTE_END_ITER FILL_CELLS RCX_RULES POWER_SOURCE_LAYER POWER_SOURCE_PITCH POWER_SOURCES
 
 # Settings that each stage's hash covers
@@ -85,7 +85,7 @@ place: scan_stitch
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/place.tcl
 
 # Clock trees, repair and routing
-CTS_SETTINGS := CELL_PAD_SITES CTS_BUFFERS CTS_ROOT_BUFFER CTS_PORT_BUFFER CTS_MACRO_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER DONT_USE THREADS
+CTS_SETTINGS := CELL_PAD_SITES CTS_BUFFERS CTS_ROOT_BUFFER CTS_PORT_BUFFER CTS_MACRO_BUFFER CTS_LEAF_BUFFER CTS_GATE_FLOPS CTS_GATE_SPAN CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER DONT_USE THREADS
 CTS_REPAIR_SETTINGS := $(REPAIR_SETTINGS) FAST_LIBS HOLD_MARGIN_PS HOLD_BUFFER_PCT
 ROUTE_SETTINGS := $(CTS_REPAIR_SETTINGS) ROUTE_MIN_LAYER CLOCK_MIN_LAYER ROUTE_ADJUSTMENT
 DETAIL_SETTINGS := ROUTE_MIN_LAYER CLOCK_MIN_LAYER MAX_LAYER ROUTE_END_ITER THREADS
@@ -219,16 +219,66 @@ coverage:
 early: scan_stitch
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(B)/scan_stitch.odb --out $(SIGNOFF_OUT)/early -j $(THREADS)
 
-# The test command: every step runs, and the summary line counts them
-CI_STEPS := bench unit mutants coverage ci-flow early
+# The test command. The flow to scan stitch runs beside the sign-off steps,
+# then ci-flow and early run side by side on its database. Every step runs
+# and is counted, and its log goes to CI_OUT.
+CI_STEPS        := bench unit mutants coverage ci-flow early
+CI_FLOW_STEPS   := ci-flow early
+CI_OUT          := build/ci
+# The flow runs in a folder of its own, because the sign-off steps read
+# build/flow/synth.v if it exists and would catch it half written.
+CI_FLOW_ARGS     = BUILD_DIR=$(CI_OUT)/flow THREADS=$(CI_FLOW_THREADS)
+
+# Cores of each step, 15 in all
+# The flow steps share one count, since the global placement hash covers
+# THREADS. Early starts its three audits at once only from 7 cores on. A
+# sign-off build compiles the bench's own class on one core for most of its
+# time, so bench and coverage get one core and mutants the rest.
+CI_FLOW_THREADS := 7
+CI_THREADS      := bench=1 coverage=1 unit=1 mutants=5
+ci_threads       = $(or $(patsubst $(1)=%,%,$(filter $(1)=%,$(CI_THREADS))),1)
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "== ci: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "== ci: $$step failed"; fi; \
+	@rm -rf $(CI_OUT)/steps && mkdir -p $(CI_OUT)/steps; \
+	began=$$(date +%s); \
+	echo "== ci: $(CI_STEPS), started at $$(date +%T)"; \
+	run() { \
+	  name=$$1; shift; start=$$(date +%s); \
+	  echo "== ci: $$name started at $$(date +%T) with $$*"; \
+	  if $(MAKE) --no-print-directory $$name "$$@" > $(CI_OUT)/$$name.log 2>&1; then result=passed; else result=failed; fi; \
+	  end=$$(date +%s); times > $(CI_OUT)/steps/$$name.times; \
+	  cpu=$$(awk 'NR == 2 { for (i = 1; i <= 2; i++) { split($$i, t, /[ms]/); sum += 60 * t[1] + t[2] } } END { printf "%d", sum }' $(CI_OUT)/steps/$$name.times); \
+	  echo "$$result $$start $$end $$cpu" > $(CI_OUT)/steps/$$name; \
+	  { cat $(CI_OUT)/$$name.log; \
+	    echo "== ci: $$name $$result at $$(date +%T) after $$((end - start)) s ($$cpu s of processor time)"; } \
+	    | flock $(CI_OUT)/steps/print cat; \
+	  test $$result = passed; \
+	}; \
+	$(if $(filter $(CI_FLOW_STEPS),$(CI_STEPS)), \
+	( if run scan_stitch $(CI_FLOW_ARGS); then \
+	    $(foreach step,$(filter $(CI_FLOW_STEPS),$(CI_STEPS)),run $(step) $(CI_FLOW_ARGS) &) wait; \
+	  else \
+	    for step in $(filter $(CI_FLOW_STEPS),$(CI_STEPS)); do \
+	      echo "== ci: $$step failed as the flow to scan stitch failed"; \
+	      echo "failed $$(date +%s) $$(date +%s) 0" > $(CI_OUT)/steps/$$step; \
+	    done; \
+	  fi ) & ) \
+	$(foreach step,$(filter-out $(CI_FLOW_STEPS),$(CI_STEPS)),run $(step) THREADS=$(call ci_threads,$(step)) &) \
+	wait; \
+	passed=0; failed=0; missed=; \
+	{ echo "== ci: step          result   start     end        seconds   processor s"; \
+	for step in $(if $(filter $(CI_FLOW_STEPS),$(CI_STEPS)),scan_stitch) $(CI_STEPS); do \
+	  if [ -f $(CI_OUT)/steps/$$step ]; then read result start end cpu < $(CI_OUT)/steps/$$step; \
+	  else result=failed; start=$$began; end=$$began; cpu=0; fi; \
+	  printf '== ci: %-13s %-8s %s  %s  %7d  %12d\n' $$step $$result \
+	    "$$(date -d @$$start +%T)" "$$(date -d @$$end +%T)" $$((end - start)) $$cpu; \
 	done; \
+	echo "== ci: all steps in $$(( $$(date +%s) - began )) s"; } | tee $(CI_OUT)/times.txt; \
+	for step in $(CI_STEPS); do \
+	  if grep -qs '^passed ' $(CI_OUT)/steps/$$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "== ci: failed:$$missed"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

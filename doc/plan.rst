@@ -396,7 +396,7 @@ The 7,831 tap cells, placed at the floorplan, bring route-5 to 90,533 cells. Of 
 Floorplan
 ---------
 
-The outline is a 1.4:1 landscape rectangle, sized at the floorplan so that the cells and the macros fill 52% of the core. At eight contexts (run place-2 in runs/) the synthesized cells take 10,165 um2 and the macros 11,236 um2, which gives a core of 240.03 x 171.45 um and a die of 244.35 x 175.77 um (42,949 um2) with a 2.16 um margin. The margin is a multiple of both the row height and the M4 pitch, so the macros sit on the core edge with their pins on track. After placement, with taps, scan flops and repair buffers, the core is 55% full.
+The outline was fixed at the RTL freeze and is taken as given by the floorplan: a die of 245.862 x 176.850 um (43,480.7 um2) and a core of 241.542 x 172.530 um at 1.400:1, with a 2.16 um margin. It was sized so that the frozen netlist's cells and macros fill 52% of the core, and it no longer follows the cell area, so a later netlist change cannot move it. The margin is a multiple of both the row height and the M4 pitch, so the macros sit on the core edge with their pins on track. After placement, with taps, scan flops and repair buffers, the core is about 55% full.
 
 The eight macros (16.72 x 84.0 um, pins on one edge on M4) sit in one row along the south edge, flush with the core, as four facing pairs. The left macro of a pair is mirrored (MY) so that its pins face east, and the right one is not, so both pin edges meet in a channel of 12 um. The pair's bank logic is held in its channel by a region. Pairs run west to east as banks 0-1, 2-3, 4-5 and 6-7.
 
@@ -404,7 +404,39 @@ North of the macros, the west third holds the parsers, ingress FIFOs, classifier
 
 Signals route on M1 to M7. One third of the M7 tracks stay free for the chip's buses, as routing obstructions in evenly spaced vertical stripes. The grid has M1 and M2 rails, M5 and M6 straps, M7 straps only outside the kept stripes, and M8 and M9 straps with the supply pins on M9. M5 straps cross the macros to reach their M4 supply pins.
 
-Power. The grid uses M5 straps of 0.12 um and M6 straps of 0.288 um on a 10.8 um pitch, M7 straps of 0.544 um between the kept stripes, and M8 and M9 straps of 1.6 um on a 32.4 um pitch, with the supply pins on M9. At 3 mW per macro (24 mW) and an estimated 80 to 120 mW for the cells at 0.7 V, the block draws about 150 to 200 mA. Fed at points on the M9 straps on a 32.4 um pitch, each point serves about 1,050 um2 and 5 mA, and the drop is estimated at under 10 mV on each rail against the 21 mV (3%) limit. These are estimates; the static IR check of the routed layout has not been run.
+Power. The grid uses M1 and M2 rails, M5 straps of 0.12 um and M6 straps of 0.288 um on a 10.8 um pitch, M7 pairs of 0.544 um straps at most 5 um apart between the kept stripes, and M8 and M9 straps of 1.6 um on a 32.4 um pitch, with the supply pins on M9. A macro grid of M5 straps on a 2.16 um pitch crosses each macro down to its M4 supply pins. The block is fed at points on the M9 straps on a 32.4 um pitch, one for each bump site.
+
+The drop is budgeted from the M9 feed points down to the macros' M4 pins, where the current is densest. Each SRAM draws 3 mW, or 4.4 mA at 0.7 V, and the logic about 14 mW (20 mA) on the workload (run ir-0), so a pair of SRAMs with its channel draws about 10 mA from a 60 x 84 um strip. The sheet resistances are those of the extraction rules (M5 0.46, M6 0.38, M7 to M9 0.40 ohm per square). Each term below is the current that one strap carries times half the resistance of its longest run, since the load is spread along the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Current per strap
+     - Longest run
+     - Drop
+   * - M9 and M8 straps, feed point to the M7 crossings
+     - 2 mA
+     - 16.2 um each
+     - 6 mV
+   * - M7 straps, M8 crossing to the M6 straps
+     - 0.3 mA
+     - 16.2 um
+     - 2 mV
+   * - M6 straps, M7 strap to the macro grid
+     - 0.1 mA
+     - 2.3 um
+     - under 1 mV
+   * - M5 macro grid and its vias to the M4 pins
+     - 0.6 mA
+     - 5.4 um
+     - 1 mV
+   * - Sum, against the 21 mV (3%) limit
+     -
+     -
+     - about 10 mV
+
+The first grid had one M7 pair in each 20 um gap between kept stripes, and none east of the last stripe. Its M7 straps then carried about 2 mA over the same run (11 mV) and its M6 straps 0.6 mA over up to 15 um (6 mV), and route-5 read 3.32% on VDD at the macro rows with the specification's macro power (ir-0). Pairs at most 5 um apart take the M7 and M6 terms down to the figures above, at a cost of about 30% of the M7 tracks outside the kept stripes.
 
 SRAM read path. The macro's clock to output is 218 ps in its typical view, 240 ps with the 10% derate that a typical-only view takes. The pair read register sits in the channel, at most 84 um of wire from the farthest output pin (about 40 ps buffered), behind a 2:1 select (about 25 ps), with about 25 ps of setup and 27 ps of setup uncertainty. That is about 360 ps of the 904 ps period, and the macro's clock, which may arrive up to 40 ps before the register's, only adds to the margin. The 4:1 pair select into the pool read register in the east third crosses up to 200 um and has a cycle of its own (r3).
 
@@ -413,9 +445,51 @@ Clock trees
 
 ``core_clk`` enters at the north centre and drives one tree for flops, clock gates and the eight macro clock pins, with its root buffer near the centre of its sinks. The macros' clock pins join the register tree rather than a separate macro tree. The tree is built with the macro pins taken off, and each macro then gets a buffer of its own in its pair channel, fed from the net that feeds the nearest leaf buffer, so that it is clocked together with the pair's registers. The macros' 50 ps hold is left to hold repair on their inputs. Clock buffers and gates are LVT, and each clock port drives its tree through a BUFx16f.
 
-The tree builder balances the gated branches (about 200 clock gates of ``core_clk``, each with its own small tree) against the ungated registers by adding delay buffers at the root of the register tree. Repair must keep out of the clock nets until the tree is built, because a buffer that it leaves there splits the tree into pieces that the builder balances with thousands of delay buffers.
+Each ``core_clk`` clock gate is split at the tree stage into copies that each drive one leaf of its flops directly, up to 20 flops within 40 um, placed at their centre and sized ICGx2, ICGx3 or ICGx5 by their load. The 208 gates of route-5 give 734 copies. The copies form the gate tree, 12 to a BUFx12 leaf buffer, and no tree is built below them. The free flops form the register tree, 20 to a BUFx12 leaf, which the tree builder balances against the gate tree with a few delay buffers at its root. Left whole, each gate had a tree of two or three levels of its own, and the builder balanced every other branch to the deepest of them. That put five delay buffers (174 ps) on the latest path of route-5, which reached 440 ps. Repair must keep out of the clock nets until the tree is built, because a buffer that it leaves there splits the tree into pieces that the builder balances with delay buffers.
 
-Insertion to the farthest sinks. The south end of a pair channel lies about 250 um of wire from the north-centre pin. On M5 (19 ohm/um, about 0.2 fF/um) a 250 um run buffered every 60 um by BUFx12 costs about 4 x 25 ps in the buffers and about 40 ps in the wire, and the leaf levels below (two buffer levels and an ICG) about 120 ps, which gives about 260 ps against the 350 ps limit.
+Insertion budget. The latest ``core_clk`` flop sits behind a gate copy, nine stages from the port. The table gives its late arrival at the slow corner with the 5% derate, estimated on the route-5 placement (run cts-1). A BUFx12 level costs 32 to 36 ps, and a level that drives 12 leaves about 50 ps. The wires cost little because the tree runs on M4 and M5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - ps
+   * - Port and port buffer
+     - BUFx16f
+     - 37
+   * - Trunk to the gate tree root, about 90 um
+     -
+     - 15
+   * - Root buffer
+     - BUFx12
+     - 41
+   * - Two branch levels
+     - BUFx12
+     - 73
+   * - Last branch level, 12 leaves
+     - BUFx12
+     - 50
+   * - Wire to the leaf
+     -
+     - 10
+   * - Leaf buffer, 12 gate copies
+     - BUFx12
+     - 52
+   * - Wire to the gate copy
+     -
+     - 7
+   * - Gate copy, 19 flops
+     - ICGx5
+     - 53
+   * - Leaf wire
+     -
+     - 3
+   * - Total
+     -
+     - 340
+
+In cts-1 the flops' arrivals span 290 to 340 ps at the slow corner and 173 to 212 ps at the fast corner, and the macro clock pins lie within that span at 320 to 342 ps. That leaves 8 ps of the 350 ps insertion limit and 28 ps of the 80 ps skew limit. On route-5, extraction read about 4 ps less insertion and 14 ps more skew than the placement estimate.
 
 The lane trees start at the muxes near the east edge and stay within 400 ps from the ``cpri_clk_10`` or ``cpri_clk_7`` port. The Ethernet and ``cfg_clk`` trees are small and local to their units.
 

@@ -19,6 +19,102 @@ foreach macro [macros] {
 }
 log_step "[llength $macro_pins] macro clock pins taken off $macro_clock_net"
 
+# Split each core_clk clock gate into copies that each drive one leaf's worth
+# of its flops directly, placed at their centre. Left whole, every gate gets a
+# tree of two or three levels of its own, and the delay buffers that the tree
+# builder adds to balance those against the free flops cost about 150 ps of
+# insertion.
+proc split_by_place {pins limit span} {
+  set points {}
+  foreach pin $pins {
+    lappend points [list $pin {*}[[$pin getInst] getLocation]]
+  }
+  set xs [lsort -integer [lmap point $points {lindex $point 1}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 2}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $pins] == 1 || ([llength $pins] <= $limit && $width + $height <= $span)} {
+    return [list $pins]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_by_place [lrange $sorted $half end] $limit $span]]
+}
+
+set block [ord::get_db_block]
+# Size each copy by its flops
+set gate_masters {}
+foreach {limit master} {6 ICGx2_ASAP7_75t_L 12 ICGx3_ASAP7_75t_L 40 ICGx5_ASAP7_75t_L} {
+  lappend gate_masters $limit [[ord::get_db] findMaster $master]
+}
+set gates 0
+set copies 0
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {![regexp {^ICG} [[$inst getMaster] getName]] || [clock_root [$inst findITerm CLK]] ne "core_clk"} {
+    continue
+  }
+  incr gates
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set pins {}
+  foreach pin [$gated_net getITerms] {
+    if {[$pin isInputSignal]} {
+      if {![is_flop [[[$pin getInst] getMaster] getName]]} {
+        error "[[$pin getInst] getName] behind clock gate [$inst getName] is no flop"
+      }
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] == 0} {
+    continue
+  }
+  set index 0
+  foreach group [split_by_place $pins $::env(CTS_GATE_FLOPS) [dbu $::env(CTS_GATE_SPAN)]] {
+    set master ""
+    foreach {limit candidate} $gate_masters {
+      if {[llength $group] <= $limit} {
+        set master $candidate
+        break
+      }
+    }
+    if {$master eq ""} {
+      error "no clock gate master for [llength $group] flops"
+    }
+    if {$index == 0} {
+      set copy $inst
+      set net $gated_net
+      $copy swapMaster $master
+    } else {
+      set copy [odb::dbInst_create $block $master [$inst getName]_$index]
+      foreach name {CLK ENA SE} {
+        [$copy findITerm $name] connect [[$inst findITerm $name] getNet]
+      }
+      set net [odb::dbNet_create $block [$gated_net getName]_$index]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach pin $group {
+        $pin disconnect
+        $pin connect $net
+      }
+      incr copies
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach pin $group {
+      lassign [[$pin getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $copy setPlacementStatus PLACED
+    lappend gated_nets $net
+    incr index
+  }
+}
+log_step "$gates core_clk clock gates split into [expr {$gates + $copies}] leaf gates"
+
 # Drive each tree from a strong LVT port buffer
 foreach port $::env(CLOCK_PORTS) {
   foreach pin [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
@@ -30,11 +126,16 @@ foreach port $::env(CLOCK_PORTS) {
   }
 }
 
-# Build the trees
+# Build the trees, none below the gate copies
 repair_clock_inverters
+foreach net $gated_nets {
+  cts::set_skip_clock_nets $net
+}
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
-  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_buffer $::env(CTS_LEAF_BUFFER) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -macro_clustering_size $::env(CTS_GATE_CLUSTER_SIZE) \
+  -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_DIAMETER) -repair_clock_nets
 
 # Find the buffers of the ungated core_clk register tree that drive flops
 proc ungated_core_buffer {inst} {

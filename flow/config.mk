@@ -107,7 +107,14 @@ SDC_SCAN_SHIFT ?= constraints/scan_shift.sdc
 CTS_BUFFERS          := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 CTS_ROOT_BUFFER      := BUFx12_ASAP7_75t_L
 CTS_PORT_BUFFER      := BUFx16f_ASAP7_75t_L
-CTS_MACRO_BUFFER     := BUFx8_ASAP7_75t_L
+CTS_MACRO_BUFFER     := BUFx12_ASAP7_75t_L
+CTS_LEAF_BUFFER      := BUFx12_ASAP7_75t_L
+# Each clock gate is split into copies of at most this many flops within this
+# span, which then form the gate tree's sinks
+CTS_GATE_FLOPS       := 20
+CTS_GATE_SPAN        := 40
+CTS_GATE_CLUSTER_SIZE     := 12
+CTS_GATE_CLUSTER_DIAMETER := 60
 CTS_CLUSTER_SIZE     := 20
 CTS_CLUSTER_DIAMETER := 50
 HOLD_MARGIN_PS       := 15
