@@ -1,7 +1,7 @@
 Meldorf-IWF design review
 =========================
 
-The plan was reviewed against the requirements before design work, by reviewers who saw only those two documents and worked concrete cases through them. A second review of the plan added R1 to R6. After the plan changed (sample buffers in the buffer manager, the PLL loop, the option switch sequencer, SEQ_ID placement from a start SEQ_ID), a fresh review of the changed plan added C1 to C10. A further change (lane outputs gated by the lane reset, chains restitched leaf by leaf after the clock trees) was reviewed the same way and added L1 to L3. Each row gives the failing case as found, its severity, the fix now in the design, and the test or run that covers it. Bench runs are named by their ``+test`` value.
+The plan was reviewed against the requirements before design work, by reviewers who saw only those two documents and worked concrete cases through them. A second review of the plan added R1 to R6. After the plan changed (sample buffers in the buffer manager, the PLL loop, the option switch sequencer, SEQ_ID placement from a start SEQ_ID), a fresh review of the changed plan added C1 to C10. A further change (lane outputs gated by the lane reset, chains restitched leaf by leaf after the clock trees) was reviewed the same way and added L1 to L3. The closure changes (the outline fixed at the RTL freeze, the planned size corrected from measured counts, M7 supply pairs at most 5 um apart with a drop budget, clock gates split into leaf copies with an insertion budget) were reviewed the same way and added P1 to P8. Each row gives the failing case as found, its severity, the fix now in the design, and the test or run that covers it. Bench runs are named by their ``+test`` value.
 
 .. list-table::
    :header-rows: 1
@@ -152,3 +152,43 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - minor
      - The restitch uses the same procedure as the first stitch, which never ends a chain on a synchronizer's first stage, and writes the chain report that the scan shift simulation compares against.
      - ``make scan-sim`` on the restitched netlist; sign-off's crossings check on the netlist
+   * - P1
+     - The drop budget is taken at 0.7 V, while the targets stand at SS, 0.63 V, where 3% is 18.9 mV and 3 mW per SRAM is 4.8 mA. The M9 and M8 term works out at 8 mV rather than 6 mV at 0.7 V.
+     - serious
+     - The budget is now stated at 0.63 V with the M9, M8 and M7 terms corrected (about 14 mV in all). The finding's M5 term of 6 mV took a strap's whole current over one 5.4 um run; each M6 crossing feeds only its own 10.8 um segment (0.1 mA), so that term stays at about 1 mV. Sign-off supplies the grid at 0.7 V, so the block is held to 2.4% there.
+     - ``signoff`` ir on route-6 (runs/ir.rst)
+   * - P2
+     - The 3% rests on a feed point every 32.4 um on M9, which the chip has not promised. At twice the pitch the M9 and M8 term alone would reach 24 to 32 mV, and the chip's own drop adds to the block's.
+     - moderate
+     - The integration notes give the feed points, their pitch and the current per point, and say that the block's drop counts against the share of the 3% that the chip gives it. No change to the grid.
+     - ``signoff`` ir reads the same feed points (signoff/power_sources.toml)
+   * - P3
+     - Dense M7 supply pairs across the whole block take about a third of the M7 tracks outside the kept stripes, where the bank buses leave the pair channels northward.
+     - moderate
+     - None in the grid. Global route of route-6 uses 3.3% of M7 with no overflow on any layer, so the tracks are not short. Pairs only over the macro band remain an option if M7 fills.
+     - route-6 global and detailed route (runs/route.rst)
+   * - P4
+     - The plan does not say where the macro clock buffers join the split tree. Hung on a gate-tree leaf, a macro would be clocked about 74 ps before the latest flops, over the 80 ps skew limit once extracted. The budget table's total and its count of stages were also wrong.
+     - moderate
+     - Each macro buffer is fed from the register tree's net above its nearest leaf, never from the gate tree, and cts-4 and cts-5 place the macro pins inside the flops' span. The table now sums to 341 ps over seven cells. Clocking the macros early on purpose, to spare hold buffers on their inputs, has not been tried.
+     - ``own-clocks`` on route-6 at SS and FF in every mode; ``signoff`` equiv on the final netlist with the gate copies
+   * - P5
+     - The planned size departs from about 50,000 cells, and stays at eight contexts where the product has sixteen antenna-carriers.
+     - moderate
+     - None. The context count may be set from 8 to 24 to come nearest the planned size, and eight is already the nearest. The count excludes taps, and the README gives both figures.
+     - ``own-cells`` on route-6
+   * - P6
+     - The ±10% band cannot catch a missing scan shift hold repair (-7,616 cells still lands inside it).
+     - minor
+     - None yet. The hold buffers of each run are counted stage by stage in runs/hold.rst.
+     - runs/hold.rst
+   * - P7
+     - The Modes section said that every mode is repaired together as scenes, while hold is repaired one mode a session, and the option-7 session was missing from the size table.
+     - moderate
+     - The plan now says how each repair runs: setup with all modes loaded, hold in three sessions in turn, each keeping the others' buffers. func_opt7 had no hold miss left after the other two sessions (0 buffers in route-5 and route-6).
+     - ``signoff`` slack at SS and FF in all three modes on route-6
+   * - P8
+     - The utilization check is undefined once the placed design reads about 55%, and the die is 1.390:1 while the core is 1.400:1.
+     - minor
+     - None. own-floorplan reads the cell area stored at the floorplan stage and the core's aspect, as the plan states.
+     - ``own-floorplan`` on route-6

@@ -128,7 +128,7 @@ The supply pins are the block's M9 straps, eight pairs of 1.6 um with 0.4 um bet
    * - ``VDD``
      - 7.36, 39.76, 72.16, 104.56, 136.96, 169.36, 201.76, 234.16
 
-Connect the chip's supply to every M9 strap. The static IR limit is 3% of the supply on each rail, 21 mV at 0.7 V, within the block. Sign-off feeds the grid at points 32.4 um apart along each M9 strap, starting 16.2 um from the strap's end, 40 points on each net, as bumps above the straps would. It counts about 3 mW for each SRAM at the core clock, which the clock-pin energy of the SRAM's Liberty view gives. A feed pattern that is sparser than this, or a supply that arrives with drop already taken, adds to the block's own drop.
+Connect the chip's supply to every M9 strap. The static IR limit is 3% of the supply on each rail, 18.9 mV at the slow corner's 0.63 V, and the block's drop counts against the share of it that the chip gives the block. Sign-off feeds the grid at points 32.4 um apart along each M9 strap, starting 16.2 um from the strap's end, 40 points on each net, as bumps above the straps would; the points are listed in signoff/power_sources.toml. It counts about 3 mW for each SRAM at the core clock, which the clock-pin energy of the SRAM's Liberty view gives, so the block draws about 39 mW on the workload and each point carries 1.4 mA on average and about 2.2 mA over the SRAM row. A feed pattern that is sparser than this, or a supply that arrives with drop already taken, adds to the block's own drop.
 
 Clocks
 ------

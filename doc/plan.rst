@@ -81,7 +81,7 @@ Modes
      - ``cpri_clk_10`` through each mux's test path
      - 10 ns on every clock port
 
-One routed database serves all three modes. The flow times and repairs them together as scenes, so the lane trees below the muxes meet option-10 setup and option-7 hold at once. Every scene of the flow leaves ``scan_en`` free, because an ICG whose test pin is held at 1 passes no clock edge in OpenSTA. Shift paths then get their hold repair in the flow. The sign-off SDCs hold ``scan_en`` at 0 in the functional modes; in ``scan_shift`` it is left free as well, so that the flops behind clock gates are timed in shift.
+One routed database serves all three modes. The flow repairs setup with all three modes loaded as scenes at the slow corner, and hold at the fast corner in three sessions in turn (``scan_shift``, ``func_opt10``, ``func_opt7``), each of which leaves the earlier modes' repairs in place. No stage repairs one mode with a change of its own, so the lane trees below the muxes meet option-10 setup and option-7 hold in one database. Every scene of the flow leaves ``scan_en`` free, because an ICG whose test pin is held at 1 passes no clock edge in OpenSTA. Shift paths then get their hold repair in the flow. The sign-off SDCs hold ``scan_en`` at 0 in the functional modes; in ``scan_shift`` it is left free as well, so that the flops behind clock gates are timed in shift.
 
 Resets
 ------
@@ -406,7 +406,7 @@ Signals route on M1 to M7. One third of the M7 tracks stay free for the chip's b
 
 Power. The grid uses M1 and M2 rails, M5 straps of 0.12 um and M6 straps of 0.288 um on a 10.8 um pitch, M7 pairs of 0.544 um straps at most 5 um apart between the kept stripes, and M8 and M9 straps of 1.6 um on a 32.4 um pitch, with the supply pins on M9. A macro grid of M5 straps on a 2.16 um pitch crosses each macro down to its M4 supply pins. The block is fed at points on the M9 straps on a 32.4 um pitch, one for each bump site.
 
-The drop is budgeted from the M9 feed points down to the macros' M4 pins, where the current is densest. Each SRAM draws 3 mW, or 4.4 mA at 0.7 V, and the logic about 14 mW (20 mA) on the workload (run ir-0), so a pair of SRAMs with its channel draws about 10 mA from a 60 x 84 um strip. The sheet resistances are those of the extraction rules (M5 0.46, M6 0.38, M7 to M9 0.40 ohm per square). Each term below is the current that one strap carries times half the resistance of its longest run, since the load is spread along the run.
+The drop is budgeted at the slow corner's 0.63 V, where 3% is 18.9 mV, from the M9 feed points down to the macros' M4 pins, where the current is densest. Each SRAM draws 3 mW, or 4.8 mA at 0.63 V, and the logic about 14 mW (22 mA) on the workload (run ir-0), so a pair of SRAMs with its channel draws about 11 mA from a 60 x 84 um strip. The sheet resistances are those of the extraction rules (M5 0.46, M6 0.38, M7 to M9 0.40 ohm per square). Each term below is the current that one strap carries times half the resistance of its longest run, since the load is spread along the run.
 
 .. list-table::
    :header-rows: 1
@@ -416,27 +416,27 @@ The drop is budgeted from the M9 feed points down to the macros' M4 pins, where 
      - Longest run
      - Drop
    * - M9 and M8 straps, feed point to the M7 crossings
-     - 2 mA
+     - 2.2 mA
      - 16.2 um each
-     - 6 mV
+     - 9 mV
    * - M7 straps, M8 crossing to the M6 straps
-     - 0.3 mA
+     - 0.5 mA
      - 16.2 um
-     - 2 mV
+     - 3 mV
    * - M6 straps, M7 strap to the macro grid
      - 0.1 mA
      - 2.3 um
      - under 1 mV
-   * - M5 macro grid and its vias to the M4 pins
-     - 0.6 mA
+   * - M5 macro grid and its vias to the M4 pins, per 10.8 um segment
+     - 0.1 mA
      - 5.4 um
      - 1 mV
-   * - Sum, against the 21 mV (3%) limit
+   * - Sum, against the 18.9 mV (3%) limit
      -
      -
-     - about 10 mV
+     - about 14 mV
 
-The first grid had one M7 pair in each 20 um gap between kept stripes, and none east of the last stripe. Its M7 straps then carried about 2 mA over the same run (11 mV) and its M6 straps 0.6 mA over up to 15 um (6 mV), and route-5 read 3.32% on VDD at the macro rows with the specification's macro power (ir-0). Pairs at most 5 um apart take the M7 and M6 terms down to the figures above, at a cost of about 30% of the M7 tracks outside the kept stripes.
+The first grid had one M7 pair in each 20 um gap between kept stripes, and none east of the last stripe. Its M7 straps then carried about 2 mA over the same run (11 mV) and its M6 straps 0.6 mA over up to 15 um (6 mV), and route-5 read 3.32% on VDD at the macro rows with the specification's macro power (ir-0). Pairs at most 5 um apart take the M7 and M6 terms down to the figures above, at a cost of about a third of the M7 tracks outside the kept stripes; the edge gaps west and east of the outer stripes get pairs too. Sign-off's IR check supplies the grid at 0.7 V, where the same power draws 10% less current against a 10% larger limit, so a figure of 2.4% there is 3% at 0.63 V.
 
 SRAM read path. The macro's clock to output is 218 ps in its typical view, 240 ps with the 10% derate that a typical-only view takes. The pair read register sits in the channel, at most 84 um of wire from the farthest output pin (about 40 ps buffered), behind a 2:1 select (about 25 ps), with about 25 ps of setup and 27 ps of setup uncertainty. That is about 360 ps of the 904 ps period, and the macro's clock, which may arrive up to 40 ps before the register's, only adds to the margin. The 4:1 pair select into the pool read register in the east third crosses up to 200 um and has a cycle of its own (r3).
 
@@ -447,7 +447,7 @@ Clock trees
 
 Each ``core_clk`` clock gate is split at the tree stage into copies that each drive one leaf of its flops directly, up to 20 flops within 40 um, placed at their centre and sized ICGx2, ICGx3 or ICGx5 by their load. The 208 gates of route-5 give 734 copies. The copies form the gate tree, 12 to a BUFx12 leaf buffer, and no tree is built below them. The free flops form the register tree, 20 to a BUFx12 leaf, which the tree builder balances against the gate tree with a few delay buffers at its root. Left whole, each gate had a tree of two or three levels of its own, and the builder balanced every other branch to the deepest of them. That put five delay buffers (174 ps) on the latest path of route-5, which reached 440 ps. Repair must keep out of the clock nets until the tree is built, because a buffer that it leaves there splits the tree into pieces that the builder balances with delay buffers.
 
-Insertion budget. The latest ``core_clk`` flop sits behind a gate copy, nine stages from the port. The table gives its late arrival at the slow corner with the 5% derate, estimated on the route-5 placement (run cts-1). A BUFx12 level costs 32 to 36 ps, and a level that drives 12 leaves about 50 ps. The wires cost little because the tree runs on M4 and M5.
+Insertion budget. The latest ``core_clk`` flop sits behind a gate copy, seven cells from the port. The table gives its late arrival at the slow corner with the 5% derate, estimated on the route-5 placement (run cts-4). A lightly loaded BUFx12 level costs about 36 ps, and a level that drives 12 leaves about 50 ps. The wires cost little because the tree runs on M4 and M5.
 
 .. list-table::
    :header-rows: 1
@@ -487,9 +487,9 @@ Insertion budget. The latest ``core_clk`` flop sits behind a gate copy, nine sta
      - 3
    * - Total
      -
-     - 340
+     - 341
 
-In cts-1 the flops' arrivals span 290 to 340 ps at the slow corner and 173 to 212 ps at the fast corner, and the macro clock pins lie within that span at 320 to 342 ps. That leaves 8 ps of the 350 ps insertion limit and 28 ps of the 80 ps skew limit. On route-5, extraction read about 4 ps less insertion and 14 ps more skew than the placement estimate.
+In cts-4 the flops' arrivals span 290 to 340 ps at the slow corner and 173 to 212 ps at the fast corner, and the macro clock pins lie within that span at 320 to 342 ps. That leaves 8 ps of the 350 ps insertion limit and 28 ps of the 80 ps skew limit. On route-5, extraction read about 4 ps less insertion and 14 ps more skew than the placement estimate.
 
 The lane trees start at the muxes near the east edge and stay within 400 ps from the ``cpri_clk_10`` or ``cpri_clk_7`` port. The Ethernet and ``cfg_clk`` trees are small and local to their units.
 

@@ -41,3 +41,42 @@ cts-2. The tree came out with 99 delay buffers, but the latest register was 631 
 The port buffer that ``buffer_ports`` chose was a BUFx2, and two macro clock pins hung at the far end of a level-4 net made its wire slow for every leaf below it. The tree stage now sizes each clock port buffer to BUFx16f and gives each macro a BUFx8 of its own beside its clock pin, fed from the same level-4 net.
 
 cts-3. The latest register is 410 ps from the port, and the skew that ``report_clock_skew`` gives (265 ps) is measured against the clock gates' own clock pins, which sit a gate and a leaf level above their registers. Five delay buffers at the root of the register tree (about 130 ps) balance the ungated registers against the gated ones. Insertion is therefore above the specification's 350 ps at the slow corner; the routed figures are in the sign-off records.
+
+Clock gates split into leaf copies
+----------------------------------
+
+On route-5 the latest ``core_clk`` register (``u_regs.ctx_start_seq[96]``) was reached at 440.4 ps at SS, extracted, against the 350 ps limit. Read stage by stage, its path held 35 ps of port buffer, 104 ps in the gate tree's root and two branch levels, 42 ps in a leaf buffer, 20 ps in a clock gate and 58 ps in the gate's own two-level tree. The other 174 ps were five delay buffers, four above the leaf and one below it. The tree builder had given each of the 208 clock gates a tree of its own, three levels deep below the 128- and 139-flop gates of the buffer manager, and then padded every other branch to the deepest one (81 delay buffers on ``core_clk``). The wires cost about 21 ps in all.
+
+The tree stage now splits each clock gate into copies of at most 20 flops within 40 um, placed at their flops' centre and sized ICGx2, ICGx3 or ICGx5 by their load, and builds no tree below them. The copies are the gate tree's sinks, 12 to a BUFx12 leaf, and the register tree's leaves are BUFx12 as well. The scan restitch no longer removes the tree's dummy loads, which it had taken for buffers left without loads (992 of 1,023 on route-4).
+
+cts-4 ran the new stage on the route-5 placement and cts-5 is the stage of route-6, on its own placement at a density of 0.50. Both are placement estimates from ``own-clocks`` without SPEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - core_clk SS insertion, skew
+     - core_clk FF insertion, skew
+     - Macro clock pins, SS
+     - Clock gates
+     - Delay buffers
+   * - route-5 (extracted)
+     - 440.4 ps, 112.6 ps
+     - 259.3 ps, 63.9 ps
+     - 389.6 to 399.2 ps
+     - 208
+     - 97
+   * - cts-4
+     - 342.1 ps, 52.5 ps
+     - 212.0 ps, 39.1 ps
+     - 320.2 to 342.1 ps
+     - 734
+     - 13
+   * - cts-5
+     - 368.9 ps, 62.1 ps
+     - 231.4 ps, 45.8 ps
+     - within the flops' span
+     - 734
+     - -
+
+cts-5 misses the insertion limit by 19 ps. The spread placement moved buffer manager flops into the channels between the pairs, and its latest sink (``u_buffer_manager.last_word[6][2]``) now sits four BUFx12 branch levels, a leaf driving 13 gate copies (60 ps) and an ICGx5 (48 ps) from the port. Four variants of the tree settings on the route-6 placement (larger register clusters, BUFx16f leaves, larger gate copies, smaller gate clusters) came out between 371 and 387 ps, and a fifth, with BUFx16f throughout the tree, stopped because the stage found no leaf buffer of the register tree. The settings of cts-4 were kept. A shallower gate tree, with the first branch level driven from the port buffer, is the next step and has not been tried.
