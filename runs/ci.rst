@@ -61,3 +61,171 @@ Each port must therefore carry a delay in every mode, and each delay must have a
 In ci-6 the lane output gate had grown the core from 241.16 to 241.54 um, so the M7 tracks rose from 3,768 to 3,774, and eight kept stripes of 157 tracks fell two tracks short of one third. The floorplan now rounds the stripe width up (158 tracks, 1,264 kept), and ci-7 passed. Commits after 903e4a8 change the testbench's initial value of its ``CONTROL`` copy, documents and records, and no CI dry run was made on them.
 
 ci-8, a dry run of ``.ci/run`` on a clean clone at c0c3d65 with an empty environment, beside sign-off run signoff-full-2, passed: ``6 passed, 0 failed`` in 77.0 minutes. Since 903e4a8 it covers the testbench's initial value, the fill list (used only after detailed routing) and the records.
+
+Steps side by side
+------------------
+
+``make ci`` runs its six steps in two lanes at once. The flow lane runs the flow to scan stitch once, in ``build/ci/flow``, and then ``ci-flow`` and ``early`` side by side on its ``scan_stitch.odb``. The sign-off lane starts ``bench``, ``unit``, ``mutants`` and ``coverage`` together with the flow. Each step is still its own make target and counts once in the summary line. A flow that fails before scan stitch fails both ``ci-flow`` and ``early``, and the log names them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Lane
+     - Cores
+     - Set by
+   * - flow to scan stitch
+     - flow
+     - 7
+     - ``THREADS`` (openroad)
+   * - ci-flow
+     - flow, after scan stitch
+     - 7
+     - ``THREADS`` (openroad)
+   * - early
+     - flow, after scan stitch
+     - 7
+     - ``signoff run -j``
+   * - bench
+     - sign-off
+     - 1
+     - ``signoff run -j``
+   * - coverage
+     - sign-off
+     - 1
+     - ``signoff run -j``
+   * - mutants
+     - sign-off
+     - 5
+     - ``signoff run -j``
+   * - unit
+     - sign-off
+     - 1
+     - ``verilator -j``
+
+While the flow runs, the counts add up to 15. After scan stitch, ``ci-flow`` and ``early`` hold 14, and bench, coverage and unit have ended by then. Mutants is expected to end about a minute before scan stitch does, and if it runs later, up to 19 threads are asked for until it ends. The counts are set by ``CI_FLOW_THREADS`` and ``CI_THREADS`` beside the ``ci`` rule, and you can override them, and ``CI_STEPS``, on the command line for a reduced run.
+
+The counts follow from what each step does with its cores:
+
+- The flow steps share one count, because ``THREADS`` is part of the global placement hash, and ``ci-flow`` or ``early`` with another count would place again.
+- Global placement keeps about one core busy whatever ``THREADS`` allows: 1,100 s on 2 threads and 971 s on 6 threads (ci-r2 and ci-r3), with 1.15 and 1.33 cores used on average.
+- Early queues the audit of each mode behind the timing sessions of the modes before it, in a pool with one worker per core. From 7 cores on, the scan shift audit (5.5 minutes in ci-r2, the longest) starts together with the other two instead of after them.
+- A sign-off build compiles most of its files in under a minute and then the testbench's own class on one core for 12 to 16 minutes, so bench and coverage gain little from more cores. Mutants needs its cores after its build, for the mutant runs and proofs (8.8 minutes on 2 cores in ci-r1).
+
+Nothing that one sign-off step builds can serve another. Sign-off empties each run's folder and compiles with ``OBJCACHE=`` set empty, and each step builds a different model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Folder
+     - Model
+   * - bench
+     - ``function/bench``
+     - the RTL with sign-off's probe
+   * - coverage
+     - ``coverage/line0``
+     - the RTL built with ``--coverage-line``
+   * - coverage
+     - ``coverage/alone``
+     - the RTL alone, through Verilator only
+   * - mutants
+     - ``mutants/bench0``
+     - Yosys's netlist of the RTL with every mutant in it
+
+The testbench's class file, the long compile, is the same in bench and mutants, but the header that it includes holds the design's signals, which differ, so a compiler cache would miss as well. The one build that two steps share is the flow's. ``ci-flow`` and ``early`` read the same ``scan_stitch.odb``, and the stage cache finds every stage up to date.
+
+The flow runs in ``build/ci/flow`` rather than ``build/flow`` because the sign-off steps read ``build/flow/synth.v`` where it exists, to choose the kit's libraries, and would otherwise find it being written.
+
+The CI log
+~~~~~~~~~~
+
+Each step prints a line when it starts, with its core count, and its whole log when it ends, followed by its result, its time and its processor time. The run ends with a table of every step, which is also written to ``build/ci/times.txt``, then the failed steps by name and the summary line. Each step's log stays in ``build/ci/STEP.log``. This is the end of ci-r4, where Yosys was replaced by ``false`` and the sign-off configuration named a file that does not exist, so that every step but ``unit`` failed:
+
+::
+
+    == ci: step          result   start     end        seconds   processor s
+    == ci: scan_stitch   failed   02:44:21  02:44:22        1             0
+    == ci: bench         failed   02:44:21  02:44:22        1             1
+    == ci: unit          passed   02:44:21  02:45:03       42            41
+    == ci: mutants       failed   02:44:21  02:44:22        1             1
+    == ci: coverage      failed   02:44:21  02:44:22        1             1
+    == ci: ci-flow       failed   02:44:22  02:44:22        0             0
+    == ci: early         failed   02:44:22  02:44:22        0             0
+    == ci: all steps in 42 s
+    == ci: failed: bench mutants coverage ci-flow early
+    1 passed, 5 failed
+
+The ``scan_stitch`` row is the flow lane's first part and is not counted as a step.
+
+Reduced runs
+~~~~~~~~~~~~
+
+The runs below checked the lanes in clean clones with fewer cores than CI gets, on a machine that other work kept at a load average of about 10. Their times were measured under that load and are not the CI time, which a full dry run with nothing else running must give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What ran
+     - Result
+   * - ci-r1
+     - 24498bc
+     - all six steps, flow on 2 threads, bench, coverage and unit on 1, mutants on 2
+     - unit (54 s), coverage (1,070 s) and mutants (1,526 s) passed. Bench passed its 19 items in 998 s but failed ``lock``, since the locked limits had changed after 24498bc. Global placement was stopped from outside (``Terminated``), so ``ci-flow`` and ``early`` failed as the flow failed
+   * - ci-r2
+     - 1a6a907
+     - ``ci-flow`` and ``early``, flow on 2 threads
+     - passed. Flow to scan stitch 1,371 s (global placement 1,100 s), ``ci-flow`` 120 s, ``early`` 656 s
+   * - ci-r3
+     - 1a6a907
+     - global placement alone on 6 threads, from ci-r2's scan replace
+     - 971 s, 1,290 s of processor time
+   * - ci-r4
+     - 81df792
+     - ``bash .ci/run`` with a configuration that does not exist and ``YOSYS=false``
+     - ``1 passed, 5 failed``, exit 2, with the five failed steps named
+   * - ci-r5
+     - 81df792
+     - ``bash .ci/run`` with ``CI_STEPS=unit``, the frame timer testbench's pass condition inverted, then restored
+     - ``0 passed, 1 failed`` and exit 2, then ``1 passed, 0 failed`` and exit 0
+   * - ci-r6
+     - 81df792
+     - ``bash .ci/run`` with ``CI_STEPS=bench``, on 1 core
+     - ``1 passed, 0 failed`` in 838 s, with ``lock`` passing again
+
+Expected time
+~~~~~~~~~~~~~
+
+From these runs, the flow lane sets the CI time. The figures below come from the loaded machine, so a run with nothing else running should not take longer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Expected
+     - From
+   * - flow to scan stitch
+     - 20.5 min (global placement 16)
+     - ci-r2, with ci-r3's placement
+   * - early, after scan stitch
+     - 7 min
+     - ci-r2's audits, run side by side
+   * - ci-flow, after scan stitch
+     - 2 min
+     - ci-r2
+   * - bench
+     - 16.6 min
+     - ci-r1
+   * - coverage
+     - 17.8 min
+     - ci-r1
+   * - mutants
+     - 20 min
+     - ci-r1's build, and its mutant runs on 5 cores
+   * - unit
+     - 1 min
+     - ci-r1
+
+The flow lane should end after about 27.5 minutes and the sign-off lane after about 20. The 30 minutes that CI aims at leave little room, because global placement alone takes 16 minutes and hardly shortens with more threads. The times of ci-8 and earlier were measured with the steps one after another and are not comparable.
