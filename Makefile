@@ -126,9 +126,11 @@ detailed_route: global_route
 	  $(B)/global_route.hash $(COMMON_TCL) flow/detailed_route.tcl -- \
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/detailed_route.tcl
 
-finish: detailed_route
+include flow/eco.mk
+
+finish: eco
 	@STAGE_SETTINGS='$(call settings,$(FINISH_SETTINGS))' $(STAGE) finish $(B)/final.odb \
-	  $(B)/detailed_route.hash $(COMMON_TCL) flow/reports.tcl flow/finish.tcl $(SDC_ALL) -- \
+	  $(B)/eco.hash $(COMMON_TCL) flow/reports.tcl flow/finish.tcl $(SDC_ALL) -- \
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/finish.tcl
 
 # Stream out with the cells' layouts, the macros staying abstracts
@@ -285,9 +287,19 @@ ci:
 .PHONY: bench mutants coverage early ci
 
 # Full sign-off of the routed design, then the project's own checks
+# Every check runs even when an earlier one fails, and the target fails if any did
+SIGNOFF_SIMS := scan-sim xprop-sim switch-sim
+
 signoff: gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full -j $(THREADS)
-	$(MAKE) --no-print-directory own-checks BENCH_OUT=$(SIGNOFF_OUT)/full
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT)/full -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory own-checks BENCH_OUT=$(SIGNOFF_OUT)/full || status=1; \
+	for sim in $(SIGNOFF_SIMS); do \
+	  echo "== signoff: $$sim"; \
+	  $(MAKE) --no-print-directory $$sim || { status=1; echo "== signoff: $$sim failed"; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "make signoff: every check passed"; else echo "make signoff: a check failed"; fi; \
+	exit $$status
 
 .PHONY: signoff
 
@@ -475,3 +487,4 @@ xprop-sim-fails: xprop-sim
 
 include flow/cells_fails.mk
 include flow/handoff.mk
+include tests/switch_sim.mk

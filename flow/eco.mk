@@ -1,0 +1,24 @@
+# Timing ECO on the routed design, between detailed_route and finish
+
+ECO_INPUT           ?= $(B)/detailed_route.odb
+# Slew is repaired 10% under the Liberty limit of 320 ps, since new wires are
+# timed unextracted until they are routed
+ECO_SLEW_MARGIN_PCT := 10
+ECO_HOLD_MARGIN_PS  := 5
+
+export ECO_INPUT ECO_SLEW_MARGIN_PCT ECO_HOLD_MARGIN_PS
+
+ECO_SETTINGS := SLOW_LIBS FAST_LIBS DONT_USE REPAIR_MODES SETUP_MARGIN_PS HOLD_BUFFER_PCT MAX_SLVT_PCT \
+  ECO_SLEW_MARGIN_PCT ECO_HOLD_MARGIN_PS ROUTE_MIN_LAYER CLOCK_MIN_LAYER MAX_LAYER ROUTE_ADJUSTMENT \
+  ROUTE_END_ITER RCX_RULES THREADS
+
+# Another database given as ECO_INPUT is hashed itself, and the flow is not run for it
+ECO_FROM_FLOW := $(filter $(B)/detailed_route.odb,$(ECO_INPUT))
+ECO_HASHED    := $(if $(ECO_FROM_FLOW),$(B)/detailed_route.hash,$(ECO_INPUT))
+
+eco: $(if $(ECO_FROM_FLOW),detailed_route)
+	@STAGE_SETTINGS='$(call settings,$(ECO_SETTINGS))' $(STAGE) eco $(B)/eco.odb \
+	  $(ECO_HASHED) $(COMMON_TCL) flow/reports.tcl flow/eco.tcl $(SDC_ALL) -- \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/eco.tcl
+
+.PHONY: eco

@@ -1,0 +1,287 @@
+Option switchover simulation
+============================
+
+The switchover simulation runs the routed netlist of ``meldorf_iwf`` with the delays of the extracted database while IQ traffic flows on both Ethernet ports and both lanes are switched between option 10 and option 7. It measures every phase of ``lane_clk0`` and ``lane_clk1`` at the lane mux outputs and at the clock pin of every flop in the two lane domains, and checks each lane word at the CPRI ports against the frame timer and against the IQ data that was sent.
+
+Running it
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make switch-sim``
+     - ``switch-sim-ss`` and then ``switch-sim-ff``
+   * - ``make switch-sim-ss``, ``make switch-sim-ff``
+     - writes the corner's SDF of the routed database, turns it into delays of each cell instance, builds the testbench with Icarus Verilog and runs its three runs in parallel
+   * - ``make switch-sim-fails``
+     - bypasses the enable synchronizer of lane 0's option-10 stage in a copy of the netlist, runs run B on it at SS, and requires it to fail with short pulses on lane 0 and on no lane 1 pin
+
+The targets read ``NETLIST`` (``build/flow/final.v`` by default) and the database and parasitics beside it (``final.odb``, ``final.spef``, or ``SWITCH_ODB`` and ``SWITCH_SPEF``). Everything is written to ``build/switchsim``: the SDF, the annotated netlist, the probe list and one log for each run, ``run_A.log`` to ``run_C.log``. A corner passes only when each of its logs ends in a ``PASS switch_sim_tb`` line, so a crash, a missing file or a watchdog stop is a failure. A corner takes about 5 minutes on three threads and under 1 GB for each run.
+
+Delays
+------
+
+OpenSTA writes the SDF from ``final.odb`` and ``final.spef`` with the SS or the FF Liberty views of all three thresholds (``tests/switch_sdf.tcl``). The ports are driven by BUFx2 and loaded with 10 fF, as in sign-off, and no case analysis is set, so that both gated clocks of each lane mux get their arcs. The pool macros have a typical view only, so they take 218 ps from clock to read data at both corners.
+
+Icarus Verilog does not annotate this SDF in usable time. Its annotator looks up each SDF instance by a linear search of the scope, and on this flat netlist of 82,710 cells an annotation run had not finished after more than an hour. The SDF is therefore turned into parameters of each cell instance by ``tests/switch_delays.py``:
+
+- The cell models are the kit's, with one module path a pin pair whose rise and fall delays are parameters. Condition-dependent arcs of one pin pair take the largest delay at SS and the smallest at FF.
+- Each path delay is the cell arc plus the wire delay to its input pin, because Icarus times a path from the change at the cell's port. A wire whose rise and fall delays differ takes the larger at SS and the smaller at FF.
+- In the flops, latches and clock gates each input is also delayed inside the cell by its wire delay, so that data and clock reach the state element with their wire delays. The clock pins are probed there.
+- SS uses the SDF's maximum values and FF its minimum values. The wires from the last cells to the output ports are left out.
+- The kit's timing checks are dropped, so a setup or hold violation is not flagged as such. It would show as a wrong lane word.
+- The models run at 1 ps resolution instead of the kit's 10 ps.
+
+Of the 82,710 cells, 82,706 take delays (the four tie cells have none), with 166,114 arcs and 217,510 wire delays, and no model path is left without an arc.
+
+Testbench
+---------
+
+``tests/switch_sim_tb.sv`` drives the block at its ports only. ``core_clk`` runs at 1105.92 MHz, the Ethernet clocks at 390.625 MHz and ``cfg_clk`` at 100 MHz. ``cpri_clk_10`` and ``cpri_clk_7`` come from one PLL at exactly 3:1, with ``cpri_clk_7`` lagging by a set amount in each run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``cpri_clk_7`` lag
+     - Phase relation
+     - Switch requests
+   * - A
+     - 0 ps
+     - both rising edges together
+     - middle, last word, start, middle
+   * - B
+     - 400 ps
+     - the divider output late by 400 ps
+     - middle, start, last word, last word
+   * - C
+     - 1,356 ps
+     - ``cpri_clk_7`` edges on the falling edges of ``cpri_clk_10``
+     - middle, middle, last word, start
+
+Each run switches from option 10 to option 7 and back twice. Over the three runs, each direction is requested near the start, in the middle and on the last word of a basic frame.
+
+After the resets, the testbench arms frame sync and pulses ``tu_frame_sync``, so that it knows the frame timer exactly: frame 0 starts two core cycles after the sync, and option-10 word w of frame F starts 288 F + 3 w core cycles later (9 w at option 7). The servo and the PLL loop stay off. Context 0 plays on lane 0 from port 0 and context 1 on lane 1 from port 1 (with a VLAN tag), each with a container of 60 samples at position 0, which fits both options, and an air time of frame 7. Each port sends one message of 60 samples for every basic frame, 2.2 frames ahead of it, so both ports carry sustained traffic through every switch. The expected samples come from the generator functions of the reference model, which ``tests/switch_netlist.py`` copies into a package of their own, because Icarus cannot build the model's classes.
+
+A switch is requested for a planned point of a basic frame. The testbench stretches one low phase of ``cfg_clk`` so that the write reaches the core at that point, and it sees where the core took the write at the flop ``u_regs.opt7_req_reg``. The delay from the request to the take is measured on each switch and used to aim the next one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Pass when
+   * - pulse width
+     - at each mux output and each of the 208 lane clock pins, no phase after the first switch request is shorter than 1.356 ns less that pin's duty-cycle distortion (see below), and no pin shows more than 50 ps of distortion
+   * - take point
+     - the core took the write near the start (first eighth), in the middle (third to fifth eighth) or on the last word of the frame, as planned
+   * - restart frame
+     - the first frame after a switch taken in frame F is frame F + 2 on both lanes (F + 1 or F + 3 are also allowed within two core cycles of a frame boundary)
+   * - restart alignment
+     - word 0 of the restart frame leaves the port within one lane word of the latency of the earlier frames at that option, and between 2 and 15 lane words after its timer start
+   * - word timing
+     - every word of a frame leaves within a quarter of a lane word of its frame's latency, word by word against the timer
+   * - frame sequence
+     - every frame has 96 or 32 words and follows the one before, except that the last frame before a switch may end early and the frame after it is not sent
+   * - content
+     - word 0 carries 0xBC and the frame's X, hyperframe and BFN with ``ctrl`` 0x80, control words are zero, and every IQ sample equals the one sent for that frame and position, or zero outside the container
+   * - idle
+     - a lane sends only idle words between frames, and stops only during a switch
+   * - activity
+     - each lane carries at least 360 samples from messages, and each probe sees at least 200 edges
+
+Words of the last frame that leave after the framers stopped are checked for order and content but not for timing, since they may leave on the new clock. An all-zero word where a sample was expected ends that frame there. The lane words are sampled at the falling edge of the lane clock at the mux output.
+
+Pulse width and duty-cycle distortion
+-------------------------------------
+
+The rise and fall delays of the lane clock path are not equal, so a 50% ``cpri_clk_10`` reaches every lane clock pin with one phase shorter than half a period even when no switch is made. At SS the low phase at the lane flops is 1.3233 to 1.3273 ns (33 ps of distortion), at FF 1.3463 ns (10 ps). The plain limit of 1.356 ns is therefore missed on every lane clock pin in steady option-10 running, at both corners and before any switch, and the simulation cannot pass on it.
+
+The simulation measures each pin's shortest phase in steady option-10 running before the first switch, and fails a phase during the switches that is shorter than 1.356 ns less that pin's distortion. A switch thus must not make any pulse shorter than the clock path makes anyway. The plain figure is printed on every run as the ``STRICT`` line, and ``make switch-sim`` fails unless that line counts no phase under 1.356 ns. The target therefore fails on route-5, and will fail on any buffered lane clock tree whose rise and fall delays differ, until the specification states the rule with an allowance for duty-cycle distortion or at the clock source. This is a listed miss, not a switchover effect: the switches themselves make no phase shorter than steady running does.
+
+Results
+-------
+
+Run switch-1 used the route-5 netlist ``build/flow/final.v`` (route-5, eea61a9) with ``final.odb`` and ``final.spef`` of the same run, and the files of this record in the working tree at 81df792.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Runs
+     - Result
+     - Shortest phase
+     - Largest distortion in steady running
+     - Wall time (see below)
+   * - SS, maximum values
+     - A, B, C
+     - testbench pass, 12 switches; plain 1.356 ns rule missed
+     - 1.3233 ns, low
+     - 33.0 ps
+     - 4 min 26 s
+   * - FF, minimum values
+     - A, B, C
+     - testbench pass, 12 switches; plain 1.356 ns rule missed
+     - 1.3463 ns, low
+     - 10.0 ps
+     - 4 min 46 s
+
+Run switch-1 took 8 min 40 s for both corners. It was run before the target also required the ``STRICT`` line to count no short phase; under that rule both corners fail. The times in the table are those of each corner's target alone, from the trial runs of the same testbench just before it, and include the SDF, the annotation and the build.
+
+Each run ends with its verdict and the plain pulse figure, for example::
+
+   SHORTEST ss-A pulse 1.3233 ns,  low phase at u_lane_tx1.word_data[33]_reg/CLK (SDFHx1_ASAP7_75t_L) ending at 4097.129 ns
+   STRICT ss-A: 324660 phases under 1.3560 ns, shortest 1.3233 ns, largest steady duty-cycle distortion 33.0 ps
+   PASS switch_sim_tb ss-A: 4 switches, 210 probes, shortest pulse 1.3233 ns
+
+The shortest phase of every run is a low phase of ``cpri_clk_10`` at a lane flop just after the switch back to option 10 in frame 14, and it equals the shortest phase of the same clock path in steady running. No switch made a shorter one. The mux outputs' shortest phases were 1.3333 ns (lane 0) and 1.3313 ns (lane 1) at SS.
+
+The switches took place as follows. The frame is the frame timer's, and the word counts in the option in force when the core took the write. The restart latency is measured at the falling lane clock edge at which the word is sampled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, switch
+     - To option
+     - Requested
+     - Taken at SS (frame, word, ns into it)
+     - Taken at FF
+     - Restart expected
+     - Restart seen, lanes 0 and 1, SS and FF
+     - Restart latency in lane words, SS and FF
+     - Last frame sent to word
+   * - A1
+     - 7
+     - middle
+     - 9, 47, 129.778
+     - 9, 47, 129.572
+     - 11
+     - 11, 11, 11, 11
+     - 7.49 and 7.49; 7.47 and 7.47
+     - 95
+   * - A2
+     - 10
+     - last word
+     - 13, 31, 256.374
+     - 13, 31, 256.166
+     - 15
+     - 15, 15, 15, 15
+     - 8.46 and 8.46; 8.43 and 8.43
+     - 30
+   * - A3
+     - 7
+     - start
+     - 17, 2, 7.708
+     - 17, 2, 7.502
+     - 19
+     - 19, 19, 19, 19
+     - 7.49 and 7.49; 7.47 and 7.47
+     - 95
+   * - A4
+     - 10
+     - middle
+     - 21, 15, 129.783
+     - 21, 16, 130.479
+     - 23
+     - 23, 23, 23, 23
+     - 8.46 and 8.46; 8.43 and 8.43
+     - 30
+   * - B1
+     - 7
+     - middle
+     - 9, 47, 129.778
+     - 9, 47, 129.572
+     - 11
+     - 11, 11, 11, 11
+     - 7.54 and 7.54; 7.52 and 7.52
+     - 95
+   * - B2
+     - 10
+     - start
+     - 13, 0, 7.713
+     - 13, 0, 7.505
+     - 15
+     - 15, 15, 15, 15
+     - 8.46 and 8.46; 8.43 and 8.43
+     - 30
+   * - B3
+     - 7
+     - last word
+     - 17, 95, 259.082
+     - 17, 95, 258.876
+     - 19
+     - 19, 19, 19, 19
+     - 7.54 and 7.54; 7.52 and 7.52
+     - 95
+   * - B4
+     - 10
+     - last word
+     - 21, 31, 256.374
+     - 21, 31, 257.071
+     - 23
+     - 23, 23, 23, 23
+     - 8.46 and 8.46; 8.43 and 8.43
+     - 30
+   * - C1
+     - 7
+     - middle
+     - 9, 47, 129.778
+     - 9, 47, 129.572
+     - 11
+     - 11, 11, 11, 11
+     - 7.65 and 7.65; 7.64 and 7.64
+     - 95
+   * - C2
+     - 10
+     - middle
+     - 13, 15, 129.783
+     - 13, 16, 130.479
+     - 15
+     - 15, 15, 15, 15
+     - 8.46 and 8.46; 8.43 and 8.43
+     - 30
+   * - C3
+     - 7
+     - last word
+     - 17, 95, 259.082
+     - 17, 95, 258.876
+     - 19
+     - 19, 19, 19, 19
+     - 7.65 and 7.65; 7.64 and 7.64
+     - 95
+   * - C4
+     - 10
+     - start
+     - 21, 0, 7.713
+     - 21, 0, 7.505
+     - 23
+     - 23, 23, 23, 23
+     - 8.46 and 8.46; 8.43 and 8.43
+     - 30
+
+
+The last frame before a switch to option 7 is sent whole (to word 95). Before a switch to option 10 the last option-7 frame ends at word 30, because the flush clears word 31. The restart latency at option 10 is 8.46 lane words at SS and 8.42 to 8.43 at FF, the same after every switch as at start-up. At option 7 it is 7.47 to 7.65 words, depending on the phase relation, and the same for both restarts of a run. No word left more than 0.001 lane word off its frame's latency. Each port sent 20 messages in each run, and each lane checked about 1,260 words, 790 to 796 of whose samples came from messages.
+
+Failing input
+-------------
+
+``make switch-sim-fails`` feeds ``u_lane_mux0.on_opt10_reg`` straight from the input of ``u_lane_mux0.u_sync10.meta_reg`` (an inverter of its D replaces its QN at every sink except the scan chain), so that lane 0's option-10 enable follows the option-7 enable one ``cpri_clk_10`` cycle sooner. With ``cpri_clk_7`` 400 ps late, ``cpri_clk_10`` then resumes 0.5 period less 400 ps after the last option-7 pulse. On the route-5 netlist at SS the run failed as required, with 210 short phases, all on lane 0, at both switches back to option 10::
+
+   FAIL lane 0 pulse: u_lane_mux0.u_test_mux/Y (mux output)  low phase of 0.9403 ns ends at 4083.484 ns, 1.3333 ns in steady running
+   FAIL lane 0 pulse: u_egress0.wr_bin_seen[0]_reg/CLK (SDFHx1_ASAP7_75t_L)  low phase of 0.9343 ns ends at 4083.554 ns, 1.3273 ns in steady running
+   FAIL switch_sim_tb ss-B: 210 errors, 210 pulses short
+   switch-sim-fails: the bypassed synchronizer was caught
+
+The frame checks still passed on that netlist, so the pulse check alone caught it. The target took 4 minutes.
+
+Not covered
+-----------
+
+- The delays are the SDF's, applied as instance parameters rather than by the simulator's SDF annotation, with condition-dependent arcs merged and the worse wire edge taken, as described above. Timing checks are off.
+- The source clocks are ideal, at exactly 3:1 and at nominal frequency, with three phase relations. The PLL loop, the servo and frame timer trim are off.
+- A glitch narrower than a cell's delay is swallowed by the path delay in Icarus, so it does not reach the next pin in this simulation.
+- The first option-7 restart of a run has no earlier option-7 frame to be compared with. It is checked against the 2 to 15 word window only.
+- One context a lane, 60 samples a frame, with no container that passes the option-7 IQ block, and no lane reset during a switch.
+- The switch take is observed at the flop ``u_regs.opt7_req_reg``, which a new netlist must keep by name.
+- ``switch-sim-fails`` was run at SS only. A frame started one word late was not tried as a broken input.
