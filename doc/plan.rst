@@ -235,7 +235,7 @@ Each ``iwf_clock_mux`` is built from instantiated ASAP7 cells so that synthesis 
 
 Each enable stage has its own ``iwf_reset_sync`` of the lane reset in its source clock. While the lane reset is low both enables are cleared, so the lane clock stops one source edge after the reset falls; that edge, with the lane's own reset synchronizer already asserted, clears the lane's output registers. The outputs are also gated by the output of the lane domain's own reset synchronizer, which asserts asynchronously, so they are idle words from the moment the reset falls. The gate opens two lane edges after the lane clock has returned, and those edges have cleared the registers by their synchronous reset. This matters after power-up, when both enables can start cleared and the lane clock then gives no edge during the reset. When the reset rises, the enable stage of the selected clock leaves reset after two source edges and turns the clock on after two more, and the lane domain then leaves reset two lane edges later.
 
-The pulse width is measured at the mux output in a zero-delay simulation of the final netlist. There every pulse equals a phase of its source clock, so no pulse may be shorter than half a ``cpri_clk_10`` period, to within 1 ps of rounding.
+The pulse width is measured at the mux outputs and at every lane flop's clock pin in a simulation of the routed netlist with its extracted delays at SS and FF (``make switch-sim``). A switch must make no phase shorter than the clock path makes in steady running. The path's unequal rise and fall delays shorten one phase by up to 33 ps at SS on route-5, below half a ``cpri_clk_10`` period, so the plain 1.356 ns rule is missed at the pins without any switch.
 
 Planned size
 ------------
