@@ -1,10 +1,12 @@
 # Timing ECO on the routed design, between detailed_route and finish
 
 ECO_INPUT           ?= $(B)/detailed_route.odb
-# Slew is repaired 10% under the Liberty limit of 320 ps, since new wires are
-# timed unextracted until they are routed
-ECO_SLEW_MARGIN_PCT := 10
-ECO_HOLD_MARGIN_PS  := 5
+# Slew is repaired 20% under the Liberty limit of 320 ps, since new wires are
+# timed unextracted until they are routed; at 10% three scan_en pins were
+# left at up to 335 ps on route-5. The flow's extraction read the worst hold
+# path 3 ps better than sign-off's, so hold takes 8 ps.
+ECO_SLEW_MARGIN_PCT := 20
+ECO_HOLD_MARGIN_PS  := 8
 
 export ECO_INPUT ECO_SLEW_MARGIN_PCT ECO_HOLD_MARGIN_PS
 
