@@ -126,3 +126,35 @@ Cause of the shift repairs, read on the database before hold repair (``cts_setup
 Most of the 7,616 buffers therefore sit ahead of the macros, whose Liberty view asks 50 ps of hold at every input in every corner (a flat table), and the same pins need them in the functional modes, where the ``scan_shift`` session had already mended them. The SI links that miss share their clock leaf with the register that drives them: the QN to SI connection of about 30 ps is shorter than the SI hold time, the 8 ps uncertainty and the margin. The D pins that only ``scan_shift`` shows are 142 registers of the two Ethernet parsers, reached from their input ports. The flow times D pins in ``scan_shift`` because it leaves ``scan_en`` free; sign-off holds ``scan_en`` at 1 in that mode.
 
 Open. The setup repairs after the tree and at global route still load all modes with ``-mode``, so they time the ports from the clock edge.
+
+hold-5
+------
+
+hold-5 is the hold stage of route-6: the same three sessions at FF, on the placement at a density of 0.50, with the clock gates split into leaf copies and the tree's dummy loads kept through the scan restitch. The endpoints under the 15 ps margin before repair were counted the same way, in ``scan_shift`` on the ``cts_setup`` database with placement estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - hold-4 (route-4)
+     - hold-5 (route-6)
+   * - macro inputs
+     - 1,104
+     - 1,069
+   * - D pins
+     - 516
+     - 222
+   * - SI pins
+     - 361
+     - 114
+   * - asynchronous reset pins
+     - 8
+     - 12
+   * - endpoints in all
+     - 1,989
+     - 1,417
+   * - hold buffers inserted (``scan_shift``, ``func_opt10``, ``func_opt7``)
+     - 7,616, 12, 0
+     - 4,995, 13, 0
+
+The SI and D misses fell with the tree: its leaves now hold flops of one gate copy or one register cluster, and fewer delay buffers separate neighbouring leaves. The macro inputs are now three quarters of the endpoints and most of the buffers. The macros' clock pins are among the latest ``core_clk`` sinks (cts-4), so every input launched from an earlier register needs its 50 ps of hold padded. The next step is to feed each macro's clock buffer from a level above its leaf, so that the macro is clocked about 40 ps ahead of its pair's registers. The read path has about 540 ps to spare at SS, so the early clock costs no setup there. It has not been tried.
