@@ -39,7 +39,7 @@ The specification first estimated about 50,000 placed cells at eight contexts, a
 
 ## RTL freeze and outline
 
-The RTL is frozen at commit 44323ba, which gates the lane outputs by the lane reset so that they are idle words from the start of a reset after power-up. With it, sign-off's gate-level bench passes every run from every start on the synthesized and the globally routed netlist (run gatesim-gr4 at 00a24d7, whose testbench starts its copy of `CONTROL` at the reset value). Later RTL changes cite a report, a review finding or a failing test. The 52% utilization at the floorplan gives a core of 241.542 x 172.530 um (1.400:1) and a die of 245.862 x 176.850 um, which is 43,480.7 um2 of die area (floorplan stage at 903e4a8).
+The RTL is frozen at commit 44323ba, which gates the lane outputs by the lane reset so that they are idle words from the start of a reset after power-up. With it, sign-off's gate-level bench passes every run from every start on the synthesized and the globally routed netlist (run gatesim-gr4 at 00a24d7, whose testbench starts its copy of `CONTROL` at the reset value). Later RTL changes cite a report, a review finding or a failing test. The outline was declared at the RTL freeze and is fixed: a core of 241.542 x 172.530 um (1.400:1) and a die of 245.862 x 176.850 um, which is 43,480.7 um2 of die area. It was sized at 52% utilization at the floorplan stage at 903e4a8, and the floorplan now takes it as given (flow/config.mk), so a netlist change cannot move it.
 
 ![Congestion after global route: usage over M2 to M6 from dark (empty) to red (full); the macros read as full because their obstructions count as used](runs/congestion_global_route.png)
 
@@ -54,10 +54,12 @@ The project needs the machine's `signoff` command (the project's sign-off), Yosy
 | `make place` | floorplan, power grid, scan replacement, global placement, scan stitching, detailed placement and repair |
 | `make check` | `make place`, then the floorplan and scan check and the constraint check in every mode |
 | `make cts` | clock trees, setup repair on all modes at SS, hold repair one mode a session at FF |
-| `make gds` | global route with setup repair, detailed route, fill, the final database, netlist, DEF and SPEF, and the GDS |
-| `make signoff` | `make gds`, then `signoff run` in full and the own checks |
+| `make gds` | global route with setup repair, detailed route, the ECO stage (slew, setup and hold repair on the extracted routed database, then rerouting of the touched nets), fill, the final database, netlist, DEF and SPEF, and the GDS |
+| `make signoff` | `make gds`, then `signoff run --record` in full, the own checks, `scan-sim`, `xprop-sim` and `switch-sim`; every check runs even when an earlier one fails |
 | `make own-checks` | the targets that `signoff` does not measure: utilization and outline at the floorplan, pin sides, M7 tracks, skew, insertion and clock slew in every mode and corner, SLVT share, placed cells, the gate-to-FIFO bound; `make own-checks-fails` shows each one failing on a broken input |
 | `make scan-sim`, `make xprop-sim` | the scan shift simulation of every chain and the four-state reset simulation of the final netlist, with `scan-sim-fails` and `xprop-sim-fails` on broken copies |
+| `make switch-sim` | the option switchover simulation of the routed netlist with its extracted delays at SS and FF; `switch-sim-fails` shows it failing on a copy with a lane's enable synchronizer bypassed |
+| `make handoff` | the views for chip integration under `build/handoff/`: GDS, LEF abstract, Liberty models of each mode at SS, TT and FF, netlist, SPEF, SDC, database, timing reports and a manifest, read back into OpenROAD and OpenSTA |
 | `make bench`, `make mutants`, `make coverage` | the eleven testbench runs, the mutation run and the coverage run of `signoff` |
 | `make pictures` | the layout picture and the congestion map in `runs/` |
 | `make power-sources` | the IR check's feed points on the M9 straps, written to `signoff/power_sources.toml` |
@@ -70,6 +72,7 @@ A stage is rerun when the content of its inputs changes, so a checkout laid anew
 
 - `doc/plan.rst`: the design plan, which is the specification's floorplan, clocking, units and derived sizes.
 - `doc/interface.rst`: the ports, frame formats and registers, with the outcome wherever requests meet.
+- `doc/integration.rst`: what the chip team needs to place, feed, time and test the block.
 - `doc/design_review.rst`: the review findings, their fixes and the tests that cover them.
 - `runs/`: the run table and a record of each run that decided something.
 - `signoff/`: the sign-off configuration, the locked limits and the list of open items.
