@@ -157,4 +157,4 @@ hold-5 is the hold stage of route-6: the same three sessions at FF, on the place
      - 7,616, 12, 0
      - 4,995, 13, 0
 
-The SI and D misses fell with the tree: its leaves now hold flops of one gate copy or one register cluster, and fewer delay buffers separate neighbouring leaves. The macro inputs are now three quarters of the endpoints and most of the buffers. The macros' clock pins are among the latest ``core_clk`` sinks (cts-4), so every input launched from an earlier register needs its 50 ps of hold padded. The next step is to feed each macro's clock buffer from a level above its leaf, so that the macro is clocked about 40 ps ahead of its pair's registers. The read path has about 540 ps to spare at SS, so the early clock costs no setup there. It has not been tried.
+The SI and D misses fell with the tree: its leaves now hold flops of one gate copy or one register cluster, and fewer delay buffers separate neighbouring leaves. The macro inputs are now three quarters of the endpoints and most of the buffers. The macros' clock pins are among the latest ``core_clk`` sinks (cts-4), so every input launched from an earlier register needs its 50 ps of hold padded. Feeding each macro's clock buffer from one level above its leaf was tried on the route-6 placement (estimated, SS): the macros were then clocked at 278.7 ps, 28 ps before the earliest register (306.8 ps), and the ``core_clk`` skew over all sinks rose to 90.2 ps against the 80 ps limit. The skew window therefore leaves the macros at most about 10 ps of lead while the registers spread over 62 ps, and the change was not taken. A narrower register spread would make room for it.
