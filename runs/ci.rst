@@ -229,3 +229,22 @@ From these runs, the flow lane sets the CI time. The figures below come from the
      - ci-r1
 
 The flow lane should end after about 27.5 minutes and the sign-off lane after about 20. The 30 minutes that CI aims at leave little room, because global placement alone takes 16 minutes and hardly shortens with more threads. The times of ci-8 and earlier were measured with the steps one after another and are not comparable.
+
+ci-9
+----
+
+ci-9 ran ``.ci/run`` on a clean clone at 689ab5a with an empty environment, with the flow lane on 4 threads (``CI_FLOW_THREADS=4``) beside a detailed routing run on 8 threads, so the machine was oversubscribed throughout. It passed, ``6 passed, 0 failed``, in 28.3 minutes:
+
+::
+
+   == ci: step          result   start     end        seconds   processor s
+   == ci: scan_stitch   passed   03:49:46  04:09:45     1199          1442
+   == ci: bench         passed   03:49:46  04:05:13      927           918
+   == ci: unit          passed   03:49:46  03:50:32       46            43
+   == ci: mutants       passed   03:49:46  04:08:03     1097          1854
+   == ci: coverage      passed   03:49:46  04:06:39     1013          1002
+   == ci: ci-flow       passed   04:09:45  04:11:42      117           141
+   == ci: early         passed   04:09:45  04:18:02      497           770
+   == ci: all steps in 1696 s
+
+The flow lane sets the time: 20 minutes to scan stitch and 8 more for ``early``. A run with the default 7 flow threads and nothing else on the machine has not been timed.
