@@ -196,6 +196,76 @@ Each row is one run of the flow or of the testbench that decided something. Slac
      - 0 (drc)
      - SIGNOFF OPEN, 24 checks pass
      - signoff.rst
+   * - ir-0
+     - 24498bc (limits of this issue's lock)
+     - ``signoff run --only ir,power`` on route-5 with 3 mW per SRAM
+     - -
+     - -
+     - -
+     - -
+     - -
+     - drop 3.32% VDD, 3.21% VSS; 38.7 mW
+     - signoff.rst
+   * - rtl-1
+     - 30d9eb2 (working tree)
+     - synthesis and floorplan, ``signoff run --only rtl``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 72,991 cells; 16,747 of 16,747 registers proved
+     - rtl.rst
+   * - cts-4
+     - 81df792 (working tree)
+     - clock tree stage on the route-5 placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - core_clk 342.1 ps, skew 52.5 ps at SS, estimated
+     - cts.rst
+   * - route-6
+     - 81df792
+     - synthesis to detailed route (cts-5, hold-5 inside)
+     - +10.0 (global route, estimated)
+     - 0
+     - -20.9 (FF, estimated)
+     - 0
+     - 0 router violations
+     - 87,585 cells at global route
+     - route.rst
+   * - switch-1
+     - 81df792 (working tree) on route-5
+     - ``make switch-sim`` at SS and FF
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 12 switches a corner aligned; shortest phase 1.3233 ns (plain rule missed)
+     - switchover.rst
+   * - handoff-1
+     - 1a6a907 (working tree) on route-5
+     - ``make handoff``
+     - -5.29 (SS)
+     - -
+     - -2.20 (FF)
+     - -
+     - -
+     - 88 of 88 read-back checks
+     - handoff.rst
+   * - ci-9
+     - 689ab5a
+     - ``.ci/run`` on a clean clone, under load
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 6 passed, 0 failed, 28.3 min
+     - ci.rst
 
 The RTL was frozen at commit 44323ba, after run gatesim-gr4 passed every gate-level bench run (signoff_partial.rst). The floorplan at 903e4a8 gives a core of 241.542 x 172.530 um and a die of 245.862 x 176.850 um (43,480.7 um2) at 52% utilization.
 

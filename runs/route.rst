@@ -113,3 +113,46 @@ Routing run route-5
 After iteration 0, most markers were on M2 (10,347 end-of-line keep-out, 4,071 shorts) and M3, in the dense north half. The routed wire is 730,374 um (M2 143,862, M3 241,548, M4 194,567, M5 52,896, M6 95,390, M7 2,108) with 1,024,492 vias.
 
 The first ``finish`` stopped at fill (DPL-0050, no filler for the LVT implant), since only the RVT fillers were listed. The fill now lists the fillers of all three thresholds (eea61a9). Fill, extraction and the GDS then took 3 minutes. The flow's own timing of the extracted database, which loads the modes with ``-mode``, reads -5.3 ps setup (TNS -32.5 ps) and +5.7 ps hold; sign-off's figures are in runs/signoff.rst. The layout picture ``layout_final.png`` is from this run.
+
+Routing run route-6
+===================
+
+route-6 is the first run from synthesis with the closure changes: the register names kept through synthesis, the outline fixed, a placement density of 0.50 (was 0.62) with one site of padding right of every cell, M7 supply pairs at most 5 um apart, and the clock gates split into leaf copies. It ran ``make gds`` on 8 threads in its own build folder, from the commits 6ca78c0 to 81df792 (the flow's inputs of every stage up to detailed routing are those of 81df792).
+
+The cause of route-5's long routing was read from its layout picture and its first iteration's markers: all logic sat packed in the north half above the macro row, the channels between the pairs stood nearly empty, and 27,000 of the 35,461 markers after iteration 0 were on M2 and M3 (10,347 end-of-line keep-out on M2 alone). At 0.50 the placer spreads the buffer manager into the channels between the pairs, and the padding leaves a free site beside each cell for pin access on M1 and M2. The picture of the placement shows the channels filled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-5
+     - route-6
+   * - Global route usage, M2 / M3 / total
+     - 25.4% total
+     - 44.5% / 42.2% / 29.6%, no overflow
+   * - Setup and hold after global route, estimated
+     - +10.2 ps, +4.8 ps
+     - +10.0 ps, -20.9 ps (one path at FF)
+   * - Violations after iterations 0, 1, 2, 3
+     - 35,461, 6,301, 4,867, 151
+     - 26,612, 3,765, 2,544, 53
+   * - Iterations to no violation
+     - 8
+     - 6
+   * - Iteration 0 time
+     - 40 min 55 s
+     - 24 min 36 s
+   * - Detailed routing stage
+     - 2 h 58 min
+     - 1 h 19 min 40 s
+   * - Peak memory
+     - 32.4 GB
+     - 32.6 GB
+   * - Routed wire, vias
+     - 730,374 um, 1,024,492
+     - 840,941 um, 984,788
+   * - Hold buffers
+     - 7,628
+     - 5,008
+
+The stage now takes 80 minutes, against about 90 aimed at, and the thread count stays pinned at 8 (``THREADS`` in flow/config.mk, which the stage hashes cover). Iteration 0 still leaves 26,612 markers rather than the 5,000 aimed at; most of the time saved is in iterations 1 and 2. The wire is 15% longer, as the spread logic reaches further. The hold miss after global route is on one buffer manager path at FF with estimated wires, and is left to the ECO stage on the extracted database.
