@@ -4,7 +4,7 @@ Meldorf-IWF is the eCPRI-to-CPRI interworking block of a fronthaul gateway. It r
 
 ![Routed layout (route-5): cells coloured by unit, macros grey, kept M7 stripes light; fill not drawn](runs/layout_final.png)
 
-**Status: not signed off.** The design is routed with no router violation, filled and streamed to GDS (route-5, runs/route.rst), and `signoff run` has run in full on that database in all three modes and three corners (signoff-full-1, runs/signoff.rst). The verdict is SIGNOFF OPEN (signoff-full-2 at c0c3d65): 24 checks pass, and five are open, each listed in `signoff/pending` with its figure and cause: setup -5.3 ps at SS and hold -2.2 ps at FF on one port path (slack), `core_clk` port skew (clocks), 41 pins over the slew limit (electrical), static IR drop of 5.99% against 3% (ir), and the RTL-to-netlist register pairing (rtl). The RTL is frozen (see below).
+**Status: not signed off.** The last full sign-off ran on route-5 and gave SIGNOFF OPEN (signoff-full-2 at c0c3d65), with five checks open in `signoff/pending`: slack, clocks, electrical, ir and rtl. The closure run route-6 has since been built from synthesis with the fixes for each of them: register names kept through synthesis (rtl-1 proves all 16,747 registers), a placement spread into the channels between the SRAM pairs, M7 supply pairs at most 5 um apart, clock gates split into leaf copies, and an ECO stage that repairs slew, setup and hold on the extracted routed database. route-6 routes with no violation in 80 minutes (route-5: 2 h 58 min). Its sign-off run, and a `make signoff` from an empty build folder, have not been run yet, so the pending rows still give route-5's figures. `make switch-sim` fails on the plain 1.356 ns pulse rule, because the lane clock path's duty-cycle distortion (33 ps at SS on route-5) shortens one phase at every lane flop in steady running; no switch shortens a phase further (runs/switchover.rst). The RTL is frozen (see below).
 
 ## Targets and results
 
@@ -31,9 +31,9 @@ Meldorf-IWF is the eCPRI-to-CPRI interworking block of a fronthaul gateway. It r
 | Global route | no overflow | no overflow, 25.4% of the resources in demand | route-4, 903e4a8 (runs/congestion_global_route.png) |
 | Constraints, early sign-off | clean | `signoff run --early`: sdc, constrained, exceptions and taps pass in every mode | ci-7, 903e4a8 (runs/ci.rst) |
 | Detailed route, DRC, LVS | clean | 0 router violations; drc and lvs pass (the kit has no LVS deck and no antenna rules) | route-5 and signoff-full-1, eea61a9 |
-| Static IR drop | 3% per rail | 5.99% on VDD and 5.80% on VSS at the macros, under 2.5% over the logic (missed) | signoff-full-1, eea61a9 (runs/signoff.rst) |
+| Static IR drop | 3% per rail, 3 mW per SRAM | 3.32% on VDD and 3.21% on VSS at the macro rows (missed); signoff-full-1 had counted about 6 mW per SRAM and read 5.99% | ir-0 on route-5, 24498bc (runs/signoff.rst) |
 | Max slew | 0.32 ns | 41 pins over at SS, worst 0.384 ns (missed) | signoff-full-1, eea61a9 |
-| Power on the workload | reported | 62.76 mW at 904.2 ps, 48.85 mW of it in the macros | signoff-full-1, eea61a9 |
+| Power on the workload | reported | 38.8 mW at 904.2 ps, 24.85 mW of it in the eight SRAMs (3.1 mW each from their Liberty view) | ir-0 on route-5, 24498bc |
 
 The specification first estimated about 50,000 placed cells at eight contexts, and route-5 places 82,702, 65% more, at the lowest context count that the specification allows. The planned size is therefore corrected to 83,000 cells within ±10%, derived stage by stage in the Meldorf-IWF design plan (Planned size), with the design and its function unchanged. Synthesis gives 74,255 cells, of which 7,454 are inverters on the flops' QN outputs (ASAP7's flops have no true output) and about 9,700 are the per-context sample buffers with their load and select logic. Timing-driven placement removes 7,205 of the 7,243 synthesis buffers, and the flow then adds 5,486 repair and port buffers, 2,538 clock tree cells and 7,628 hold buffers (hold-4), most of them ahead of the SRAM inputs.
 
