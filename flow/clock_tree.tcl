@@ -1,5 +1,6 @@
 # Clock tree synthesis
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] fanout_tree.tcl]
 
 load_checkpoint place
 # Build the trees in the main mode alone, since each mode puts its own
@@ -24,25 +25,6 @@ log_step "[llength $macro_pins] macro clock pins taken off $macro_clock_net"
 # tree of two or three levels of its own, and the delay buffers that the tree
 # builder adds to balance those against the free flops cost about 150 ps of
 # insertion.
-proc split_by_place {pins limit span} {
-  set points {}
-  foreach pin $pins {
-    lappend points [list $pin {*}[[$pin getInst] getLocation]]
-  }
-  set xs [lsort -integer [lmap point $points {lindex $point 1}]]
-  set ys [lsort -integer [lmap point $points {lindex $point 2}]]
-  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
-  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
-  if {[llength $pins] == 1 || ([llength $pins] <= $limit && $width + $height <= $span)} {
-    return [list $pins]
-  }
-  set axis [expr {$width >= $height ? 1 : 2}]
-  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
-    [split_by_place [lrange $sorted $half end] $limit $span]]
-}
-
 set block [ord::get_db_block]
 # Size each copy by its flops
 set gate_masters {}
@@ -114,6 +96,9 @@ foreach inst [$block getInsts] {
   }
 }
 log_step "$gates core_clk clock gates split into [expr {$gates + $copies}] leaf gates"
+
+# Rebuild the scan enable's tree, since the gate copies joined its leaves
+rebuild_fanout_tree [buffered_port_net scan_en] {*}$::env(SCAN_EN_TREE)
 
 # Drive each tree from a strong LVT port buffer
 foreach port $::env(CLOCK_PORTS) {

@@ -97,6 +97,9 @@ REPAIR_MODES     := func_opt10 func_opt7 scan_shift
 REPAIR_TNS_PCT   := 20
 MAX_SLVT_PCT     := 32
 CLOCK_WIRE_LAYER := M5
+# Scan enable tree: loads a buffer, first span and its growth in um, buffers
+SCAN_EN_TREE     := -fanout 24 -span 40 -growth 2 -max_span 120 -buffer BUFx4_ASAP7_75t_L \
+                    -upper_buffer BUFx6f_ASAP7_75t_L -root_buffer BUFx12f_ASAP7_75t_L -name fanout_scan_en
 
 # Constraints, one file a mode
 SDC_FUNC_OPT10 ?= constraints/func_opt10.sdc

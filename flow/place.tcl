@@ -1,6 +1,7 @@
 # Detailed placement and repair
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] fanout_tree.tcl]
 
 load_checkpoint scan_stitch
 # Repair setup at the slow corner; hold waits for the clock trees
@@ -80,6 +81,10 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(RE
 foreach net $clock_nets {
   $net setDoNotTouch 0
 }
+
+# Rebuild the scan enable's tree by placement. Repair had grown it into a
+# chain 75 buffers deep, whose far branches broke the slew limit once routed.
+rebuild_fanout_tree [buffered_port_net scan_en] {*}$::env(SCAN_EN_TREE)
 
 # Legalize the repaired netlist
 adopt_region_strays
