@@ -2,7 +2,7 @@
 
 Meldorf-IWF is the eCPRI-to-CPRI interworking block of a fronthaul gateway. It receives time-domain IQ in eCPRI messages from two 25GbE receive MACs, holds it in a pool of eight 256x128 SRAMs, and plays it out at each antenna-carrier's air time on two CPRI lanes at option 10 or option 7. A servo trims the block's frame timer to the sender's time, and a second loop steers the PLL that makes the CPRI clocks so that the lanes stay locked to the frame timer. The block is implemented flat, as `meldorf_iwf`, in ASAP7 on a 1105.92 MHz core clock, with three timing modes (`func_opt10`, `func_opt7`, `scan_shift`) on one layout, and `NUM_CONTEXTS` = 8 antenna-carrier contexts.
 
-![Routed layout (route-5): cells coloured by unit, macros grey, kept M7 stripes light; fill not drawn](runs/layout_final.png)
+![Routed layout (route-6, before the ECO): cells coloured by unit as the legend names them, macros grey, kept M7 stripes light](runs/layout_route6.png)
 
 **Status: not signed off.** The last full sign-off ran on route-5 and gave SIGNOFF OPEN (signoff-full-2 at c0c3d65), with five checks open in `signoff/pending`: slack, clocks, electrical, ir and rtl. The closure run route-6 has since been built from synthesis with the fixes for each of them: register names kept through synthesis (rtl-1 proves all 16,747 registers), a placement spread into the channels between the SRAM pairs, M7 supply pairs at most 5 um apart, clock gates split into leaf copies, and an ECO stage that repairs slew, setup and hold on the extracted routed database. route-6 routes with no violation in 80 minutes (route-5: 2 h 58 min). Its sign-off run, and a `make signoff` from an empty build folder, have not been run yet, so the pending rows still give route-5's figures. `make switch-sim` fails on the plain 1.356 ns pulse rule, because the lane clock path's duty-cycle distortion (33 ps at SS on route-5) shortens one phase at every lane flop in steady running; no switch shortens a phase further (runs/switchover.rst). The RTL is frozen (see below).
 
