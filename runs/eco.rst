@@ -1,0 +1,48 @@
+ECO runs
+========
+
+The ECO stage (``flow/eco.tcl``) repairs the routed database before fill. It extracts the wires with the kit's rules, repairs slew 20% under the 320 ps limit and setup in all three modes at SS, then hold one mode a session at FF with the mode's constraints read as sign-off reads them. Only new and resized cells are legalized, the others staying locked, and only the nets whose pins changed or moved lose their wires before the router runs again. A pin that the router cannot reach (DRT-1231) has its net cleared too, and routing starts again, up to three times. The stage then times each mode at SS and FF in a session of its own.
+
+eco-1 on route-5
+----------------
+
+eco-1 developed the stage on route-5's routed database. The repair itself worked, but its routing ran out of the 16 GB that the run was given, so there is no routed result. The figures below are the flow's own timing, one mode and corner a session, with the changed nets still unrouted and timed without wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-5 as routed
+     - eco-1 repaired, unrouted changes
+   * - Worst setup, SS (func_opt10, func_opt7, scan_shift)
+     - -5.3, -5.3, +259.9 ps
+     - +11.5, +11.5, +263.6 ps
+   * - Worst hold, FF, every mode
+     - +1.0 ps
+     - +5.3 ps
+   * - Pins over the slew limit, SS
+     - 41
+     - 3
+
+The flow read route-5's worst slew and setup exactly as sign-off did (41 pins, -5.3 ps), but read the worst hold path 3 ps better than sign-off (+1.0 against -2.2 ps), so the stage now repairs hold to 8 ps. The three pins left over the slew limit were on one scan enable net, whose estimated wires were lighter than the extracted ones, so slew is now repaired 20% under the limit. The scan enable's 75-level repair chain is the cause, and the placement stage now builds that tree by placement (flow/fanout_tree.tcl).
+
+ECO of route-6
+--------------
+
+The stage ran on route-6's routed database with the margins above.
+
+::
+
+   == eco: repair_design
+   [INFO RSZ-0039] Resized 45 instances.
+   [INFO RSZ-0038] Inserted 170 buffers in 148 nets.
+   == eco: repair_timing setup
+   [INFO RSZ-0094] Found 8 endpoints with setup violations.
+   == eco: 219 cells new, resized or moved (170 new), 413 nets to reroute, 243 wires removed
+   == eco: func_opt10: worst hold 8.3 ps       (133 hold buffers)
+   == eco: func_opt7: worst hold 8.0 ps        (21 hold buffers)
+   == eco: scan_shift: worst hold 8.0 ps       (1 hold buffer)
+
+Before the repair, 105 pins were over the slew limit at SS, the worst 410.9 ps on the SE pins of buffer manager clock gate copies, which joined the scan enable's leaves after the placement stage had buffered it. The tree stage now rebuilds the scan enable's tree after the gate split. The flow's setup repair found 8 endpoints, the scan outputs' ports among them, which it times from the clock edge; the worst real one was ``scan_out[1]`` at -11.9 ps after global route.
+
+The first routing attempt ran 38 minutes, through iterations 0 and 1 (5,857 and 689 markers), and stopped in iteration 2 on DRT-1231 at ``u_buffer_manager.head_word[3][2]_reg/SE``, a pin of a net that the ECO had not touched. The stage cleared that net and routed again from the repaired database.
