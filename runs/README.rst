@@ -236,6 +236,16 @@ Each row is one run of the flow or of the testbench that decided something. Slac
      - 0 router violations
      - 87,585 cells at global route
      - route.rst
+   * - route-7a
+     - c24c0b3 (scratch build, 4 threads)
+     - synthesis to global route with the scan enable's placed tree
+     - +10.3 (all modes, estimated)
+     - 0
+     - -10.4 (FF, estimated)
+     - 0
+     - -
+     - 87,208 cells
+     - route.rst
    * - switch-1
      - 81df792 (working tree) on route-5
      - ``make switch-sim`` at SS and FF

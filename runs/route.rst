@@ -156,3 +156,32 @@ The cause of route-5's long routing was read from its layout picture and its fir
      - 5,008
 
 The stage now takes 80 minutes, against about 90 aimed at, and the thread count stays pinned at 8 (``THREADS`` in flow/config.mk, which the stage hashes cover). Iteration 0 still leaves 26,612 markers rather than the 5,000 aimed at; most of the time saved is in iterations 1 and 2. The wire is 15% longer, as the spread logic reaches further. The hold miss after global route is on one buffer manager path at FF with estimated wires, and is left to the ECO stage on the extracted database.
+
+Global route of route-7a
+------------------------
+
+route-7a ran the flow from synthesis to global route at c24c0b3 in a scratch build on 4 threads, to try the scan enable's placed tree (built at the placement stage and again after the clock gate split). The thread count differs from the release's 8, so its placement is not route-6's, and it split the 208 clock gates into 1,051 copies against route-6's 734.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure after global route and repair, estimated
+     - route-6
+     - route-7a
+   * - Worst setup, all modes at SS
+     - +10.0 ps
+     - +10.3 ps
+   * - Worst hold at FF
+     - -20.9 ps
+     - -10.4 ps
+   * - SE pins in the stage report's slew violators
+     - 45, worst 591.7 ps
+     - 0
+   * - Hold buffers (scan_shift, func_opt10)
+     - 4,995, 13
+     - 4,949, 14
+   * - Global route usage, overflow
+     - 29.6%, 0
+     - 23.9%, 0
+
+route-7a was not routed in detail.
