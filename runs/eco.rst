@@ -46,3 +46,5 @@ The stage ran on route-6's routed database with the margins above.
 Before the repair, 105 pins were over the slew limit at SS, the worst 410.9 ps on the SE pins of buffer manager clock gate copies, which joined the scan enable's leaves after the placement stage had buffered it. The tree stage now rebuilds the scan enable's tree after the gate split. The flow's setup repair found 8 endpoints, the scan outputs' ports among them, which it times from the clock edge; the worst real one was ``scan_out[1]`` at -11.9 ps after global route.
 
 The first routing attempt ran 38 minutes, through iterations 0 and 1 (5,857 and 689 markers), and stopped in iteration 2 on DRT-1231 at ``u_buffer_manager.head_word[3][2]_reg/SE``, a pin of a net that the ECO had not touched. The stage cleared that net and routed again from the repaired database.
+
+The second attempt stopped the same way in iteration 2, on ``u_ingress1.mem[12][53]_reg/SI``, another untouched net, after iterations 0 and 1 had left 5,860 and 690 markers. The third attempt was stopped by hand, since each attempt costs about 35 minutes and a new pin lost its access point in each. The ECO of route-6 therefore has no routed database yet, and route-6 has no final database, GDS or sign-off run. The flow's repair figures above are estimates with the changed nets unrouted. Clearing only the failing net is not enough here. The next attempt should clear the wires of every net with a pin within a few sites of a new or resized cell before routing, or destroy every wire and keep the guides, which `signoff help closing` reports as routing clean in 20 minutes on another block.
