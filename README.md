@@ -4,7 +4,7 @@ Meldorf-IWF is the eCPRI-to-CPRI interworking block of a fronthaul gateway. It r
 
 ![Routed layout (route-6, before the ECO): cells coloured by unit as the legend names them, macros grey, kept M7 stripes light](runs/layout_route6.png)
 
-**Status: not signed off.** The last full sign-off ran on route-5 and gave SIGNOFF OPEN (signoff-full-2 at c0c3d65), with five checks open in `signoff/pending`: slack, clocks, electrical, ir and rtl. The closure run route-6 has since been built from synthesis with the fixes for each of them: register names kept through synthesis (rtl-1 proves all 16,747 registers), a placement spread into the channels between the SRAM pairs, M7 supply pairs at most 5 um apart, clock gates split into leaf copies, and an ECO stage that repairs slew, setup and hold on the extracted routed database. route-6 routes with no violation in 80 minutes (route-5: 2 h 58 min). Its sign-off run, and a `make signoff` from an empty build folder, have not been run yet, so the pending rows still give route-5's figures. `make switch-sim` fails on the plain 1.356 ns pulse rule, because the lane clock path's duty-cycle distortion (33 ps at SS on route-5) shortens one phase at every lane flop in steady running; no switch shortens a phase further (runs/switchover.rst). The RTL is frozen (see below).
+**Status: not signed off.** The last full sign-off ran on route-5 and gave SIGNOFF OPEN (signoff-full-2 at c0c3d65), with five checks open in `signoff/pending`: slack, clocks, electrical, ir and rtl. The closure run route-6 has since been built from synthesis with the fixes for each of them: register names kept through synthesis (rtl-1 proves all 16,747 registers), a placement spread into the channels between the SRAM pairs, M7 supply pairs at most 5 um apart, clock gates split into leaf copies, and an ECO stage that repairs slew, setup and hold on the extracted routed database. route-6 routes with no violation in 80 minutes (route-5: 2 h 58 min). Its ECO repaired setup and hold in every mode, but rerouting the changes stopped twice on a pin that lost its access point (runs/eco.rst), so route-6 has no final database yet. Its sign-off run, and a `make signoff` from an empty build folder, have not been run, so the pending rows still give route-5's figures. `make switch-sim` fails on the plain 1.356 ns pulse rule, because the lane clock path's duty-cycle distortion (33 ps at SS on route-5) shortens one phase at every lane flop in steady running; no switch shortens a phase further (runs/switchover.rst). The RTL is frozen (see below).
 
 ## Targets and results
 
