@@ -248,3 +248,22 @@ ci-9 ran ``.ci/run`` on a clean clone at 689ab5a with an empty environment, with
    == ci: all steps in 1696 s
 
 The flow lane sets the time: 20 minutes to scan stitch and 8 more for ``early``. A run with the default 7 flow threads and nothing else on the machine has not been timed.
+
+ci-10
+-----
+
+ci-10 ran ``.ci/run`` on a clean clone at b68a327 with an empty environment and the default thread counts. An ECO routing run on 8 threads shared the machine for its first 8 minutes. It passed, ``6 passed, 0 failed``, in 24.5 minutes:
+
+::
+
+   == ci: step          result   start     end        seconds   processor s
+   == ci: scan_stitch   passed   06:06:01  06:25:11     1150          1713
+   == ci: bench         passed   06:06:01  06:21:19      918           916
+   == ci: unit          passed   06:06:01  06:06:34       33            32
+   == ci: mutants       passed   06:06:01  06:24:26     1105          1838
+   == ci: coverage      passed   06:06:01  06:22:13      972           970
+   == ci: ci-flow       passed   06:25:11  06:26:54      103           129
+   == ci: early         passed   06:25:11  06:30:31      320           682
+   == ci: all steps in 1471 s
+
+The flow to scan stitch still sets the time (19 minutes), and ``early`` follows it in about 5. Later commits change only records.
