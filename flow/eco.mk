@@ -7,11 +7,21 @@ ECO_INPUT           ?= $(B)/detailed_route.odb
 # path 3 ps better than sign-off's, so hold takes 8 ps.
 ECO_SLEW_MARGIN_PCT := 20
 ECO_HOLD_MARGIN_PS  := 8
+# What the ECO clears before routing: "all" removes every signal wire and keeps
+# the global route's guides; "neighbours" removes the nets of the changed cells
+# and of every cell within ECO_NEIGHBOUR_UM of them, and falls back to "all" if
+# that routing fails. On route-6, clearing only the changed nets stopped twice
+# on DRT-1231 at untouched pins, and the neighbourhood (4,300 nets) still
+# swept the whole die in each iteration (about 20 minutes each on 7 threads),
+# so that a full reroute from the guides, which routed route-6 clean in 80
+# minutes, costs about as much and cannot stop on a pin.
+ECO_ROUTE_CLEAR     := all
+ECO_NEIGHBOUR_UM    := 1.0
 
-export ECO_INPUT ECO_SLEW_MARGIN_PCT ECO_HOLD_MARGIN_PS
+export ECO_INPUT ECO_SLEW_MARGIN_PCT ECO_HOLD_MARGIN_PS ECO_ROUTE_CLEAR ECO_NEIGHBOUR_UM
 
 ECO_SETTINGS := SLOW_LIBS FAST_LIBS DONT_USE REPAIR_MODES SETUP_MARGIN_PS HOLD_BUFFER_PCT MAX_SLVT_PCT \
-  ECO_SLEW_MARGIN_PCT ECO_HOLD_MARGIN_PS ROUTE_MIN_LAYER CLOCK_MIN_LAYER MAX_LAYER ROUTE_ADJUSTMENT \
+  ECO_SLEW_MARGIN_PCT ECO_HOLD_MARGIN_PS ECO_ROUTE_CLEAR ECO_NEIGHBOUR_UM ROUTE_MIN_LAYER CLOCK_MIN_LAYER MAX_LAYER ROUTE_ADJUSTMENT \
   ROUTE_END_ITER RCX_RULES THREADS
 
 # Another database given as ECO_INPUT is hashed itself, and the flow is not run for it
