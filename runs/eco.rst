@@ -1,7 +1,7 @@
 ECO runs
 ========
 
-The ECO stage (``flow/eco.tcl``) repairs the routed database before fill. It extracts the wires with the kit's rules, repairs slew 20% under the 320 ps limit and setup in all three modes at SS, then hold one mode a session at FF with the mode's constraints read as sign-off reads them. Only new and resized cells are legalized, the others staying locked, and only the nets whose pins changed or moved lose their wires before the router runs again. A pin that the router cannot reach (DRT-1231) has its net cleared too, and routing starts again, up to three times. The stage then times each mode at SS and FF in a session of its own.
+The ECO stage (``flow/eco.tcl``) repairs the routed database before fill. It extracts the wires with the kit's rules, repairs slew 20% under the 320 ps limit and setup in all three modes at SS, then hold one mode a session at FF with the mode's constraints read as sign-off reads them. Only new and resized cells are legalized, the others staying locked. The runs below cleared only the nets whose pins changed or moved, and a pin that the router could not reach (DRT-1231) had its net cleared too before routing started again. Since 31ffed8 the stage removes every signal wire and routes again from the global route's guides (see the last section). The stage then times each mode at SS and FF in a session of its own.
 
 eco-1 on route-5
 ----------------
@@ -48,3 +48,17 @@ Before the repair, 105 pins were over the slew limit at SS, the worst 410.9 ps o
 The first routing attempt ran 38 minutes, through iterations 0 and 1 (5,857 and 689 markers), and stopped in iteration 2 on DRT-1231 at ``u_buffer_manager.head_word[3][2]_reg/SE``, a pin of a net that the ECO had not touched. The stage cleared that net and routed again from the repaired database.
 
 The second attempt stopped the same way in iteration 2, on ``u_ingress1.mem[12][53]_reg/SI``, another untouched net, after iterations 0 and 1 had left 5,860 and 690 markers. The third attempt was stopped by hand, since each attempt costs about 35 minutes and a new pin lost its access point in each. The ECO of route-6 therefore has no routed database yet, and route-6 has no final database, GDS or sign-off run. The flow's repair figures above are estimates with the changed nets unrouted. Clearing only the failing net is not enough here. The next attempt should clear the wires of every net with a pin within a few sites of a new or resized cell before routing, or destroy every wire and keep the guides, which `signoff help closing` reports as routing clean in 20 minutes on another block.
+
+Routing the ECO of route-6 again
+--------------------------------
+
+Both routing attempts above had the router's pin access find an access point for every pin at the start (``#stdCellPinNoAp = 0``). The failing pins were beside new cells: ``u_ingress1.mem[12][53]_reg`` is one row and 0.49 um from the new buffer ``wire14438``, and ``u_buffer_manager.head_word[3][2]_reg`` is three rows under the hold buffer ``hold14588``. The changed cells were listed by comparing the cells of ``detailed_route.odb`` and ``eco_hold_scan_shift.odb``: 374 new, resized or moved cells (325 new, none removed).
+
+The third attempt (eco-route-3, at 31ffed8's ``clear_neighbour_wires``) cleared, before routing, the wires of every net with a pin on a cell within 1 um of a changed cell, in its row or the rows above and below::
+
+   == eco: 374 changed cells (0 since removed), 4985 nets beside them, 4300 wires removed
+       Completing 80% with 15869 violations.
+
+On 7 threads it took about 22 minutes to reach 80% of iteration 0, against about 17 minutes for a whole iteration 0 of the first two attempts, and it had three times their markers there. Every iteration of the router sweeps the whole die however few nets are open, so the neighbourhood saves little over routing every net from the guides, which route-6's own detailed route did clean in 80 minutes. It was stopped there to leave the memory to the release run, and its DRT-1231 behaviour in iteration 2 was not seen.
+
+The stage's default (``ECO_ROUTE_CLEAR = all``) is therefore to remove every signal wire and route again from the global route's guides, which cannot stop on a pin that an old wire blocks. ``neighbours`` stays as an option, and falls back to ``all`` if its routing fails. A smoke run of ``all`` on route-6's repaired database (eco-route-4) removed 80,304 wires, read the 678,415 guides and routed without an error to 70% of iteration 0 (13,536 markers, on 6 threads beside other runs); it was stopped there when the release run's detailed route began, since both need about 30 GB. A timing miss that the ECO leaves is now written to ``eco_timing.txt`` and left for sign-off to judge on the final database, where it had stopped the stage before; a timing session that fails or writes no report still stops it.
