@@ -267,3 +267,20 @@ ci-10 ran ``.ci/run`` on a clean clone at b68a327 with an empty environment and 
    == ci: all steps in 1471 s
 
 The flow to scan stitch still sets the time (19 minutes), and ``early`` follows it in about 5. Later commits change only records.
+
+ci-11
+-----
+
+ci-11 ran ``.ci/run`` on a clean clone at 31ffed8 with an empty environment, at nice 10, while the release run's detailed route used 8 threads throughout. It passed, ``6 passed, 0 failed``, in 22.7 minutes:
+
+::
+
+   == ci: step          result   start     end        seconds   processor s
+   == ci: scan_stitch   passed   07:40:15  07:58:28     1093          1793
+   == ci: bench         passed   07:40:15  07:53:47      812           794
+   == ci: unit          passed   07:40:15  07:40:58       43            41
+   == ci: mutants       passed   07:40:15  07:56:28      973          1603
+   == ci: coverage      passed   07:40:15  07:54:45      870           857
+   == ci: ci-flow       passed   07:58:28  07:59:51       83            94
+   == ci: early         passed   07:58:28  08:02:57      269           555
+   == ci: all steps in 1362 s
