@@ -80,3 +80,10 @@ cts-4 ran the new stage on the route-5 placement and cts-5 is the stage of route
      - -
 
 cts-5 misses the insertion limit by 19 ps. The spread placement moved buffer manager flops into the channels between the pairs, and its latest sink (``u_buffer_manager.last_word[6][2]``) now sits four BUFx12 branch levels, a leaf driving 13 gate copies (60 ps) and an ICGx5 (48 ps) from the port. Four variants of the tree settings on the route-6 placement (larger register clusters, BUFx16f leaves, larger gate copies, smaller gate clusters) came out between 371 and 387 ps, and a fifth, with BUFx16f throughout the tree, stopped because the stage found no leaf buffer of the register tree. The settings of cts-4 were kept. A shallower gate tree, with the first branch level driven from the port buffer, is the next step and has not been tried.
+
+cts-6: the gate tree's root buffer taken out
+--------------------------------------------
+
+The tree stage of route-8 (31ffed8) estimates 368.3 ps of insertion and 62.1 ps of skew for ``core_clk`` at SS in ``func_opt10``, with placement parasitics. Its latest sink's clock path, read with ``report_checks -format full_clock_expanded`` on the tree stage's database, runs through the BUFx16f port buffer (27.4 ps), a 17.6 ps wire to the gate tree's root BUFx12 (43.1 ps), three BUFx12 branch levels (34.2, 34.5 and 44.4 ps, the last driving 13 leaves over a 24 ps wire), a BUFx12 leaf driving 13 clock gate copies (60.4 ps) and an ICGx5 (44.8 ps).
+
+cts-6 took the gate tree's root buffer out in a scratch copy of that database, so that the port buffer drives the two first branch buffers itself. The estimate became worse: 379.7 ps of insertion at ``u_buffer_manager.u_pair2.rd_side_reg`` and 89.4 ps of skew at SS, since the port buffer also drives the register tree's root and its added load and wire delayed that tree more than the gate tree gained. It was not taken into the flow. What remains is a tree with fewer, stronger levels between the port and the clock gate copies, for example an own trunk on a low-resistance layer, which has not been built.

@@ -185,3 +185,26 @@ route-7a ran the flow from synthesis to global route at c24c0b3 in a scratch bui
      - 23.9%, 0
 
 route-7a was not routed in detail.
+
+route-8: the release run from an empty build folder
+---------------------------------------------------
+
+route-8 is the flow of ``make signoff`` on a fresh clone at 31ffed8 with ``build/`` linked to an empty cache folder, on 8 threads. The make was started at e5eccea and restarted once, between the ``cts_setup`` and ``cts`` stages, after the ECO's routing change (31ffed8) had been pulled; the stages before it were kept by their hashes, as their inputs had not changed. Its placement, tree and global route repeat route-7a's figures exactly (setup +10.3 ps, hold -10.4 ps, 23.93% usage, 87,208 cells), as the stages' inputs are the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - synthesis, floorplan, grid, scan replacement
+     - 3 min 21 s
+   * - global placement, scan stitch, placement
+     - 16 min 34 s
+   * - clock trees, scan reorder, setup repair, hold repair (``cts``)
+     - 11 min 14 s
+   * - global route with repair
+     - 9 min 7 s
+   * - detailed route
+     - 52 min 42 s
+
+Detailed routing left 25,135, 2,937, 1,663, 17, 1, 1 and 0 markers after iterations 0 to 6, with a peak of 31.1 GB. The routed wire is 678,100 um with 898,754 vias, 19% less wire than route-6, as the scan enable no longer runs through a chain of repair buffers across the die. A CI dry run (ci-11) shared the machine during the detailed route.
