@@ -33,4 +33,13 @@ eco: $(if $(ECO_FROM_FLOW),detailed_route)
 	  $(ECO_HASHED) $(COMMON_TCL) flow/reports.tcl flow/eco.tcl $(SDC_ALL) -- \
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/eco.tcl
 
-.PHONY: eco
+# Slew misses that the ECO's routing leaves, mended by threshold swaps that
+# keep every wire (flow/eco_swap.tcl)
+ECO_SWAP_SETTINGS := SLOW_LIBS REPAIR_MODES MAX_SLVT_PCT
+
+eco_swap: eco
+	@STAGE_SETTINGS='$(call settings,$(ECO_SWAP_SETTINGS))' $(STAGE) eco_swap $(B)/eco_swap.odb \
+	  $(B)/eco.hash $(COMMON_TCL) flow/reports.tcl flow/eco_swap.tcl $(SDC_ALL) -- \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/eco_swap.tcl
+
+.PHONY: eco eco_swap
