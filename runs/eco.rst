@@ -62,3 +62,56 @@ The third attempt (eco-route-3, at 31ffed8's ``clear_neighbour_wires``) cleared,
 On 7 threads it took about 22 minutes to reach 80% of iteration 0, against about 17 minutes for a whole iteration 0 of the first two attempts, and it had three times their markers there. Every iteration of the router sweeps the whole die however few nets are open, so the neighbourhood saves little over routing every net from the guides, which route-6's own detailed route did clean in 80 minutes. It was stopped there to leave the memory to the release run, and its DRT-1231 behaviour in iteration 2 was not seen.
 
 The stage's default (``ECO_ROUTE_CLEAR = all``) is therefore to remove every signal wire and route again from the global route's guides, which cannot stop on a pin that an old wire blocks. ``neighbours`` stays as an option, and falls back to ``all`` if its routing fails. A smoke run of ``all`` on route-6's repaired database (eco-route-4) removed 80,304 wires, read the 678,415 guides and routed without an error to 70% of iteration 0 (13,536 markers, on 6 threads beside other runs); it was stopped there when the release run's detailed route began, since both need about 30 GB. A timing miss that the ECO leaves is now written to ``eco_timing.txt`` and left for sign-off to judge on the final database, where it had stopped the stage before; a timing session that fails or writes no report still stops it.
+
+ECO of route-8
+--------------
+
+route-8 (the release run at 31ffed8) ran the stage with every signal wire cleared before routing.
+
+::
+
+   == eco: repair_design
+   [INFO RSZ-0039] Resized 29 instances.
+   [INFO RSZ-0038] Inserted 109 buffers in 67 nets.
+   == eco: repair_timing setup
+   [INFO RSZ-0094] Found 2 endpoints with setup violations.
+   == eco: 146 cells new, resized or moved (109 new), 243 nets to reroute, 134 wires removed
+   == eco: func_opt10: worst hold 8.1 ps       (31 hold buffers)
+   == eco: func_opt7: worst hold 8.1 ps        (5 hold buffers)
+   == eco: scan_shift: worst hold 8.1 ps       (1 hold buffer)
+   == eco: every signal wire removed (80134 nets), the guides kept
+   == eco: routed with no violation
+   == eco: routing with all cleared ended in 4569 s
+
+The routing left 25,743, 3,035, 1,866, 36, 8, 8 and 0 markers after iterations 0 to 6, with a peak of 31.1 GB, in 76 minutes on 8 threads; route-8's own detailed route had taken 53 minutes beside a CI run. The whole stage took 90 minutes. Its timing check, one mode and corner a session on the rerouted and extracted database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS
+     - Hold at FF
+     - Pins over the slew limit at SS
+   * - func_opt10
+     - +8.8 ps
+     - +6.6 ps
+     - 2
+   * - func_opt7
+     - +8.8 ps
+     - +6.6 ps
+     - 2
+   * - scan_shift
+     - +1,065.4 ps
+     - +6.6 ps
+     - 2
+
+The two pins, ``u_buffer_manager.u_pair0._519_/Y`` at 350.5 ps and its load ``u_buffer_manager._7994_/B2`` at 355.8 ps, are on one net driven by an INVx1, whose new route from the guides is longer than the estimate that the repair had used. Hold came out 1.5 ps under the 8 ps margin that the repair had aimed at.
+
+The stage ``eco_swap`` (bc1cb9f) was added after it: it reads the routed database with the ECO's extraction at SS in all modes, swaps the driver of each pin over the limit to its SLVT flavour, which keeps the outline, pins and wires, and repeats until nothing is left or no driver can be swapped. On route-8's database (eco-swap-1) it swapped ``u_pair0._519_`` from INVx1 RVT to SLVT and left no pin over the limit, with setup unchanged at +8.8 ps::
+
+   == eco_swap: round 1: 2 pins over the slew limit at SS
+   == eco_swap: round 2: 0 pins over the slew limit at SS
+   == eco_swap: 1 threshold swaps, 0 pins left over the slew limit at SS
+   == eco_swap: eco_swap: worst setup 8.8 ps, worst hold 9.3 ps
+
+The stage's hold figure is at SS; hold at FF after the swap is read by sign-off. route-8's make was restarted after the ``gds`` stage for this, and the stages up to ``eco`` were kept by their hashes.

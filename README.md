@@ -54,7 +54,7 @@ The project needs the machine's `signoff` command (the project's sign-off), Yosy
 | `make place` | floorplan, power grid, scan replacement, global placement, scan stitching, detailed placement and repair |
 | `make check` | `make place`, then the floorplan and scan check and the constraint check in every mode |
 | `make cts` | clock trees, setup repair on all modes at SS, hold repair one mode a session at FF |
-| `make gds` | global route with setup repair, detailed route, the ECO stage (slew, setup and hold repair on the extracted routed database, then detailed routing of every signal net again from the global route's guides), fill, the final database, netlist, DEF and SPEF, and the GDS |
+| `make gds` | global route with setup repair, detailed route, the ECO stage (slew, setup and hold repair on the extracted routed database, then detailed routing of every signal net again from the global route's guides), SLVT swaps of the drivers of any pin that the rerouting leaves over the slew limit, fill, the final database, netlist, DEF and SPEF, and the GDS |
 | `make signoff` | `make gds`, then `signoff run --record` in full, the own checks, `scan-sim`, `xprop-sim` and `switch-sim`; every check runs even when an earlier one fails |
 | `make own-checks` | the targets that `signoff` does not measure: utilization and outline at the floorplan, pin sides, M7 tracks, skew, insertion and clock slew in every mode and corner, SLVT share, placed cells, the gate-to-FIFO bound; `make own-checks-fails` shows each one failing on a broken input |
 | `make scan-sim`, `make xprop-sim` | the scan shift simulation of every chain and the four-state reset simulation of the final netlist, with `scan-sim-fails` and `xprop-sim-fails` on broken copies |
