@@ -9,6 +9,23 @@ filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 
+# A net that shares its name with a cell makes a Verilog netlist that does not
+# read back (the scan enable's fanout tree names each buffer and the net it
+# drives alike): give each such net a suffix
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    if {[$block findNet ${name}_net] ne "NULL"} {
+      error "net ${name}_net already exists"
+    }
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+log_step "$renamed nets renamed apart from the cells of the same name"
+
 # Write the views before extraction, which drops the router's patches
 save_checkpoint final
 write_def $build/final.def
