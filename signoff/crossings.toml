@@ -30,11 +30,11 @@ from = [
 ]
 to = [
   "u_csr_port.request_level_reg", "u_csr_port.csr_ack_reg", "u_csr_port.csr_rdata[*]_reg",
-  "u_csr_port.csr_err_reg", "clknet_*.ENA",
+  "u_csr_port.csr_err_reg", "u_csr_port._*_.ENA", "u_csr_port._*__*.ENA",
   "u_csr_port.answer_level_reg", "u_csr_port.busy_reg", "u_csr_port.reg_req_reg",
   "u_csr_port.reg_we_reg", "u_csr_port.reg_addr[*]_reg", "u_csr_port.reg_wdata[*]_reg",
 ]
-reason = "In scan_mode the handshake synchronizers are bypassed by their inputs, and scan_en overrides the functional inputs of these flops and clock gates in shift. After the tree a clock gate goes by the name of its output net (clknet_*)."
+reason = "In scan_mode the handshake synchronizers are bypassed by their inputs, and scan_en overrides the functional inputs of these flops and clock gates in shift. The tree stage splits each clock gate into copies that keep its name with a suffix (NAME_1, NAME_2 and so on)."
 
 [[crossing]]
 scheme = "other"
@@ -47,7 +47,8 @@ from = [
 ]
 to = [
   "u_ingress*.wr_active_reg", "u_ingress*.wr_bin[*]_reg", "u_ingress*.wr_gray[*]_reg",
-  "u_ingress*.rd_bin_seen[*]_reg", "clknet_*.ENA",
+  "u_ingress*.rd_bin_seen[*]_reg", "u_classifier._*_.ENA", "u_classifier._*__*.ENA",
+  "u_egress*._*_.ENA", "u_egress*._*__*.ENA",
   "u_ingress*.rd_active_reg", "u_ingress*.rd_bin[*]_reg", "u_ingress*.rd_gray[*]_reg",
   "u_ingress*.wr_bin_seen[*]_reg",
   "u_parser*.state[*]_reg", "u_parser*.lost[*]_reg", "u_parser*.pend_valid_reg",
@@ -62,7 +63,7 @@ to = [
   "u_lane_tx*.running_reg", "u_lane_tx*.underrun_reg", "u_lane_tx*.word_data[*]_reg",
   "u_lane_tx*.word_ctrl[*]_reg", "u_lane_tx*.word_bf_start_reg",
 ]
-reason = "In scan_mode the FIFO pointer and active flag synchronizers are bypassed by their inputs, and scan_en overrides the functional inputs of these flops and clock gates in shift."
+reason = "In scan_mode the FIFO pointer and active flag synchronizers are bypassed by their inputs, and scan_en overrides the functional inputs of these flops and of the clock gates (and their copies from the tree stage) in shift."
 
 [[crossing]]
 scheme = "other"
