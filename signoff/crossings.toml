@@ -30,11 +30,11 @@ from = [
 ]
 to = [
   "u_csr_port.request_level_reg", "u_csr_port.csr_ack_reg", "u_csr_port.csr_rdata[*]_reg",
-  "u_csr_port.csr_err_reg", "u_csr_port._*_.ENA", "u_csr_port._*__*.ENA",
+  "u_csr_port.csr_err_reg", "clknet_*.ENA", "u_csr_port._*_.ENA", "u_csr_port._*__*.ENA",
   "u_csr_port.answer_level_reg", "u_csr_port.busy_reg", "u_csr_port.reg_req_reg",
   "u_csr_port.reg_we_reg", "u_csr_port.reg_addr[*]_reg", "u_csr_port.reg_wdata[*]_reg",
 ]
-reason = "In scan_mode the handshake synchronizers are bypassed by their inputs, and scan_en overrides the functional inputs of these flops and clock gates in shift. The tree stage splits each clock gate into copies that keep its name with a suffix (NAME_1, NAME_2 and so on)."
+reason = "In scan_mode the handshake synchronizers are bypassed by their inputs, and scan_en overrides the functional inputs of these flops and clock gates in shift. After the tree a clock gate of another clock goes by the name of its output net (clknet_*), and the tree stage splits each core_clk clock gate into copies that keep its name with a suffix (NAME_1, NAME_2 and so on)."
 
 [[crossing]]
 scheme = "other"
@@ -47,7 +47,7 @@ from = [
 ]
 to = [
   "u_ingress*.wr_active_reg", "u_ingress*.wr_bin[*]_reg", "u_ingress*.wr_gray[*]_reg",
-  "u_ingress*.rd_bin_seen[*]_reg", "u_classifier._*_.ENA", "u_classifier._*__*.ENA",
+  "u_ingress*.rd_bin_seen[*]_reg", "clknet_*.ENA", "u_classifier._*_.ENA", "u_classifier._*__*.ENA",
   "u_egress*._*_.ENA", "u_egress*._*__*.ENA",
   "u_ingress*.rd_active_reg", "u_ingress*.rd_bin[*]_reg", "u_ingress*.rd_gray[*]_reg",
   "u_ingress*.wr_bin_seen[*]_reg",
