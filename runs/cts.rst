@@ -87,3 +87,10 @@ cts-6: the gate tree's root buffer taken out
 The tree stage of route-8 (31ffed8) estimates 368.3 ps of insertion and 62.1 ps of skew for ``core_clk`` at SS in ``func_opt10``, with placement parasitics. Its latest sink's clock path, read with ``report_checks -format full_clock_expanded`` on the tree stage's database, runs through the BUFx16f port buffer (27.4 ps), a 17.6 ps wire to the gate tree's root BUFx12 (43.1 ps), three BUFx12 branch levels (34.2, 34.5 and 44.4 ps, the last driving 13 leaves over a 24 ps wire), a BUFx12 leaf driving 13 clock gate copies (60.4 ps) and an ICGx5 (44.8 ps).
 
 cts-6 took the gate tree's root buffer out in a scratch copy of that database, so that the port buffer drives the two first branch buffers itself. The estimate became worse: 379.7 ps of insertion at ``u_buffer_manager.u_pair2.rd_side_reg`` and 89.4 ps of skew at SS, since the port buffer also drives the register tree's root and its added load and wire delayed that tree more than the gate tree gained. It was not taken into the flow. What remains is a tree with fewer, stronger levels between the port and the clock gate copies, for example an own trunk on a low-resistance layer, which has not been built.
+
+cts-7: the core_clk port buffer in SLVT, on route-8
+----------------------------------------------------
+
+``own-clocks`` on route-8's final database with its SPEF (extracted wires, every mode and corner) reads ``core_clk`` at SS at 283.0 to 350.8 ps, 67.8 ps of skew, and misses the 350 ps insertion limit by 0.8 ps at ``u_regs.ctx_cont_len[19]``. Every other clock, and ``core_clk`` at FF (222.9 ps), meets its limits.
+
+The port buffer ``input8372`` (BUFx16f) is common to every ``core_clk`` sink, so a faster port buffer moves every arrival alike and leaves the skew as it is. cts-7 swapped it from the LVT to the SLVT flavour in a scratch copy of route-8's final database, which keeps its outline, pins and wires, and ran ``own-clocks`` again with route-8's SPEF: ``core_clk`` at SS then reads 278.8 to 346.6 ps, 67.8 ps of skew, and every one of the 144 clock items passes. The swap is not in the flow yet: put into the ``eco_swap`` stage, it changes the final netlist, and the sign-off run, the simulations and the hand-off would all have to run again on it. Its effect on the port paths' setup and hold has not been timed.
