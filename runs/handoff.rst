@@ -114,3 +114,28 @@ Not checked
 -----------
 
 The GDS and the netlist are copies of route-5's and are not read back by the target. Read once by hand, the GDS has the one top cell ``meldorf_iwf`` with a bounding box of 245.862 x 176.850 um. The routed database and SPEF are read by every timing session. The views were checked in R0 only. Clock uncertainty is left out of the model arcs as OpenSTA writes them, which was read in its source but not measured. The block is not signed off: the five open items of signoff-full-2 stand, and the hand-off must be run again on the final database.
+
+handoff-2 on route-8
+--------------------
+
+handoff-2 ran ``make handoff HANDOFF_RUN=route-8`` in route-8's clone at 2badf4a, after the ``gds`` stage, with every flow stage up to date by its hash, so it copied route-8's final files. Its manifest names run route-8 and commit 2badf4a for each file. ``handoff-check: 88 passed, 0 failed``, in 13 min 7 s. The views' worst slacks, each mode and corner in a session of its own (``build/handoff/reports/summary.txt``):
+
+::
+
+   mode        corner     setup      hold  #set #hold
+   func_opt10  SS       8.82     19.51     0     0
+   func_opt10  TT     117.68     17.60     0     0
+   func_opt10  FF     164.28      6.57     0     0
+   func_opt7   SS       8.82     19.51     0     0
+   func_opt7   TT     117.68     17.60     0     0
+   func_opt7   FF     164.28      6.57     0     0
+   scan_shift  SS    1065.41     19.51     0     0
+   scan_shift  TT    1248.80     17.60     0     0
+   scan_shift  FF    1349.41      6.57     0     0
+
+   ok   lef_m7_stripes         8 kept stripes, 0 M7 obstructions in them
+   ok   lib_link_func_opt10_SS linked into a top, 245 outputs timed, latest 786.8 ps, earliest 188.5 ps after the clock port
+   ok   corners_func_opt10     output_max_ps FF 436.6, TT 562.4, SS 786.8
+   ok   corners_func_opt10     output_min_ps FF 108.7, TT 138.2, SS 188.5
+
+As in handoff-1, the GDS and the netlist are copied without being read back by the target, and the views were checked in R0 only. ``make handoff-fails`` was not run again on route-8.

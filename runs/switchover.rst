@@ -12,7 +12,7 @@ Running it
    * - Command
      - What it does
    * - ``make switch-sim``
-     - ``switch-sim-ss`` and then ``switch-sim-ff``
+     - ``switch-sim-ss`` and then ``switch-sim-ff``, the second also when the first fails
    * - ``make switch-sim-ss``, ``make switch-sim-ff``
      - writes the corner's SDF of the routed database, turns it into delays of each cell instance, builds the testbench with Icarus Verilog and runs its three runs in parallel
    * - ``make switch-sim-fails``

@@ -52,7 +52,12 @@ define switch_corner
 	done; exit $$status
 endef
 
-switch-sim: switch-sim-ss switch-sim-ff
+# Both corners run even when the first fails, and the target fails if either does
+switch-sim:
+	@status=0; \
+	$(MAKE) --no-print-directory switch-sim-ss || status=1; \
+	$(MAKE) --no-print-directory switch-sim-ff || status=1; \
+	exit $$status
 
 switch-sim-ss: $(SWITCH_CELLS) $(SWITCH_MODEL)
 	$(call switch_corner,ss,$(SLOW_LIBS),max,$(NETLIST),$(SWITCH_OUT)/ss,$(SWITCH_RUNS))
