@@ -285,3 +285,49 @@ Not covered
 - One context a lane, 60 samples a frame, with no container that passes the option-7 IQ block, and no lane reset during a switch.
 - The switch take is observed at the flop ``u_regs.opt7_req_reg``, which a new netlist must keep by name.
 - ``switch-sim-fails`` was run at SS only. A frame started one word late was not tried as a broken input.
+
+switch-2 on route-8
+-------------------
+
+Run switch-2 used route-8's netlist, database and SPEF at 2badf4a (the release run's clone). ``make switch-sim`` ran the SS corner inside the first ``make signoff`` and stopped there, since the SS corner failed the plain pulse rule and the target then ran the corner targets as make prerequisites; ``make switch-sim-ff`` was run by hand after it. The target now runs both corners and fails if either does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, run
+     - cpri_clk_7 lag, switch points
+     - Shortest phase, lane flops (mux output)
+     - Steady duty-cycle distortion
+     - Alignment and data
+   * - SS, A
+     - 0 ns, M L S M
+     - 1.3223 ns (1.3323 ns)
+     - 34.0 ps
+     - 4 of 4 switches on the expected frame, no data error
+   * - SS, B
+     - 0.4 ns, M S L L
+     - 1.3223 ns (1.3323 ns)
+     - 34.0 ps
+     - 4 of 4, no data error
+   * - SS, C
+     - 1.356 ns, M M L S
+     - 1.3223 ns (1.3323 ns)
+     - 34.0 ps
+     - 4 of 4, no data error
+   * - FF, A
+     - 0 ns, M L S M
+     - 1.3483 ns (1.3503 ns)
+     - 8.0 ps
+     - 4 of 4, no data error
+   * - FF, B
+     - 0.4 ns, M S L L
+     - 1.3483 ns (1.3503 ns)
+     - 8.0 ps
+     - **missed**: switch 3 (to option 7, requested for the last word of frame 17, taken 0.67 ns before frame 18) restarts both lanes at frame 18, 2.81 words after the frame timer, where frame 19 at 7.52 words is expected; 196 errors, the samples of frame 18 shifted by eight samples
+   * - FF, C
+     - 1.356 ns, M M L S
+     - 1.3483 ns (1.3503 ns)
+     - 8.0 ps
+     - 4 of 4, no data error
+
+The plain rule fails at both corners, as in switch-1, on the steady duty-cycle distortion of the lane clock tree, and no switch shortens a phase below the steady one. New in switch-2 is the functional miss of FF run B. The same run passed on route-5's netlist (switch-1) and passes at SS, so the lanes' restart depends on how the switch, taken less than a nanosecond before a frame boundary, crosses into the lane clock domains at the fast corner's delays. The restart logic therefore does not yet hold the frame that ``doc/interface.rst`` gives when the take and the boundary fall that close. Its cause has not been traced; the test stays in and fails. The three corners' run logs are in ``build/switchsim/ss`` and ``build/switchsim/ff`` of the run.
