@@ -182,3 +182,16 @@ Not covered
 -----------
 
 Both simulations are zero-delay, so they check function and connection, not timing. The scan simulation holds ``scan_en`` at 1 throughout, so no capture cycle is simulated. Verilator is two-state, so an X on a scan path shows as a wrong bit rather than as X. The Icarus run on the stitched netlist covers the same patterns four-state.
+
+Runs on route-8
+---------------
+
+On route-8's final netlist (2badf4a, the release run's clone), ``make scan-sim`` and ``make xprop-sim`` both passed:
+
+::
+
+   scan_chains: 79531 cells, 16633 scan flops
+   PASS scan_shift_tb: 32 chains, 102119 bits compared, 12 flops held 0 and 1
+   PASS reset_x_tb: 6 control outputs known from 300.0 to 2200.0 ns
+
+The failing-input targets were not run again on this netlist.

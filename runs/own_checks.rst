@@ -303,3 +303,38 @@ Run on the routed database (route-5)
      - 240 and 240 gate events a lane in each workload run within 7 core cycles, every bench run passes, met
 
 Routing made ``core_clk`` at SS a little faster at the end (440.4 ps in place of 444.4 ps) and spread it more (112.6 ps in place of 98.8 ps): the earliest sink is now a register in the east pair's channel, at 327.8 ps. The own failing-input targets (``own-checks-fails``) were not run again on this database.
+
+Own checks on route-8
+---------------------
+
+``make own-floorplan``, ``own-cells`` and ``own-clocks`` ran on route-8's final database and SPEF in the release run's clone (2badf4a), after the sign-off run of the first ``make signoff`` had been stopped; ``own-gate-bound`` reads the bench runs of a full sign-off run and was run after signoff-full-3 (see the run table).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - core_clk at SS, every mode
+     - arrival 283.0 to 350.8 ps over 13,376 sinks: skew 67.8 ps met, insertion 350.8 ps at ``u_regs.ctx_cont_len[19]_reg`` missed by 0.8 ps (cts-7 in runs/cts.rst: 346.6 ps with the port buffer in SLVT, not in the flow)
+   * - core_clk at FF, every mode
+     - skew 49.8 ps, insertion 222.9 ps, met
+   * - eth_rx_clk0 and eth_rx_clk1 at SS
+     - skew 32.0 and 31.4 ps, insertion 259.1 and 252.9 ps, met
+   * - lane_clk0 and lane_clk1 at SS
+     - insertion 265.4 and 288.3 ps from the CPRI ports through the mux (``func_opt10``), skew 9.9 and 12.1 ps, met
+   * - cfg_clk, cpri_clk_10, cpri_clk_7
+     - met in every mode and corner
+   * - clock-pin slew
+     - worst 93.2 ps at SS (``core_clk`` leaf), against the Liberty limit of 320 ps, met
+   * - utilization, outline
+     - 51.5% at the floorplan, 57.1% now with taps, scan and repair; core 241.54 x 172.53 um, 1.400:1, met
+   * - M7 tracks
+     - 1,264 of 3,774 free (33.5%), 1,258 needed, no kept track used, 100 nets on M7, met
+   * - pin sides, scan chains
+     - 480 pins, none misplaced; 32 chains of at most 582 flops, each on ``core_clk``, met
+   * - SLVT share
+     - 953 of 79,523 cells (1.20%), met
+   * - placed cells
+     - 79,523 without taps, fill and decap, 4.2% under the planned 83,000, met
+
+The own-clocks miss is the only own check missed on route-8 (own-floorplan 92 items and own-cells 3 items pass, own-clocks 141 of 144). The failing-input targets were not run again on this database.
