@@ -276,6 +276,96 @@ Each row is one run of the flow or of the testbench that decided something. Slac
      - -
      - 6 passed, 0 failed, 28.3 min
      - ci.rst
+   * - ci-11
+     - 31ffed8
+     - ``.ci/run`` on a clean clone, beside route-8's detailed route
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 6 passed, 0 failed, 22.7 min
+     - ci.rst
+   * - eco-route-3
+     - 31ffed8 (working tree) on route-6
+     - ECO routing with the changed cells' neighbourhood cleared, stopped in iteration 0
+     - -
+     - -
+     - -
+     - -
+     - 15,869 markers at 80% of iteration 0
+     - 4,300 wires removed
+     - eco.rst
+   * - eco-route-4
+     - 31ffed8 on route-6
+     - ECO routing with every signal wire cleared, smoke run stopped in iteration 0
+     - -
+     - -
+     - -
+     - -
+     - 13,536 markers at 70% of iteration 0
+     - 80,304 wires removed
+     - eco.rst
+   * - route-8
+     - 31ffed8 to the ECO, bc1cb9f and 2badf4a after it
+     - ``make signoff`` from an empty build folder on a clean clone: synthesis to GDS
+     - +8.8 (ECO check, extracted)
+     - 0
+     - +6.6 (FF, ECO check, extracted)
+     - 0 (23.93% usage)
+     - 0 router violations, ECO rerouted clean
+     - 79,523 placed cells
+     - route.rst, eco.rst
+   * - eco-swap-1
+     - bc1cb9f on route-8
+     - ``eco_swap`` stage on the ECO's routed database
+     - +8.8
+     - 0
+     - -
+     - -
+     - -
+     - 1 SLVT swap, no pin over the slew limit
+     - eco.rst
+   * - cts-6
+     - 31ffed8 (scratch) on route-8's tree stage
+     - gate tree root buffer removed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - core_clk 379.7 ps, skew 89.4 ps at SS, estimated (worse)
+     - cts.rst
+   * - cts-7
+     - c9480be (scratch) on route-8's final database
+     - core_clk port buffer swapped to SLVT
+     - -
+     - -
+     - -
+     - -
+     - -
+     - core_clk 346.6 ps, skew 67.8 ps at SS, extracted
+     - cts.rst
+   * - handoff-2
+     - 2badf4a on route-8
+     - ``make handoff``
+     - +8.82 (SS)
+     - 0
+     - +6.57 (FF)
+     - -
+     - -
+     - 88 of 88 read-back checks
+     - handoff.rst
+   * - switch-2
+     - 2badf4a on route-8
+     - ``make switch-sim`` at SS, ``switch-sim-ff`` by hand
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 23 of 24 switches aligned (FF run B missed); shortest phase 1.3223 ns SS, 1.3483 ns FF (plain rule missed)
+     - switchover.rst
 
 The RTL was frozen at commit 44323ba, after run gatesim-gr4 passed every gate-level bench run (signoff_partial.rst). The floorplan at 903e4a8 gives a core of 241.542 x 172.530 um and a die of 245.862 x 176.850 um (43,480.7 um2) at 52% utilization.
 
