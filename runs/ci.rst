@@ -284,3 +284,20 @@ ci-11 ran ``.ci/run`` on a clean clone at 31ffed8 with an empty environment, at 
    == ci: ci-flow       passed   07:58:28  07:59:51       83            94
    == ci: early         passed   07:58:28  08:02:57      269           555
    == ci: all steps in 1362 s
+
+ci-12
+-----
+
+ci-12 ran ``.ci/run`` on a clean clone at a064660 (the eco_swap stage, the finish stage's net renaming, the crossings entries and the empty pending list) with an empty environment, at nice 10, beside signoff-full-3 on 14 cores. It passed, ``6 passed, 0 failed``, in 28.6 minutes:
+
+::
+
+   == ci: step          result   start     end        seconds   processor s
+   == ci: scan_stitch   passed   11:32:03  11:54:10     1327          1864
+   == ci: bench         passed   11:32:03  11:48:46     1003          1001
+   == ci: unit          passed   11:32:03  11:32:48       45            43
+   == ci: mutants       passed   11:32:03  11:51:53     1190          2025
+   == ci: coverage      passed   11:32:03  11:50:06     1083          1080
+   == ci: ci-flow       passed   11:54:10  11:55:57      107           133
+   == ci: early         passed   11:54:10  12:00:39      389           762
+   == ci: all steps in 1716 s
