@@ -366,6 +366,16 @@ Each row is one run of the flow or of the testbench that decided something. Slac
      - -
      - 23 of 24 switches aligned (FF run B missed); shortest phase 1.3223 ns SS, 1.3483 ns FF (plain rule missed)
      - switchover.rst
+   * - signoff-full-3
+     - a064660 on route-8
+     - ``signoff run --record`` in full
+     - +8.8 (SS)
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0 (drc passes)
+     - SIGNOFF FAIL: 26 passed, ir failed (3.29% VDD, 3.11% VSS)
+     - signoff.rst
 
 The RTL was frozen at commit 44323ba, after run gatesim-gr4 passed every gate-level bench run (signoff_partial.rst). The floorplan at 903e4a8 gives a core of 241.542 x 172.530 um and a die of 245.862 x 176.850 um (43,480.7 um2) at 52% utilization.
 

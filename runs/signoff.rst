@@ -96,3 +96,33 @@ IR drop. Static drop with the feed points of ``signoff/power_sources.toml`` (40 
 The south half, where the eight macros draw 48.85 mW of the 62.76 mW, is over the limit everywhere; the north half, with the logic, is under 2.5%. The grid over the macro rows has to carry each macro's 6 mW, and is the change that the ir check asks for. It needs a new power grid and so a new run from the grid stage.
 
 RTL check. The points file lists 2,396 RTL registers and 790 netlist registers without a partner, mostly the bits of the buffer manager's ``head_word``, ``next_word`` and ``last_word`` (eight contexts of 128 bits each), which synthesis names in two rows of 512 bits (``head_word[0][128]_reg`` holds a bit of context 1), and the bits of the four clock-crossing FIFO memories (``mem``). Equivalence with the synthesized netlist passes, so the layout does not change the logic; the naming is synthesis's, and has not been changed.
+
+signoff-full-3 on route-8
+-------------------------
+
+signoff-full-3 ran ``signoff run signoff/meldorf_iwf.toml --record -j 14`` in route-8's clone at a064660, in 51 min 51 s, with an empty pending list. The clone has no lock folder beside it, so ``lock`` read N/A there; ``signoff lock`` in the project's own checkout gives LOCK PASS. It wrote ``runs/signoff.csv``.
+
+::
+
+   SIGNOFF FAIL meldorf_iwf (not signed off): 26 passed; failed: ir; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   FAIL  ir           0 of 2 items passed, 2554 s
+           fail drop/VDD: 3.2883 % (at most 3), 23 mV at clkbuf_3_4_0_net8372 (178.47, 68.85)
+           fail drop/VSS: 3.1089 % (at most 3), 21.8 mV at clkbuf_3_4_0_net8372 (178.47, 69.12)
+   figures: setup_slack_ns=0.008821 hold_slack_ns=0.006571 power_mw=40.971 wire_length_um=6.778e+05 die_area_um2=43481
+
+Every other check passed: slack, clocks, electrical, corners, parasitics, sdc, constrained, exceptions, crossings, equiv, rtl, structure, size, gatesim, design, bench, coverage, mutants, placement, macros, grid, routing, power, drc, lvs, goals. Three earlier runs on the same database fixed the configuration before it: the first ``make signoff`` stopped in ``crossings`` (the scan_shift entries named the clock gates only by their ``clknet_*`` names, not the core_clk gates' copies), and runs of ``--only slack,clocks,electrical,crossings`` and of the first full run showed ``rtl``, ``slack``, ``electrical`` and ``clocks`` passing under their old pending rows from route-5, which were then removed. The ``ir`` row was removed too, on the expectation that the closer M7 pairs had fixed the drop; they had not, so this run reads FAIL where it would have read OPEN, and ``ir`` is back on the pending list.
+
+The drop over the die, worst percentage of 0.7 V in 25 um squares, north at the top (read from ``ir/VDD.voltage.csv`` of the run):
+
+::
+
+   y\x     0    25    50    75   100   125   150   175   200   225
+    150  1.03  1.13  1.21  1.14  1.34  1.64  1.67  1.82  1.71  1.19
+    125  1.14  1.30  1.46  1.35  1.38  1.49  1.60  1.81  1.64  1.58
+    100  1.38  1.81  1.65  1.65  1.67  2.00  1.68  1.76  1.65  1.61
+     75  1.79  2.56  2.46  2.61  2.31  2.58  2.23  2.50  2.53  1.74
+     50  2.04  2.84  2.73  2.07  2.52  2.57  1.95  3.29  2.00  1.96
+     25  2.26  2.72  2.69  2.29  2.69  2.89  2.44  2.78  2.41  2.15
+      0  1.87  2.12  2.22  2.18  2.17  2.22  2.68  2.50  1.94  1.85
+
+The drop stays above 2% over the whole band of the macro rows and the logic just north of them (y below 100 um), and peaks at 3.29% in one square at the north end of the east pair's channel, where ``core_clk`` branch buffers sit. route-5 read 3.32% and 3.21% (ir-0), so the M7 pairs at most 5 um apart gained 0.03 and 0.10 points. The supply of the south band from the M9 feed points down to M7 is the next thing to size; it has not been changed yet.

@@ -2,38 +2,41 @@
 
 Meldorf-IWF is the eCPRI-to-CPRI interworking block of a fronthaul gateway. It receives time-domain IQ in eCPRI messages from two 25GbE receive MACs, holds it in a pool of eight 256x128 SRAMs, and plays it out at each antenna-carrier's air time on two CPRI lanes at option 10 or option 7. A servo trims the block's frame timer to the sender's time, and a second loop steers the PLL that makes the CPRI clocks so that the lanes stay locked to the frame timer. The block is implemented flat, as `meldorf_iwf`, in ASAP7 on a 1105.92 MHz core clock, with three timing modes (`func_opt10`, `func_opt7`, `scan_shift`) on one layout, and `NUM_CONTEXTS` = 8 antenna-carrier contexts.
 
-![Routed layout (route-6, before the ECO): cells coloured by unit as the legend names them, macros grey, kept M7 stripes light](runs/layout_route6.png)
+![Routed layout (route-8, final database): cells coloured by unit as the legend names them, macros grey, kept M7 stripes light](runs/layout_route8.png)
 
-**Status: not signed off.** The last full sign-off ran on route-5 and gave SIGNOFF OPEN (signoff-full-2 at c0c3d65), with five checks open in `signoff/pending`: slack, clocks, electrical, ir and rtl. The closure run route-6 has since been built from synthesis with the fixes for each of them: register names kept through synthesis (rtl-1 proves all 16,747 registers), a placement spread into the channels between the SRAM pairs, M7 supply pairs at most 5 um apart, clock gates split into leaf copies, and an ECO stage that repairs slew, setup and hold on the extracted routed database. route-6 routes with no violation in 80 minutes (route-5: 2 h 58 min). Its ECO repaired setup and hold in every mode, but rerouting the changes stopped twice on a pin that lost its access point (runs/eco.rst), so route-6 has no final database yet. Its sign-off run, and a `make signoff` from an empty build folder, have not been run, so the pending rows still give route-5's figures. `make switch-sim` fails on the plain 1.356 ns pulse rule, because the lane clock path's duty-cycle distortion (33 ps at SS on route-5) shortens one phase at every lane flop in steady running; no switch shortens a phase further (runs/switchover.rst). The RTL is frozen (see below).
+**Status: not signed off, no release declared.** route-8 is the closure run: `make signoff` on a clean clone with `build/` linked to an empty cache folder, which built synthesis to GDS on 8 threads (3 h 10 min of stages, the ECO's full reroute 76 min of it). Its sign-off run, signoff-full-3 at a064660, gives **SIGNOFF FAIL** with 26 checks passed and one failed: `ir`, static drop 3.29% on VDD and 3.11% on VSS against 3%. Slack, clocks, electrical, rtl, equivalence, crossings, DRC, LVS, gate-level bench and every function check pass; the `ir` miss was not on the pending list when the run started, so the run reads FAIL rather than OPEN, and `signoff/pending` now lists it. The own checks pass except own-clocks, where `core_clk` reaches its latest register at 350.8 ps at SS against 350 ps (a scratch swap of the clock port buffer to SLVT, cts-7, reads 346.6 ps and is not in the flow). `make switch-sim` fails: the plain 1.356 ns pulse rule on the lane clocks' steady duty-cycle distortion (shortest phase 1.3223 ns at SS), and, new on route-8, run B at FF restarts both lanes one basic frame early after a switch taken 0.67 ns before a frame boundary (runs/switchover.rst). The README's figures below come from route-8 unless a row names another run. The RTL is frozen (see below).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| IQ words per basic frame, both lanes, option 10 | 90 | 90.00 | bench `workload_opt10` in signoff-function, bbf4b69 (runs/signoff_partial.rst) |
-| Bench runs passing on the RTL | all | 11 of 11 | signoff-function, bbf4b69 |
-| Gate opening to egress FIFO | at most 7 core cycles | asserted by the framer on every gate event, 240 events a lane in each workload run, all runs pass | own-gate-bound on signoff-function, bbf4b69 (runs/own_checks.rst) |
-| Line and branch coverage | 90% each | 99.5% lines, 99.1% branches, four exclusions with reasons | signoff-function, bbf4b69 (runs/coverage.rst) |
-| Mutants | 26 of 30 all, 14 of 20 control | 26 of 30 all, 17 of 20 control | signoff-function, bbf4b69 (runs/mutants.rst) |
-| Equivalence, structure, crossings, size | clean | pass on the final netlist | signoff-full-1, eea61a9 (runs/signoff.rst) |
-| Gate-level bench, RTL against netlist | clean | gate-level bench 22 of 22 items on the synthesized and the final netlist; RTL against netlist open: 5,748 of 15,890 registers paired wrongly or not at all in the arrays and FIFO memories | signoff-full-1, eea61a9 (runs/signoff.rst) |
+| IQ words per basic frame, both lanes, option 10 | 90 | 90.00 (90 to 90) | bench `workload_opt10` in signoff-full-3, a064660 (runs/signoff.rst) |
+| Bench runs passing on the RTL | all | every run passes (bench 19 of 19 items) | signoff-full-3, a064660 |
+| Gate opening to egress FIFO | at most 7 core cycles | asserted by the framer on every gate event in each workload run, all runs pass | own-gate-bound on the bench runs of signoff-full-3, a064660 (runs/own_checks.rst) |
+| Line and branch coverage | 90% each | 99.5% lines, 99.1% branches, four exclusions with reasons | signoff-full-3, a064660 (runs/coverage.rst) |
+| Mutants | 26 of 30 all, 14 of 20 control | 26 of 30 all (86.7%), 17 of 20 control (85%) | signoff-full-3, a064660 (runs/mutants.rst) |
+| Equivalence, structure, crossings, size | clean | pass on the final netlist | signoff-full-3 on route-8, a064660 (runs/signoff.rst) |
+| Gate-level bench, RTL against netlist | clean | gate-level bench 22 of 22 items on the synthesized and the final netlist; the final netlist matches the RTL (rtl passes, 16,653 registers) | signoff-full-3 on route-8, a064660 (runs/signoff.rst) |
 | core_clk setup after placement, SS, 5% OCV | -45 ps or better | +12.3 ps | place-3, 31c8612 |
-| Setup after the tree and global route, SS, all modes | met | +10.2 ps worst, estimated parasitics | route-4, 903e4a8 (runs/route.rst) |
-| Setup, routed and extracted, SS | met | -5.3 ps in `func_opt10` and `func_opt7` (11 endpoints, -32.5 ps in all); +250.2 ps in `scan_shift`; +142.3 ps at TT | signoff-full-1, eea61a9 (runs/signoff.rst) |
-| Hold, routed and extracted, FF | met | -2.2 ps on one path from `scan_in[14]`, every mode; all register paths met | signoff-full-1, eea61a9 |
-| Hold after repair, FF, all modes | met with 8 ps uncertainty | +14.8 ps after hold repair in every mode, +4.8 ps after global route, estimated parasitics | route-4, 903e4a8 (runs/hold.rst, runs/route.rst) |
-| Skew, insertion | 80 ps, 350 ps (400 ps lane clocks), every mode and corner | core_clk at SS: 112.6 ps and 440.4 ps (missed); at FF 63.9 ps and 259.3 ps; every other clock met, lane clocks 305.2 ps at SS; extracted wires | own-clocks on route-5, eea61a9 (runs/own_checks.rst) |
-| Placed cells | 83,000 within ±10%, corrected from the first estimate of about 50,000 | 82,702 without taps, fill and decap (-0.4%), 90,533 with taps, at the lowest context count | own-cells on route-5, eea61a9 |
-| Utilization at the floorplan, outline | 52%, 1.4:1 | 51.9%, 241.54 x 172.53 um core, 1.400:1 | own-floorplan on route-5, eea61a9 |
-| M7 tracks kept free | one third | 1,264 of 3,774 (33.5%), routed | own-floorplan on route-5, eea61a9 |
-| SLVT share of cells | at most 32% | 0.52% (433 cells), routed | own-cells on route-5, eea61a9 |
-| Scan chains | one domain each, at most 1,000 flops | 32 chains restitched by clock leaf, 741 flops at most, every scan flop on a chain; the shift simulation of the final netlist passes (102,006 bits) | own-floorplan and scan-sim on route-5, eea61a9 (runs/netlist_sim.rst) |
-| Global route | no overflow | no overflow, 25.4% of the resources in demand | route-4, 903e4a8 (runs/congestion_global_route.png) |
-| Constraints, early sign-off | clean | `signoff run --early`: sdc, constrained, exceptions and taps pass in every mode | ci-7, 903e4a8 (runs/ci.rst) |
-| Detailed route, DRC, LVS | clean | 0 router violations; drc and lvs pass (the kit has no LVS deck and no antenna rules) | route-5 and signoff-full-1, eea61a9 |
-| Static IR drop | 3% per rail, 3 mW per SRAM | 3.32% on VDD and 3.21% on VSS at the macro rows (missed); signoff-full-1 had counted about 6 mW per SRAM and read 5.99% | ir-0 on route-5, 24498bc (runs/signoff.rst) |
-| Max slew | 0.32 ns | 41 pins over at SS, worst 0.384 ns (missed) | signoff-full-1, eea61a9 |
-| Power on the workload | reported | 38.8 mW at 904.2 ps, 24.85 mW of it in the eight SRAMs (3.1 mW each from their Liberty view) | ir-0 on route-5, 24498bc |
+| Setup after the tree and global route, SS, all modes | met | +10.3 ps worst, estimated parasitics | route-8, 31ffed8 (runs/route.rst) |
+| Setup, routed and extracted, SS | met | +8.8 ps in `func_opt10` and `func_opt7`, +1,065.4 ps in `scan_shift`; +117.7 ps at TT | signoff-full-3 on route-8, a064660 |
+| Hold, routed and extracted, FF | met | +6.6 ps in every mode (+19.5 ps at SS, +17.6 ps at TT) | signoff-full-3 on route-8, a064660 |
+| Hold after repair, FF, all modes | met with 8 ps uncertainty | +12.3 to +15.0 ps after hold repair, -10.4 ps after global route (estimated), +8.1 ps after the ECO's repair; 4,949 + 14 hold buffers before routing and 37 in the ECO | route-8, 31ffed8 (runs/route.rst, runs/eco.rst) |
+| Skew, insertion | 80 ps, 350 ps (400 ps lane clocks), every mode and corner | core_clk at SS: skew 67.8 ps, insertion 350.8 ps (missed by 0.8 ps); at FF 49.8 ps and 222.9 ps; every other clock met, lane clocks 288.3 ps at SS; extracted wires; sign-off's clocks check passes | own-clocks on route-8, 2badf4a (runs/own_checks.rst) |
+| Placed cells | 83,000 within ±10%, corrected from the first estimate of about 50,000 | 79,523 without taps, fill and decap (-4.2%), at the lowest context count | own-cells on route-8, 2badf4a |
+| Utilization at the floorplan, outline | 52%, 1.4:1 | 51.5%, 241.54 x 172.53 um core, 1.400:1, die 43,480.7 um2 (goal met) | own-floorplan on route-8, 2badf4a; goals in signoff-full-3 |
+| M7 tracks kept free | one third | 1,264 of 3,774 (33.5%), routed | own-floorplan on route-8, 2badf4a |
+| SLVT share of cells | at most 32% | 1.20% (953 cells), routed | own-cells on route-8, 2badf4a |
+| Scan chains | one domain each, at most 1,000 flops | 32 chains of at most 582 flops, every scan flop on a chain; the shift simulation of the final netlist passes (102,119 bits) | own-floorplan and scan-sim on route-8, 2badf4a (runs/netlist_sim.rst) |
+| Global route | no overflow | no overflow, 23.93% of the resources in demand | route-8, 31ffed8 (runs/congestion_global_route.png) |
+| Constraints, early sign-off | clean | `signoff run --early`: sdc, constrained, exceptions and taps pass in every mode | ci-12, a064660 (runs/ci.rst) |
+| Detailed route, DRC, LVS | clean | 0 router violations after the detailed route (53 min) and after the ECO's reroute (76 min); drc and lvs pass (the kit has no LVS deck and no antenna rules) | route-8 and signoff-full-3, a064660 |
+| Static IR drop | 3% per rail, 3 mW per SRAM | 3.29% on VDD and 3.11% on VSS (missed), worst at a `core_clk` buffer just north of the macro rows | signoff-full-3 on route-8, a064660 (runs/signoff.rst) |
+| Max slew | 0.32 ns | no pin over the limit at SS, TT or FF (electrical passes) after one SLVT swap in the `eco_swap` stage | signoff-full-3 on route-8, a064660 (runs/eco.rst) |
+| Power on the workload | reported | 41.0 mW, 24.85 mW of it in the eight SRAMs (3.1 mW each from their Liberty view), 6.8 mW in the clock network, 1.1 mW leakage | signoff-full-3 on route-8, a064660 |
+| Switchover simulation of the final netlist | no lane clock phase under 1.356 ns; first frame after each switch on its boundary; no word lost | 23 of 24 switches restart on the expected frame with the expected data; FF run B restarts one frame early (missed); shortest phase 1.3223 ns at SS and 1.3483 ns at FF in steady running (missed), no switch shortens a phase further | switch-2 on route-8, 2badf4a (runs/switchover.rst) |
+| Hand-off views | read back | 88 of 88 read-back checks | handoff-2 on route-8, 2badf4a (runs/handoff.rst) |
+| `make signoff` from an empty build folder | about five hours | 3 h 10 min of flow stages, 52 min of sign-off run, 8 min of own checks, about 25 min of simulations; run as several invocations on one build, since the ECO, slew swap, netlist naming and crossing fixes came in during the run (runs/route.rst) | route-8, 31ffed8 to a064660 |
 
 The specification first estimated about 50,000 placed cells at eight contexts, and route-5 places 82,702, 65% more, at the lowest context count that the specification allows. The planned size is therefore corrected to 83,000 cells within ±10%, derived stage by stage in the Meldorf-IWF design plan (Planned size), with the design and its function unchanged. Synthesis gives 74,255 cells, of which 7,454 are inverters on the flops' QN outputs (ASAP7's flops have no true output) and about 9,700 are the per-context sample buffers with their load and select logic. Timing-driven placement removes 7,205 of the 7,243 synthesis buffers, and the flow then adds 5,486 repair and port buffers, 2,538 clock tree cells and 7,628 hold buffers (hold-4), most of them ahead of the SRAM inputs.
 
