@@ -100,7 +100,7 @@ log_step "$gates core_clk clock gates split into [expr {$gates + $copies}] leaf 
 # Rebuild the scan enable's tree, since the gate copies joined its leaves
 rebuild_fanout_tree [buffered_port_net scan_en] {*}$::env(SCAN_EN_TREE)
 
-# Drive each tree from a strong LVT port buffer
+# Drive each tree from a strong port buffer (SLVT, see the plan's clock section)
 foreach port $::env(CLOCK_PORTS) {
   foreach pin [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
     set inst [$pin getInst]

@@ -76,6 +76,9 @@ PDN_M6_PITCH := 10.8
 PDN_M7_PAIR_PITCH := 5.0
 PDN_M8_PITCH := 32.4
 PDN_M9_PITCH := 32.4
+# M8 straps pass under the feed-point rows (half a feed pitch in, less half a
+# strap), so that a feed point reaches M8 by its own via stack and not along M9
+PDN_M8_OFFSET := 15.4
 
 # Scan
 SCAN_CHAINS    := 32
@@ -109,7 +112,7 @@ SDC_SCAN_SHIFT ?= constraints/scan_shift.sdc
 # Clock trees, on LVT buffers
 CTS_BUFFERS          := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 CTS_ROOT_BUFFER      := BUFx12_ASAP7_75t_L
-CTS_PORT_BUFFER      := BUFx16f_ASAP7_75t_L
+CTS_PORT_BUFFER      := BUFx16f_ASAP7_75t_SL
 CTS_MACRO_BUFFER     := BUFx12_ASAP7_75t_L
 CTS_LEAF_BUFFER      := BUFx12_ASAP7_75t_L
 # Each clock gate is split into copies of at most this many flops within this

@@ -45,8 +45,9 @@ for {set index 0} {$index < $pairs} {incr index} {
     -pitch $stripe_pitch -offset [format %.3f $offset]
 }
 
-# M8 and M9 straps, with the supply pins on M9
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch $::env(PDN_M8_PITCH) -offset 4.0
+# M8 and M9 straps, with the supply pins on M9. The M8 straps run under the
+# rows of feed points, so that the current leaves M9 at the feed point
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch $::env(PDN_M8_PITCH) -offset $::env(PDN_M8_OFFSET)
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch $::env(PDN_M9_PITCH) -offset 4.0
 
 # Connect the layers, with cut pitches that meet the via spacing rules above M6
