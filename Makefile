@@ -292,7 +292,7 @@ SIGNOFF_SIMS := scan-sim xprop-sim switch-sim
 
 signoff: gds
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT)/full -j $(THREADS) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory own-checks BENCH_OUT=$(SIGNOFF_OUT)/full || status=1; \
 	for sim in $(SIGNOFF_SIMS); do \
 	  echo "== signoff: $$sim"; \

@@ -4,6 +4,8 @@
 DESIGN       := meldorf_iwf
 NUM_CONTEXTS ?= 8
 THREADS      ?= 8
+# Parallel checks of the full sign-off run, which runs alone after the flow
+SIGNOFF_JOBS ?= 14
 BUILD_DIR    ?= build/flow
 
 # Kit
