@@ -404,39 +404,47 @@ North of the macros, the west third holds the parsers, ingress FIFOs, classifier
 
 Signals route on M1 to M7. One third of the M7 tracks stay free for the chip's buses, as routing obstructions in evenly spaced vertical stripes. The grid has M1 and M2 rails, M5 and M6 straps, M7 straps only outside the kept stripes, and M8 and M9 straps with the supply pins on M9. M5 straps cross the macros to reach their M4 supply pins.
 
-Power. The grid uses M1 and M2 rails, M5 straps of 0.12 um and M6 straps of 0.288 um on a 10.8 um pitch, M7 pairs of 0.544 um straps at most 5 um apart between the kept stripes, and M8 and M9 straps of 1.6 um on a 32.4 um pitch, with the supply pins on M9. A macro grid of M5 straps on a 2.16 um pitch crosses each macro down to its M4 supply pins. The block is fed at points on the M9 straps on a 32.4 um pitch, one for each bump site.
+Power. The grid uses M1 and M2 rails, M5 straps of 0.12 um and M6 straps of 0.288 um on a 10.8 um pitch, M7 pairs of 0.544 um straps at most 5 um apart between the kept stripes, and M8 and M9 straps of 1.6 um on a 32.4 um pitch, with the supply pins on M9. A macro grid of M5 straps on a 2.16 um pitch crosses each macro down to its M4 supply pins. The block is fed at points on the M9 straps on a 32.4 um pitch, one for each bump site, and the M8 straps run under the rows of feed points (``PDN_M8_OFFSET``), so that each feed point reaches M8 through its own via stack.
 
-The drop is budgeted at the slow corner's 0.63 V, where 3% is 18.9 mV, from the M9 feed points down to the macros' M4 pins, where the current is densest. Each SRAM draws 3 mW, or 4.8 mA at 0.63 V, and the logic about 14 mW (22 mA) on the workload (run ir-0), so a pair of SRAMs with its channel draws about 11 mA from a 60 x 84 um strip. The sheet resistances are those of the extraction rules (M5 0.46, M6 0.38, M7 to M9 0.40 ohm per square). Each term below is the current that one strap carries times half the resistance of its longest run, since the load is spread along the run.
+The drop is budgeted from the M9 feed points down to the cells' M1 rails and the macros' M4 pins. Sign-off's IR check supplies the grid at 0.7 V, where 3% is 21 mV, with the power of the sign-off workload: 41.0 mW in all on route-8, of which 24.85 mW in the eight macros (run signoff-full-3). Each of the 40 feed points of a rail therefore carries about 1.5 mA. The sheet resistances are those of the extraction rules (M5 0.46, M6 0.38, M7 to M9 0.40 ohm per square).
+
+The budget was measured rather than estimated (run ir-exp-1, outside the flow, not a sign-off result): OpenROAD's ``analyze_power_grid`` was run on route-8's routed database with its grid removed and built again, with the instance powers, layer resistances and feed points that signoff-full-3 had written for its ir check, first with the grid as built, then with one group of layers made lossless at a time, then with changed grids. Each figure is the worst drop on VDD. Sign-off's ir check on a run with the new grid is the result that counts.
 
 .. list-table::
    :header-rows: 1
 
-   * - Segment
-     - Current per strap
-     - Longest run
-     - Drop
-   * - M9 and M8 straps, feed point to the M7 crossings
-     - 2.2 mA
-     - 16.2 um each
-     - 9 mV
-   * - M7 straps, M8 crossing to the M6 straps
-     - 0.5 mA
-     - 16.2 um
-     - 3 mV
-   * - M6 straps, M7 strap to the macro grid
-     - 0.1 mA
-     - 2.3 um
-     - under 1 mV
-   * - M5 macro grid and its vias to the M4 pins, per 10.8 um segment
-     - 0.1 mA
-     - 5.4 um
-     - 1 mV
-   * - Sum, against the 18.9 mV (3%) limit
+   * - Grid or layers made lossless
+     - Worst VDD drop
+     - Average drop
+   * - route-8 as built (M8 straps 4 um in from the core edge)
+     - 3.29%
+     - 9.8 mV
+   * - M9 and V8 lossless
+     - 1.78%
+     - 2.0 mV
+   * - M8 and V7 lossless
+     - 3.05%
+     - 8.9 mV
+   * - M7 and V6 lossless
+     - 2.88%
+     - 9.4 mV
+   * - M6 and V5 lossless
+     - 3.22%
+     - 9.5 mV
+   * - M5 and V4 lossless
+     - 2.90%
+     - 9.8 mV
+   * - M1 to M4 and their vias lossless
+     - 2.08%
+     - 9.6 mV
+   * - M8 straps under the feed-point rows (the grid now built)
+     - 1.86% (VSS 1.81%)
      -
+   * - as above, M8 on a 10.8 um pitch
+     - 1.73% (VSS 1.67%)
      -
-     - about 14 mV
 
-The first grid had one M7 pair in each 20 um gap between kept stripes, and none east of the last stripe. Its M7 straps then carried about 2 mA over the same run (11 mV) and its M6 straps 0.6 mA over up to 15 um (6 mV), and route-5 read 3.32% on VDD at the macro rows with the specification's macro power (ir-0). Pairs at most 5 um apart take the M7 and M6 terms down to the figures above, at a cost of about a third of the M7 tracks outside the kept stripes; the edge gaps west and east of the outer stripes get pairs too. Sign-off's IR check supplies the grid at 0.7 V, where the same power draws 10% less current against a 10% larger limit, so a figure of 2.4% there is 3% at 0.63 V.
+Most of the drop was in M9. With the M8 straps 4 um in from the core edge, each feed point sat 11 to 21 um along its M9 strap from the nearest M8 crossing, and its 1.5 mA ran that far on 1.6 um of M9 (about 3 ohm, 4 to 5 mV, on both sides of the point). The earlier estimate had put 9 mV on this segment but had summed the segments to about 14 mV at 0.63 V; the measured worst was 23 mV, because the M1 and M2 rails under the densest logic add about 1.2 points of their own at the worst square (the lossless M1 to M4 row). With the M8 straps under the feed-point rows the M9 segment falls to the via stack, and the worst square drops to 1.86%, all of the rest shared between the rails, M5 and M7. A finer M8 pitch gains only another 0.13 points and is not taken. The first grid had one M7 pair in each 20 um gap between kept stripes, and route-5 read 3.32% on VDD (ir-0); the M7 pairs at most 5 um apart, built for route-6 to route-8, gained only 0.03 points, since M7 was not where the drop was.
 
 SRAM read path. The macro's clock to output is 218 ps in its typical view, 240 ps with the 10% derate that a typical-only view takes. The pair read register sits in the channel, at most 84 um of wire from the farthest output pin (about 40 ps buffered), behind a 2:1 select (about 25 ps), with about 25 ps of setup and 27 ps of setup uncertainty. That is about 360 ps of the 904 ps period, and the macro's clock, which may arrive up to 40 ps before the register's, only adds to the margin. The 4:1 pair select into the pool read register in the east third crosses up to 200 um and has a cycle of its own (r3).
 

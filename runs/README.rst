@@ -376,6 +376,26 @@ Each row is one run of the flow or of the testbench that decided something. Slac
      - 0 (drc passes)
      - SIGNOFF FAIL: 26 passed, ir failed (3.29% VDD, 3.11% VSS)
      - signoff.rst
+   * - ir-exp-1
+     - f166e6d (the grid change it led to)
+     - ``analyze_power_grid`` on route-8's database with the grid built again, outside the flow
+     - -
+     - -
+     - -
+     - -
+     - -
+     - VDD 3.29% as built; 1.86% VDD, 1.81% VSS with the M8 straps under the feed-point rows
+     - doc/plan.rst (Power)
+   * - switch-3
+     - f166e6d plus the testbench change
+     - ``make switch-sim-ff`` on route-8's netlist with the restart-frame fix in the testbench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - FF A, B, C pass (12 of 12 switches aligned); plain pulse rule missed (1.3483 ns)
+     - switchover.rst
 
 The RTL was frozen at commit 44323ba, after run gatesim-gr4 passed every gate-level bench run (signoff_partial.rst). The floorplan at 903e4a8 gives a core of 241.542 x 172.530 um and a die of 245.862 x 176.850 um (43,480.7 um2) at 52% utilization.
 

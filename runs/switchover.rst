@@ -77,7 +77,7 @@ A switch is requested for a planned point of a basic frame. The testbench stretc
    * - take point
      - the core took the write near the start (first eighth), in the middle (third to fifth eighth) or on the last word of the frame, as planned
    * - restart frame
-     - the first frame after a switch taken in frame F is frame F + 2 on both lanes (F + 1 or F + 3 are also allowed within two core cycles of a frame boundary)
+     - the first frame after a switch taken in frame F is frame F + 2 on both lanes (F + 1 or F + 3 are also allowed within two core cycles of a frame boundary). A take within two core cycles of the end of frame F may reach the framers in frame F + 1: both lanes may then send F + 1 in full in the old option, straight after F, and must restart at F + 3
    * - restart alignment
      - word 0 of the restart frame leaves the port within one lane word of the latency of the earlier frames at that option, and between 2 and 15 lane words after its timer start
    * - word timing
@@ -331,3 +331,30 @@ Run switch-2 used route-8's netlist, database and SPEF at 2badf4a (the release r
      - 4 of 4, no data error
 
 The plain rule fails at both corners, as in switch-1, on the steady duty-cycle distortion of the lane clock tree, and no switch shortens a phase below the steady one. New in switch-2 is the functional miss of FF run B. The same run passed on route-5's netlist (switch-1) and passes at SS, so the lanes' restart depends on how the switch, taken less than a nanosecond before a frame boundary, crosses into the lane clock domains at the fast corner's delays. The restart logic therefore does not yet hold the frame that ``doc/interface.rst`` gives when the take and the boundary fall that close. Its cause has not been traced; the test stays in and fails. The three corners' run logs are in ``build/switchsim/ss`` and ``build/switchsim/ff`` of the run.
+
+switch-3: the testbench's restart frame near a frame boundary
+-------------------------------------------------------------
+
+The miss of FF run B in switch-2 was read word by word in its log. Frame 18 left both lanes at the option-10 word rate, with its samples from word 6 on, which is frame 18 in the option-10 format, sent in full straight after frame 17. The core had taken the write 0.67 ns before the end of frame 17, inside the two core cycles in which the table above already allowed the frame that the core counts as current to be open. The framers therefore saw the switch in frame 18, finished that frame in option 10 as the interface specification's switch sequence says (step 1), and restarted at frame 20. The testbench took the first frame start after the take to be the restart frame, so it judged frame 18 as a restart in the option-7 format, one frame early and with its samples eight places off. The fault was in the testbench, not in the restart logic.
+
+The testbench now recognizes that case: when the take falls within two core cycles of the end of frame F and frame F + 1 follows F on a lane without a stop, F + 1 is the last frame before the switch, its words are checked in the old option, and the restart must be at F + 3 on both lanes. A frame F + 1 sent in the old option after a take anywhere else in frame F still fails as a restart on the wrong frame.
+
+Run switch-3 ran ``make switch-sim-ff`` with the changed testbench on route-8's netlist, database and SPEF (the release clone of route-8), in the working tree at f166e6d plus the testbench change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, run
+     - Alignment and data
+     - Shortest phase, lane flops
+   * - FF, A
+     - 4 of 4 switches on the expected frame, no data error
+     - 1.3483 ns
+   * - FF, B
+     - 4 of 4: switch 3, taken in frame 17 word 95 (259.737 ns in), sends frame 18 in full at option 10 on both lanes and restarts both at frame 20, 7.52 lane words after the timer; no data error
+     - 1.3483 ns
+   * - FF, C
+     - 4 of 4, no data error
+     - 1.3483 ns
+
+All three runs end in ``PASS switch_sim_tb``; the corner target still fails, because each run's ``STRICT`` line counts phases under the plain 1.356 ns (8 ps of steady duty-cycle distortion at FF). The SS corner was not run again with this testbench; it has no take within two core cycles of a frame's end.

@@ -349,6 +349,7 @@ module switch_sim_tb;
   string  sw_point [MAX_SWITCHES];
   real    sw_take_at [MAX_SWITCHES];
   longint sw_take_frame [MAX_SWITCHES];
+  longint sw_last_frame [MAX_SWITCHES];
   int     sw_take_word [MAX_SWITCHES];
   real    sw_take_offset [MAX_SWITCHES];
   longint sw_restart [MAX_SWITCHES];
@@ -370,6 +371,7 @@ module switch_sim_tb;
     take_at = $realtime;
     sw_take_at[k] = take_at;
     sw_take_frame[k] = longint'($floor((take_at - frame0_at) / BF_NS));
+    sw_last_frame[k] = sw_take_frame[k];
     offset = take_at - (frame0_at + real'(sw_take_frame[k]) * BF_NS);
     sw_take_offset[k] = offset;
     sw_take_word[k] = int'($floor(offset / BF_NS * real'(n)));
@@ -430,7 +432,19 @@ module switch_sim_tb;
       f = frame_unwrap(frame_index(int'(data[39:28]), int'(data[47:40]), int'(data[55:48])), longint'(bf_now()));
       if (data[63:56] !== 8'hBC || data[27:0] !== 28'h0 || ctrl !== 8'h80)
         fail($sformatf("lane %0d word 0 is %016h ctrl %02h", lane, data, ctrl));
-      if (pending[lane] >= 0 && sw_take_frame[pending[lane]] < f) begin
+      // A take within two core cycles of the end of frame F may reach the framers in frame F + 1,
+      // which they then send in full in the old option, straight after frame F: that frame is the
+      // last before the switch, and the restart must then be F + 3 on both lanes.
+      if (pending[lane] >= 0 && f == sw_take_frame[pending[lane]] + 1 &&
+          sw_restart_alt[pending[lane]] == sw_take_frame[pending[lane]] + 3 &&
+          synced[lane] && mon_frame[lane] == f - 1 && mon_word[lane] == lane_words(lane_opt7[lane])) begin
+        int k = pending[lane];
+        $display("[%0.3f ns] %s: lane %0d sends frame %0d in the old option, the last before switch %0d",
+                 $realtime, run_name, lane, f, k + 1);
+        sw_last_frame[k] = f;
+        sw_restart[k] = f + 2;
+        sw_restart_alt[k] = f + 2;
+      end else if (pending[lane] >= 0 && sw_last_frame[pending[lane]] < f) begin
         int k = pending[lane];
         bit opt7 = sw_opt7[k];
         if (f != sw_restart[k] && f != sw_restart_alt[k])
@@ -483,7 +497,7 @@ module switch_sim_tb;
 
     // Words of the last frame that leave after the framers stop may do so on the new clock, or be
     // cleared, so only their order and content count.
-    if (pending[lane] >= 0 && sw_take_frame[pending[lane]] == mon_frame[lane] &&
+    if (pending[lane] >= 0 && sw_last_frame[pending[lane]] == mon_frame[lane] &&
         now > frame0_at + real'(mon_frame[lane] + 1) * BF_NS) begin
       if (!tail[lane]) sw_cut[pending[lane]][lane] = lane_words(lane_opt7[lane]) - 1;
       tail[lane] = 1;
