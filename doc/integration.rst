@@ -3,12 +3,12 @@ Meldorf-IWF integration
 
 Meldorf-IWF is delivered as a hard block of 245.862 x 176.850 um in ASAP7. It routes its signals on M1 to M7, leaves one third of the M7 tracks open for the chip in eight vertical stripes, and brings its supplies out on M9. Its ports, frame formats and registers are defined in the interface specification (Meldorf-IWF interface), and how it is built in the design plan (Meldorf-IWF design plan). This guide gives what you need to place twelve copies on a chip, feed their clocks, resets and supplies, time them, drive them from software and test them.
 
-The measured figures below come from the routed block of run route-5 and from the runs named with each figure. Run handoff-1 wrote the views from the route-5 database.
+The measured figures below come from the routed block of run route-8 and from the runs named with each figure. Run handoff-2 wrote the views from the route-8 database. Since route-8 the M8 power straps have moved and the clock port buffers have become SLVT (see Power and Clock latency).
 
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff/``, from the routed, filled database of the flow's ``gds`` stage. ``manifest.tsv`` lists every file with its size, SHA-256, run and commit, and ``reports/check.txt`` holds the read-back of the abstract in OpenROAD and of every model in OpenSTA.
+``make handoff`` writes the views into ``build/handoff/``, from the routed, filled database of the flow's ``gds`` stage. ``manifest.tsv`` lists every file with its size, SHA-256, run and commit, and ``reports/check.txt`` holds the read-back of the abstract in OpenROAD and of every model in OpenSTA. handoff-2 took every file from route-8 at commit 2badf4a and passed 88 of 88 read-back checks.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +40,7 @@ Placing the block
 Pins
 ~~~~
 
-Signal pins sit on three edges, on M4 at the west and east edges and on M5 at the north edge. The south edge has no pins, because the eight SRAMs sit along it. Each reset is placed next to its clock. The positions are those of the abstract in handoff-1, measured from the block's lower left corner.
+Signal pins sit on three edges, on M4 at the west and east edges and on M5 at the north edge. The south edge has no pins, because the eight SRAMs sit along it. Each reset is placed next to its clock. The positions are the pin centres of the abstract in handoff-2, measured from the block's lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -49,32 +49,35 @@ Signal pins sit on three edges, on M4 at the west and east edges and on M5 at th
      - Ports
      - Position (um)
    * - west, M4
-     - ``eth_rx_clk0``, ``rst_eth0_n``, ``eth_rx_clk1``, ``rst_eth1_n``
-     - y 158.1 to 158.8
+     - ``eth0_rx_*``
+     - y 139.5 to 163.1
    * - west, M4
-     - ``eth0_rx_*``, ``eth1_rx_*``
-     - y 159.9 to 173.9
+     - ``eth1_rx_*``
+     - y 151.8 to 174.4
+   * - west, M4
+     - ``eth_rx_clk1``, ``rst_eth1_n``, ``eth_rx_clk0``, ``rst_eth0_n``
+     - y 168.7 to 173.0
    * - east, M4
      - ``cpri1_tx_*``
-     - y 119.0 to 148.9
-   * - east, M4
-     - ``cpri_clk_7``, ``rst_lane1_n``, ``cpri_clk_10``, ``rst_lane0_n``
-     - y 155.1 to 158.2
+     - y 88.4 to 112.2
    * - east, M4
      - ``cpri0_tx_*``
-     - y 154.6 to 168.0
+     - y 130.0 to 159.7
+   * - east, M4
+     - ``cpri_clk_7``, ``rst_lane1_n``, ``cpri_clk_10``, ``rst_lane0_n``
+     - y 172.9 to 173.2
    * - north, M5
      - ``scan_in``, ``scan_en``, ``scan_mode``
      - x 37.7 to 40.9
    * - north, M5
      - ``cfg_clk``, ``rst_cfg_n``, ``csr_*``
-     - x 79.1 to 104.5
+     - x 79.0 to 119.9
    * - north, M5
      - ``tu_frame_sync``, ``core_clk``, ``rst_core_n``
      - x 125.7 to 125.9
    * - north, M5
      - ``pll_freq_word``, ``pll_freq_update``
-     - x 126.0 to 133.3
+     - x 127.9 to 172.2
    * - north, M5
      - ``scan_out``
      - x 205.0 to 207.9
@@ -87,7 +90,7 @@ The block's width and height are not multiples of the track pitches, so a mirror
 Routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Eight vertical stripes of M7, each 158 tracks (10.112 um) wide and running the full height of the block, are kept free for the chip's buses. The block routes nothing in them, and its own M7 straps lie between them. The abstract leaves them open, and the read-back checks that no M7 obstruction of the abstract enters a stripe.
+Eight vertical stripes of M7, each 158 tracks (10.112 um) wide and running the full height of the block, are kept free for the chip's buses. The block routes nothing in them, and its own M7 straps lie between them. The abstract leaves them open, and handoff-2's read-back found no M7 obstruction of the abstract in a stripe.
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +119,7 @@ Outside the stripes, M7 and every other layer up to M9 are obstructed wherever t
 Power
 ~~~~~
 
-The supply pins are the block's M9 straps, eight pairs of 1.6 um with 0.4 um between ``VSS`` and ``VDD``, on a 32.4 um pitch. They run from y 2.151 to y 174.699. M8 carries the same pairs horizontally on the same pitch, and M7 has one pair of 0.544 um straps in each gap between the kept stripes. Below that the grid has M5 and M6 straps on a 10.8 um pitch and M1 and M2 rails, and M5 straps cross the SRAMs down to their M4 supply pins.
+The supply pins are the block's M9 straps, eight pairs of 1.6 um with 0.4 um between ``VSS`` and ``VDD``, on a 32.4 um pitch, running from y 2.151 to y 174.699 (handoff-2's abstract). M8 carries pairs of the same straps horizontally on the same pitch, and M7 has pairs of 0.544 um straps at most 5 um apart between the kept stripes. Below that the grid has M5 and M6 straps on a 10.8 um pitch and M1 and M2 rails, and M5 straps cross the SRAMs down to their M4 supply pins.
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +131,13 @@ The supply pins are the block's M9 straps, eight pairs of 1.6 um with 0.4 um bet
    * - ``VDD``
      - 7.36, 39.76, 72.16, 104.56, 136.96, 169.36, 201.76, 234.16
 
-Connect the chip's supply to every M9 strap. The static IR limit is 3% of the supply on each rail, 18.9 mV at the slow corner's 0.63 V, and the block's drop counts against the share of it that the chip gives the block. Sign-off feeds the grid at points 32.4 um apart along each M9 strap, starting 16.2 um from the strap's end, 40 points on each net, as bumps above the straps would; the points are listed in signoff/power_sources.toml. It counts about 3 mW for each SRAM at the core clock, which the clock-pin energy of the SRAM's Liberty view gives, so the block draws about 39 mW on the workload and each point carries 1.4 mA on average and about 2.2 mA over the SRAM row. A feed pattern that is sparser than this, or a supply that arrives with drop already taken, adds to the block's own drop.
+The M8 straps now run under the rows of feed points (``PDN_M8_OFFSET`` 15.4 um). The grid as the repository builds it has five M8 pairs, the lowest with ``VSS`` from y 16.76 to 18.36 and ``VDD`` from y 18.76 to 20.36, and the rest every 32.4 um above, so each feed point lies on or within half a micron of an M8 strap of its net. This was taken after route-8, whose six M8 pairs, and so handoff-2's M8 obstructions, start 4 um in from the core edge. The M9 straps and the supply pins are unchanged.
+
+Connect the chip's supply to every M9 strap. The static IR limit is 3% on each rail, 21 mV at the 0.7 V of sign-off's IR check, and the block's drop counts against the share of it that the chip gives the block. Sign-off feeds each net at 40 points, every 32.4 um along each M9 strap from 16.2 um above its lower end, as bumps above the straps would (``signoff/power_sources.toml``). It counts about 3 mW for each SRAM, from the clock-pin energy of its Liberty view. In signoff-full-3 the block drew 41.0 mW on the workload, 24.85 mW of it in the eight SRAMs, so each point carries about 1.5 mA.
+
+route-8 misses the limit. signoff-full-3 read 3.29% on ``VDD`` and 3.11% on ``VSS``, the largest part of it on the 11 to 21 um of M9 between each feed point and the nearest M8 strap. With the M8 straps under the feed rows, run ir-exp-1 read 1.86% on ``VDD`` and 1.81% on ``VSS`` (``analyze_power_grid`` on route-8's database with the grid built again, outside the flow, not a sign-off result). The new grid has not yet been signed off on a routed run. The Meldorf-IWF design plan (section Floorplan, Power) breaks the drop down by layer.
+
+Bumps that are sparser or off these rows make the current run along M9 again, as in route-8, and a supply that arrives with drop already taken adds to the block's own. In either case run the IR check again with your feed points.
 
 Clocks
 ------
@@ -172,7 +181,7 @@ Keep both CPRI clocks running whenever an option switch can happen, because each
 Clock latency
 ~~~~~~~~~~~~~
 
-The models carry each clock's insertion delay inside the block as their clock tree path arcs, from the earliest to the latest register. Build the chip's clock trees to the block's clock pins so that these latencies are allowed for. The figures are the models' rising-edge arcs in handoff-1, which carry no on-chip variation (see Timing models).
+The models carry each clock's insertion delay inside the block as their clock tree path arcs, from the earliest to the latest register. Build the chip's clock trees to the block's clock pins so that these latencies are allowed for. The figures are the rising-edge arcs of handoff-2's models, which carry no on-chip variation (see Timing models).
 
 .. list-table::
    :header-rows: 1
@@ -182,31 +191,33 @@ The models carry each clock's insertion delay inside the block as their clock tr
      - TT (ps)
      - FF (ps)
    * - ``core_clk``
-     - 287 to 404
-     - 215 to 299
-     - 173 to 240
+     - 243 to 318
+     - 185 to 244
+     - 151 to 205
    * - ``eth_rx_clk0``
-     - 167 to 214
-     - 126 to 160
-     - 102 to 129
+     - 190 to 231
+     - 141 to 173
+     - 113 to 140
    * - ``eth_rx_clk1``
-     - 192 to 243
-     - 142 to 182
-     - 114 to 147
+     - 186 to 225
+     - 139 to 167
+     - 111 to 134
    * - ``cfg_clk``
-     - 112 to 136
-     - 84 to 102
-     - 69 to 82
+     - 118 to 138
+     - 88 to 103
+     - 72 to 83
    * - ``cpri_clk_10``, with the lanes on it (``func_opt10``)
-     - 108 to 273
-     - 84 to 208
-     - 71 to 170
+     - 90 to 257
+     - 69 to 191
+     - 57 to 153
    * - ``cpri_clk_7``, with the lanes on it (``func_opt7``)
-     - 107 to 265
-     - 84 to 202
-     - 70 to 166
+     - 89 to 251
+     - 68 to 186
+     - 56 to 149
 
-The first four are the same in every mode. The CPRI clock that does not carry the lanes reaches only its enable stages, at 107 to 111 ps at SS. In ``scan_shift`` the lanes run on ``cpri_clk_10`` through the test path, at 108 to 212 ps at SS.
+The first four are the same in every mode. The CPRI clock that does not carry the lanes reaches only its enable stages, at 89 to 93 ps at SS. In ``scan_shift`` the lanes run on ``cpri_clk_10`` through the test path, at 90 to 199 ps at SS.
+
+Each clock port drives its tree through a BUFx16f, LVT in route-8 and handoff-2, and SLVT (``BUFx16f_ASAP7_75t_SL``) in the repository since. The change was taken because route-8's ``core_clk`` reached its latest register at 350.8 ps at SS with derates (own check on route-8), against the project's own 350 ps limit. With the SLVT buffer on a copy of route-8 (run cts-7) it read 346.6 ps, so the next models' latencies will be a few picoseconds lower.
 
 Resets
 ------
@@ -294,7 +305,7 @@ Timing models
 
 Load the model of the mode and corner that you time, and time it with propagated clocks. With an ideal clock, OpenSTA takes the block's clock latency out of every clocked arc, so the outputs appear early by that latency. Each model relates the lane outputs to ``cpri_clk_10`` or ``cpri_clk_7``, since a model arc can only start at a port and the lane clocks are made inside. ``scan_mode`` has no arc in any mode, and ``scan_en`` none in the functional modes, since the constraints hold them by case analysis.
 
-The models hold no on-chip variation: the block's 5% derates are set aside while a model is written. Apply the chip's own derates to the block's arcs as to any cell. In handoff-1 the ``pll_freq_update`` arc at TT with 10 fF read 345.5 ps in the model and 346.1 ps in the block without derates, against 363.4 ps with them. Clock uncertainty is not in the arcs either, so the chip's own uncertainty applies.
+The models hold no on-chip variation, because the block's 5% derates are set aside while a model is written. Apply the chip's own derates to the block's arcs as to any cell. Clock uncertainty is not in the arcs either, so the chip's own uncertainty applies. With the sign-off derates, handoff-2's timing of the block meets setup and hold in every mode and corner, at worst +8.82 ps setup at SS and +6.57 ps hold at FF.
 
 Software
 --------
@@ -309,7 +320,7 @@ Both lanes always run the same option, and software changes it with one register
 3. Poll ``STATUS`` until ``SWITCH_BUSY`` is 0 and ``OPTION_ACTIVE`` shows the new option.
 4. Enable the contexts of step 1 again. The interface specification (Meldorf-IWF interface, section Contexts) gives what an enable restarts.
 
-Both lanes stop at the end of the current basic frame, and the last frame before a switch can end early at the lane ports. Samples whose positions pass while the lanes are stopped are not sent. A switch waits while either lane reset is held, and a write to ``CONTROL.OPTION`` during a switch is taken when the switch ends. After a core reset the block starts at option 10.
+Both lanes stop at the end of the current basic frame, and the last frame before a switch can end early at the lane ports. Samples whose positions pass while the lanes are stopped are not sent. A write that the core takes within two core cycles of the end of a basic frame may reach the framers only in the next frame, so both lanes send one more frame in the old option and restart one frame later. Run switch-3 showed this at FF on route-8's netlist, and the interface specification's switch sequence (Meldorf-IWF interface, section Option switch) allows it. A switch waits while either lane reset is held, and a write to ``CONTROL.OPTION`` during a switch is taken when the switch ends. After a core reset the block starts at option 10.
 
 Frequency word loop
 ~~~~~~~~~~~~~~~~~~~
@@ -328,22 +339,22 @@ In test mode ``scan_mode`` is held at 1 for the whole test. Each lane mux then p
 
    * - Chains
      - Clock
-     - Flops in route-5
+     - Flops in route-8
    * - 0 to 22
      - ``core_clk``
-     - 579 or 580 each
+     - 581 or 582 each
    * - 23, 24
      - ``eth_rx_clk0``
-     - 740, 741
+     - 742 each
    * - 25, 26
      - ``eth_rx_clk1``
-     - 740, 741
+     - 742 each
    * - 27
      - ``cfg_clk``
      - 85
    * - 28, 29
      - ``lane_clk0``, ``lane_clk1`` (``cpri_clk_10`` in test)
-     - 102 each
+     - 103 each
    * - 30
      - ``cpri_clk_10``
      - 4
@@ -356,26 +367,22 @@ In operation, tie ``scan_mode`` and ``scan_en`` to 0, and leave ``scan_in`` at a
 Open items
 ----------
 
-The block is not signed off. Sign-off of route-5 (run signoff-full-2) ended SIGNOFF OPEN with five checks open, each on the pending list with its figure from run signoff-full-1. The closure work is still running, so this section stands as the pending list did at handoff-1, and must be updated with the final run's name.
+route-8 is not signed off. Its sign-off run, signoff-full-3, ended SIGNOFF FAIL with ``ir`` the only failed check, and two further checks of the project miss on route-8. The first two items have been addressed in the repository since, but no routed run has been signed off with those changes.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Open item in signoff-full-1
+     - State on route-8
      - What it means for the chip
-   * - slack
-     - setup -5.3 ps at SS in both functional modes (11 endpoints, -32.5 ps in all); hold -2.2 ps at FF in every mode on the path from ``scan_in[14]``
-     - the setup misses lie between registers inside; the hold miss is in the ``scan_in[14]`` hold arc of the models
-   * - clocks
-     - ``core_clk`` port skew at SS 50.9 ps against 45.2 ps, 3 of 78 port registers over; the ``core_clk`` tree reaches 440.4 ps at SS
-     - the budgets of those ports are off by up to that skew; the models carry the real arcs
-   * - electrical
-     - slew over 0.32 ns on 41 pins at SS, worst 0.384 ns
-     - inside the block, on buffer manager nets and the scan enable's branches
-   * - ir
-     - static drop 5.99% on ``VDD`` and 5.80% on ``VSS`` at the macros, against 3%; that run counted a further 3 mW for each SRAM, about 6 mW each
-     - the grid over the SRAM row needs strengthening, which can change the power section
-   * - rtl
-     - 5,748 of 15,890 registers not paired with the RTL by name; equivalence with the synthesized netlist passes
-     - none, since the check fails on register names and the logic is proved equal
+   * - ir (sign-off)
+     - 3.29% on ``VDD`` and 3.11% on ``VSS`` against 3% (signoff-full-3). The grid has changed since (ir-exp-1 1.86% and 1.81%)
+     - feed the block as Power describes. The abstract's M8 obstructions will move
+   * - own check of ``core_clk`` insertion
+     - 350.8 ps at SS against 350 ps, missed by 0.8 ps. The port buffers have been SLVT since (cts-7 346.6 ps)
+     - slightly lower latencies in the next models
+   * - switchover simulation, lane clock pulse width
+     - the plain 1.356 ns rule is missed on every lane clock pin by the steady duty-cycle distortion of the lane clock path (1.3223 ns at SS, 1.3483 ns at FF). Every switch restarts on the frame that the interface specification gives (switch-2 at SS, switch-3 at FF)
+     - none at the ports. The cells' minimum pulse widths are met in signoff-full-3
+
+Every other sign-off check passed in signoff-full-3: slack, clocks, electrical, corners, parasitics, sdc, constrained, exceptions, crossings, equiv, rtl, structure, size, gatesim, design, bench, coverage, mutants, placement, macros, grid, routing, power, drc, lvs and goals. Lock, frozen, antenna, rebuilt, levels, faults and record did not apply there. The kit has no antenna rules and no LVS deck, so neither antenna nor a full LVS has been checked.

@@ -78,8 +78,9 @@ PDN_M6_PITCH := 10.8
 PDN_M7_PAIR_PITCH := 5.0
 PDN_M8_PITCH := 32.4
 PDN_M9_PITCH := 32.4
-# M8 straps pass under the feed-point rows (half a feed pitch in, less half a
-# strap), so that a feed point reaches M8 by its own via stack and not along M9
+# M8 pairs on the feed-point rows: the lowest VSS strap spans y 16.76 to 18.36
+# and VDD 18.76 to 20.36, so each feed point (y 18.351 + k x 32.4) is within
+# half a micron of an M8 strap of its net and does not feed it along M9
 PDN_M8_OFFSET := 15.4
 
 # Scan
