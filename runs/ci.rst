@@ -301,3 +301,20 @@ ci-12 ran ``.ci/run`` on a clean clone at a064660 (the eco_swap stage, the finis
    == ci: ci-flow       passed   11:54:10  11:55:57      107           133
    == ci: early         passed   11:54:10  12:00:39      389           762
    == ci: all steps in 1716 s
+
+ci-13
+-----
+
+ci-13 ran ``.ci/run`` on a clean clone at 89c8d81 (the grid's M8 offset, the SLVT clock port buffers and the switchover testbench's restart rule) with an empty environment and an empty home folder, beside route-9's global placement and clock tree stages on 8 threads. It passed, ``6 passed, 0 failed``, in 20.5 minutes:
+
+::
+
+   == ci: step          result   start     end        seconds   processor s
+   == ci: scan_stitch   passed   13:01:12  13:16:57      945          1235
+   == ci: bench         passed   13:01:12  13:13:27      735           736
+   == ci: unit          passed   13:01:12  13:01:48       36            35
+   == ci: mutants       passed   13:01:12  13:16:29      917          1609
+   == ci: coverage      passed   13:01:12  13:14:32      800           801
+   == ci: ci-flow       passed   13:16:57  13:18:19       82           102
+   == ci: early         passed   13:16:57  13:21:39      282           588
+   == ci: all steps in 1227 s
