@@ -1,7 +1,7 @@
 Meldorf-IWF design review
 =========================
 
-The plan was reviewed against the requirements before design work, by reviewers who saw only those two documents and worked concrete cases through them. A second review of the plan added R1 to R6. After the plan changed (sample buffers in the buffer manager, the PLL loop, the option switch sequencer, SEQ_ID placement from a start SEQ_ID), a fresh review of the changed plan added C1 to C10. A further change (lane outputs gated by the lane reset, chains restitched leaf by leaf after the clock trees) was reviewed the same way and added L1 to L3. The closure changes (the outline fixed at the RTL freeze, the planned size corrected from measured counts, M7 supply pairs at most 5 um apart with a drop budget, clock gates split into leaf copies with an insertion budget) were reviewed the same way and added P1 to P8. Each row gives the failing case as found, its severity, the fix now in the design, and the test or run that covers it. Bench runs are named by their ``+test`` value.
+The plan was reviewed against the requirements before design work, by reviewers who saw only those two documents and worked concrete cases through them. A second review of the plan added R1 to R6. After the plan changed (sample buffers in the buffer manager, the PLL loop, the option switch sequencer, SEQ_ID placement from a start SEQ_ID), a fresh review of the changed plan added C1 to C10. A further change (lane outputs gated by the lane reset, chains restitched leaf by leaf after the clock trees) was reviewed the same way and added L1 to L3. The closure changes (the outline fixed at the RTL freeze, the planned size corrected from measured counts, M7 supply pairs at most 5 um apart with a drop budget, clock gates split into leaf copies with an insertion budget) were reviewed the same way and added P1 to P8. The grid change after route-8 (M8 straps on the feed-point rows, with a measured drop budget) and the SLVT clock port buffers were reviewed the same way and added G1 to G10. Each row gives the failing case as found, its severity, the fix now in the design, and the test or run that covers it. Bench runs are named by their ``+test`` value.
 
 .. list-table::
    :header-rows: 1
@@ -192,3 +192,53 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - minor
      - None. own-floorplan reads the cell area stored at the floorplan stage and the core's aspect, as the plan states.
      - ``own-floorplan`` on route-6
+   * - G1
+     - The block takes the whole 3% of this level, and a chip that places twelve copies must share its own limit between its levels. The new grid uses 1.86% (13 mV at 0.7 V) on route-8's database.
+     - moderate
+     - None in the block: the locked limit of this level is 3%. The integration guide gives the block's drop, its feed assumptions and that the chip's share of the limit is the chip's to set.
+     - ir check of route-9 (signoff-full-4); integration guide, Power
+   * - G2
+     - The M8 straps sit on the block's own feed rows. A copy mirrored about x, or abutted above another off the 32.4 um bump grid, has its rows 10.5 to 16.2 um from the M8 straps and reads 3.24% to 3.65%.
+     - serious
+     - The integration guide requires each copy unmirrored with its feed rows under the bumps, on a 32.4 um placement grid. M8 on a 10.8 um pitch would lift that constraint (2.26% worst at any offset) and is left for the next run through the flow.
+     - ir-exp-2 (analyze_power_grid with moved feed points, outside the flow)
+   * - G3
+     - The plan did not say how many straps and feed points each net has, or whether VDD and VSS share the 32.4 um pitch.
+     - moderate
+     - The plan states eight M9 and five M8 straps a net, five feed points a strap, 40 a net and 80 bumps a block.
+     - design plan, Power; signoff/power_sources.toml from make power-sources
+   * - G4
+     - The paragraph on the measured drop did not match its table: the M9 run was figured as one path where the current splits two ways, the load was taken as even, and M7 was called negligible though it held 0.41 points.
+     - moderate
+     - The paragraph was rewritten from the measured rows, with the current split, the per-point currents over the macros and elsewhere, and the new grid measured layer by layer as well.
+     - ir-exp-1 and ir-exp-2
+   * - G5
+     - The IR check supplies 0.7 V with typical power while the timing targets sit at 0.63 V, and the plan mixed the two.
+     - moderate
+     - The plan states that the limit is judged as sign-off judges it (0.7 V, the workload's typical power) and what 0.63 V would change.
+     - design plan, Power
+   * - G6
+     - The macros' 3 mW each comes from a typical-only Liberty view and was not marked as such.
+     - minor
+     - The plan marks the macros' 3.1 mW each as the clock-pin energy of their typical view, against the 3 mW assumed.
+     - power check of route-9 (signoff-full-4)
+   * - G7
+     - With the SLVT port buffer, core_clk insertion at SS is 346.6 ps on a copy of route-8, 3.4 ps inside the 350 ps limit, and the insertion budget table still shows the LVT buffer.
+     - moderate
+     - The SLVT buffer is in the clock tree stage, and the figure is read again on a full run.
+     - own-clocks on route-9
+   * - G8
+     - The lane clocks' steady duty-cycle distortion leaves one phase 8 to 34 ps under half the option-10 period on every lane flop, so the pulse rule fails with no switch made. The SLVT port buffers also change the lane clocks' rise and fall delays.
+     - serious
+     - No change to the rule. The miss is listed in the README and in the switchover record, since no buffered tree with unequal rise and fall delays meets it. The switchover simulation reads it again on route-9.
+     - switch-sim on route-9 (its STRICT lines)
+   * - G9
+     - The chip balances core_clk across twelve copies, and needs the block's minimum and maximum clock latency at each corner and mode.
+     - moderate
+     - The hand-off writes the timing models of each mode at SS, TT and FF, one corner a session, and the integration guide tabulates their clock latencies.
+     - make handoff (handoff-3 on route-9)
+   * - G10
+     - The plan does not quote the SLVT share after the port buffer change.
+     - minor
+     - None beyond the own check, which holds the share to 32%.
+     - own-cells on route-9

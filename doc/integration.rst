@@ -137,7 +137,7 @@ Connect the chip's supply to every M9 strap. The static IR limit is 3% on each r
 
 route-8 misses the limit. signoff-full-3 read 3.29% on ``VDD`` and 3.11% on ``VSS``, the largest part of it on the 11 to 21 um of M9 between each feed point and the nearest M8 strap. With the M8 straps under the feed rows, run ir-exp-1 read 1.86% on ``VDD`` and 1.81% on ``VSS`` (``analyze_power_grid`` on route-8's database with the grid built again, outside the flow, not a sign-off result). The new grid has not yet been signed off on a routed run. The Meldorf-IWF design plan (section Floorplan, Power) breaks the drop down by layer.
 
-Bumps that are sparser or off these rows make the current run along M9 again, as in route-8, and a supply that arrives with drop already taken adds to the block's own. In either case run the IR check again with your feed points.
+Place each copy unmirrored (R0) with its feed points under your bumps: the block's origin must sit on your bump grid so that a bump lands on each M9 strap at y 18.351 + k x 32.4 um from the block's lower edge. Because the block is 176.850 um high, 14.85 um over a multiple of 32.4 um, copies stacked on the bump grid leave a gap of 17.55 um between them rather than abutting. Bumps off these rows make the current run along M9 again, as in route-8. Run ir-exp-2 moved every feed point up the straps on the new grid and read 3.65% on ``VDD`` at 10.55 um (a copy mirrored about the x axis), 3.35% at 14.85 um (a copy abutted above another) and 3.24% at 16.2 um, all over the limit. A sparser feed, or a supply that arrives with drop already taken, adds to the block's drop as well. In any of these cases run the IR check again with your feed points.
 
 Clocks
 ------

@@ -404,47 +404,43 @@ North of the macros, the west third holds the parsers, ingress FIFOs, classifier
 
 Signals route on M1 to M7. One third of the M7 tracks stay free for the chip's buses, as routing obstructions in evenly spaced vertical stripes. The grid has M1 and M2 rails, M5 and M6 straps, M7 straps only outside the kept stripes, and M8 and M9 straps with the supply pins on M9. M5 straps cross the macros to reach their M4 supply pins.
 
-Power. The grid uses M1 and M2 rails, M5 straps of 0.12 um and M6 straps of 0.288 um on a 10.8 um pitch, M7 pairs of 0.544 um straps at most 5 um apart between the kept stripes, and M8 and M9 straps of 1.6 um on a 32.4 um pitch, with the supply pins on M9. A macro grid of M5 straps on a 2.16 um pitch crosses each macro down to its M4 supply pins. The block is fed at points on the M9 straps on a 32.4 um pitch, one for each bump site, and the M8 straps run under the rows of feed points (``PDN_M8_OFFSET``), so that each feed point reaches M8 through its own via stack.
+Power. The grid uses M1 and M2 rails, M5 straps of 0.12 um and M6 straps of 0.288 um on a 10.8 um pitch, M7 pairs of 0.544 um straps at most 5 um apart between the kept stripes, and M8 and M9 straps of 1.6 um on a 32.4 um pitch, with the supply pins on M9. Each net has eight M9 straps and five M8 straps. A macro grid of M5 straps on a 2.16 um pitch crosses each macro down to its M4 supply pins. The block is fed at points on its M9 straps, 32.4 um apart along each strap from 16.2 um above the core's lower edge, which is five points on each of the eight straps, 40 points a net and 80 bumps for the block. The M8 straps run on the rows of feed points (``PDN_M8_OFFSET``), so that each feed point reaches M8 through the via stack under it and not along M9. The lowest M8 pair spans y 16.76 to 18.36 (``VSS``) and 18.76 to 20.36 (``VDD``) against the first feed row at 18.351.
 
-The drop is budgeted from the M9 feed points down to the cells' M1 rails and the macros' M4 pins. Sign-off's IR check supplies the grid at 0.7 V, where 3% is 21 mV, with the power of the sign-off workload: 41.0 mW in all on route-8, of which 24.85 mW in the eight macros (run signoff-full-3). Each of the 40 feed points of a rail therefore carries about 1.5 mA. The sheet resistances are those of the extraction rules (M5 0.46, M6 0.38, M7 to M9 0.40 ohm per square).
+The limit is judged as sign-off's IR check judges it: a 0.7 V supply, where 3% is 21 mV, and the power of the sign-off workload at the typical corner, 41.0 mW on route-8, of which 24.85 mW in the eight macros (run signoff-full-3). The macros' share comes from the clock-pin energy of their only Liberty view, a typical one, and is 3.1 mW each, against the 3 mW each that the specification assumes. On average a feed point then carries 1.46 mA. The load is not even, since the macros draw about 2.4 mA a feed point over their row and the logic about 0.9 mA elsewhere. At the slow corner's 0.63 V the same power would draw 11% more current against a 10% smaller limit. The sheet resistances are those of the extraction rules (M5 0.46, M6 0.38, M7 to M9 0.40 ohm per square). The block takes the whole 3% of this level, and a chip that places it shares its own limit out between its levels.
 
-The budget was measured rather than estimated (run ir-exp-1, outside the flow, not a sign-off result): OpenROAD's ``analyze_power_grid`` was run on route-8's routed database with its grid removed and built again, with the instance powers, layer resistances and feed points that signoff-full-3 had written for its ir check, first with the grid as built, then with one group of layers made lossless at a time, then with changed grids. Each figure is the worst drop on VDD. Sign-off's ir check on a run with the new grid is the result that counts.
+The budget was measured rather than estimated (runs ir-exp-1 and ir-exp-2, outside the flow, not sign-off results): OpenROAD's ``analyze_power_grid`` was run on route-8's routed database with its grid removed and built again, with the instance powers, layer resistances and feed points that signoff-full-3 had written for its ir check. Each grid was solved as built and then with one group of layers made lossless at a time. Each figure is the worst drop on ``VDD``. Sign-off's ir check on a run with the new grid is the result that counts.
 
 .. list-table::
    :header-rows: 1
 
-   * - Grid or layers made lossless
-     - Worst VDD drop
-     - Average drop
-   * - route-8 as built (M8 straps 4 um in from the core edge)
-     - 3.29%
-     - 9.8 mV
-   * - M9 and V8 lossless
+   * - Layers made lossless
+     - route-8's grid (M8 4 um in)
+     - M8 on the feed rows
+   * - none
+     - 3.29% (9.8 mV average)
+     - 1.86% (2.4 mV average), ``VSS`` 1.81%
+   * - M9 and V8
      - 1.78%
-     - 2.0 mV
-   * - M8 and V7 lossless
+     - 1.83%
+   * - M8 and V7
      - 3.05%
-     - 8.9 mV
-   * - M7 and V6 lossless
+     - 1.66%
+   * - M7 and V6
      - 2.88%
-     - 9.4 mV
-   * - M6 and V5 lossless
+     - 1.72%
+   * - M6 and V5
      - 3.22%
-     - 9.5 mV
-   * - M5 and V4 lossless
+     - 1.79%
+   * - M5 and V4
      - 2.90%
-     - 9.8 mV
-   * - M1 to M4 and their vias lossless
+     - 1.71%
+   * - M1 to M4 and their vias
      - 2.08%
-     - 9.6 mV
-   * - M8 straps under the feed-point rows (the grid now built)
-     - 1.86% (VSS 1.81%)
-     -
-   * - as above, M8 on a 10.8 um pitch
-     - 1.73% (VSS 1.67%)
-     -
+     - 0.58%
 
-Most of the drop was in M9. With the M8 straps 4 um in from the core edge, each feed point sat 11 to 21 um along its M9 strap from the nearest M8 crossing, and its 1.5 mA ran that far on 1.6 um of M9 (about 3 ohm, 4 to 5 mV, on both sides of the point). The earlier estimate had put 9 mV on this segment but had summed the segments to about 14 mV at 0.63 V; the measured worst was 23 mV, because the M1 and M2 rails under the densest logic add about 1.2 points of their own at the worst square (the lossless M1 to M4 row). With the M8 straps under the feed-point rows the M9 segment falls to the via stack, and the worst square drops to 1.86%, all of the rest shared between the rails, M5 and M7. A finer M8 pitch gains only another 0.13 points and is not taken. The first grid had one M7 pair in each 20 um gap between kept stripes, and route-5 read 3.32% on VDD (ir-0); the M7 pairs at most 5 um apart, built for route-6 to route-8, gained only 0.03 points, since M7 was not where the drop was.
+On route-8's grid most of the drop was in M9. Its M8 straps sat 4 um in from the core edge, so each feed point was 11 um along its M9 strap from one M8 crossing and 21 um from the next. Its current split between the two runs (about 2.7 and 5.4 ohm, 1.8 ohm together), which at 1.5 to 2.4 mA is 3 to 4 mV, and the M9 and V8 row shows 1.5 points (10.6 mV) in all. M7 held the next largest share (0.41 points), then M5 and M8. The earlier estimate had put 9 mV on the M9 segment and summed the segments to about 14 mV, where route-8 measured 23 mV. With the M8 straps on the feed rows, M9 holds almost nothing, and the drop left is mostly in the M1 and M2 rails and the cells' and macros' own pins under the densest logic (1.28 of the 1.86 points), with about 0.1 to 0.2 points each in M5 to M8. The first grid had one M7 pair in each 20 um gap between kept stripes, and route-5 read 3.32% on ``VDD`` (ir-0); the M7 pairs at most 5 um apart, built for route-6 to route-8, gained 0.03 points on their own, since M9 held the drop then.
+
+The feed rows are part of the block's interface. Run ir-exp-2 moved every feed point up the straps by 10.55 um (the rows of a copy mirrored about the x axis on the same bump grid), 14.85 um (a copy abutted above another, since the block's height is 14.85 um over a multiple of 32.4 um) and 16.2 um (halfway between rows). The block then read 3.65%, 3.35% and 3.24% on ``VDD``, over the limit, because the current again runs along M9 to the M8 straps. Each copy must therefore be placed unmirrored with its feed rows under the chip's bumps, on a placement grid of 32.4 um in x and y (the Meldorf-IWF integration guide gives the rule). M8 straps on a 10.8 um pitch, three pairs a feed row, would lift that constraint: the same grid with the rows in place read 1.73% (``VSS`` 1.67%), and 2.08%, 1.72% and 2.26% with the rows moved by 5.4, 10.55 and 14.85 um. That grid has not been through the flow.
 
 SRAM read path. The macro's clock to output is 218 ps in its typical view, 240 ps with the 10% derate that a typical-only view takes. The pair read register sits in the channel, at most 84 um of wire from the farthest output pin (about 40 ps buffered), behind a 2:1 select (about 25 ps), with about 25 ps of setup and 27 ps of setup uncertainty. That is about 360 ps of the 904 ps period, and the macro's clock, which may arrive up to 40 ps before the register's, only adds to the margin. The 4:1 pair select into the pool read register in the east third crosses up to 200 um and has a cycle of its own (r3).
 
