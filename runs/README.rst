@@ -386,6 +386,16 @@ Each row is one run of the flow or of the testbench that decided something. Slac
      - -
      - VDD 3.29% as built; 1.86% VDD, 1.81% VSS with the M8 straps under the feed-point rows
      - doc/plan.rst (Power)
+   * - ir-exp-2
+     - 691c914 (the text it led to)
+     - ``analyze_power_grid`` as ir-exp-1, layer by layer on the new grid, and with the feed points moved 10.55 to 16.2 um
+     - -
+     - -
+     - -
+     - -
+     - -
+     - new grid 0.58% VDD with M1 to M4 lossless; 3.24% to 3.65% with moved feed points; M8 on 10.8 um 2.26% at worst
+     - doc/plan.rst (Power)
    * - switch-3
      - f166e6d plus the testbench change
      - ``make switch-sim-ff`` on route-8's netlist with the restart-frame fix in the testbench
