@@ -416,6 +416,46 @@ Each row is one run of the flow or of the testbench that decided something. Slac
      - -
      - 6 passed, 0 failed, 20.5 min
      - ci.rst
+   * - route-9
+     - 376517d, moved to 89c8d81 (testbench and documents) during synthesis
+     - one uninterrupted ``make signoff`` from an empty build folder on a clean clone: synthesis to GDS in 2 h 36 min
+     - +12.9 (ECO check, extracted)
+     - 0
+     - +6.8 (FF, ECO check, extracted)
+     - 0 (23.91% usage)
+     - 0
+     - 87,356 cells before fill, 995 SLVT
+     - route.rst, eco.rst
+   * - handoff-3
+     - 89c8d81 on route-9
+     - ``make handoff HANDOFF_RUN=route-9``
+     - +17.38 (views, SS)
+     - -
+     - +6.84 (views, FF)
+     - -
+     - -
+     - 88 of 88 read-back checks
+     - handoff.rst
+   * - signoff-full-4
+     - 89c8d81 on route-9
+     - ``signoff run --record`` in full, inside ``make signoff``
+     - +17.4 (SS)
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0 (drc passes)
+     - SIGNOFF PASS, 28 passed; ir 1.82% VDD, 1.78% VSS; 40.98 mW
+     - signoff.rst
+   * - own-9
+     - 89c8d81 on route-9
+     - ``make own-checks`` inside ``make signoff``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 4 passed, 0 failed; core_clk insertion 348.3 ps, skew 69.4 ps at SS; 79,525 cells, 1.25% SLVT
+     - own_checks.rst
 
 The RTL was frozen at commit 44323ba, after run gatesim-gr4 passed every gate-level bench run (signoff_partial.rst). The floorplan at 903e4a8 gives a core of 241.542 x 172.530 um and a die of 245.862 x 176.850 um (43,480.7 um2) at 52% utilization.
 

@@ -115,3 +115,47 @@ The stage ``eco_swap`` (bc1cb9f) was added after it: it reads the routed databas
    == eco_swap: eco_swap: worst setup 8.8 ps, worst hold 9.3 ps
 
 The stage's hold figure is at SS; hold at FF after the swap is read by sign-off. route-8's make was restarted after the ``gds`` stage for this, and the stages up to ``eco`` were kept by their hashes.
+
+ECO of route-9
+--------------
+
+route-9 (the release run at 376517d, see Route) ran the stage unchanged. The repair found 84 slew misses and 8 setup endpoints on the extracted routed database::
+
+   == eco: repair_design
+   [INFO RSZ-0034] Found 84 slew violations.
+   [INFO RSZ-0039] Resized 29 instances.
+   [INFO RSZ-0038] Inserted 112 buffers in 69 nets.
+   == eco: repair_timing setup
+   [INFO RSZ-0094] Found 8 endpoints with setup violations.
+   == eco: 149 cells new, resized or moved (112 new), 249 nets to reroute, 137 wires removed
+   == eco: func_opt10: worst hold 8.0 ps       (33 hold buffers)
+   == eco: func_opt7: worst hold 8.1 ps        (4 hold buffers)
+   == eco: scan_shift: worst hold 8.1 ps       (1 hold buffer)
+   == eco: every signal wire removed (80127 nets), the guides kept
+   == eco: routed with no violation
+   == eco: routing with all cleared ended in 3090 s
+   == eco: every mode meets setup, hold and slew at both corners
+
+The routing left 25,413, 2,974, 1,759, 49, 1, 1 and 0 markers after iterations 0 to 6, with a peak of 30.5 GB, in 51.5 minutes on 8 threads, and the whole stage took 62.8 minutes (route-8: 76 and 90, beside a CI run). Unlike route-8, the reroute left no pin over the slew limit, so ``eco_swap`` swapped nothing (0 pins at SS). Timing check on the rerouted and extracted database, one mode and corner a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS
+     - Hold at FF
+     - Hold at SS
+   * - func_opt10
+     - +12.9 ps
+     - +6.8 ps
+     - +12.3 ps
+   * - func_opt7
+     - +12.9 ps
+     - +6.8 ps
+     - +12.3 ps
+   * - scan_shift
+     - +1,061.1 ps
+     - +6.8 ps
+     - +12.3 ps
+
+The repair warned ``RSZ-0075 makeBufferedNet failed`` on the driver ``u_scheduler.closed_q[3]_reg/QN`` while it rebuffered the setup endpoints. How each endpoint was mended was not read, and every endpoint met setup in the check that followed.

@@ -139,3 +139,28 @@ handoff-2 ran ``make handoff HANDOFF_RUN=route-8`` in route-8's clone at 2badf4a
    ok   corners_func_opt10     output_min_ps FF 108.7, TT 138.2, SS 188.5
 
 As in handoff-1, the GDS and the netlist are copied without being read back by the target, and the views were checked in R0 only. ``make handoff-fails`` was not run again on route-8.
+
+handoff-3 on route-9
+--------------------
+
+handoff-3 ran ``make handoff HANDOFF_RUN=route-9`` in route-9's clone at 89c8d81 after the ``gds`` stage, beside route-9's sign-off run, with every flow stage up to date by its hash, so it copied route-9's final files. Its manifest names run route-9 and commit 89c8d81 for each of its 43 files. ``handoff-check: 88 passed, 0 failed``, in 9 min 3 s. The views' worst slacks, each mode and corner in a session of its own (``build/handoff/reports/summary.txt``):
+
+::
+
+   mode        corner     setup      hold  #set #hold
+   func_opt10  SS      17.38     19.90     0     0
+   func_opt10  TT     120.76     16.51     0     0
+   func_opt10  FF     165.73      6.84     0     0
+   func_opt7   SS      17.38     19.90     0     0
+   func_opt7   TT     120.76     16.51     0     0
+   func_opt7   FF     165.73      6.84     0     0
+   scan_shift  SS    1061.08     19.90     0     0
+   scan_shift  TT    1246.16     16.51     0     0
+   scan_shift  FF    1347.67      6.84     0     0
+
+   ok   lef_m7_stripes         8 kept stripes, 0 M7 obstructions in them
+   ok   lib_link_func_opt10_SS linked into a top, 245 outputs timed, latest 790.6 ps, earliest 185.0 ps after the clock port
+   ok   corners_func_opt10     output_max_ps FF 438.2, TT 564.9, SS 790.6
+   ok   corners_func_opt10     output_min_ps FF 107.5, TT 136.1, SS 185.0
+
+The setup figure at SS (+17.38 ps) is the hand-off's own timing with the views' constraints, which leave out ``set_driving_cell``; the flow's check and sign-off read the same database with the drivers in place. The GDS and the netlist are copied without being read back, the views were checked in R0 only, and ``make handoff-fails`` was not run again on route-9.

@@ -338,3 +338,50 @@ Own checks on route-8
      - 79,523 without taps, fill and decap, 4.2% under the planned 83,000, met
 
 The own-clocks miss is the only own check missed on route-8 (own-floorplan 92 items and own-cells 3 items pass, own-clocks 141 of 144). The failing-input targets were not run again on this database.
+
+Own checks on route-9
+---------------------
+
+``make signoff`` in route-9's clone (89c8d81) ran ``make own-checks`` on route-9's final database and SPEF right after signoff-full-4, with ``own-gate-bound`` reading that run's bench. It ended ``own-checks: 4 passed, 0 failed`` (own-floorplan 92 items, own-cells 3, own-clocks 144, own-gate-bound 15).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - route-9
+     - route-8
+   * - core_clk at SS, every mode
+     - arrival 278.9 to 348.3 ps over 13,376 sinks, skew 69.4 ps, insertion 348.3 ps at ``u_egress0.mem[7][35]_reg``, met
+     - skew 67.8 ps, insertion 350.8 ps, missed by 0.8 ps
+   * - core_clk at FF, every mode
+     - skew 50.9 ps, insertion 223.1 ps, met
+     - 49.8 ps, 222.9 ps
+   * - eth_rx_clk0 and eth_rx_clk1 at SS
+     - skew 31.5 and 31.4 ps, insertion 255.1 and 248.5 ps, met
+     - 32.0 and 31.4 ps, 259.1 and 252.9 ps
+   * - lane_clk0 and lane_clk1 at SS (``func_opt10``)
+     - skew 10.0 and 12.9 ps, insertion 261.9 and 286.5 ps against 400 ps, met
+     - 9.9 and 12.1 ps, 265.4 and 288.3 ps
+   * - cfg_clk, cpri_clk_10, cpri_clk_7
+     - met in every mode and corner
+     - met
+   * - clock-pin slew
+     - worst 90.4 ps at SS (``core_clk`` leaf), against 320 ps, met
+     - 93.2 ps
+   * - utilization, outline
+     - 51.5% at the floorplan, 57.1% placed; core 241.54 x 172.53 um, 1.400:1, met
+     - the same
+   * - M7 tracks
+     - 1,264 of 3,774 free (33.5%), 1,258 needed, no kept track used, 97 nets on M7, met
+     - 100 nets on M7
+   * - pin sides, scan chains
+     - 480 pins, none misplaced; 16,633 of 16,633 scan flops on 32 chains, each on one clock: 23 chains of 581 or 582 flops on ``core_clk``, two of 742 on each Ethernet clock, one of 85 on ``cfg_clk``, 103 on each lane clock and 4 on each CPRI clock, met
+     - the same chains
+   * - SLVT share
+     - 995 of 79,525 cells (1.25%), met
+     - 953 of 79,523 (1.20%)
+   * - placed cells
+     - 79,525 without taps, fill and decap, 4.2% under the planned 83,000, met
+     - 79,523
+
+With the SLVT port buffer, the latest ``core_clk`` arrival at SS is 2.5 ps earlier than route-8's and the earliest 4.1 ps earlier. cts-7 had read 346.6 ps with the same swap on a copy of route-8; route-9 built its own tree after the swap and reads 348.3 ps, 1.7 ps inside the limit. The route-8 record above gave its scan chains as "32 chains of at most 582 flops, each on core_clk"; that was wrong, since the Ethernet chains hold 742 flops and the small domains have chains of their own, as the row above gives. The failing-input targets were not run again on this database.

@@ -208,3 +208,41 @@ route-8 is the flow of ``make signoff`` on a fresh clone at 31ffed8 with ``build
      - 52 min 42 s
 
 Detailed routing left 25,135, 2,937, 1,663, 17, 1, 1 and 0 markers after iterations 0 to 6, with a peak of 31.1 GB. The routed wire is 678,100 um with 898,754 vias, 19% less wire than route-6, as the scan enable no longer runs through a chain of repair buffers across the die. A CI dry run (ci-11) shared the machine during the detailed route.
+
+route-9: one uninterrupted release run
+--------------------------------------
+
+route-9 is one uninterrupted ``make signoff`` on a fresh clone with ``build/`` linked to an empty cache folder and the lock folder beside the clone, on 8 threads for the flow and 14 for the sign-off run. It was started at 376517d at 12:55 and the clone was moved to 89c8d81 during synthesis; that commit changed only the switchover testbench and documents, none of them a flow input. Against route-8 the flow differs in two settings: the M8 supply straps run on the feed-point rows (``PDN_M8_OFFSET``), and every clock port drives its tree through the SLVT BUFx16f.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - route-9
+     - route-8
+   * - synthesis, floorplan, grid, scan replacement
+     - 2 min 48 s
+     - 3 min 21 s
+   * - global placement, scan stitch, placement
+     - 14 min 23 s
+     - 16 min 34 s
+   * - clock trees, scan reorder, setup repair, hold repair
+     - 10 min 31 s
+     - 11 min 14 s
+   * - global route with repair
+     - 8 min 59 s
+     - 9 min 7 s
+   * - detailed route
+     - 51 min 25 s
+     - 52 min 42 s
+   * - ECO with full reroute
+     - 62 min 49 s
+     - 90 min 18 s
+   * - slew swaps, finish, GDS
+     - 5 min 0 s
+     - about 7 min
+   * - flow in all
+     - 2 h 36 min
+     - 3 h 10 min
+
+Global route used 23.91% of the resources with no overflow, with setup +10.6 ps and hold -10.4 ps on estimated wires (route-8: +10.3 and -10.4). Hold repair after the trees ended at +12.3 ps in ``scan_shift`` and +15.0 ps in the functional modes, as in route-8. Detailed routing left 25,039, 2,802, 1,582, 39, 4, 4 and 0 markers after iterations 0 to 6, with a peak of 30.9 GB. The routed wire is 678,158 um with 899,558 vias. The final database holds 87,356 cells before fill (995 SLVT), with setup +12.9 ps and hold +12.3 ps at SS in the flow's own check.

@@ -126,3 +126,63 @@ The drop over the die, worst percentage of 0.7 V in 25 um squares, north at the 
       0  1.87  2.12  2.22  2.18  2.17  2.22  2.68  2.50  1.94  1.85
 
 The drop stays above 2% over the whole band of the macro rows and the logic just north of them (y below 100 um), and peaks at 3.29% in one square at the north end of the east pair's channel, where ``core_clk`` branch buffers sit. route-5 read 3.32% and 3.21% (ir-0), so the M7 pairs at most 5 um apart gained 0.03 and 0.10 points. The supply of the south band from the M9 feed points down to M7 is the next thing to size; it has not been changed yet.
+
+signoff-full-4 on route-9
+-------------------------
+
+signoff-full-4 is the sign-off run inside route-9's ``make signoff``: ``signoff run signoff/meldorf_iwf.toml --record -j 14`` in route-9's clone at 89c8d81, with an empty pending list and the lock folder beside the clone, from 15:37 to 16:12 (35 min 14 s, with handoff-3 running beside it). It wrote ``runs/signoff.csv``.
+
+::
+
+   SIGNOFF PASS meldorf_iwf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  ir           2 of 2 items passed, 1907 s
+           pass drop/VDD: 1.8226 % (at most 3), 12.8 mV at clkbuf_3_4_0_net8372 (178.47, 68.85)
+           pass drop/VSS: 1.78 % (at most 3), 12.5 mV at clkbuf_3_4_0_net8372 (178.47, 69.12)
+   PASS  slack        66 of 66 items passed, 1590 s
+           setup/func_opt10/SS: 0.017382 ns, u_buffer_manager.offset[3][1]_reg/QN to u_framer1.e1_odd[13]_reg/D
+           hold/func_opt10/FF: 0.006841 ns, u_buffer_manager.u_pool_write.msg_half[56]_reg/QN to ...wr_data[120]_reg/D
+   PASS  clocks       78 of 78 items passed, 2450 s
+           port_skew/func_opt10/SS/core_clk: 0.028699 ns (at most 0.045211), 0 of 80 port registers over
+   PASS  electrical   19 of 19 items passed, 1587 s
+           slew/func_opt10/SS: 0 pins over; worst u_buffer_manager._7908_/B2 0.2955 ns (at most 0.32)
+   PASS  power        8 of 8 items passed, 1772 s
+           total: 40.98 mW on the run test=workload_opt10, mode func_opt10, corner TT
+   figures: setup_slack_ns=0.017382 hold_slack_ns=0.006841 power_mw=40.977 wire_length_um=677777 die_area_um2=43480.7
+
+Every check passed: lock, size, structure, design, equiv, crossings, lvs, placement, rtl, grid, bench, coverage, macros, parasitics, electrical, slack, corners, drc, gatesim, mutants, power, ir, routing, exceptions, clocks, constrained, sdc and goals. Setup and hold are the same in ``func_opt10`` and ``func_opt7`` at every corner, and ``scan_shift`` has +1.061 ns of output setup at SS. Of the 40.98 mW, 24.85 mW are in the eight macros (3.1 mW each from their Liberty view), 6.84 mW in the clock network and 1.13 mW leakage. The checks' own notes stand as in the earlier runs: the macros' paths and power are estimates from a typical-only view, the activity has no glitch power, and one set of RC rules serves both corners.
+
+IR drop. The drop over the die, worst percentage of 0.7 V in 25 um squares, north at the top (read from ``ir/VDD.voltage.csv`` of the run):
+
+::
+
+   y\x     0    25    50    75   100   125   150   175   200   225
+    150  0.55  0.58  0.66  0.57  0.72  1.01  1.05  1.19  1.08  0.57
+    125  0.38  0.48  0.61  0.49  0.52  0.56  0.72  0.93  0.67  0.64
+    100  0.41  0.79  0.57  0.56  0.57  0.88  0.57  0.67  0.63  0.55
+     75  0.58  1.22  1.10  1.24  0.92  1.19  0.87  1.09  1.16  0.55
+     50  0.62  1.32  1.26  0.54  0.98  1.03  0.40  1.82  0.48  0.46
+     25  0.72  1.20  1.15  0.70  1.10  1.30  0.89  1.23  0.88  0.60
+      0  0.30  0.49  0.52  0.51  0.49  0.57  1.03  0.86  0.35  0.26
+
+Against signoff-full-3 on route-8 the drop fell from 3.29% to 1.82% on ``VDD`` and from 3.11% to 1.78% on ``VSS``, and the band of the macro rows, above 2% everywhere before, now reads 0.3% to 1.3% outside the one square that holds the worst point. That point is the same ``core_clk`` branch buffer as before, at (178.47, 68.85), just north of the macro row between the pairs of banks 4-5 and 6-7, where the M1 and M2 rails under dense clock and buffer manager cells carry most of what is left. The only change to the grid is the M8 offset: the straps now run on the feed-point rows, so the feed current no longer runs 11 to 21 um along M9 to reach M8 (Meldorf-IWF design plan, section Power). The figure matches run ir-exp-1 (1.86% and 1.81% on route-8's database with the same grid) within 0.04 points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Grid
+     - VDD
+     - VSS
+   * - ir-0 (route-5)
+     - one M7 pair a gap, M8 4 um in
+     - 3.32%
+     - 3.21%
+   * - signoff-full-3 (route-8)
+     - M7 pairs at most 5 um apart, M8 4 um in
+     - 3.29%
+     - 3.11%
+   * - signoff-full-4 (route-9)
+     - M7 pairs at most 5 um apart, M8 on the feed rows
+     - 1.82%
+     - 1.78%
