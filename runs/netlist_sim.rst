@@ -195,3 +195,15 @@ On route-8's final netlist (2badf4a, the release run's clone), ``make scan-sim``
    PASS reset_x_tb: 6 control outputs known from 300.0 to 2200.0 ns
 
 The failing-input targets were not run again on this netlist.
+
+Runs on route-9
+---------------
+
+Inside route-9's ``make signoff`` (89c8d81), ``make scan-sim`` and ``make xprop-sim`` both passed on the final netlist:
+
+::
+
+   PASS scan_shift_tb: 32 chains, 102119 bits compared, 12 flops held 0 and 1
+   PASS reset_x_tb: 6 control outputs known from 300.0 to 2200.0 ns
+
+The failing-input targets were not run again on this netlist.

@@ -358,3 +358,37 @@ Run switch-3 ran ``make switch-sim-ff`` with the changed testbench on route-8's 
      - 1.3483 ns
 
 All three runs end in ``PASS switch_sim_tb``; the corner target still fails, because each run's ``STRICT`` line counts phases under the plain 1.356 ns (8 ps of steady duty-cycle distortion at FF). The SS corner was not run again with this testbench; it has no take within two core cycles of a frame's end.
+
+switch-4 on route-9
+-------------------
+
+Run switch-4 is ``make switch-sim`` inside route-9's ``make signoff``, on route-9's netlist, database and SPEF in its clone at 89c8d81 (the testbench of switch-3). Both corners ran, from 16:22 to 16:35. Every run ends in ``PASS switch_sim_tb``, and the target fails on the ``STRICT`` lines alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, run
+     - Alignment and data
+     - Shortest phase, lane flops (mux output)
+     - Steady duty-cycle distortion
+   * - SS, A, B, C
+     - 12 of 12 switches restart on the expected frame (F + 2), no data error
+     - 1.3233 ns (1.3343 ns)
+     - 33.0 ps
+   * - FF, A, C
+     - 8 of 8 switches on the expected frame (F + 2), no data error
+     - 1.3473 ns (1.3493 ns)
+     - 9.0 ps
+   * - FF, B
+     - 4 of 4: switch 3, taken in frame 17 word 95 (259.738 ns in), sends frame 18 in full at option 10 on both lanes and restarts both at frame 20, 7.52 lane words after the timer; the other three on F + 2; no data error
+     - 1.3473 ns (1.3493 ns)
+     - 9.0 ps
+
+::
+
+   PASS switch_sim_tb ss-A: 4 switches, 212 probes, shortest pulse 1.3233 ns
+   STRICT ss-A: 327752 phases under 1.3560 ns, shortest 1.3233 ns, largest steady duty-cycle distortion 33.0 ps
+   PASS switch_sim_tb ff-B: 4 switches, 212 probes, shortest pulse 1.3473 ns
+   STRICT ff-B: 347680 phases under 1.3560 ns, shortest 1.3473 ns, largest steady duty-cycle distortion 9.0 ps
+
+Each lane carried 790 to 854 samples from messages in each run, and no word drifted from its frame's latency. The switches themselves therefore meet the specification: each restarts on the frame that the interface specification gives, with the expected data, and no switch makes a phase shorter than steady running does. The plain rule of the requirements, no lane clock phase under half the option-10 period, is missed at both corners by the steady duty-cycle distortion of the lane clock path, as in every earlier run: one phase is 33 ps short at SS and 9 ps at FF before any switch. The SLVT clock port buffers of route-9 changed that distortion by 1 ps at most (route-8: 34 and 8 ps). ``make switch-sim-fails`` was not run again on route-9.

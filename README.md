@@ -2,41 +2,41 @@
 
 Meldorf-IWF is the eCPRI-to-CPRI interworking block of a fronthaul gateway. It receives time-domain IQ in eCPRI messages from two 25GbE receive MACs, holds it in a pool of eight 256x128 SRAMs, and plays it out at each antenna-carrier's air time on two CPRI lanes at option 10 or option 7. A servo trims the block's frame timer to the sender's time, and a second loop steers the PLL that makes the CPRI clocks so that the lanes stay locked to the frame timer. The block is implemented flat, as `meldorf_iwf`, in ASAP7 on a 1105.92 MHz core clock, with three timing modes (`func_opt10`, `func_opt7`, `scan_shift`) on one layout, and `NUM_CONTEXTS` = 8 antenna-carrier contexts.
 
-![Routed layout (route-8, final database): cells coloured by unit as the legend names them, macros grey, kept M7 stripes light](runs/layout_route8.png)
+![Routed layout (route-9, final database): cells coloured by unit as the legend names them, macros grey, kept M7 stripes light](runs/layout_route9.png)
 
-**Status: not signed off, no release declared.** route-8 is the closure run: `make signoff` on a clean clone with `build/` linked to an empty cache folder, which built synthesis to GDS on 8 threads (3 h 10 min of stages, the ECO's full reroute 76 min of it). Its sign-off run, signoff-full-3 at a064660, gives **SIGNOFF FAIL** with 26 checks passed and one failed: `ir`, static drop 3.29% on VDD and 3.11% on VSS against 3%. Slack, clocks, electrical, rtl, equivalence, crossings, DRC, LVS, gate-level bench and every function check pass; the `ir` miss was not on the pending list when the run started, so the run reads FAIL rather than OPEN, and `signoff/pending` now lists it. The own checks pass except own-clocks, where `core_clk` reaches its latest register at 350.8 ps at SS against 350 ps (a scratch swap of the clock port buffer to SLVT, cts-7, reads 346.6 ps and is not in the flow). `make switch-sim` fails: the plain 1.356 ns pulse rule on the lane clocks' steady duty-cycle distortion (shortest phase 1.3223 ns at SS), and, new on route-8, run B at FF restarts both lanes one basic frame early after a switch taken 0.67 ns before a frame boundary (runs/switchover.rst). The README's figures below come from route-8 unless a row names another run. The RTL is frozen (see below).
+**Status: SIGNOFF PASS on route-9; no release declared.** route-9 is one uninterrupted `make signoff` on a clean clone with `build/` linked to an empty cache folder: synthesis to GDS in 2 h 36 min on 8 threads, then the full sign-off run, the own checks and the netlist simulations. Its sign-off run, signoff-full-4 at 89c8d81, gives **SIGNOFF PASS** with 28 checks passed and nothing open (`signoff/pending` is empty), the lock compared. Against route-8 the flow changed in two settings: the M8 supply straps run on the rows of feed points, which took the static drop from 3.29% to 1.82%, and each clock port drives its tree through an SLVT BUFx16f, which brought `core_clk` insertion at SS to 348.3 ps against 350 ps. Every own check passes. The scan shift and four-state reset simulations of the final netlist pass. `make switch-sim` runs every switch to the frame that the interface specification gives, with the expected data, at SS and FF (24 of 24), but it fails, so `make signoff` exits non-zero: the requirements' plain rule that no lane clock phase be shorter than half the option-10 period (1.356 ns) is missed by the steady duty-cycle distortion of the lane clock path, 1.3233 ns at SS and 1.3473 ns at FF before any switch is made. No buffered clock tree with unequal rise and fall delays can meet that rule as written, so it needs an allowance for duty-cycle distortion or to be stated at the clock source; release 1.0 waits on that. One routed database, route-9's `final.odb`, was timed in all three modes at SS, TT and FF by sign-off and by the hand-off views, and no stage of the flow repairs or changes one mode alone: setup repair loads all three modes at once, and hold repair takes the three modes in turn on the same database (runs/route.rst, runs/eco.rst). The README's figures below come from route-9 unless a row names another run. The RTL is frozen (see below).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| IQ words per basic frame, both lanes, option 10 | 90 | 90.00 (90 to 90) | bench `workload_opt10` in signoff-full-3, a064660 (runs/signoff.rst) |
-| Bench runs passing on the RTL | all | every run passes (bench 19 of 19 items) | signoff-full-3, a064660 |
-| Gate opening to egress FIFO | at most 7 core cycles | asserted by the framer on every gate event in each workload run, all runs pass | own-gate-bound on the bench runs of signoff-full-3, a064660 (runs/own_checks.rst) |
-| Line and branch coverage | 90% each | 99.5% lines, 99.1% branches, four exclusions with reasons | signoff-full-3, a064660 (runs/coverage.rst) |
-| Mutants | 26 of 30 all, 14 of 20 control | 26 of 30 all (86.7%), 17 of 20 control (85%) | signoff-full-3, a064660 (runs/mutants.rst) |
-| Equivalence, structure, crossings, size | clean | pass on the final netlist | signoff-full-3 on route-8, a064660 (runs/signoff.rst) |
-| Gate-level bench, RTL against netlist | clean | gate-level bench 22 of 22 items on the synthesized and the final netlist; the final netlist matches the RTL (rtl passes, 16,653 registers) | signoff-full-3 on route-8, a064660 (runs/signoff.rst) |
+| IQ words per basic frame, both lanes, option 10 | 90 | 90.00 (90 to 90) | bench `workload_opt10` in signoff-full-4, 89c8d81 (runs/signoff.rst) |
+| Bench runs passing on the RTL | all | every run passes (bench 19 of 19 items) | signoff-full-4, 89c8d81 |
+| Gate opening to egress FIFO | at most 7 core cycles | asserted by the framer on every gate event in each workload run, all runs pass | own-gate-bound on the bench runs of signoff-full-4, 89c8d81 (runs/own_checks.rst) |
+| Line and branch coverage | 90% each | 99.5% lines, 99.1% branches, four exclusions with reasons | signoff-full-4, 89c8d81 (runs/coverage.rst) |
+| Mutants | 26 of 30 all, 14 of 20 control | 26 of 30 all (86.7%), 17 of 20 control (85%) | signoff-full-4, 89c8d81 (runs/mutants.rst) |
+| Equivalence, structure, crossings, size | clean | pass on the final netlist | signoff-full-4 on route-9, 89c8d81 (runs/signoff.rst) |
+| Gate-level bench, RTL against netlist | clean | gate-level bench 22 of 22 items on the synthesized and the final netlist; the final netlist matches the RTL (rtl passes) | signoff-full-4 on route-9, 89c8d81 (runs/signoff.rst) |
 | core_clk setup after placement, SS, 5% OCV | -45 ps or better | +12.3 ps | place-3, 31c8612 |
-| Setup after the tree and global route, SS, all modes | met | +10.3 ps worst, estimated parasitics | route-8, 31ffed8 (runs/route.rst) |
-| Setup, routed and extracted, SS | met | +8.8 ps in `func_opt10` and `func_opt7`, +1,065.4 ps in `scan_shift`; +117.7 ps at TT | signoff-full-3 on route-8, a064660 |
-| Hold, routed and extracted, FF | met | +6.6 ps in every mode (+19.5 ps at SS, +17.6 ps at TT) | signoff-full-3 on route-8, a064660 |
-| Hold after repair, FF, all modes | met with 8 ps uncertainty | +12.3 to +15.0 ps after hold repair, -10.4 ps after global route (estimated), +8.1 ps after the ECO's repair; 4,949 + 14 hold buffers before routing and 37 in the ECO | route-8, 31ffed8 (runs/route.rst, runs/eco.rst) |
-| Skew, insertion | 80 ps, 350 ps (400 ps lane clocks), every mode and corner | core_clk at SS: skew 67.8 ps, insertion 350.8 ps (missed by 0.8 ps); at FF 49.8 ps and 222.9 ps; every other clock met, lane clocks 288.3 ps at SS; extracted wires; sign-off's clocks check passes | own-clocks on route-8, 2badf4a (runs/own_checks.rst) |
-| Placed cells | 83,000 within ±10%, corrected from the first estimate of about 50,000 | 79,523 without taps, fill and decap (-4.2%), at the lowest context count | own-cells on route-8, 2badf4a |
-| Utilization at the floorplan, outline | 52%, 1.4:1 | 51.5%, 241.54 x 172.53 um core, 1.400:1, die 43,480.7 um2 (goal met) | own-floorplan on route-8, 2badf4a; goals in signoff-full-3 |
-| M7 tracks kept free | one third | 1,264 of 3,774 (33.5%), routed | own-floorplan on route-8, 2badf4a |
-| SLVT share of cells | at most 32% | 1.20% (953 cells), routed | own-cells on route-8, 2badf4a |
-| Scan chains | one domain each, at most 1,000 flops | 32 chains of at most 582 flops, every scan flop on a chain; the shift simulation of the final netlist passes (102,119 bits) | own-floorplan and scan-sim on route-8, 2badf4a (runs/netlist_sim.rst) |
-| Global route | no overflow | no overflow, 23.93% of the resources in demand | route-8, 31ffed8 (runs/congestion_global_route.png) |
-| Constraints, early sign-off | clean | `signoff run --early`: sdc, constrained, exceptions and taps pass in every mode | ci-12, a064660 (runs/ci.rst) |
-| Detailed route, DRC, LVS | clean | 0 router violations after the detailed route (53 min) and after the ECO's reroute (76 min); drc and lvs pass (the kit has no LVS deck and no antenna rules) | route-8 and signoff-full-3, a064660 |
-| Static IR drop | 3% per rail, 3 mW per SRAM | 3.29% on VDD and 3.11% on VSS (missed), worst at a `core_clk` buffer just north of the macro rows | signoff-full-3 on route-8, a064660 (runs/signoff.rst) |
-| Max slew | 0.32 ns | no pin over the limit at SS, TT or FF (electrical passes) after one SLVT swap in the `eco_swap` stage | signoff-full-3 on route-8, a064660 (runs/eco.rst) |
-| Power on the workload | reported | 41.0 mW, 24.85 mW of it in the eight SRAMs (3.1 mW each from their Liberty view), 6.8 mW in the clock network, 1.1 mW leakage | signoff-full-3 on route-8, a064660 |
-| Switchover simulation of the final netlist | no lane clock phase under 1.356 ns; first frame after each switch on its boundary; no word lost | 23 of 24 switches restart on the expected frame with the expected data; FF run B restarts one frame early (missed); shortest phase 1.3223 ns at SS and 1.3483 ns at FF in steady running (missed), no switch shortens a phase further | switch-2 on route-8, 2badf4a (runs/switchover.rst) |
-| Hand-off views | read back | 88 of 88 read-back checks | handoff-2 on route-8, 2badf4a (runs/handoff.rst) |
-| `make signoff` from an empty build folder | about five hours | 3 h 10 min of flow stages, 52 min of sign-off run, 8 min of own checks, about 25 min of simulations; run as several invocations on one build, since the ECO, slew swap, netlist naming and crossing fixes came in during the run (runs/route.rst) | route-8, 31ffed8 to a064660 |
+| Setup after the tree and global route, SS, all modes | met | +10.6 ps worst, estimated parasitics | route-9, 376517d (runs/route.rst) |
+| Setup, routed and extracted, SS | met | +17.4 ps in `func_opt10` and `func_opt7`, +1,061.1 ps output setup in `scan_shift`; +176.4 ps at TT | signoff-full-4 on route-9, 89c8d81 |
+| Hold, routed and extracted, FF | met | +6.8 ps in every mode (+19.9 ps at SS, +16.5 ps at TT) | signoff-full-4 on route-9, 89c8d81 |
+| Hold after repair, FF, all modes | met with 8 ps uncertainty | +12.3 to +15.0 ps after hold repair, -10.4 ps after global route (estimated), +8.0 ps after the ECO's repair; 38 hold buffers in the ECO | route-9, 376517d (runs/route.rst, runs/eco.rst) |
+| Skew, insertion | 80 ps, 350 ps (400 ps lane clocks), every mode and corner | core_clk at SS: skew 69.4 ps, insertion 348.3 ps; at FF 50.9 ps and 223.1 ps; lane clocks 286.5 ps at SS; every clock met; extracted wires; sign-off's clocks check passes (port skew 28.7 ps against 45.2 ps) | own-clocks and signoff-full-4 on route-9, 89c8d81 (runs/own_checks.rst) |
+| Placed cells | 83,000 within ±10%, corrected from the first estimate of about 50,000 | 79,525 without taps, fill and decap (-4.2%), at the lowest context count | own-cells on route-9, 89c8d81 |
+| Utilization at the floorplan, outline | 52%, 1.4:1 | 51.5%, 241.54 x 172.53 um core, 1.400:1, die 43,480.7 um2 (goal met) | own-floorplan on route-9, 89c8d81; goals in signoff-full-4 |
+| M7 tracks kept free | one third | 1,264 of 3,774 (33.5%), routed | own-floorplan on route-9, 89c8d81 |
+| SLVT share of cells | at most 32% | 1.25% (995 cells), routed | own-cells on route-9, 89c8d81 |
+| Scan chains | one domain each, at most 1,000 flops | 32 chains on one clock each, at most 742 flops (the Ethernet chains), 16,633 of 16,633 scan flops on a chain; the shift simulation of the final netlist passes (102,119 bits) | own-floorplan and scan-sim on route-9, 89c8d81 (runs/own_checks.rst, runs/netlist_sim.rst) |
+| Global route | no overflow | no overflow, 23.91% of the resources in demand | route-9, 376517d (runs/route.rst) |
+| Constraints, early sign-off | clean | `signoff run --early`: sdc, constrained, exceptions and taps pass in every mode | ci-13, 89c8d81 (runs/ci.rst) |
+| Detailed route, DRC, LVS | clean | 0 router violations after the detailed route (51 min) and after the ECO's reroute (52 min); drc and lvs pass (the kit has no LVS deck and no antenna rules) | route-9 and signoff-full-4, 89c8d81 |
+| Static IR drop | 3% per rail, 3 mW per SRAM | 1.82% on VDD and 1.78% on VSS (route-8: 3.29% and 3.11%), worst at a `core_clk` buffer just north of the macro row; copies must be placed with their feed rows under the bumps (integration guide) | signoff-full-4 on route-9, 89c8d81 (runs/signoff.rst) |
+| Max slew | 0.32 ns | no pin over the limit at SS, TT or FF, worst 0.2955 ns (electrical passes); no slew swap needed | signoff-full-4 on route-9, 89c8d81 (runs/eco.rst) |
+| Power on the workload | reported | 40.98 mW, 24.85 mW of it in the eight SRAMs (3.1 mW each from their Liberty view), 6.84 mW in the clock network, 1.13 mW leakage | signoff-full-4 on route-9, 89c8d81 |
+| Switchover simulation of the final netlist | no lane clock phase under 1.356 ns; first frame after each switch on its boundary; no word lost | 24 of 24 switches restart on the expected frame with the expected data; shortest phase 1.3233 ns at SS and 1.3473 ns at FF in steady running (plain rule missed), no switch shortens a phase further | switch-4 on route-9, 89c8d81 (runs/switchover.rst) |
+| Hand-off views | read back | 88 of 88 read-back checks | handoff-3 on route-9, 89c8d81 (runs/handoff.rst) |
+| `make signoff` from an empty build folder | about five hours | one uninterrupted run: 2 h 36 min of flow stages, 35 min of sign-off run, 5 min of own checks, 17 min of netlist simulations, 3 h 40 min in all | route-9, 376517d (runs/route.rst) |
 
 The specification first estimated about 50,000 placed cells at eight contexts, and route-5 places 82,702, 65% more, at the lowest context count that the specification allows. The planned size is therefore corrected to 83,000 cells within ±10%, derived stage by stage in the Meldorf-IWF design plan (Planned size), with the design and its function unchanged. Synthesis gives 74,255 cells, of which 7,454 are inverters on the flops' QN outputs (ASAP7's flops have no true output) and about 9,700 are the per-context sample buffers with their load and select logic. Timing-driven placement removes 7,205 of the 7,243 synthesis buffers, and the flow then adds 5,486 repair and port buffers, 2,538 clock tree cells and 7,628 hold buffers (hold-4), most of them ahead of the SRAM inputs.
 
