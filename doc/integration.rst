@@ -3,12 +3,12 @@ Meldorf-IWF integration
 
 Meldorf-IWF is delivered as a hard block of 245.862 x 176.850 um in ASAP7. It routes its signals on M1 to M7, leaves one third of the M7 tracks open for the chip in eight vertical stripes, and brings its supplies out on M9. Its ports, frame formats and registers are defined in the interface specification (Meldorf-IWF interface), and how it is built in the design plan (Meldorf-IWF design plan). This guide gives what you need to place twelve copies on a chip, feed their clocks, resets and supplies, time them, drive them from software and test them.
 
-The measured figures below come from the routed block of run route-8 and from the runs named with each figure. Run handoff-2 wrote the views from the route-8 database. Since route-8 the M8 power straps have moved and the clock port buffers have become SLVT (see Power and Clock latency).
+The measured figures below come from the routed block of run route-9 and from the runs named with each figure. route-9 was built at commit 89c8d81 by one ``make signoff`` from an empty build folder, its sign-off run signoff-full-4 ended SIGNOFF PASS, and run handoff-3 wrote the views from its database. It is the first routed run with the M8 power straps on the feed-point rows and SLVT clock port buffers (see Power and Clock latency).
 
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff/``, from the routed, filled database of the flow's ``gds`` stage. ``manifest.tsv`` lists every file with its size, SHA-256, run and commit, and ``reports/check.txt`` holds the read-back of the abstract in OpenROAD and of every model in OpenSTA. handoff-2 took every file from route-8 at commit 2badf4a and passed 88 of 88 read-back checks.
+``make handoff`` writes the views into ``build/handoff/``, from the routed, filled database of the flow's ``gds`` stage. ``manifest.tsv`` lists every file with its size, SHA-256, run and commit, and ``reports/check.txt`` holds the read-back of the abstract in OpenROAD and of every model in OpenSTA. handoff-3 took every file from route-9 at commit 89c8d81 and passed 88 of 88 read-back checks.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +40,7 @@ Placing the block
 Pins
 ~~~~
 
-Signal pins sit on three edges, on M4 at the west and east edges and on M5 at the north edge. The south edge has no pins, because the eight SRAMs sit along it. Each reset is placed next to its clock. The positions are the pin centres of the abstract in handoff-2, measured from the block's lower left corner.
+Signal pins sit on three edges, on M4 at the west and east edges and on M5 at the north edge. The south edge has no pins, because the eight SRAMs sit along it. Each reset is placed next to its clock. The positions are the pin centres of the abstract in handoff-3, measured from the block's lower left corner. Every pin of handoff-3's abstract, the supply pins included, has the same layer and shape as in handoff-2.
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +90,7 @@ The block's width and height are not multiples of the track pitches, so a mirror
 Routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Eight vertical stripes of M7, each 158 tracks (10.112 um) wide and running the full height of the block, are kept free for the chip's buses. The block routes nothing in them, and its own M7 straps lie between them. The abstract leaves them open, and handoff-2's read-back found no M7 obstruction of the abstract in a stripe.
+Eight vertical stripes of M7, each 158 tracks (10.112 um) wide and running the full height of the block, are kept free for the chip's buses. The block routes nothing in them, and its own M7 straps lie between them. The abstract leaves them open, and handoff-3's read-back found no M7 obstruction of the abstract in a stripe.
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +119,7 @@ Outside the stripes, M7 and every other layer up to M9 are obstructed wherever t
 Power
 ~~~~~
 
-The supply pins are the block's M9 straps, eight pairs of 1.6 um with 0.4 um between ``VSS`` and ``VDD``, on a 32.4 um pitch, running from y 2.151 to y 174.699 (handoff-2's abstract). M8 carries pairs of the same straps horizontally on the same pitch, and M7 has pairs of 0.544 um straps at most 5 um apart between the kept stripes. Below that the grid has M5 and M6 straps on a 10.8 um pitch and M1 and M2 rails, and M5 straps cross the SRAMs down to their M4 supply pins.
+The supply pins are the block's M9 straps, eight pairs of 1.6 um with 0.4 um between ``VSS`` and ``VDD``, on a 32.4 um pitch, running from y 2.151 to y 174.699 (handoff-3's abstract). M8 carries pairs of the same straps horizontally on the same pitch, and M7 has pairs of 0.544 um straps at most 5 um apart between the kept stripes. Below that the grid has M5 and M6 straps on a 10.8 um pitch and M1 and M2 rails, and M5 straps cross the SRAMs down to their M4 supply pins.
 
 .. list-table::
    :header-rows: 1
@@ -131,13 +131,13 @@ The supply pins are the block's M9 straps, eight pairs of 1.6 um with 0.4 um bet
    * - ``VDD``
      - 7.36, 39.76, 72.16, 104.56, 136.96, 169.36, 201.76, 234.16
 
-The M8 straps now run under the rows of feed points (``PDN_M8_OFFSET`` 15.4 um). The grid as the repository builds it has five M8 pairs, the lowest with ``VSS`` from y 16.76 to 18.36 and ``VDD`` from y 18.76 to 20.36, and the rest every 32.4 um above, so each feed point lies on or within half a micron of an M8 strap of its net. This was taken after route-8, whose six M8 pairs, and so handoff-2's M8 obstructions, start 4 um in from the core edge. The M9 straps and the supply pins are unchanged.
+The M8 straps run under the rows of feed points (``PDN_M8_OFFSET`` 15.4 um). route-9 has five M8 pairs, the lowest with ``VSS`` from y 16.76 to 18.36 and ``VDD`` from y 18.76 to 20.36, and the rest every 32.4 um above (read from route-9's database and from the M8 obstructions of handoff-3's abstract). Each feed point therefore lies on or within half a micron of an M8 strap of its net. In route-8 and handoff-2 the block had six M8 pairs starting 4 um in from the core edge. The M9 straps and the supply pins did not change.
 
-Connect the chip's supply to every M9 strap. The static IR limit is 3% on each rail, 21 mV at the 0.7 V of sign-off's IR check, and the block's drop counts against the share of it that the chip gives the block. Sign-off feeds each net at 40 points, every 32.4 um along each M9 strap from 16.2 um above its lower end, as bumps above the straps would (``signoff/power_sources.toml``). It counts about 3 mW for each SRAM, from the clock-pin energy of its Liberty view. In signoff-full-3 the block drew 41.0 mW on the workload, 24.85 mW of it in the eight SRAMs, so each point carries about 1.5 mA.
+Connect the chip's supply to every M9 strap. The static IR limit is 3% on each rail, 21 mV at the 0.7 V of sign-off's IR check, and the block's drop counts against the share of it that the chip gives the block. Sign-off feeds each net at 40 points, every 32.4 um along each M9 strap from 16.2 um above its lower end, as bumps above the straps would (``signoff/power_sources.toml``). It counts about 3 mW for each SRAM, from the clock-pin energy of its Liberty view. In signoff-full-4 the block drew 40.98 mW on the workload at TT, of which 24.85 mW was in the eight SRAMs, 6.84 mW in the clock network and 1.13 mW leakage. That is about 1.5 mA at each point.
 
-route-8 misses the limit. signoff-full-3 read 3.29% on ``VDD`` and 3.11% on ``VSS``, the largest part of it on the 11 to 21 um of M9 between each feed point and the nearest M8 strap. With the M8 straps under the feed rows, run ir-exp-1 read 1.86% on ``VDD`` and 1.81% on ``VSS`` (``analyze_power_grid`` on route-8's database with the grid built again, outside the flow, not a sign-off result). The new grid has not yet been signed off on a routed run. The Meldorf-IWF design plan (section Floorplan, Power) breaks the drop down by layer.
+signoff-full-4 read a static drop of 1.82% (12.8 mV) on ``VDD`` and 1.78% (12.5 mV) on ``VSS``. The worst point is at ``clkbuf_3_4_0_net8372`` (178.47, 68.85), just north of the macro row between the pairs of banks 4-5 and 6-7. route-8, whose M8 straps did not run under the feed rows, read 3.29% and 3.11% in signoff-full-3, most of it on the 11 to 21 um of M9 between each feed point and the nearest M8 strap. The Meldorf-IWF design plan (section Floorplan, Power) breaks the drop down by layer.
 
-Place each copy unmirrored (R0) with its feed points under your bumps: the block's origin must sit on your bump grid so that a bump lands on each M9 strap at y 18.351 + k x 32.4 um from the block's lower edge. Because the block is 176.850 um high, 14.85 um over a multiple of 32.4 um, copies stacked on the bump grid leave a gap of 17.55 um between them rather than abutting. Bumps off these rows make the current run along M9 again, as in route-8. Run ir-exp-2 moved every feed point up the straps on the new grid and read 3.65% on ``VDD`` at 10.55 um (a copy mirrored about the x axis), 3.35% at 14.85 um (a copy abutted above another) and 3.24% at 16.2 um, all over the limit. A sparser feed, or a supply that arrives with drop already taken, adds to the block's drop as well. In any of these cases run the IR check again with your feed points.
+Place each copy unmirrored (R0) with its feed points under your bumps: the block's origin must sit on your bump grid so that a bump lands on each M9 strap at y 18.351 + k x 32.4 um from the block's lower edge. Because the block is 176.850 um high, 14.85 um over a multiple of 32.4 um, copies stacked on the bump grid leave a gap of 17.55 um between them rather than abutting. Bumps off these rows make the current run along M9 again, as in route-8. Run ir-exp-2 moved every feed point up the straps on route-8's database with the new grid and read 3.65% on ``VDD`` at 10.55 um (a copy mirrored about the x axis), 3.35% at 14.85 um (a copy abutted above another) and 3.24% at 16.2 um, all over the limit. A sparser feed, or a supply that arrives with drop already taken, adds to the block's drop as well. In any of these cases run the IR check again with your feed points.
 
 Clocks
 ------
@@ -181,7 +181,7 @@ Keep both CPRI clocks running whenever an option switch can happen, because each
 Clock latency
 ~~~~~~~~~~~~~
 
-The models carry each clock's insertion delay inside the block as their clock tree path arcs, from the earliest to the latest register. Build the chip's clock trees to the block's clock pins so that these latencies are allowed for. The figures are the rising-edge arcs of handoff-2's models, which carry no on-chip variation (see Timing models).
+The models carry each clock's insertion delay inside the block as their clock tree path arcs, from the earliest to the latest register. Build the chip's clock trees to the block's clock pins so that these latencies are allowed for. The figures are the rising-edge arcs of handoff-3's models, which carry no on-chip variation (see Timing models).
 
 .. list-table::
    :header-rows: 1
@@ -191,33 +191,33 @@ The models carry each clock's insertion delay inside the block as their clock tr
      - TT (ps)
      - FF (ps)
    * - ``core_clk``
-     - 243 to 318
-     - 185 to 244
-     - 151 to 205
+     - 240 to 317
+     - 184 to 244
+     - 150 to 205
    * - ``eth_rx_clk0``
-     - 190 to 231
-     - 141 to 173
-     - 113 to 140
+     - 188 to 228
+     - 140 to 171
+     - 113 to 139
    * - ``eth_rx_clk1``
-     - 186 to 225
-     - 139 to 167
-     - 111 to 134
+     - 183 to 222
+     - 137 to 165
+     - 110 to 133
    * - ``cfg_clk``
-     - 118 to 138
-     - 88 to 103
-     - 72 to 83
+     - 116 to 135
+     - 88 to 101
+     - 72 to 82
    * - ``cpri_clk_10``, with the lanes on it (``func_opt10``)
-     - 90 to 257
-     - 69 to 191
-     - 57 to 153
+     - 88 to 257
+     - 68 to 191
+     - 56 to 154
    * - ``cpri_clk_7``, with the lanes on it (``func_opt7``)
-     - 89 to 251
-     - 68 to 186
-     - 56 to 149
+     - 86 to 250
+     - 66 to 186
+     - 55 to 150
 
-The first four are the same in every mode. The CPRI clock that does not carry the lanes reaches only its enable stages, at 89 to 93 ps at SS. In ``scan_shift`` the lanes run on ``cpri_clk_10`` through the test path, at 90 to 199 ps at SS.
+The first four are the same in every mode. The CPRI clock that does not carry the lanes reaches only its enable stages, at 86 to 90 ps at SS. In ``scan_shift`` the lanes run on ``cpri_clk_10`` through the test path, at 88 to 197 ps at SS.
 
-Each clock port drives its tree through a BUFx16f, LVT in route-8 and handoff-2, and SLVT (``BUFx16f_ASAP7_75t_SL``) in the repository since. The change was taken because route-8's ``core_clk`` reached its latest register at 350.8 ps at SS with derates (own check on route-8), against the project's own 350 ps limit. With the SLVT buffer on a copy of route-8 (run cts-7) it read 346.6 ps, so the next models' latencies will be a few picoseconds lower.
+Each clock port drives its tree through an SLVT ``BUFx16f_ASAP7_75t_SL``, which was LVT in route-8. With the sign-off derates, route-9's ``core_clk`` reaches its latest register at 348.3 ps at SS, inside the project's own limit of 350 ps, with 69.4 ps of skew (own checks on route-9). At FF the figures are 223.1 ps and 50.9 ps. The lane clocks reach their latest registers at 261.9 and 286.5 ps at SS (``func_opt10``). route-8, with the LVT buffers, read 350.8 ps for ``core_clk`` at SS, and the latencies in handoff-3's models lie within 3.3 ps of handoff-2's, most of them a little lower.
 
 Resets
 ------
@@ -248,7 +248,7 @@ The simplest bring-up starts every clock, holds all resets low for at least 100 
 Port budgets
 ------------
 
-Every port budget counts from the mean clock arrival at the block's port registers, and not from the clock pin. An input budget of 1,150 ps therefore means that the data may arrive at the pin up to 1,150 ps after its clock edge has reached the block's registers on the average. The models turn this into arcs from the clock pin. The block was closed with a ``BUFx2_ASAP7_75t_R`` driving every input and 10 fF on every output, so drive each input at least that strongly and load each output with no more.
+Every port budget counts from the mean clock arrival at the block's port registers, and not from the clock pin. An input budget of 1,150 ps therefore means that the data may arrive at the pin up to 1,150 ps after its clock edge has reached the block's registers on the average. The models turn this into arcs from the clock pin. The block was closed with a ``BUFx2_ASAP7_75t_R`` driving every input and 10 fF on every output, so drive each input at least that strongly and load each output with no more. In signoff-full-4 the ``core_clk`` port registers (80 of them) had 28.7 ps of port skew at SS, against the 45.2 ps that sign-off allows.
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +305,7 @@ Timing models
 
 Load the model of the mode and corner that you time, and time it with propagated clocks. With an ideal clock, OpenSTA takes the block's clock latency out of every clocked arc, so the outputs appear early by that latency. Each model relates the lane outputs to ``cpri_clk_10`` or ``cpri_clk_7``, since a model arc can only start at a port and the lane clocks are made inside. ``scan_mode`` has no arc in any mode, and ``scan_en`` none in the functional modes, since the constraints hold them by case analysis.
 
-The models hold no on-chip variation, because the block's 5% derates are set aside while a model is written. Apply the chip's own derates to the block's arcs as to any cell. Clock uncertainty is not in the arcs either, so the chip's own uncertainty applies. With the sign-off derates, handoff-2's timing of the block meets setup and hold in every mode and corner, at worst +8.82 ps setup at SS and +6.57 ps hold at FF.
+The models hold no on-chip variation, because the block's 5% derates are set aside while a model is written. Apply the chip's own derates to the block's arcs as to any cell. Clock uncertainty is not in the arcs either, so the chip's own uncertainty applies. With the sign-off derates, handoff-3's timing of the block meets setup and hold in every mode and corner, at worst +17.38 ps setup at SS and +6.84 ps hold at FF. signoff-full-4 reads the same database with the input drivers in place and finds +17.4 ps setup at SS in ``func_opt10`` and ``func_opt7`` and +6.8 ps hold at FF in every mode. At SS it finds no pin over the 0.32 ns slew limit, the worst at 0.2955 ns.
 
 Software
 --------
@@ -320,7 +320,7 @@ Both lanes always run the same option, and software changes it with one register
 3. Poll ``STATUS`` until ``SWITCH_BUSY`` is 0 and ``OPTION_ACTIVE`` shows the new option.
 4. Enable the contexts of step 1 again. The interface specification (Meldorf-IWF interface, section Contexts) gives what an enable restarts.
 
-Both lanes stop at the end of the current basic frame, and the last frame before a switch can end early at the lane ports. Samples whose positions pass while the lanes are stopped are not sent. A write that the core takes within two core cycles of the end of a basic frame may reach the framers only in the next frame, so both lanes send one more frame in the old option and restart one frame later. Run switch-3 showed this at FF on route-8's netlist, and the interface specification's switch sequence (Meldorf-IWF interface, section Option switch) allows it. A switch waits while either lane reset is held, and a write to ``CONTROL.OPTION`` during a switch is taken when the switch ends. After a core reset the block starts at option 10.
+Both lanes stop at the end of the current basic frame, and the last frame before a switch can end early at the lane ports. Samples whose positions pass while the lanes are stopped are not sent. A write that the core takes within two core cycles of the end of a basic frame may reach the framers only in the next frame, so both lanes send one more frame in the old option and restart one frame later. Runs switch-3 and switch-4 showed this at FF on the netlists of route-8 and route-9, and the interface specification's switch sequence (Meldorf-IWF interface, section Option switch) allows it. A switch waits while either lane reset is held, and a write to ``CONTROL.OPTION`` during a switch is taken when the switch ends. After a core reset the block starts at option 10.
 
 Frequency word loop
 ~~~~~~~~~~~~~~~~~~~
@@ -332,14 +332,14 @@ Connect ``pll_freq_word`` to the PLL's frequency control, so that both CPRI cloc
 Test
 ----
 
-In test mode ``scan_mode`` is held at 1 for the whole test. Each lane mux then passes ``cpri_clk_10`` through its test path, so no scan flop can stop or switch a lane clock, and every reset synchronizer and clock-crossing synchronizer is bypassed by its input. ``scan_en`` selects shift. Shift runs at 100 MHz on every clock port. Each of the 32 chains stays inside one clock domain, so it needs no lockup latch, and its ``scan_in`` and ``scan_out`` count from that domain's clock. The scan flop has only an inverted output, so a chain inverts each bit once for every flop and inverter on it. The reset synchronizers' flops are not on any chain.
+In test mode ``scan_mode`` is held at 1 for the whole test. Each lane mux then passes ``cpri_clk_10`` through its test path, so no scan flop can stop or switch a lane clock, and every reset synchronizer and clock-crossing synchronizer is bypassed by its input. ``scan_en`` selects shift. Shift runs at 100 MHz on every clock port. Each of the 32 chains (16,633 scan flops in route-9) stays inside one clock domain, so it needs no lockup latch, and its ``scan_in`` and ``scan_out`` count from that domain's clock. The scan flop has only an inverted output, so a chain inverts each bit once for every flop and inverter on it. The reset synchronizers' flops are not on any chain.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Clock
-     - Flops in route-8
+     - Flops in route-9
    * - 0 to 22
      - ``core_clk``
      - 581 or 582 each
@@ -367,22 +367,16 @@ In operation, tie ``scan_mode`` and ``scan_en`` to 0, and leave ``scan_in`` at a
 Open items
 ----------
 
-route-8 is not signed off. Its sign-off run, signoff-full-3, ended SIGNOFF FAIL with ``ir`` the only failed check, and two further checks of the project miss on route-8. The first two items have been addressed in the repository since, but no routed run has been signed off with those changes.
+Nothing is open in sign-off. signoff-full-4 ended SIGNOFF PASS on route-9 with 28 checks passed and nothing pending: lock, size, structure, design, equiv, crossings, lvs, placement, rtl, grid, bench, coverage, macros, parasitics, electrical, slack, corners, drc, gatesim, mutants, power, ir, routing, exceptions, clocks, constrained, sdc and goals. Frozen, antenna, rebuilt, levels, faults and record did not apply. The kit has no antenna rules and no LVS deck, so neither antenna nor a full LVS has been checked. The project's own checks on route-9 passed as well.
+
+One requirement is still not met. The interface specification (Meldorf-IWF interface, section Option switch) asks that no lane clock pulse be shorter than half a period of ``cpri_clk_10``, which is 1.356 ns. No release has been declared on route-9.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - State on route-8
+     - State on route-9
      - What it means for the chip
-   * - ir (sign-off)
-     - 3.29% on ``VDD`` and 3.11% on ``VSS`` against 3% (signoff-full-3). The grid has changed since (ir-exp-1 1.86% and 1.81%)
-     - feed the block as Power describes. The abstract's M8 obstructions will move
-   * - own check of ``core_clk`` insertion
-     - 350.8 ps at SS against 350 ps, missed by 0.8 ps. The port buffers have been SLVT since (cts-7 346.6 ps)
-     - slightly lower latencies in the next models
    * - switchover simulation, lane clock pulse width
-     - the plain 1.356 ns rule is missed on every lane clock pin by the steady duty-cycle distortion of the lane clock path (1.3223 ns at SS, 1.3483 ns at FF). Every switch restarts on the frame that the interface specification gives (switch-2 at SS, switch-3 at FF)
-     - none at the ports. The cells' minimum pulse widths are met in signoff-full-3
-
-Every other sign-off check passed in signoff-full-3: slack, clocks, electrical, corners, parasitics, sdc, constrained, exceptions, crossings, equiv, rtl, structure, size, gatesim, design, bench, coverage, mutants, placement, macros, grid, routing, power, drc, lvs and goals. Lock, frozen, antenna, rebuilt, levels, faults and record did not apply there. The kit has no antenna rules and no LVS deck, so neither antenna nor a full LVS has been checked.
+     - the plain 1.356 ns rule is missed on every lane clock pin by the steady duty-cycle distortion of the lane clock path (shortest phase 1.3233 ns at SS and 1.3473 ns at FF in switch-4). Every switch in switch-4 restarts on the frame that the interface specification gives, at SS and FF, with no data error
+     - none at the ports. The cells' minimum pulse widths are met in signoff-full-4
