@@ -493,7 +493,7 @@ Insertion budget. The latest ``core_clk`` flop sits behind a gate copy, seven ce
      -
      - 341
 
-In cts-4 the flops' arrivals span 290 to 340 ps at the slow corner and 173 to 212 ps at the fast corner, and the macro clock pins lie within that span at 320 to 342 ps. That leaves 8 ps of the 350 ps insertion limit and 28 ps of the 80 ps skew limit. On route-5, extraction read about 4 ps less insertion and 14 ps more skew than the placement estimate.
+In cts-4 the flops' arrivals span 290 to 340 ps at the slow corner and 173 to 212 ps at the fast corner, and the macro clock pins lie within that span at 320 to 342 ps. That leaves 8 ps of the 350 ps insertion limit and 28 ps of the 80 ps skew limit. On route-5, extraction read about 4 ps less insertion and 14 ps more skew than the placement estimate. The routed and extracted trees came out later than this budget: route-8 read 350.8 ps at the latest flop with the LVT port buffer, and route-9, with the SLVT port buffer, 348.3 ps and 69.4 ps of skew at SS (own-clocks), so the tree now has under 2 ps of insertion margin. Where the 7 to 10 ps above the budget go has not been traced stage by stage on the routed database.
 
 The lane trees start at the muxes near the east edge and stay within 400 ps from the ``cpri_clk_10`` or ``cpri_clk_7`` port. The Ethernet and ``cfg_clk`` trees are small and local to their units.
 
