@@ -466,6 +466,16 @@ Each row is one run of the flow or of the testbench that decided something. Slac
      - -
      - 24 of 24 switches aligned, no data error; shortest phase 1.3233 ns SS, 1.3473 ns FF (plain rule missed)
      - switchover.rst
+   * - release-check-1
+     - 89c8d81 on route-9
+     - ``signoff run --release`` (the release bars), not a release
+     - +17.4 (SS)
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0 (drc passes)
+     - SIGNOFF PASS, 29 passed, record compared
+     - signoff.rst
 
 The RTL was frozen at commit 44323ba, after run gatesim-gr4 passed every gate-level bench run (signoff_partial.rst). The floorplan at 903e4a8 gives a core of 241.542 x 172.530 um and a die of 245.862 x 176.850 um (43,480.7 um2) at 52% utilization.
 

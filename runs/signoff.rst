@@ -186,3 +186,15 @@ Against signoff-full-3 on route-8 the drop fell from 3.29% to 1.82% on ``VDD`` a
      - M7 pairs at most 5 um apart, M8 on the feed rows
      - 1.82%
      - 1.78%
+
+release-check-1 on route-9
+--------------------------
+
+release-check-1 ran ``signoff run signoff/meldorf_iwf.toml --release -j 14`` with its own output folder in route-9's clone at 89c8d81, whose ``runs/signoff.csv`` was the one signoff-full-4 had just written (the same file as on main), from 16:40 to 17:14 (34 min). It judges route-9's database against the release bars, with nothing pending:
+
+::
+
+   SIGNOFF PASS meldorf_iwf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       16 of 16 items passed, 0 s
+
+Every check of signoff-full-4 passed again with the same figures, and ``record`` compared them with ``runs/signoff.csv``. This run is a check of the release bars, not a release: release 1.0 also asks for a passing switchover simulation, and ``make switch-sim`` still fails on the plain pulse rule (runs/switchover.rst, switch-4).

@@ -4,7 +4,7 @@ Meldorf-IWF is the eCPRI-to-CPRI interworking block of a fronthaul gateway. It r
 
 ![Routed layout (route-9, final database): cells coloured by unit as the legend names them, macros grey, kept M7 stripes light](runs/layout_route9.png)
 
-**Status: SIGNOFF PASS on route-9; no release declared.** route-9 is one uninterrupted `make signoff` on a clean clone with `build/` linked to an empty cache folder: synthesis to GDS in 2 h 36 min on 8 threads, then the full sign-off run, the own checks and the netlist simulations. Its sign-off run, signoff-full-4 at 89c8d81, gives **SIGNOFF PASS** with 28 checks passed and nothing open (`signoff/pending` is empty), the lock compared. Against route-8 the flow changed in two settings: the M8 supply straps run on the rows of feed points, which took the static drop from 3.29% to 1.82%, and each clock port drives its tree through an SLVT BUFx16f, which brought `core_clk` insertion at SS to 348.3 ps against 350 ps. Every own check passes. The scan shift and four-state reset simulations of the final netlist pass. `make switch-sim` runs every switch to the frame that the interface specification gives, with the expected data, at SS and FF (24 of 24), but it fails, so `make signoff` exits non-zero: the requirements' plain rule that no lane clock phase be shorter than half the option-10 period (1.356 ns) is missed by the steady duty-cycle distortion of the lane clock path, 1.3233 ns at SS and 1.3473 ns at FF before any switch is made. No buffered clock tree with unequal rise and fall delays can meet that rule as written, so it needs an allowance for duty-cycle distortion or to be stated at the clock source; release 1.0 waits on that. One routed database, route-9's `final.odb`, was timed in all three modes at SS, TT and FF by sign-off and by the hand-off views, and no stage of the flow repairs or changes one mode alone: setup repair loads all three modes at once, and hold repair takes the three modes in turn on the same database (runs/route.rst, runs/eco.rst). The README's figures below come from route-9 unless a row names another run. The RTL is frozen (see below).
+**Status: SIGNOFF PASS on route-9; no release declared.** route-9 is one uninterrupted `make signoff` on a clean clone with `build/` linked to an empty cache folder: synthesis to GDS in 2 h 36 min on 8 threads, then the full sign-off run, the own checks and the netlist simulations. Its sign-off run, signoff-full-4 at 89c8d81, gives **SIGNOFF PASS** with 28 checks passed and nothing open (`signoff/pending` is empty), the lock compared. Against route-8 the flow changed in two settings: the M8 supply straps run on the rows of feed points, which took the static drop from 3.29% to 1.82%, and each clock port drives its tree through an SLVT BUFx16f, which brought `core_clk` insertion at SS to 348.3 ps against 350 ps. Every own check passes. The scan shift and four-state reset simulations of the final netlist pass. `make switch-sim` runs every switch to the frame that the interface specification gives, with the expected data, at SS and FF (24 of 24), but it fails, so `make signoff` exits non-zero: the requirements' plain rule that no lane clock phase be shorter than half the option-10 period (1.356 ns) is missed by the steady duty-cycle distortion of the lane clock path, 1.3233 ns at SS and 1.3473 ns at FF before any switch is made. No buffered clock tree with unequal rise and fall delays can meet that rule as written, so it needs an allowance for duty-cycle distortion or to be stated at the clock source; release 1.0 waits on that. The release bars themselves pass on route-9 (release-check-1, `signoff run --release`: SIGNOFF PASS, 29 passed, the recorded figures compared), but no release is declared. One routed database, route-9's `final.odb`, was timed in all three modes at SS, TT and FF by sign-off and by the hand-off views, and no stage of the flow repairs or changes one mode alone: setup repair loads all three modes at once, and hold repair takes the three modes in turn on the same database (runs/route.rst, runs/eco.rst). The README's figures below come from route-9 unless a row names another run. The RTL is frozen (see below).
 
 ## Targets and results
 
