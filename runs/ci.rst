@@ -318,3 +318,20 @@ ci-13 ran ``.ci/run`` on a clean clone at 89c8d81 (the grid's M8 offset, the SLV
    == ci: ci-flow       passed   13:16:57  13:18:19       82           102
    == ci: early         passed   13:16:57  13:21:39      282           588
    == ci: all steps in 1227 s
+
+ci-14
+-----
+
+ci-14 ran ``.ci/run`` on a clean clone at 2030316 (route-9's records, after the sign-off runs had ended) with an empty environment and an empty home folder, with nothing else running. It passed, ``6 passed, 0 failed``, in 17.0 minutes, inside the 30 minutes aimed at:
+
+::
+
+   == ci: step          result   start     end        seconds   processor s
+   == ci: scan_stitch   passed   17:18:32  17:31:20      768          1023
+   == ci: bench         passed   17:18:32  17:29:31      659           660
+   == ci: unit          passed   17:18:32  17:19:00       28            27
+   == ci: mutants       passed   17:18:32  17:31:42      790          1386
+   == ci: coverage      passed   17:18:32  17:29:58      686           687
+   == ci: ci-flow       passed   17:31:20  17:32:31       71            89
+   == ci: early         passed   17:31:20  17:35:30      250           513
+   == ci: all steps in 1018 s

@@ -29,7 +29,8 @@ Meldorf-IWF is the eCPRI-to-CPRI interworking block of a fronthaul gateway. It r
 | SLVT share of cells | at most 32% | 1.25% (995 cells), routed | own-cells on route-9, 89c8d81 |
 | Scan chains | one domain each, at most 1,000 flops | 32 chains on one clock each, at most 742 flops (the Ethernet chains), 16,633 of 16,633 scan flops on a chain; the shift simulation of the final netlist passes (102,119 bits) | own-floorplan and scan-sim on route-9, 89c8d81 (runs/own_checks.rst, runs/netlist_sim.rst) |
 | Global route | no overflow | no overflow, 23.91% of the resources in demand | route-9, 376517d (runs/route.rst) |
-| Constraints, early sign-off | clean | `signoff run --early`: sdc, constrained, exceptions and taps pass in every mode | ci-13, 89c8d81 (runs/ci.rst) |
+| Constraints, early sign-off | clean | `signoff run --early`: sdc, constrained, exceptions and taps pass in every mode | ci-14, 2030316 (runs/ci.rst) |
+| CI (`make ci` by `.ci/run` on a clean clone) | 30 minutes or less | 6 passed, 0 failed in 17.0 min with the machine otherwise idle | ci-14, 2030316 (runs/ci.rst) |
 | Detailed route, DRC, LVS | clean | 0 router violations after the detailed route (51 min) and after the ECO's reroute (52 min); drc and lvs pass (the kit has no LVS deck and no antenna rules) | route-9 and signoff-full-4, 89c8d81 |
 | Static IR drop | 3% per rail, 3 mW per SRAM | 1.82% on VDD and 1.78% on VSS (route-8: 3.29% and 3.11%), worst at a `core_clk` buffer just north of the macro row; copies must be placed with their feed rows under the bumps (integration guide) | signoff-full-4 on route-9, 89c8d81 (runs/signoff.rst) |
 | Max slew | 0.32 ns | no pin over the limit at SS, TT or FF, worst 0.2955 ns (electrical passes); no slew swap needed | signoff-full-4 on route-9, 89c8d81 (runs/eco.rst) |
