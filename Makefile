@@ -357,6 +357,26 @@ own-clocks:
 own-gate-bound:
 	$(PYTHON) tests/check_gate_bound.py --out $(BENCH_OUT) --report $(OWN_REPORTS)/own_gate_bound.txt
 
+# Clock path trace of the routed design: each stage's latency from the source's
+# rising and falling edges, and the spread at every sink (not a pass or fail check)
+TRACE_CLOCK  ?= core_clk
+TRACE_CORNER ?= slow
+TRACE_MODE   ?= func_opt10
+TRACE_PINS   ?= latest
+TRACE_DERATE ?= 1
+TRACE_PATH   ?= $(if $(filter fast,$(TRACE_CORNER)),min,max)
+TRACE_NAME   ?= $(TRACE_CLOCK)_$(TRACE_MODE)_$(TRACE_CORNER)
+
+trace-clock:
+	@mkdir -p $(OWN_REPORTS)
+	TRACE_DB=$(CHECK_DB) TRACE_SPEF=$(if $(filter fast,$(TRACE_CORNER)),$(SPEF_FAST),$(SPEF_SLOW)) \
+	  TRACE_LIBS="$(if $(filter fast,$(TRACE_CORNER)),$(FAST_LIBS),$(SLOW_LIBS))" \
+	  TRACE_SDC=$($(if $(filter func_opt7,$(TRACE_MODE)),SDC_FUNC_OPT7,$(if $(filter scan_shift,$(TRACE_MODE)),SDC_SCAN_SHIFT,SDC_FUNC_OPT10))) \
+	  TRACE_CLOCK=$(TRACE_CLOCK) TRACE_PINS='$(TRACE_PINS)' TRACE_PATH=$(TRACE_PATH) \
+	  TRACE_DERATE=$(TRACE_DERATE) TRACE_REPORT=$(OWN_REPORTS)/trace_$(TRACE_NAME).txt $(OWN_OPENROAD) flow/trace_clock.tcl
+
+.PHONY: trace-clock
+
 # Each check must miss, naming the items, on one broken input
 expect_miss = rm -f $(OWN_SCRATCH)/$(2)*.txt; \
 	if $(1) > $(OWN_SCRATCH)/$(2).log 2>&1; then \

@@ -235,7 +235,9 @@ Each ``iwf_clock_mux`` is built from instantiated ASAP7 cells so that synthesis 
 
 Each enable stage has its own ``iwf_reset_sync`` of the lane reset in its source clock. While the lane reset is low both enables are cleared, so the lane clock stops one source edge after the reset falls; that edge, with the lane's own reset synchronizer already asserted, clears the lane's output registers. The outputs are also gated by the output of the lane domain's own reset synchronizer, which asserts asynchronously, so they are idle words from the moment the reset falls. The gate opens two lane edges after the lane clock has returned, and those edges have cleared the registers by their synchronous reset. This matters after power-up, when both enables can start cleared and the lane clock then gives no edge during the reset. When the reset rises, the enable stage of the selected clock leaves reset after two source edges and turns the clock on after two more, and the lane domain then leaves reset two lane edges later.
 
-The pulse width is measured at the mux outputs and at every lane flop's clock pin in a simulation of the routed netlist with its extracted delays at SS and FF (``make switch-sim``). A switch must make no phase shorter than the clock path makes in steady running. The path's unequal rise and fall delays shorten one phase by up to 33 ps at SS on route-5, below half a ``cpri_clk_10`` period, so the plain 1.356 ns rule is missed at the pins without any switch.
+The pulse width is measured at the mux outputs and at every lane flop's clock pin in a simulation of the routed netlist with its extracted delays at SS and FF (``make switch-sim``). A switch must make no phase shorter than the clock path makes in steady running, and the requirements' plain rule asks that no phase be shorter than half a ``cpri_clk_10`` period, 1.3563 ns.
+
+Status of the pulse rule: not met, and not signed off. It is the one listed miss of release 1.0, in the own row ``switch_sim_pulse`` of the sign-off list of open items, and ``make switch-sim``, and with it ``make signoff``, fails on it. On route-9 (run switch-4) the shortest phase in steady option-10 running, before any switch, is 1.3233 ns at SS and 1.3473 ns at FF at the lane flops, and 1.3343 ns and 1.3493 ns at the mux outputs. No switch makes a phase shorter than that, and every switch restarts on its frame with the expected data. The shortfall is the duty-cycle distortion of the lane clock path: with a 50% source, a path whose rise and fall delays differ lengthens one phase and shortens the other by the difference. Run trace-1 read it stage by stage on route-9's extracted database without derates (``make trace-clock``, runs/clock_trace.rst): at SS, of the 32.6 ps at lane 1's flops, the AO22 test mux gives 9.6 ps, the five BUFx12 levels (two in the ``cpri_clk_10`` tree, three in the lane tree) 3 to 4 ps each, 18.2 ps together, the OR2 3.0 ps and the ICG 1.3 ps, and the port's drive takes 1.2 ps back. Every stage that adds to it is a non-inverting cell whose falling output is slower than its rising one, so the stages add up rather than cancel.
 
 Planned size
 ------------
@@ -451,49 +453,77 @@ Clock trees
 
 Each ``core_clk`` clock gate is split at the tree stage into copies that each drive one leaf of its flops directly, up to 20 flops within 40 um, placed at their centre and sized ICGx2, ICGx3 or ICGx5 by their load. The 208 gates of route-5 give 734 copies. The copies form the gate tree, 12 to a BUFx12 leaf buffer, and no tree is built below them. The free flops form the register tree, 20 to a BUFx12 leaf, which the tree builder balances against the gate tree with a few delay buffers at its root. Left whole, each gate had a tree of two or three levels of its own, and the builder balanced every other branch to the deepest of them. That put five delay buffers (174 ps) on the latest path of route-5, which reached 440 ps. Repair must keep out of the clock nets until the tree is built, because a buffer that it leaves there splits the tree into pieces that the builder balances with delay buffers.
 
-Insertion budget. The latest ``core_clk`` flop sits behind a gate copy, seven cells from the port. The table gives its late arrival at the slow corner with the 5% derate, estimated on the route-5 placement (run cts-4). A lightly loaded BUFx12 level costs about 36 ps, and a level that drives 12 leaves about 50 ps. The wires cost little because the tree runs on M4 and M5.
+Insertion budget. The latest ``core_clk`` flop sits behind a gate copy, seven cells from the port. The table gives its late arrival at the slow corner with the 5% derate: the budget as estimated on the route-5 placement (run cts-4), and route-9's routed and extracted tree, read stage by stage at the latest sink, ``u_egress0.mem[7][35]_reg``, in run trace-1 (``make trace-clock`` on route-9's database and SPEF in ``func_opt10``, runs/clock_trace.rst). A lightly loaded BUFx12 level costs about 36 ps, and a level that drives 12 leaves about 50 ps. The wires cost little because the tree runs on M4 and M5.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Cell
-     - ps
-   * - Port and port buffer
-     - BUFx16f
+     - Budget, ps
+     - route-9, ps
+     - Difference, ps
+   * - Port, its drive and the port buffer
+     - BUFx16f (SLVT on route-9)
      - 37
-   * - Trunk to the gate tree root, about 90 um
+     - 31.8
+     - -5.2
+   * - Trunk to the tree root
      -
      - 15
+     - 12.8
+     - -2.2
    * - Root buffer
      - BUFx12
      - 41
-   * - Two branch levels
+     - 38.3
+     - -2.7
+   * - Two branch levels, with their wires
      - BUFx12
      - 73
-   * - Last branch level, 12 leaves
+     - 74.4
+     - +1.4
+   * - Last branch level, 12 leaves (13 on route-9), with its input wire
      - BUFx12
      - 50
+     - 54.0
+     - +4.0
    * - Wire to the leaf
      -
      - 10
-   * - Leaf buffer, 12 gate copies
+     - 10.1
+     - +0.1
+   * - Leaf buffer, 12 gate copies (13 on route-9)
      - BUFx12
      - 52
+     - 54.8
+     - +2.8
    * - Wire to the gate copy
      -
      - 7
-   * - Gate copy, 19 flops
+     - 11.7
+     - +4.7
+   * - Gate copy, 19 flops (18 on route-9)
      - ICGx5
      - 53
+     - 55.6
+     - +2.6
    * - Leaf wire
      -
      - 3
+     - 4.8
+     - +1.8
    * - Total
      -
      - 341
+     - 348.3
+     - +7.3
 
-In cts-4 the flops' arrivals span 290 to 340 ps at the slow corner and 173 to 212 ps at the fast corner, and the macro clock pins lie within that span at 320 to 342 ps. That leaves 8 ps of the 350 ps insertion limit and 28 ps of the 80 ps skew limit. On route-5, extraction read about 4 ps less insertion and 14 ps more skew than the placement estimate. The routed and extracted trees came out later than this budget: route-8 read 350.8 ps at the latest flop with the LVT port buffer, and route-9, with the SLVT port buffer, 348.3 ps and 69.4 ps of skew at SS (own-clocks), so the tree now has under 2 ps of insertion margin. Where the 7 to 10 ps above the budget go has not been traced stage by stage on the routed database.
+In cts-4 the flops' arrivals span 290 to 340 ps at the slow corner and 173 to 212 ps at the fast corner, and the macro clock pins lie within that span at 320 to 342 ps. That leaves 8 ps of the 350 ps insertion limit and 28 ps of the 80 ps skew limit. On route-5, extraction read about 4 ps less insertion and 14 ps more skew than the placement estimate. The routed and extracted trees came out later than the budget: route-8 read 350.8 ps at the latest flop with the LVT port buffer, and route-9, with the SLVT port buffer, 348.3 ps and 69.4 ps of skew at SS (own-clocks), under 2 ps of insertion margin.
+
+Where the excess goes (trace-1). The port, trunk and root together come in 10.1 ps under budget, the SLVT port buffer's gain among them, and the two branch levels 1.4 ps over. The rest of the excess is in the levels from the last branch buffer down, 16.0 ps over budget: the last branch buffer drives 13 leaves rather than 12 (+4.0 ps), the leaf buffer has 13 loads (+2.8 ps), the wire from the leaf buffer to the gate copy costs 11.7 ps against 7 (+4.7 ps), and the gate copy and the wires on either side of the leaf add 4.5 ps. Net, 7.3 ps over the budget.
+
+The change that restores the margin. Every stage of the path but the gate copy is a BUFx12 in LVT. Run clock-vt-1 swapped the ``core_clk`` tree's buffers to their SLVT twins on a copy of route-9's database, with its wires and extracted parasitics (the same footprint, so the routing stands), and read the same trace: with all 359 tree buffers in SLVT the latest sink reads 309.7 ps and the skew 65.9 ps at SS; with only the 130 buffers above the leaves, 320.7 ps and 71.8 ps. At FF the latest arrival falls from 223.1 to 215.0 ps with the 130. Either restores well over 10 ps of margin, for 130 to 359 more SLVT cells (0.2 to 0.5% of the cells, against the 32% limit). Smaller leaf groups or shorter leaf wires from the tree builder would act on the excess itself, but would move every leaf, and have not been tried. The swap is the change named for the next revision; in release 1.0 the tree is route-9's.
 
 The lane trees start at the muxes near the east edge and stay within 400 ps from the ``cpri_clk_10`` or ``cpri_clk_7`` port. The Ethernet and ``cfg_clk`` trees are small and local to their units.
 

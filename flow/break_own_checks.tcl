@@ -10,7 +10,8 @@ set tech [[ord::get_db] getTech]
 set m6 [$tech findLayer M6]
 set m7 [$tech findLayer M7]
 
-# Find the first track inside the second kept stripe
+# Every track inside the second kept stripe. One wire was once enough, but a
+# layout with more free tracks than needed passed it (route-9 kept 6 spare).
 set stripes {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
@@ -19,18 +20,17 @@ foreach obstruction [$block getObstructions] {
   }
 }
 set stripe [lindex [lsort -integer -index 0 $stripes] 1]
-set track ""
+set tracks {}
 foreach x [[$block findTrackGrid $m7] getGridX] {
   if {$x > [lindex $stripe 0] && $x < [lindex $stripe 1]} {
-    set track $x
-    break
+    lappend tracks $x
   }
 }
-if {$track eq ""} {
+if {[llength $tracks] == 0} {
   error "no M7 track inside a kept stripe"
 }
 
-# Route a signal net up that track
+# Route a signal net up each of those tracks
 set via ""
 foreach candidate [$tech getVias] {
   if {[$candidate getBottomLayer] eq $m6 && [$candidate getTopLayer] eq $m7} {
@@ -44,13 +44,15 @@ set net [odb::dbNet_create $block iwf_m7_intruder]
 set wire [odb::dbWire_create $net]
 set encoder [odb::dbWireEncoder]
 $encoder begin $wire
-$encoder newPath $m6 ROUTED
-$encoder addPoint [expr {$track - 2000}] $y1
-$encoder addPoint $track $y1
-$encoder addTechVia $via
-$encoder addPoint $track $y2
+foreach track $tracks {
+  $encoder newPath $m6 ROUTED
+  $encoder addPoint [expr {$track - 2000}] $y1
+  $encoder addPoint $track $y1
+  $encoder addTechVia $via
+  $encoder addPoint $track $y2
+}
 $encoder end
-log_step "M7 wire on track [microns $track] um from [microns $y1] to [microns $y2] um"
+log_step "M7 wires on [llength $tracks] tracks from [microns [lindex $tracks 0]] to [microns [lindex $tracks end]] um, from [microns $y1] to [microns $y2] um"
 write_db $scratch/m7_used.odb
 odb::dbNet_destroy $net
 

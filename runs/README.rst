@@ -486,6 +486,36 @@ Each row is one run of the flow or of the testbench that decided something. Slac
      - -
      - 6 passed, 0 failed, 17.0 min
      - ci.rst
+   * - fails-9
+     - d385e99 on route-9; the second ``own-checks-fails`` with the stronger M7 break
+     - ``own-checks-fails``, ``scan-sim-fails``, ``xprop-sim-fails``, ``switch-sim-fails``, ``handoff-fails`` on route-9's results
+     - -
+     - -
+     - -
+     - -
+     - -
+     - first ``own-checks-fails`` failed (one used M7 track left 1,263 free, 1,258 needed); with a whole stripe used, every target passes
+     - failing_inputs.rst
+   * - trace-1
+     - d385e99 plus ``make trace-clock`` on route-9
+     - clock paths stage by stage on route-9's extracted database, SS and FF, ``func_opt10``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - core_clk 348.3 ps, 7.3 ps over the stage budget, all below the last branch level; lane distortion 32.6 ps SS, 6.8 ps FF (AO22 9.6 ps, BUFx12 levels 3 to 4 ps each)
+     - clock_trace.rst
+   * - clock-vt-1
+     - d385e99 plus ``flow/trials/clock_tree_vt.tcl`` on a copy of route-9
+     - core_clk tree buffers swapped to SLVT in the trace's session, wires and parasitics kept
+     - -
+     - -
+     - -
+     - -
+     - -
+     - core_clk 320.7 ps (130 buffers) or 309.7 ps (359) at SS, skew 71.8 or 65.9 ps
+     - clock_trace.rst
 
 The RTL was frozen at commit 44323ba, after run gatesim-gr4 passed every gate-level bench run (signoff_partial.rst). The floorplan at 903e4a8 gives a core of 241.542 x 172.530 um and a die of 245.862 x 176.850 um (43,480.7 um2) at 52% utilization.
 
