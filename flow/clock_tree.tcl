@@ -1,6 +1,7 @@
 # Clock tree synthesis
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] fanout_tree.tcl]
+source [file join [file dirname [info script]] clock_tree_vt.tcl]
 
 load_checkpoint place
 # Build the trees in the main mode alone, since each mode puts its own
@@ -208,6 +209,13 @@ foreach pin $macro_pins {
   log_step [format "%s clk by %s from %s, %.1f um from %s" [$macro getName] [$buffer getName] \
     [[[$best getFirstInput] getNet] getName] [microns $best_distance] [$best getName]]
   incr index
+}
+
+# The core_clk tree's buffers, the macro buffers among them, in the threshold
+# voltage of CTS_CORE_TREE_VT: its insertion at SS was 348.3 ps in LVT against
+# 350 ps on route-9, and 309.7 ps with the buffers swapped on a copy (run clock-vt-1)
+if {$::env(CTS_CORE_TREE_VT) ne "L"} {
+  swap_clock_tree_vt core_clk $::env(CTS_CORE_TREE_VT) 0 ""
 }
 
 # Legalize the tree buffers

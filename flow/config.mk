@@ -76,12 +76,16 @@ MAX_LAYER       := M7
 PDN_M5_PITCH := 10.8
 PDN_M6_PITCH := 10.8
 PDN_M7_PAIR_PITCH := 5.0
-PDN_M8_PITCH := 32.4
+# M8 pairs on a third of the bump pitch, so that a feed point anywhere along an
+# M9 strap is within 5.4 um of an M8 crossing of its net: with the points moved
+# 0 to 14.85 um along the straps the drop read 1.73% to 2.26% (run ir-exp-2),
+# where one pair a bump row read up to 3.65%
+PDN_M8_PITCH := 10.8
 PDN_M9_PITCH := 32.4
-# M8 pairs on the feed-point rows: the lowest VSS strap spans y 16.76 to 18.36
-# and VDD 18.76 to 20.36, so each feed point (y 18.351 + k x 32.4) is within
-# half a micron of an M8 strap of its net and does not feed it along M9
-PDN_M8_OFFSET := 15.4
+# The grid of ir-exp-2: pairs from 4.6 um, so that one pair in three lies on
+# the feed-point rows (the pair at 15.4 um has VSS from y 16.76 to 18.36 and
+# VDD from 18.76 to 20.36, within half a micron of the points at 18.351 um)
+PDN_M8_OFFSET := 4.6
 
 # Scan
 SCAN_CHAINS    := 32
@@ -118,6 +122,9 @@ CTS_ROOT_BUFFER      := BUFx12_ASAP7_75t_L
 CTS_PORT_BUFFER      := BUFx16f_ASAP7_75t_SL
 CTS_MACRO_BUFFER     := BUFx12_ASAP7_75t_L
 CTS_LEAF_BUFFER      := BUFx12_ASAP7_75t_L
+# The core_clk tree's buffers are swapped to this threshold voltage once the
+# tree is built (L leaves them in LVT); the other clocks' trees stay in LVT
+CTS_CORE_TREE_VT     := SL
 # Each clock gate is split into copies of at most this many flops within this
 # span, which then form the gate tree's sinks
 CTS_GATE_FLOPS       := 20
