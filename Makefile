@@ -24,6 +24,7 @@ export PDN_M5_PITCH PDN_M6_PITCH PDN_M7_PAIR_PITCH PDN_M8_PITCH PDN_M8_OFFSET PD
 export SCAN_CHAINS SCAN_MAX_FLOPS SCAN_EXCLUDE SCAN_DOMAINS
 export REPAIR_MODES CLOCK_PORTS PORT_BUFFER PLACE_DENSITY CELL_PAD_SITES SCAN_EN_TREE SETUP_MARGIN_PS REPAIR_TNS_PCT MAX_SLVT_PCT CLOCK_WIRE_LAYER
 export SDC_FUNC_OPT10 SDC_FUNC_OPT7 SDC_SCAN_SHIFT
+export LANE_DUTY_INSERTION_PS LANE_DUTY_SKEW_PS LANE_DUTY_SLEW_PS
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_PORT_BUFFER CTS_MACRO_BUFFER CTS_CORE_TREE_VT CTS_LEAF_BUFFER CTS_GATE_FLOPS CTS_GATE_SPAN CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN_PS HOLD_BUFFER_PCT
 export ROUTE_MIN_LAYER CLOCK_MIN_LAYER ROUTE_ADJUSTMENT ROUTE_END_ITER FILL_CELLS RCX_RULES POWER_SOURCE_LAYER POWER_SOURCE_PITCH POWER_SOURCES
 
@@ -43,7 +44,7 @@ REPAIR_SETTINGS := $(PLACE_SETTINGS) REPAIR_MODES CLOCK_PORTS PORT_BUFFER REPAIR
 COMMON_TCL := flow/common.tcl
 HOLD_SESSION = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/hold.tcl
 
-.PHONY: all synth floorplan pdn scan_replace global_place scan_stitch place scan_reorder check ci-flow check-constraints check-fails clean-flow
+.PHONY: all synth floorplan pdn scan_replace global_place scan_stitch place scan_reorder lane_duty check ci-flow check-constraints check-fails clean-flow
 
 all: check
 
@@ -86,6 +87,7 @@ place: scan_stitch
 
 # Clock trees, repair and routing
 CTS_SETTINGS := CELL_PAD_SITES SCAN_EN_TREE CTS_BUFFERS CTS_ROOT_BUFFER CTS_PORT_BUFFER CTS_MACRO_BUFFER CTS_CORE_TREE_VT CTS_LEAF_BUFFER CTS_GATE_FLOPS CTS_GATE_SPAN CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER DONT_USE THREADS
+LANE_DUTY_SETTINGS := LANE_DUTY_INSERTION_PS LANE_DUTY_SKEW_PS LANE_DUTY_SLEW_PS CELL_PAD_SITES THREADS
 CTS_REPAIR_SETTINGS := $(REPAIR_SETTINGS) FAST_LIBS HOLD_MARGIN_PS HOLD_BUFFER_PCT
 ROUTE_SETTINGS := $(CTS_REPAIR_SETTINGS) ROUTE_MIN_LAYER CLOCK_MIN_LAYER ROUTE_ADJUSTMENT
 DETAIL_SETTINGS := ROUTE_MIN_LAYER CLOCK_MIN_LAYER MAX_LAYER ROUTE_END_ITER THREADS
@@ -103,9 +105,15 @@ scan_reorder: clock_tree
 	  $(B)/clock_tree.hash $(COMMON_TCL) flow/scan_chains.tcl flow/scan_reorder.tcl -- \
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/scan_reorder.tcl
 
-cts_setup: scan_reorder
+# Cells of the lane clock paths chosen for equal rise and fall delays
+lane_duty: scan_reorder
+	@STAGE_SETTINGS='$(call settings,$(LANE_DUTY_SETTINGS))' $(STAGE) lane_duty $(B)/lane_duty.odb \
+	  $(B)/scan_reorder.hash $(COMMON_TCL) flow/lane_duty.tcl flow/lane_duty_stage.tcl $(SDC_ALL) -- \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/lane_duty_stage.tcl
+
+cts_setup: lane_duty
 	@STAGE_SETTINGS='$(call settings,$(REPAIR_SETTINGS))' $(STAGE) cts_setup $(B)/cts_setup.odb \
-	  $(B)/scan_reorder.hash $(COMMON_TCL) flow/reports.tcl flow/cts.tcl $(SDC_ALL) -- \
+	  $(B)/lane_duty.hash $(COMMON_TCL) flow/reports.tcl flow/cts.tcl $(SDC_ALL) -- \
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/cts.tcl
 
 # Hold repair one mode a session, scan shift first, since it has most of the misses

@@ -125,6 +125,12 @@ CTS_LEAF_BUFFER      := BUFx12_ASAP7_75t_L
 # The core_clk tree's buffers are swapped to this threshold voltage once the
 # tree is built (L leaves them in LVT); the other clocks' trees stay in LVT
 CTS_CORE_TREE_VT     := SL
+# Limits that the lane clock cell search keeps, in ps at SS without the 5%
+# derate: the lane trees' 400 ps insertion and 80 ps skew with room, and the
+# slew at each lane flop
+LANE_DUTY_INSERTION_PS := 360
+LANE_DUTY_SKEW_PS      := 60
+LANE_DUTY_SLEW_PS      := 60
 # Each clock gate is split into copies of at most this many flops within this
 # span, which then form the gate tree's sinks
 CTS_GATE_FLOPS       := 20
