@@ -254,3 +254,50 @@ proc lane_duty_search {clocks} {
     [llength $changes] $end_total $end_largest $start_total $start_largest]
   return $changes
 }
+
+# Each buffer on the lane clock paths (the cpri_clk_10 tree and the lane
+# trees) as a pair of inverters: the buffer becomes the second, in its place,
+# and a new first inverter on its site takes its input. With both inverters of
+# a pair sized apart, each pair's asymmetry undoes part of what the stages
+# ahead of it give; on a copy of route-9, INVx13 then INVx6 for every buffer
+# took the largest spread at SS from 32.6 to 1.8 ps (run duty-1, attempt
+# inverter_pairs). Returns the number of buffers replaced.
+proc lane_duty_pairs {clocks first second} {
+  set block [ord::get_db_block]
+  set first_master [[ord::get_db] findMaster $first]
+  set second_master [[ord::get_db] findMaster $second]
+  if {$first_master eq "NULL" || $second_master eq "NULL"} {
+    error "lane_duty_pairs: no master $first or $second"
+  }
+  set buffers {}
+  foreach clock $clocks {
+    foreach sink [lane_duty_sinks $clock] {
+      foreach cell [lane_duty_path_cells $sink $clock] {
+        set inst [$block findInst $cell]
+        if {[regexp {^BUF} [[$inst getMaster] getName]] && $cell ni $buffers} {
+          lappend buffers $cell
+        }
+      }
+    }
+  }
+  foreach name $buffers {
+    set inst [$block findInst $name]
+    if {![$inst swapMaster $second_master]} {
+      error "lane_duty_pairs: $name cannot take $second"
+    }
+    set input [$inst findITerm A]
+    set old_net [$input getNet]
+    set new_net [odb::dbNet_create $block ${name}_pair_net]
+    $new_net setSigType CLOCK
+    set new_inst [odb::dbInst_create $block $first_master ${name}_pair]
+    lassign [$inst getLocation] x y
+    $new_inst setLocation $x $y
+    $new_inst setPlacementStatus PLACED
+    $input disconnect
+    [$new_inst findITerm A] connect $old_net
+    [$new_inst findITerm Y] connect $new_net
+    $input connect $new_net
+  }
+  puts "lane_duty_pairs: [llength $buffers] buffers on the lane clock paths as $first and $second"
+  return [llength $buffers]
+}
