@@ -516,6 +516,16 @@ Each row is one run of the flow or of the testbench that decided something. Slac
      - -
      - core_clk 320.7 ps (130 buffers) or 309.7 ps (359) at SS, skew 71.8 or 65.9 ps
      - clock_trace.rst
+   * - release-1
+     - 6228d12 on route-9 (every stage hash equal to route-9's)
+     - ``signoff run --release``, the release run of release 1.0
+     - +17.4 (SS)
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0 (drc passes)
+     - SIGNOFF PASS, 29 passed, record compared; the own row ``switch_sim_pulse`` stays listed
+     - release.rst
 
 The RTL was frozen at commit 44323ba, after run gatesim-gr4 passed every gate-level bench run (signoff_partial.rst). The floorplan at 903e4a8 gives a core of 241.542 x 172.530 um and a die of 245.862 x 176.850 um (43,480.7 um2) at 52% utilization.
 
