@@ -1,7 +1,7 @@
 Meldorf-IWF design review
 =========================
 
-The plan was reviewed against the requirements before design work, by reviewers who saw only those two documents and worked concrete cases through them. A second review of the plan added R1 to R6. After the plan changed (sample buffers in the buffer manager, the PLL loop, the option switch sequencer, SEQ_ID placement from a start SEQ_ID), a fresh review of the changed plan added C1 to C10. A further change (lane outputs gated by the lane reset, chains restitched leaf by leaf after the clock trees) was reviewed the same way and added L1 to L3. The closure changes (the outline fixed at the RTL freeze, the planned size corrected from measured counts, M7 supply pairs at most 5 um apart with a drop budget, clock gates split into leaf copies with an insertion budget) were reviewed the same way and added P1 to P8. The grid change after route-8 (M8 straps on the feed-point rows, with a measured drop budget) and the SLVT clock port buffers were reviewed the same way and added G1 to G10. Each row gives the failing case as found, its severity, the fix now in the design, and the test or run that covers it. Bench runs are named by their ``+test`` value.
+The plan was reviewed against the requirements before design work, by reviewers who saw only those two documents and worked concrete cases through them. A second review of the plan added R1 to R6. After the plan changed (sample buffers in the buffer manager, the PLL loop, the option switch sequencer, SEQ_ID placement from a start SEQ_ID), a fresh review of the changed plan added C1 to C10. A further change (lane outputs gated by the lane reset, chains restitched leaf by leaf after the clock trees) was reviewed the same way and added L1 to L3. The closure changes (the outline fixed at the RTL freeze, the planned size corrected from measured counts, M7 supply pairs at most 5 um apart with a drop budget, clock gates split into leaf copies with an insertion budget) were reviewed the same way and added P1 to P8. The grid change after route-8 (M8 straps on the feed-point rows, with a measured drop budget) and the SLVT clock port buffers were reviewed the same way and added G1 to G10. The changes of release 1.1 (M8 straps on a 10.8 um pitch, the ``core_clk`` tree's buffers in SLVT, and the lane clock stage that makes the lane paths' buffers inverter pairs and sizes their cells) were reviewed the same way and added N1 to N9. Each row gives the failing case as found, its severity, the fix now in the design, and the test or run that covers it. Bench runs are named by their ``+test`` value.
 
 .. list-table::
    :header-rows: 1
@@ -242,3 +242,48 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - minor
      - None beyond the own check, which holds the share to 32%.
      - own-cells on route-9
+   * - N1
+     - The lane clock stage cannot close the pulse rule as the plan reads it (neither phase under 1.3563 ns), since the phases sum to the period and any spread or source duty off 50% shortens one. If the rule meant the high pulse alone, route-9 would already meet it (its short phase is the low one), and a stage that drives the spread to zero whatever its sign could put the high phase under.
+     - serious
+     - None to the rule: it is read for both phases, as in release 1.0, and stays a listed miss whatever the residue. The stage reduces the size of the spread, and the switchover simulation reports the shortest high and low phases at every lane flop.
+     - switch-sim on route-10 (its STRICT lines)
+   * - N2
+     - The feed-offset sweep of ir-exp-2 has its worst reading at 14.85 um (2.26%), where the VDD points are nearer an M8 strap than at 5.4 um (2.08%), so distance alone does not explain it, and 16.2 um was run only on the old grid. At 0.63 V, 2.26% would be about 2.8%.
+     - moderate
+     - The sweep is repeated on route-10's final database with its own powers, over offsets from 0 to 32.4 um in steps of at most 1 um, for both nets.
+     - open: sweep on route-10 not yet run
+   * - N3
+     - The lane clock stage is tuned on placement parasitics, where the pairs alone read 10.8 ps against 3.6 ps on route-9's extracted database, so routing may undo its sizing. The plan did not say where the stage runs against the repair stages.
+     - moderate
+     - The stage runs after the scan restitch and before setup repair and the three hold repair sessions, so every mode's hold is repaired on the changed lane trees. The routed result is read by the switchover simulation and a trace of route-10.
+     - route-10 (switch-sim, trace-clock)
+   * - N4
+     - The all-SLVT core_clk tree was measured at SS only and off the flow. The clock gates stay LVT while the buffers that balance them become SLVT, so FF skew, hold and the hold-buffer count are unknown.
+     - moderate
+     - The tree is read in the flow at SS and FF in every mode by the own clock check, and hold and the cell count by sign-off and the own cell check.
+     - own-clocks and own-cells on route-10, slack in its sign-off run
+   * - N5
+     - The lane clock stage bounds insertion (360 ps), skew (60 ps) and slew (60 ps at the flops) at SS without the derate in option 10 only, while the limits are derated, apply in option 7 as well and cover every clock pin.
+     - moderate
+     - The bounds leave 18 ps under 400 ps with the 5% derate. The own clock check judges every mode and corner with the derates and the slew at every tree pin.
+     - own-clocks on route-10
+   * - N6
+     - The new M8 pitch frees the feed rows in y only. The die is 245.862 um wide, 19.062 um over seven pitches of 32.4 um, and the M9 strap positions in x are not in the plan.
+     - minor
+     - The integration guide gives the M9 strap positions from the abstract and the bump columns they need.
+     - integration guide, Power (handoff on route-10)
+   * - N7
+     - The plan gave no SLVT share after the changes, said that the other trees stay LVT though the lane clock stage may pick SLVT, and would replace the SLVT port buffer of cpri_clk_10 by a pair.
+     - minor
+     - The plan says which cells each threshold rule covers. The share is read on route-10.
+     - own-cells on route-10
+   * - N8
+     - The plan said that every feed point reaches M8 through the via stack under it, but the VDD points at y 18.351 lie 0.41 um below their M8 strap.
+     - minor
+     - The plan says that each feed point lies within half a micron of an M8 strap of its net, as built.
+     - design plan, Power
+   * - N9
+     - The stages that the plan listed for the lane clock distortion summed to 30.9 ps against the 32.6 ps stated, and switch-4 reads 33.0 and 9.0 ps where the static trace reads 32.6 and 6.8 ps.
+     - minor
+     - The plan adds the port buffer's 1.4 ps (32.3 ps at the traced flop) and gives both measures. The switchover simulation's figure is the one that judges the rule.
+     - trace-1, switch-4; switch-sim on route-10

@@ -237,7 +237,9 @@ Each enable stage has its own ``iwf_reset_sync`` of the lane reset in its source
 
 The pulse width is measured at the mux outputs and at every lane flop's clock pin in a simulation of the routed netlist with its extracted delays at SS and FF (``make switch-sim``). A switch must make no phase shorter than the clock path makes in steady running, and the requirements' plain rule asks that no phase be shorter than half a ``cpri_clk_10`` period, 1.3563 ns.
 
-Status of the pulse rule: not met, and not signed off. It is the one listed miss of release 1.0, in the own row ``switch_sim_pulse`` of the sign-off list of open items, and ``make switch-sim``, and with it ``make signoff``, fails on it. On route-9 (run switch-4) the shortest phase in steady option-10 running, before any switch, is 1.3233 ns at SS and 1.3473 ns at FF at the lane flops, and 1.3343 ns and 1.3493 ns at the mux outputs. No switch makes a phase shorter than that, and every switch restarts on its frame with the expected data. The shortfall is the duty-cycle distortion of the lane clock path: with a 50% source, a path whose rise and fall delays differ lengthens one phase and shortens the other by the difference. Run trace-1 read it stage by stage on route-9's extracted database without derates (``make trace-clock``, runs/clock_trace.rst): at SS, of the 32.6 ps at lane 1's flops, the AO22 test mux gives 9.6 ps, the five BUFx12 levels (two in the ``cpri_clk_10`` tree, three in the lane tree) 3 to 4 ps each, 18.2 ps together, the OR2 3.0 ps and the ICG 1.3 ps, and the port's drive takes 1.2 ps back. Every stage that adds to it is a non-inverting cell whose falling output is slower than its rising one, so the stages add up rather than cancel.
+Status of the pulse rule: not met, and not signed off. It is the one listed miss of release 1.0, in the own row ``switch_sim_pulse`` of the sign-off list of open items, and ``make switch-sim``, and with it ``make signoff``, fails on it. On route-9 (run switch-4) the shortest phase in steady option-10 running, before any switch, is 1.3233 ns at SS and 1.3473 ns at FF at the lane flops, and 1.3343 ns and 1.3493 ns at the mux outputs. No switch makes a phase shorter than that, and every switch restarts on its frame with the expected data. The shortfall is the duty-cycle distortion of the lane clock path: with a 50% source, a path whose rise and fall delays differ lengthens one phase and shortens the other by the difference. Run trace-1 read it stage by stage on route-9's extracted database without derates (``make trace-clock``, runs/clock_trace.rst): at SS, of the 32.3 ps at lane 1's latest flop (32.6 ps at the worst of its 105 flops), the AO22 test mux gives 9.6 ps, the five BUFx12 levels (two in the ``cpri_clk_10`` tree, three in the lane tree) 3 to 4 ps each, 18.2 ps together, the OR2 3.0 ps, the SLVT port buffer 1.4 ps and the ICG 1.3 ps, and the port's drive takes 1.2 ps back. The static reading agrees with switch-4 within 0.4 ps at SS, while at FF the simulation reads 9.0 ps against 6.8 ps. Every stage that adds to it is a non-inverting cell whose falling output is slower than its rising one, so the stages add up rather than cancel.
+
+Lane clock path cells (from release 1.1). A flow stage after the scan restitch, ``lane_duty``, undoes most of that distortion without touching the RTL or the lane mux's structure. It first makes each buffer on the lane clock paths, from the ``cpri_clk_10`` port through its tree and each lane tree, a pair of inverters, INVx13 then INVx6 in place of the buffer, and then gives every cell of the paths, the mux's ICG, OR2 and AO22 among them, the size and threshold voltage (LVT or SLVT) of its own function that makes the summed spread over the lane flops least, one cell at a time from the port. An inverter pair whose two stages are sized apart is itself asymmetric in the opposite sense to the non-inverting cells ahead of it, so each pair takes back part of what the stages before it give. The stage keeps the lane trees within 360 ps of insertion, 60 ps of skew and 60 ps of slew at the flops at SS without the derate, which leaves room under the 400 ps and 80 ps limits. Of three attempts judged on copies of route-9's extracted database (run duty-1, runs/lane_duty.rst), inverter pairs alone took the largest spread at the lane flops from 32.6 to 3.6 ps at SS and from 6.8 to 3.9 ps at FF, with setup and hold unchanged; a search over sizes alone reached 5.6 and 4.9 ps; and an inverting output stage for the mux could not be judged in the time. On route-10's placement the stage read 10.8 ps after the pairs and 0.9 ps after the sizing, on placement parasitics. A spread above zero still leaves one phase short of half the option-10 period, so the plain rule stays missed by the residue, and ``make switch-sim`` reads it on the routed netlist.
 
 Planned size
 ------------
@@ -406,7 +408,7 @@ North of the macros, the west third holds the parsers, ingress FIFOs, classifier
 
 Signals route on M1 to M7. One third of the M7 tracks stay free for the chip's buses, as routing obstructions in evenly spaced vertical stripes. The grid has M1 and M2 rails, M5 and M6 straps, M7 straps only outside the kept stripes, and M8 and M9 straps with the supply pins on M9. M5 straps cross the macros to reach their M4 supply pins.
 
-Power. The grid uses M1 and M2 rails, M5 straps of 0.12 um and M6 straps of 0.288 um on a 10.8 um pitch, M7 pairs of 0.544 um straps at most 5 um apart between the kept stripes, and M8 and M9 straps of 1.6 um on a 32.4 um pitch, with the supply pins on M9. Each net has eight M9 straps and five M8 straps. A macro grid of M5 straps on a 2.16 um pitch crosses each macro down to its M4 supply pins. The block is fed at points on its M9 straps, 32.4 um apart along each strap from 16.2 um above the core's lower edge, which is five points on each of the eight straps, 40 points a net and 80 bumps for the block. The M8 straps run on the rows of feed points (``PDN_M8_OFFSET``), so that each feed point reaches M8 through the via stack under it and not along M9. The lowest M8 pair spans y 16.76 to 18.36 (``VSS``) and 18.76 to 20.36 (``VDD``) against the first feed row at 18.351.
+Power. The grid uses M1 and M2 rails, M5 straps of 0.12 um and M6 straps of 0.288 um on a 10.8 um pitch, M7 pairs of 0.544 um straps at most 5 um apart between the kept stripes, and M9 straps of 1.6 um on a 32.4 um pitch with the supply pins on M9, and M8 straps of 1.6 um on a 10.8 um pitch from 4.6 um. Each net has eight M9 straps and 16 M8 straps. A macro grid of M5 straps on a 2.16 um pitch crosses each macro down to its M4 supply pins. The block is fed at points on its M9 straps, 32.4 um apart along each strap from 16.2 um above the core's lower edge, which is five points on each of the eight straps, 40 points a net and 80 bumps for the block. One M8 pair in three runs on a row of feed points, so that each feed point of the sign-off feed lies within half a micron of an M8 strap of its net: the pair at 15.4 um spans y 16.76 to 18.36 (``VSS``) and 18.76 to 20.36 (``VDD``) against the first feed row at 18.351. The other pairs lie 10.8 um either side, so that a feed point anywhere along an M9 strap, wherever the chip's bumps fall, is within 5.4 um of an M8 crossing of its net (``PDN_M8_PITCH`` 10.8, ``PDN_M8_OFFSET`` 4.6; release 1.0 had one pair a feed row, on a 32.4 um pitch from 15.4 um).
 
 The limit is judged as sign-off's IR check judges it: a 0.7 V supply, where 3% is 21 mV, and the power of the sign-off workload at the typical corner, 41.0 mW on route-8, of which 24.85 mW in the eight macros (run signoff-full-3). The macros' share comes from the clock-pin energy of their only Liberty view, a typical one, and is 3.1 mW each, against the 3 mW each that the specification assumes. On average a feed point then carries 1.46 mA. The load is not even, since the macros draw about 2.4 mA a feed point over their row and the logic about 0.9 mA elsewhere. At the slow corner's 0.63 V the same power would draw 11% more current against a 10% smaller limit. The sheet resistances are those of the extraction rules (M5 0.46, M6 0.38, M7 to M9 0.40 ohm per square). The block takes the whole 3% of this level, and a chip that places it shares its own limit out between its levels.
 
@@ -442,14 +444,14 @@ The budget was measured rather than estimated (runs ir-exp-1 and ir-exp-2, outsi
 
 On route-8's grid most of the drop was in M9. Its M8 straps sat 4 um in from the core edge, so each feed point was 11 um along its M9 strap from one M8 crossing and 21 um from the next. Its current split between the two runs (about 2.7 and 5.4 ohm, 1.8 ohm together), which at 1.5 to 2.4 mA is 3 to 4 mV, and the M9 and V8 row shows 1.5 points (10.6 mV) in all. M7 held the next largest share (0.41 points), then M5 and M8. The earlier estimate had put 9 mV on the M9 segment and summed the segments to about 14 mV, where route-8 measured 23 mV. With the M8 straps on the feed rows, M9 holds almost nothing, and the drop left is mostly in the M1 and M2 rails and the cells' and macros' own pins under the densest logic (1.28 of the 1.86 points), with about 0.1 to 0.2 points each in M5 to M8. The first grid had one M7 pair in each 20 um gap between kept stripes, and route-5 read 3.32% on ``VDD`` (ir-0); the M7 pairs at most 5 um apart, built for route-6 to route-8, gained 0.03 points on their own, since M9 held the drop then.
 
-The feed rows are part of the block's interface. Run ir-exp-2 moved every feed point up the straps by 10.55 um (the rows of a copy mirrored about the x axis on the same bump grid), 14.85 um (a copy abutted above another, since the block's height is 14.85 um over a multiple of 32.4 um) and 16.2 um (halfway between rows). The block then read 3.65%, 3.35% and 3.24% on ``VDD``, over the limit, because the current again runs along M9 to the M8 straps. Each copy must therefore be placed unmirrored with its feed rows under the chip's bumps, on a placement grid of 32.4 um in x and y (the Meldorf-IWF integration guide gives the rule). M8 straps on a 10.8 um pitch, three pairs a feed row, would lift that constraint: the same grid with the rows in place read 1.73% (``VSS`` 1.67%), and 2.08%, 1.72% and 2.26% with the rows moved by 5.4, 10.55 and 14.85 um. That grid has not been through the flow.
+The feed rows are part of the block's interface. Run ir-exp-2 moved every feed point up the straps by 10.55 um (the rows of a copy mirrored about the x axis on the same bump grid), 14.85 um (a copy abutted above another, since the block's height is 14.85 um over a multiple of 32.4 um) and 16.2 um (halfway between rows). The block then read 3.65%, 3.35% and 3.24% on ``VDD``, over the limit, because the current again runs along M9 to the M8 straps. With one M8 pair a feed row, as in release 1.0, each copy therefore had to be placed unmirrored with its feed rows under the chip's bumps. The M8 pitch of the grid is derived from the same sweep: with M8 on 10.8 um, three pairs a feed row, the grid read 1.73% (``VSS`` 1.67%) with the rows in place, and 2.08%, 1.72% and 2.26% with them moved by 5.4, 10.55 and 14.85 um, the worst offset being the one farthest from every M8 pair. A third of the bump pitch is the widest pitch that kept every offset under 2.5%, and M8 carries no signal, so the denser straps cost no routing track. The grid of release 1.1 is this one; run route-10 builds it, and the sweep and sign-off's ir check on its final database judge it.
 
 SRAM read path. The macro's clock to output is 218 ps in its typical view, 240 ps with the 10% derate that a typical-only view takes. The pair read register sits in the channel, at most 84 um of wire from the farthest output pin (about 40 ps buffered), behind a 2:1 select (about 25 ps), with about 25 ps of setup and 27 ps of setup uncertainty. That is about 360 ps of the 904 ps period, and the macro's clock, which may arrive up to 40 ps before the register's, only adds to the margin. The 4:1 pair select into the pool read register in the east third crosses up to 200 um and has a cycle of its own (r3).
 
 Clock trees
 -----------
 
-``core_clk`` enters at the north centre and drives one tree for flops, clock gates and the eight macro clock pins, with its root buffer near the centre of its sinks. The macros' clock pins join the register tree rather than a separate macro tree. The tree is built with the macro pins taken off, and each macro then gets a buffer of its own in its pair channel, fed from the net that feeds the nearest leaf buffer, so that it is clocked together with the pair's registers. The macros' 50 ps hold is left to hold repair on their inputs. Clock buffers and gates are LVT, and each clock port drives its tree through an SLVT BUFx16f. The SLVT port buffer was taken after route-8, whose ``core_clk`` insertion read 350.8 ps at SS against 350 ps; the same swap on a copy of route-8's database read 346.6 ps (run cts-7), and it adds one SLVT cell a clock port.
+``core_clk`` enters at the north centre and drives one tree for flops, clock gates and the eight macro clock pins, with its root buffer near the centre of its sinks. The macros' clock pins join the register tree rather than a separate macro tree. The tree is built with the macro pins taken off, and each macro then gets a buffer of its own in its pair channel, fed from the net that feeds the nearest leaf buffer, so that it is clocked together with the pair's registers. The macros' 50 ps hold is left to hold repair on their inputs. Clock gates are LVT, each clock port drives its tree through an SLVT BUFx16f, and once the tree is built every buffer of the ``core_clk`` tree, the macro buffers among them, is swapped to its SLVT twin (``CTS_CORE_TREE_VT``). The other trees are built in LVT, and the cells on the lane clock paths then take LVT or SLVT as the lane clock stage chooses (Lane clock mux). The SLVT port buffer was taken after route-8, whose ``core_clk`` insertion read 350.8 ps at SS against 350 ps; the same swap on a copy of route-8's database read 346.6 ps (run cts-7), and it adds one SLVT cell a clock port.
 
 Each ``core_clk`` clock gate is split at the tree stage into copies that each drive one leaf of its flops directly, up to 20 flops within 40 um, placed at their centre and sized ICGx2, ICGx3 or ICGx5 by their load. The 208 gates of route-5 give 734 copies. The copies form the gate tree, 12 to a BUFx12 leaf buffer, and no tree is built below them. The free flops form the register tree, 20 to a BUFx12 leaf, which the tree builder balances against the gate tree with a few delay buffers at its root. Left whole, each gate had a tree of two or three levels of its own, and the builder balanced every other branch to the deepest of them. That put five delay buffers (174 ps) on the latest path of route-5, which reached 440 ps. Repair must keep out of the clock nets until the tree is built, because a buffer that it leaves there splits the tree into pieces that the builder balances with delay buffers.
 
@@ -523,7 +525,7 @@ In cts-4 the flops' arrivals span 290 to 340 ps at the slow corner and 173 to 21
 
 Where the excess goes (trace-1). The port, trunk and root together come in 10.1 ps under budget, the SLVT port buffer's gain among them, and the two branch levels 1.4 ps over. The rest of the excess is in the levels from the last branch buffer down, 16.0 ps over budget: the last branch buffer drives 13 leaves rather than 12 (+4.0 ps), the leaf buffer has 13 loads (+2.8 ps), the wire from the leaf buffer to the gate copy costs 11.7 ps against 7 (+4.7 ps), and the gate copy and the wires on either side of the leaf add 4.5 ps. Net, 7.3 ps over the budget.
 
-The change that restores the margin. Every stage of the path but the gate copy is a BUFx12 in LVT. Run clock-vt-1 swapped the ``core_clk`` tree's buffers to their SLVT twins on a copy of route-9's database, with its wires and extracted parasitics (the same footprint, so the routing stands), and read the same trace: with all 359 tree buffers in SLVT the latest sink reads 309.7 ps and the skew 65.9 ps at SS; with only the 130 buffers above the leaves, 320.7 ps and 71.8 ps. At FF the latest arrival falls from 223.1 to 215.0 ps with the 130. Either restores well over 10 ps of margin, for 130 to 359 more SLVT cells (0.2 to 0.5% of the cells, against the 32% limit). Smaller leaf groups or shorter leaf wires from the tree builder would act on the excess itself, but would move every leaf, and have not been tried. The swap is the change named for the next revision; in release 1.0 the tree is route-9's.
+The change that restores the margin. Every stage of the path but the gate copy is a BUFx12 in LVT. Run clock-vt-1 swapped the ``core_clk`` tree's buffers to their SLVT twins on a copy of route-9's database, with its wires and extracted parasitics (the same footprint, so the routing stands), and read the same trace: with all 359 tree buffers in SLVT the latest sink reads 309.7 ps and the skew 65.9 ps at SS; with only the 130 buffers above the leaves, 320.7 ps and 71.8 ps. At FF the latest arrival falls from 223.1 to 215.0 ps with the 130. Either restores well over 10 ps of margin, for 130 to 359 more SLVT cells (0.2 to 0.5% of the cells, against the 32% limit). Smaller leaf groups or shorter leaf wires from the tree builder would act on the excess itself, but would move every leaf, and have not been tried. The swap of all 359 buffers is in the flow from release 1.1 on: their SLVT twins share the LVT cells' footprint, so the swap follows the tree builder without moving a cell.
 
 The lane trees start at the muxes near the east edge and stay within 400 ps from the ``cpri_clk_10`` or ``cpri_clk_7`` port. The Ethernet and ``cfg_clk`` trees are small and local to their units.
 
