@@ -237,7 +237,7 @@ Each enable stage has its own ``iwf_reset_sync`` of the lane reset in its source
 
 The pulse width is measured at the mux outputs and at every lane flop's clock pin in a simulation of the routed netlist with its extracted delays at SS and FF (``make switch-sim``). A switch must make no phase shorter than the clock path makes in steady running, and the requirements' plain rule asks that no phase be shorter than half a ``cpri_clk_10`` period, 1.3563 ns.
 
-Status of the pulse rule: not met, and not signed off. It is the one listed miss of release 1.0, in the own row ``switch_sim_pulse`` of the sign-off list of open items, and ``make switch-sim``, and with it ``make signoff``, fails on it. On route-9 (run switch-4) the shortest phase in steady option-10 running, before any switch, is 1.3233 ns at SS and 1.3473 ns at FF at the lane flops, and 1.3343 ns and 1.3493 ns at the mux outputs. No switch makes a phase shorter than that, and every switch restarts on its frame with the expected data. The shortfall is the duty-cycle distortion of the lane clock path: with a 50% source, a path whose rise and fall delays differ lengthens one phase and shortens the other by the difference. Run trace-1 read it stage by stage on route-9's extracted database without derates (``make trace-clock``, runs/clock_trace.rst): at SS, of the 32.6 ps at lane 1's flops, the AO22 test mux gives 9.6 ps, the five BUFx12 levels (two in the ``cpri_clk_10`` tree, three in the lane tree) 3 to 4 ps each, 18.2 ps together, the OR2 3.0 ps and the ICG 1.3 ps, and the port's drive takes 1.2 ps back. Every stage that adds to it is a non-inverting cell whose falling output is slower than its rising one, so the stages add up rather than cancel.
+Status of the pulse rule: not met, and not signed off. It is the one listed miss of release 1.0, in the own row ``switch_sim_pulse`` of the sign-off list of open items, and ``make switch-sim``, and with it ``make signoff``, fails on it. On route-9 (run switch-4) the shortest phase in steady option-10 running, before any switch, is 1.3233 ns at SS and 1.3473 ns at FF at the lane flops, and 1.3343 ns and 1.3493 ns at the mux outputs. No switch makes a phase shorter than that, and every switch restarts on its frame with the expected data. The shortfall is the duty-cycle distortion of the lane clock path: with a 50% source, a path whose rise and fall delays differ lengthens one phase and shortens the other by the difference. Run trace-1 read it stage by stage on route-9's extracted database without derates (``make trace-clock``, runs/clock_trace.rst): at SS, of the 32.3 ps at lane 1's latest flop (32.6 ps at the worst of its 105 flops), the AO22 test mux gives 9.6 ps, the five BUFx12 levels (two in the ``cpri_clk_10`` tree, three in the lane tree) 3 to 4 ps each, 18.2 ps together, the OR2 3.0 ps, the SLVT port buffer 1.4 ps and the ICG 1.3 ps, and the port's drive takes 1.2 ps back. The static reading agrees with switch-4 within 0.4 ps at SS, while at FF the simulation reads 9.0 ps against 6.8 ps. Every stage that adds to it is a non-inverting cell whose falling output is slower than its rising one, so the stages add up rather than cancel.
 
 Planned size
 ------------

@@ -12,6 +12,9 @@
 #   TRACE_REPORT   report file
 #   TRACE_ECO      optional Tcl file with a trial change, applied to the
 #                  database in this session only
+#   TRACE_ECO_TIMED  optional Tcl file with a trial that needs timing,
+#                  sourced once the constraints and parasitics are read
+#   TRACE_SLACK    1 to add the worst setup (max) and hold (min) slack
 #
 # A sink's latency from a source edge is its arrival from that edge less the
 # edge's time in the clock's waveform. The spread, latency from the falling
@@ -198,6 +201,12 @@ proc stage_text {pin} {
   return [list [get_property [get_cells -of_objects $pin] ref_name] $name]
 }
 
+# A trial that needs timing (a search over cells) runs here, with the
+# constraints and parasitics loaded
+if {[info exists ::env(TRACE_ECO_TIMED)] && $::env(TRACE_ECO_TIMED) ne ""} {
+  source $::env(TRACE_ECO_TIMED)
+}
+
 set handle [open $::env(TRACE_REPORT) w]
 puts $handle "Clock path trace of $::env(TRACE_DB) with $::env(TRACE_SPEF)"
 puts $handle "clock $clock_name, $min_max arrivals, derates [expr {$::env(TRACE_DERATE) ? {kept} : {removed}}], constraints $::env(TRACE_SDC)"
@@ -207,6 +216,7 @@ puts $handle "latency in ps from the source's rising (rise) and falling (fall) e
 # Every sink's latencies
 set sink_rows {}
 set unread 0
+set inverted 0
 foreach sink [sinks] {
   set r [latency $sink ^]
   set f [latency $sink v]
@@ -215,6 +225,9 @@ foreach sink [sinks] {
     continue
   }
   lappend sink_rows [list [get_full_name $sink] [lindex $r 0] [lindex $f 0]]
+  if {[lindex $r 1] ne "rise"} {
+    incr inverted
+  }
 }
 if {[llength $sink_rows] == 0 || $unread > 0} {
   close $handle
@@ -230,6 +243,7 @@ set low [lindex $by_spread 0]
 set high [lindex $by_spread end]
 puts $handle [format "sinks %d: rise latency %.1f to %.1f ps (latest %s)" [llength $sink_rows] \
   [lindex $by_rise 0 1] [lindex $by_rise end 1] [lindex $by_rise end 0]]
+puts $handle "sinks whose rising source edge arrives as a falling edge: $inverted"
 puts $handle [format "spread %.1f ps at %s to %.1f ps at %s" \
   [expr {[lindex $low 2] - [lindex $low 1]}] [lindex $low 0] [expr {[lindex $high 2] - [lindex $high 1]}] [lindex $high 0]]
 
@@ -273,6 +287,16 @@ foreach sink_name $pins {
       [expr {$f - $r}] $slew_r $slew_f $fanout $cell $step_clock $name]
     set last_r $r
     set last_f $f
+  }
+}
+# Worst setup and hold slack of the session over every path, with
+# TRACE_SLACK = 1
+if {[info exists ::env(TRACE_SLACK)] && $::env(TRACE_SLACK)} {
+  puts $handle ""
+  foreach delay {max min} {
+    sta::redirect_string_begin
+    report_worst_slack -$delay -digits 1
+    puts $handle "all paths, $delay: [string trim [sta::redirect_string_end]]"
   }
 }
 close $handle

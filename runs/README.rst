@@ -526,6 +526,16 @@ Each row is one run of the flow or of the testbench that decided something. Slac
      - 0 (drc passes)
      - SIGNOFF PASS, 29 passed, record compared; the own row ``switch_sim_pulse`` stays listed
      - release.rst
+   * - duty-1
+     - ef1f550 plus ``flow/trials/lane_duty.tcl`` on copies of route-9
+     - three attempts against the lane clocks' duty-cycle distortion, searched at SS and replayed at SS and FF without derates
+     - +12.9 (session, unchanged)
+     - -
+     - +6.8 (FF, unchanged)
+     - -
+     - -
+     - largest spread at the lane flops SS/FF: route-9 32.6/6.8; cells 5.6/4.9; inverting mux output 7.3/1.4; inverter pairs 3.6/3.9 ps
+     - lane_duty.rst
 
 The RTL was frozen at commit 44323ba, after run gatesim-gr4 passed every gate-level bench run (signoff_partial.rst). The floorplan at 903e4a8 gives a core of 241.542 x 172.530 um and a die of 245.862 x 176.850 um (43,480.7 um2) at 52% utilization.
 
