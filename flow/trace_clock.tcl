@@ -289,30 +289,14 @@ foreach sink_name $pins {
     set last_f $f
   }
 }
-# Worst setup and hold slack of the session, overall and at the clock's
-# registers, with TRACE_SLACK = 1
+# Worst setup and hold slack of the session over every path, with
+# TRACE_SLACK = 1
 if {[info exists ::env(TRACE_SLACK)] && $::env(TRACE_SLACK)} {
   puts $handle ""
   foreach delay {max min} {
     sta::redirect_string_begin
     report_worst_slack -$delay -digits 1
     puts $handle "all paths, $delay: [string trim [sta::redirect_string_end]]"
-    foreach side {to from} {
-      sta::redirect_string_begin
-      report_checks -path_delay $delay -$side [get_clocks $clock_name] -format end -digits 1
-      set text [sta::redirect_string_end]
-      set worst ""
-      foreach line [split $text \n] {
-        if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s*(\(VIOLATED\))?\s*$} $line -> pin required arrival slack]} {
-          set worst [list $pin $slack]
-        }
-      }
-      if {$worst eq ""} {
-        puts $handle "paths $side $clock_name, $delay: none reported"
-      } else {
-        puts $handle "paths $side $clock_name, $delay: slack [lindex $worst 1] at [lindex $worst 0]"
-      }
-    }
   }
 }
 close $handle

@@ -34,48 +34,83 @@ proc trial_swap {inst_name master_name} {
   }
 }
 
-# Put a new inverter ahead of an instance's input pin, on the instance's site
+# Put a new inverter on an instance's site, ahead of one of its input pins
+# (before) or after its output pin (after)
+proc trial_insert {side inst_name pin_name new_name master_name} {
+  set inst [$::trial_block findInst $inst_name]
+  set master [$::trial_db findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "lane_duty: no $inst_name or $master_name"
+  }
+  set iterm [$inst findITerm $pin_name]
+  set old_net [$iterm getNet]
+  set new_net [odb::dbNet_create $::trial_block ${new_name}_net]
+  set new_inst [odb::dbInst_create $::trial_block $master $new_name]
+  lassign [$inst getLocation] x y
+  $new_inst setLocation $x $y
+  $new_inst setPlacementStatus PLACED
+  $iterm disconnect
+  $iterm connect $new_net
+  if {$side eq "before"} {
+    [$new_inst findITerm A] connect $old_net
+    [$new_inst findITerm Y] connect $new_net
+  } else {
+    [$new_inst findITerm A] connect $new_net
+    [$new_inst findITerm Y] connect $old_net
+  }
+}
+
 proc trial_insert_before {inst_name pin_name new_name master_name} {
-  set inst [$::trial_block findInst $inst_name]
-  set master [$::trial_db findMaster $master_name]
-  if {$inst eq "NULL" || $master eq "NULL"} {
-    error "lane_duty: no $inst_name or $master_name"
-  }
-  set iterm [$inst findITerm $pin_name]
-  set old_net [$iterm getNet]
-  set new_net [odb::dbNet_create $::trial_block ${new_name}_net]
-  set new_inst [odb::dbInst_create $::trial_block $master $new_name]
-  lassign [$inst getLocation] x y
-  $new_inst setLocation $x $y
-  $new_inst setPlacementStatus PLACED
-  $iterm disconnect
-  [$new_inst findITerm A] connect $old_net
-  [$new_inst findITerm Y] connect $new_net
-  $iterm connect $new_net
+  trial_insert before $inst_name $pin_name $new_name $master_name
 }
 
-# Put a new inverter after an instance's output pin
 proc trial_insert_after {inst_name pin_name new_name master_name} {
-  set inst [$::trial_block findInst $inst_name]
-  set master [$::trial_db findMaster $master_name]
-  if {$inst eq "NULL" || $master eq "NULL"} {
-    error "lane_duty: no $inst_name or $master_name"
-  }
-  set iterm [$inst findITerm $pin_name]
-  set old_net [$iterm getNet]
-  set new_net [odb::dbNet_create $::trial_block ${new_name}_net]
-  set new_inst [odb::dbInst_create $::trial_block $master $new_name]
-  lassign [$inst getLocation] x y
-  $new_inst setLocation $x $y
-  $new_inst setPlacementStatus PLACED
-  $iterm disconnect
-  $iterm connect $new_net
-  [$new_inst findITerm A] connect $new_net
-  [$new_inst findITerm Y] connect $old_net
+  trial_insert after $inst_name $pin_name $new_name $master_name
 }
 
-if {[info exists ::env(TRIAL_REPLAY)] && $::env(TRIAL_REPLAY) ne ""} {
+# Make a cell's output stage an inverter that keeps the cell's name (so that
+# constraints on its output pin still hold), fed by a new inverting twin of
+# the cell named NAME_n that takes over the cell's inputs
+proc trial_output_stage {inst_name inverting_name inverter_name} {
+  set inst [$::trial_block findInst $inst_name]
+  set inverting [$::trial_db findMaster $inverting_name]
+  set inverter [$::trial_db findMaster $inverter_name]
+  if {$inst eq "NULL" || $inverting eq "NULL" || $inverter eq "NULL"} {
+    error "lane_duty: no $inst_name, $inverting_name or $inverter_name"
+  }
+  lassign [$inst getLocation] x y
+  set front [odb::dbInst_create $::trial_block $inverting ${inst_name}_n]
+  $front setLocation $x $y
+  $front setPlacementStatus PLACED
+  set out_net ""
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal]} {
+      set out_net $net
+    } else {
+      [$front findITerm $pin] connect $net
+    }
+  }
+  set mid_net [odb::dbNet_create $::trial_block ${inst_name}_n_net]
+  [$front findITerm Y] connect $mid_net
+  odb::dbInst_destroy $inst
+  set back [odb::dbInst_create $::trial_block $inverter $inst_name]
+  $back setLocation $x $y
+  $back setPlacementStatus PLACED
+  [$back findITerm A] connect $mid_net
+  [$back findITerm Y] connect $out_net
+}
+
+# The first time this file is sourced in a session with TRIAL_REPLAY, the
+# replay is applied; a search in the same session (TRACE_ECO_TIMED) then
+# starts from it
+if {[info exists ::env(TRIAL_REPLAY)] && $::env(TRIAL_REPLAY) ne "" && ![info exists ::trial_replayed]} {
   source $::env(TRIAL_REPLAY)
+  set ::trial_replayed 1
   puts "lane_duty: replayed $::env(TRIAL_REPLAY)"
   return
 }
@@ -240,34 +275,55 @@ switch $trial_attempt {
     }
   }
   inverting_mux {
+    # The OR2 becomes a NOR2 and a new inverter; the test mux becomes an
+    # AOI22 (u_test_mux_n) and an inverter that keeps the name u_test_mux,
+    # whose Y carries the lane clock's generated clock. The structure is made
+    # before the constraints are read (TRIAL_REPLAY of a file of
+    # trial_insert_after and trial_output_stage lines), since a generated
+    # clock loses its pin when that pin's cell is replaced; here only the
+    # sizes are searched, by swaps
     foreach lane {0 1} {
-      foreach {cell inverting inputs} {u_or NOR2 {A B} u_test_mux AOI22 {A1 A2 B1 B2}} {
-        set name u_lane_mux$lane.$cell
-        set inst [$trial_block findInst $name]
-        set original [[$inst getMaster] getName]
-        set new_name ${name}_inv
-        set ::trial_full 1
-        set best ""
-        foreach first [trial_family "${inverting}(x|xp)\[0-9p\]+"] {
-          trial_swap $name $first
-          if {![info exists inserted($name)]} {
-            trial_insert_after $name Y $new_name INVx4_ASAP7_75t_L
-            set inserted($name) 1
-          }
-          foreach second [trial_family "INV(x\[1-6\]|xp67|xp33)"] {
-            trial_swap $new_name $second
-            set score [trial_score]
-            if {$best eq "" || [lindex $score 0] < [lindex $best 2]} {
-              set best [list $first $second {*}$score]
-            }
+      set name u_lane_mux$lane.u_or
+      set ::trial_full 1
+      set best ""
+      if {[$trial_block findInst ${name}_inv] eq "NULL"} {
+        error "lane_duty: inverting_mux searches sizes on the structure of a TRIAL_REPLAY"
+      }
+      foreach first [trial_family "NOR2(x|xp)\[0-9p\]+"] {
+        trial_swap $name $first
+        foreach second [trial_family "INV(x\[1-6\]|xp67|xp33)"] {
+          trial_swap ${name}_inv $second
+          set score [trial_score]
+          if {$best eq "" || [lindex $score 0] < [lindex $best 2]} {
+            set best [list $first $second {*}$score]
           }
         }
-        trial_swap $name [lindex $best 0]
-        trial_swap $new_name [lindex $best 1]
-        lappend trial_changes "trial_swap {$name} [lindex $best 0]"
-        lappend trial_changes "trial_insert_after {$name} Y {$new_name} [lindex $best 1]"
-        puts [format "lane_duty: %-40s %-24s -> %s + %s, sum %.1f largest %.1f" $name $original [lindex $best 0] [lindex $best 1] [lindex $best 2] [lindex $best 3]]
       }
+      trial_swap $name [lindex $best 0]
+      trial_swap ${name}_inv [lindex $best 1]
+      lappend trial_changes "trial_swap {$name} [lindex $best 0]"
+      lappend trial_changes "trial_insert_after {$name} Y {${name}_inv} [lindex $best 1]"
+      puts [format "lane_duty: %-40s -> %s + %s, sum %.1f largest %.1f" $name {*}$best]
+
+      set name u_lane_mux$lane.u_test_mux
+      set best ""
+      if {[$trial_block findInst ${name}_n] eq "NULL"} {
+        error "lane_duty: inverting_mux searches sizes on the structure of a TRIAL_REPLAY"
+      }
+      foreach first [trial_family "AOI22(x|xp)\[0-9p\]+"] {
+        trial_swap ${name}_n $first
+        foreach second [trial_family "INV(x\[1-6\]|xp67|xp33)"] {
+          trial_swap $name $second
+          set score [trial_score]
+          if {$best eq "" || [lindex $score 0] < [lindex $best 2]} {
+            set best [list $first $second {*}$score]
+          }
+        }
+      }
+      trial_swap ${name}_n [lindex $best 0]
+      trial_swap $name [lindex $best 1]
+      lappend trial_changes "trial_output_stage {$name} [lindex $best 0] [lindex $best 1]"
+      puts [format "lane_duty: %-40s -> %s + %s, sum %.1f largest %.1f" $name {*}$best]
     }
   }
   inverter_pairs {
