@@ -270,8 +270,8 @@ The plan was reviewed against the requirements before design work, by reviewers 
    * - N6
      - The new M8 pitch frees the feed rows in y only. The die is 245.862 um wide, 19.062 um over seven pitches of 32.4 um, and the M9 strap positions in x are not in the plan.
      - minor
-     - The integration guide gives the M9 strap positions from the abstract and the bump columns they need.
-     - integration guide, Power (handoff on route-10)
+     - The integration guide already gives each M9 strap's x position from the abstract, so the chip's bump columns can be matched to them. A copy mirrored about the y axis puts the straps of each net where the other net's were and is not allowed.
+     - integration guide, Power (strap table from the abstract)
    * - N7
      - The plan gave no SLVT share after the changes, said that the other trees stay LVT though the lane clock stage may pick SLVT, and would replace the SLVT port buffer of cpri_clk_10 by a pair.
      - minor
