@@ -536,6 +536,16 @@ Each row is one run of the flow or of the testbench that decided something. Slac
      - -
      - largest spread at the lane flops SS/FF: route-9 32.6/6.8; cells 5.6/4.9; inverting mux output 7.3/1.4; inverter pairs 3.6/3.9 ps
      - lane_duty.rst
+   * - ci-15
+     - 67cf74c
+     - ``.ci/run`` on a clean clone, empty environment and home, beside a detailed route
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 6 passed, 0 failed, 19.0 min
+     - ci.rst
 
 The RTL was frozen at commit 44323ba, after run gatesim-gr4 passed every gate-level bench run (signoff_partial.rst). The floorplan at 903e4a8 gives a core of 241.542 x 172.530 um and a die of 245.862 x 176.850 um (43,480.7 um2) at 52% utilization.
 

@@ -335,3 +335,27 @@ ci-14 ran ``.ci/run`` on a clean clone at 2030316 (route-9's records, after the 
    == ci: ci-flow       passed   17:31:20  17:32:31       71            89
    == ci: early         passed   17:31:20  17:35:30      250           513
    == ci: all steps in 1018 s
+
+ci-15
+-----
+
+ci-15 ran ``.ci/run`` on a clean clone at 67cf74c (release 1.0 and the duty-1 records) with an empty environment and an empty home folder, beside a detailed route of 8 threads. It passed, ``6 passed, 0 failed``, in 19.0 minutes:
+
+::
+
+   == ci: step          result   start     end        seconds   processor s
+   == ci: unit passed at 19:59:04 after 33 s (30 s of processor time)
+   == ci: bench passed at 20:09:37 after 666 s (655 s of processor time)
+   == ci: coverage passed at 20:10:26 after 715 s (708 s of processor time)
+   == ci: mutants passed at 20:11:55 after 804 s (1380 s of processor time)
+   == ci: scan_stitch passed at 20:13:19 after 888 s (1345 s of processor time)
+   == ci: ci-flow passed at 20:14:30 after 71 s (82 s of processor time)
+   == ci: early passed at 20:17:28 after 249 s (501 s of processor time)
+   == ci: scan_stitch   passed   19:58:31  20:13:19      888          1345
+   == ci: bench         passed   19:58:31  20:09:37      666           655
+   == ci: unit          passed   19:58:31  19:59:04       33            30
+   == ci: mutants       passed   19:58:31  20:11:55      804          1380
+   == ci: coverage      passed   19:58:31  20:10:26      715           708
+   == ci: ci-flow       passed   20:13:19  20:14:30       71            82
+   == ci: early         passed   20:13:19  20:17:28      249           501
+   == ci: all steps in 1137 s
