@@ -344,13 +344,6 @@ ci-15 ran ``.ci/run`` on a clean clone at 67cf74c (release 1.0 and the duty-1 re
 ::
 
    == ci: step          result   start     end        seconds   processor s
-   == ci: unit passed at 19:59:04 after 33 s (30 s of processor time)
-   == ci: bench passed at 20:09:37 after 666 s (655 s of processor time)
-   == ci: coverage passed at 20:10:26 after 715 s (708 s of processor time)
-   == ci: mutants passed at 20:11:55 after 804 s (1380 s of processor time)
-   == ci: scan_stitch passed at 20:13:19 after 888 s (1345 s of processor time)
-   == ci: ci-flow passed at 20:14:30 after 71 s (82 s of processor time)
-   == ci: early passed at 20:17:28 after 249 s (501 s of processor time)
    == ci: scan_stitch   passed   19:58:31  20:13:19      888          1345
    == ci: bench         passed   19:58:31  20:09:37      666           655
    == ci: unit          passed   19:58:31  19:59:04       33            30
