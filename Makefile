@@ -508,3 +508,29 @@ xprop-sim-fails: xprop-sim
 include flow/cells_fails.mk
 include flow/handoff.mk
 include tests/switch_sim.mk
+
+# IR drop with the chip's bumps off the feed rows: sign-off's ir check on copies
+# of the configuration with the feed points moved up the straps (mirrored about
+# x on the bump grid is 10.55 um, stacked is 14.85 um)
+IR_SWEEP_OUT     := build/irsweep
+IR_SWEEP_OFFSETS ?= 0,3.6,5.4,7.2,10.55,14.85,16.2,21.6,27
+IR_SWEEP_LIMIT   ?= 3.0
+IR_SWEEP_ARGS    := --config $(SIGNOFF_CONFIG) --sources signoff/power_sources.toml --low 2.951 --high 173.899 \
+                    --signoff $(SIGNOFF) --parallel 3 --jobs 4
+
+ir-sweep:
+	$(PYTHON) tests/ir_sweep.py $(IR_SWEEP_ARGS) --out $(IR_SWEEP_OUT) --offsets '$(IR_SWEEP_OFFSETS)' \
+	  --limit $(IR_SWEEP_LIMIT) --report $(IR_SWEEP_OUT)/report.txt
+
+# The sweep must fail, naming the offset, with the limit set under the drop
+ir-sweep-fails:
+	@if $(PYTHON) tests/ir_sweep.py $(IR_SWEEP_ARGS) --out $(IR_SWEEP_OUT)_fails --offsets 10.55 \
+	      --limit 0.5 --report $(IR_SWEEP_OUT)_fails/report.txt > $(IR_SWEEP_OUT)_fails.log 2>&1; then \
+	  echo "ir-sweep-fails: the sweep passed a drop over its limit"; exit 1; \
+	elif grep -q '^MISS offset  10.55 um: VDD' $(IR_SWEEP_OUT)_fails/report.txt; then \
+	  echo "ir-sweep-fails: the drop over the limit was caught"; grep '^MISS' $(IR_SWEEP_OUT)_fails/report.txt; \
+	else \
+	  echo "ir-sweep-fails: the sweep failed without reading the drop, see $(IR_SWEEP_OUT)_fails.log"; exit 1; \
+	fi
+
+.PHONY: ir-sweep ir-sweep-fails

@@ -523,7 +523,7 @@ In cts-4 the flops' arrivals span 290 to 340 ps at the slow corner and 173 to 21
 
 Where the excess goes (trace-1). The port, trunk and root together come in 10.1 ps under budget, the SLVT port buffer's gain among them, and the two branch levels 1.4 ps over. The rest of the excess is in the levels from the last branch buffer down, 16.0 ps over budget: the last branch buffer drives 13 leaves rather than 12 (+4.0 ps), the leaf buffer has 13 loads (+2.8 ps), the wire from the leaf buffer to the gate copy costs 11.7 ps against 7 (+4.7 ps), and the gate copy and the wires on either side of the leaf add 4.5 ps. Net, 7.3 ps over the budget.
 
-The change that restores the margin. Every stage of the path but the gate copy is a BUFx12 in LVT. Run clock-vt-1 swapped the ``core_clk`` tree's buffers to their SLVT twins on a copy of route-9's database, with its wires and extracted parasitics (the same footprint, so the routing stands), and read the same trace: with all 359 tree buffers in SLVT the latest sink reads 309.7 ps and the skew 65.9 ps at SS; with only the 130 buffers above the leaves, 320.7 ps and 71.8 ps. At FF the latest arrival falls from 223.1 to 215.0 ps with the 130. Either restores well over 10 ps of margin, for 130 to 359 more SLVT cells (0.2 to 0.5% of the cells, against the 32% limit). Smaller leaf groups or shorter leaf wires from the tree builder would act on the excess itself, but would move every leaf, and have not been tried. The swap is the change named for the next revision; in release 1.0 the tree is route-9's.
+The change that restores the margin. Every stage of the path but the gate copy is a BUFx12 in LVT. Run clock-vt-1 swapped the ``core_clk`` tree's buffers to their SLVT twins on a copy of route-9's database, with its wires and extracted parasitics (the same footprint, so the routing stands), and read the same trace: with all 359 tree buffers in SLVT the latest sink reads 309.7 ps and the skew 65.9 ps at SS; with only the 130 buffers above the leaves, 320.7 ps and 71.8 ps. At FF the latest arrival falls from 223.1 to 215.0 ps with the 130. Either restores well over 10 ps of margin, for 130 to 359 more SLVT cells (0.2 to 0.5% of the cells, against the 32% limit). Smaller leaf groups or shorter leaf wires from the tree builder would act on the excess itself, but would move every leaf, and have not been tried. The swap is the change named for the next revision; in release 1.0 the tree is route-9's. Run route-10 built it in the flow: the latest sink came to 321.7 ps at SS, but the skew rose from 69.4 to 77.6 ps at SS and from 50.9 to 64.2 ps at FF, most likely because the gate copies stayed LVT while the buffers that balance the gate tree against the free registers became SLVT; the branches have not been traced (runs/route10.rst).
 
 The lane trees start at the muxes near the east edge and stay within 400 ps from the ``cpri_clk_10`` or ``cpri_clk_7`` port. The Ethernet and ``cfg_clk`` trees are small and local to their units.
 

@@ -546,6 +546,46 @@ Each row is one run of the flow or of the testbench that decided something. Slac
      - -
      - 6 passed, 0 failed, 19.0 min
      - ci.rst
+   * - ir-sweep-9
+     - the sweep script of this record, on route-9
+     - ``tests/ir_sweep.py``: sign-off's ir check with the feed points moved 10.55 um up the straps (a mirrored copy), limit set to 0.5% to see it fail
+     - -
+     - -
+     - -
+     - -
+     - -
+     - fails as it should: VDD 3.62%, VSS 3.42% (1.82% with the rows in place)
+     - ir_sweep.rst
+   * - route-10
+     - 7192863, moved to be376f0 before its ``lane_duty`` stage (release 1.1 candidate)
+     - one uninterrupted ``make signoff`` from an empty build folder: M8 on 10.8 um, SLVT core_clk tree buffers, lane clock stage
+     - +15.4 (ECO check, extracted)
+     - 0
+     - +6.2 (FF, ECO check)
+     - 0 (24.06% usage)
+     - 0
+     - 87,228 cells before fill, 870 SLVT; flow 2 h 34 min, all 3 h 30 min
+     - route10.rst
+   * - signoff-full-5
+     - be376f0 on route-10
+     - ``signoff run --record`` in full, inside ``make signoff``
+     - +8.1 (SS)
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0 (drc passes)
+     - SIGNOFF FAIL, 27 passed; clocks fails on clock slew at TT, 61 ps against 60 ps on 3 pins; ir 1.82%; 41.76 mW
+     - route10.rst
+   * - own-10, trace-2, switch-5, handoff-4
+     - be376f0 on route-10
+     - own checks, lane clock traces, switchover simulation and hand-off views of route-10
+     - +8.12 (views, SS)
+     - -
+     - +6.25 (views, FF)
+     - -
+     - -
+     - own checks 4 of 4 (core_clk 321.7 ps, skew 77.6 ps); spread at the lane flops 3.3 ps SS, 8.4 ps FF; shortest phase 1.3463 ns at SS and FF, 24 of 24 switches aligned; 88 of 88 view checks
+     - route10.rst
 
 The RTL was frozen at commit 44323ba, after run gatesim-gr4 passed every gate-level bench run (signoff_partial.rst). The floorplan at 903e4a8 gives a core of 241.542 x 172.530 um and a die of 245.862 x 176.850 um (43,480.7 um2) at 52% utilization.
 

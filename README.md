@@ -11,6 +11,8 @@ Meldorf-IWF is the eCPRI-to-CPRI interworking block of a fronthaul gateway. It r
 - **Own checks:** 4 of 4 pass on route-9 (own-9); the scan shift and four-state reset simulations of the final netlist pass; every own check fails as it should on its broken input (fails-9, after the M7 break was strengthened).
 - **One listed miss:** the requirements' rule that no lane clock phase be shorter than half the option-10 period, 1.3563 ns. route-9's shortest phase is 1.3233 ns at SS and 1.3473 ns at FF at the lane flops (switch-4), from the lane clock path's steady duty-cycle distortion, 33.0 ps at SS. No switch shortens a phase further, and 24 of 24 switches restart on their frame with the expected data. The miss stands in `signoff/pending` as the own row `switch_sim_pulse`, and `make switch-sim`, so `make signoff`, exits non-zero on it.
 
+- **Next revision, not released:** the release 1.1 candidate, run route-10 (M8 straps on a 10.8 um pitch, the `core_clk` tree's buffers in SLVT, and inverter pairs with sized cells on the lane clock paths), ends SIGNOFF FAIL on clock slew at TT, 61 ps against 60 ps on 3 register clock pins. It did reduce the lane clock distortion to 10.0 ps (shortest phase 1.3463 ns at SS and FF) and the `core_clk` insertion to 321.7 ps, the latter at 77.6 ps of skew (runs/route10.rst). Its scripts are in `flow/` but not wired into the stages, so main still builds release 1.0.
+
 Figures below are from route-9's runs at 89c8d81 unless the row names another run; each run is described in `runs/`.
 
 ## Targets and results
@@ -59,6 +61,7 @@ The project needs the machine's `signoff` command (the project's sign-off), Yosy
 | `make switch-sim` | the option switchover simulation of the routed netlist at SS and FF; `switch-sim-fails` shows it failing on a broken copy |
 | `make trace-clock` | a clock's path read stage by stage, with the rise-fall spread at every sink (a reading, not a check) |
 | `make handoff` | the views for chip integration in `build/handoff/`, read back |
+| `make ir-sweep` | sign-off's ir check with the feed points moved up the straps, for copies placed off the block's feed rows; `ir-sweep-fails` shows it failing |
 | `make pictures` | the layout picture and the congestion map in `runs/` |
 
 ## Documents
