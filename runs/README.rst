@@ -586,6 +586,16 @@ Each row is one run of the flow or of the testbench that decided something. Slac
      - -
      - own checks 4 of 4 (core_clk 321.7 ps, skew 77.6 ps); spread at the lane flops 3.3 ps SS, 8.4 ps FF; shortest phase 1.3463 ns at SS and FF, 24 of 24 switches aligned; 88 of 88 view checks
      - route10.rst
+   * - ci-16
+     - 30d8df9
+     - ``.ci/run`` on a clean clone, empty environment and home, machine otherwise idle
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 6 passed, 0 failed, 18.0 min
+     - ci.rst
 
 The RTL was frozen at commit 44323ba, after run gatesim-gr4 passed every gate-level bench run (signoff_partial.rst). The floorplan at 903e4a8 gives a core of 241.542 x 172.530 um and a die of 245.862 x 176.850 um (43,480.7 um2) at 52% utilization.
 

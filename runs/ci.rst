@@ -352,3 +352,20 @@ ci-15 ran ``.ci/run`` on a clean clone at 67cf74c (release 1.0 and the duty-1 re
    == ci: ci-flow       passed   20:13:19  20:14:30       71            82
    == ci: early         passed   20:13:19  20:17:28      249           501
    == ci: all steps in 1137 s
+
+ci-16
+-----
+
+ci-16 ran ``.ci/run`` on a clean clone at 30d8df9 (the route-10 records, main still on release 1.0's flow) with an empty environment and an empty home folder, with nothing else running. It passed, ``6 passed, 0 failed``, in 18.0 minutes:
+
+::
+
+   == ci: step          result   start     end        seconds   processor s
+   == ci: scan_stitch   passed   22:51:19  23:05:05      826          1077
+   == ci: bench         passed   22:51:19  23:02:26      667           667
+   == ci: unit          passed   22:51:19  22:51:49       30            29
+   == ci: mutants       passed   22:51:19  23:04:55      816          1422
+   == ci: coverage      passed   22:51:19  23:03:11      712           713
+   == ci: ci-flow       passed   23:05:05  23:06:16       71            89
+   == ci: early         passed   23:05:05  23:09:16      251           513
+   == ci: all steps in 1077 s

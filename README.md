@@ -39,7 +39,7 @@ Figures below are from route-9's runs at 89c8d81 unless the row names another ru
 | Power on the workload | reported | 40.98 mW (24.85 mW in the SRAMs, 1.13 mW leakage) | signoff-full-4 |
 | Option switchover, final netlist with its delays | no lane clock phase under 1.3563 ns; restart on the frame boundary; no word lost | **missed**: 1.3233 ns SS, 1.3473 ns FF in steady running; 24 of 24 switches aligned, no data error | switch-4 |
 | Hand-off views | read back | 88 of 88 checks | handoff-3 |
-| CI (`make ci` on a clean clone) | 30 minutes or less | 6 passed, 0 failed, 17.0 min idle (ci-14), 19.0 min beside a detailed route (ci-15 at 67cf74c) | ci-14, ci-15 |
+| CI (`make ci` on a clean clone) | 30 minutes or less | 6 passed, 0 failed, 18.0 min on an idle machine (ci-16 at 30d8df9) | ci-16 |
 | `make signoff` from an empty build folder | about five hours | 3 h 40 min (flow 2 h 36 min on 8 threads) | route-9 |
 
 ## Releases
