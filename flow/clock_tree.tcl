@@ -211,11 +211,13 @@ foreach pin $macro_pins {
   incr index
 }
 
-# The core_clk tree's buffers, the macro buffers among them, in the threshold
-# voltage of CTS_CORE_TREE_VT: its insertion at SS was 348.3 ps in LVT against
-# 350 ps on route-9, and 309.7 ps with the buffers swapped on a copy (run clock-vt-1)
+# The core_clk tree's buffers, the macro buffers among them, and with
+# CTS_CORE_TREE_GATES its clock gates, in the threshold voltage of
+# CTS_CORE_TREE_VT: its insertion at SS was 348.3 ps in LVT against 350 ps on
+# route-9, and on a copy 309.7 ps with the buffers swapped, 299.4 ps with the
+# gates too (run clock-vt-1)
 if {$::env(CTS_CORE_TREE_VT) ne "L"} {
-  swap_clock_tree_vt core_clk $::env(CTS_CORE_TREE_VT) 0 ""
+  swap_clock_tree_vt core_clk $::env(CTS_CORE_TREE_VT) $::env(CTS_CORE_TREE_GATES) ""
 }
 
 # Legalize the tree buffers

@@ -51,6 +51,7 @@ PLACE_VT   := LVT RVT SLVT
 CELL_LEFS  := $(foreach vt,$(PLACE_VT),$(call cell_lef,$(vt)))
 SLOW_LIBS  := $(foreach vt,$(PLACE_VT),$(call cell_libs,$(vt),SS)) $(MACRO_LIB)
 FAST_LIBS  := $(foreach vt,$(PLACE_VT),$(call cell_libs,$(vt),FF)) $(MACRO_LIB)
+TYP_LIBS   := $(foreach vt,$(PLACE_VT),$(call cell_libs,$(vt),TT)) $(MACRO_LIB)
 
 # Floorplan: the outline declared at the RTL freeze, 52% utilization at 1.4:1
 DIE_WIDTH       := 245.862
@@ -125,6 +126,16 @@ CTS_LEAF_BUFFER      := BUFx12_ASAP7_75t_L
 # The core_clk tree's buffers are swapped to this threshold voltage once the
 # tree is built (L leaves them in LVT); the other clocks' trees stay in LVT
 CTS_CORE_TREE_VT     := SL
+# 1 swaps the core_clk tree's clock gates with its buffers. With the buffers
+# alone, route-10 read 77.6 ps of skew at SS against 80, since the gated
+# branches kept their LVT gates while the free branches sped up; with the
+# gates too, route-9's copy read 56.8 ps (run clock-vt-1)
+CTS_CORE_TREE_GATES  := 1
+# 1 runs the lane clock cell search after the inverter pairs. The search sizes
+# for SS alone: on route-10 it took the spread at the lane flops to 3.3 ps at
+# SS but left 8.4 ps at FF, and the switchover simulation read 10.0 ps at both
+# corners, against the pairs' 3.6 and 3.9 ps on route-9's copy (run duty-1)
+LANE_DUTY_SEARCH       := 0
 # Limits that the lane clock cell search keeps, in ps at SS without the 5%
 # derate: the lane trees' 400 ps insertion and 80 ps skew with room, and the
 # slew at each lane flop

@@ -6,6 +6,10 @@ ECO_INPUT           ?= $(B)/detailed_route.odb
 # left at up to 335 ps on route-5. The flow's extraction read the worst hold
 # path 3 ps better than sign-off's, so hold takes 8 ps.
 ECO_SLEW_MARGIN_PCT := 20
+# Register clock pins are held under this slew at the typical corner, 10%
+# under sign-off's 60 ps, since the ECO's routing follows; route-10 left three
+# pins at 61 ps
+ECO_CLOCK_SLEW_PS   := 54
 ECO_HOLD_MARGIN_PS  := 8
 # What the ECO clears before routing: "all" removes every signal wire and keeps
 # the global route's guides; "neighbours" removes the nets of the changed cells
@@ -18,10 +22,10 @@ ECO_HOLD_MARGIN_PS  := 8
 ECO_ROUTE_CLEAR     := all
 ECO_NEIGHBOUR_UM    := 1.0
 
-export ECO_INPUT ECO_SLEW_MARGIN_PCT ECO_HOLD_MARGIN_PS ECO_ROUTE_CLEAR ECO_NEIGHBOUR_UM
+export ECO_INPUT ECO_CLOCK_SLEW_PS ECO_SLEW_MARGIN_PCT ECO_HOLD_MARGIN_PS ECO_ROUTE_CLEAR ECO_NEIGHBOUR_UM
 
-ECO_SETTINGS := SLOW_LIBS FAST_LIBS DONT_USE REPAIR_MODES SETUP_MARGIN_PS HOLD_BUFFER_PCT MAX_SLVT_PCT \
-  ECO_SLEW_MARGIN_PCT ECO_HOLD_MARGIN_PS ECO_ROUTE_CLEAR ECO_NEIGHBOUR_UM ROUTE_MIN_LAYER CLOCK_MIN_LAYER MAX_LAYER ROUTE_ADJUSTMENT \
+ECO_SETTINGS := SLOW_LIBS FAST_LIBS TYP_LIBS DONT_USE REPAIR_MODES SETUP_MARGIN_PS HOLD_BUFFER_PCT MAX_SLVT_PCT \
+  ECO_CLOCK_SLEW_PS ECO_SLEW_MARGIN_PCT ECO_HOLD_MARGIN_PS ECO_ROUTE_CLEAR ECO_NEIGHBOUR_UM ROUTE_MIN_LAYER CLOCK_MIN_LAYER MAX_LAYER ROUTE_ADJUSTMENT \
   ROUTE_END_ITER RCX_RULES THREADS
 
 # Another database given as ECO_INPUT is hashed itself, and the flow is not run for it

@@ -267,8 +267,11 @@ if {$part eq "all"} {
   }
   file delete -force $build/eco.odb $build/eco_changed.txt
 
-  # Repair slew and setup in every mode, then hold one mode at a time
-  set steps [list repair [list ECO_READ $input ECO_WRITE eco_repair]]
+  # Mend the register clock pins' slew at the typical corner, then repair slew
+  # and setup in every mode on the final clock drivers, then hold one mode at
+  # a time
+  set steps [list clock_slew [list ECO_READ $input ECO_WRITE eco_clock_slew] \
+    repair [list ECO_READ $build/eco_clock_slew.odb ECO_WRITE eco_repair]]
   set previous $build/eco_repair.odb
   foreach mode $::env(REPAIR_MODES) {
     lappend steps hold [list ECO_READ $previous ECO_WRITE eco_hold_$mode ECO_MODE $mode]
@@ -348,6 +351,159 @@ if {$part eq "repair"} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
   report_tns
   report_wns
+  finish_changes $before $::env(ECO_WRITE)
+  exit 0
+}
+
+# Register clock pins over ECO_CLOCK_SLEW_PS at the typical corner, where
+# sign-off bars clock slew at 60 ps: each driver of such a pin takes its SLVT
+# twin (same outline and pins), or else the smallest larger size of its own
+# function that brings every clock pin of its net under the target. On
+# route-10, three pins read 61 ps: two behind an LVT clock gate copy with 20
+# flops, one behind an SLVT leaf buffer with 14. The target leaves room for the
+# ECO's routing, which routes every signal net again.
+proc clock_pin_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+proc clock_slew_pins {} {
+  set pins {}
+  foreach inst [get_cells *] {
+    if {![regexp {^(DFF|SDF|ICG|DLL|DHL|fakeram)} [get_property $inst ref_name]]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] in {CLK clk}} {
+        lappend pins $pin
+      }
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "clock_slew: no register clock pins found"
+  }
+  return $pins
+}
+
+# Worst slew over the register clock pins on one net
+proc net_clock_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] in {CLK clk}} {
+      set worst [expr {max($worst, [clock_pin_slew $pin])}]
+    }
+  }
+  return $worst
+}
+
+# A master's drive size, from its name (ICGx5p33DC is 5.33)
+proc master_size {name} {
+  if {![regexp {x([0-9]+)(?:p([0-9]+))?} $name -> whole part]} {
+    return 0
+  }
+  return [expr {$part eq "" ? double($whole) : double("$whole.$part")}]
+}
+
+# The driver's SLVT twin first, then larger sizes of its function, LVT
+# before SLVT at each size
+proc clock_driver_candidates {master} {
+  if {![regexp {^([A-Z]+[0-9]*)x[0-9p]+(f|DC)?_ASAP7_75t_(SL|L|R)$} $master -> function - vt]} {
+    return {}
+  }
+  set size [master_size $master]
+  set twin [regsub {_ASAP7_75t_(SL|L|R)$} $master _ASAP7_75t_SL]
+  set larger {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {[regexp "^${function}x\[0-9p\]+(f|DC)?_ASAP7_75t_(L|SL)\$" $name -> - candidate_vt] &&
+          [master_size $name] > $size} {
+        lappend larger [list [master_size $name] [expr {$candidate_vt eq "SL"}] $name]
+      }
+    }
+  }
+  set result {}
+  if {$twin ne $master} {
+    lappend result $twin
+  }
+  foreach item [lsort -real -index 0 [lsort -integer -index 1 $larger]] {
+    lappend result [lindex $item 2]
+  }
+  return $result
+}
+
+proc repair_clock_slew {target} {
+  set pins [clock_slew_pins]
+  set drivers [dict create]
+  set worst 0.0
+  foreach pin $pins {
+    set slew [clock_pin_slew $pin]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $target} {
+      set net [get_nets -of_objects $pin]
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        error "clock_slew: [get_full_name $pin] has no single driver"
+      }
+      dict set drivers [get_full_name [get_cells -of_objects [lindex $driver 0]]] [get_full_name $net]
+    }
+  }
+  log_step [format "%d register clock pins, worst slew %.1f ps at the typical corner; %d drivers with a pin over %s ps" \
+    [llength $pins] $worst [dict size $drivers] $target]
+  set block [ord::get_db_block]
+  set handle [open $::build/reports/eco_clock_slew.txt w]
+  puts $handle [format "Register clock pins over %s ps at the typical corner in func_opt10 (flow/eco.tcl), worst %.1f ps of %d pins" \
+    $target $worst [llength $pins]]
+  dict for {name net_name} $drivers {
+    set inst [$block findInst $name]
+    set original [[$inst getMaster] getName]
+    set net [get_nets $net_name]
+    set before [net_clock_slew $net]
+    set best [list $original $before]
+    foreach candidate [clock_driver_candidates $original] {
+      if {![$inst swapMaster [[ord::get_db] findMaster $candidate]]} {
+        continue
+      }
+      set slew [net_clock_slew $net]
+      if {$slew < [lindex $best 1]} {
+        set best [list $candidate $slew]
+      }
+      if {$slew <= $target} {
+        break
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    set line [format "%-40s %-24s -> %-24s %.1f -> %.1f ps" $name $original [lindex $best 0] $before [lindex $best 1]]
+    puts $handle $line
+    log_step $line
+  }
+  set worst 0.0
+  set over 0
+  foreach pin $pins {
+    set slew [clock_pin_slew $pin]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $target} {
+      incr over
+    }
+  }
+  set line [format "after: worst %.1f ps, %d pins over %s ps (placement and routing follow)" $worst $over $target]
+  puts $handle $line
+  close $handle
+  log_step $line
+}
+
+if {$part eq "clock_slew"} {
+  read_views $::env(TYP_LIBS)
+  read_db $::env(ECO_READ)
+  set_cell_padding
+  set ::clock_tree_built 1
+  set ::iwf_flow 1
+  read_sdc $::env(SDC_FUNC_OPT10)
+  set_wire_parasitics
+  read_spef $::env(ECO_SPEF)
+
+  set before [snapshot]
+  start_routing_changes
+  repair_clock_slew $::env(ECO_CLOCK_SLEW_PS)
   finish_changes $before $::env(ECO_WRITE)
   exit 0
 }
