@@ -239,7 +239,7 @@ The pulse width is measured at the mux outputs and at every lane flop's clock pi
 
 Status of the pulse rule: not met, and not signed off. It is the one listed miss of release 1.0, in the own row ``switch_sim_pulse`` of the sign-off list of open items, and ``make switch-sim``, and with it ``make signoff``, fails on it. On route-9 (run switch-4) the shortest phase in steady option-10 running, before any switch, is 1.3233 ns at SS and 1.3473 ns at FF at the lane flops, and 1.3343 ns and 1.3493 ns at the mux outputs. No switch makes a phase shorter than that, and every switch restarts on its frame with the expected data. The shortfall is the duty-cycle distortion of the lane clock path: with a 50% source, a path whose rise and fall delays differ lengthens one phase and shortens the other by the difference. Run trace-1 read it stage by stage on route-9's extracted database without derates (``make trace-clock``, runs/clock_trace.rst): at SS, of the 32.3 ps at lane 1's latest flop (32.6 ps at the worst of its 105 flops), the AO22 test mux gives 9.6 ps, the five BUFx12 levels (two in the ``cpri_clk_10`` tree, three in the lane tree) 3 to 4 ps each, 18.2 ps together, the OR2 3.0 ps, the SLVT port buffer 1.4 ps and the ICG 1.3 ps, and the port's drive takes 1.2 ps back. The static reading agrees with switch-4 within 0.4 ps at SS, while at FF the simulation reads 9.0 ps against 6.8 ps. Every stage that adds to it is a non-inverting cell whose falling output is slower than its rising one, so the stages add up rather than cancel.
 
-Lane clock path cells (from release 1.1). A flow stage after the scan restitch, ``lane_duty``, undoes most of that distortion without touching the RTL or the lane mux's structure. It first makes each buffer on the lane clock paths, from the ``cpri_clk_10`` port through its tree and each lane tree, a pair of inverters, INVx13 then INVx6 in place of the buffer, and then gives every cell of the paths, the mux's ICG, OR2 and AO22 among them, the size and threshold voltage (LVT or SLVT) of its own function that makes the summed spread over the lane flops least, one cell at a time from the port. An inverter pair whose two stages are sized apart is itself asymmetric in the opposite sense to the non-inverting cells ahead of it, so each pair takes back part of what the stages before it give. The stage keeps the lane trees within 360 ps of insertion, 60 ps of skew and 60 ps of slew at the flops at SS without the derate, which leaves room under the 400 ps and 80 ps limits. Of three attempts judged on copies of route-9's extracted database (run duty-1, runs/lane_duty.rst), inverter pairs alone took the largest spread at the lane flops from 32.6 to 3.6 ps at SS and from 6.8 to 3.9 ps at FF, with setup and hold unchanged; a search over sizes alone reached 5.6 and 4.9 ps; and an inverting output stage for the mux could not be judged in the time. On route-10's placement the stage read 10.8 ps after the pairs and 0.9 ps after the sizing, on placement parasitics. A spread above zero still leaves one phase short of half the option-10 period, so the plain rule stays missed by the residue, and ``make switch-sim`` reads it on the routed netlist.
+Lane clock path cells (from release 1.1). A flow stage after the scan restitch, ``lane_duty``, undoes most of that distortion without touching the RTL or the lane mux's structure. It makes each buffer on the lane clock paths, from the ``cpri_clk_10`` port through its tree and each lane tree, a pair of inverters, INVx13 then INVx6 in place of the buffer. An inverter pair whose two stages are sized apart is itself asymmetric in the opposite sense to the non-inverting cells ahead of it, so each pair takes back part of what the stages before it give. Of three attempts judged on copies of route-9's extracted database (run duty-1, runs/lane_duty.rst), inverter pairs took the largest spread at the lane flops from 32.6 to 3.6 ps at SS and from 6.8 to 3.9 ps at FF, with setup and hold unchanged; a search over sizes alone reached 5.6 and 4.9 ps; and an inverting output stage for the mux 7.3 and 1.4 ps. The stage can follow the pairs with a search that gives every cell of the paths, the mux's ICG, OR2 and AO22 among them, the size and threshold voltage of its own function that makes the summed spread over the lane flops least at SS, within 360 ps of lane insertion, 60 ps of skew and 60 ps of slew at the flops (``LANE_DUTY_SEARCH``). Run route-10 ran it: at SS the spread at the flops fell to 3.3 ps, but at FF it read 8.4 ps, and the switchover simulation read 10.0 ps at both corners, because it fits one corner's rise and fall tables alone, and a session that loads both corners mixes their latencies in the lane clocks, which are generated clocks. The search is therefore off from run route-11 on, and the stage keeps the pairs, the attempt that lowered the spread at both corners. A spread above zero still leaves one phase short of half the option-10 period, so the plain rule stays missed by the residue, and ``make switch-sim`` reads it on the routed netlist.
 
 Planned size
 ------------
@@ -451,7 +451,7 @@ SRAM read path. The macro's clock to output is 218 ps in its typical view, 240 p
 Clock trees
 -----------
 
-``core_clk`` enters at the north centre and drives one tree for flops, clock gates and the eight macro clock pins, with its root buffer near the centre of its sinks. The macros' clock pins join the register tree rather than a separate macro tree. The tree is built with the macro pins taken off, and each macro then gets a buffer of its own in its pair channel, fed from the net that feeds the nearest leaf buffer, so that it is clocked together with the pair's registers. The macros' 50 ps hold is left to hold repair on their inputs. Clock gates are LVT, each clock port drives its tree through an SLVT BUFx16f, and once the tree is built every buffer of the ``core_clk`` tree, the macro buffers among them, is swapped to its SLVT twin (``CTS_CORE_TREE_VT``). The other trees are built in LVT, and the cells on the lane clock paths then take LVT or SLVT as the lane clock stage chooses (Lane clock mux). The SLVT port buffer was taken after route-8, whose ``core_clk`` insertion read 350.8 ps at SS against 350 ps; the same swap on a copy of route-8's database read 346.6 ps (run cts-7), and it adds one SLVT cell a clock port.
+``core_clk`` enters at the north centre and drives one tree for flops, clock gates and the eight macro clock pins, with its root buffer near the centre of its sinks. The macros' clock pins join the register tree rather than a separate macro tree. The tree is built with the macro pins taken off, and each macro then gets a buffer of its own in its pair channel, fed from the net that feeds the nearest leaf buffer, so that it is clocked together with the pair's registers. The macros' 50 ps hold is left to hold repair on their inputs. Each clock port drives its tree through an SLVT BUFx16f, and once the tree is built every buffer and clock gate of the ``core_clk`` tree, the macro buffers and the gate copies among them, is swapped to its SLVT twin (``CTS_CORE_TREE_VT``, ``CTS_CORE_TREE_GATES``). The other trees are built in LVT, and the cells on the lane clock paths then take LVT or SLVT as the lane clock stage chooses (Lane clock mux). The SLVT port buffer was taken after route-8, whose ``core_clk`` insertion read 350.8 ps at SS against 350 ps; the same swap on a copy of route-8's database read 346.6 ps (run cts-7), and it adds one SLVT cell a clock port.
 
 Each ``core_clk`` clock gate is split at the tree stage into copies that each drive one leaf of its flops directly, up to 20 flops within 40 um, placed at their centre and sized ICGx2, ICGx3 or ICGx5 by their load. The 208 gates of route-5 give 734 copies. The copies form the gate tree, 12 to a BUFx12 leaf buffer, and no tree is built below them. The free flops form the register tree, 20 to a BUFx12 leaf, which the tree builder balances against the gate tree with a few delay buffers at its root. Left whole, each gate had a tree of two or three levels of its own, and the builder balanced every other branch to the deepest of them. That put five delay buffers (174 ps) on the latest path of route-5, which reached 440 ps. Repair must keep out of the clock nets until the tree is built, because a buffer that it leaves there splits the tree into pieces that the builder balances with delay buffers.
 
@@ -525,7 +525,9 @@ In cts-4 the flops' arrivals span 290 to 340 ps at the slow corner and 173 to 21
 
 Where the excess goes (trace-1). The port, trunk and root together come in 10.1 ps under budget, the SLVT port buffer's gain among them, and the two branch levels 1.4 ps over. The rest of the excess is in the levels from the last branch buffer down, 16.0 ps over budget: the last branch buffer drives 13 leaves rather than 12 (+4.0 ps), the leaf buffer has 13 loads (+2.8 ps), the wire from the leaf buffer to the gate copy costs 11.7 ps against 7 (+4.7 ps), and the gate copy and the wires on either side of the leaf add 4.5 ps. Net, 7.3 ps over the budget.
 
-The change that restores the margin. Every stage of the path but the gate copy is a BUFx12 in LVT. Run clock-vt-1 swapped the ``core_clk`` tree's buffers to their SLVT twins on a copy of route-9's database, with its wires and extracted parasitics (the same footprint, so the routing stands), and read the same trace: with all 359 tree buffers in SLVT the latest sink reads 309.7 ps and the skew 65.9 ps at SS; with only the 130 buffers above the leaves, 320.7 ps and 71.8 ps. At FF the latest arrival falls from 223.1 to 215.0 ps with the 130. Either restores well over 10 ps of margin, for 130 to 359 more SLVT cells (0.2 to 0.5% of the cells, against the 32% limit). Smaller leaf groups or shorter leaf wires from the tree builder would act on the excess itself, but would move every leaf, and have not been tried. The swap of all 359 buffers is in the flow from release 1.1 on: their SLVT twins share the LVT cells' footprint, so the swap follows the tree builder without moving a cell. Run route-10 built it in the flow: the latest sink came to 321.7 ps at SS, but the skew rose from 69.4 to 77.6 ps at SS and from 50.9 to 64.2 ps at FF, most likely because the gate copies stayed LVT while the buffers that balance the gate tree against the free registers became SLVT; the branches have not been traced (runs/route10.rst).
+The change that restores the margin. Every stage of the path but the gate copy is a BUFx12 in LVT. Run clock-vt-1 swapped the ``core_clk`` tree's buffers to their SLVT twins on a copy of route-9's database, with its wires and extracted parasitics (the same footprint, so the routing stands), and read the same trace: with all 359 tree buffers in SLVT the latest sink reads 309.7 ps and the skew 65.9 ps at SS; with only the 130 buffers above the leaves, 320.7 ps and 71.8 ps. At FF the latest arrival falls from 223.1 to 215.0 ps with the 130. Either restores well over 10 ps of margin, for 130 to 359 more SLVT cells (0.2 to 0.5% of the cells, against the 32% limit). Smaller leaf groups or shorter leaf wires from the tree builder would act on the excess itself, but would move every leaf, and have not been tried. The swap of all 359 buffers is in the flow from release 1.1 on: their SLVT twins share the LVT cells' footprint, so the swap follows the tree builder without moving a cell. Run route-10 built it in the flow: the latest sink came to 321.7 ps at SS, but the skew rose from 69.4 to 77.6 ps at SS and from 50.9 to 64.2 ps at FF, most likely because the gate copies stayed LVT while the buffers that balance the gate tree against the free registers became SLVT; the branches have not been traced (runs/route10.rst). From run route-11 on the flow swaps the gate copies too: on route-9's copy, with every buffer and gate in SLVT (1,410 cells), clock-vt-1 read 299.4 ps and 56.8 ps of skew at SS. The gate copies are about 1,050 more SLVT cells, about 1.3% of the cells.
+
+Clock slew at the registers. Sign-off bars clock slew at 60 ps at the typical corner, and route-10 left three register clock pins at 61 ps: two behind an LVT gate copy with 20 flops, one at the far end of an SLVT leaf buffer's 14 flops spread over 57 by 19 um. The ECO therefore starts with a step at the typical corner on the routed, extracted database: every driver of a register clock pin over 54 ps takes its SLVT twin, or else the smallest larger size of its own function that brings its pins under 54 ps, before setup and hold repair and the ECO's routing. On route-10's final database the step took the gate copy from 61.0 to 53.0 ps (ICGx6p67DC) and the leaf from 60.7 to 56.4 ps (BUFx16f in SLVT), the rest of that leaf's slew being its wire.
 
 The lane trees start at the muxes near the east edge and stay within 400 ps from the ``cpri_clk_10`` or ``cpri_clk_7`` port. The Ethernet and ``cfg_clk`` trees are small and local to their units.
 
