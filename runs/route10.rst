@@ -54,7 +54,7 @@ signoff-full-5 is the sign-off run inside route-10's ``make signoff`` (``signoff
            fail slew/scan_shift/TT: 61 ps (at most 60), u_egress0.mem[6][62]_reg/CLK; 3 of 16653 pins over
    SIGNOFF FAIL meldorf_iwf (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Every other check passed. The clock slew bar, 60 ps at the registers' clock pins at TT, is the tool's own for ASAP7; route-9 read 53 ps there. The flow's ECO checks slew against the Liberty limit at SS and FF only, so it did not see these three pins, and neither did the own clock check, which holds clock pins to the Liberty limit at SS and FF (worst 110.4 ps at SS, at a leaf buffer's input, against 90.4 ps on route-9). Which gate copy or leaf buffer drives the three pins, and why its slew rose by 8 ps against route-9, has not been read yet. The fix belongs in the ECO stage as a scripted step: hold every register clock pin to 60 ps at TT and swap or size its driver.
+Every other check passed. The clock slew bar, 60 ps at the registers' clock pins at TT, is the tool's own for ASAP7; route-9 read 53 ps there. The flow's ECO checks slew against the Liberty limit at SS and FF only, so it did not see these three pins, and neither did the own clock check, which holds clock pins to the Liberty limit at SS and FF (worst 110.4 ps at SS, at a leaf buffer's input, against 90.4 ps on route-9). After the run, run clock-slew-10 read every register clock pin of route-10's final database at TT in ``func_opt10`` with sign-off's TT parasitics (17,761 pins, the clock gates' own included). The pins over 60 ps hang on two drivers: the LVT gate copy ``u_egress0._2713__4`` (ICGx5, 20 flops, 61.0 ps at ``mem[6][62]`` and 60.9 ps) and the SLVT leaf buffer ``clkbuf_leaf_1_net8372`` (BUFx12, 14 flops over 57.5 by 19.2 um, 60.5 ps). Why the slew rose by 8 ps against route-9 was not traced. The ECO's new clock slew step (design plan, Clock trees), run on this database, took the gate copy to 53.0 ps as an ICGx6p67DC and the leaf to 56.4 ps as a BUFx16f in SLVT, the leaf's wire holding the rest. Run route-11 carries the step.
 
 .. list-table::
    :header-rows: 1
