@@ -1,7 +1,7 @@
 Meldorf-IWF design review
 =========================
 
-The plan was reviewed against the requirements before design work, by reviewers who saw only those two documents and worked concrete cases through them. A second review of the plan added R1 to R6. After the plan changed (sample buffers in the buffer manager, the PLL loop, the option switch sequencer, SEQ_ID placement from a start SEQ_ID), a fresh review of the changed plan added C1 to C10. A further change (lane outputs gated by the lane reset, chains restitched leaf by leaf after the clock trees) was reviewed the same way and added L1 to L3. The closure changes (the outline fixed at the RTL freeze, the planned size corrected from measured counts, M7 supply pairs at most 5 um apart with a drop budget, clock gates split into leaf copies with an insertion budget) were reviewed the same way and added P1 to P8. The grid change after route-8 (M8 straps on the feed-point rows, with a measured drop budget) and the SLVT clock port buffers were reviewed the same way and added G1 to G10. The changes of release 1.1 (M8 straps on a 10.8 um pitch, the ``core_clk`` tree's buffers in SLVT, and the lane clock stage that makes the lane paths' buffers inverter pairs and sizes their cells) were reviewed the same way and added N1 to N9. Each row gives the failing case as found, its severity, the fix now in the design, and the test or run that covers it. Bench runs are named by their ``+test`` value.
+The plan was reviewed against the requirements before design work, by reviewers who saw only those two documents and worked concrete cases through them. A second review of the plan added R1 to R6. After the plan changed (sample buffers in the buffer manager, the PLL loop, the option switch sequencer, SEQ_ID placement from a start SEQ_ID), a fresh review of the changed plan added C1 to C10. A further change (lane outputs gated by the lane reset, chains restitched leaf by leaf after the clock trees) was reviewed the same way and added L1 to L3. The closure changes (the outline fixed at the RTL freeze, the planned size corrected from measured counts, M7 supply pairs at most 5 um apart with a drop budget, clock gates split into leaf copies with an insertion budget) were reviewed the same way and added P1 to P8. The grid change after route-8 (M8 straps on the feed-point rows, with a measured drop budget) and the SLVT clock port buffers were reviewed the same way and added G1 to G10. The changes of release 1.1 (M8 straps on a 10.8 um pitch, the ``core_clk`` tree's buffers in SLVT, and the lane clock stage that makes the lane paths' buffers inverter pairs and sizes their cells) were reviewed the same way and added N1 to N9. The second candidate for release 1.1 (the ``core_clk`` clock gates in SLVT with the tree's buffers, the lane clock stage without its size search, and a clock slew step at the start of the ECO) was reviewed the same way and added N10 to N18. Each row gives the failing case as found, its severity, the fix now in the design, and the test or run that covers it. Bench runs are named by their ``+test`` value.
 
 .. list-table::
    :header-rows: 1
@@ -287,3 +287,48 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - minor
      - The plan adds the port buffer's 1.4 ps (32.3 ps at the traced flop) and gives both measures. The switchover simulation's figure is the one that judges the rule.
      - trace-1, switch-4; switch-sim on route-10
+   * - N10
+     - The ECO's clock slew step works at the typical corner on register clock pins only, and its own example leaf ends at 56.4 ps against its 54 ps target because the wire holds the slew. A slow-to-typical slew ratio above 1.064 would put that pin over 60 ps at SS, and a larger driver cannot help a wire-bound leaf.
+     - serious
+     - No change to the step's corner. The 60 ps bar is sign-off's own at the typical corner, and the requirements' rule for building the tree to a slew limit at the slow corner applies to a clock-path slew limit in the constraints, which these constraints do not set. The own clock check holds every clock-tree pin to the Liberty limit at SS and FF in every mode. A leaf that sizing cannot bring under the bar would be split at the tree stage.
+     - clocks in route-11's sign-off run; own-clocks on route-11
+   * - N11
+     - The ECO's clock slew step may swap or upsize an INVx6 of a lane inverter pair, which changes the pair's size ratio at one corner, the same single-corner fit that left route-10 at 8.4 ps at FF.
+     - moderate
+     - The step lists every driver that it changes, and the lane spread is read after the ECO on the routed netlist.
+     - the ECO's clock slew report, trace-clock and switch-sim on route-11
+   * - N12
+     - The kept lane configuration, pairs without the search, was judged only by static readings on copies of route-9, and the static and simulated figures have differed by up to 6.7 ps.
+     - moderate
+     - The switchover simulation on the routed netlist is the figure that the listed miss records.
+     - switch-sim on route-11
+   * - N13
+     - The plan blamed route-10's skew rise on the LVT gate copies, but clock-vt-1 with the buffers alone, the gates left LVT, read 65.9 ps of skew, less than route-9's 69.4 ps. Adding route-10's in-flow difference to the all-SLVT copy gives about 68.5 ps, not 56.8 ps.
+     - moderate
+     - The plan gives the gate swap as a change to be judged in the flow, with the cause of route-10's rise untraced, and reads the skew at SS and FF.
+     - own-clocks on route-11
+   * - N14
+     - The all-SLVT figure implies 1,051 gate copies (1,410 less 359 buffers), while the plan elsewhere gives 734 copies from 208 gates.
+     - minor
+     - The 734 copies are route-5's. The SLVT count is read on route-11.
+     - own-cells on route-11
+   * - N15
+     - The drop does not follow the distance from a feed point to its M8 strap (14.85 um read worse than 5.4 um), and the offsets midway between a net's M8 straps (4.61 um for VSS, 6.61 um for VDD, and 17.41 and 28.21 um) and 16.2 um were not run on the new grid.
+     - moderate
+     - The sweep runs on route-10's final database over one M8 pitch in steps of at most 1.35 um, which the grid repeats every 10.8 um, with the midway offsets of both nets and the placements of the integration guide.
+     - ir-sweep-10
+   * - N16
+     - Dropping the placement rule leaves no rule in x, though the feed points must still land on the M9 straps, and a copy mirrored about the y axis swaps the nets' straps. The block also takes the whole 3%, while the requirements share the limit between levels.
+     - moderate
+     - The integration guide keeps the x rule (bump columns on the M9 straps) and allows R0 and MX only. The 3% is the locked limit of this level, and a chip gives its own levels their shares.
+     - integration guide, Power
+   * - N17
+     - With every core_clk buffer and gate in SLVT, a macro clock, which has no gate copy, gains about 10 ps less than the gated bank-pair registers, which costs hold at the SRAM inputs, where most hold buffers are.
+     - minor
+     - None beyond hold repair, which runs after the swap. Hold and the hold buffer count are read.
+     - slack in route-11's sign-off run; own-cells on route-11
+   * - N18
+     - The plan named route-10 as the run that builds release 1.1's grid, kept a clause on the lane stage choosing thresholds with the search off, and did not say whether the cpri_clk_10 port buffer becomes a pair.
+     - minor
+     - The plan names route-11 and says that the port buffer becomes a pair of LVT inverters like every buffer on the lane paths.
+     - design plan

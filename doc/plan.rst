@@ -444,14 +444,14 @@ The budget was measured rather than estimated (runs ir-exp-1 and ir-exp-2, outsi
 
 On route-8's grid most of the drop was in M9. Its M8 straps sat 4 um in from the core edge, so each feed point was 11 um along its M9 strap from one M8 crossing and 21 um from the next. Its current split between the two runs (about 2.7 and 5.4 ohm, 1.8 ohm together), which at 1.5 to 2.4 mA is 3 to 4 mV, and the M9 and V8 row shows 1.5 points (10.6 mV) in all. M7 held the next largest share (0.41 points), then M5 and M8. The earlier estimate had put 9 mV on the M9 segment and summed the segments to about 14 mV, where route-8 measured 23 mV. With the M8 straps on the feed rows, M9 holds almost nothing, and the drop left is mostly in the M1 and M2 rails and the cells' and macros' own pins under the densest logic (1.28 of the 1.86 points), with about 0.1 to 0.2 points each in M5 to M8. The first grid had one M7 pair in each 20 um gap between kept stripes, and route-5 read 3.32% on ``VDD`` (ir-0); the M7 pairs at most 5 um apart, built for route-6 to route-8, gained 0.03 points on their own, since M9 held the drop then.
 
-The feed rows are part of the block's interface. Run ir-exp-2 moved every feed point up the straps by 10.55 um (the rows of a copy mirrored about the x axis on the same bump grid), 14.85 um (a copy abutted above another, since the block's height is 14.85 um over a multiple of 32.4 um) and 16.2 um (halfway between rows). The block then read 3.65%, 3.35% and 3.24% on ``VDD``, over the limit, because the current again runs along M9 to the M8 straps. With one M8 pair a feed row, as in release 1.0, each copy therefore had to be placed unmirrored with its feed rows under the chip's bumps. The M8 pitch of the grid is derived from the same sweep: with M8 on 10.8 um, three pairs a feed row, the grid read 1.73% (``VSS`` 1.67%) with the rows in place, and 2.08%, 1.72% and 2.26% with them moved by 5.4, 10.55 and 14.85 um, the worst offset being the one farthest from every M8 pair. A third of the bump pitch is the widest pitch that kept every offset under 2.5%, and M8 carries no signal, so the denser straps cost no routing track. The grid of release 1.1 is this one; run route-10 builds it, and the sweep and sign-off's ir check on its final database judge it.
+The feed rows are part of the block's interface. Run ir-exp-2 moved every feed point up the straps by 10.55 um (the rows of a copy mirrored about the x axis on the same bump grid), 14.85 um (a copy abutted above another, since the block's height is 14.85 um over a multiple of 32.4 um) and 16.2 um (halfway between rows). The block then read 3.65%, 3.35% and 3.24% on ``VDD``, over the limit, because the current again runs along M9 to the M8 straps. With one M8 pair a feed row, as in release 1.0, each copy therefore had to be placed unmirrored with its feed rows under the chip's bumps. The M8 pitch of the grid is derived from the same sweep: with M8 on 10.8 um, three pairs a feed row, the grid read 1.73% (``VSS`` 1.67%) with the rows in place, and 2.08%, 1.72% and 2.26% with them moved by 5.4, 10.55 and 14.85 um, the worst offset being the one farthest from every M8 pair. A third of the bump pitch is the widest pitch that kept every offset under 2.5%, and M8 carries no signal, so the denser straps cost no routing track. The grid of release 1.1 is this one. Runs route-10 and route-11 build it, and the sweep and sign-off's ir check on their final databases judge it.
 
 SRAM read path. The macro's clock to output is 218 ps in its typical view, 240 ps with the 10% derate that a typical-only view takes. The pair read register sits in the channel, at most 84 um of wire from the farthest output pin (about 40 ps buffered), behind a 2:1 select (about 25 ps), with about 25 ps of setup and 27 ps of setup uncertainty. That is about 360 ps of the 904 ps period, and the macro's clock, which may arrive up to 40 ps before the register's, only adds to the margin. The 4:1 pair select into the pool read register in the east third crosses up to 200 um and has a cycle of its own (r3).
 
 Clock trees
 -----------
 
-``core_clk`` enters at the north centre and drives one tree for flops, clock gates and the eight macro clock pins, with its root buffer near the centre of its sinks. The macros' clock pins join the register tree rather than a separate macro tree. The tree is built with the macro pins taken off, and each macro then gets a buffer of its own in its pair channel, fed from the net that feeds the nearest leaf buffer, so that it is clocked together with the pair's registers. The macros' 50 ps hold is left to hold repair on their inputs. Each clock port drives its tree through an SLVT BUFx16f, and once the tree is built every buffer and clock gate of the ``core_clk`` tree, the macro buffers and the gate copies among them, is swapped to its SLVT twin (``CTS_CORE_TREE_VT``, ``CTS_CORE_TREE_GATES``). The other trees are built in LVT, and the cells on the lane clock paths then take LVT or SLVT as the lane clock stage chooses (Lane clock mux). The SLVT port buffer was taken after route-8, whose ``core_clk`` insertion read 350.8 ps at SS against 350 ps; the same swap on a copy of route-8's database read 346.6 ps (run cts-7), and it adds one SLVT cell a clock port.
+``core_clk`` enters at the north centre and drives one tree for flops, clock gates and the eight macro clock pins, with its root buffer near the centre of its sinks. The macros' clock pins join the register tree rather than a separate macro tree. The tree is built with the macro pins taken off, and each macro then gets a buffer of its own in its pair channel, fed from the net that feeds the nearest leaf buffer, so that it is clocked together with the pair's registers. The macros' 50 ps hold is left to hold repair on their inputs. Each clock port drives its tree through an SLVT BUFx16f, and once the tree is built every buffer and clock gate of the ``core_clk`` tree, the macro buffers and the gate copies among them, is swapped to its SLVT twin (``CTS_CORE_TREE_VT``, ``CTS_CORE_TREE_GATES``). The other trees are built in LVT, and the lane clock stage then makes every buffer on the lane clock paths, the ``cpri_clk_10`` port buffer among them, a pair of LVT inverters (Lane clock mux). The SLVT port buffer was taken after route-8, whose ``core_clk`` insertion read 350.8 ps at SS against 350 ps; the same swap on a copy of route-8's database read 346.6 ps (run cts-7), and it adds one SLVT cell a clock port.
 
 Each ``core_clk`` clock gate is split at the tree stage into copies that each drive one leaf of its flops directly, up to 20 flops within 40 um, placed at their centre and sized ICGx2, ICGx3 or ICGx5 by their load. The 208 gates of route-5 give 734 copies. The copies form the gate tree, 12 to a BUFx12 leaf buffer, and no tree is built below them. The free flops form the register tree, 20 to a BUFx12 leaf, which the tree builder balances against the gate tree with a few delay buffers at its root. Left whole, each gate had a tree of two or three levels of its own, and the builder balanced every other branch to the deepest of them. That put five delay buffers (174 ps) on the latest path of route-5, which reached 440 ps. Repair must keep out of the clock nets until the tree is built, because a buffer that it leaves there splits the tree into pieces that the builder balances with delay buffers.
 
@@ -525,7 +525,7 @@ In cts-4 the flops' arrivals span 290 to 340 ps at the slow corner and 173 to 21
 
 Where the excess goes (trace-1). The port, trunk and root together come in 10.1 ps under budget, the SLVT port buffer's gain among them, and the two branch levels 1.4 ps over. The rest of the excess is in the levels from the last branch buffer down, 16.0 ps over budget: the last branch buffer drives 13 leaves rather than 12 (+4.0 ps), the leaf buffer has 13 loads (+2.8 ps), the wire from the leaf buffer to the gate copy costs 11.7 ps against 7 (+4.7 ps), and the gate copy and the wires on either side of the leaf add 4.5 ps. Net, 7.3 ps over the budget.
 
-The change that restores the margin. Every stage of the path but the gate copy is a BUFx12 in LVT. Run clock-vt-1 swapped the ``core_clk`` tree's buffers to their SLVT twins on a copy of route-9's database, with its wires and extracted parasitics (the same footprint, so the routing stands), and read the same trace: with all 359 tree buffers in SLVT the latest sink reads 309.7 ps and the skew 65.9 ps at SS; with only the 130 buffers above the leaves, 320.7 ps and 71.8 ps. At FF the latest arrival falls from 223.1 to 215.0 ps with the 130. Either restores well over 10 ps of margin, for 130 to 359 more SLVT cells (0.2 to 0.5% of the cells, against the 32% limit). Smaller leaf groups or shorter leaf wires from the tree builder would act on the excess itself, but would move every leaf, and have not been tried. The swap of all 359 buffers is in the flow from release 1.1 on: their SLVT twins share the LVT cells' footprint, so the swap follows the tree builder without moving a cell. Run route-10 built it in the flow: the latest sink came to 321.7 ps at SS, but the skew rose from 69.4 to 77.6 ps at SS and from 50.9 to 64.2 ps at FF, most likely because the gate copies stayed LVT while the buffers that balance the gate tree against the free registers became SLVT; the branches have not been traced (runs/route10.rst). From run route-11 on the flow swaps the gate copies too: on route-9's copy, with every buffer and gate in SLVT (1,410 cells), clock-vt-1 read 299.4 ps and 56.8 ps of skew at SS. The gate copies are about 1,050 more SLVT cells, about 1.3% of the cells.
+The change that restores the margin. Every stage of the path but the gate copy is a BUFx12 in LVT. Run clock-vt-1 swapped the ``core_clk`` tree's buffers to their SLVT twins on a copy of route-9's database, with its wires and extracted parasitics (the same footprint, so the routing stands), and read the same trace: with all 359 tree buffers in SLVT the latest sink reads 309.7 ps and the skew 65.9 ps at SS; with only the 130 buffers above the leaves, 320.7 ps and 71.8 ps. At FF the latest arrival falls from 223.1 to 215.0 ps with the 130. Either restores well over 10 ps of margin, for 130 to 359 more SLVT cells (0.2 to 0.5% of the cells, against the 32% limit). Smaller leaf groups or shorter leaf wires from the tree builder would act on the excess itself, but would move every leaf, and have not been tried. The swap of all 359 buffers is in the flow from release 1.1 on: their SLVT twins share the LVT cells' footprint, so the swap follows the tree builder without moving a cell. Run route-10 built it in the flow: the latest sink came to 321.7 ps at SS, but the skew rose from 69.4 to 77.6 ps at SS and from 50.9 to 64.2 ps at FF, and the cause has not been traced (runs/route10.rst). The gate copies stayed LVT while the buffers that balance the gate tree against the free registers became SLVT, but clock-vt-1 with the buffers alone read 65.9 ps on route-9's copy, so the flow's own steps after the swap share in the rise. From run route-11 on the flow swaps the gate copies too, and the skew is judged in the flow: on route-9's copy, with every buffer and gate in SLVT (1,410 cells), clock-vt-1 read 299.4 ps and 56.8 ps of skew at SS. The gate copies are about 1,050 more SLVT cells, about 1.3% of the cells.
 
 Clock slew at the registers. Sign-off bars clock slew at 60 ps at the typical corner, and route-10 left three register clock pins at 61 ps: two behind an LVT gate copy with 20 flops, one at the far end of an SLVT leaf buffer's 14 flops spread over 57 by 19 um. The ECO therefore starts with a step at the typical corner on the routed, extracted database: every driver of a register clock pin over 54 ps takes its SLVT twin, or else the smallest larger size of its own function that brings its pins under 54 ps, before setup and hold repair and the ECO's routing. On route-10's final database the step took the gate copy from 61.0 to 53.0 ps (ICGx6p67DC) and the leaf from 60.7 to 56.4 ps (BUFx16f in SLVT), the rest of that leaf's slew being its wire.
 
