@@ -519,9 +519,11 @@ include tests/switch_sim.mk
 
 # IR drop with the chip's bumps off the feed rows: sign-off's ir check on copies
 # of the configuration with the feed points moved up the straps (mirrored about
-# x on the bump grid is 10.55 um, stacked is 14.85 um)
+# x on the bump grid is 10.55 um, stacked is 14.85 um). The M8 pairs repeat
+# every 10.8 um, so one pitch is stepped at 1.35 um or less, with the points
+# midway between a net's straps (4.61 um VSS, 6.61 um VDD) and their repeats.
 IR_SWEEP_OUT     := build/irsweep
-IR_SWEEP_OFFSETS ?= 0,3.6,5.4,7.2,10.55,14.85,16.2,21.6,27
+IR_SWEEP_OFFSETS ?= 0,1.35,2.7,3.6,4.05,4.61,5.4,6.61,7.2,8.1,9.45,10.55,14.85,16.2,17.41,21.6,27,28.21
 IR_SWEEP_LIMIT   ?= 3.0
 IR_SWEEP_ARGS    := --config $(SIGNOFF_CONFIG) --sources signoff/power_sources.toml --low 2.951 --high 173.899 \
                     --signoff $(SIGNOFF) --parallel 3 --jobs 4
