@@ -250,8 +250,8 @@ The plan was reviewed against the requirements before design work, by reviewers 
    * - N2
      - The feed-offset sweep of ir-exp-2 has its worst reading at 14.85 um (2.26%), where the VDD points are nearer an M8 strap than at 5.4 um (2.08%), so distance alone does not explain it, and 16.2 um was run only on the old grid. At 0.63 V, 2.26% would be about 2.8%.
      - moderate
-     - The sweep is repeated on route-10's final database with its own powers, over offsets from 0 to 32.4 um in steps of at most 1 um, for both nets.
-     - open: sweep on route-10 not yet run
+     - The sweep is repeated on route-10's final database with its own powers, for both nets, over one M8 pitch (10.8 um, over which the grid repeats) in steps of at most 1.35 um, with each net's midway offsets and the placements of the integration guide, 18 offsets up to 28.21 um.
+     - ir-sweep-10
    * - N3
      - The lane clock stage is tuned on placement parasitics, where the pairs alone read 10.8 ps against 3.6 ps on route-9's extracted database, so routing may undo its sizing. The plan did not say where the stage runs against the repair stages.
      - moderate
