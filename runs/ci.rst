@@ -369,3 +369,20 @@ ci-16 ran ``.ci/run`` on a clean clone at 30d8df9 (the route-10 records, main st
    == ci: ci-flow       passed   23:05:05  23:06:16       71            89
    == ci: early         passed   23:05:05  23:09:16      251           513
    == ci: all steps in 1077 s
+
+ci-17
+-----
+
+ci-17 ran ``.ci/run`` on a clean clone at 0c57d1f (the second release 1.1 candidate with its plan and review rows) with an empty environment and an empty home folder, beside the ECO of run route-11 (8 threads) and one IR sweep run. It passed, ``6 passed, 0 failed``, in 20.2 minutes:
+
+::
+
+   == ci: step          result   start     end        seconds   processor s
+   == ci: scan_stitch   passed   01:23:38  01:39:41      963          1570
+   == ci: bench         passed   01:23:38  01:34:56      678           663
+   == ci: unit          passed   01:23:38  01:24:09       31            29
+   == ci: mutants       passed   01:23:38  01:37:44      846          1440
+   == ci: coverage      passed   01:23:38  01:35:23      705           691
+   == ci: ci-flow       passed   01:39:41  01:40:59       78            81
+   == ci: early         passed   01:39:41  01:43:52      251           505
+   == ci: all steps in 1214 s
