@@ -136,9 +136,9 @@ detailed_route: global_route
 
 include flow/eco.mk
 
-finish: eco_swap
+finish: eco_fix
 	@STAGE_SETTINGS='$(call settings,$(FINISH_SETTINGS))' $(STAGE) finish $(B)/final.odb \
-	  $(B)/eco_swap.hash $(COMMON_TCL) flow/reports.tcl flow/finish.tcl $(SDC_ALL) -- \
+	  $(B)/eco_fix.hash $(COMMON_TCL) flow/reports.tcl flow/finish.tcl $(SDC_ALL) -- \
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/finish.tcl
 
 # Stream out with the cells' layouts, the macros staying abstracts

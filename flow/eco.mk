@@ -47,3 +47,19 @@ eco_swap: eco
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/eco_swap.tcl
 
 .PHONY: eco eco_swap
+
+# Hold misses that the ECO's routing leaves, repaired on the extracted routing
+# and routed with the new cells' neighbours (flow/eco_fix.tcl). On route-11 the
+# clock slew step's larger leaf buffers moved their flops' clock after the hold
+# steps, which timed the leaf nets unrouted, and one scan input missed hold by
+# 24 ps at FF.
+ECO_FIX_SETTINGS := SLOW_LIBS FAST_LIBS DONT_USE REPAIR_MODES HOLD_BUFFER_PCT MAX_SLVT_PCT CELL_PAD_SITES \
+  ECO_HOLD_MARGIN_PS ECO_NEIGHBOUR_UM ROUTE_MIN_LAYER CLOCK_MIN_LAYER MAX_LAYER ROUTE_ADJUSTMENT \
+  ROUTE_END_ITER RCX_RULES THREADS
+
+eco_fix: eco_swap
+	@STAGE_SETTINGS='$(call settings,$(ECO_FIX_SETTINGS))' $(STAGE) eco_fix $(B)/eco_fix.odb \
+	  $(B)/eco_swap.hash $(COMMON_TCL) flow/reports.tcl flow/eco.tcl flow/eco_fix.tcl $(SDC_ALL) -- \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/eco_fix.tcl
+
+.PHONY: eco_fix
