@@ -527,7 +527,7 @@ Where the excess goes (trace-1). The port, trunk and root together come in 10.1 
 
 The change that restores the margin. Every stage of the path but the gate copy is a BUFx12 in LVT. Run clock-vt-1 swapped the ``core_clk`` tree's buffers to their SLVT twins on a copy of route-9's database, with its wires and extracted parasitics (the same footprint, so the routing stands), and read the same trace: with all 359 tree buffers in SLVT the latest sink reads 309.7 ps and the skew 65.9 ps at SS; with only the 130 buffers above the leaves, 320.7 ps and 71.8 ps. At FF the latest arrival falls from 223.1 to 215.0 ps with the 130. Either restores well over 10 ps of margin, for 130 to 359 more SLVT cells (0.2 to 0.5% of the cells, against the 32% limit). Smaller leaf groups or shorter leaf wires from the tree builder would act on the excess itself, but would move every leaf, and have not been tried. The swap of all 359 buffers is in the flow from release 1.1 on: their SLVT twins share the LVT cells' footprint, so the swap follows the tree builder without moving a cell. Run route-10 built it in the flow: the latest sink came to 321.7 ps at SS, but the skew rose from 69.4 to 77.6 ps at SS and from 50.9 to 64.2 ps at FF, and the cause has not been traced (runs/route10.rst). The gate copies stayed LVT while the buffers that balance the gate tree against the free registers became SLVT, but clock-vt-1 with the buffers alone read 65.9 ps on route-9's copy, so the flow's own steps after the swap share in the rise. From run route-11 on the flow swaps the gate copies too, and the skew is judged in the flow: on route-9's copy, with every buffer and gate in SLVT (1,410 cells), clock-vt-1 read 299.4 ps and 56.8 ps of skew at SS. The gate copies are about 1,050 more SLVT cells, about 1.3% of the cells.
 
-Clock slew at the registers. Sign-off bars clock slew at 60 ps at the typical corner, and route-10 left three register clock pins at 61 ps: two behind an LVT gate copy with 20 flops, one at the far end of an SLVT leaf buffer's 14 flops spread over 57 by 19 um. The ECO therefore starts with a step at the typical corner on the routed, extracted database: every driver of a register clock pin over 54 ps takes its SLVT twin, or else the smallest larger size of its own function that brings its pins under 54 ps, before setup and hold repair and the ECO's routing. On route-10's final database the step took the gate copy from 61.0 to 53.0 ps (ICGx6p67DC) and the leaf from 60.7 to 56.4 ps (BUFx16f in SLVT), the rest of that leaf's slew being its wire.
+Clock slew at the registers. Sign-off bars clock slew at 60 ps at the typical corner, and route-10 left three register clock pins at 61 ps: two behind an LVT gate copy with 20 flops, one at the far end of an SLVT leaf buffer's 14 flops spread over 57 by 19 um. The ECO therefore starts with a step at the typical corner on the routed, extracted database: every driver of a register clock pin over 54 ps takes its SLVT twin, or else the smallest larger size of its own function that brings its pins under 54 ps, before setup and hold repair and the ECO's routing. On route-10's final database the step took the gate copy from 61.0 to 53.0 ps (ICGx6p67DC) and the leaf from 60.7 to 56.4 ps (BUFx16f in SLVT), the rest of that leaf's slew being its wire. The step removes the routing of every net whose pins it changes, so the ECO's hold steps that follow time those clock nets without wires, and on route-11 a scan input captured behind such a leaf missed hold by 24 ps at FF once the ECO had routed them. A last ECO stage after the slew swaps (``eco_fix``) therefore repairs hold on the extracted routing, one mode a session at FF, and routes only the new cells with their neighbours' nets.
 
 The lane trees start at the muxes near the east edge and stay within 400 ps from the ``cpri_clk_10`` or ``cpri_clk_7`` port. The Ethernet and ``cfg_clk`` trees are small and local to their units.
 
