@@ -82,4 +82,4 @@ ir-sweep-10 ran the sweep on route-10's final database, the first with the M8 st
      - 2.07%
      - 1.91%
 
-The worst reading is 2.35% on ``VDD`` at 14.85 um, 0.65 points under the limit, against 3.62% for a mirrored copy of route-9 (ir-sweep-9). The worst point stays at ``clkbuf_3_4_0_net8372`` at every offset, so the drop left is the rails' under the densest logic, and the feed's position adds at most 0.53 points. The drop does not follow the distance from a feed point to its nearest M8 strap: 1.35 um reads 2.28% on ``VSS`` and 6.61 um, the farthest from a ``VDD`` strap, 2.10% on ``VDD``. Where each offset's rows meet the straps' ends and the macro row decides as much as the distance, which the sweep does not separate. The sweep moves the rows in y only. Each run repeats the checks that ir depends on, so the power is route-10's own (41.76 mW). Offsets between the steps were not run.
+The worst reading is 2.35% on ``VDD`` at 14.85 um, 0.65 points under the limit, against 3.62% for a mirrored copy of route-9 (ir-sweep-9). The worst point stays at ``clkbuf_3_4_0_net8372`` at every offset, so the drop left is the rails' under the densest logic, and the feed's position adds at most 0.53 points. The drop does not follow the distance from a feed point to its nearest M8 strap: 1.35 um reads 2.28% on ``VSS`` and 6.61 um, the farthest from a ``VDD`` strap, 2.10% on ``VDD``. What else sets the order, such as where the moved rows fall against the straps' ends and the macro row, was not separated. The sweep moves the rows in y only. Each run repeats the checks that ir depends on, so the power is route-10's own (41.76 mW). Offsets between the steps were not run.
