@@ -119,7 +119,7 @@ Outside the stripes, M7 and every other layer up to M9 are obstructed wherever t
 Power
 ~~~~~
 
-The supply pins are the block's M9 straps, eight pairs of 1.6 um with 0.4 um between ``VSS`` and ``VDD``, on a 32.4 um pitch, running from y 2.151 to y 174.699 (handoff-3's abstract). M8 carries pairs of the same straps horizontally on the same pitch, and M7 has pairs of 0.544 um straps at most 5 um apart between the kept stripes. Below that the grid has M5 and M6 straps on a 10.8 um pitch and M1 and M2 rails, and M5 straps cross the SRAMs down to their M4 supply pins.
+The supply pins are the block's M9 straps, eight pairs of 1.6 um with 0.4 um between ``VSS`` and ``VDD``, on a 32.4 um pitch, running from y 2.151 to y 174.699 (handoff-3's abstract). M8 carries pairs of the same straps horizontally on a 10.8 um pitch, and M7 has pairs of 0.544 um straps at most 5 um apart between the kept stripes. Below that the grid has M5 and M6 straps on a 10.8 um pitch and M1 and M2 rails, and M5 straps cross the SRAMs down to their M4 supply pins.
 
 .. list-table::
    :header-rows: 1
@@ -131,13 +131,13 @@ The supply pins are the block's M9 straps, eight pairs of 1.6 um with 0.4 um bet
    * - ``VDD``
      - 7.36, 39.76, 72.16, 104.56, 136.96, 169.36, 201.76, 234.16
 
-The M8 straps run under the rows of feed points (``PDN_M8_OFFSET`` 15.4 um). route-9 has five M8 pairs, the lowest with ``VSS`` from y 16.76 to 18.36 and ``VDD`` from y 18.76 to 20.36, and the rest every 32.4 um above (read from route-9's database and from the M8 obstructions of handoff-3's abstract). Each feed point therefore lies on or within half a micron of an M8 strap of its net. In route-8 and handoff-2 the block had six M8 pairs starting 4 um in from the core edge. The M9 straps and the supply pins did not change.
+M8 carries 16 pairs of 1.6 um straps on a 10.8 um pitch (``PDN_M8_PITCH`` 10.8, ``PDN_M8_OFFSET`` 4.6), the lowest with ``VSS`` from y 5.96 to 7.56 and ``VDD`` from y 7.96 to 9.56, and the rest every 10.8 um above, up to ``VDD`` at y 169.96 to 171.56 (read from route-11's database). One pair in three lies on a row of the sign-off feed points, as the five pairs of release 1.0 did (``VSS`` 16.76 to 18.36, ``VDD`` 18.76 to 20.36, and every 32.4 um above), and the others lie 10.8 um either side, so that a feed point anywhere along an M9 strap is within 5.4 um of an M8 strap of its net. The M9 straps and the supply pins did not change.
 
 Connect the chip's supply to every M9 strap. The static IR limit is 3% on each rail, 21 mV at the 0.7 V of sign-off's IR check, and the block's drop counts against the share of it that the chip gives the block. Sign-off feeds each net at 40 points, every 32.4 um along each M9 strap from 16.2 um above its lower end, as bumps above the straps would (``signoff/power_sources.toml``). It counts about 3 mW for each SRAM, from the clock-pin energy of its Liberty view. In signoff-full-4 the block drew 40.98 mW on the workload at TT, of which 24.85 mW was in the eight SRAMs, 6.84 mW in the clock network and 1.13 mW leakage. That is about 1.5 mA at each point.
 
 signoff-full-4 read a static drop of 1.82% (12.8 mV) on ``VDD`` and 1.78% (12.5 mV) on ``VSS``. The worst point is at ``clkbuf_3_4_0_net8372`` (178.47, 68.85), just north of the macro row between the pairs of banks 4-5 and 6-7. route-8, whose M8 straps did not run under the feed rows, read 3.29% and 3.11% in signoff-full-3, most of it on the 11 to 21 um of M9 between each feed point and the nearest M8 strap. The Meldorf-IWF design plan (section Floorplan, Power) breaks the drop down by layer.
 
-Place each copy unmirrored (R0) with its feed points under your bumps: the block's origin must sit on your bump grid so that a bump lands on each M9 strap at y 18.351 + k x 32.4 um from the block's lower edge. Because the block is 176.850 um high, 14.85 um over a multiple of 32.4 um, copies stacked on the bump grid leave a gap of 17.55 um between them rather than abutting. Bumps off these rows make the current run along M9 again, as in route-8. Run ir-exp-2 moved every feed point up the straps on route-8's database with the new grid and read 3.65% on ``VDD`` at 10.55 um (a copy mirrored about the x axis), 3.35% at 14.85 um (a copy abutted above another) and 3.24% at 16.2 um, all over the limit. A sparser feed, or a supply that arrives with drop already taken, adds to the block's drop as well. In any of these cases run the IR check again with your feed points.
+Place each copy so that a bump of each net lands on every M9 strap of that net, at the x positions in the table above. In y the bumps may fall anywhere along the straps. Run ir-sweep-10 moved every feed point up the straps of route-10's final database, which has the same grid, by 18 offsets from 0 to 28.21 um, in steps of at most 1.35 um over one M8 pitch and at the placements below, and sign-off's ir check read at most 2.35% (``VDD``, at 14.85 um) against the 3% limit (runs/ir_sweep.rst). A copy mirrored about the x axis (MX) sees its feed rows 10.55 um up the straps and read 1.81%, and a copy stacked above another on the bump grid sees them 14.85 um up and read 2.35%. Do not mirror a copy about the y axis (MY or R180): that swaps the ``VSS`` and ``VDD`` straps of each pair. The views were checked in R0 only (see Placement). Release 1.0's grid, with one M8 pair a feed row, read 3.62% for a mirrored copy (ir-sweep-9), and its copies had to sit unmirrored with the feed rows under the bumps. A sparser feed than one bump a strap every 32.4 um, or a supply that arrives with drop already taken, adds to the block's drop. In either case run the IR check again with your feed points (``make ir-sweep`` moves them in y).
 
 Clocks
 ------
