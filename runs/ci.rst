@@ -386,3 +386,20 @@ ci-17 ran ``.ci/run`` on a clean clone at 0c57d1f (the second release 1.1 candid
    == ci: ci-flow       passed   01:39:41  01:40:59       78            81
    == ci: early         passed   01:39:41  01:43:52      251           505
    == ci: all steps in 1214 s
+
+ci-18
+-----
+
+ci-18 ran ``.ci/run`` on a clean clone at 0dec51a (the candidate with the ECO hold fix stage wired before ``finish``) with an empty environment and an empty home folder, beside route-11's full reroute in that stage (8 threads). It passed, ``6 passed, 0 failed``, in 18.3 minutes:
+
+::
+
+   == ci: step          result   start     end        seconds   processor s
+   == ci: scan_stitch   passed   03:14:34  03:28:41      847          1483
+   == ci: bench         passed   03:14:34  03:25:09      635           625
+   == ci: unit          passed   03:14:34  03:15:04       30            28
+   == ci: mutants       passed   03:14:34  03:27:40      786          1351
+   == ci: coverage      passed   03:14:34  03:26:07      693           682
+   == ci: ci-flow       passed   03:28:41  03:29:55       74            84
+   == ci: early         passed   03:28:41  03:32:50      249           504
+   == ci: all steps in 1096 s
