@@ -36,3 +36,40 @@ The stages up to the ECO's slew swaps ran once, uninterrupted, in 3 h 34 min. Th
    * - slew swaps
      - 1 min 51 s
      - (with finish)
+   * - ECO hold fix (new)
+     - 90 min 28 s (two routings, below)
+     - \-
+   * - finish, GDS
+     - 3 min 6 s
+     - (4 min 49 s with the slew swaps)
+   * - flow in all
+     - 4 h 7 min (2 h 34 min to the slew swaps)
+     - 2 h 34 min
+
+The ``lane_duty`` stage made the same 26 buffers inverter pairs as in route-10 and searched nothing. The tree stage swapped 1,410 cells of the ``core_clk`` tree to SLVT (359 buffers and 1,051 clock gates, 9 cells already SLVT). Global route used 23.97% of the resources with no overflow, with setup +9.2 ps and hold -17.8 ps on estimated wires (route-10: +10.5 and -16.2). Detailed routing left 24,984, 2,838, 1,799, 55, 2, 1, 1 and 0 violations after iterations 0 to 7, with a peak of 31.3 GB.
+
+The ECO's clock slew step read 17,761 register and clock gate clock pins at TT in ``func_opt10``, worst 60.5 ps, and changed three drivers:
+
+::
+
+   Register clock pins over 54 ps at the typical corner in func_opt10 (flow/eco.tcl), worst 60.5 ps of 17761 pins
+   u_egress0._2713__4                       ICGx5_ASAP7_75t_SL       -> ICGx5p33DC_ASAP7_75t_SL  55.6 -> 52.5 ps
+   clkbuf_leaf_2_net8372                    BUFx12_ASAP7_75t_SL      -> BUFx24_ASAP7_75t_SL      58.5 -> 54.3 ps
+   clkbuf_leaf_1_net8372                    BUFx12_ASAP7_75t_SL      -> BUFx24_ASAP7_75t_SL      60.6 -> 55.9 ps
+   after: worst 55.9 ps, 3 pins over 54 ps (placement and routing follow)
+
+No driver on the lane clock paths was changed. The ECO then resized or inserted 142 cells against slew and setup, and inserted 224 hold buffers in ``func_opt10``, 26 in ``func_opt7`` and 1 in ``scan_shift`` (route-10: 104, 18 and none), and its full reroute ended with no violation. Its check read setup +25.1 ps at SS but hold -24.1 ps at FF and -4.1 ps at SS in every mode, at the scan input named above. A reading of the leaf at TT and SS on the ECO's extracted database (run leaf-11) showed that the BUFx24 itself moved its flops' clock by under 2 ps against a BUFx12: the miss came from the hold steps timing the leaf's nets without wires, not from the larger buffer.
+
+The ECO hold fix stage repaired hold on the ECO's extracted routing: 41 buffers in ``func_opt10``, 9 in ``func_opt7`` and none in ``scan_shift``, each mode left at +8.1 ps on its session's timing. Routing them with their neighbours' nets cleared (656 nets) went 1,365, 421 violations in two iterations and then stopped on DRT-1231 at ``u_ingress1.mem[12][53]_reg/SI``, a pin without an access point, after 31 min. The stage's second attempt routed every signal net again from the global route's guides: 25,385, 2,750, 1,701, 33 and 0 violations in 49 min (peak 31.2 GB). Its check of the extracted result:
+
+::
+
+   ok   setup                  func_opt10 slow worst 17.6 ps
+   ok   hold                   func_opt10 slow worst 17.9 ps
+   ok   setup                  func_opt10 fast worst 172.2 ps
+   ok   hold                   func_opt10 fast worst 8.6 ps
+   ok   setup                  scan_shift slow worst 1044.3 ps
+   ok   hold                   scan_shift fast worst 8.6 ps
+   every mode meets setup, hold and slew at both corners
+
+``func_opt7`` read the same as ``func_opt10``. The final database holds 87,378 cells before fill (1,826 SLVT).
