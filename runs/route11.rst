@@ -58,7 +58,7 @@ The ECO's clock slew step read 17,761 register and clock gate clock pins at TT i
    clkbuf_leaf_1_net8372                    BUFx12_ASAP7_75t_SL      -> BUFx24_ASAP7_75t_SL      60.6 -> 55.9 ps
    after: worst 55.9 ps, 3 pins over 54 ps (placement and routing follow)
 
-No driver on the lane clock paths was changed. The ECO then resized or inserted 142 cells against slew and setup, and inserted 224 hold buffers in ``func_opt10``, 26 in ``func_opt7`` and 1 in ``scan_shift`` (route-10: 104, 18 and none), and its full reroute ended with no violation. Its check read setup +25.1 ps at SS but hold -24.1 ps at FF and -4.1 ps at SS in every mode, at the scan input named above. A reading of the leaf at TT and SS on the ECO's extracted database (run leaf-11) showed that the BUFx24 itself moved its flops' clock by under 2 ps against a BUFx12: the miss came from the hold steps timing the leaf's nets without wires, not from the larger buffer.
+No driver on the lane clock paths was changed. The ECO then resized or inserted 142 cells against slew and setup, and inserted 224 hold buffers in ``func_opt10``, 26 in ``func_opt7`` and 1 in ``scan_shift`` (route-10: 104, 18 and none), and its full reroute ended with no violation. Its check read setup +25.1 ps at SS but hold -24.1 ps at FF and -4.1 ps at SS in every mode, at the scan input named above. A reading of the leaf at TT and SS on the ECO's extracted database (run leaf-11) showed that the BUFx24 itself brought its flops' clock 1.5 ps earlier at TT and 4.1 ps earlier at SS than a BUFx12 would: the miss came from the hold steps timing the leaf's nets without wires, not from the larger buffer.
 
 The ECO hold fix stage repaired hold on the ECO's extracted routing: 41 buffers in ``func_opt10``, 9 in ``func_opt7`` and none in ``scan_shift``, each mode left at +8.1 ps on its session's timing. Routing them with their neighbours' nets cleared (656 nets) went 1,365, 421 violations in two iterations and then stopped on DRT-1231 at ``u_ingress1.mem[12][53]_reg/SI``, a pin without an access point, after 31 min. The stage's second attempt routed every signal net again from the global route's guides: 25,385, 2,750, 1,701, 33 and 0 violations in 49 min (peak 31.2 GB). Its check of the extracted result:
 
