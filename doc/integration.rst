@@ -181,7 +181,7 @@ Keep both CPRI clocks running whenever an option switch can happen, because each
 Clock latency
 ~~~~~~~~~~~~~
 
-The models carry each clock's insertion delay inside the block as their clock tree path arcs, from the earliest to the latest register. Build the chip's clock trees to the block's clock pins so that these latencies are allowed for. The figures are the rising-edge arcs of handoff-3's models, which carry no on-chip variation (see Timing models).
+The models carry each clock's insertion delay inside the block as their clock tree path arcs, from the earliest to the latest register. Build the chip's clock trees to the block's clock pins so that these latencies are allowed for. The figures are the rising-edge arcs of handoff-5's models, which carry no on-chip variation (see Timing models).
 
 .. list-table::
    :header-rows: 1
@@ -191,31 +191,31 @@ The models carry each clock's insertion delay inside the block as their clock tr
      - TT (ps)
      - FF (ps)
    * - ``core_clk``
-     - 240 to 317
-     - 184 to 244
-     - 150 to 205
+     - 207 to 271
+     - 164 to 222
+     - 139 to 196
    * - ``eth_rx_clk0``
      - 188 to 228
-     - 140 to 171
-     - 113 to 139
+     - 140 to 172
+     - 112 to 140
    * - ``eth_rx_clk1``
      - 183 to 222
-     - 137 to 165
+     - 137 to 166
      - 110 to 133
    * - ``cfg_clk``
      - 116 to 135
-     - 88 to 101
+     - 87 to 101
      - 72 to 82
    * - ``cpri_clk_10``, with the lanes on it (``func_opt10``)
-     - 88 to 257
-     - 68 to 191
-     - 56 to 154
+     - 94 to 308
+     - 72 to 227
+     - 61 to 187
    * - ``cpri_clk_7``, with the lanes on it (``func_opt7``)
-     - 86 to 250
-     - 66 to 186
-     - 55 to 150
+     - 88 to 298
+     - 67 to 222
+     - 56 to 183
 
-The first four are the same in every mode. The CPRI clock that does not carry the lanes reaches only its enable stages, at 86 to 90 ps at SS. In ``scan_shift`` the lanes run on ``cpri_clk_10`` through the test path, at 88 to 197 ps at SS.
+The first four are the same in every mode. The CPRI clock that does not carry the lanes reaches only its enable stages, at 88 to 102 ps at SS. In ``scan_shift`` the lanes run on ``cpri_clk_10`` through the test path, at 94 to 252 ps at SS. Against release 1.0 (handoff-3), ``core_clk`` arrives 33 to 46 ps earlier at SS, since its tree's buffers and clock gates are SLVT, and the lanes 51 to 48 ps later, since each buffer on the lane paths is now a pair of LVT inverters (design plan, Lane clock mux).
 
 Each clock port drives its tree through an SLVT ``BUFx16f_ASAP7_75t_SL``, which was LVT in route-8. With the sign-off derates, route-9's ``core_clk`` reaches its latest register at 348.3 ps at SS, inside the project's own limit of 350 ps, with 69.4 ps of skew (own checks on route-9). At FF the figures are 223.1 ps and 50.9 ps. The lane clocks reach their latest registers at 261.9 and 286.5 ps at SS (``func_opt10``). route-8, with the LVT buffers, read 350.8 ps for ``core_clk`` at SS, and the latencies in handoff-3's models lie within 3.3 ps of handoff-2's, most of them a little lower.
 
