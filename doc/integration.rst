@@ -215,7 +215,7 @@ The models carry each clock's insertion delay inside the block as their clock tr
      - 67 to 222
      - 56 to 183
 
-The first four are the same in every mode. The CPRI clock that does not carry the lanes reaches only its enable stages, at 88 to 102 ps at SS. In ``scan_shift`` the lanes run on ``cpri_clk_10`` through the test path, at 94 to 252 ps at SS. Against release 1.0 (handoff-3), ``core_clk`` arrives 33 to 46 ps earlier at SS, since its tree's buffers and clock gates are SLVT, and the lanes 51 to 48 ps later, since each buffer on the lane paths is now a pair of LVT inverters (design plan, Lane clock mux).
+The first four are the same in every mode. The CPRI clock that does not carry the lanes reaches only its enable stages, at 88 to 102 ps at SS. In ``scan_shift`` the lanes run on ``cpri_clk_10`` through the test path, at 94 to 252 ps at SS. Against release 1.0 (handoff-3), ``core_clk`` arrives 33 to 46 ps earlier at SS, since its tree's buffers and clock gates are SLVT, and the lanes' latest registers 51 ps (``func_opt10``) and 48 ps (``func_opt7``) later, since each buffer on the lane paths is now a pair of LVT inverters (design plan, Lane clock mux).
 
 Each clock port drives its tree through an SLVT ``BUFx16f_ASAP7_75t_SL``, which was LVT in route-8. With the sign-off derates, route-9's ``core_clk`` reaches its latest register at 348.3 ps at SS, inside the project's own limit of 350 ps, with 69.4 ps of skew (own checks on route-9). At FF the figures are 223.1 ps and 50.9 ps. The lane clocks reach their latest registers at 261.9 and 286.5 ps at SS (``func_opt10``). route-8, with the LVT buffers, read 350.8 ps for ``core_clk`` at SS, and the latencies in handoff-3's models lie within 3.3 ps of handoff-2's, most of them a little lower.
 
