@@ -596,6 +596,56 @@ Each row is one run of the flow or of the testbench that decided something. Slac
      - -
      - 6 passed, 0 failed, 18.0 min
      - ci.rst
+   * - clock-slew-10
+     - 46cf1df, reading route-10's final database
+     - register clock pins read at TT in ``func_opt10`` after signoff-full-5, then the ECO's new clock slew step run on that database
+     - -
+     - -
+     - -
+     - -
+     - -
+     - two drivers behind the pins over 60 ps: an LVT gate copy (61.0 ps) and an SLVT leaf buffer (60.5 ps); the step took them to 53.0 and 56.4 ps
+     - route10.rst
+   * - ir-sweep-10
+     - ``tests/ir_sweep.py`` of 4c9a058 on route-10
+     - sign-off's ir check with the feed points moved up the straps at 18 offsets from 0 to 28.21 um, limit 3%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - every offset passes: worst 2.35% VDD at 14.85 um; mirrored copy (10.55 um) 1.81%
+     - ir_sweep.rst
+   * - ci-17
+     - 0c57d1f
+     - ``.ci/run`` on a clean clone, empty environment and home, beside route-11's ECO
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 6 passed, 0 failed, 20.2 min
+     - ci.rst
+   * - leaf-11
+     - b14c3c0, reading route-11's ECO database
+     - the clock slew step's leaf buffers read at TT and SS in each size, on the ECO's extraction
+     - -
+     - -
+     - -
+     - -
+     - -
+     - BUFx24 against BUFx12 brings its flops' clock 1.5 ps (TT) and 4.1 ps (SS) earlier: the hold miss was not the buffer's
+     - route11.rst
+   * - ci-18
+     - 0dec51a
+     - ``.ci/run`` on a clean clone, empty environment and home, beside route-11's ECO hold fix
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 6 passed, 0 failed, 18.3 min
+     - ci.rst
 
 The RTL was frozen at commit 44323ba, after run gatesim-gr4 passed every gate-level bench run (signoff_partial.rst). The floorplan at 903e4a8 gives a core of 241.542 x 172.530 um and a die of 245.862 x 176.850 um (43,480.7 um2) at 52% utilization.
 
