@@ -73,3 +73,64 @@ The ECO hold fix stage repaired hold on the ECO's extracted routing: 41 buffers 
    every mode meets setup, hold and slew at both corners
 
 ``func_opt7`` read the same as ``func_opt10``. The final database holds 87,378 cells before fill (1,826 SLVT).
+
+Sign-off
+--------
+
+signoff-full-6 is the sign-off run inside route-11's second ``make signoff`` (``signoff run signoff/meldorf_iwf.toml --record -j 14``), from 03:58 to 04:34, beside run handoff-5 and the lane clock traces, with the lock folder beside the clone. It wrote its figures to ``runs/signoff.csv``, which the candidate's branch took.
+
+::
+
+   PASS  slack        66 of 66 items passed, 1368 s
+   PASS  ir           2 of 2 items passed, 1764 s
+   PASS  clocks       78 of 78 items passed, 2123 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS meldorf_iwf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The first sign-off run of route-11's layout, started by the first ``make signoff`` before the hold miss was known, was stopped within its first checks. Its clone had no lock folder beside it, so its lock check read ``N/A``; the folder was put in place before signoff-full-6, whose lock check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-11 (signoff-full-6)
+     - route-10 (signoff-full-5)
+     - route-9 (signoff-full-4)
+   * - setup, SS, functional modes
+     - +17.6 ps
+     - +8.1 ps
+     - +17.4 ps
+   * - hold, FF, every mode
+     - +8.6 ps
+     - +6.2 ps
+     - +6.8 ps
+   * - core_clk port skew, SS (window 45.2 ps)
+     - 24.8 ps
+     - 37.8 ps
+     - 28.7 ps
+   * - clock slew at register clock pins, TT (limit 60 ps)
+     - 46.9 ps
+     - 61 ps, 3 pins over
+     - 53 ps
+   * - slew, SS (limit 0.32 ns)
+     - 0.3095 ns
+     - \-
+     - 0.2955 ns
+   * - static IR drop, the block's own feed rows
+     - 1.84% VDD, 1.77% VSS
+     - 1.82% VDD, 1.75% VSS
+     - 1.82% VDD, 1.78% VSS
+   * - power on the workload, TT
+     - 42.25 mW (clock network 8.12 mW, leakage 1.17 mW)
+     - 41.76 mW (7.62 mW, 1.13 mW)
+     - 40.98 mW (6.84 mW, 1.13 mW)
+   * - placed cells, SLVT
+     - 79,547, 1,826 SLVT (2.30%)
+     - 79,397, 870 SLVT (1.10%)
+     - 79,525, 995 SLVT (1.25%)
+   * - router violations, drc
+     - 0, pass
+     - 0, pass
+     - 0, pass
+
+The worst register clock pin at TT is now ``u_egress1.mem[4][47]_reg/CLK`` at 46.9 ps, so the SLVT clock gates took 9 ps or more off every gated leaf, well under the ECO step's own 54 ps target, which ended at 55.9 ps on the one leaf that the step could not bring under it. The clock network draws 0.49 mW more than route-10's, the price of the SLVT gates, and leakage 0.04 mW more.
