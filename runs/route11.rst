@@ -133,4 +133,4 @@ The first sign-off run of route-11's layout, started by the first ``make signoff
      - 0, pass
      - 0, pass
 
-The worst register clock pin at TT is now ``u_egress1.mem[4][47]_reg/CLK`` at 46.9 ps, so the SLVT clock gates took 9 ps or more off every gated leaf, well under the ECO step's own 54 ps target, which ended at 55.9 ps on the one leaf that the step could not bring under it. The clock network draws 0.49 mW more than route-10's, the price of the SLVT gates, and leakage 0.04 mW more.
+The worst register clock pin at TT is now ``u_egress1.mem[4][47]_reg/CLK`` at 46.9 ps. The two leaves that the ECO's clock slew step left at 55.9 and 54.3 ps on the detailed route's extraction read less after the ECO's and the hold fix's routings; how much of the 14 ps gained against route-10 came from the SLVT gates, the larger drivers or the new routing was not separated. The clock network draws 0.49 mW more than route-10's, the price of the SLVT gates, and leakage 0.04 mW more.
