@@ -134,3 +134,34 @@ The first sign-off run of route-11's layout, started by the first ``make signoff
      - 0, pass
 
 The worst register clock pin at TT is now ``u_egress1.mem[4][47]_reg/CLK`` at 46.9 ps. The two leaves that the ECO's clock slew step left at 55.9 and 54.3 ps on the detailed route's extraction read less after the ECO's and the hold fix's routings; how much of the 14 ps gained against route-10 came from the SLVT gates, the larger drivers or the new routing was not separated. The clock network draws 0.49 mW more than route-10's, the price of the SLVT gates, and leakage 0.04 mW more.
+
+Lane clock distortion
+---------------------
+
+Run trace-3 read the lane clocks on route-11's extracted database without derates (``make trace-clock``, ``TRACE_DERATE=0``, late arrivals at SS and early ones at FF). The spread is the fall latency less the rise latency; a negative spread shortens the high phase instead of the low one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - route-11, SS
+     - route-11, FF
+     - route-10 (trace-2), SS and FF
+     - route-9 (trace-1), SS and FF
+   * - lane 0 flops (105)
+     - -10.3 to -7.5 ps
+     - 6.6 to 8.5 ps
+     - up to 1.8 and 8.4 ps
+     - up to 28.5 and 6.5 ps
+   * - lane 1 flops (105)
+     - -7.6 to -6.5 ps
+     - 5.8 to 6.7 ps
+     - up to 3.3 and 7.1 ps
+     - up to 32.6 and 6.8 ps
+   * - mux outputs, lane 0 and lane 1
+     - 2.2 and 2.1 ps
+     - 4.1 and 4.8 ps
+     - 10.6 ps at lane 1, SS
+     - 22.1 and 5.3 ps (largest)
+
+At SS the pairs now overshoot. The ``cpri_clk_10`` pairs and the mux leave +2.1 ps at the mux output, and the lane tree's three pairs take it to -7.5 ps at lane 1's latest flop: each INVx6 that drives a tree level falls faster than it rises at its load there (lane 1's first level: 31.2 ps rising, 23.3 ps falling). At FF the same pairs add 2 to 4 ps in the other sense. On route-9's copy the same pairs had read 3.6 ps at SS and 3.9 ps at FF (duty-1), and here, on route-11's own placement and tree, they read 10.3 and 8.5 ps: the pairs were sized on route-9's loads, and the lane trees of route-11 have other loads. The largest size over both corners, 10.3 ps, is no better than route-10's 10.6 ps.
