@@ -3,12 +3,12 @@ Meldorf-IWF integration
 
 Meldorf-IWF is delivered as a hard block of 245.862 x 176.850 um in ASAP7. It routes its signals on M1 to M7, leaves one third of the M7 tracks open for the chip in eight vertical stripes, and brings its supplies out on M9. Its ports, frame formats and registers are defined in the interface specification (Meldorf-IWF interface), and how it is built in the design plan (Meldorf-IWF design plan). This guide gives what you need to place twelve copies on a chip, feed their clocks, resets and supplies, time them, drive them from software and test them.
 
-The measured figures below come from the routed block of run route-9 and from the runs named with each figure. route-9 was built at commit 89c8d81 by one ``make signoff`` from an empty build folder, its sign-off run signoff-full-4 ended SIGNOFF PASS, and run handoff-3 wrote the views from its database. It is the first routed run with the M8 power straps on the feed-point rows and SLVT clock port buffers (see Power and Clock latency).
+The measured figures below come from the routed block of run route-11 and from the runs named with each figure. route-11 was built at commit 8a69a3a by ``make signoff`` from an empty build folder, and finished at b14c3c0, which added an ECO hold fix stage after the ECO; every stage before that one was kept by its content hash. Its sign-off run signoff-full-6 ended SIGNOFF PASS, and run handoff-5 wrote the views from its database. Against release 1.0's route-9 it has M8 power straps on a 10.8 um pitch (see Power), the ``core_clk`` tree's buffers and clock gates in SLVT (see Clock latency), and a pair of inverters for each buffer on the lane clock paths.
 
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff/``, from the routed, filled database of the flow's ``gds`` stage. ``manifest.tsv`` lists every file with its size, SHA-256, run and commit, and ``reports/check.txt`` holds the read-back of the abstract in OpenROAD and of every model in OpenSTA. handoff-3 took every file from route-9 at commit 89c8d81 and passed 88 of 88 read-back checks.
+``make handoff`` writes the views into ``build/handoff/``, from the routed, filled database of the flow's ``gds`` stage. ``manifest.tsv`` lists every file with its size, SHA-256, run and commit, and ``reports/check.txt`` holds the read-back of the abstract in OpenROAD and of every model in OpenSTA. handoff-5 took every file from route-11 at commit b14c3c0 and passed 88 of 88 read-back checks.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +40,7 @@ Placing the block
 Pins
 ~~~~
 
-Signal pins sit on three edges, on M4 at the west and east edges and on M5 at the north edge. The south edge has no pins, because the eight SRAMs sit along it. Each reset is placed next to its clock. The positions are the pin centres of the abstract in handoff-3, measured from the block's lower left corner. Every pin of handoff-3's abstract, the supply pins included, has the same layer and shape as in handoff-2.
+Signal pins sit on three edges, on M4 at the west and east edges and on M5 at the north edge. The south edge has no pins, because the eight SRAMs sit along it. Each reset is placed next to its clock. The positions are the pin centres of the abstract in handoff-5, measured from the block's lower left corner. Every one of the 482 pins of handoff-5's abstract, the supply pins included, has the same layer and shape as in handoff-3, release 1.0's.
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +90,7 @@ The block's width and height are not multiples of the track pitches, so a mirror
 Routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Eight vertical stripes of M7, each 158 tracks (10.112 um) wide and running the full height of the block, are kept free for the chip's buses. The block routes nothing in them, and its own M7 straps lie between them. The abstract leaves them open, and handoff-3's read-back found no M7 obstruction of the abstract in a stripe.
+Eight vertical stripes of M7, each 158 tracks (10.112 um) wide and running the full height of the block, are kept free for the chip's buses. The block routes nothing in them, and its own M7 straps lie between them. The abstract leaves them open, and handoff-5's read-back found no M7 obstruction of the abstract in a stripe.
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +119,7 @@ Outside the stripes, M7 and every other layer up to M9 are obstructed wherever t
 Power
 ~~~~~
 
-The supply pins are the block's M9 straps, eight pairs of 1.6 um with 0.4 um between ``VSS`` and ``VDD``, on a 32.4 um pitch, running from y 2.151 to y 174.699 (handoff-3's abstract). M8 carries pairs of the same straps horizontally on a 10.8 um pitch, and M7 has pairs of 0.544 um straps at most 5 um apart between the kept stripes. Below that the grid has M5 and M6 straps on a 10.8 um pitch and M1 and M2 rails, and M5 straps cross the SRAMs down to their M4 supply pins.
+The supply pins are the block's M9 straps, eight pairs of 1.6 um with 0.4 um between ``VSS`` and ``VDD``, on a 32.4 um pitch, running from y 2.151 to y 174.699 (handoff-5's abstract). M8 carries pairs of the same straps horizontally on a 10.8 um pitch, and M7 has pairs of 0.544 um straps at most 5 um apart between the kept stripes. Below that the grid has M5 and M6 straps on a 10.8 um pitch and M1 and M2 rails, and M5 straps cross the SRAMs down to their M4 supply pins.
 
 .. list-table::
    :header-rows: 1
@@ -133,9 +133,9 @@ The supply pins are the block's M9 straps, eight pairs of 1.6 um with 0.4 um bet
 
 M8 carries 16 pairs of 1.6 um straps on a 10.8 um pitch (``PDN_M8_PITCH`` 10.8, ``PDN_M8_OFFSET`` 4.6), the lowest with ``VSS`` from y 5.96 to 7.56 and ``VDD`` from y 7.96 to 9.56, and the rest every 10.8 um above, up to ``VDD`` at y 169.96 to 171.56 (read from route-11's database). One pair in three lies on a row of the sign-off feed points, as the five pairs of release 1.0 did (``VSS`` 16.76 to 18.36, ``VDD`` 18.76 to 20.36, and every 32.4 um above), and the others lie 10.8 um either side, so that a feed point anywhere along an M9 strap is within 5.4 um of an M8 strap of its net. The M9 straps and the supply pins did not change.
 
-Connect the chip's supply to every M9 strap. The static IR limit is 3% on each rail, 21 mV at the 0.7 V of sign-off's IR check, and the block's drop counts against the share of it that the chip gives the block. Sign-off feeds each net at 40 points, every 32.4 um along each M9 strap from 16.2 um above its lower end, as bumps above the straps would (``signoff/power_sources.toml``). It counts about 3 mW for each SRAM, from the clock-pin energy of its Liberty view. In signoff-full-4 the block drew 40.98 mW on the workload at TT, of which 24.85 mW was in the eight SRAMs, 6.84 mW in the clock network and 1.13 mW leakage. That is about 1.5 mA at each point.
+Connect the chip's supply to every M9 strap. The static IR limit is 3% on each rail, 21 mV at the 0.7 V of sign-off's IR check, and the block's drop counts against the share of it that the chip gives the block. Sign-off feeds each net at 40 points, every 32.4 um along each M9 strap from 16.2 um above its lower end, as bumps above the straps would (``signoff/power_sources.toml``). It counts about 3 mW for each SRAM, from the clock-pin energy of its Liberty view. In signoff-full-6 the block drew 42.25 mW on the workload at TT, of which 24.85 mW was in the eight SRAMs, 8.12 mW in the clock network and 1.17 mW leakage. That is about 1.5 mA at each point.
 
-signoff-full-4 read a static drop of 1.82% (12.8 mV) on ``VDD`` and 1.78% (12.5 mV) on ``VSS``. The worst point is at ``clkbuf_3_4_0_net8372`` (178.47, 68.85), just north of the macro row between the pairs of banks 4-5 and 6-7. route-8, whose M8 straps did not run under the feed rows, read 3.29% and 3.11% in signoff-full-3, most of it on the 11 to 21 um of M9 between each feed point and the nearest M8 strap. The Meldorf-IWF design plan (section Floorplan, Power) breaks the drop down by layer.
+signoff-full-6 read a static drop of 1.84% (12.9 mV) on ``VDD`` and 1.77% (12.4 mV) on ``VSS`` with the feed points on the block's rows. The worst point is at ``clkbuf_3_4_0_net8372`` (178.47, 68.85), just north of the macro row between the pairs of banks 4-5 and 6-7. route-8, whose M8 straps did not run under the feed rows, read 3.29% and 3.11% in signoff-full-3, most of it on the 11 to 21 um of M9 between each feed point and the nearest M8 strap. The Meldorf-IWF design plan (section Floorplan, Power) breaks the drop down by layer.
 
 Place each copy so that a bump of each net lands on every M9 strap of that net, at the x positions in the table above. In y the bumps may fall anywhere along the straps. Run ir-sweep-10 moved every feed point up the straps of route-10's final database, which has the same grid, by 18 offsets from 0 to 28.21 um, in steps of at most 1.35 um over one M8 pitch and at the placements below, and sign-off's ir check read at most 2.35% (``VDD``, at 14.85 um) against the 3% limit (runs/ir_sweep.rst). A copy mirrored about the x axis (MX) sees its feed rows 10.55 um up the straps and read 1.81%, and a copy stacked above another on the bump grid sees them 14.85 um up and read 2.35%. Do not mirror a copy about the y axis (MY or R180): that swaps the ``VSS`` and ``VDD`` straps of each pair. The views were checked in R0 only (see Placement). Release 1.0's grid, with one M8 pair a feed row, read 3.62% for a mirrored copy (ir-sweep-9), and its copies had to sit unmirrored with the feed rows under the bumps. A sparser feed than one bump a strap every 32.4 um, or a supply that arrives with drop already taken, adds to the block's drop. In either case run the IR check again with your feed points (``make ir-sweep`` moves them in y).
 
@@ -217,7 +217,7 @@ The models carry each clock's insertion delay inside the block as their clock tr
 
 The first four are the same in every mode. The CPRI clock that does not carry the lanes reaches only its enable stages, at 88 to 102 ps at SS. In ``scan_shift`` the lanes run on ``cpri_clk_10`` through the test path, at 94 to 252 ps at SS. Against release 1.0 (handoff-3), ``core_clk`` arrives 33 to 46 ps earlier at SS, since its tree's buffers and clock gates are SLVT, and the lanes' latest registers 51 ps (``func_opt10``) and 48 ps (``func_opt7``) later, since each buffer on the lane paths is now a pair of LVT inverters (design plan, Lane clock mux).
 
-Each clock port drives its tree through an SLVT ``BUFx16f_ASAP7_75t_SL``, which was LVT in route-8. With the sign-off derates, route-9's ``core_clk`` reaches its latest register at 348.3 ps at SS, inside the project's own limit of 350 ps, with 69.4 ps of skew (own checks on route-9). At FF the figures are 223.1 ps and 50.9 ps. The lane clocks reach their latest registers at 261.9 and 286.5 ps at SS (``func_opt10``). route-8, with the LVT buffers, read 350.8 ps for ``core_clk`` at SS, and the latencies in handoff-3's models lie within 3.3 ps of handoff-2's, most of them a little lower.
+Each clock port drives its tree through an SLVT ``BUFx16f_ASAP7_75t_SL``, and the ``core_clk`` tree's buffers and clock gates are SLVT as well. With the sign-off derates, route-11's ``core_clk`` reaches its latest register at 300.6 ps at SS, inside the project's own limit of 350 ps, with 56.9 ps of skew (own checks on route-11). At FF the figures are 213.5 ps and 54.9 ps. The lane clocks reach their latest registers at 361.3 and 362.5 ps at SS (``func_opt10``), against 400 ps. Release 1.0's route-9 read 348.3 ps and 69.4 ps for ``core_clk`` and 261.9 and 286.5 ps for the lanes.
 
 Resets
 ------
@@ -248,7 +248,7 @@ The simplest bring-up starts every clock, holds all resets low for at least 100 
 Port budgets
 ------------
 
-Every port budget counts from the mean clock arrival at the block's port registers, and not from the clock pin. An input budget of 1,150 ps therefore means that the data may arrive at the pin up to 1,150 ps after its clock edge has reached the block's registers on the average. The models turn this into arcs from the clock pin. The block was closed with a ``BUFx2_ASAP7_75t_R`` driving every input and 10 fF on every output, so drive each input at least that strongly and load each output with no more. In signoff-full-4 the ``core_clk`` port registers (80 of them) had 28.7 ps of port skew at SS, against the 45.2 ps that sign-off allows.
+Every port budget counts from the mean clock arrival at the block's port registers, and not from the clock pin. An input budget of 1,150 ps therefore means that the data may arrive at the pin up to 1,150 ps after its clock edge has reached the block's registers on the average. The models turn this into arcs from the clock pin. The block was closed with a ``BUFx2_ASAP7_75t_R`` driving every input and 10 fF on every output, so drive each input at least that strongly and load each output with no more. In signoff-full-6 the ``core_clk`` port registers (80 of them) had 24.8 ps of port skew at SS, against the 45.2 ps that sign-off allows.
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +305,7 @@ Timing models
 
 Load the model of the mode and corner that you time, and time it with propagated clocks. With an ideal clock, OpenSTA takes the block's clock latency out of every clocked arc, so the outputs appear early by that latency. Each model relates the lane outputs to ``cpri_clk_10`` or ``cpri_clk_7``, since a model arc can only start at a port and the lane clocks are made inside. ``scan_mode`` has no arc in any mode, and ``scan_en`` none in the functional modes, since the constraints hold them by case analysis.
 
-The models hold no on-chip variation, because the block's 5% derates are set aside while a model is written. Apply the chip's own derates to the block's arcs as to any cell. Clock uncertainty is not in the arcs either, so the chip's own uncertainty applies. With the sign-off derates, handoff-3's timing of the block meets setup and hold in every mode and corner, at worst +17.38 ps setup at SS and +6.84 ps hold at FF. signoff-full-4 reads the same database with the input drivers in place and finds +17.4 ps setup at SS in ``func_opt10`` and ``func_opt7`` and +6.8 ps hold at FF in every mode. At SS it finds no pin over the 0.32 ns slew limit, the worst at 0.2955 ns.
+The models hold no on-chip variation, because the block's 5% derates are set aside while a model is written. Apply the chip's own derates to the block's arcs as to any cell. Clock uncertainty is not in the arcs either, so the chip's own uncertainty applies. With the sign-off derates, handoff-5's timing of the block meets setup and hold in every mode and corner, at worst +17.62 ps setup at SS and +8.57 ps hold at FF. signoff-full-6 reads the same database with the input drivers in place and finds +17.6 ps setup at SS in ``func_opt10`` and ``func_opt7`` and +8.6 ps hold at FF in every mode. At SS it finds no pin over the 0.32 ns slew limit, the worst at 0.3095 ns, and at TT no register clock pin over sign-off's 60 ps, the worst at 46.9 ps.
 
 Software
 --------
@@ -332,14 +332,14 @@ Connect ``pll_freq_word`` to the PLL's frequency control, so that both CPRI cloc
 Test
 ----
 
-In test mode ``scan_mode`` is held at 1 for the whole test. Each lane mux then passes ``cpri_clk_10`` through its test path, so no scan flop can stop or switch a lane clock, and every reset synchronizer and clock-crossing synchronizer is bypassed by its input. ``scan_en`` selects shift. Shift runs at 100 MHz on every clock port. Each of the 32 chains (16,633 scan flops in route-9) stays inside one clock domain, so it needs no lockup latch, and its ``scan_in`` and ``scan_out`` count from that domain's clock. The scan flop has only an inverted output, so a chain inverts each bit once for every flop and inverter on it. The reset synchronizers' flops are not on any chain.
+In test mode ``scan_mode`` is held at 1 for the whole test. Each lane mux then passes ``cpri_clk_10`` through its test path, so no scan flop can stop or switch a lane clock, and every reset synchronizer and clock-crossing synchronizer is bypassed by its input. ``scan_en`` selects shift. Shift runs at 100 MHz on every clock port. Each of the 32 chains (16,633 scan flops in route-11) stays inside one clock domain, so it needs no lockup latch, and its ``scan_in`` and ``scan_out`` count from that domain's clock. The scan flop has only an inverted output, so a chain inverts each bit once for every flop and inverter on it. The reset synchronizers' flops are not on any chain.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Clock
-     - Flops in route-9
+     - Flops in route-11
    * - 0 to 22
      - ``core_clk``
      - 581 or 582 each
