@@ -71,3 +71,8 @@ Each search ran in a copy of route-9's build folder, one thread a session, for e
      TRACE_CLOCK=lane_clk1 TRACE_DERATE=0 TRACE_ECO_TIMED=flow/trials/lane_duty.tcl
 
 The inverting output stage's search started from a replay of its structure (``TRIAL_REPLAY=inverting_mux_start.tcl`` with ``TRACE_ECO`` and ``TRACE_ECO_TIMED`` both set to the trial script). Each replay was read with ``TRIAL_REPLAY=FILE TRACE_ECO=flow/trials/lane_duty.tcl`` and ``TRACE_CORNER`` slow or fast, ``TRACE_DERATE=0`` for the spread, and ``TRACE_SLACK=1`` with the derates for the slacks. The replay scripts that the searches wrote are kept in ``runs/lane_duty/``.
+
+In the flow
+-----------
+
+Two full runs carried the attempt. route-10 ran the pairs and then the cells search at SS on placement parasitics: the spread at the lane flops came to 3.3 ps at SS but 8.4 ps at FF (trace-2), and the switchover simulation read 10.0 ps at both corners (switch-5), so the search fitted SS at FF's cost. route-11 ran the pairs alone: trace-3 reads -10.3 to -6.5 ps at the lane flops at SS (the high phase now the shorter), 5.8 to 8.5 ps at FF, and 2.1 to 4.8 ps at the mux outputs (runs/route11.rst). The pairs were sized on route-9's loads, and on route-11's lane trees they take back more than the mux leaves at SS. Neither run brings the largest spread over both corners under route-10's 10.6 ps static reading. A stage that sized each pair for both corners would need the corners in separate sessions, since a session with both mixes the lane clocks' latencies, and has not been built.
