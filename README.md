@@ -9,7 +9,7 @@ Meldorf-IWF is the eCPRI-to-CPRI interworking block of a fronthaul gateway. It r
 - **Release 1.1**, at commit @REL11@, from the layout of run route-11 (`make signoff` from an empty build folder, finished after one added ECO stage, runs/route11.rst). Against 1.0: M8 power straps on a 10.8 um pitch, so that the IR drop stays within 3% wherever the chip's bumps fall along the straps; the `core_clk` tree's buffers and clock gates in SLVT, for 49 ps of insertion margin; the lane clock paths' buffers as inverter pairs; and an ECO step that holds register clock slew under sign-off's 60 ps at TT. The function, RTL, outline, pins and limits did not change.
 - **Sign-off command:** `signoff run --release` on route-11 gives **@RELRESULT@** (run release-2, runs/release.rst); the full run inside `make signoff`, signoff-full-6, gave SIGNOFF PASS, 28 passed.
 - **Own checks:** 4 of 4 pass on route-11 (own-11); the scan shift and four-state reset simulations of the final netlist pass.
-- **One listed miss:** the requirements' rule that no lane clock phase be shorter than half the option-10 period, 1.3563 ns. @PULSE@ The miss stands in `signoff/pending` as the own row `switch_sim_pulse`, and `make switch-sim`, so `make signoff`, exits non-zero on it.
+- **One listed miss:** the requirements' rule that no lane clock phase be shorter than half the option-10 period, 1.3563 ns. route-11's shortest phase is 1.3473 ns at SS (at the lane 1 mux output) and 1.3463 ns at FF (at the lane 0 flops) in steady running (switch-6), from the lane clock path's remaining duty-cycle distortion, 9.0 and 10.0 ps (route-9: 33.0 ps at SS). No switch shortens a phase further, and 24 of 24 switches restart on their frame with the expected data. The miss stands in `signoff/pending` as the own row `switch_sim_pulse`, and `make switch-sim`, so `make signoff`, exits non-zero on it.
 - **Release 1.0**, at commit 6228d12 from route-9's layout (runs/release.rst), stays reproducible at that commit.
 
 Figures below are from route-11's runs at b14c3c0 unless the row names another run; each run is described in `runs/`.
@@ -36,10 +36,10 @@ Figures below are from route-11's runs at b14c3c0 unless the row names another r
 | Static IR drop | 3% a rail | 1.84% VDD, 1.77% VSS with the feed points on the block's rows; at most 2.35% with them moved anywhere along the straps (18 offsets on route-10's grid, the same as route-11's) | signoff-full-6, ir-sweep-10 |
 | Max slew; clock slew at TT | 0.32 ns; 60 ps at register clock pins | 0.3095 ns; 46.9 ps | signoff-full-6 |
 | Power on the workload | reported | 42.25 mW (24.85 mW in the SRAMs, 1.17 mW leakage) | signoff-full-6 |
-| Option switchover, final netlist with its delays | no lane clock phase under 1.3563 ns; restart on the frame boundary; no word lost | **missed**: 1.3233 ns SS, 1.3473 ns FF in steady running; 24 of 24 switches aligned, no data error | switch-4 |
+| Option switchover, final netlist with its delays | no lane clock phase under 1.3563 ns; restart on the frame boundary; no word lost | **missed**: 1.3473 ns SS, 1.3463 ns FF in steady running (route-9: 1.3233 and 1.3473 ns); 24 of 24 switches aligned, no data error | switch-6 |
 | Hand-off views | read back | 88 of 88 checks | handoff-5 |
 | CI (`make ci` on a clean clone) | 30 minutes or less | 6 passed, 0 failed, 18.3 min beside a detailed route (ci-18 at 0dec51a) | ci-18 |
-| `make signoff` from an empty build folder | about five hours | flow 4 h 7 min on 8 threads, of which 90 min in the ECO hold fix stage; sign-off run 36 min; own checks and simulations @SIMTIME@ | route-11 |
+| `make signoff` from an empty build folder | about five hours | flow 4 h 7 min on 8 threads, of which 90 min in the ECO hold fix stage; sign-off run 36 min; own checks and simulations 20 min | route-11 |
 
 ## Releases
 
