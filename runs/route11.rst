@@ -165,3 +165,60 @@ Run trace-3 read the lane clocks on route-11's extracted database without derate
      - 22.1 and 5.3 ps (largest)
 
 At SS the pairs now overshoot. The ``cpri_clk_10`` pairs and the mux leave +2.1 ps at the mux output, and the lane tree's three pairs take it to -7.5 ps at lane 1's latest flop: each INVx6 that drives a tree level falls faster than it rises at its load there (lane 1's first level: 31.2 ps rising, 23.3 ps falling). At FF the same pairs add 2 to 4 ps in the other sense. On route-9's copy the same pairs had read 3.6 ps at SS and 3.9 ps at FF (duty-1), and here, on route-11's own placement and tree, they read 10.3 and 8.5 ps: the pairs were sized on route-9's loads, and the lane trees of route-11 have other loads. The largest size over both corners, 10.3 ps, is no better than route-10's 10.6 ps.
+
+Own checks
+----------
+
+``make own-checks`` inside ``make signoff`` (own-11): 4 passed, 0 failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, SS, ``func_opt10``
+     - route-11
+     - route-10
+     - route-9
+   * - core_clk insertion (limit 350 ps)
+     - 300.6 ps
+     - 321.7 ps
+     - 348.3 ps
+   * - core_clk skew (limit 80 ps)
+     - 56.9 ps
+     - 77.6 ps
+     - 69.4 ps
+   * - core_clk at FF, insertion and skew
+     - 213.5 ps, 54.9 ps
+     - 224.0 ps, 64.2 ps
+     - 223.1 ps, 50.9 ps
+   * - lane clocks, insertion and skew (limit 400 ps)
+     - 361.3 and 362.5 ps, 25.1 and 20.0 ps
+     - 333.7 and 331.9 ps, 20.6 and 15.5 ps
+     - 261.9 and 286.5 ps, 10.0 and 12.9 ps
+
+With the gates swapped too, ``core_clk`` has 49.4 ps of insertion margin and 23.1 ps of skew margin at SS, as clock-vt-1 had read on route-9's copy (299.4 and 56.8 ps). The lane clocks are 75 to 100 ps later than route-9's, each buffer on their paths now being two inverters, and keep 37.5 ps under their 400 ps limit; their worst tree slew at SS is 180.4 ps at a pair's input (limit 320 ps). The cell check counts 79,547 placed cells and 1,826 SLVT (2.30%), and the scan check 16,633 flops on 32 chains.
+
+Switchover and netlist simulations
+----------------------------------
+
+scan-sim (32 chains, 102,119 bits) and xprop-sim passed. Run switch-6 is ``make switch-sim`` inside ``make signoff``, at SS and FF, runs A, B and C. Every run ends in ``PASS switch_sim_tb``, with 24 of 24 switches restarting on the expected frame and no data error (at FF run B, switch 3 again leaves frame 18 in the old option and restarts at frame 20, as the testbench allows). The target fails on the ``STRICT`` lines alone:
+
+::
+
+   [2500.487 ns] ss-A: steady option 10, largest duty-cycle distortion 9.0 ps at u_lane_mux1.u_test_mux/Y (mux output) (shortest phase 1.3473 ns)
+   [2500.487 ns] ff-A: steady option 10, largest duty-cycle distortion 10.0 ps at u_lane_tx0.word_bf_start_reg/CLK (SDFHx1_ASAP7_75t_L) (shortest phase 1.3463 ns)
+   STRICT ss-A: 287851 phases under 1.3560 ns, shortest 1.3473 ns, largest steady duty-cycle distortion 9.0 ps
+   STRICT ff-A: 327752 phases under 1.3560 ns, shortest 1.3463 ns, largest steady duty-cycle distortion 10.0 ps
+
+Against route-10 the shortest phase gained 1 ps at SS and nothing at FF. The simulation reads 9.0 ps at the lane 1 mux output at SS, where trace-3 reads 2.1 ps, and 10.0 ps at the lane 0 flops at FF, where trace-3 reads at most 8.5 ps; the difference between the two readings has not been traced. ``make signoff`` therefore ended ``make signoff: a check failed``, on ``switch-sim`` alone, after 2 h 29 min for its second invocation.
+
+Hand-off
+--------
+
+handoff-5 ran ``make handoff HANDOFF_RUN=route-11`` in route-11's clone beside signoff-full-6: ``handoff-check: 88 passed, 0 failed`` in 8 min 14 s. The views read setup +17.62 ps at SS, hold +20.19 ps at SS and +8.57 ps at FF in every mode. Every one of the abstract's 482 pins has the layer and shape that it had in release 1.0's handoff-3.
+
+Next
+----
+
+* The clock slew step removes the routing of the nets it changes, so the ECO's hold steps time those nets without wires. The hold fix stage mends the result, but at the cost of a second routing: its neighbourhood routing stopped on DRT-1231 and the full reroute took 49 min. Timing the changed nets on estimated wires in the hold steps, or routing the step's changes before them, would make the stage unnecessary.
+* ``flow/eco_fix.tcl`` repeats the ECO's routing part, since ``flow/eco.tcl`` could not change within this run without making the ECO stage run again.
+* The lane pairs need sizing for both corners on the block's own trees.
