@@ -646,6 +646,36 @@ Each row is one run of the flow or of the testbench that decided something. Slac
      - -
      - 6 passed, 0 failed, 18.3 min
      - ci.rst
+   * - route-11
+     - 8a69a3a, finished at b14c3c0 (release 1.1)
+     - ``make signoff`` from an empty build folder: SLVT core_clk buffers and gates, lane inverter pairs without search, ECO clock slew step; restarted once to add the ECO hold fix stage
+     - +17.6 (hold fix check, extracted)
+     - 0
+     - +8.6 (FF, hold fix check)
+     - 0 (23.97% usage)
+     - 0
+     - 87,378 cells before fill, 1,826 SLVT; flow 4 h 7 min
+     - route11.rst
+   * - signoff-full-6
+     - b14c3c0 on route-11
+     - ``signoff run --record`` in full, inside ``make signoff``
+     - +17.6 (SS)
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0 (drc passes)
+     - SIGNOFF PASS, 28 passed; clock slew at TT 46.9 ps; port skew 24.8 ps; ir 1.84%; 42.25 mW
+     - route11.rst
+   * - own-11, trace-3, switch-6, handoff-5
+     - b14c3c0 on route-11
+     - own checks, lane clock traces, switchover simulation and hand-off views of route-11
+     - +17.62 (views, SS)
+     - -
+     - +8.57 (views, FF)
+     - -
+     - -
+     - own checks 4 of 4 (core_clk 300.6 ps, skew 56.9 ps); lane spread -10.3 ps SS, 8.5 ps FF; shortest phase 1.3473 ns SS, 1.3463 ns FF, 24 of 24 switches aligned; 88 of 88 view checks
+     - route11.rst
 
 The RTL was frozen at commit 44323ba, after run gatesim-gr4 passed every gate-level bench run (signoff_partial.rst). The floorplan at 903e4a8 gives a core of 241.542 x 172.530 um and a die of 245.862 x 176.850 um (43,480.7 um2) at 52% utilization.
 
