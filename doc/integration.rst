@@ -367,16 +367,16 @@ In operation, tie ``scan_mode`` and ``scan_en`` to 0, and leave ``scan_in`` at a
 Open items
 ----------
 
-Nothing is open in sign-off. signoff-full-4 ended SIGNOFF PASS on route-9 with 28 checks passed and nothing pending: lock, size, structure, design, equiv, crossings, lvs, placement, rtl, grid, bench, coverage, macros, parasitics, electrical, slack, corners, drc, gatesim, mutants, power, ir, routing, exceptions, clocks, constrained, sdc and goals. Frozen, antenna, rebuilt, levels, faults and record did not apply. The kit has no antenna rules and no LVS deck, so neither antenna nor a full LVS has been checked. The project's own checks on route-9 passed as well.
+Nothing is open in sign-off. signoff-full-6 ended SIGNOFF PASS on route-11 with 28 checks passed and nothing pending: lock, size, structure, design, equiv, crossings, lvs, placement, rtl, grid, bench, coverage, macros, parasitics, electrical, slack, corners, drc, gatesim, mutants, power, ir, routing, exceptions, clocks, constrained, sdc and goals. Frozen, antenna, rebuilt, levels, faults and record did not apply. The kit has no antenna rules and no LVS deck, so neither antenna nor a full LVS has been checked. The project's own checks on route-11 passed as well.
 
-What is not signed off: one requirement is not met. The requirements, and the interface specification after them (Meldorf-IWF interface, section Option switch), ask that no lane clock pulse be shorter than half a period of ``cpri_clk_10``, 1.3563 ns. Release 1.0 goes out from route-9 with that rule as its one listed miss: it stands in the sign-off list of open items as the own row ``switch_sim_pulse``, and ``make switch-sim`` fails on it. The sign-off command's own checks do not judge it. The shortfall is the lane clock path's steady duty-cycle distortion, read stage by stage in run trace-1 (design plan, Lane clock mux).
+What is not signed off: one requirement is not met. The requirements, and the interface specification after them (Meldorf-IWF interface, section Option switch), ask that no lane clock pulse be shorter than half a period of ``cpri_clk_10``, 1.3563 ns. Release 1.1 goes out from route-11, as release 1.0 went out from route-9, with that rule as its one listed miss: it stands in the sign-off list of open items as the own row ``switch_sim_pulse``, and ``make switch-sim`` fails on it. The sign-off command's own checks do not judge it. The shortfall is the lane clock path's steady duty-cycle distortion, read stage by stage in runs trace-1 and trace-3 (design plan, Lane clock mux).
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - State on route-9
+     - State on route-11
      - What it means for the chip
    * - switchover simulation, lane clock pulse width
-     - missed, listed. The plain 1.3563 ns rule is missed on every lane clock pin by the steady duty-cycle distortion of the lane clock path: shortest phase 1.3233 ns at SS and 1.3473 ns at FF at the lane flops, 1.3343 and 1.3493 ns at the mux outputs, in switch-4, before any switch. Every switch in switch-4 restarts on the frame that the interface specification gives, at SS and FF, with no data error, and no switch shortens a phase further
-     - none at the ports: the lane outputs are timed from the lane clocks as built, and the cells' minimum pulse widths are met in signoff-full-4. The lane clocks stay inside the block; the PCS lanes are clocked from the PLL outputs (see Clocks)
+     - missed, listed. The plain 1.3563 ns rule is missed on every lane clock pin by the steady duty-cycle distortion of the lane clock path: shortest phase 1.3473 ns at SS, at the lane 1 mux output, and 1.3463 ns at FF, at the lane 0 flops, in switch-6, before any switch (route-9: 1.3233 ns at SS). Every switch in switch-6 restarts on the frame that the interface specification gives, at SS and FF, with no data error, and no switch shortens a phase further
+     - none at the ports: the lane outputs are timed from the lane clocks as built, and the cells' minimum pulse widths are met in signoff-full-6. The lane clocks stay inside the block; the PCS lanes are clocked from the PLL outputs (see Clocks)
