@@ -676,6 +676,16 @@ Each row is one run of the flow or of the testbench that decided something. Slac
      - -
      - own checks 4 of 4 (core_clk 300.6 ps, skew 56.9 ps); lane spread -10.3 ps SS, 8.5 ps FF; shortest phase 1.3473 ns SS, 1.3463 ns FF, 24 of 24 switches aligned; 88 of 88 view checks
      - route11.rst
+   * - release-2
+     - df6c259 on route-11 (every stage hash equal to route-11's)
+     - ``signoff run --release``, the release run of release 1.1
+     - +17.6 (SS)
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0 (drc passes)
+     - SIGNOFF PASS, 29 passed, record compared; the own row ``switch_sim_pulse`` stays listed
+     - release.rst
 
 The RTL was frozen at commit 44323ba, after run gatesim-gr4 passed every gate-level bench run (signoff_partial.rst). The floorplan at 903e4a8 gives a core of 241.542 x 172.530 um and a die of 245.862 x 176.850 um (43,480.7 um2) at 52% utilization.
 

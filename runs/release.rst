@@ -60,3 +60,65 @@ Every check of signoff-full-4 passed again with the same figures: setup +17.4 ps
      - release-1: SIGNOFF PASS, 29 passed (``--release``)
      - own-9: 4 of 4 pass; scan-sim and xprop-sim pass; failing inputs caught (fails-9)
      - switchover pulse rule: shortest lane clock phase 1.3233 ns at SS, 1.3473 ns at FF, against 1.3563 ns (switch-4)
+
+Release 1.1
+-----------
+
+Release 1.1 is commit df6c259 with the layout of run route-11. route-11 was one ``make signoff`` from an empty build folder on a clean clone at 8a69a3a, stopped at the start of its sign-off run when the ECO's check found a hold miss, and run again at b14c3c0, which added the ECO hold fix stage; every stage before that one was kept by its content hash (runs/route11.rst). Between b14c3c0 and df6c259 only documents, run records, the sign-off record ``runs/signoff.csv`` that signoff-full-6 wrote, and the own row of ``signoff/pending`` changed, none of them a flow stage's input.
+
+What changed since 1.0: the M8 power straps on a 10.8 um pitch from 4.6 um, so that the drop stays within 3% wherever the bumps fall along the M9 straps (ir-sweep-10); the ``core_clk`` tree's buffers and clock gates in SLVT (insertion 300.6 ps against 348.3 ps, skew 56.9 ps against 69.4 ps); every buffer on the lane clock paths a pair of LVT inverters; an ECO step that holds register clock pins under 54 ps at TT; and an ECO hold fix stage after the slew swaps. The RTL, the outline, the pins and the limits did not change.
+
+Flow inputs. In route-11's clone at df6c259, ``make gds`` ran during the release run and rebuilt nothing: every stage reported ``up to date``. The hashes (first 16 hex digits of each stage's ``build/flow/NAME.hash``, written by route-11 between 23:45 and 03:59):
+
+::
+
+   clock_tree f66a25c7838d7ce6
+   cts 86699d031b6b533f
+   cts_setup 852b2577149752f9
+   detailed_route 02a0bbe4edeb0a47
+   eco 2fc34143c002b9c9
+   eco_fix 46e476e92e3b03aa
+   eco_swap b5cb1583c19f8b95
+   finish 185505b3f901a81f
+   floorplan 446f26cc9a08dd5a
+   gds 4f42f00c9aa19c4f
+   global_place 5e33c06a02dfee6c
+   global_route 1f666ff0da4c2f05
+   lane_duty 1a8f3ea118d10598
+   pdn 5e3525e2a62d697d
+   place 999b854e6d9743aa
+   scan_reorder 978b4f577a8cc1f4
+   scan_replace 025038a011e2e35f
+   scan_stitch 942f6cf9be3b5ea1
+   synth 34ecc8aefbe85673
+
+Run release-2 is ``signoff run signoff/meldorf_iwf.toml --release --out build/signoff/release2 -j 12`` in that clone at df6c259 (the candidate with route-11's sign-off record committed), on route-11's database, from 04:34 to 05:12 (38 min 14 s), with the lock folder beside the clone and ``signoff/pending`` holding only the own row ``switch_sim_pulse``. Its last lines, as the tool wrote them:
+
+::
+
+   PASS  clocks       78 of 78 items passed
+   PASS  ir           2 of 2 items passed, 2285 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS meldorf_iwf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check of signoff-full-6 passed again with the same figures: setup +17.6 ps at SS and hold +8.6 ps at FF in every mode, ir 1.84%, 42.25 mW, 0 router violations, and ``record`` compared 16 figures with route-11's ``runs/signoff.csv``. The own row ``switch_sim_pulse`` stays, and the pulse rule is the one listed miss of release 1.1: ``make switch-sim`` fails on it (switch-6: 1.3473 ns at SS, 1.3463 ns at FF), so ``make signoff`` exits non-zero. The own checks (own-11), scan-sim, xprop-sim and handoff-5 passed on the same database. The failing-input targets were not run again on route-11. The IR sweep ran on route-10's final database, which has the same grid, and not on route-11's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - Commit
+     - Layout run
+     - Sign-off command
+     - Own checks and simulations
+     - Listed misses
+   * - 1.1
+     - df6c259
+     - route-11
+     - release-2: SIGNOFF PASS, 29 passed (``--release``)
+     - own-11: 4 of 4 pass; scan-sim and xprop-sim pass
+     - switchover pulse rule: shortest lane clock phase 1.3473 ns at SS, 1.3463 ns at FF, against 1.3563 ns (switch-6)
+

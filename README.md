@@ -6,8 +6,8 @@ Meldorf-IWF is the eCPRI-to-CPRI interworking block of a fronthaul gateway. It r
 
 ## Status
 
-- **Release 1.1**, at commit @REL11@, from the layout of run route-11 (`make signoff` from an empty build folder, finished after one added ECO stage, runs/route11.rst). Against 1.0: M8 power straps on a 10.8 um pitch, so that the IR drop stays within 3% wherever the chip's bumps fall along the straps; the `core_clk` tree's buffers and clock gates in SLVT, for 49 ps of insertion margin; the lane clock paths' buffers as inverter pairs; and an ECO step that holds register clock slew under sign-off's 60 ps at TT. The function, RTL, outline, pins and limits did not change.
-- **Sign-off command:** `signoff run --release` on route-11 gives **@RELRESULT@** (run release-2, runs/release.rst); the full run inside `make signoff`, signoff-full-6, gave SIGNOFF PASS, 28 passed.
+- **Release 1.1**, at commit df6c259, from the layout of run route-11 (`make signoff` from an empty build folder, finished after one added ECO stage, runs/route11.rst). Against 1.0: M8 power straps on a 10.8 um pitch, so that the IR drop stays within 3% wherever the chip's bumps fall along the straps; the `core_clk` tree's buffers and clock gates in SLVT, for 49 ps of insertion margin; the lane clock paths' buffers as inverter pairs; and an ECO step that holds register clock slew under sign-off's 60 ps at TT. The function, RTL, outline, pins and limits did not change.
+- **Sign-off command:** `signoff run --release` on route-11 gives **SIGNOFF PASS**, 29 passed, the recorded figures compared (run release-2, runs/release.rst). The full run inside `make signoff`, signoff-full-6, gave SIGNOFF PASS, 28 passed.
 - **Own checks:** 4 of 4 pass on route-11 (own-11); the scan shift and four-state reset simulations of the final netlist pass.
 - **One listed miss:** the requirements' rule that no lane clock phase be shorter than half the option-10 period, 1.3563 ns. route-11's shortest phase is 1.3473 ns at SS (at the lane 1 mux output) and 1.3463 ns at FF (at the lane 0 flops) in steady running (switch-6), from the lane clock path's remaining duty-cycle distortion, 9.0 and 10.0 ps (route-9: 33.0 ps at SS). No switch shortens a phase further, and 24 of 24 switches restart on their frame with the expected data. The miss stands in `signoff/pending` as the own row `switch_sim_pulse`, and `make switch-sim`, so `make signoff`, exits non-zero on it.
 - **Release 1.0**, at commit 6228d12 from route-9's layout (runs/release.rst), stays reproducible at that commit.
@@ -46,6 +46,7 @@ Figures below are from route-11's runs at b14c3c0 unless the row names another r
 | Version | Commit | Layout run | Sign-off command | Own checks | Listed misses |
 |---|---|---|---|---|---|
 | 1.0 | 6228d12 | route-9 | release-1: SIGNOFF PASS, 29 passed | 4 of 4 pass | switchover pulse rule (1.3233 ns against 1.3563 ns) |
+| 1.1 | df6c259 | route-11 | release-2: SIGNOFF PASS, 29 passed | 4 of 4 pass | switchover pulse rule (1.3463 ns against 1.3563 ns) |
 
 ## Building
 
