@@ -59,3 +59,35 @@ The first run's miss is kept here as it happened. The break of ``m7_used`` was c
    handoff-fails: the broken view was caught
    MISS lef_read               build/handoff_broken/meldorf_iwf.lef: ODB-0292
    MISS lib_pins_func_opt7_TT  481 pins for 482 ports, 1 missing pll_freq_update, 0 extra, 0 of another direction
+
+The pulse limit at half the option-10 period
+--------------------------------------------
+
+``make switch-sim-fails`` gained a second part, which shows the ``STRICT`` limit of the switchover simulation failing on a phase between the 1.356 ns it used to compare against and half the option-10 period, 1.3563365 ns. Every arc and wire of a copy of the SS delays takes the smaller of its rise and fall delays, so that the lane clock pins see the source's duty cycle. A run with a 50% ``cpri_clk_10`` must then count no short phase, and a run with a 1.3562 ns high phase must count phases with the shortest at 1.3562 ns. Run switch-7 ran the target on the netlist of base-12's detailed route (a clean rebuild of release 1.1's flow up to that stage, runs/single_route.rst), before the ECO, so its timing differs a little from a final netlist (Option switchover simulation, switch-7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Broken input
+     - Result in switch-7
+   * - bypassed synchronizer
+     - lane 0's option-10 enable synchronizer bypassed, SS, run B
+     - passes: 212 short-pulse failures, the 40 printed all on lane 0
+   * - even delays, control
+     - none, a 50% ``cpri_clk_10``
+     - passes: no phase counted, the shortest 1.356336 ns
+   * - even delays
+     - ``cpri_clk_10`` high for 1.3562 ns
+     - passes: 247,828 phases counted, the shortest 1.356200 ns
+
+::
+
+   STRICT ss-even-half: 0 phases under 1.3563365 ns less 1 fs, shortest 1.356336 ns, largest steady duty-cycle distortion 0.0 ps
+   STRICT ss-even-short: 247828 phases under 1.3563365 ns less 1 fs, shortest 1.356200 ns, largest steady duty-cycle distortion 0.1 ps
+   switch-sim-fails: the bypassed synchronizer was caught
+   switch-sim-fails: the 50% source on even delays counts no short phase
+   switch-sim-fails: the 1.356200 ns high phase was caught
+   switch-sim-fails: each broken input was caught and the control passed
+
+The target took 4 min 52 s, with its three runs at once. The other failing-input targets were not run again.

@@ -209,6 +209,8 @@ scan-sim (32 chains, 102,119 bits) and xprop-sim passed. Run switch-6 is ``make 
    STRICT ss-A: 287851 phases under 1.3560 ns, shortest 1.3473 ns, largest steady duty-cycle distortion 9.0 ps
    STRICT ff-A: 327752 phases under 1.3560 ns, shortest 1.3463 ns, largest steady duty-cycle distortion 10.0 ps
 
+These lines are as switch-6 printed them, and its check compared against 1.3560 ns. The check now compares against half the option-10 period, 1.3563365 ns, less one 1 fs time step of the simulator (Option switchover simulation, Pulse width and duty-cycle distortion). Both shortest phases miss that limit too, so the verdict stands.
+
 Against route-10 the shortest phase gained 1 ps at SS and nothing at FF. The simulation reads 9.0 ps at the lane 1 mux output at SS, where trace-3 reads 2.1 ps, and 10.0 ps at the lane 0 flops at FF, where trace-3 reads at most 8.5 ps; the difference between the two readings has not been traced. ``make signoff`` therefore ended ``make signoff: a check failed``, on ``switch-sim`` alone, after 2 h 29 min for its second invocation.
 
 Hand-off

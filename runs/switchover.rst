@@ -16,9 +16,9 @@ Running it
    * - ``make switch-sim-ss``, ``make switch-sim-ff``
      - writes the corner's SDF of the routed database, turns it into delays of each cell instance, builds the testbench with Icarus Verilog and runs its three runs in parallel
    * - ``make switch-sim-fails``
-     - bypasses the enable synchronizer of lane 0's option-10 stage in a copy of the netlist, runs run B on it at SS, and requires it to fail with short pulses on lane 0 and on no lane 1 pin
+     - bypasses the enable synchronizer of lane 0's option-10 stage in a copy of the netlist, runs run B on it at SS, and requires it to fail with short pulses on lane 0 and on no lane 1 pin. At the same time it simulates the netlist at SS with equal rise and fall delays, and requires the ``STRICT`` line to count no phase with a 50% ``cpri_clk_10`` and to count phases, the shortest 1.3562 ns, with a 1.3562 ns high phase (see Failing input)
 
-The targets read ``NETLIST`` (``build/flow/final.v`` by default) and the database and parasitics beside it (``final.odb``, ``final.spef``, or ``SWITCH_ODB`` and ``SWITCH_SPEF``). Everything is written to ``build/switchsim``: the SDF, the annotated netlist, the probe list and one log for each run, ``run_A.log`` to ``run_C.log``. A corner passes only when each of its logs ends in a ``PASS switch_sim_tb`` line, so a crash, a missing file or a watchdog stop is a failure. A corner takes about 5 minutes on three threads and under 1 GB for each run.
+The targets read ``NETLIST`` (``build/flow/final.v`` by default) and the database and parasitics beside it (``final.odb``, ``final.spef``, or ``SWITCH_ODB`` and ``SWITCH_SPEF``). Everything is written to ``build/switchsim``: the SDF, the annotated netlist, the probe list and one log for each run, ``run_A.log`` to ``run_C.log``, and ``switch-sim-fails`` writes its two parts to ``build/switchsim/broken`` and ``build/switchsim/even``. A corner passes only when each of its logs ends in a ``PASS switch_sim_tb`` line and its ``STRICT`` line counts no short phase, so a crash, a missing file or a watchdog stop is a failure. A corner takes about 5 minutes on three threads and under 1 GB for each run.
 
 Delays
 ------
@@ -73,7 +73,7 @@ A switch is requested for a planned point of a basic frame. The testbench stretc
    * - Check
      - Pass when
    * - pulse width
-     - at each mux output and each of the 208 lane clock pins, no phase after the first switch request is shorter than 1.356 ns less that pin's duty-cycle distortion (see below), and no pin shows more than 50 ps of distortion
+     - at each mux output and each of the 208 lane clock pins, no phase after the first switch request is more than 1 ps shorter than that pin's shortest phase in steady option-10 running (see below), and no pin shows more than 50 ps of duty-cycle distortion
    * - take point
      - the core took the write near the start (first eighth), in the middle (third to fifth eighth) or on the last word of the frame, as planned
    * - restart frame
@@ -96,9 +96,11 @@ Words of the last frame that leave after the framers stopped are checked for ord
 Pulse width and duty-cycle distortion
 -------------------------------------
 
-The rise and fall delays of the lane clock path are not equal, so a 50% ``cpri_clk_10`` reaches every lane clock pin with one phase shorter than half a period even when no switch is made. At SS the low phase at the lane flops is 1.3233 to 1.3273 ns (33 ps of distortion), at FF 1.3463 ns (10 ps). The plain limit of 1.356 ns is therefore missed on every lane clock pin in steady option-10 running, at both corners and before any switch, and the simulation cannot pass on it.
+The requirements' plain rule is that no lane clock phase be shorter than half the option-10 period, 2.712673 ns / 2 = 1.3563365 ns. The rise and fall delays of the lane clock path are not equal, so a 50% ``cpri_clk_10`` reaches every lane clock pin with one phase shorter than half a period even when no switch is made. At SS the low phase at the lane flops is 1.3233 to 1.3273 ns (33 ps of distortion), at FF 1.3463 ns (10 ps). The plain limit is therefore missed on every lane clock pin in steady option-10 running, at both corners and before any switch, and the simulation cannot pass on it.
 
-The simulation measures each pin's shortest phase in steady option-10 running before the first switch, and fails a phase during the switches that is shorter than 1.356 ns less that pin's distortion. A switch thus must not make any pulse shorter than the clock path makes anyway. The plain figure is printed on every run as the ``STRICT`` line, and ``make switch-sim`` fails unless that line counts no phase under 1.356 ns. The target therefore fails on route-5, and will fail on any buffered lane clock tree whose rise and fall delays differ, until the specification states the rule with an allowance for duty-cycle distortion or at the clock source. This is a listed miss, not a switchover effect: the switches themselves make no phase shorter than steady running does.
+The simulation measures each pin's shortest phase in steady option-10 running before the first switch, and fails a phase during the switches that is more than 1 ps shorter than that. A switch thus must not make any pulse shorter than the clock path makes anyway. The plain figure is printed on every run as the ``STRICT`` line, and ``make switch-sim`` fails unless that line counts no phase under half the option-10 period. The testbench derives that limit from the period it drives. Half the period is not a whole number of the simulator's 1 fs time steps, and a 50% source gives phases of 1.356336 and 1.356337 ns, so a phase counts only when it is more than one step (1 fs) under the limit. The target therefore fails on route-5, and will fail on any buffered lane clock tree whose rise and fall delays differ, until the specification states the rule with an allowance for duty-cycle distortion or at the clock source. This is a listed miss, not a switchover effect: the switches themselves make no phase shorter than steady running does.
+
+Up to switch-6 the testbench compared against a fixed 1.356 ns, which the argument ``+pulse_min_ps`` could change, and its ``STRICT`` lines read "phases under 1.3560 ns". A phase between 1.3560 and 1.3563 ns passed that check although it misses the rule. The lines quoted from those runs below are kept as printed. Every shortest phase they report is under both limits, so none of their verdicts changes. The ``STRICT`` line now reads, for example, "0 phases under 1.3563365 ns less 1 fs, shortest 1.356336 ns", with the shortest phase to the femtosecond, and ``+pulse_min_ps`` is refused.
 
 Results
 -------
@@ -275,6 +277,23 @@ Failing input
 
 The frame checks still passed on that netlist, so the pulse check alone caught it. The target took 4 minutes.
 
+The target also shows the ``STRICT`` limit failing on a phase that the earlier 1.356 ns let through. A second copy of the delays gives every cell arc and wire the smaller of its rise and fall delays for both edges (``tests/switch_delays.py netlist --even``), so that no cell changes the duty cycle and no path is slower than at SS. Two runs on it go alongside run B, both with ``cpri_clk_7`` in phase and one switch to option 7 in the middle of a frame and back on the last word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``cpri_clk_10`` high phase
+     - Required
+   * - half
+     - half the period, 1.3563365 ns
+     - the ``STRICT`` line counts no phase, and the testbench passes
+   * - short
+     - 1.3562 ns (``+clk10_high_ps=1356.2``)
+     - the ``STRICT`` line counts phases with the shortest at 1.356200 ns, and the testbench passes
+
+The target fails when either run has no ``STRICT`` line. The three runs go at once, and the whole target took 4 min 52 s in switch-7 (below).
+
 Not covered
 -----------
 
@@ -357,7 +376,7 @@ Run switch-3 ran ``make switch-sim-ff`` with the changed testbench on route-8's 
      - 4 of 4, no data error
      - 1.3483 ns
 
-All three runs end in ``PASS switch_sim_tb``; the corner target still fails, because each run's ``STRICT`` line counts phases under the plain 1.356 ns (8 ps of steady duty-cycle distortion at FF). The SS corner was not run again with this testbench; it has no take within two core cycles of a frame's end.
+All three runs end in ``PASS switch_sim_tb``; the corner target still fails, because each run's ``STRICT`` line counts phases under the plain limit, then 1.356 ns (8 ps of steady duty-cycle distortion at FF). The SS corner was not run again with this testbench; it has no take within two core cycles of a frame's end.
 
 switch-4 on route-9
 -------------------
@@ -392,3 +411,48 @@ Run switch-4 is ``make switch-sim`` inside route-9's ``make signoff``, on route-
    STRICT ff-B: 347680 phases under 1.3560 ns, shortest 1.3473 ns, largest steady duty-cycle distortion 9.0 ps
 
 Each lane carried 790 to 854 samples from messages in each run, and no word drifted from its frame's latency. The switches themselves therefore meet the specification: each restarts on the frame that the interface specification gives, with the expected data, and no switch makes a phase shorter than steady running does. The plain rule of the requirements, no lane clock phase under half the option-10 period, is missed at both corners by the steady duty-cycle distortion of the lane clock path, as in every earlier run: one phase is 33 ps short at SS and 9 ps at FF before any switch. The SLVT clock port buffers of route-9 changed that distortion by 1 ps at most (route-8: 34 and 8 ps). ``make switch-sim-fails`` was not run again on route-9.
+
+switch-7: the limit at half the option-10 period
+------------------------------------------------
+
+Run switch-7 tried the changed testbench, ``make switch-sim-fails`` with its new part and ``make switch-sim-ss`` in the working tree at ecde539 with the changes described above. No final netlist was at hand, so the runs used the detailed route of run base-12, a clean rebuild of release 1.1's flow up to that stage (runs/single_route.rst), before the ECO. Its netlist, a SPEF extracted with the kit's rule set and a copy of the database were written into a folder of their own. In that copy, 1,140 nets that share a name with a cell are renamed as the finish stage does, so that the netlist reads back. The timing is therefore close to, but not the same as, that of a final netlist, and the figures below are not route-11's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target, run
+     - ``cpri_clk_10`` high phase, lag, switches
+     - ``STRICT`` count, shortest phase
+     - Result
+     - Wall time of the run
+   * - ``switch-sim-fails``, B on the bypassed synchronizer
+     - 1.3563365 ns, 400 ps, M S L L
+     - 281,760, 0.964337 ns
+     - fails as required: 212 short pulses, the 40 printed all on lane 0
+     - 3 min 48 s
+   * - ``switch-sim-fails``, half on even delays
+     - 1.3563365 ns, 0 ps, M L
+     - 0, 1.356336 ns
+     - passes as required, no pin with distortion
+     - 2 min 40 s
+   * - ``switch-sim-fails``, short on even delays
+     - 1.3562 ns, 0 ps, M L
+     - 247,828, 1.356200 ns
+     - the testbench passes and the ``STRICT`` line counts the short phase, as required
+     - 2 min 48 s
+   * - ``switch-sim-ss``, A, B and C
+     - 1.3563365 ns, as in the table of runs above
+     - 281,184 to 281,732, 1.348337 ns
+     - fails on the ``STRICT`` lines alone: every run passes the testbench, with 12 of 12 switches on the expected frame and no data error
+     - 4 min 3 s to 4 min 9 s, the three at once
+
+::
+
+   STRICT ss-even-half: 0 phases under 1.3563365 ns less 1 fs, shortest 1.356336 ns, largest steady duty-cycle distortion 0.0 ps
+   STRICT ss-even-short: 247828 phases under 1.3563365 ns less 1 fs, shortest 1.356200 ns, largest steady duty-cycle distortion 0.1 ps
+   switch-sim-fails: the 50% source on even delays counts no short phase
+   switch-sim-fails: the 1.356200 ns high phase was caught
+   switch-sim-fails: each broken input was caught and the control passed
+   STRICT ss-A: 281732 phases under 1.3563365 ns less 1 fs, shortest 1.348337 ns, largest steady duty-cycle distortion 8.0 ps
+
+With equal rise and fall delays, no probe shows duty-cycle distortion in steady running (0.0 ps). The 50% source's phases of 1.356336 ns are not counted, and the high phases of 1.356200 ns are counted (247,828 over the 212 probes), although the check of the earlier runs, against 1.3560 ns, would have passed them. ``make switch-sim-fails`` took 4 min 52 s in all, with the two SDFs written at once in 40 s and each build done 65 s after the start. ``make switch-sim-ss`` took 5 min 20 s. Its shortest phase, 1.3483 ns at the lane 1 mux output, is a low phase in frame 14, after the switch back to option 10, and equals the shortest phase in steady running (8.0 ps of distortion), so no switch made a shorter one. The FF corner was not run, and ``switch-sim-fails`` ran at SS only.

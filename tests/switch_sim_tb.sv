@@ -7,6 +7,7 @@ module switch_sim_tb;
 
   localparam real CORE_NS   = 0.904224;
   localparam real CPRI10_NS = 2.712673;
+  localparam real HALF10_NS = CPRI10_NS / 2.0;
   localparam real ETH_NS    = 2.56;
   localparam real CFG_NS    = 10.0;
   localparam real BF_NS     = 288.0 * CORE_NS;
@@ -102,7 +103,7 @@ module switch_sim_tb;
 
   // run settings
   real   clk7_lag_ns = 0.0;
-  real   pulse_min_ns = 1.356;
+  real   clk10_high_ns = HALF10_NS;
   real   limit_ns = 12000.0;
   string points = "ML";
   string run_name = "switch";
@@ -155,11 +156,12 @@ module switch_sim_tb;
   // One PLL makes both CPRI clocks at 3:1. The option-7 divider output may lag the option-10 output.
   initial begin : cpri10_clock
     real edge_at;
+    #0;
     edge_at = 0.71;
     forever begin
       #(edge_at - $realtime);
       cpri_clk_10 = ~cpri_clk_10;
-      edge_at += CPRI10_NS / 2.0;
+      edge_at += cpri_clk_10 ? clk10_high_ns : CPRI10_NS - clk10_high_ns;
     end
   end
 
@@ -544,8 +546,13 @@ module switch_sim_tb;
   always @(negedge dut.\u_lane_mux1.u_test_mux .Y) lane_sample(1, cpri1_tx_data, cpri1_tx_ctrl, cpri1_tx_bf_start);
 
   // pulse widths at the mux outputs and the lane clock pins
-  localparam real HALF10_NS = CPRI10_NS / 2.0;
   localparam real DUTY_LIMIT_NS = 0.050;
+
+  // Half the option-10 period is not a whole number of 1 fs time steps, and a 50% source gives phases
+  // of 1.356336 and 1.356337 ns. A phase therefore counts as short only when it is more than one step
+  // under the limit.
+  localparam real PULSE_MIN_NS = HALF10_NS;
+  localparam real STEP_NS = 1.0e-6;
 
   int     probe_lane [1024];
   string  probe_name [1024];
@@ -568,7 +575,7 @@ module switch_sim_tb;
   // The rise and fall delays of a clock path differ, so a 50% source reaches a pin with one phase a
   // little under half a period. Each pin's shortest phase in steady option-10 running before the
   // first switch is taken as its own duty-cycle distortion, and no phase during the switches may be
-  // shorter than that. Phases under the plain limit are counted and reported as well.
+  // shorter than that. Phases under the plain limit, half the option-10 period, are counted as well.
   function automatic void pulse_edge(int probe, logic level);
     real now = $realtime;
     real width;
@@ -595,9 +602,9 @@ module switch_sim_tb;
         shortest_high = !level;
         shortest_at = now;
       end
-      if (width < pulse_min_ns) strict_misses++;
+      if (width < PULSE_MIN_NS - STEP_NS) strict_misses++;
 
-      if (pulse_state == 2 && width < pulse_min_ns - probe_allow[probe] - 0.001) begin
+      if (pulse_state == 2 && width < PULSE_MIN_NS - probe_allow[probe] - 0.001) begin
         pulse_fails++;
         fail($sformatf("lane %0d pulse: %s %s phase of %0.4f ns ends at %0.3f ns, %0.4f ns in steady running",
                        probe_lane[probe], probe_name[probe], level ? "low" : "high", width, now, probe_steady[probe]));
@@ -710,7 +717,7 @@ module switch_sim_tb;
     logic [31:0] v;
     longint air;
     if ($value$plusargs("clk7_lag_ps=%f", clk7_lag_ns)) clk7_lag_ns = clk7_lag_ns / 1000.0;
-    if ($value$plusargs("pulse_min_ps=%f", pulse_min_ns)) pulse_min_ns = pulse_min_ns / 1000.0;
+    if ($value$plusargs("clk10_high_ps=%f", clk10_high_ns)) clk10_high_ns = clk10_high_ns / 1000.0;
     void'($value$plusargs("points=%s", points));
     void'($value$plusargs("name=%s", run_name));
     void'($value$plusargs("limit_ns=%f", limit_ns));
@@ -724,8 +731,19 @@ module switch_sim_tb;
       eth_empty[p] = 0;
       eth_data[p] = 0;
     end
-    $display("%s: cpri_clk_7 lags cpri_clk_10 by %0.3f ns, switches at %s, pulse limit %0.4f ns",
-             run_name, clk7_lag_ns, points, pulse_min_ns);
+    $display("%s: cpri_clk_7 lags cpri_clk_10 by %0.3f ns, cpri_clk_10 high for %0.7f of %0.6f ns, switches at %s, pulse limit %0.7f ns less 1 fs",
+             run_name, clk7_lag_ns, clk10_high_ns, CPRI10_NS, points, PULSE_MIN_NS);
+
+    // reject a loosened limit and a source without two phases
+    if ($test$plusargs("pulse_min_ps")) begin
+      $display("FAIL switch_sim_tb %s: +pulse_min_ps is not accepted, the limit is half the option-10 period", run_name);
+      $finish;
+    end
+    if (clk10_high_ns < STEP_NS || CPRI10_NS - clk10_high_ns < STEP_NS) begin
+      $display("FAIL switch_sim_tb %s: cpri_clk_10 high phase %0.6f ns is outside its %0.6f ns period", run_name,
+               clk10_high_ns, CPRI10_NS);
+      $finish;
+    end
 
     // resets
     #(RESET_NS);
@@ -818,8 +836,8 @@ module switch_sim_tb;
     if (shortest_probe >= 0)
       $display("SHORTEST %s pulse %0.4f ns, %s phase at %s ending at %0.3f ns", run_name, shortest,
                shortest_high ? "high" : "low", probe_name[shortest_probe], shortest_at);
-    $display("STRICT %s: %0d phases under %0.4f ns, shortest %0.4f ns, largest steady duty-cycle distortion %0.1f ps",
-             run_name, strict_misses, pulse_min_ns, shortest, worst_allow * 1000.0);
+    $display("STRICT %s: %0d phases under %0.7f ns less 1 fs, shortest %0.6f ns, largest steady duty-cycle distortion %0.1f ps",
+             run_name, strict_misses, PULSE_MIN_NS, shortest, worst_allow * 1000.0);
     if (switch_count != points.len()) fail("not every switch was made");
     if (errors == 0)
       $display("PASS switch_sim_tb %s: %0d switches, %0d probes, shortest pulse %0.4f ns", run_name, switch_count, PROBES, shortest);
