@@ -1,7 +1,7 @@
 Meldorf-IWF design review
 =========================
 
-The plan was reviewed against the requirements before design work, by reviewers who saw only those two documents and worked concrete cases through them. A second review of the plan added R1 to R6. After the plan changed (sample buffers in the buffer manager, the PLL loop, the option switch sequencer, SEQ_ID placement from a start SEQ_ID), a fresh review of the changed plan added C1 to C10. A further change (lane outputs gated by the lane reset, chains restitched leaf by leaf after the clock trees) was reviewed the same way and added L1 to L3. The closure changes (the outline fixed at the RTL freeze, the planned size corrected from measured counts, M7 supply pairs at most 5 um apart with a drop budget, clock gates split into leaf copies with an insertion budget) were reviewed the same way and added P1 to P8. The grid change after route-8 (M8 straps on the feed-point rows, with a measured drop budget) and the SLVT clock port buffers were reviewed the same way and added G1 to G10. The changes of release 1.1 (M8 straps on a 10.8 um pitch, the ``core_clk`` tree's buffers in SLVT, and the lane clock stage that makes the lane paths' buffers inverter pairs and sizes their cells) were reviewed the same way and added N1 to N9. The second candidate for release 1.1 (the ``core_clk`` clock gates in SLVT with the tree's buffers, the lane clock stage without its size search, and a clock slew step at the start of the ECO) was reviewed the same way and added N10 to N18. Each row gives the failing case as found, its severity, the fix now in the design, and the test or run that covers it. Bench runs are named by their ``+test`` value.
+The plan was reviewed against the requirements before design work, by reviewers who saw only those two documents and worked concrete cases through them. A second review of the plan added R1 to R6. After the plan changed (sample buffers in the buffer manager, the PLL loop, the option switch sequencer, SEQ_ID placement from a start SEQ_ID), a fresh review of the changed plan added C1 to C10. A further change (lane outputs gated by the lane reset, chains restitched leaf by leaf after the clock trees) was reviewed the same way and added L1 to L3. The closure changes (the outline fixed at the RTL freeze, the planned size corrected from measured counts, M7 supply pairs at most 5 um apart with a drop budget, clock gates split into leaf copies with an insertion budget) were reviewed the same way and added P1 to P8. The grid change after route-8 (M8 straps on the feed-point rows, with a measured drop budget) and the SLVT clock port buffers were reviewed the same way and added G1 to G10. The changes of release 1.1 (M8 straps on a 10.8 um pitch, the ``core_clk`` tree's buffers in SLVT, and the lane clock stage that makes the lane paths' buffers inverter pairs and sizes their cells) were reviewed the same way and added N1 to N9. The second candidate for release 1.1 (the ``core_clk`` clock gates in SLVT with the tree's buffers, the lane clock stage without its size search, and a clock slew step at the start of the ECO) was reviewed the same way and added N10 to N18. The owner's plan for the revisions after release 1.1 came with its own review, RV1 to RV6. The release 1.2 flow (the clock slew stage before routing, hold repair on the global route by path class, and an ECO that routes only what it changes) was reviewed the same way and added S1 to S8. Each row gives the failing case as found, its severity, the fix now in the design, and the test or run that covers it. Bench runs are named by their ``+test`` value.
 
 .. list-table::
    :header-rows: 1
@@ -332,3 +332,73 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - minor
      - The plan names route-11 and says that the port buffer becomes a pair of LVT inverters like every buffer on the lane paths.
      - design plan
+   * - RV1
+     - A re-seed of the servo on one sample after a step moves the frame phase by that sample's noise, and with a count of 1 two spikes in a row re-seed onto a spike and back.
+     - serious
+     - Release 1.3 re-seeds to the mean of the run of 2^k rejected samples; a step of at most the window stays with the PI loop.
+     - open: bench cases of release 1.3's patch
+   * - RV2
+     - New counter flops placed on an existing clock gate count that gate's events, not their own.
+     - serious
+     - Release 1.3's new registers keep the clock gates that synthesis gives them.
+     - open: equivalence and bench cases of release 1.3's ECO
+   * - RV3
+     - The ECO's new clock pins on a released leaf, sized for 60 ps at TT with only the estimate margin, push its slew past 60 ps and move hold at FF.
+     - serious
+     - Release 1.3's new gates hang from an existing branch through a leaf buffer of their own, sized by the clock slew stage's rule; no released leaf gains load.
+     - open: clock slew, skew, insertion and hold on release 1.3's database
+   * - RV4
+     - A re-seed count of 0 re-seeds every outlier.
+     - minor
+     - ``RESEED_SHIFT`` 0 turns the re-seed off.
+     - open: release 1.3 bench case at 0 against release 1.1's counts
+   * - RV5
+     - Whole fan-in cones of the changed read data register do not fit the ECO's size.
+     - minor
+     - Release 1.3's changed registers are patched only where the patched netlist differs.
+     - open: the targets of release 1.3's ECO configuration
+   * - RV6
+     - The release 1.1 stage times (53 + 67 + 90 min of routing in 4 h 7 min) do not add up to the plan's figures.
+     - minor
+     - The stage times are read from each run's stages: base-12 took 1 h 38 min to the end of the detailed route.
+     - open: stage times of release 1.2's full run; base-12 in runs/single_route.rst
+   * - S1
+     - The clock slew stage reads only register and clock gate clock pins at TT in ``func_opt10``, not the tree's own pins, the other modes or the slow corner.
+     - serious
+     - Sign-off's bar is 60 ps at register clock pins at TT, and the stage works to that bar. The constraints set no clock-path slew limit; the own clock check reads the slew at every pin of the clock trees at SS and FF in every mode against the cells' limits on the final database.
+     - clocks in sign-off's full run and own-clocks of release 1.2 (open)
+   * - S2
+     - The 42 ps target leaves 0.2 ps of the 17.8 ps margin, which was measured on release 1.1's tree, not on a tree built by the stage; trial-12 ended at 42.1 ps.
+     - serious
+     - The margin was measured again on trial-12's routed extraction: 20.5 ps on a gate copy that the stage had not touched, and trial-12's worst pin extracted at 58.3 ps. The target is now 39 ps, and sizes aim 1 ps under it. The stage fails only above 60 ps.
+     - trial-12's estimate against its extraction; slew-stage-1 (runs/single_route.rst); release 1.2's full run (open)
+   * - S3
+     - Resizing and splitting 19 leaf drivers after the tree is built moves skew and insertion (a split BUFx12 leaf is about 14 ps earlier), and neither is read again before routing.
+     - serious
+     - None in the stage. Skew and insertion are read on the routed database by the own clock check.
+     - own-clocks on trial-12's detailed route (runs/single_route.rst)
+   * - S4
+     - The stage could swap or resize an INVx6 of a lane inverter pair and undo the lane clocks' duty-cycle correction.
+     - moderate
+     - The stage leaves inverters as they are and reports them.
+     - the stage's report (no inverter read over the target in trial-12 or slew-stage-1)
+   * - S5
+     - A split half whose pins lie in a bank-pair channel gets its driver placed in the channel's region, which the legalizer keeps for the region's cells.
+     - moderate
+     - A moved driver leaves the region that it was in and joins the one it lands in before legalizing. Before that change the legalizer moved cells up to 25 um in each round of trial-12; after it, at most 1.4 um.
+     - legalizer displacement in slew-stage-1 (runs/single_route.rst)
+   * - S6
+     - How the class margins combine with the SDC's 8 ps hold uncertainty and the flop margin is not stated.
+     - moderate
+     - The class figure is the whole margin over the SDC's hold check: a macro clock pin takes 8 + 19 - 13 = 14 ps of uncertainty and is repaired to 13 ps.
+     - the stage's log lines in trial-12
+   * - S7
+     - The global route's 20% slew margin has no allowance for nets that extract above their estimate, so the ECO still buffers some.
+     - moderate
+     - None yet.
+     - the ECO's slew repairs in release 1.2's full run (open)
+   * - S8
+     - Clearing a DRT-1231 pin's net does not remove what blocks the pin, the ECO does not name its re-extraction and check, and the plan read as repairing setup one mode a session.
+     - moderate
+     - The ECO extracts and times every mode at SS and FF after routing; setup is repaired with every mode loaded and hold one mode a session; the stage fails after four attempts.
+     - the ECO's check in trial-12 and eco-trial-1 (runs/single_route.rst)

@@ -115,6 +115,8 @@ proc driver_candidates {master} {
 # Put a driver on the pin nearest its pins' centre. The centre of a leaf that
 # spans a macro lies on the macro, and from there the legalizer, which keeps
 # the macro channels' regions for their own cells, moved drivers 20 to 40 um.
+# A driver leaves the region it was in, and joins the one it lands in before
+# legalizing, since the legalizer otherwise pulls it back into its region.
 proc place_at_sinks {driver sinks} {
   set sum_x 0
   set sum_y 0
@@ -132,6 +134,10 @@ proc place_at_sinks {driver sinks} {
       set best $sink
       set best_distance $distance
     }
+  }
+  set group [$driver getGroup]
+  if {$group ne "NULL"} {
+    $group removeInst $driver
   }
   $driver setLocation [lindex $best 1] [lindex $best 2]
   $driver setPlacementStatus PLACED
@@ -231,15 +237,16 @@ log_step [format "%d register clock pins at TT in func_opt10, worst %.1f ps, %d 
   [llength $pins] $worst $over $target]
 
 # Resize each driver over the target, and split it where no size is enough.
-# Legalizing can move a driver off its pins' centre, so the pins are read
-# again after it.
+# Sizes aim 1 ps under the target, and the pins are read again after each
+# legalizing, since the moves and the loads that splits add to the branches
+# above raise some pins again.
 set block [ord::get_db_block]
 set report [open $build/reports/clock_slew.txt w]
 puts $report [format "Register clock pins over %s ps at TT in func_opt10 on the placement estimate, worst %.1f ps of %d pins" \
   $target $worst [llength $pins]]
 set changed {}
 set tree_masters [dict create]
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 6} {incr round} {
   set drivers [drivers_over $pins $target]
   if {[dict size $drivers] == 0} {
     break
@@ -260,7 +267,7 @@ for {set round 1} {$round <= 4} {incr round} {
       dict set tree_masters $name $original
     }
     set before [net_clock_slew $net]
-    lassign [size_driver $inst $net $target] master slew
+    lassign [size_driver $inst $net [expr {$target - 1.0}]] master slew
     lappend changed $name
     set action [format "%-24s -> %-24s %.1f -> %.1f ps" $original $master $before $slew]
     if {$slew <= $target} {
@@ -277,7 +284,7 @@ for {set round 1} {$round <= 4} {incr round} {
             set half_net [get_nets [[$iterm getNet] getName]]
           }
         }
-        lappend halves [[$half getMaster] getName] {*}[size_driver $half $half_net $target]
+        lappend halves [[$half getMaster] getName] {*}[size_driver $half $half_net [expr {$target - 1.0}]]
       }
       set action [format "%s, split in two: %s -> %s %.1f ps and %s -> %s %.1f ps" $action {*}$halves]
     }

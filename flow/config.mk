@@ -152,8 +152,9 @@ CTS_CLUSTER_SIZE     := 20
 CTS_CLUSTER_DIAMETER := 50
 # Register clock pins are held under this slew at TT on the placement
 # estimate: sign-off's 60 ps less the largest amount by which a driver's
-# extracted clock pin slew exceeded its estimate (run est-1: 17.8 ps)
-CTS_CLOCK_SLEW_PS    := 42
+# extracted clock pin slew exceeded its estimate (17.8 ps on release 1.1's
+# tree in run est-1, 20.5 ps on a gate copy in run trial-12)
+CTS_CLOCK_SLEW_PS    := 39
 HOLD_MARGIN_PS       := 15
 # Hold margin on the global route's wires by path class: the largest amount
 # by which the global route read a class's endpoints better than the routed
