@@ -686,6 +686,86 @@ Each row is one run of the flow or of the testbench that decided something. Slac
      - 0 (drc passes)
      - SIGNOFF PASS, 29 passed, record compared; the own row ``switch_sim_pulse`` stays listed
      - release.rst
+   * - base-12
+     - ecde539 (release 1.1's flow)
+     - ``make detailed_route`` from an empty build folder on a clean clone; every stage hash equal to release 1.1's
+     - +9.2 (global route)
+     - -
+     - -17.8 (global route)
+     - 0 (23.97% usage)
+     - 0
+     - route-11's stages reproduced, 1 h 38 min to the detailed route
+     - single_route.rst
+   * - est-1
+     - ecde539 on base-12
+     - placement and global route estimates against the extraction of the detailed route
+     - -
+     - -
+     - -16.1 (FF, extracted, 3 endpoints under 0)
+     - -
+     - -
+     - clock pins up to 17.8 ps above estimate; hold estimate up to 8.0 to 16.0 ps optimistic by class
+     - single_route.rst
+   * - switch-7
+     - working tree at ecde539, on base-12's detailed route
+     - ``switch-sim-fails`` with the limit at half the option-10 period, and ``switch-sim-ss``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1.3562 ns phase caught, 50% control passes; shortest phase 1.3483 ns at SS before the ECO
+     - switchover.rst
+   * - trial-12
+     - candidate in a clone of the working tree, on base-12's placement
+     - clock slew stage (42 ps), hold on the global route by class, detailed route, ECO routing only its changes
+     - +6.9 (global route)
+     - -
+     - +13.0 (global route, flop margin); 0 endpoints under 0 extracted
+     - 0 (23.92% usage)
+     - 0 after the detailed route
+     - 125 hold buffers at global route, 10 in the ECO; worst clock pin 58.3 ps extracted at TT
+     - single_route.rst
+   * - trial-12b
+     - candidate, by hand on trial-12's tree
+     - global route stage with a 20% slew margin, 4 threads
+     - +9.8 (global route)
+     - -
+     - +13.0 (global route)
+     - -
+     - -
+     - 286 slew buffers and 134 hold buffers at global route; not routed
+     - single_route.rst
+   * - eco-trial-1
+     - candidate ECO on a copy of base-12's detailed route
+     - ECO without the clock slew step, routing only the changed nets
+     - -
+     - -
+     - -
+     - -
+     - 1,731 and 499 after two iterations
+     - 142 slew and setup changes, 70 hold buffers; routing killed for memory in its third iteration
+     - single_route.rst
+   * - slew-stage-1
+     - candidate stage by hand on trial-12's lane clock stage
+     - clock slew stage at 39 ps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 38.8 ps worst estimate, 41 drivers changed, moves at most 1.4 um
+     - single_route.rst
+   * - ci-19
+     - 4e80a36
+     - ``.ci/run`` on a clean clone, empty environment and home, beside trial-12's detailed route
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 6 passed, 0 failed, 27.0 min
+     - ci.rst
 
 The RTL was frozen at commit 44323ba, after run gatesim-gr4 passed every gate-level bench run (signoff_partial.rst). The floorplan at 903e4a8 gives a core of 241.542 x 172.530 um and a die of 245.862 x 176.850 um (43,480.7 um2) at 52% utilization.
 

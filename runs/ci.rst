@@ -403,3 +403,20 @@ ci-18 ran ``.ci/run`` on a clean clone at 0dec51a (the candidate with the ECO ho
    == ci: ci-flow       passed   03:28:41  03:29:55       74            84
    == ci: early         passed   03:28:41  03:32:50      249           504
    == ci: all steps in 1096 s
+
+ci-19
+-----
+
+ci-19 ran ``.ci/run`` on a clean clone at 4e80a36 (the release 1.2 candidate flow) with an empty environment and an empty home folder, beside trial-12's detailed route (8 threads), so that about 21 threads shared the 15 cores for its first 20 minutes. It passed, ``6 passed, 0 failed``, in 27.0 minutes:
+
+::
+
+   == ci: step          result   start     end        seconds   processor s
+   == ci: scan_stitch   passed   14:24:51  14:45:42     1251          1842
+   == ci: bench         passed   14:24:51  14:39:13      862           846
+   == ci: unit          passed   14:24:51  14:25:33       42            39
+   == ci: mutants       passed   14:24:51  14:41:42     1011          1722
+   == ci: coverage      passed   14:24:51  14:39:45      894           880
+   == ci: ci-flow       passed   14:45:42  14:47:28      106           118
+   == ci: early         passed   14:45:42  14:51:52      370           753
+   == ci: all steps in 1621 s

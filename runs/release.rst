@@ -106,6 +106,37 @@ Run release-2 is ``signoff run signoff/meldorf_iwf.toml --release --out build/si
 
 Every check of signoff-full-6 passed again with the same figures: setup +17.6 ps at SS and hold +8.6 ps at FF in every mode, ir 1.84%, 42.25 mW, 0 router violations, and ``record`` compared 16 figures with route-11's ``runs/signoff.csv``. The own row ``switch_sim_pulse`` stays, and the pulse rule is the one listed miss of release 1.1: ``make switch-sim`` fails on it (switch-6: 1.3473 ns at SS, 1.3463 ns at FF), so ``make signoff`` exits non-zero. The own checks (own-11), scan-sim, xprop-sim and handoff-5 passed on the same database. The failing-input targets were not run again on route-11. The IR sweep ran on route-10's final database, which has the same grid, and not on route-11's.
 
+Release 1.1 rebuilt (rebuild-11)
+--------------------------------
+
+Run rebuild-11 built a clean checkout of ecde539 as a new user would: ``build/`` linked to an empty cache folder, then one uninterrupted ``make signoff`` on a 15-core machine with the committed thread settings. It reproduced release 1.1 exactly. All 19 stage hashes equal those listed above, the detailed route's violation counts and the ECO's check lines are route-11's, and ``signoff run --record`` rewrote ``runs/signoff.csv`` without a change: SIGNOFF PASS, 27 passed, the lock check not applicable because that checkout had no lock folder beside it. The own checks passed 4 of 4 with route-11's figures (``core_clk`` 300.6 ps and 56.9 ps at SS, lanes 361.3 and 362.5 ps), ``scan-sim`` and ``xprop-sim`` passed, and ``switch-sim`` failed only on its ``STRICT`` lines (1.3473 ns at SS, 1.3463 ns at FF), so ``make signoff`` exited non-zero as documented. Its times are the ones to expect from release 1.1's flow, since route-11 was stopped and resumed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - rebuild-11
+   * - global placement
+     - 19 min
+   * - global route
+     - 14 min
+   * - detailed route
+     - 69 min
+   * - ECO with its full reroute
+     - 85 min
+   * - ECO hold fix, two routings
+     - 94 min
+   * - flow in all
+     - 5 h 7 min
+   * - sign-off run
+     - 43 min
+   * - own checks and simulations
+     - 13 min
+   * - ``make signoff`` in all
+     - 6 h 3 min
+
+Run base-12 rebuilt release 1.1's stages up to the detailed route again on a clean clone of ecde539, with the same 14 stage hashes from ``synth`` to ``detailed_route`` and route-11's violation counts, in 1 h 38 min (runs/single_route.rst).
+
 .. list-table::
    :header-rows: 1
 

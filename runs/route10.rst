@@ -147,6 +147,8 @@ Run switch-5 is ``make switch-sim`` inside route-10's ``make signoff``, on its n
    STRICT ss-A: 259970 phases under 1.3560 ns, shortest 1.3463 ns, largest steady duty-cycle distortion 10.0 ps
    STRICT ff-A: 327752 phases under 1.3560 ns, shortest 1.3463 ns, largest steady duty-cycle distortion 10.0 ps
 
+These lines are as switch-5 printed them, when the check compared against 1.3560 ns. It now compares against half the option-10 period, 1.3563365 ns, less one 1 fs step of the simulator (runs/switchover.rst, switch-7); both shortest phases miss that limit too.
+
 The shortest phase is 1.3463 ns at both corners, against 1.3233 ns at SS and 1.3473 ns at FF on route-9 (switch-4): the worst case over both corners went from 33.0 to 10.0 ps of distortion, and the plain rule is still missed. At SS what is left sits at the lane 1 mux output (the trace reads 10.6 ps there and at most 3.3 ps at the flops, whose pairs take it back); at FF it sits at the flops. ``make signoff`` therefore ended ``make signoff: a check failed``, on the clock slew of the sign-off run and on ``switch-sim``, after 3 h 30 min in all.
 
 Hand-off

@@ -11,6 +11,7 @@ Meldorf-IWF is the eCPRI-to-CPRI interworking block of a fronthaul gateway. It r
 - **Own checks:** 4 of 4 pass on route-11 (own-11); the scan shift and four-state reset simulations of the final netlist pass.
 - **One listed miss:** the requirements' rule that no lane clock phase be shorter than half the option-10 period, 1.3563 ns. route-11's shortest phase is 1.3473 ns at SS (at the lane 1 mux output) and 1.3463 ns at FF (at the lane 0 flops) in steady running (switch-6), from the lane clock path's remaining duty-cycle distortion, 9.0 and 10.0 ps (route-9: 33.0 ps at SS). No switch shortens a phase further, and 24 of 24 switches restart on their frame with the expected data. The miss stands in `signoff/pending` as the own row `switch_sim_pulse`, and `make switch-sim`, so `make signoff`, exits non-zero on it.
 - **Release 1.0**, at commit 6228d12 from route-9's layout (runs/release.rst), stays reproducible at that commit.
+- **Main** carries the candidate flow of release 1.2, which routes the block once: the clock trees meet the clock slew bar before routing, hold is repaired on the global route's wires with a margin by path class, and the ECO routes only the nets that it changes (plan, Placement to route; runs/single_route.rst). Its stages were judged on a rebuild of release 1.1 up to the detailed route (base-12) and in a trial from base-12's placement (trial-12). Its full run has not been made, so main's `make gds` builds the candidate, not a release. To rebuild release 1.1, check out df6c259.
 
 Figures below are from route-11's runs at b14c3c0 unless the row names another run; each run is described in `runs/`.
 
@@ -38,8 +39,8 @@ Figures below are from route-11's runs at b14c3c0 unless the row names another r
 | Power on the workload | reported | 42.25 mW (24.85 mW in the SRAMs, 1.17 mW leakage) | signoff-full-6 |
 | Option switchover, final netlist with its delays | no lane clock phase under 1.3563 ns; restart on the frame boundary; no word lost | **missed**: 1.3473 ns SS, 1.3463 ns FF in steady running (route-9: 1.3233 and 1.3473 ns); 24 of 24 switches aligned, no data error | switch-6 |
 | Hand-off views | read back | 88 of 88 checks | handoff-5 |
-| CI (`make ci` on a clean clone) | 30 minutes or less | 6 passed, 0 failed, 18.3 min beside a detailed route (ci-18 at 0dec51a) | ci-18 |
-| `make signoff` from an empty build folder | about five hours | flow 4 h 7 min on 8 threads, of which 90 min in the ECO hold fix stage; sign-off run 36 min; own checks and simulations 20 min | route-11 |
+| CI (`make ci` on a clean clone) | 30 minutes or less | 6 passed, 0 failed, 27.0 min beside a detailed route, about 21 threads on 15 cores (ci-19 at 4e80a36; ci-18 at 0dec51a: 18.3 min) | ci-19 |
+| `make signoff` from an empty build folder | reported | release 1.1's flow, uninterrupted: 6 h 3 min in all, the flow 5 h 7 min on 8 threads (detailed route 69 min, ECO 85 min, ECO hold fix 94 min), the sign-off run 43 min, own checks and simulations 13 min. Main's candidate flow has not run in full. | rebuild-11 |
 
 ## Releases
 
@@ -55,10 +56,10 @@ The project needs the machine's `signoff` command (the project's sign-off), Yosy
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: lock, design and bench checks, unit test, mutants, coverage, the flow through placement with the floorplan, scan and constraint checks, and `signoff run --early`; ends with `N passed, N failed` |
-| `make gds` | synthesis to the routed, repaired and filled layout and its GDS (about 4 h on 8 threads, route-11) |
+| `make gds` | synthesis to the routed, repaired and filled layout and its GDS (release 1.1's flow: 5 h 7 min on 8 threads in rebuild-11) |
 | `make signoff` | `make gds`, `signoff run --record`, the own checks and the netlist simulations `scan-sim`, `xprop-sim` and `switch-sim`; every check runs, and the target fails if any did |
 | `make own-checks` | the targets that `signoff` does not measure; `make own-checks-fails` shows each failing on a broken input |
-| `make switch-sim` | the option switchover simulation of the routed netlist at SS and FF; `switch-sim-fails` shows it failing on a broken copy |
+| `make switch-sim` | the option switchover simulation of the routed netlist at SS and FF; `switch-sim-fails` shows it failing on a copy with a bypassed synchronizer, and on a 1.3562 ns phase of `cpri_clk_10` with equal rise and fall delays, against a passing 50% control |
 | `make trace-clock` | a clock's path read stage by stage, with the rise-fall spread at every sink (a reading, not a check) |
 | `make handoff` | the views for chip integration in `build/handoff/`, read back |
 | `make ir-sweep` | sign-off's ir check with the feed points moved up the straps, for copies placed off the block's feed rows; `ir-sweep-fails` shows it failing |
