@@ -401,4 +401,4 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - Clearing a DRT-1231 pin's net does not remove what blocks the pin, the ECO does not name its re-extraction and check, and the plan read as repairing setup one mode a session.
      - moderate
      - The ECO extracts and times every mode at SS and FF after routing; setup is repaired with every mode loaded and hold one mode a session; the stage fails after four attempts.
-     - the ECO's check in trial-12 and eco-trial-1 (runs/single_route.rst)
+     - the ECO's check in trial-12 (runs/single_route.rst); the DRT-1231 stop in trial-12 was on untouched nets 7 and 13 um from any new cell, so its cause is still open

@@ -724,7 +724,7 @@ Each row is one run of the flow or of the testbench that decided something. Slac
      - +13.0 (global route, flop margin); 0 endpoints under 0 extracted
      - 0 (23.92% usage)
      - 0 after the detailed route
-     - 125 hold buffers at global route, 10 in the ECO; worst clock pin 58.3 ps extracted at TT
+     - 125 hold buffers at global route, 10 in the ECO; worst clock pin 58.3 ps extracted at TT; ECO routing stopped once on DRT-1231, then clean; ECO check setup +13.1, hold +8.0
      - single_route.rst
    * - trial-12b
      - candidate, by hand on trial-12's tree

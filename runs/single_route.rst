@@ -231,3 +231,71 @@ Skew and insertion. The own clock check (``make own-clocks``) read both detailed
      - 104.9 ps
 
 Every target of the check was met in both. The 19 drivers of trial-12's stage moved insertion and skew at SS by about 1 ps. The 41 drivers of the 39 ps stage have not been routed. These readings use the flow's extraction of the detailed route, so they are not comparable with own-11's final figures (300.6 and 56.9 ps).
+
+trial-12's ECO
+--------------
+
+The ECO on trial-12's detailed route changed 127 cells against slew and setup (97 buffers, 30 resized, 220 nets cleared; eco-trial-1: 142) and inserted 10 hold buffers in ``func_opt10`` and none in ``func_opt7`` or ``scan_shift`` (eco-trial-1: 70; route-11: 251 in the ECO and 50 in the hold fix stage). The hold repair on the global route's wires thus leaves the routed design needing 10 hold buffers.
+
+The routing of the changed nets stopped on DRT-1231 after 31 min, at the start of its third iteration (1,548 and 485 violations after the first two):
+
+::
+
+   [ERROR DRT-1231] Pin u_ingress0.mem\[14\]\[60\]_reg/D does not have access point
+   [ERROR DRT-1231] Pin u_ingress0.mem\[14\]\[39\]_reg/D does not have access point
+   == eco: pin u_ingress0.mem\[14\]\[39\]_reg/D without access point: net u_parser0.out_data\[39\] cleared, 13.494 um from hold14017 (BUFx2_ASAP7_75t_R)
+   == eco: pin u_ingress0.mem\[14\]\[60\]_reg/D without access point: net u_parser0.out_data\[60\] cleared, 7.194 um from wire13948 (BUFx16f_ASAP7_75t_R)
+
+Neither pin is on a net that the ECO changed, and the nearest changed cell lies 7.2 and 13.5 um away, so the new cells' placement did not take the pins' access. The pins sit in the ingress FIFO's flop array, as route-11's (``u_ingress1.mem[12][53]_reg/SI``). The router stops there only when a later iteration's worker rips up an untouched, routed net whose pin lies in its box; a full route from the guides never did. The stage cleared the two nets and started its second attempt. That attempt was killed by hand 2 min in, by mistake: a rerun of eco-trial-1's route part had started beside it, the two routers had the same command line, and the wrong one was stopped to save memory. eco-trial-1's rerun was then stopped too, after 17 min, in its second iteration, and did not finish. The second attempt was run again by hand, with the same pin list, as the stage would have run it.
+
+The second attempt, by hand, cleared the two nets and routed every changed net clean in 42 min (1,550, 485, 473, 4, 2, 2 and 0 violations, peak 32.2 GB), so it passed the iteration where the first had stopped. The ECO's check of its extraction, every mode at both corners:
+
+::
+
+   ok   setup                  func_opt10 slow worst 13.1 ps
+   ok   hold                   func_opt10 fast worst 8.0 ps
+   ok   setup                  func_opt7 slow worst 13.1 ps
+   ok   hold                   func_opt7 fast worst 8.0 ps
+   ok   hold                   scan_shift fast worst 8.0 ps
+   ok   max_slew               func_opt10 slow 0 pins over the limit, 0 over 300 ps
+
+Setup came out 12 ps below route-11's ECO check (+25.1 ps), on the flow's extraction. The slew swaps, fill, GDS and sign-off were not run on trial-12.
+
+Times
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - trial-12
+     - route-11
+   * - synthesis to placement (base-12's stages, kept by hash)
+     - 21 min
+     - 16 min
+   * - clock trees to hold repair, with the clock slew stage
+     - 11 min 13 s
+     - 7 min 38 s
+   * - global route with repair and hold sessions
+     - 12 min 17 s
+     - 8 min 32 s
+   * - detailed route
+     - 61 min (20 min of it beside ci-19)
+     - 53 min
+   * - ECO repair and hold steps
+     - 9 min 31 s
+     - (in the ECO)
+   * - ECO routing
+     - 31 min to DRT-1231, then 43 min
+     - 52 min full reroute; hold fix 90 min
+   * - to the ECO's check
+     - about 3 h 15 min with the stopped attempts, about 2 h 40 min without them
+     - 2 h 32 min to the ECO's check, 4 h 4 min to the hold fix stage's check
+
+What this leaves for the full run
+---------------------------------
+
+* The clock slew stage at 39 ps (slew-stage-1) has not been routed; its skew and insertion, and the extracted clock pin slew at TT, are to be read in the full run.
+* The route stage's 20% slew margin (trial-12b) has not been routed; it should take most of the ECO's 127 slew and setup changes before the routing.
+* DRT-1231 on untouched nets cost trial-12's ECO one routing attempt of 31 min. Its cause in the router is not known; the router's ``-min_access_points`` and clearing the pins' neighbours before the first attempt have not been tried.
+* Every iteration of the ECO's routing sweeps the whole die (about 15 to 19 min each for the first two), so routing only the changed nets costs 40 min or more here, and the flow will not reach 2 h 15 min while the ECO changes any cell.

@@ -11,7 +11,7 @@ Meldorf-IWF is the eCPRI-to-CPRI interworking block of a fronthaul gateway. It r
 - **Own checks:** 4 of 4 pass on route-11 (own-11); the scan shift and four-state reset simulations of the final netlist pass.
 - **One listed miss:** the requirements' rule that no lane clock phase be shorter than half the option-10 period, 1.3563 ns. route-11's shortest phase is 1.3473 ns at SS (at the lane 1 mux output) and 1.3463 ns at FF (at the lane 0 flops) in steady running (switch-6), from the lane clock path's remaining duty-cycle distortion, 9.0 and 10.0 ps (route-9: 33.0 ps at SS). No switch shortens a phase further, and 24 of 24 switches restart on their frame with the expected data. The miss stands in `signoff/pending` as the own row `switch_sim_pulse`, and `make switch-sim`, so `make signoff`, exits non-zero on it.
 - **Release 1.0**, at commit 6228d12 from route-9's layout (runs/release.rst), stays reproducible at that commit.
-- **Main** carries the candidate flow of release 1.2, which routes the block once: the clock trees meet the clock slew bar before routing, hold is repaired on the global route's wires with a margin by path class, and the ECO routes only the nets that it changes (plan, Placement to route; runs/single_route.rst). Its stages were judged on a rebuild of release 1.1 up to the detailed route (base-12) and in a trial from base-12's placement (trial-12). Its full run has not been made, so main's `make gds` builds the candidate, not a release. To rebuild release 1.1, check out df6c259.
+- **Main** carries the candidate flow of release 1.2, which routes the block once: the clock trees meet the clock slew bar before routing, hold is repaired on the global route's wires with a margin by path class, and the ECO routes only the nets that it changes (plan, Placement to route; runs/single_route.rst). Its stages were judged on a rebuild of release 1.1 up to the detailed route (base-12) and in a trial from base-12's placement (trial-12): 125 hold buffers at the global route and 10 after the detailed route, where route-11 needed 301, and core_clk skew and insertion within 1 ps of release 1.1's tree at the same stage. Its full run has not been made, so main's `make gds` builds the candidate, not a release. To rebuild release 1.1, check out df6c259.
 
 Figures below are from route-11's runs at b14c3c0 unless the row names another run; each run is described in `runs/`.
 
