@@ -766,6 +766,16 @@ Each row is one run of the flow or of the testbench that decided something. Slac
      - -
      - 6 passed, 0 failed, 27.0 min
      - ci.rst
+   * - ci-20
+     - acebee3
+     - ``.ci/run`` on a clean clone, empty environment and home, machine otherwise idle
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 6 passed, 0 failed, 25.5 min
+     - ci.rst
 
 The RTL was frozen at commit 44323ba, after run gatesim-gr4 passed every gate-level bench run (signoff_partial.rst). The floorplan at 903e4a8 gives a core of 241.542 x 172.530 um and a die of 245.862 x 176.850 um (43,480.7 um2) at 52% utilization.
 

@@ -420,3 +420,20 @@ ci-19 ran ``.ci/run`` on a clean clone at 4e80a36 (the release 1.2 candidate flo
    == ci: ci-flow       passed   14:45:42  14:47:28      106           118
    == ci: early         passed   14:45:42  14:51:52      370           753
    == ci: all steps in 1621 s
+
+ci-20
+-----
+
+ci-20 ran ``.ci/run`` on a clean clone at acebee3 with an empty environment and an empty home folder, with nothing else running. It passed, ``6 passed, 0 failed``, in 25.5 minutes, 7 more than ci-18; global placement alone took 21 min, as in base-12 (18 min) against route-11's 13 min on the same settings:
+
+::
+
+   == ci: step          result   start     end        seconds   processor s
+   == ci: scan_stitch   passed   16:45:54  17:06:57     1263          1540
+   == ci: bench         passed   16:45:54  17:01:16      922           922
+   == ci: unit          passed   16:45:54  16:46:33       39            38
+   == ci: mutants       passed   16:45:54  17:04:49     1135          1922
+   == ci: coverage      passed   16:45:54  17:02:06      972           970
+   == ci: ci-flow       passed   17:06:57  17:08:27       90           111
+   == ci: early         passed   17:06:57  17:11:26      269           595
+   == ci: all steps in 1533 s
