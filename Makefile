@@ -25,8 +25,8 @@ export SCAN_CHAINS SCAN_MAX_FLOPS SCAN_EXCLUDE SCAN_DOMAINS
 export REPAIR_MODES CLOCK_PORTS PORT_BUFFER PLACE_DENSITY CELL_PAD_SITES SCAN_EN_TREE SETUP_MARGIN_PS REPAIR_TNS_PCT MAX_SLVT_PCT CLOCK_WIRE_LAYER
 export SDC_FUNC_OPT10 SDC_FUNC_OPT7 SDC_SCAN_SHIFT
 export LANE_DUTY_SEARCH LANE_DUTY_INSERTION_PS LANE_DUTY_SKEW_PS LANE_DUTY_SLEW_PS
-export CTS_BUFFERS CTS_ROOT_BUFFER CTS_PORT_BUFFER CTS_MACRO_BUFFER CTS_CORE_TREE_VT CTS_CORE_TREE_GATES CTS_LEAF_BUFFER CTS_GATE_FLOPS CTS_GATE_SPAN CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_CLOCK_SLEW_PS HOLD_MARGIN_PS HOLD_ROUTE_MARGIN_PS HOLD_BUFFER_PCT
-export ROUTE_MIN_LAYER CLOCK_MIN_LAYER ROUTE_ADJUSTMENT ROUTE_END_ITER ROUTE_SLEW_MARGIN_PCT FILL_CELLS RCX_RULES POWER_SOURCE_LAYER POWER_SOURCE_PITCH POWER_SOURCES
+export CTS_BUFFERS CTS_ROOT_BUFFER CTS_PORT_BUFFER CTS_MACRO_BUFFER CTS_CORE_TREE_VT CTS_CORE_TREE_GATES CTS_LEAF_BUFFER CTS_GATE_FLOPS CTS_GATE_SPAN CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN_PS HOLD_BUFFER_PCT
+export ROUTE_MIN_LAYER CLOCK_MIN_LAYER ROUTE_ADJUSTMENT ROUTE_END_ITER FILL_CELLS RCX_RULES POWER_SOURCE_LAYER POWER_SOURCE_PITCH POWER_SOURCES
 
 # Settings that each stage's hash covers
 settings = $(foreach v,$(1),$(v)=$($(v));)
@@ -88,9 +88,8 @@ place: scan_stitch
 # Clock trees, repair and routing
 CTS_SETTINGS := CELL_PAD_SITES SCAN_EN_TREE CTS_BUFFERS CTS_ROOT_BUFFER CTS_PORT_BUFFER CTS_MACRO_BUFFER CTS_CORE_TREE_VT CTS_CORE_TREE_GATES CTS_LEAF_BUFFER CTS_GATE_FLOPS CTS_GATE_SPAN CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER DONT_USE THREADS
 LANE_DUTY_SETTINGS := LANE_DUTY_SEARCH LANE_DUTY_INSERTION_PS LANE_DUTY_SKEW_PS LANE_DUTY_SLEW_PS CELL_PAD_SITES THREADS
-CLOCK_SLEW_SETTINGS := TYP_LIBS DONT_USE CELL_PAD_SITES CTS_CLOCK_SLEW_PS THREADS
 CTS_REPAIR_SETTINGS := $(REPAIR_SETTINGS) FAST_LIBS HOLD_MARGIN_PS HOLD_BUFFER_PCT
-ROUTE_SETTINGS := $(CTS_REPAIR_SETTINGS) ROUTE_MIN_LAYER CLOCK_MIN_LAYER MAX_LAYER ROUTE_ADJUSTMENT ROUTE_SLEW_MARGIN_PCT HOLD_ROUTE_MARGIN_PS
+ROUTE_SETTINGS := $(CTS_REPAIR_SETTINGS) ROUTE_MIN_LAYER CLOCK_MIN_LAYER ROUTE_ADJUSTMENT
 DETAIL_SETTINGS := ROUTE_MIN_LAYER CLOCK_MIN_LAYER MAX_LAYER ROUTE_END_ITER THREADS
 FINISH_SETTINGS := FILL_CELLS RCX_RULES REPAIR_MODES
 GDS_SETTINGS := CELL_GDS KLAYOUT_TECH_TEMPLATE GDS_ALLOW_EMPTY TECH_LEF CELL_LEFS MACRO_LEF
@@ -112,15 +111,9 @@ lane_duty: scan_reorder
 	  $(B)/scan_reorder.hash $(COMMON_TCL) flow/lane_duty.tcl flow/lane_duty_stage.tcl $(SDC_ALL) -- \
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/lane_duty_stage.tcl
 
-# Register clock pins held under the typical corner's slew bar, with room for the routing
-clock_slew: lane_duty
-	@STAGE_SETTINGS='$(call settings,$(CLOCK_SLEW_SETTINGS))' $(STAGE) clock_slew $(B)/clock_slew.odb \
-	  $(B)/lane_duty.hash $(COMMON_TCL) flow/clock_slew.tcl $(SDC_ALL) -- \
-	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/clock_slew.tcl
-
-cts_setup: clock_slew
+cts_setup: lane_duty
 	@STAGE_SETTINGS='$(call settings,$(REPAIR_SETTINGS))' $(STAGE) cts_setup $(B)/cts_setup.odb \
-	  $(B)/clock_slew.hash $(COMMON_TCL) flow/reports.tcl flow/cts.tcl $(SDC_ALL) -- \
+	  $(B)/lane_duty.hash $(COMMON_TCL) flow/reports.tcl flow/cts.tcl $(SDC_ALL) -- \
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/cts.tcl
 
 # Hold repair one mode a session, scan shift first, since it has most of the misses
@@ -133,11 +126,8 @@ cts: cts_setup
 
 global_route: cts
 	@STAGE_SETTINGS='$(call settings,$(ROUTE_SETTINGS))' $(STAGE) global_route $(B)/global_route.odb \
-	  $(B)/cts.hash $(COMMON_TCL) flow/reports.tcl flow/global_route.tcl flow/hold.tcl $(SDC_ALL) -- \
-	  sh -c '$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/global_route.tcl && \
-	         HOLD_ROUTED=1 HOLD_MODE=scan_shift HOLD_INPUT=route_setup HOLD_OUTPUT=route_hold_scan_shift $(HOLD_SESSION) && \
-	         HOLD_ROUTED=1 HOLD_MODE=func_opt10 HOLD_INPUT=route_hold_scan_shift HOLD_OUTPUT=route_hold_func_opt10 $(HOLD_SESSION) && \
-	         HOLD_ROUTED=1 HOLD_MODE=func_opt7 HOLD_INPUT=route_hold_func_opt10 HOLD_OUTPUT=global_route $(HOLD_SESSION)'
+	  $(B)/cts.hash $(COMMON_TCL) flow/reports.tcl flow/global_route.tcl $(SDC_ALL) -- \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/global_route.tcl
 
 detailed_route: global_route
 	@STAGE_SETTINGS='$(call settings,$(DETAIL_SETTINGS))' $(STAGE) detailed_route $(B)/detailed_route.odb \
@@ -146,9 +136,9 @@ detailed_route: global_route
 
 include flow/eco.mk
 
-finish: eco_swap
+finish: eco_fix
 	@STAGE_SETTINGS='$(call settings,$(FINISH_SETTINGS))' $(STAGE) finish $(B)/final.odb \
-	  $(B)/eco_swap.hash $(COMMON_TCL) flow/reports.tcl flow/finish.tcl $(SDC_ALL) -- \
+	  $(B)/eco_fix.hash $(COMMON_TCL) flow/reports.tcl flow/finish.tcl $(SDC_ALL) -- \
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/finish.tcl
 
 # Stream out with the cells' layouts, the macros staying abstracts
@@ -161,7 +151,7 @@ gds: finish
 	           -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(B)/final.gds \
 	           -rd tech_file=$(B)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py'
 
-.PHONY: clock_tree clock_slew cts_setup cts global_route detailed_route finish gds
+.PHONY: clock_tree cts_setup cts global_route detailed_route finish gds
 
 # Pictures for runs/, rewritten from the databases and committed
 pictures: finish

@@ -150,18 +150,7 @@ CTS_GATE_CLUSTER_SIZE     := 12
 CTS_GATE_CLUSTER_DIAMETER := 60
 CTS_CLUSTER_SIZE     := 20
 CTS_CLUSTER_DIAMETER := 50
-# Register clock pins are held under this slew at TT on the placement
-# estimate: sign-off's 60 ps less the largest amount by which a driver's
-# extracted clock pin slew exceeded its estimate (17.8 ps on release 1.1's
-# tree in run est-1, 20.5 ps on a gate copy in run trial-12)
-CTS_CLOCK_SLEW_PS    := 39
 HOLD_MARGIN_PS       := 15
-# Hold margin on the global route's wires by path class: the largest amount
-# by which the global route read a class's endpoints better than the routed
-# extraction (run est-1: flop to flop 9.1 ps, scan shift 8.0, from input
-# ports 12.1, into the macros 16.0), plus 3 ps by which the flow's extraction
-# read hold better than sign-off's
-HOLD_ROUTE_MARGIN_PS := flop 13 port 16 macro 19
 HOLD_BUFFER_PCT      := 20
 
 # Routing
@@ -171,11 +160,6 @@ CLOCK_MIN_LAYER   := M4
 # and 0.35 of M3 overflowed after the repair on global route.
 ROUTE_ADJUSTMENT  := M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 ROUTE_END_ITER    := 64
-# Slew is repaired on the global route's wires with the margin that the ECO
-# keeps on the extraction: without it, route-11's ECO found 88 nets over 80%
-# of the limit and added 106 buffers, each a change to route after the
-# detailed route
-ROUTE_SLEW_MARGIN_PCT := 20
 
 # Finishing
 # One set a threshold, since the filler placer matches each gap's implant

@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 
-load_checkpoint clock_slew
+load_checkpoint lane_duty
 # Read every mode again with the trees built, so that the port budgets follow
 # the tree, and repair setup for all modes at once at the slow corner
 set ::clock_tree_built 1

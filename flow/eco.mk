@@ -6,15 +6,26 @@ ECO_INPUT           ?= $(B)/detailed_route.odb
 # left at up to 335 ps on route-5. The flow's extraction read the worst hold
 # path 3 ps better than sign-off's, so hold takes 8 ps.
 ECO_SLEW_MARGIN_PCT := 20
+# Register clock pins are held under this slew at the typical corner, 10%
+# under sign-off's 60 ps, since the ECO's routing follows; route-10 left three
+# pins at 61 ps
+ECO_CLOCK_SLEW_PS   := 54
 ECO_HOLD_MARGIN_PS  := 8
-# Routings of the changed nets, each after clearing the nets of the pins that
-# the last one found without an access point (DRT-1231)
-ECO_ROUTE_ATTEMPTS  := 4
+# What the ECO clears before routing: "all" removes every signal wire and keeps
+# the global route's guides; "neighbours" removes the nets of the changed cells
+# and of every cell within ECO_NEIGHBOUR_UM of them, and falls back to "all" if
+# that routing fails. On route-6, clearing only the changed nets stopped twice
+# on DRT-1231 at untouched pins, and the neighbourhood (4,300 nets) still
+# swept the whole die in each iteration (about 20 minutes each on 7 threads),
+# so that a full reroute from the guides, which routed route-6 clean in 80
+# minutes, costs about as much and cannot stop on a pin.
+ECO_ROUTE_CLEAR     := all
+ECO_NEIGHBOUR_UM    := 1.0
 
-export ECO_INPUT ECO_SLEW_MARGIN_PCT ECO_HOLD_MARGIN_PS ECO_ROUTE_ATTEMPTS
+export ECO_INPUT ECO_CLOCK_SLEW_PS ECO_SLEW_MARGIN_PCT ECO_HOLD_MARGIN_PS ECO_ROUTE_CLEAR ECO_NEIGHBOUR_UM
 
-ECO_SETTINGS := SLOW_LIBS FAST_LIBS DONT_USE REPAIR_MODES SETUP_MARGIN_PS HOLD_BUFFER_PCT MAX_SLVT_PCT \
-  ECO_SLEW_MARGIN_PCT ECO_HOLD_MARGIN_PS ECO_ROUTE_ATTEMPTS ROUTE_MIN_LAYER CLOCK_MIN_LAYER MAX_LAYER ROUTE_ADJUSTMENT \
+ECO_SETTINGS := SLOW_LIBS FAST_LIBS TYP_LIBS DONT_USE REPAIR_MODES SETUP_MARGIN_PS HOLD_BUFFER_PCT MAX_SLVT_PCT \
+  ECO_CLOCK_SLEW_PS ECO_SLEW_MARGIN_PCT ECO_HOLD_MARGIN_PS ECO_ROUTE_CLEAR ECO_NEIGHBOUR_UM ROUTE_MIN_LAYER CLOCK_MIN_LAYER MAX_LAYER ROUTE_ADJUSTMENT \
   ROUTE_END_ITER RCX_RULES THREADS
 
 # Another database given as ECO_INPUT is hashed itself, and the flow is not run for it
@@ -36,3 +47,19 @@ eco_swap: eco
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/eco_swap.tcl
 
 .PHONY: eco eco_swap
+
+# Hold misses that the ECO's routing leaves, repaired on the extracted routing
+# and routed with the new cells' neighbours (flow/eco_fix.tcl). On route-11 the
+# clock slew step's larger leaf buffers moved their flops' clock after the hold
+# steps, which timed the leaf nets unrouted, and one scan input missed hold by
+# 24 ps at FF.
+ECO_FIX_SETTINGS := SLOW_LIBS FAST_LIBS DONT_USE REPAIR_MODES HOLD_BUFFER_PCT MAX_SLVT_PCT CELL_PAD_SITES \
+  ECO_HOLD_MARGIN_PS ECO_NEIGHBOUR_UM ROUTE_MIN_LAYER CLOCK_MIN_LAYER MAX_LAYER ROUTE_ADJUSTMENT \
+  ROUTE_END_ITER RCX_RULES THREADS
+
+eco_fix: eco_swap
+	@STAGE_SETTINGS='$(call settings,$(ECO_FIX_SETTINGS))' $(STAGE) eco_fix $(B)/eco_fix.odb \
+	  $(B)/eco_swap.hash $(COMMON_TCL) flow/reports.tcl flow/eco.tcl flow/eco_fix.tcl $(SDC_ALL) -- \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/eco_fix.tcl
+
+.PHONY: eco_fix

@@ -97,7 +97,7 @@ proc clear_changed_wires {before} {
       dict set touched $name [$block findNet $name]
     }
   }
-  # Keep the changed cells, so that a pin without access can be placed against them
+  # Keep the changed cells for the routing step, which clears their neighbours' nets too
   set handle [open $::build/eco_changed.txt a]
   foreach inst $changed {
     puts $handle [$inst getName]
@@ -120,47 +120,65 @@ proc clear_changed_wires {before} {
   log_step "[llength $changed] cells new, resized or moved ($added new), [dict size $touched] nets to reroute, $cleared wires removed"
 }
 
-# Remove the wires of the nets whose pins the router found without an access
-# point, and log how far each pin lies from the nearest changed cell
-proc clear_pin_nets {pins changed_names} {
+# Remove the wires of every net that has a pin on a cell beside a changed cell.
+# A new cell's pins can leave a neighbour's pin with no access point beside the
+# neighbour's old via (DRT-1231 stopped the router on such untouched pins), so
+# those nets are routed again as well. Cells are binned by row; a neighbour is
+# a cell whose outline comes within ECO_NEIGHBOUR_UM in x of a changed cell, in
+# its row or the rows above and below.
+proc clear_neighbour_wires {names} {
   set block [ord::get_db_block]
-  set changed {}
-  foreach name $changed_names {
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($::env(ECO_NEIGHBOUR_UM) * $dbu)}]
+  set row_height [[lindex [$block getRows] 0] getBBox]
+  set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [expr {[$box yMin] / $row_height}] $inst
+  }
+  set touched [dict create]
+  set missing 0
+  foreach name $names {
     set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-      lappend changed $inst
+    if {$inst eq "NULL"} {
+      incr missing
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set row [expr {[$box yMin] / $row_height}]
+    for {set r [expr {$row - 1}]} {$r <= [expr {([$box yMax] - 1) / $row_height + 1}]} {incr r} {
+      if {![dict exists $rows $r]} {
+        continue
+      }
+      foreach other [dict get $rows $r] {
+        set obox [$other getBBox]
+        if {[$obox xMax] < $x0 || [$obox xMin] > $x1} {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+          }
+        }
+      }
     }
   }
   set cleared 0
-  foreach name $pins {
-    set iterm [$block findITerm $name]
-    if {$iterm eq "NULL"} {
-      set iterm [$block findITerm [string map {\\ {}} $name]]
-    }
-    if {$iterm eq "NULL"} {
-      error "no pin $name in the database"
-    }
-    set box [$iterm getBBox]
-    set nearest ""
-    set distance 1e18
-    foreach inst $changed {
-      set other [$inst getBBox]
-      set dx [expr {max(0, max([$other xMin] - [$box xMax], [$box xMin] - [$other xMax]))}]
-      set dy [expr {max(0, max([$other yMin] - [$box yMax], [$box yMin] - [$other yMax]))}]
-      if {$dx + $dy < $distance} {
-        set distance [expr {$dx + $dy}]
-        set nearest "[$inst getName] ([[$inst getMaster] getName])"
-      }
-    }
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
       incr cleared
     }
-    log_step [format "pin %s without access point: net %s cleared, %.3f um from %s" $name \
-      [expr {$net eq "NULL" ? "none" : [$net getName]}] [microns $distance] $nearest]
   }
-  return $cleared
+  log_step "[llength $names] changed cells ($missing since removed), [dict size $touched] nets beside them, $cleared wires removed"
 }
 
 proc start_routing_changes {} {
@@ -249,8 +267,11 @@ if {$part eq "all"} {
   }
   file delete -force $build/eco.odb $build/eco_changed.txt
 
-  # Repair slew and setup in every mode, then hold one mode at a time
-  set steps [list repair [list ECO_READ $input ECO_WRITE eco_repair]]
+  # Mend the register clock pins' slew at the typical corner, then repair slew
+  # and setup in every mode on the final clock drivers, then hold one mode at
+  # a time
+  set steps [list clock_slew [list ECO_READ $input ECO_WRITE eco_clock_slew] \
+    repair [list ECO_READ $build/eco_clock_slew.odb ECO_WRITE eco_repair]]
   set previous $build/eco_repair.odb
   foreach mode $::env(REPAIR_MODES) {
     lappend steps hold [list ECO_READ $previous ECO_WRITE eco_hold_$mode ECO_MODE $mode]
@@ -267,51 +288,25 @@ if {$part eq "all"} {
     log_step "$step $name done in [expr {[clock seconds] - $start}] s"
   }
 
-  # Route the changed nets alone, if any. A pin beside a new cell can lose its
-  # access point, which stops the router (DRT-1231): its net is then cleared
-  # as well and the routing starts again, a few times at most.
-  set pin_list $build/eco_route_pins.txt
-  file delete -force $pin_list
-  set changed ""
-  if {[file exists $build/eco_changed.txt]} {
-    set handle [open $build/eco_changed.txt r]
-    set changed [string trim [read $handle]]
-    close $handle
-  }
+  # Route the changes. A pin that loses its access point beside a new cell
+  # stops the router (DRT-1231), and so may a neighbourhood that does not
+  # converge: the second attempt then routes every signal net again from the
+  # global route's guides.
+  set attempts [expr {$::env(ECO_ROUTE_CLEAR) eq "all" ? {all} : {neighbours all}}]
   set routed 0
-  if {$changed eq ""} {
-    log_step "no cell changed, the detailed route stands"
-    file copy -force $previous $build/eco.odb
-    if {[run_part extract $build/logs/eco_extract.log ECO_READ $build/eco.odb ECO_SPEF $build/eco.spef]} {
-      error "eco: extraction of the unchanged database failed"
-    }
-    set routed 1
-  }
-  for {set attempt 1} {!$routed && $attempt <= $::env(ECO_ROUTE_ATTEMPTS)} {incr attempt} {
+  foreach clear $attempts {
     set start [clock seconds]
-    set log $build/logs/eco_route_$attempt.log
-    set status [run_part route $log ECO_READ $previous]
-    log_step "routing attempt $attempt ended in [expr {[clock seconds] - $start}] s"
+    set log $build/logs/eco_route_$clear.log
+    set status [run_part route $log ECO_READ $previous ECO_ROUTE_CLEAR $clear]
+    log_step "routing with $clear cleared ended in [expr {[clock seconds] - $start}] s"
     if {$status == 0 && [file exists $build/eco.odb]} {
       set routed 1
       break
     }
     file delete -force $build/eco.odb
-    set handle [open $log r]
-    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
-    close $handle
-    if {[llength $pins] == 0} {
-      error "eco: routing attempt $attempt failed without DRT-1231, see $log"
-    }
-    set handle [open $pin_list a]
-    foreach {- pin} $pins {
-      puts $handle $pin
-      log_step "attempt $attempt stopped at $pin without an access point"
-    }
-    close $handle
   }
   if {!$routed} {
-    error "eco: routing still stopped on DRT-1231 after $::env(ECO_ROUTE_ATTEMPTS) attempts, see $pin_list"
+    error "eco: the changes could not be routed, see $build/logs/eco_route_*.log"
   }
 
   check_timing
@@ -360,6 +355,159 @@ if {$part eq "repair"} {
   exit 0
 }
 
+# Register clock pins over ECO_CLOCK_SLEW_PS at the typical corner, where
+# sign-off bars clock slew at 60 ps: each driver of such a pin takes its SLVT
+# twin (same outline and pins), or else the smallest larger size of its own
+# function that brings every clock pin of its net under the target. On
+# route-10, three pins read 61 ps: two behind an LVT clock gate copy with 20
+# flops, one behind an SLVT leaf buffer with 14. The target leaves room for the
+# ECO's routing, which routes every signal net again.
+proc clock_pin_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+proc clock_slew_pins {} {
+  set pins {}
+  foreach inst [get_cells *] {
+    if {![regexp {^(DFF|SDF|ICG|DLL|DHL|fakeram)} [get_property $inst ref_name]]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] in {CLK clk}} {
+        lappend pins $pin
+      }
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "clock_slew: no register clock pins found"
+  }
+  return $pins
+}
+
+# Worst slew over the register clock pins on one net
+proc net_clock_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] in {CLK clk}} {
+      set worst [expr {max($worst, [clock_pin_slew $pin])}]
+    }
+  }
+  return $worst
+}
+
+# A master's drive size, from its name (ICGx5p33DC is 5.33)
+proc master_size {name} {
+  if {![regexp {x([0-9]+)(?:p([0-9]+))?} $name -> whole part]} {
+    return 0
+  }
+  return [expr {$part eq "" ? double($whole) : double("$whole.$part")}]
+}
+
+# The driver's SLVT twin first, then larger sizes of its function, LVT
+# before SLVT at each size
+proc clock_driver_candidates {master} {
+  if {![regexp {^([A-Z]+[0-9]*)x[0-9p]+(f|DC)?_ASAP7_75t_(SL|L|R)$} $master -> function - vt]} {
+    return {}
+  }
+  set size [master_size $master]
+  set twin [regsub {_ASAP7_75t_(SL|L|R)$} $master _ASAP7_75t_SL]
+  set larger {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {[regexp "^${function}x\[0-9p\]+(f|DC)?_ASAP7_75t_(L|SL)\$" $name -> - candidate_vt] &&
+          [master_size $name] > $size} {
+        lappend larger [list [master_size $name] [expr {$candidate_vt eq "SL"}] $name]
+      }
+    }
+  }
+  set result {}
+  if {$twin ne $master} {
+    lappend result $twin
+  }
+  foreach item [lsort -real -index 0 [lsort -integer -index 1 $larger]] {
+    lappend result [lindex $item 2]
+  }
+  return $result
+}
+
+proc repair_clock_slew {target} {
+  set pins [clock_slew_pins]
+  set drivers [dict create]
+  set worst 0.0
+  foreach pin $pins {
+    set slew [clock_pin_slew $pin]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $target} {
+      set net [get_nets -of_objects $pin]
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        error "clock_slew: [get_full_name $pin] has no single driver"
+      }
+      dict set drivers [get_full_name [get_cells -of_objects [lindex $driver 0]]] [get_full_name $net]
+    }
+  }
+  log_step [format "%d register clock pins, worst slew %.1f ps at the typical corner; %d drivers with a pin over %s ps" \
+    [llength $pins] $worst [dict size $drivers] $target]
+  set block [ord::get_db_block]
+  set handle [open $::build/reports/eco_clock_slew.txt w]
+  puts $handle [format "Register clock pins over %s ps at the typical corner in func_opt10 (flow/eco.tcl), worst %.1f ps of %d pins" \
+    $target $worst [llength $pins]]
+  dict for {name net_name} $drivers {
+    set inst [$block findInst $name]
+    set original [[$inst getMaster] getName]
+    set net [get_nets $net_name]
+    set before [net_clock_slew $net]
+    set best [list $original $before]
+    foreach candidate [clock_driver_candidates $original] {
+      if {![$inst swapMaster [[ord::get_db] findMaster $candidate]]} {
+        continue
+      }
+      set slew [net_clock_slew $net]
+      if {$slew < [lindex $best 1]} {
+        set best [list $candidate $slew]
+      }
+      if {$slew <= $target} {
+        break
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    set line [format "%-40s %-24s -> %-24s %.1f -> %.1f ps" $name $original [lindex $best 0] $before [lindex $best 1]]
+    puts $handle $line
+    log_step $line
+  }
+  set worst 0.0
+  set over 0
+  foreach pin $pins {
+    set slew [clock_pin_slew $pin]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $target} {
+      incr over
+    }
+  }
+  set line [format "after: worst %.1f ps, %d pins over %s ps (placement and routing follow)" $worst $over $target]
+  puts $handle $line
+  close $handle
+  log_step $line
+}
+
+if {$part eq "clock_slew"} {
+  read_views $::env(TYP_LIBS)
+  read_db $::env(ECO_READ)
+  set_cell_padding
+  set ::clock_tree_built 1
+  set ::iwf_flow 1
+  read_sdc $::env(SDC_FUNC_OPT10)
+  set_wire_parasitics
+  read_spef $::env(ECO_SPEF)
+
+  set before [snapshot]
+  start_routing_changes
+  repair_clock_slew $::env(ECO_CLOCK_SLEW_PS)
+  finish_changes $before $::env(ECO_WRITE)
+  exit 0
+}
+
 if {$part eq "hold"} {
   # Read the mode's constraints alone at the fast corner, as flow/hold.tcl
   # does, so that the port delays keep their reference pin
@@ -387,16 +535,28 @@ if {$part eq "route"} {
   read_views
   read_db $::env(ECO_READ)
 
-  # Clear the nets of pins that an earlier attempt found without access
-  set pin_list $build/eco_route_pins.txt
-  if {[file exists $pin_list]} {
-    set handle [open $pin_list r]
-    set pins [lsort -unique [split [string trim [read $handle]] \n]]
+  # Clear the changed cells' neighbourhood, or every signal wire with the
+  # global route's guides kept
+  set clear $::env(ECO_ROUTE_CLEAR)
+  if {$clear eq "neighbours"} {
+    set changed_list $build/eco_changed.txt
+    if {![file exists $changed_list]} {
+      error "no list of changed cells $changed_list"
+    }
+    set handle [open $changed_list r]
+    clear_neighbour_wires [lsort -unique [split [string trim [read $handle]] \n]]
     close $handle
-    set handle [open $build/eco_changed.txt r]
-    set changed [lsort -unique [split [string trim [read $handle]] \n]]
-    close $handle
-    log_step "[clear_pin_nets $pins $changed] more wires removed for [llength $pins] pins"
+  } elseif {$clear eq "all"} {
+    set cleared 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    log_step "every signal wire removed ($cleared nets), the guides kept"
+  } else {
+    error "ECO_ROUTE_CLEAR is $clear, not neighbours or all"
   }
 
   set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(MAX_LAYER) \

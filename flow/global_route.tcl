@@ -24,7 +24,7 @@ report_timing_summary global_route_before {slow fast}
 # slow, because it finds the worst setup slack of every scene around each buffer.
 log_step "repair on global route"
 global_route -start_incremental
-repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN_PCT)
+repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT)
 adopt_region_strays
 detailed_placement
@@ -37,4 +37,4 @@ estimate_parasitics -global_routing
 report_timing_summary global_route {slow fast}
 check_slvt_share
 global_connect
-save_checkpoint route_setup
+save_checkpoint global_route
