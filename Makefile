@@ -554,3 +554,5 @@ ir-sweep-fails:
 	fi
 
 .PHONY: ir-sweep ir-sweep-fails
+
+include eco/eco.mk
