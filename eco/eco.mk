@@ -2,7 +2,7 @@
 
 RESEED_DIR     := build/eco
 RESEED_SOURCE  := $(RESEED_DIR)/source
-RESEED_PATCHES ?= eco/bench.patch
+RESEED_PATCHES ?= eco/spec.patch eco/bench.patch
 RESEED_TEST    ?= servo_step
 RESEED_SIM     := $(RESEED_DIR)/sim
 

@@ -15,3 +15,10 @@ The bench case ``servo_step`` (in ``eco/bench.patch``) enables the servo at the 
    [7313000] BENCH FAIL servo_step: samples rejected after the step is 24, model 8
    [7313000] BENCH FAIL servo_step: samples accepted after the step is 0, model 16
    BENCH FAIL servo_step: 2 errors
+
+Specification
+-------------
+
+The interface text for release 1.3 is the patch ``eco/spec.patch`` to the interface specification and the design plan, applied with the RTL. The released documents therefore still describe release 1.1's function, which is what the released layout holds, and the patched copy carries the text that its bench is written from. The patch adds the re-seed to the section Delay servo and PLL, the field ``SERVO_GAINS.RESEED_SHIFT`` (26:24, reset 3), the counter ``SERVO_RESEEDS`` at 0x084, ID version 2, and rows of Requests that meet for a ``SERVO_RESEEDS`` write at a re-seed, counter reads during a run, a ``SERVO_GAINS`` write during a run, a disable and a core reset. It also states that a write answers with the register's value from before the write, which the release already does and which the bench uses to tell on which side of a re-seed a clear landed. The plan's Servo section gains the run count and sum.
+
+The sum holds each rejected sample's difference from the estimate rather than the sample itself. The delay is formed modulo 2^32 from two unrelated clocks, so it can sit anywhere on the 32-bit circle, and a sum of signed samples would give a wrong mean for a run that straddles the wrap. The differences are those of the window test, so the mean is measured the short way round from the estimate, and a 36-bit sum holds 16 of them without overflow.
