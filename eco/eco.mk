@@ -3,7 +3,7 @@
 RESEED_DIR     := build/eco
 RESEED_SOURCE  := $(RESEED_DIR)/source
 RESEED_PATCHES ?= eco/spec.patch eco/bench.patch
-RESEED_TEST    ?= servo_step
+RESEED_TEST    ?= servo_reseed
 RESEED_SIM     := $(RESEED_DIR)/sim
 
 .PHONY: reseed-source reseed-sim reseed-defect
@@ -32,16 +32,17 @@ reseed-sim: reseed-source $(CELL_MODELS)
 	@grep -v '^- ' $(RESEED_SIM)/$(RESEED_TEST).log | tail -12
 	@test "$$(grep -v '^- ' $(RESEED_SIM)/$(RESEED_TEST).log | grep -v '^$$' | tail -1)" = "BENCH PASS"
 
-# The step case on the released RTL must fail, with the servo rejecting the
+# The lasting step of the re-seed cases on the released RTL must fail, with the servo rejecting the
 # whole step and SERVO_LOCKED still 1
 reseed-defect:
 	@mkdir -p $(RESEED_DIR)
-	@if $(MAKE) --no-print-directory reseed-sim RESEED_PATCHES=eco/bench.patch RESEED_TEST=servo_step \
+	@if $(MAKE) --no-print-directory reseed-sim RESEED_PATCHES="eco/spec.patch eco/bench.patch" RESEED_TEST=servo_reseed \
 	      > $(RESEED_DIR)/defect.log 2>&1; then \
 	  echo "reseed-defect: the step case passed on the released RTL"; exit 1; \
-	elif grep -q 'after the step: 24 samples rejected, 0 accepted, SERVO_LOCKED 1' $(RESEED_SIM)/servo_step.log; then \
+	elif grep -q 'after the step: 24 samples rejected, 0 accepted, SERVO_LOCKED 1' $(RESEED_SIM)/servo_reseed.log; then \
 	  echo "reseed-defect: the released servo rejects the whole step"; \
-	  grep -E 'after the step|BENCH FAIL' $(RESEED_SIM)/servo_step.log; \
+	  grep -E 'after the step' $(RESEED_SIM)/servo_reseed.log; \
+	  echo "reseed-defect: $$(grep -c 'BENCH FAIL' $(RESEED_SIM)/servo_reseed.log) BENCH FAIL lines"; \
 	else \
-	  echo "reseed-defect: the step case failed in another way, see $(RESEED_SIM)/servo_step.log"; exit 1; \
+	  echo "reseed-defect: the step case failed in another way, see $(RESEED_SIM)/servo_reseed.log"; exit 1; \
 	fi

@@ -6,7 +6,7 @@ Release 1.1's servo takes its first delay sample after the enable as its referen
 Defect on the released RTL
 --------------------------
 
-The bench case ``servo_step`` (in ``eco/bench.patch``) enables the servo at the reset gains and window, sends five samples near zero and then 24 samples of a lasting 5,000 ns step with up to 70 ns of noise. It expects the servo to take the step after eight rejected samples, the run length at the reset value of the new ``RESEED_SHIFT``. ``make reseed-defect THREADS=4`` runs it on the released RTL and passes only if the case fails with every step sample rejected and ``SERVO_LOCKED`` at 1. Run defect-1 printed:
+The first bench case written (``servo_step``, in the first version of ``eco/bench.patch``) enables the servo at the reset gains and window, sends five samples near zero and then 24 samples of a lasting 5,000 ns step with up to 70 ns of noise. It expects the servo to take the step after eight rejected samples, the run length at the reset value of the new ``RESEED_SHIFT``. ``make reseed-defect THREADS=4`` runs it on the released RTL and passes only if the case fails with every step sample rejected and ``SERVO_LOCKED`` at 1. Run defect-1 printed:
 
 .. code-block:: text
 
@@ -22,3 +22,58 @@ Specification
 The interface text for release 1.3 is the patch ``eco/spec.patch`` to the interface specification and the design plan, applied with the RTL. The released documents therefore still describe release 1.1's function, which is what the released layout holds, and the patched copy carries the text that its bench is written from. The patch adds the re-seed to the section Delay servo and PLL, the field ``SERVO_GAINS.RESEED_SHIFT`` (26:24, reset 3), the counter ``SERVO_RESEEDS`` at 0x084, ID version 2, and rows of Requests that meet for a ``SERVO_RESEEDS`` write at a re-seed, counter reads during a run, a ``SERVO_GAINS`` write during a run, a disable and a core reset. It also states that a write answers with the register's value from before the write, which the release already does and which the bench uses to tell on which side of a re-seed a clear landed. The plan's Servo section gains the run count and sum.
 
 The sum holds each rejected sample's difference from the estimate rather than the sample itself. The delay is formed modulo 2^32 from two unrelated clocks, so it can sit anywhere on the 32-bit circle, and a sum of signed samples would give a wrong mean for a run that straddles the wrap. The differences are those of the window test, so the mean is measured the short way round from the estimate, and a 36-bit sum holds 16 of them without overflow.
+
+Model and bench cases
+---------------------
+
+The model (``eco/bench.patch``, on the reference model) follows the specification text: the run count and the sum of differences from the estimate, the re-seed at 2^k with the integral kept and the trim at -integral, the new run when the shift is lowered below the count, the clear at ``RESEED_SHIFT`` 0, and the loss of the reference, integral and run when the servo is disabled. The register map gains ``SERVO_RESEEDS``, the ``SERVO_GAINS`` mask and reset value, and ID version 2, which the ``regs`` run checks at every address.
+
+The cases are one new bench run, ``servo_reseed``, the twelfth and last that the sign-off check allows. The bench predicts the measured delay of a sample to within 2 ns only, because the arrival stamp depends on the clock phases. The model therefore takes each accepted sample as ``SERVO_DELAY`` reads it, and a rejected one as aimed plus the last measured offset. A re-seed's mean is then known to a few ns, and the first accepted sample after it fixes the reference exactly from ``TRIM`` (proportional shift 0), within 4 ns of the model's mean. After every sample the run compares ``SERVO_SAMPLES``, ``SERVO_OUTLIERS``, ``SERVO_RESEEDS`` and ``TRIM`` with the model exactly, except inside the bulk runs, where it compares them at the end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stimulus
+     - Expected
+   * - lasting step
+     - ``RESEED_SHIFT`` 3, five samples near 100 ns, then 24 at 5,000 ns with up to 70 ns of noise
+     - 8 rejected and one re-seed at the run's mean, ``SERVO_DELAY`` and ``SERVO_LOCKED`` unchanged, trim at -integral, 16 accepted after it
+   * - lowered below the count
+     - two rejected samples at ``RESEED_SHIFT`` 3, then 1, then two more
+     - a new run starts, and the second sample after the write re-seeds
+   * - 4, and 5 to 7 as 4
+     - 15 rejected samples, then one more, at each value
+     - no re-seed after 15, one after 16
+   * - spikes
+     - three bursts of seven rejected samples, each followed by an accepted one
+     - no re-seed, 21 outliers, trim as the model
+   * - step at the window
+     - window 300 ns, estimate shift 0, samples aimed at exactly 300 ns from the estimate
+     - two samples measured exactly 300 ns away are accepted, and the PI loop follows them (trim as the model)
+   * - ``SERVO_GAINS`` written in a run
+     - 3 raised to 4 after five samples; 4 lowered to 2 after ten; 0 for one sample; other gains only
+     - re-seed after 16; a new run of four; the run cleared; the run kept
+   * - disable in a run
+     - five rejected samples, ``SERVO_ENABLE`` 0, enable, seven rejected, one more
+     - trim 0 and ``SERVO_LOCKED`` 0 while off, no re-seed after seven, one after eight
+   * - wrap
+     - ``RESEED_SHIFT`` 2, reference 1,500 ns below 2^31, four samples 1,500 ns above it
+     - re-seed across the wrap, and ``SERVO_DELAY`` of the next sample negative
+   * - ``SERVO_RESEEDS`` written at a re-seed
+     - 30 trials at ``RESEED_SHIFT`` 1, the clear swept in 1.1 ns steps across the second sample
+     - the write answers n and reads 1 afterwards, or answers n + 1 and reads 0; both seen
+   * - ``RESEED_SHIFT`` 0
+     - the stimulus of the lasting step
+     - release 1.1's counts: 5 accepted, 24 rejected, no re-seed, ``SERVO_LOCKED`` 1
+   * - core reset in a run
+     - five rejected samples, core reset, enable, seven rejected, one more
+     - reset values of ``SERVO_GAINS`` and the counters, no re-seed after seven, one after eight
+
+With the bench of this patch, ``make reseed-defect`` now runs ``servo_reseed`` on the released RTL (run defect-2) and prints the same lines for the lasting step:
+
+.. code-block:: text
+
+   reseed-defect: the released servo rejects the whole step
+   [19633000] servo_reseed: after the step: 24 samples rejected, 0 accepted, SERVO_LOCKED 1
+   reseed-defect: 61 BENCH FAIL lines
