@@ -77,3 +77,16 @@ With the bench of this patch, ``make reseed-defect`` now runs ``servo_reseed`` o
    reseed-defect: the released servo rejects the whole step
    [19633000] servo_reseed: after the step: 24 samples rejected, 0 accepted, SERVO_LOCKED 1
    reseed-defect: 61 BENCH FAIL lines
+
+RTL
+---
+
+``eco/rtl.patch`` changes the servo, the register file and the top's wiring between them. The servo gains a 4-bit run count and a 36-bit run sum in the update stage, next to the outlier test. A rejected sample adds the window test's difference to the sum, and the sample that completes the run loads the estimate and reference with the estimate plus the sum shifted right by k, in the same stage as an accepted sample would load them. The re-seed also starts the trim stage with the proportional term forced to zero, so the trim becomes -integral. The register file gains the 3-bit field, the 32-bit counter ``SERVO_RESEEDS`` on the lane page with the same clear-and-count rule as the other counters, and ID version 2. Every new flop is in the ``core_clk`` domain. Besides the field and the counter, the only new flop is the one-bit re-seed event, which feeds the counter like the sample and outlier events.
+
+``make reseed-sim THREADS=4`` builds the fully patched copy at -O0 and runs ``servo_reseed`` (run sim-1). It passed, and the sweep of the ``SERVO_RESEEDS`` clear crossed the re-seed:
+
+.. code-block:: text
+
+   [121733000] servo_reseed: clear before or with the re-seed 12 times, after it 18 times
+   [143393000] servo_reseed: re-seeded at 2987 ns, the run's mean as aimed 2988 ns
+   BENCH PASS

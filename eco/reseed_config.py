@@ -1,0 +1,45 @@
+#!/usr/bin/env python3
+# Design description and sign-off configuration of the patched copy
+
+import argparse
+import json
+import os
+import sys
+
+RUN = "+test=servo_reseed"
+CONFIG = "signoff/meldorf_iwf_reseed.toml"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--source", required=True, help="root of the patched copy")
+    args = parser.parse_args()
+
+    # add the re-seed run to the bench
+    design_path = os.path.join(args.source, "design.json")
+    with open(design_path) as f:
+        design = json.load(f)
+    runs = design["bench"]["plusargs"]
+    if RUN not in runs:
+        runs.append(RUN)
+    if len(runs) > 12:
+        sys.exit(f"reseed_config: {len(runs)} bench runs, sign-off allows 12")
+    with open(design_path, "w") as f:
+        json.dump(design, f, indent=2)
+        f.write("\n")
+
+    # Write the configuration under a name of its own, so that its runs are
+    # never mistaken for the released design's.
+    with open(os.path.join(args.source, "signoff/meldorf_iwf.toml")) as f:
+        lines = f.read().splitlines()
+    if not lines or not lines[0].startswith("#"):
+        sys.exit("reseed_config: signoff/meldorf_iwf.toml does not start with its title")
+    title = ["# Meldorf-IWF release 1.3 sign-off configuration, written by eco/reseed_config.py",
+             "# from the released configuration"]
+    with open(os.path.join(args.source, CONFIG), "w") as f:
+        f.write("\n".join(title + lines[1:]) + "\n")
+    print(f"reseed_config: {len(runs)} bench runs in design.json, {CONFIG} written")
+
+
+if __name__ == "__main__":
+    main()
