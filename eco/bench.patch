@@ -171,7 +171,7 @@
              12'h43C, 12'h42F, 12'hFFC};
      bad.push_back(ctx_reg(contexts, C_CONTROL));
      bad.push_back(ctx_reg(contexts, C_MESSAGES));
-@@ -2255,6 +2256,350 @@
+@@ -2255,6 +2256,431 @@
      write_control(32'h0);
    endtask
  
@@ -184,19 +184,6 @@
 +  longint dm_offset = -8;
 +  bit     mean_open;
 +  int     dm_port;
-+
-+  task automatic servo_gains(int kp, int ki, int est, int reseed);
-+    wr(R_SERVO_GAINS, {5'd0, 3'(reseed), 3'd0, 5'(est), 3'd0, 5'(ki), 3'd0, 5'(kp)});
-+    model.servo.kp_shift = kp;
-+    model.servo.ki_shift = ki;
-+    model.servo.est_shift = est;
-+    model.servo.reseed_shift = reseed;
-+  endtask
-+
-+  task automatic servo_window(longint window);
-+    wr(R_SERVO_WINDOW, 32'(window));
-+    model.servo.window = window;
-+  endtask
 +
 +  // measured delay taken on the 32-bit circle next to the model's value
 +  function automatic longint unwrap(logic [31:0] value, longint near);
@@ -286,186 +273,224 @@
 +    end
 +  endtask
 +
-+  // first sample after an enable
-+  task automatic servo_start(longint target);
-+    write_control(control_bits | 32'h100);
-+    mean_open = 0;
-+    servo_sample(target);
-+  endtask
++  // The cases are a script of steps played by one loop, because every call
++  // of a task that waits is expanded in place by Verilator: written as plain
++  // calls, the cases doubled the bench's C++ and its build time.
++  typedef enum int {
++    SO_SAY, SO_RESET_VALUES, SO_GAINS, SO_WINDOW, SO_START, SO_STOP, SO_LEVEL_AT, SO_LEVEL_FROM,
++    SO_SAMPLE, SO_RUN, SO_AIM, SO_COUNTS, SO_TRIM, SO_LOCKED, SO_RESEEDS, SO_MARK, SO_STEP_RESULT,
++    SO_DELTA, SO_DELAY_KEPT, SO_WRAPPED, SO_EDGE, SO_SWEEP, SO_CORE_RESET
++  } servo_op_e;
 +
-+  task automatic servo_stop();
-+    write_control(control_bits & ~32'h100);
-+  endtask
++  typedef struct {
++    servo_op_e op;
++    longint    value;
++    int        count;
++    bit        quiet;
++    string     text;
++  } servo_step_t;
 +
-+  task automatic servo_status(string when);
-+    logic [31:0] v;
-+    rd(R_STATUS, v);
-+    check(v[ST_SERVO_LOCKED] == model.servo.have_ref, $sformatf("SERVO_LOCKED %0d %s", v[ST_SERVO_LOCKED], when));
-+  endtask
++  servo_step_t servo_script [$];
 +
-+  // a run of rejected samples with noise about a level
-+  task automatic servo_run(longint level, int count, bit counts = 1);
-+    int noise [16] = '{-60, 40, -20, 70, -50, 10, 30, -13, 55, -35, 25, -65, 5, 45, -5, -40};
-+    for (int k = 0; k < count; k++) servo_sample(level + noise[k % 16], 0, counts);
-+  endtask
++  function automatic void so(servo_op_e op, longint value = 0, int count = 0, bit quiet = 0, string text = "");
++    servo_step_t step;
++    step.op = op;
++    step.value = value;
++    step.count = count;
++    step.quiet = quiet;
++    step.text = text;
++    servo_script.push_back(step);
++  endfunction
 +
-+  task automatic test_servo_reseed();
-+    logic [31:0] v;
-+    longint last_accepted;
-+    longint delay;
-+    longint level;
-+    longint steps;
-+    int rejected;
-+    int accepted;
-+    servo_manual = 1;
++  // gains in the register's layout
++  function automatic longint gains(int kp, int ki, int est, int reseed);
++    return longint'({5'd0, 3'(reseed), 3'd0, 5'(est), 3'd0, 5'(ki), 3'd0, 5'(kp)});
++  endfunction
 +
-+    say("reset values of SERVO_GAINS and SERVO_RESEEDS");
-+    rd(R_SERVO_GAINS, v);
-+    check(v == 32'h0303_0804, $sformatf("SERVO_GAINS %08h after reset", v));
-+    rd(R_SERVO_RESEEDS, v);
-+    check(v == 0, $sformatf("SERVO_RESEEDS %08h after reset", v));
++  function automatic void build_servo_script();
++    so(SO_SAY, 0, 0, 0, "reset values of SERVO_GAINS and SERVO_RESEEDS");
++    so(SO_RESET_VALUES);
 +
-+    say("lasting step of 5,000 ns with noise at RESEED_SHIFT 3");
-+    servo_gains(0, 2, 3, 3);
-+    servo_start(0);
-+    for (int k = 1; k <= 4; k++) servo_sample(100 + 7 * k);
-+    last_accepted = model.servo.last_delay;
-+    rejected = model.servo.outliers;
-+    accepted = model.servo.samples;
-+    servo_run(5000, 7);
-+    servo_status("in the run");
-+    servo_run(5000, 1);
-+    rd(R_SERVO_DELAY, v);
-+    check(v == 32'(last_accepted), $sformatf("SERVO_DELAY %0d after the re-seed, last accepted %0d", $signed(v), last_accepted));
-+    servo_status("after the re-seed");
-+    for (int k = 0; k < 16; k++) servo_sample(5000 + 20 - 3 * k);
-+    rd(R_SERVO_OUTLIERS, v);
-+    rejected = int'(v) - rejected;
-+    rd(R_SERVO_SAMPLES, v);
-+    accepted = int'(v) - accepted;
-+    rd(R_STATUS, v);
-+    say($sformatf("after the step: %0d samples rejected, %0d accepted, SERVO_LOCKED %0d",
-+                  rejected, accepted, v[ST_SERVO_LOCKED]));
++    so(SO_SAY, 0, 0, 0, "lasting step of 5,000 ns with noise at RESEED_SHIFT 3");
++    so(SO_GAINS, gains(0, 2, 3, 3));
++    so(SO_LEVEL_AT, 0);
++    so(SO_START, 0);
++    for (int k = 1; k <= 4; k++) so(SO_SAMPLE, 100 + 7 * k);
++    so(SO_MARK);
++    so(SO_RUN, 5000, 7);
++    so(SO_LOCKED, 0, 0, 0, "in the run");
++    so(SO_RUN, 5000, 1);
++    so(SO_DELAY_KEPT);
++    so(SO_LOCKED, 0, 0, 0, "after the re-seed");
++    for (int k = 0; k < 16; k++) so(SO_SAMPLE, 5000 + 20 - 3 * k);
++    so(SO_STEP_RESULT);
 +
-+    say("RESEED_SHIFT lowered from 3 to 1 after two rejected samples, then two more re-seed");
-+    servo_sample(-3000 + 37);
-+    servo_sample(-3000 - 20);
-+    servo_gains(0, 2, 3, 1);
-+    servo_sample(-3000 + 37);
-+    servo_sample(-3000 - 20);
-+    check_count("re-seeds after RESEED_SHIFT 1", model.servo.reseeds, 2);
-+    for (int k = 0; k < 4; k++) servo_sample(-3000 + 5 * k);
++    so(SO_SAY, 0, 0, 0, "RESEED_SHIFT lowered from 3 to 1 after two rejected samples, then two more re-seed");
++    so(SO_SAMPLE, -3000 + 37);
++    so(SO_SAMPLE, -3000 - 20);
++    so(SO_GAINS, gains(0, 2, 3, 1));
++    so(SO_SAMPLE, -3000 + 37);
++    so(SO_SAMPLE, -3000 - 20);
++    so(SO_RESEEDS, 2, 0, 0, "after RESEED_SHIFT 1");
++    for (int k = 0; k < 4; k++) so(SO_SAMPLE, -3000 + 5 * k);
 +
 +    for (int shift = 4; shift <= 7; shift++) begin
-+      say($sformatf("RESEED_SHIFT %0d: 16 rejected samples re-seed", shift));
-+      servo_gains(0, 2, 3, shift);
-+      level = model.servo.estimate + ((shift % 2) ? -4000 : 4000);
-+      servo_run(level, 15, 0);
-+      check_servo_counts($sformatf("after 15 rejected samples at RESEED_SHIFT %0d", shift));
-+      servo_run(level, 1);
-+      servo_sample(level + 12);
++      so(SO_SAY, 0, 0, 0, $sformatf("RESEED_SHIFT %0d: 16 rejected samples re-seed", shift));
++      so(SO_GAINS, gains(0, 2, 3, shift));
++      so(SO_LEVEL_FROM, (shift % 2) ? -4000 : 4000);
++      so(SO_RUN, 0, 15, 1);
++      so(SO_COUNTS, 0, 0, 0, $sformatf("after 15 rejected samples at RESEED_SHIFT %0d", shift));
++      so(SO_RUN, 0, 1);
++      so(SO_SAMPLE, 12);
 +    end
 +
-+    say("spikes of seven rejected samples between accepted ones: no re-seed");
-+    servo_gains(0, 2, 3, 3);
-+    level = model.servo.estimate;
++    so(SO_SAY, 0, 0, 0, "spikes of seven rejected samples between accepted ones: no re-seed");
++    so(SO_GAINS, gains(0, 2, 3, 3));
++    so(SO_LEVEL_FROM, 0);
 +    for (int k = 0; k < 3; k++) begin
-+      servo_run(level + ((k == 1) ? -3000 : 3000), 7, 0);
-+      servo_sample(level + 9 * k);
++      so(SO_RUN, (k == 1) ? -3000 : 3000, 7, 1);
++      so(SO_SAMPLE, 9 * k);
 +    end
-+    check_servo_counts("after the spikes");
-+    check_trim("after the spikes");
++    so(SO_COUNTS, 0, 0, 0, "after the spikes");
++    so(SO_TRIM, 0, 0, 0, "after the spikes");
 +
-+    say("steps exactly at the window of 300 ns are accepted");
-+    servo_gains(0, 2, 0, 4);
-+    servo_window(300);
-+    steps = 0;
-+    for (int k = 0; k < 12 && steps < 2; k++) begin
++    so(SO_SAY, 0, 0, 0, "steps exactly at the window of 300 ns are accepted");
++    so(SO_GAINS, gains(0, 2, 0, 4));
++    so(SO_WINDOW, 300);
++    so(SO_EDGE, 300, 12);
++    so(SO_AIM, 40);
++    so(SO_WINDOW, 1000);
++
++    so(SO_SAY, 0, 0, 0, "RESEED_SHIFT raised from 3 to 4 after five rejected samples: the run goes on to 16");
++    so(SO_GAINS, gains(0, 2, 3, 3));
++    so(SO_LEVEL_FROM, 3000);
++    so(SO_RUN, 0, 5);
++    so(SO_GAINS, gains(0, 3, 3, 4));
++    so(SO_RUN, 0, 11);
++    so(SO_RESEEDS, 7, 0, 0, "after the lengthened run");
++    so(SO_SAMPLE, 15);
++
++    so(SO_SAY, 0, 0, 0, "RESEED_SHIFT lowered from 4 to 2 after ten rejected samples: a new run of four");
++    so(SO_GAINS, gains(0, 2, 3, 4));
++    so(SO_LEVEL_FROM, 0);
++    so(SO_RUN, 3000, 10);
++    so(SO_GAINS, gains(0, 3, 3, 2));
++    so(SO_RUN, 6000, 4);
++    so(SO_RESEEDS, 8, 0, 0, "after the shortened run");
++    so(SO_SAMPLE, 6000 - 11);
++
++    so(SO_SAY, 0, 0, 0, "RESEED_SHIFT 0 for one rejected sample clears the run");
++    so(SO_GAINS, gains(0, 2, 3, 3));
++    so(SO_LEVEL_FROM, -3000);
++    so(SO_RUN, 0, 5);
++    so(SO_GAINS, gains(0, 3, 3, 0));
++    so(SO_RUN, 0, 1);
++    so(SO_GAINS, gains(0, 3, 3, 3));
++    so(SO_RUN, 0, 7);
++    so(SO_RESEEDS, 8, 0, 0, "with seven rejected samples after the clear");
++    so(SO_RUN, 0, 1);
++    so(SO_SAMPLE, 8);
++
++    so(SO_SAY, 0, 0, 0, "other gains written during a run keep it");
++    so(SO_LEVEL_FROM, 3000);
++    so(SO_RUN, 0, 4);
++    so(SO_GAINS, gains(0, 2, 3, 3));
++    so(SO_RUN, 0, 4);
++    so(SO_RESEEDS, 10, 0, 0, "after a gains write in the run");
++    so(SO_SAMPLE, -17);
++
++    so(SO_SAY, 0, 0, 0, "SERVO_ENABLE cleared during a run");
++    so(SO_LEVEL_FROM, 0);
++    so(SO_RUN, 3000, 5);
++    so(SO_STOP);
++    so(SO_TRIM, 0, 0, 0, "with the servo off");
++    so(SO_LOCKED, 0, 0, 0, "with the servo off");
++    so(SO_START, 3000);
++    so(SO_LOCKED, 0, 0, 0, "after the enable");
++    so(SO_RUN, 0, 7);
++    so(SO_RUN, 0, 1);
++    so(SO_SAMPLE, 6);
++
++    so(SO_SAY, 0, 0, 0, "a run across the 2^32 wrap of the delay");
++    so(SO_STOP);
++    so(SO_GAINS, gains(0, 2, 3, 2));
++    so(SO_LEVEL_AT, 64'sd2147483647);
++    so(SO_START, -1500);
++    so(SO_SAMPLE, -1480);
++    so(SO_RUN, 1500, 4);
++    so(SO_SAMPLE, 1530);
++    so(SO_WRAPPED);
++    so(SO_STOP);
++    so(SO_LEVEL_AT, 0);
++    so(SO_START, 0);
++
++    so(SO_SAY, 0, 0, 0, "SERVO_RESEEDS cleared as a re-seed is counted, swept over the sample");
++    so(SO_GAINS, gains(0, 2, 3, 1));
++    so(SO_SWEEP, 0, 30);
++    so(SO_AIM, 12);
++    so(SO_COUNTS, 0, 0, 0, "after the sweep");
++
++    so(SO_SAY, 0, 0, 0, "RESEED_SHIFT 0 on the step of the first case: release 1.1's counts");
++    so(SO_STOP);
++    so(SO_GAINS, gains(0, 2, 3, 0));
++    so(SO_MARK);
++    so(SO_LEVEL_AT, 0);
++    so(SO_START, 0);
++    for (int k = 1; k <= 4; k++) so(SO_SAMPLE, 100 + 7 * k);
++    so(SO_RUN, 5000, 8);
++    for (int k = 0; k < 16; k++) so(SO_SAMPLE, 5000 + 20 - 3 * k, 0, k != 15);
++    so(SO_DELTA, 24, 5, 0, "after the step at RESEED_SHIFT 0");
++    so(SO_LOCKED, 0, 0, 0, "after the step at RESEED_SHIFT 0");
++
++    so(SO_SAY, 0, 0, 0, "core reset during a run");
++    so(SO_GAINS, gains(0, 2, 3, 3));
++    so(SO_RUN, 3000, 5);
++    so(SO_CORE_RESET);
++    so(SO_GAINS, gains(0, 2, 3, 3));
++    so(SO_START, 0);
++    so(SO_RUN, 3000, 7);
++    so(SO_RUN, 3000, 1);
++    so(SO_SAMPLE, 3000 + 14);
++    so(SO_LOCKED, 0, 0, 0, "at the end");
++    so(SO_STOP);
++  endfunction
++
++  // a run of rejected samples with noise about a level
++  task automatic servo_run(longint level, int count, bit quiet);
++    int noise [16] = '{-60, 40, -20, 70, -50, 10, 30, -13, 55, -35, 25, -65, 5, 45, -5, -40};
++    for (int k = 0; k < count; k++) servo_sample(level + noise[k % 16], 0, !quiet);
++  endtask
++
++  // samples aimed at exactly the window from the estimate, until two land there
++  task automatic servo_edge(longint window, int tries);
++    longint delay;
++    int accepted;
++    int steps = 0;
++    for (int k = 0; k < tries && steps < 2; k++) begin
 +      delay = model.servo.estimate;
 +      accepted = model.servo.samples;
-+      servo_sample(model.servo.estimate + 300 - dm_offset, 1);
-+      if (model.servo.samples != accepted && model.servo.last_delay - delay == 300) steps++;
++      servo_sample(model.servo.estimate + window - dm_offset, 1);
++      if (model.servo.samples != accepted && model.servo.last_delay - delay == window) steps++;
 +    end
 +    say($sformatf("%0d samples landed exactly on the window", steps));
 +    check(steps == 2, "fewer than two samples landed exactly on the window and were accepted");
-+    servo_sample(model.servo.estimate + 40 - dm_offset);
-+    servo_window(1000);
++  endtask
 +
-+    say("RESEED_SHIFT raised from 3 to 4 after five rejected samples: the run goes on to 16");
-+    servo_gains(0, 2, 3, 3);
-+    level = model.servo.estimate + 3000;
-+    servo_run(level, 5);
-+    servo_gains(0, 3, 3, 4);
-+    servo_run(level, 11);
-+    check_count("re-seeds after the lengthened run", model.servo.reseeds, 7);
-+    servo_sample(level + 15);
-+
-+    say("RESEED_SHIFT lowered from 4 to 2 after ten rejected samples: a new run of four");
-+    servo_gains(0, 2, 3, 4);
-+    level = model.servo.estimate;
-+    servo_run(level + 3000, 10);
-+    servo_gains(0, 3, 3, 2);
-+    servo_run(level + 6000, 4);
-+    check_count("re-seeds after the shortened run", model.servo.reseeds, 8);
-+    servo_sample(level + 6000 - 11);
-+
-+    say("RESEED_SHIFT 0 for one rejected sample clears the run");
-+    servo_gains(0, 2, 3, 3);
-+    level = model.servo.estimate - 3000;
-+    servo_run(level, 5);
-+    servo_gains(0, 3, 3, 0);
-+    servo_run(level, 1);
-+    servo_gains(0, 3, 3, 3);
-+    servo_run(level, 7);
-+    check_count("re-seeds with seven rejected samples after the clear", model.servo.reseeds, 8);
-+    servo_run(level, 1);
-+    servo_sample(level + 8);
-+
-+    say("other gains written during a run keep it");
-+    level = model.servo.estimate + 3000;
-+    servo_run(level, 4);
-+    servo_gains(0, 2, 3, 3);
-+    servo_run(level, 4);
-+    check_count("re-seeds after a gains write in the run", model.servo.reseeds, 10);
-+    servo_sample(level - 17);
-+
-+    say("SERVO_ENABLE cleared during a run");
-+    level = model.servo.estimate;
-+    servo_run(level + 3000, 5);
-+    servo_stop();
-+    check_trim("with the servo off");
-+    servo_status("with the servo off");
-+    servo_start(level + 3000);
-+    servo_status("after the enable");
-+    servo_run(level, 7);
-+    servo_run(level, 1);
-+    servo_sample(level + 6);
-+
-+    say("a run across the 2^32 wrap of the delay");
-+    servo_stop();
-+    servo_gains(0, 2, 3, 2);
-+    servo_start(64'sd2147483647 - 1500);
-+    servo_sample(64'sd2147483647 - 1480);
-+    servo_run(64'sd2147483647 + 1500, 4);
-+    servo_sample(64'sd2147483647 + 1530);
-+    rd(R_SERVO_DELAY, v);
-+    say($sformatf("SERVO_DELAY %0d after the wrap", $signed(v)));
-+    check($signed(v) < 0, $sformatf("SERVO_DELAY %0d past the wrap is not negative", $signed(v)));
-+    servo_stop();
-+    servo_start(0);
-+
-+    say("SERVO_RESEEDS cleared as a re-seed is counted, swept over the sample");
-+    servo_gains(0, 2, 3, 1);
-+    steps = 0;
-+    accepted = 0;
-+    for (int k = 0; k < 30; k++) begin
++  // Each trial clears SERVO_RESEEDS at a later point of the re-seeding sample.
++  // The write answers the count from before it, which tells whether the
++  // re-seed was counted before the clear.
++  task automatic servo_sweep(int trials);
++    longint level;
++    int before_clear = 0;
++    int after_clear = 0;
++    for (int k = 0; k < trials; k++) begin
 +      logic [31:0] seen;
 +      logic [31:0] remaining;
 +      bit err, lost;
 +      int count;
 +      level = model.servo.estimate + ((k % 2) ? -3000 : 3000);
-+      servo_run(level, 2, 0);
-+      servo_sample(level + 3000, 0, 0);
++      servo_run(level, 2, 1);
++      servo_run(level + 3000, 1, 1);
 +      count = model.servo.reseeds;
 +      fork
 +        servo_sample(level + 3000 - 30, 0, 0);
@@ -478,51 +503,107 @@
 +      check(!err && ((seen == 32'(count) && remaining == 1) || (seen == 32'(count + 1) && remaining == 0)),
 +            $sformatf("SERVO_RESEEDS write answered %0d and then read %0d, with %0d before the re-seed",
 +                      seen, remaining, count));
-+      if (remaining == 1) steps++;
-+      else accepted++;
++      if (remaining == 1) before_clear++;
++      else after_clear++;
 +      model.servo.reseeds = remaining;
 +    end
-+    say($sformatf("clear before or with the re-seed %0d times, after it %0d times", steps, accepted));
-+    check(steps != 0 && accepted != 0, "the sweep did not cross the re-seed");
-+    servo_sample(model.servo.estimate + 12 - dm_offset);
-+    check_servo_counts("after the sweep");
++    say($sformatf("clear before or with the re-seed %0d times, after it %0d times", before_clear, after_clear));
++    check(before_clear != 0 && after_clear != 0, "the sweep did not cross the re-seed");
++  endtask
 +
-+    say("RESEED_SHIFT 0 on the step of the first case: release 1.1's counts");
-+    servo_stop();
-+    servo_gains(0, 2, 3, 0);
-+    rejected = model.servo.outliers;
-+    accepted = model.servo.samples;
-+    servo_start(0);
-+    for (int k = 1; k <= 4; k++) servo_sample(100 + 7 * k);
-+    servo_run(5000, 8);
-+    for (int k = 0; k < 16; k++) servo_sample(5000 + 20 - 3 * k, 0, k == 15);
-+    check_count("samples rejected after the step at RESEED_SHIFT 0", model.servo.outliers - rejected, 24);
-+    check_count("samples accepted after the step at RESEED_SHIFT 0", model.servo.samples - accepted, 5);
-+    servo_status("after the step at RESEED_SHIFT 0");
-+
-+    say("core reset during a run");
-+    servo_gains(0, 2, 3, 3);
-+    servo_run(3000, 5);
-+    servo_on = 0;
-+    hold_reset("core", RESET_NS);
-+    wait_lane_frames(0, 2, 3000.0);
-+    rd(R_SERVO_GAINS, v);
-+    check(v == 32'h0303_0804, $sformatf("SERVO_GAINS %08h after the core reset", v));
-+    check_servo_counts("after the core reset");
-+    servo_gains(0, 2, 3, 3);
-+    servo_start(0);
-+    servo_run(3000, 7);
-+    servo_run(3000, 1);
-+    servo_sample(3000 + 14);
-+    servo_status("at the end");
-+    servo_stop();
++  task automatic test_servo_reseed();
++    logic [31:0] v;
++    longint level;
++    longint marked_delay;
++    int marked_outliers;
++    int marked_samples;
++    servo_step_t step;
++    servo_manual = 1;
++    build_servo_script();
++    foreach (servo_script[i]) begin
++      step = servo_script[i];
++      case (step.op)
++        SO_SAY: say(step.text);
++        SO_RESET_VALUES, SO_CORE_RESET: begin
++          if (step.op == SO_CORE_RESET) begin
++            servo_on = 0;
++            hold_reset("core", RESET_NS);
++            wait_lane_frames(0, 2, 3000.0);
++            check_servo_counts("after the core reset");
++          end
++          rd(R_SERVO_GAINS, v);
++          check(v == 32'h0303_0804, $sformatf("SERVO_GAINS %08h after reset", v));
++          rd(R_SERVO_RESEEDS, v);
++          check(v == 0, $sformatf("SERVO_RESEEDS %08h after reset", v));
++        end
++        SO_GAINS: begin
++          wr(R_SERVO_GAINS, 32'(step.value));
++          model.servo.kp_shift = int'(step.value[4:0]);
++          model.servo.ki_shift = int'(step.value[12:8]);
++          model.servo.est_shift = int'(step.value[20:16]);
++          model.servo.reseed_shift = int'(step.value[26:24]);
++        end
++        SO_WINDOW: begin
++          wr(R_SERVO_WINDOW, 32'(step.value));
++          model.servo.window = step.value;
++        end
++        SO_START: begin
++          write_control(control_bits | 32'h100);
++          mean_open = 0;
++          servo_sample(level + step.value);
++        end
++        SO_STOP: write_control(control_bits & ~32'h100);
++        SO_LEVEL_AT: level = step.value;
++        SO_LEVEL_FROM: level = model.servo.estimate + step.value;
++        SO_SAMPLE: servo_sample(level + step.value, 0, !step.quiet);
++        SO_RUN: servo_run(level + step.value, step.count, step.quiet);
++        SO_AIM: servo_sample(model.servo.estimate + step.value - dm_offset);
++        SO_COUNTS: check_servo_counts(step.text);
++        SO_TRIM: check_trim(step.text);
++        SO_LOCKED: begin
++          rd(R_STATUS, v);
++          check(v[ST_SERVO_LOCKED] == model.servo.have_ref, $sformatf("SERVO_LOCKED %0d %s", v[ST_SERVO_LOCKED], step.text));
++        end
++        SO_RESEEDS: check_count({"re-seeds ", step.text}, model.servo.reseeds, step.value);
++        SO_MARK: begin
++          marked_delay = model.servo.last_delay;
++          marked_outliers = model.servo.outliers;
++          marked_samples = model.servo.samples;
++        end
++        SO_STEP_RESULT: begin
++          logic [31:0] outliers;
++          logic [31:0] samples;
++          rd(R_SERVO_OUTLIERS, outliers);
++          rd(R_SERVO_SAMPLES, samples);
++          rd(R_STATUS, v);
++          say($sformatf("after the step: %0d samples rejected, %0d accepted, SERVO_LOCKED %0d",
++                        int'(outliers) - marked_outliers, int'(samples) - marked_samples, v[ST_SERVO_LOCKED]));
++        end
++        SO_DELTA: begin
++          check_count({"samples rejected ", step.text}, model.servo.outliers - marked_outliers, step.value);
++          check_count({"samples accepted ", step.text}, model.servo.samples - marked_samples, step.count);
++        end
++        SO_DELAY_KEPT: begin
++          rd(R_SERVO_DELAY, v);
++          check(v == 32'(marked_delay), $sformatf("SERVO_DELAY %0d after the re-seed, last accepted %0d", $signed(v), marked_delay));
++        end
++        SO_WRAPPED: begin
++          rd(R_SERVO_DELAY, v);
++          say($sformatf("SERVO_DELAY %0d after the wrap", $signed(v)));
++          check($signed(v) < 0, $sformatf("SERVO_DELAY %0d past the wrap is not negative", $signed(v)));
++        end
++        SO_EDGE: servo_edge(step.value, step.count);
++        SO_SWEEP: servo_sweep(step.count);
++        default: fail($sformatf("no servo step %0d", step.op));
++      endcase
++    end
 +    servo_manual = 0;
 +  endtask
 +
    // frame sync
    task automatic pulse_sync(output longint cycle);
      @(negedge core_clk);
-@@ -2537,6 +2882,7 @@
+@@ -2537,6 +2963,7 @@
        "errors":         test_errors();
        "regs":           test_regs();
        "servo":          test_servo();

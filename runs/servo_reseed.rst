@@ -90,3 +90,20 @@ RTL
    [121733000] servo_reseed: clear before or with the re-seed 12 times, after it 18 times
    [143393000] servo_reseed: re-seeded at 2987 ns, the run's mean as aimed 2988 ns
    BENCH PASS
+
+Bench build time
+----------------
+
+The first sign-off builds of the patched bench (run bench-1, run released-1 and run mutants-1, started together on two cores each) were still compiling the bench's class after 60 minutes, where the released bench takes 14 minutes in all. Verilator expands every call of a task that waits in place, and the cases called the sample task with its register reads about 45 times, which grew the bench's largest C++ file from 10.5 MB to 18.4 MB. The three runs were stopped. The cases now form a script of steps that one loop plays, so each waiting task is expanded a few times only, and the file is 12.2 MB. The run prints the same lines as before, and ``servo_reseed`` passed on the patched copy at -O0 (run sim-2). The design review rows RV1 and RV4 name the run as their cover in ``eco/spec.patch``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Largest C++ file
+   * - released
+     - 10.5 MB
+   * - patched, plain calls
+     - 18.4 MB
+   * - patched, script of steps
+     - 12.2 MB
