@@ -11,7 +11,8 @@ RESEED_JOBS       ?= 4
 RESEED_OUT        := $(CURDIR)/$(RESEED_DIR)/signoff
 RESEED_RELEASED   := $(RESEED_DIR)/released
 
-.PHONY: reseed-source reseed-sim reseed-defect reseed-bench reseed-bench-fails reseed-mutants reseed-coverage
+.PHONY: reseed-source reseed-sim reseed-defect reseed-bench reseed-bench-fails reseed-bench-fails-check reseed-mutants
+.PHONY: reseed-coverage
 
 # Copy the tracked files as they stand in this clone, apply the patches in
 # order, and write the copy's design description and configuration
@@ -66,7 +67,10 @@ reseed-coverage: reseed-source
 
 # The patched bench on the released RTL must fail in the re-seed run and in
 # the register run (ID version, SERVO_GAINS field, SERVO_RESEEDS), and pass
-# every other run
+# every other run but the two reset runs, which read ID and must fail on its
+# version alone
+RESEED_RESET_RUNS := resets_alone resets_together
+
 reseed-bench-fails:
 	@$(MAKE) --no-print-directory reseed-source RESEED_SOURCE=$(RESEED_RELEASED) RESEED_PATCHES="$(RESEED_BENCH_ONLY)"
 	@mkdir -p $(RESEED_OUT)
@@ -75,5 +79,17 @@ reseed-bench-fails:
 	  echo "reseed-bench-fails: the patched bench passed on the released RTL"; exit 1; \
 	fi
 	@tail -4 $(RESEED_OUT)/released.log
-	$(PYTHON) eco/check_bench.py $(RESEED_OUT)/released/report.json --fails test=regs test=servo_reseed
+	@$(MAKE) --no-print-directory reseed-bench-fails-check
+
+reseed-bench-fails-check:
+	$(PYTHON) eco/check_bench.py $(RESEED_OUT)/released/report.json \
+	  --fails test=regs test=servo_reseed $(RESEED_RESET_RUNS:%=test=%)
+	@for run in $(RESEED_RESET_RUNS); do \
+	  log=$(RESEED_OUT)/released/bench/run.test=$$run.log; \
+	  test -f $$log || { echo "reseed-bench-fails: no log $$log"; exit 1; }; \
+	  if grep 'BENCH FAIL' $$log | grep -v 'ID reads 4957' | grep -qv ': [0-9]* errors$$'; then \
+	    echo "reseed-bench-fails: $$run failed on more than the ID version"; exit 1; \
+	  fi; \
+	  echo "reseed-bench-fails: $$run failed on the ID version only, $$(grep -c 'ID reads 4957' $$log) reads"; \
+	done
 	@grep 'after the step' $(RESEED_OUT)/released/bench/run.test=servo_reseed.log
