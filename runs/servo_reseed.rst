@@ -107,3 +107,57 @@ The first sign-off builds of the patched bench (run bench-1, run released-1 and 
      - 18.4 MB
    * - patched, script of steps
      - 12.2 MB
+
+Sign-off runs of the patched copy
+---------------------------------
+
+``make reseed-bench``, ``reseed-mutants`` and ``reseed-coverage`` copy the tracked files to a folder under ``build/eco``, apply the three patches, and write the copy's ``design.json`` (the bench's runs plus ``+test=servo_reseed``, twelve in all) and ``signoff/meldorf_iwf_reseed.toml`` (the released configuration under its own name) with ``eco/reseed_config.py``. Sign-off then runs from the copy's root with ``--only design,bench``, ``--only mutants`` or ``--only coverage``. The lock check is left out, because it compares a project root with the shared lock folder next to it, and the copy has none. The released files that the lock covers are not patched. ``make reseed-bench-fails`` runs the same bench check on a copy with only the specification and bench patches, that is the patched bench on the released RTL, and compares each run's verdict with the expected one (``eco/check_bench.py``).
+
+Run bench-2 (``make reseed-bench RESEED_JOBS=1``, beside the other runs and a detailed route on the same machine):
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 5 s
+   PASS  bench        20 of 20 items passed, 1199 s
+   SIGNOFF PARTIAL meldorf_iwf_reseed (not signed off): 2 passed; not run: lock, coverage, mutants, ...
+
+The twelve runs simulated for 4.9 s in all (release 1.1: 4.0 s), ``servo_reseed`` for 0.93 s of 144 us, and it printed:
+
+.. code-block:: text
+
+   [20173000] servo_reseed: after the step: 8 samples rejected, 16 accepted, SERVO_LOCKED 1
+   [50813000] servo_reseed: 2 samples landed exactly on the window
+   [121733000] servo_reseed: clear before or with the re-seed 12 times, after it 18 times
+   BENCH PASS
+
+Run released-2 (``make reseed-bench-fails RESEED_JOBS=1``) failed the bench check, as it must, with these runs failing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Fail lines
+     - Cause
+   * - ``regs``
+     - 6
+     - ID version 1, ``SERVO_GAINS`` without ``RESEED_SHIFT``, 0x084 answered with ``csr_err``
+   * - ``resets_alone``
+     - 2
+     - ID version 1, read after the core and cfg resets
+   * - ``resets_together``
+     - 60 shown of 250
+     - ID version 1, read during the reset run
+   * - ``servo_reseed``
+     - 61 shown
+     - the lasting step rejected whole (24 of 24, ``SERVO_LOCKED`` 1), TRIM and counts off the model, 0x084 refused
+
+The other eight runs passed. The first expectation of the target named only ``regs`` and ``servo_reseed``, so its check failed with 10 of 12 runs as expected. The reset runs compare ID with the register map of the model, which the patch moves to version 2, so the target now expects them to fail and checks that every fail line in them is an ID read. ``make reseed-bench-fails-check`` on the same report then gave:
+
+.. code-block:: text
+
+   check_bench: 12 of 12 runs as expected
+   reseed-bench-fails: resets_alone failed on the ID version only, 2 reads
+   reseed-bench-fails: resets_together failed on the ID version only, 60 reads
+   [19633000] servo_reseed: after the step: 24 samples rejected, 0 accepted, SERVO_LOCKED 1
+
+``eco/check_bench.py`` was also seen to fail on the passing report of bench-2 with ``regs`` named as a run that must fail (11 of 12, exit 1), and on a missing report (exit 1).
