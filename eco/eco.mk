@@ -59,8 +59,10 @@ reseed-defect:
 reseed-bench: reseed-source
 	cd $(RESEED_SOURCE) && $(SIGNOFF) run $(RESEED_CONFIG) --only design,bench --out $(RESEED_OUT)/function -j $(RESEED_JOBS)
 
+# RESEED_SEED=N draws another set of mutants, into a folder of its own
 reseed-mutants: reseed-source
-	cd $(RESEED_SOURCE) && $(SIGNOFF) run $(RESEED_CONFIG) --only mutants --out $(RESEED_OUT)/mutants -j $(RESEED_JOBS)
+	cd $(RESEED_SOURCE) && $(SIGNOFF) run $(RESEED_CONFIG) --only mutants $(RESEED_SEED:%=--seed %) \
+	  --out $(RESEED_OUT)/mutants$(RESEED_SEED:%=-seed%) -j $(RESEED_JOBS)
 
 reseed-coverage: reseed-source
 	cd $(RESEED_SOURCE) && $(SIGNOFF) run $(RESEED_CONFIG) --only coverage --out $(RESEED_OUT)/coverage -j $(RESEED_JOBS)

@@ -161,3 +161,13 @@ The other eight runs passed. The first expectation of the target named only ``re
    [19633000] servo_reseed: after the step: 24 samples rejected, 0 accepted, SERVO_LOCKED 1
 
 ``eco/check_bench.py`` was also seen to fail on the passing report of bench-2 with ``regs`` named as a run that must fail (11 of 12, exit 1), and on a missing report (exit 1).
+
+Run mutants-2 (``make reseed-mutants RESEED_JOBS=2``) drew its mutants from the patched RTL with the default seed:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1664 s
+   all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+   control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+Three of the draw fell in the new logic. ``accept || reseed`` stuck at 0 in the servo's trim stage was caught (``frame_sync`` failed first), and the lost reset of ``SERVO_RESEEDS`` was caught by ``regs``. Bit 1 of ``RESEED_SHIFT`` stuck at 1 in the compare with 4 was proved to change no output, because it only turns 4 into 6 and 5 into 7, which all act as 4, and sign-off drew another in its place. The seven survivors are the same as on release 1.1 (a scheduler wrap term, a lane reset synchronizer's reset, the lane mux's scan input, a classifier type bit, the classifier's idle test, a bank pair's reset in the option switch and the scheduler's window test), none in the changed files.
