@@ -170,4 +170,50 @@ Run mutants-2 (``make reseed-mutants RESEED_JOBS=2``) drew its mutants from the 
    all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
    control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
 
-Three of the draw fell in the new logic. ``accept || reseed`` stuck at 0 in the servo's trim stage was caught (``frame_sync`` failed first), and the lost reset of ``SERVO_RESEEDS`` was caught by ``regs``. Bit 1 of ``RESEED_SHIFT`` stuck at 1 in the compare with 4 was proved to change no output, because it only turns 4 into 6 and 5 into 7, which all act as 4, and sign-off drew another in its place. The seven survivors are the same as on release 1.1 (a scheduler wrap term, a lane reset synchronizer's reset, the lane mux's scan input, a classifier type bit, the classifier's idle test, a bank pair's reset in the option switch and the scheduler's window test), none in the changed files.
+Three of the draw fell in the new logic. ``accept || reseed`` stuck at 0 in the servo's trim stage was caught (``frame_sync`` failed first), and the lost reset of ``SERVO_RESEEDS`` was caught by ``regs``. Bit 1 of ``RESEED_SHIFT`` stuck at 1 in the compare with 4 was proved to change no output, because it only turns 4 into 6 and 5 into 7, which all act as 4, and sign-off drew another in its place. The seven survivors are the same as in a mutants run of the released RTL on this clone (see the note at the end), a scheduler wrap term, a lane reset synchronizer's reset, the lane mux's scan input, a classifier type bit, the classifier's idle test, a bank pair's reset in the option switch and the scheduler's window test, none in the changed files.
+
+Run coverage-2 (``make reseed-coverage RESEED_JOBS=2``):
+
+.. code-block:: text
+
+   PASS  coverage     7 of 7 items passed, 1087 s
+   lines pass 99.507 % (at least 90), 1414 of 1421 covered
+   branches pass 99.112 % (at least 90), 558 of 563 covered
+
+Release 1.1 read 99.5% of lines and 99.1% of branches. Every line and branch of the new servo and register logic is reached, and the five branches left uncovered are those of release 1.1, in the parser, the frame timer and the scheduler.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Patched copy
+   * - Bench runs
+     - 11 of 11 pass
+     - 12 of 12 pass
+   * - Simulated time of all runs
+     - 4.0 s
+     - 4.9 s
+   * - Mutants, all modules
+     - 26 of 30
+     - 26 of 30
+   * - Mutants, control logic
+     - 17 of 20
+     - 17 of 20
+   * - Lines, branches
+     - 99.5%, 99.1%
+     - 99.5%, 99.1%
+   * - Patched bench on the released RTL
+     - 4 runs fail (``regs``, both reset runs on ID, ``servo_reseed``)
+     - not applicable
+
+Not run and open
+----------------
+
+The patched design was not synthesized, so ``gatesim``, ``size``, ``equiv``, ``structure``, ``crossings``, timing and every layout check were not run on it, and ``lock`` was left out as above. The re-seed path in the update stage (a 36-bit add, a shift by up to four and a 32-bit add into the estimate) has not been timed against the 904 ps core period. The layout ECO and the review rows RV2, RV3 and RV5 belong to it and stay open.
+
+The mean of a re-seed is checked to within 4 ns of the mean as aimed, because the bench predicts a measured delay to within 2 ns only. A fault in the low bits of the run sum that moves the mean by less than that would pass, and the first accepted sample after the re-seed then takes its reference from the block. The ``SERVO_RESEEDS`` sweep checks that each clear either precedes or follows the re-seed consistently, but the bench cannot tell whether one of its 30 trials landed in exactly the re-seed's cycle.
+
+The patched bench's class is 16% larger than the released one, and bench-2 built it in about 20 minutes on one core beside other work. Its effect on the 30-minute CI budget has not been measured. ``make reseed-defect`` was last run on the bench before the cases became a script (defect-2), and released-2 prints the same step line on the current bench.
+
+Note on a stray run. A dry run of the Makefile (``make -n gds signoff ci``, to compare the flow's stage commands before and after the ``eco/eco.mk`` include) executed the ``signoff`` target's recipe, because make runs recipe lines that call ``$(MAKE)`` even under ``-n``. It started ``signoff run signoff/meldorf_iwf.toml --record`` on the released design with 14 jobs, for about 17 minutes, beside the runs above. Its layout checks failed for want of a flow database, its bench, coverage and mutants passed, and it rewrote ``runs/signoff.csv``, which was restored from the repository. Only ``make -n gds``, whose recipes call no ``$(MAKE)``, is safe: its 19 stage commands, with their settings and inputs, are identical with and without the include.
