@@ -180,7 +180,7 @@ A second draw, for review (run mutants-3, ``make reseed-mutants RESEED_SEED=2 RE
    control: 75 % (at least 70), 15 of 20 caught
    SIGNOFF FAIL meldorf_iwf_reseed (not signed off): 0 passed; failed: mutants
 
-Its eleven survivors all lie in files that the patch does not touch (the framer, the egress FIFOs and their synchronizers, the lane mux's scan input, the scheduler, the pool write and a parser). The one mutant of this draw in the new logic, ``run_over`` inverted in the run sum, was caught by ``servo_reseed``. The sign-off bar applies to the default draw, which passes, and these survivors need better tests of the released units rather than of the re-seed.
+Its eleven survivors all lie in files that the patch does not touch (the framer, the egress FIFOs and their synchronizers, the lane mux's scan input, the scheduler, the pool write and a parser). The one mutant of this draw in the new logic, ``run_over`` inverted in the run sum, was caught by ``servo_reseed``. The same draw on the released design (run mutants-4, ``signoff run signoff/meldorf_iwf.toml --only mutants --seed 2 -j 4``) caught 22 of 30 (73.3%) and 15 of 20, with the same survivors in those units and three more. The sign-off bar applies to the default draw, which passes, and these survivors need better tests of the released units rather than of the re-seed.
 
 Run coverage-2 (``make reseed-coverage RESEED_JOBS=2``):
 
