@@ -111,7 +111,7 @@ The first sign-off builds of the patched bench (run bench-1, run released-1 and 
 Sign-off runs of the patched copy
 ---------------------------------
 
-``make reseed-bench``, ``reseed-mutants`` and ``reseed-coverage`` copy the tracked files to a folder under ``build/eco``, apply the three patches, and write the copy's ``design.json`` (the bench's runs plus ``+test=servo_reseed``, twelve in all) and ``signoff/meldorf_iwf_reseed.toml`` (the released configuration under its own name) with ``eco/reseed_config.py``. Sign-off then runs from the copy's root with ``--only design,bench``, ``--only mutants`` or ``--only coverage``. The lock check is left out, because it compares a project root with the shared lock folder next to it, and the copy has none. The released files that the lock covers are not patched. ``make reseed-bench-fails`` runs the same bench check on a copy with only the specification and bench patches, that is the patched bench on the released RTL, and compares each run's verdict with the expected one (``eco/check_bench.py``).
+``make reseed-bench``, ``reseed-mutants`` and ``reseed-coverage`` copy the tracked files to a folder under ``build/eco``, apply the three patches, and write the copy's ``design.json`` (the bench's runs plus ``+test=servo_reseed``, twelve in all) and ``signoff/meldorf_iwf_reseed.toml`` (the released configuration under its own name) with ``eco/reseed_config.py``. Sign-off then runs from the copy's root with ``--only design,bench``, ``--only mutants`` or ``--only coverage``. The lock check is left out, because the copy under ``build/eco`` has no lock to compare with. The released files that the lock covers are not patched. ``make reseed-bench-fails`` runs the same bench check on a copy with only the specification and bench patches, that is the patched bench on the released RTL, and compares each run's verdict with the expected one (``eco/check_bench.py``).
 
 Run bench-2 (``make reseed-bench RESEED_JOBS=1``, beside the other runs and a detailed route on the same machine):
 
