@@ -1,7 +1,7 @@
 Meldorf-IWF design review
 =========================
 
-The plan was reviewed against the requirements before design work, by reviewers who saw only those two documents and worked concrete cases through them. A second review of the plan added R1 to R6. After the plan changed (sample buffers in the buffer manager, the PLL loop, the option switch sequencer, SEQ_ID placement from a start SEQ_ID), a fresh review of the changed plan added C1 to C10. A further change (lane outputs gated by the lane reset, chains restitched leaf by leaf after the clock trees) was reviewed the same way and added L1 to L3. The closure changes (the outline fixed at the RTL freeze, the planned size corrected from measured counts, M7 supply pairs at most 5 um apart with a drop budget, clock gates split into leaf copies with an insertion budget) were reviewed the same way and added P1 to P8. The grid change after route-8 (M8 straps on the feed-point rows, with a measured drop budget) and the SLVT clock port buffers were reviewed the same way and added G1 to G10. The changes of release 1.1 (M8 straps on a 10.8 um pitch, the ``core_clk`` tree's buffers in SLVT, and the lane clock stage that makes the lane paths' buffers inverter pairs and sizes their cells) were reviewed the same way and added N1 to N9. The second candidate for release 1.1 (the ``core_clk`` clock gates in SLVT with the tree's buffers, the lane clock stage without its size search, and a clock slew step at the start of the ECO) was reviewed the same way and added N10 to N18. The owner's plan for the revisions after release 1.1 came with its own review, RV1 to RV6. The release 1.2 flow (the clock slew stage before routing, hold repair on the global route by path class, and an ECO that routes only what it changes) was reviewed the same way and added S1 to S8. Each row gives the failing case as found, its severity, the fix now in the design, and the test or run that covers it. Bench runs are named by their ``+test`` value.
+The plan was reviewed against the requirements before design work, by reviewers who saw only those two documents and worked concrete cases through them. A second review of the plan added R1 to R6. After the plan changed (sample buffers in the buffer manager, the PLL loop, the option switch sequencer, SEQ_ID placement from a start SEQ_ID), a fresh review of the changed plan added C1 to C10. A further change (lane outputs gated by the lane reset, chains restitched leaf by leaf after the clock trees) was reviewed the same way and added L1 to L3. The closure changes (the outline fixed at the RTL freeze, the planned size corrected from measured counts, M7 supply pairs at most 5 um apart with a drop budget, clock gates split into leaf copies with an insertion budget) were reviewed the same way and added P1 to P8. The grid change after route-8 (M8 straps on the feed-point rows, with a measured drop budget) and the SLVT clock port buffers were reviewed the same way and added G1 to G10. The changes of release 1.1 (M8 straps on a 10.8 um pitch, the ``core_clk`` tree's buffers in SLVT, and the lane clock stage that makes the lane paths' buffers inverter pairs and sizes their cells) were reviewed the same way and added N1 to N9. The second candidate for release 1.1 (the ``core_clk`` clock gates in SLVT with the tree's buffers, the lane clock stage without its size search, and a clock slew step at the start of the ECO) was reviewed the same way and added N10 to N18. The owner's plan for the revisions after release 1.1 came with its own review, RV1 to RV6. The release 1.2 flow (the clock slew stage before routing, hold repair on the global route by path class, and an ECO that routes only what it changes) was reviewed the same way and added S1 to S8. The release 1.3 change (the servo's re-seed on a run of rejected samples, made as a functional ECO) was reviewed the same way, on the plan and the interface specification with the change applied, and added E1 to E11. Each row gives the failing case as found, its severity, the fix now in the design, and the test or run that covers it. Bench runs are named by their ``+test`` value.
 
 .. list-table::
    :header-rows: 1
@@ -361,17 +361,17 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - The release 1.1 stage times (53 + 67 + 90 min of routing in 4 h 7 min) do not add up to the plan's figures.
      - minor
      - The stage times are read from each run's stages: base-12 took 1 h 38 min to the end of the detailed route.
-     - open: stage times of release 1.2's full run; base-12 in runs/single_route.rst
+     - base-12 in runs/single_route.rst; route-12, the candidate's full run, reached the end of the detailed route in 1 h 51 min on a shared machine and stopped in the ECO after 4 h (runs/route12.rst)
    * - S1
      - The clock slew stage reads only register and clock gate clock pins at TT in ``func_opt10``, not the tree's own pins, the other modes or the slow corner.
      - serious
      - Sign-off's bar is 60 ps at register clock pins at TT, and the stage works to that bar. The constraints set no clock-path slew limit; the own clock check reads the slew at every pin of the clock trees at SS and FF in every mode against the cells' limits on the final database.
-     - clocks in sign-off's full run and own-clocks of release 1.2 (open)
+     - open: route-12 stopped in the ECO, so neither sign-off nor own-clocks read its tree
    * - S2
      - The 42 ps target leaves 0.2 ps of the 17.8 ps margin, which was measured on release 1.1's tree, not on a tree built by the stage; trial-12 ended at 42.1 ps.
      - serious
      - The margin was measured again on trial-12's routed extraction: 20.5 ps on a gate copy that the stage had not touched, and trial-12's worst pin extracted at 58.3 ps. The target is now 39 ps, and sizes aim 1 ps under it. The stage fails only above 60 ps.
-     - trial-12's estimate against its extraction; slew-stage-1 (runs/single_route.rst); release 1.2's full run (open)
+     - trial-12's estimate against its extraction; slew-stage-1 (runs/single_route.rst); route-12's stage read 38.8 ps on the estimate (runs/route12.rst), and its extraction was not read, since the ECO stopped
    * - S3
      - Resizing and splitting 19 leaf drivers after the tree is built moves skew and insertion (a split BUFx12 leaf is about 14 ps earlier), and neither is read again before routing.
      - serious
@@ -396,9 +396,64 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - The global route's 20% slew margin has no allowance for nets that extract above their estimate, so the ECO still buffers some.
      - moderate
      - None yet.
-     - the ECO's slew repairs in release 1.2's full run (open)
+     - route-12's ECO found 22 nets over the 20% margin on the extracted routing and buffered 18 of them with 29 buffers (runs/route12.rst)
    * - S8
      - Clearing a DRT-1231 pin's net does not remove what blocks the pin, the ECO does not name its re-extraction and check, and the plan read as repairing setup one mode a session.
      - moderate
      - The ECO extracts and times every mode at SS and FF after routing; setup is repaired with every mode loaded and hold one mode a session; the stage fails after four attempts.
-     - the ECO's check in trial-12 (runs/single_route.rst); the DRT-1231 stop in trial-12 was on untouched nets 7 and 13 um from any new cell, so its cause is still open
+     - the ECO's check in trial-12 (runs/single_route.rst); the DRT-1231 stop in trial-12 was on untouched nets 7 and 13 um from any new cell, so its cause is still open; route-12's ECO stopped on it in all four attempts, at flop pins 41 to 51 um from any changed cell, and failed (runs/route12.rst)
+   * - E1
+     - The plan does not describe how release 1.3 is made as an ECO: no section for the patched modules and their size, the ECO's own sign-off configuration, or an equivalence method for the changed and the unchanged logic.
+     - serious
+     - Open. The plan's section on the revisions after release 1.1 gives the method in outline. The ECO section, with the configuration's ``[frozen]`` table and an equivalence run of the ECO netlist against the patched RTL and of the unchanged logic against the released netlist, comes with the ECO stage.
+     - open: release 1.3's ECO stage and its sign-off run
+   * - E2
+     - The new flops must join the routed ``core_clk`` tree and a scan chain after the detailed route, and neither the leaf they join nor the chain is named, while the tree's skew and clock slew margins are small.
+     - serious
+     - Open in part. The new registers keep the clock gates that synthesis gives them, hung from an existing branch through a leaf buffer of their own (RV2, RV3). The chain and the check of every new clock pin against the clock slew stage's target before routing are not yet written.
+     - open: clock slew, skew, insertion and the scan shift simulation on release 1.3's database
+   * - E3
+     - The re-seed adds a 36-bit add, a shift and a 32-bit add in series to the servo's update stage at 1105.92 MHz, and the shortest spacing of delay samples, on which the plan's claim about the next sample rests, is not stated.
+     - serious
+     - Open. The patched RTL has not been synthesized, so the stage has not been timed. If it misses, the re-seed takes a second cycle and the specification states the spacing that this needs.
+     - open: timing of the patched netlist at SS; a bench case with two samples at the shortest spacing after a re-seed
+   * - E4
+     - The rule for a ``RESEED_SHIFT`` lowered during a run compares a shift with a count, so the case of a count that equals the new run length is undefined, and a reading of it lets the 4-bit count wrap and the sum overflow.
+     - moderate
+     - Open. The rule is to be stated on the run length 2^k: a rejected sample that finds the count at or above 2^k starts a new run.
+     - open: bench sweep of every old and new shift at every count, with an assertion that the count stays within 15
+   * - E5
+     - The mean is rounded down, so each re-seed moves the reference down by up to 1 ns, half of it on average, and repeated re-seeds between two paths add up.
+     - moderate
+     - Open. The plan gives the mean as the sum shifted right by k. Rounding to nearest, (sum + 2^(k-1)) / 2^k, is the proposed change.
+     - open: bench case alternating two paths over many re-seeds
+   * - E6
+     - Any 2^k consecutive rejected samples re-seed, even a burst of outliers on both sides of the estimate, which is not a lasting step.
+     - moderate
+     - Open. The plan takes every run of rejected samples as a change of path. Requiring each sample of a run to lie within the window of the run's first sample is the proposed change.
+     - open: bench cases with alternating outliers and with a burst followed by the old delay
+   * - E7
+     - The specification does not give the PI loop's integral width, rounding and limit, or the trim's latency after a sample, so the trim after a re-seed cannot be predicted bit-exactly, and the frame phase result for steps just under and just over the window differs without a stated intent.
+     - moderate
+     - Open.
+     - open: bench cases at 0.9, 1.0 and 1.1 times the window, and a re-seed with the integral near its limit
+   * - E8
+     - Requests that meet a re-seed in the same cycle are partly undefined: a ``SERVO_GAINS`` or ``SERVO_WINDOW`` write in a sample's update cycle, and ``SERVO_ENABLE`` written 0 in the cycle of the re-seeding sample.
+     - moderate
+     - Open in part. The patched specification gives the outcome of a ``SERVO_RESEEDS`` write in the cycle of a re-seed, counter reads during a run, a ``SERVO_GAINS`` write during a run, a disable during a run and a core reset. The two same-cycle cases are not yet stated.
+     - open: bench sweep of the write's cycle across the update stage
+   * - E9
+     - ``STATUS.SERVO_LOCKED`` and ``SERVO_DELAY`` after a re-seed are defined only when the servo had accepted a sample, not for a run that starts straight after the first sample.
+     - minor
+     - Open in part. The patched specification keeps ``SERVO_DELAY`` at the last accepted sample and ``SERVO_LOCKED`` unchanged. The first sample's effect on both is not yet stated.
+     - open: bench case with one sample after enable followed by 2^k outliers
+   * - E10
+     - ``RESEED_SHIFT`` resets to 3, so software of the earlier release that writes whole ``SERVO_GAINS`` words turns the re-seed off, and the differences that software can see are not listed.
+     - moderate
+     - The reset value 3 is the plan's. ``ID`` reads version 2, against 1 before. The list of differences visible to software (``SERVO_GAINS`` bits 26:24, the register at 0x084, the ``ID`` version) belongs in the integration guide with the ECO.
+     - open: reset value test of ``SERVO_GAINS``, ``ID`` and 0x084 on the patched design
+   * - E11
+     - Delay samples are also taken from action type 1 messages with their own timestamp, which in a two-step measurement does not carry the sender's transmit time, and with the re-seed such samples would now set the reference.
+     - moderate
+     - Open. The rule dates from release 1.0 and release 1.3 does not change it. It is to be checked against the one-way delay measurement section of the eCPRI specification.
+     - open: a bench case with a two-step sender

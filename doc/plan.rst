@@ -527,11 +527,13 @@ Where the excess goes (trace-1). The port, trunk and root together come in 10.1 
 
 The change that restores the margin. Every stage of the path but the gate copy is a BUFx12 in LVT. Run clock-vt-1 swapped the ``core_clk`` tree's buffers to their SLVT twins on a copy of route-9's database, with its wires and extracted parasitics (the same footprint, so the routing stands), and read the same trace: with all 359 tree buffers in SLVT the latest sink reads 309.7 ps and the skew 65.9 ps at SS; with only the 130 buffers above the leaves, 320.7 ps and 71.8 ps. At FF the latest arrival falls from 223.1 to 215.0 ps with the 130. Either restores well over 10 ps of margin, for 130 to 359 more SLVT cells (0.2 to 0.5% of the cells, against the 32% limit). Smaller leaf groups or shorter leaf wires from the tree builder would act on the excess itself, but would move every leaf, and have not been tried. The swap of all 359 buffers is in the flow from release 1.1 on: their SLVT twins share the LVT cells' footprint, so the swap follows the tree builder without moving a cell. Run route-10 built it in the flow: the latest sink came to 321.7 ps at SS, but the skew rose from 69.4 to 77.6 ps at SS and from 50.9 to 64.2 ps at FF, and the cause has not been traced (runs/route10.rst). The gate copies stayed LVT while the buffers that balance the gate tree against the free registers became SLVT, but clock-vt-1 with the buffers alone read 65.9 ps on route-9's copy, so the flow's own steps after the swap share in the rise. From run route-11 on the flow swaps the gate copies too, and the skew is judged in the flow: on route-9's copy, with every buffer and gate in SLVT (1,410 cells), clock-vt-1 read 299.4 ps and 56.8 ps of skew at SS. The gate copies are about 1,050 more SLVT cells, about 1.3% of the cells.
 
-Clock slew at the registers. Sign-off bars clock slew at 60 ps at the typical corner, and route-10 left three register clock pins at 61 ps. Release 1.1 mended them in an ECO step after the detailed route, which changed clock cells on the routed database and cost a second ECO stage and a third routing (runs/route11.rst). From release 1.2 the tree meets the bar as built, and no clock cell changes after the detailed route. A stage after the lane clock stage (``clock_slew``) reads every register and clock gate clock pin at TT in ``func_opt10`` on the placement estimate and holds it under 39 ps (``CTS_CLOCK_SLEW_PS``). That is 60 ps less the largest amount by which a driver's routed and extracted pins have read above its estimate: 17.8 ps on release 1.1's tree (run est-1) and 20.5 ps on a 19-flop gate copy of the candidate's tree (run trial-12, runs/single_route.rst). Each driver over the target takes the first of its own size, its SLVT twin and its larger sizes that brings its pins 1 ps under the target. A leaf that no size brings under the target is split in two at the widest gap between its pins, which is a macro where a leaf spans one, and each half's driver goes on the pin nearest its half's centre. Drivers are placed there, not at the centre, because the centre of a leaf across a macro lies on the macro. A moved driver leaves the macro channel region that it was in and joins the one it lands in, since the legalizer otherwise pulls it back into its old region, which moved drivers 20 to 40 um in the first trials. Legalizing and the loads that splits add to the branches above raise some pins again, so the pins are read again after each round. Inverters, which form the lane paths' tuned pairs, are left as they are. On release 1.1's tree at 39 ps the stage changed 41 drivers, 12 of them new from splits and 7 of them gate copies, in five rounds, moved no cell more than 1.4 um, and read 38.8 ps worst (run slew-stage-1).
+Release 1.2 candidate. The three changes below make up the candidate flow of release 1.2, kept at commit a92c586 and not in main's flow. Its full run, route-12, reached the detailed route with the clock slew and hold results that the changes aim at, but the ECO's routing stopped on DRT-1231 in all four of its attempts, so the stage failed and the candidate was not released (runs/route12.rst). Main builds release 1.1's flow, in which an ECO step after the detailed route mends clock slew and an ECO hold fix stage repairs hold again, at the cost of two more routings.
 
-Hold before routing. Release 1.1 repaired hold on the placement estimate after the tree (15 ps of margin) and not again until the ECO, which on route-11 added 251 hold buffers after the detailed route. From release 1.2 the global route stage repairs hold again, one mode a session at FF on the global route's wires, with a margin by path class: the largest amount by which the global route read an endpoint better than the routed extraction in est-1, plus 3 ps by which the flow's extraction reads hold better than sign-off's. Flop endpoints (flop to flop, 9.1 ps, and scan shift, 8.0 ps) take 13 ps, endpoints behind an input port (12.1 ps) 16 ps, and macro inputs (16.0 ps) 19 ps (``HOLD_ROUTE_MARGIN_PS``). Each figure is the whole margin over the constraints' hold check. Repair works to the flop margin, and the other classes get theirs by a larger hold uncertainty on their capture clock pins: a macro clock pin takes the constraints' 8 ps plus 19 - 13 ps, 14 ps in all, and a flop behind an input port path under 16 ps takes 11 ps. The same stage repairs slew on the global route's wires with the 20% margin that the ECO keeps, since route-11's ECO found 88 nets over 80% of the limit and buffered them after the routing (``ROUTE_SLEW_MARGIN_PCT``).
+Clock slew at the registers. Sign-off bars clock slew at 60 ps at the typical corner, and route-10 left three register clock pins at 61 ps. Release 1.1 mended them in an ECO step after the detailed route, which changed clock cells on the routed database and cost a second ECO stage and a third routing (runs/route11.rst). In the candidate the tree meets the bar as built, and no clock cell changes after the detailed route. A stage after the lane clock stage (``clock_slew``) reads every register and clock gate clock pin at TT in ``func_opt10`` on the placement estimate and holds it under 39 ps (``CTS_CLOCK_SLEW_PS``). That is 60 ps less the largest amount by which a driver's routed and extracted pins have read above its estimate: 17.8 ps on release 1.1's tree (run est-1) and 20.5 ps on a 19-flop gate copy of the candidate's tree (run trial-12, runs/single_route.rst). Each driver over the target takes the first of its own size, its SLVT twin and its larger sizes that brings its pins 1 ps under the target. A leaf that no size brings under the target is split in two at the widest gap between its pins, which is a macro where a leaf spans one, and each half's driver goes on the pin nearest its half's centre. Drivers are placed there, not at the centre, because the centre of a leaf across a macro lies on the macro. A moved driver leaves the macro channel region that it was in and joins the one it lands in, since the legalizer otherwise pulls it back into its old region, which moved drivers 20 to 40 um in the first trials. Legalizing and the loads that splits add to the branches above raise some pins again, so the pins are read again after each round. Inverters, which form the lane paths' tuned pairs, are left as they are. On release 1.1's tree at 39 ps the stage changed 41 drivers, 12 of them new from splits and 7 of them gate copies, in five rounds, moved no cell more than 1.4 um, and read 38.8 ps worst (run slew-stage-1).
 
-ECO routing. On the extracted detailed route, the ECO repairs slew and setup at SS with every mode loaded, then hold at FF one mode a session, and removes only the wires of the nets whose pins it changes. If nothing changes, the detailed route stands. The router then connects those nets, but every iteration still sweeps the whole die, so the ECO's routing costs about as much as one iteration of the detailed route per iteration that it needs (16 and 15 min for the first two on route-11's database, run eco-trial-1). A pin that the router finds without an access point (DRT-1231) has its net cleared too and the routing starts again, at most four times, and the stage fails rather than route the block again. In trial-12 the router stopped so after 31 min at two flop pins of the ingress FIFO on nets that the ECO had not changed, 7 and 13 um from the nearest new cell, so each such stop costs a routing attempt, and its cause in the router has not been found. The stage then extracts the result and times every mode at SS and FF. The ECO hold fix stage of release 1.1 is gone.
+Hold before routing. Release 1.1 repaired hold on the placement estimate after the tree (15 ps of margin) and not again until the ECO, which on route-11 added 251 hold buffers after the detailed route. In the candidate the global route stage repairs hold again, one mode a session at FF on the global route's wires, with a margin by path class: the largest amount by which the global route read an endpoint better than the routed extraction in est-1, plus 3 ps by which the flow's extraction reads hold better than sign-off's. Flop endpoints (flop to flop, 9.1 ps, and scan shift, 8.0 ps) take 13 ps, endpoints behind an input port (12.1 ps) 16 ps, and macro inputs (16.0 ps) 19 ps (``HOLD_ROUTE_MARGIN_PS``). Each figure is the whole margin over the constraints' hold check. Repair works to the flop margin, and the other classes get theirs by a larger hold uncertainty on their capture clock pins: a macro clock pin takes the constraints' 8 ps plus 19 - 13 ps, 14 ps in all, and a flop behind an input port path under 16 ps takes 11 ps. The same stage repairs slew on the global route's wires with the 20% margin that the ECO keeps, since route-11's ECO found 88 nets over 80% of the limit and buffered them after the routing (``ROUTE_SLEW_MARGIN_PCT``).
+
+ECO routing. On the extracted detailed route, the ECO repairs slew and setup at SS with every mode loaded, then hold at FF one mode a session, and removes only the wires of the nets whose pins it changes. If nothing changes, the detailed route stands. The router then connects those nets, but every iteration still sweeps the whole die, so the ECO's routing costs about as much as one iteration of the detailed route per iteration that it needs (16 and 15 min for the first two on route-11's database, run eco-trial-1). A pin that the router finds without an access point (DRT-1231) has its net cleared too and the routing starts again, at most four times, and the stage fails rather than route the block again. In trial-12 the router stopped so after 31 min at two flop pins of the ingress FIFO on nets that the ECO had not changed, 7 and 13 um from the nearest new cell, so each such stop costs a routing attempt, and its cause in the router has not been found. The stage then extracts the result and times every mode at SS and FF. In route-12 the ECO changed 49 cells and the router stopped so in each of its four attempts, at flop pins 41 to 51 um from the nearest changed cell, each attempt after 10 to 37 min. The candidate drops release 1.1's ECO hold fix stage.
 
 The lane trees start at the muxes near the east edge and stay within 400 ps from the ``cpri_clk_10`` or ``cpri_clk_7`` port. The Ethernet and ``cfg_clk`` trees are small and local to their units.
 

@@ -776,6 +776,66 @@ Each row is one run of the flow or of the testbench that decided something. Slac
      - -
      - 6 passed, 0 failed, 25.5 min
      - ci.rst
+   * - route-12
+     - a92c586 (release 1.2 candidate)
+     - ``make signoff`` from an empty build folder on a clean clone: clock slew stage, hold on the global route by path class, ECO routing only its changes; stopped in the ECO
+     - +9.0 (global route)
+     - -
+     - +13.0 (global route, after hold repair)
+     - 0 (23.77% usage)
+     - 0 after the detailed route
+     - 87,216 cells after the ECO's changes; 120 hold buffers at global route, 14 in the ECO; the ECO's routing stopped on DRT-1231 in all four attempts and the stage failed; flow 4 h, not released
+     - route12.rst
+   * - drt-1
+     - a92c586 on route-12
+     - pins that stopped the ECO's routing, read on the detailed route's and the ECO's databases
+     - -
+     - -
+     - -
+     - -
+     - -
+     - the five pins that stopped route-12's ECO and one of trial-12's: each an ``SDFHx1`` pin with one access point, 41 to 54 um from the nearest cell that the ECO changed
+     - route12.rst
+   * - reroute-1
+     - a92c586 on route-12
+     - detailed route of route-12's clean routing again, nothing changed
+     - -
+     - -
+     - -
+     - -
+     - 158 at 30% of iteration 0
+     - stopped on DRT-1231 at ``u_regs.port_count[255]_reg/SI``, the ECO's first stop, with no cell or wire changed
+     - route12.rst
+   * - revert-1
+     - e148855 on base-12
+     - ``make detailed_route`` with release 1.1's flow restored on main, on base-12's build folder
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 14 of 14 stages up to date, hashes equal to release 1.1's
+     - route12.rst
+   * - defect-1, bench-2, released-2
+     - patches of 5d0031e
+     - release 1.3 re-seed: the step case on the released RTL, sign-off's bench on the patched copy, and the patched bench on the released RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - released RTL rejects 24 of 24 step samples with SERVO_LOCKED 1; patched copy 20 of 20 bench items; on the released RTL ``regs``, ``servo_reseed`` and the two reset runs fail as expected
+     - servo_reseed.rst
+   * - mutants-2, mutants-3, mutants-4, coverage-2
+     - patches of 5d0031e
+     - mutants and coverage on the patched copy; the seed-2 draw on both
+     - -
+     - -
+     - -
+     - -
+     - -
+     - default draw 26 of 30 and 17 of 20 (pass); seed 2: 24 of 30 on the copy, 22 of 30 on the release (bar 85%, fail, survivors in unchanged units); lines 99.5%, branches 99.1%
+     - servo_reseed.rst
 
 The RTL was frozen at commit 44323ba, after run gatesim-gr4 passed every gate-level bench run (signoff_partial.rst). The floorplan at 903e4a8 gives a core of 241.542 x 172.530 um and a die of 245.862 x 176.850 um (43,480.7 um2) at 52% utilization.
 

@@ -11,7 +11,8 @@ Meldorf-IWF is the eCPRI-to-CPRI interworking block of a fronthaul gateway. It r
 - **Own checks:** 4 of 4 pass on route-11 (own-11); the scan shift and four-state reset simulations of the final netlist pass.
 - **One listed miss:** the requirements' rule that no lane clock phase be shorter than half the option-10 period, 1.3563 ns. route-11's shortest phase is 1.3473 ns at SS (at the lane 1 mux output) and 1.3463 ns at FF (at the lane 0 flops) in steady running (switch-6), from the lane clock path's remaining duty-cycle distortion, 9.0 and 10.0 ps (route-9: 33.0 ps at SS). No switch shortens a phase further, and 24 of 24 switches restart on their frame with the expected data. The miss stands in `signoff/pending` as the own row `switch_sim_pulse`, and `make switch-sim`, so `make signoff`, exits non-zero on it.
 - **Release 1.0**, at commit 6228d12 from route-9's layout (runs/release.rst), stays reproducible at that commit.
-- **Main** carries the candidate flow of release 1.2, which routes the block once: the clock trees meet the clock slew bar before routing, hold is repaired on the global route's wires with a margin by path class, and the ECO routes only the nets that it changes (plan, Placement to route; runs/single_route.rst). Its stages were judged on a rebuild of release 1.1 up to the detailed route (base-12) and in a trial from base-12's placement (trial-12): 125 hold buffers at the global route and 10 after the detailed route, where route-11 needed 301, and core_clk skew and insertion within 1 ps of release 1.1's tree at the same stage. Its full run has not been made, so main's `make gds` builds the candidate, not a release. To rebuild release 1.1, check out df6c259.
+- **Main** builds release 1.1's flow again. The candidate flow of release 1.2, which routes the block once (the clock trees meet the clock slew bar before routing, hold is repaired on the global route's wires by path class, and the ECO routes only the nets that it changes), is kept at commit a92c586 and is not released. Its full run, route-12 (runs/route12.rst), reached the detailed route in 1 h 51 min with 120 hold buffers at the global route and 14 after the detailed route (route-11: 301), but the ECO's routing of its 49 changed cells stopped on DRT-1231 in each of its four attempts, at flop pins 41 to 51 um from any changed cell, and the stage failed as designed after 2 h 9 min. Sign-off, the own checks and the simulations did not run on it. The flow on main has the stage hashes of release 1.1 up to the detailed route (run revert-1), and the later stages' scripts are release 1.1's.
+- **Release 1.3, in progress:** the servo re-seeds on a run of rejected delay samples, so that a lasting change of path no longer leaves every later sample rejected. The change is written as patches in `eco/` to the interface specification, the plan, the model, the testbench and the RTL, and is checked on a patched copy (runs/servo_reseed.rst): the released RTL rejects all 24 samples of a lasting step with `SERVO_LOCKED` at 1, and the patched copy passes sign-off's bench, mutants and coverage. The released sources are unchanged. The ECO on the routed database has not been started, and the review of the change left E1 to E11 open (design review).
 
 Figures below are from route-11's runs at b14c3c0 unless the row names another run; each run is described in `runs/`.
 
@@ -40,7 +41,7 @@ Figures below are from route-11's runs at b14c3c0 unless the row names another r
 | Option switchover, final netlist with its delays | no lane clock phase under 1.3563 ns; restart on the frame boundary; no word lost | **missed**: 1.3473 ns SS, 1.3463 ns FF in steady running (route-9: 1.3233 and 1.3473 ns); 24 of 24 switches aligned, no data error | switch-6 |
 | Hand-off views | read back | 88 of 88 checks | handoff-5 |
 | CI (`make ci` on a clean clone) | 30 minutes or less | 6 passed, 0 failed, 25.5 min on an idle machine (ci-20 at acebee3; ci-19, 27.0 min beside a detailed route) | ci-20 |
-| `make signoff` from an empty build folder | reported | release 1.1's flow, uninterrupted: 6 h 3 min in all, the flow 5 h 7 min on 8 threads (detailed route 69 min, ECO 85 min, ECO hold fix 94 min), the sign-off run 43 min, own checks and simulations 13 min. Main's candidate flow has not run in full. | rebuild-11 |
+| `make signoff` from an empty build folder | reported | release 1.1's flow, uninterrupted: 6 h 3 min in all, the flow 5 h 7 min on 8 threads (detailed route 69 min, ECO 85 min, ECO hold fix 94 min), the sign-off run 43 min, own checks and simulations 13 min. Release 1.2's candidate flow ran in route-12 and stopped in its ECO after 4 h (runs/route12.rst). | rebuild-11 |
 
 ## Releases
 
@@ -63,6 +64,7 @@ The project needs the machine's `signoff` command (the project's sign-off), Yosy
 | `make trace-clock` | a clock's path read stage by stage, with the rise-fall spread at every sink (a reading, not a check) |
 | `make handoff` | the views for chip integration in `build/handoff/`, read back |
 | `make ir-sweep` | sign-off's ir check with the feed points moved up the straps, for copies placed off the block's feed rows; `ir-sweep-fails` shows it failing |
+| `make reseed-bench` | the release 1.3 servo re-seed: applies the patches in `eco/` to a copy under `build/eco/source` and runs sign-off's design and bench checks on it; `reseed-mutants` and `reseed-coverage` do the same for mutants and coverage, `reseed-bench-fails` shows the patched bench failing on the released RTL, and `reseed-defect` shows the released servo rejecting a lasting step |
 | `make pictures` | the layout picture and the congestion map in `runs/` |
 
 ## Documents
