@@ -401,7 +401,7 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - Clearing a DRT-1231 pin's net does not remove what blocks the pin, the ECO does not name its re-extraction and check, and the plan read as repairing setup one mode a session.
      - moderate
      - The ECO extracts and times every mode at SS and FF after routing; setup is repaired with every mode loaded and hold one mode a session; the stage fails after four attempts.
-     - the ECO's check in trial-12 (runs/single_route.rst); the DRT-1231 stop in trial-12 was on untouched nets 7 and 13 um from any new cell, so its cause is still open; route-12's ECO stopped on it in all four attempts, at flop pins 41 to 51 um from any changed cell, and failed (runs/route12.rst)
+     - the ECO's check in trial-12 (runs/single_route.rst); the DRT-1231 stop in trial-12 was on untouched nets 7 and 13 um from any new cell, so its cause is still open; route-12's ECO stopped on it in all four attempts, at flop pins 41 to 51 um from any changed cell, and failed; routing the clean detailed route again with nothing changed stops the same way (reroute-1, reroute-2), so the stops are not caused by the ECO's cells (runs/route12.rst)
    * - E1
      - The plan does not describe how release 1.3 is made as an ECO: no section for the patched modules and their size, the ECO's own sign-off configuration, or an equivalence method for the changed and the unchanged logic.
      - serious

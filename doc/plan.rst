@@ -533,7 +533,7 @@ Clock slew at the registers. Sign-off bars clock slew at 60 ps at the typical co
 
 Hold before routing. Release 1.1 repaired hold on the placement estimate after the tree (15 ps of margin) and not again until the ECO, which on route-11 added 251 hold buffers after the detailed route. In the candidate the global route stage repairs hold again, one mode a session at FF on the global route's wires, with a margin by path class: the largest amount by which the global route read an endpoint better than the routed extraction in est-1, plus 3 ps by which the flow's extraction reads hold better than sign-off's. Flop endpoints (flop to flop, 9.1 ps, and scan shift, 8.0 ps) take 13 ps, endpoints behind an input port (12.1 ps) 16 ps, and macro inputs (16.0 ps) 19 ps (``HOLD_ROUTE_MARGIN_PS``). Each figure is the whole margin over the constraints' hold check. Repair works to the flop margin, and the other classes get theirs by a larger hold uncertainty on their capture clock pins: a macro clock pin takes the constraints' 8 ps plus 19 - 13 ps, 14 ps in all, and a flop behind an input port path under 16 ps takes 11 ps. The same stage repairs slew on the global route's wires with the 20% margin that the ECO keeps, since route-11's ECO found 88 nets over 80% of the limit and buffered them after the routing (``ROUTE_SLEW_MARGIN_PCT``).
 
-ECO routing. On the extracted detailed route, the ECO repairs slew and setup at SS with every mode loaded, then hold at FF one mode a session, and removes only the wires of the nets whose pins it changes. If nothing changes, the detailed route stands. The router then connects those nets, but every iteration still sweeps the whole die, so the ECO's routing costs about as much as one iteration of the detailed route per iteration that it needs (16 and 15 min for the first two on route-11's database, run eco-trial-1). A pin that the router finds without an access point (DRT-1231) has its net cleared too and the routing starts again, at most four times, and the stage fails rather than route the block again. In trial-12 the router stopped so after 31 min at two flop pins of the ingress FIFO on nets that the ECO had not changed, 7 and 13 um from the nearest new cell, so each such stop costs a routing attempt, and its cause in the router has not been found. The stage then extracts the result and times every mode at SS and FF. In route-12 the ECO changed 49 cells and the router stopped so in each of its four attempts, at flop pins 41 to 51 um from the nearest changed cell, each attempt after 10 to 37 min. The candidate drops release 1.1's ECO hold fix stage.
+ECO routing. On the extracted detailed route, the ECO repairs slew and setup at SS with every mode loaded, then hold at FF one mode a session, and removes only the wires of the nets whose pins it changes. If nothing changes, the detailed route stands. The router then connects those nets, but every iteration still sweeps the whole die, so the ECO's routing costs about as much as one iteration of the detailed route per iteration that it needs (16 and 15 min for the first two on route-11's database, run eco-trial-1). A pin that the router finds without an access point (DRT-1231) has its net cleared too and the routing starts again, at most four times, and the stage fails rather than route the block again. In trial-12 the router stopped so after 31 min at two flop pins of the ingress FIFO on nets that the ECO had not changed, 7 and 13 um from the nearest new cell, so each such stop costs a routing attempt, and its cause in the router has not been found. The stage then extracts the result and times every mode at SS and FF. In route-12 the ECO changed 49 cells and the router stopped so in each of its four attempts, at flop pins 41 to 51 um from the nearest changed cell, each attempt after 10 to 37 min. The router stops the same way on the clean detailed route read back with nothing changed (runs reroute-1 and reroute-2), so the stops do not come from the ECO's changes, and an ECO that changes any cell after the detailed route cannot count on routing. The candidate drops release 1.1's ECO hold fix stage.
 
 The lane trees start at the muxes near the east edge and stay within 400 ps from the ``cpri_clk_10`` or ``cpri_clk_7`` port. The Ethernet and ``cfg_clk`` trees are small and local to their units.
 

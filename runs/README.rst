@@ -806,6 +806,16 @@ Each row is one run of the flow or of the testbench that decided something. Slac
      - 158 at 30% of iteration 0
      - stopped on DRT-1231 at ``u_regs.port_count[255]_reg/SI``, the ECO's first stop, with no cell or wire changed
      - route12.rst
+   * - reroute-2
+     - a92c586 on route-12
+     - as reroute-1 with ``detailed_route -no_pin_access``
+     - -
+     - -
+     - -
+     - -
+     - 158 at 30% of iteration 0
+     - the same stop at the same pin, so the router's recomputed pin access is not the cause
+     - route12.rst
    * - revert-1
      - e148855 on base-12
      - ``make detailed_route`` with release 1.1's flow restored on main, on base-12's build folder

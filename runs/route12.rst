@@ -109,6 +109,8 @@ Run reroute-1 then read the detailed route's database in a session of its own an
 
 The stops therefore do not come from the ECO's changes or from where its new cells stand. A clean routing, written by the detailed route stage and read back, is not clean to the router that reads it: it finds violations across the die, rips up untouched nets to mend them, and then finds no access point on some single-access-point flop pins. Clearing the stopped pins' nets cannot fix that, and trial-12's second attempt routing clean was chance.
 
+Run reroute-2 repeated reroute-1 with ``detailed_route -no_pin_access``, so that the router kept the access points stored in the database instead of computing them again. It read the same 158 violations at 30% of the first iteration and reported DRT-1231 at the same pin, and was then stopped, so the recomputed pin access is not the cause either. What in the read-back routing the router takes for violations has not been found.
+
 After the fourth attempt the stage stopped as it is written to, with ``eco: routing still stopped on DRT-1231 after 4 attempts``, and ``make signoff`` ended at 3 h 59 min 44 s:
 
 .. code-block:: text
@@ -135,5 +137,5 @@ What would be tried next
 ------------------------
 
 * An ECO that has nothing to change, whatever the router does. The ECO skips routing when no cell changes, as the flow already does. Repairing slew and hold at the global route with margins wide enough for what route-12's ECO still found (22 nets over its slew margin, 14 hold endpoints under 8 ps at FF), and setup after the detailed route by Vt swaps only, which keep the footprint, would leave the routed design nothing that needs a new wire.
-* Routing a read-back database without fresh pin access. reroute-1 suggests that the pin access that the router computes again on a read-back routing disagrees with the routing that it wrote. ``detailed_route -no_pin_access``, which keeps the access points stored in the database, on the same unchanged database is the first test, then on the ECO's. Not tried.
+* Finding what the router takes for violations in the read-back routing. reroute-1 and reroute-2 stopped before writing a violation report, so the first test is a run that writes the first iteration's violations, with their layers, types and nets, before the stop. Since the router's own stored access points (reroute-2) give the same stop, the cause may lie in what the database keeps of the routing.
 * ``detailed_route -min_access_points`` in both routings, since every stopped pin is an ``SDFHx1`` pin with one access point. Not tried.
