@@ -846,6 +846,16 @@ Each row is one run of the flow or of the testbench that decided something. Slac
      - -
      - default draw 26 of 30 and 17 of 20 (pass); seed 2: 24 of 30 on the copy, 22 of 30 on the release (bar 85%, fail, survivors in unchanged units); lines 99.5%, branches 99.1%
      - servo_reseed.rst
+   * - ci-21
+     - 5d0031e
+     - ``.ci/run`` on a clean clone, empty environment and home, beside reroute-1 and reroute-2 for about 15 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 6 passed, 0 failed, 24.4 min
+     - ci.rst
 
 The RTL was frozen at commit 44323ba, after run gatesim-gr4 passed every gate-level bench run (signoff_partial.rst). The floorplan at 903e4a8 gives a core of 241.542 x 172.530 um and a die of 245.862 x 176.850 um (43,480.7 um2) at 52% utilization.
 

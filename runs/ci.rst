@@ -437,3 +437,22 @@ ci-20 ran ``.ci/run`` on a clean clone at acebee3 with an empty environment and 
    == ci: ci-flow       passed   17:06:57  17:08:27       90           111
    == ci: early         passed   17:06:57  17:11:26      269           595
    == ci: all steps in 1533 s
+
+ci-21
+-----
+
+ci-21 ran ``.ci/run`` on a clean clone at 5d0031e, with release 1.1's flow back on main and the release 1.3 patches in ``eco/``, with an empty environment and an empty home folder. Runs reroute-1 and reroute-2, detailed routes on 8 threads, shared the machine for about 15 of its minutes. It passed, ``6 passed, 0 failed``, in 24.4 minutes:
+
+::
+
+   == ci: step          result   start     end        seconds   processor s
+   == ci: scan_stitch   passed   21:43:06  22:02:36     1170          1636
+   == ci: bench         passed   21:43:06  21:57:24      858           849
+   == ci: unit          passed   21:43:06  21:43:46       40            37
+   == ci: mutants       passed   21:43:06  22:00:14     1028          1732
+   == ci: coverage      passed   21:43:06  21:58:12      906           895
+   == ci: ci-flow       passed   22:02:36  22:03:57       81           100
+   == ci: early         passed   22:02:36  22:07:29      293           622
+   == ci: all steps in 1463 s
+
+Every commit after 5d0031e changes run records and documents only.
