@@ -420,8 +420,8 @@ The plan was reviewed against the requirements before design work, by reviewers 
    * - E4
      - The rule for a ``RESEED_SHIFT`` lowered during a run compares a shift with a count, so the case of a count that equals the new run length is undefined, and a reading of it lets the 4-bit count wrap and the sum overflow.
      - moderate
-     - Open. The rule is to be stated on the run length 2^k: a rejected sample that finds the count at or above 2^k starts a new run.
-     - open: bench sweep of every old and new shift at every count, with an assertion that the count stays within 15
+     - The patched specification now states the rule on the run length 2^k: a rejected sample that finds the count at or above 2^k starts a new run with a count of 1, which is what the patched RTL (``run_over``) and the model already do. A count equal to the new 2^k therefore starts a new run and never re-seeds on a stale length.
+     - bench ``servo_reseed``: the shift lowered from 3 to 1 after two rejected samples, and from 4 to 2 after ten; open: a sweep of every old and new shift at every count, with an assertion that the count stays within 15
    * - E5
      - The mean is rounded down, so each re-seed moves the reference down by up to 1 ns, half of it on average, and repeated re-seeds between two paths add up.
      - moderate
