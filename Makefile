@@ -142,14 +142,15 @@ finish: eco_fix
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/finish.tcl
 
 # Stream out with the cells' layouts, the macros staying abstracts
+stream_out = sh -c '$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH_TEMPLATE) \
+	           --output $(1)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) --reference-dir $(1) && \
+	         GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(1)/final.def \
+	           -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(1)/final.gds \
+	           -rd tech_file=$(1)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py'
+
 gds: finish
 	@STAGE_SETTINGS='$(call settings,$(GDS_SETTINGS))' $(STAGE) gds $(B)/final.gds \
-	  $(B)/finish.hash -- \
-	  sh -c '$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH_TEMPLATE) \
-	           --output $(B)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) --reference-dir $(B) && \
-	         GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(B)/final.def \
-	           -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(B)/final.gds \
-	           -rd tech_file=$(B)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py'
+	  $(B)/finish.hash -- $(call stream_out,$(B))
 
 .PHONY: clock_tree cts_setup cts global_route detailed_route finish gds
 

@@ -17,7 +17,7 @@ RESEED_RELEASED   := $(RESEED_DIR)/released
 # Copy the tracked files as they stand in this clone, apply the patches in
 # order, and write the copy's design description and configuration
 reseed-source:
-	@rm -rf $(RESEED_SOURCE) && mkdir -p $(RESEED_SOURCE)
+	@mkdir -p $(RESEED_SOURCE) && find $(RESEED_SOURCE) -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} +
 	@git ls-files -z | tar --null -T - -cf - | tar -xf - -C $(RESEED_SOURCE)
 	@for patch in $(RESEED_PATCHES); do \
 	  echo "reseed-source: applying $$patch to $(RESEED_SOURCE)"; \
@@ -95,3 +95,21 @@ reseed-bench-fails-check:
 	  echo "reseed-bench-fails: $$run failed on the ID version only, $$(grep -c 'ID reads 4957' $$log) reads"; \
 	done
 	@grep 'after the step' $(RESEED_OUT)/released/bench/run.test=servo_reseed.log
+
+# Layout ECO on the released database. The patched copy's build/flow holds the
+# resynthesised netlist and every ECO stage's result, so that the copy's own
+# sign-off configuration and checks read them where the released ones do.
+ECO_RELEASED_DIR ?= $(B)
+RESEED_BUILD     := $(RESEED_SOURCE)/build/flow
+ECO_FROM_RELEASE := $(filter $(B),$(ECO_RELEASED_DIR))
+
+.PHONY: reseed-synth reseed-diff
+
+reseed-synth: reseed-source
+	@$(MAKE) --no-print-directory -C $(RESEED_SOURCE) synth
+
+reseed-diff: reseed-synth $(if $(ECO_FROM_RELEASE),gds)
+	@BUILD_DIR=$(RESEED_BUILD) $(STAGE) eco_diff $(RESEED_BUILD)/eco_changes.tcl \
+	  $(ECO_RELEASED_DIR)/final.odb $(RESEED_BUILD)/synth.v eco/eco_diff.py eco/dump_netlist.py -- \
+	  $(PYTHON) eco/eco_diff.py --released-db $(ECO_RELEASED_DIR)/final.odb --patched $(RESEED_BUILD)/synth.v \
+	    --libs "$(SLOW_LIBS)" --openroad $(OPENROAD) --out $(RESEED_BUILD)/eco_diff --changes $(RESEED_BUILD)/eco_changes.tcl

@@ -9,6 +9,20 @@ import sys
 RUN = "+test=servo_reseed"
 CONFIG = "signoff/meldorf_iwf_reseed.toml"
 
+# The ECO against the released database. The copy's build/flow holds the
+# ECO's result, and make passes the released folder as -D released=...
+FROZEN = """
+# release 1.3 is a functional ECO on release 1.1's final database
+[vars]
+released = "../../flow"
+
+[frozen]
+start = "$released/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["FILLER*"]
+reason = "the fill is taken out and placed again around the ECO's new cells"
+"""
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -38,6 +52,7 @@ def main():
              "# from the released configuration"]
     with open(os.path.join(args.source, CONFIG), "w") as f:
         f.write("\n".join(title + lines[1:]) + "\n")
+        f.write(FROZEN)
     print(f"reseed_config: {len(runs)} bench runs in design.json, {CONFIG} written")
 
 

@@ -18,7 +18,27 @@
  );
  
    import iwf_pkg::*;
-@@ -256,6 +258,40 @@
+@@ -235,14 +237,18 @@
+   logic               outlier;
+   logic               first_update;
+   logic               update_valid;
++  logic               reseed;
+ 
+   assign diff_wide   = 33'(est_diff);
+   assign window_wide = signed'({1'b0, window});
+ 
+   // Test d < -w as ~d >= w, which needs no negation ahead of the compare.
++  // The error holds between samples, so the proportional term is loaded
++  // again in the update stage, and a re-seeding sample clears it there for
++  // the PI sum of the next cycle.
+   always_ff @(posedge clk) begin
+     est_step     <= est_diff >>> est_shift;
+-    p_term       <= error >>> kp_shift;
++    p_term       <= reseed ? 32'sd0 : error >>> kp_shift;
+     i_step       <= error >>> ki_shift;
+     outlier      <= !first_sample && (diff_wide > window_wide || ~diff_wide >= window_wide);
+     first_update <= first_sample;
+@@ -256,6 +262,57 @@
      end
    end
  
@@ -31,8 +51,8 @@
 +  logic [4:0]         run_length;
 +  logic               run_over;
 +  logic               reject;
-+  logic               reseed;
-+  logic signed [31:0] reseed_value;
++  logic               reseed_apply;
++  logic signed [31:0] reseed_mean;
 +
 +  assign reject     = update_valid && outlier;
 +  assign run_shift  = reseed_shift > 3'd4 ? 3'd4 : reseed_shift;
@@ -44,7 +64,24 @@
 +  assign run_total    = (run_over ? 36'sd0 : run_sum) + 36'(est_diff);
 +  assign run_mean     = run_total >>> run_shift;
 +  assign reseed       = reject && run_shift != '0 && !run_over && {1'b0, run_count} + 5'd1 == run_length;
-+  assign reseed_value = estimate + run_mean[31:0];
++
++  // Move the estimate and the reference one cycle after the re-seeding
++  // sample, since the sum, the shift and the add to the estimate do not fit
++  // in one cycle. Samples are at least five cycles apart, so no sample meets
++  // the pending move.
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      reseed_apply <= 1'b0;
++    end else begin
++      reseed_apply <= reseed;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (reseed) begin
++      reseed_mean <= run_mean[31:0];
++    end
++  end
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n || !servo_enable || accept || reseed || (reject && run_shift == '0)) begin
@@ -59,21 +96,26 @@
    // estimate, reference and integral
    logic signed [32:0] integral_sum;
    logic signed [31:0] integral;
-@@ -268,9 +304,13 @@
+@@ -268,20 +325,30 @@
    always_ff @(posedge clk) begin
      if (accept) begin
        estimate   <= first_update ? sample : estimate + est_step;
-+    end else if (reseed) begin
-+      estimate   <= reseed_value;
++    end else if (reseed_apply) begin
++      estimate   <= estimate + reseed_mean;
      end
      if (accept && first_update) begin
        reference  <= sample;
-+    end else if (reseed) begin
-+      reference  <= reseed_value;
++    end else if (reseed_apply) begin
++      reference  <= estimate + reseed_mean;
      end
    end
  
-@@ -279,9 +319,11 @@
++  // check
++  sample_after_reseed: assert property (@(posedge clk) disable iff (!rst_n) !(reseed_apply && update_valid))
++    else $error("delay sample in the cycle of a re-seed's move");
++
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
        last_delay <= '0;
        ev_sample  <= 1'b0;
        ev_outlier <= 1'b0;
@@ -86,7 +128,7 @@
        if (accept) begin
          last_delay <= sample;
        end
-@@ -295,7 +337,7 @@
+@@ -295,7 +362,7 @@
        integral <= '0;
        pi_valid <= 1'b0;
      end else begin
@@ -95,20 +137,6 @@
        if (accept) begin
          locked <= 1'b1;
        end
-@@ -313,11 +355,12 @@
-   logic               pi_high;
-   logic               pi_low;
- 
-+  // drop the proportional term at a re-seed
-   always_ff @(posedge clk) begin
-     if (!rst_n || !servo_enable) begin
-       pi_sum <= '0;
-     end else if (pi_valid) begin
--      pi_sum <= 33'(p_term) + 33'(integral);
-+      pi_sum <= 33'(ev_reseed ? 32'sd0 : p_term) + 33'(integral);
-     end
-   end
- 
 --- a/rtl/iwf_regs.sv
 +++ b/rtl/iwf_regs.sv
 @@ -34,6 +34,7 @@
@@ -127,24 +155,17 @@
    input  logic [NUM_CONTEXTS-1:0]        ev_msg,
    input  logic [NUM_CONTEXTS-1:0]        ev_seqerr,
    input  logic [NUM_CONTEXTS-1:0]        ev_overrun_wr,
-@@ -101,6 +103,10 @@
+@@ -101,6 +103,9 @@
    localparam int W_PLL_GAINS      = 14;
    localparam int W_PLL_WORD       = 15;
  
 +  // lane page
-+  localparam int W_LANE_FILL     = 0;
-+  localparam int W_SERVO_RESEEDS = 1;
++  localparam logic [3:0] W_SERVO_RESEEDS = 4'd1;
 +
    // port page, port P at word 8 x P
    localparam int RX_FRAMES   = 0;
    localparam int RX_BAD      = 1;
-@@ -126,11 +132,13 @@
-   // words present and words read-only, one bit per word of a page
-   localparam logic [15:0] GLOBAL_READ_ONLY = 16'h84B5;
-   localparam logic [15:0] PORT_WORDS       = 16'h1F1F;
-+  localparam logic [15:0] LANE_WORDS       = 16'h0003;
-+  localparam logic [15:0] LANE_READ_ONLY   = 16'h0001;
-   localparam logic [15:0] CTX_WORDS        = 16'h0F3F;
+@@ -130,7 +135,7 @@
    localparam logic [15:0] CTX_READ_ONLY    = 16'h0020;
  
    localparam logic [15:0] ID_CODE    = 16'h4957;
@@ -153,24 +174,48 @@
  
    // decode
    logic [5:0]   page;
-@@ -147,13 +155,14 @@
- 
+@@ -138,6 +143,7 @@
+   logic         hit_global;
+   logic         hit_port;
+   logic         hit_lane;
++  logic         hit_reseeds;
+   logic [N-1:0] hit_ctx;
+   logic         read_only;
+   logic         access_ok;
+@@ -148,13 +154,15 @@
    assign hit_global = page == PAGE_GLOBAL;
    assign hit_port   = page == PAGE_PORT && PORT_WORDS[word];
--  assign hit_lane   = page == PAGE_LANE && word == 4'd0;
-+  assign hit_lane   = page == PAGE_LANE && LANE_WORDS[word];
+   assign hit_lane   = page == PAGE_LANE && word == 4'd0;
++  assign hit_reseeds = page == PAGE_LANE && word == W_SERVO_RESEEDS;
  
    for (genvar c = 0; c < N; c++) begin : g_hit
      assign hit_ctx[c] = page == 6'(PAGE_CTX + c) && CTX_WORDS[word];
    end
  
--  assign read_only = (hit_global && GLOBAL_READ_ONLY[word]) || hit_lane || (hit_ctx != '0 && CTX_READ_ONLY[word]);
-+  assign read_only = (hit_global && GLOBAL_READ_ONLY[word]) || (hit_lane && LANE_READ_ONLY[word]) ||
-+                     (hit_ctx != '0 && CTX_READ_ONLY[word]);
-   assign access_ok = reg_addr[1:0] == 2'b00 && (hit_global || hit_port || hit_lane || hit_ctx != '0) && !(reg_we && read_only);
+   assign read_only = (hit_global && GLOBAL_READ_ONLY[word]) || hit_lane || (hit_ctx != '0 && CTX_READ_ONLY[word]);
+-  assign access_ok = reg_addr[1:0] == 2'b00 && (hit_global || hit_port || hit_lane || hit_ctx != '0) && !(reg_we && read_only);
++  assign access_ok = reg_addr[1:0] == 2'b00 && (hit_global || hit_port || hit_lane || hit_reseeds || hit_ctx != '0) &&
++                     !(reg_we && read_only);
  
    // Register the selects one-hot and cleared on an error. Each context word
-@@ -193,10 +202,12 @@
+   // gets its own select, so that no select drives more than one word in the
+@@ -166,6 +174,7 @@
+   logic               sel_global;
+   logic               sel_port;
+   logic               sel_lane;
++  logic               sel_reseeds;
+   logic [N-1:0][15:0] sel_ctx;
+ 
+   always_ff @(posedge clk) begin
+@@ -185,6 +194,7 @@
+       sel_global <= hit_global && access_ok;
+       sel_port   <= hit_port && access_ok;
+       sel_lane   <= hit_lane && access_ok;
++      sel_reseeds <= hit_reseeds && access_ok;
+       for (int c = 0; c < N; c++) begin
+         sel_ctx[c] <= {16{hit_ctx[c] && access_ok}} & CTX_WORDS & (16'(1) << word);
+       end
+@@ -193,10 +203,12 @@
  
    // write strobes in the access cycle
    logic [15:0]        global_write;
@@ -179,11 +224,11 @@
    logic [N-1:0][15:0] ctx_write;
  
    assign global_write  = {16{access_write && sel_global}} & word_sel;
-+  assign reseed_clear  = access_write && sel_lane && word_sel[W_SERVO_RESEEDS];
++  assign reseed_clear  = access_write && sel_reseeds;
    assign port_write[0] = {5{access_write && sel_port}} & word_sel[4:0];
    assign port_write[1] = {5{access_write && sel_port}} & word_sel[12:8];
  
-@@ -264,13 +275,15 @@
+@@ -264,13 +276,15 @@
    always_ff @(posedge clk) begin
      if (!rst_n || global_write[W_SERVO_GAINS]) begin
        if (!rst_n) begin
@@ -205,7 +250,7 @@
        end
      end
    end
-@@ -325,6 +338,21 @@
+@@ -325,6 +339,21 @@
      end
    end
  
@@ -227,16 +272,7 @@
    // port counters
    for (genvar p = 0; p < 2; p++) begin : g_port_count
      logic [4:0][7:0] amount;
-@@ -445,7 +473,7 @@
-   // read words
-   logic [15:0][31:0]  global_word;
-   logic [15:0][31:0]  port_word;
--  logic [31:0]        lane_word;
-+  logic [1:0][31:0]   lane_word;
-   logic [N-1:0][31:0] ctx_read;
- 
-   always_comb begin
-@@ -459,7 +487,7 @@
+@@ -459,7 +488,7 @@
      global_word[W_INC_NOMINAL]    = inc_nominal;
      global_word[W_TRIM]           = 32'(trim);
      global_word[W_SERVO_WINDOW]   = servo_window;
@@ -245,28 +281,14 @@
      global_word[W_SERVO_DELAY]    = servo_delay;
      global_word[W_SERVO_SAMPLES]  = servo_count[0];
      global_word[W_SERVO_OUTLIERS] = servo_count[1];
-@@ -473,7 +501,8 @@
-   assign port_word[12:8]  = port_count[1];
-   assign port_word[15:13] = '0;
- 
--  assign lane_word = {19'd0, lane1_fill, 3'd0, lane0_fill};
-+  assign lane_word[W_LANE_FILL]     = {19'd0, lane1_fill, 3'd0, lane0_fill};
-+  assign lane_word[W_SERVO_RESEEDS] = reseed_count;
- 
-   for (genvar c = 0; c < N; c++) begin : g_ctx_read
-     logic [15:0][31:0] words;
-@@ -509,7 +538,10 @@
-   logic [31:0]             answer;
- 
-   always_comb begin
--    page_read = {32{sel_lane}} & lane_word;
-+    page_read = '0;
-+    for (int w = 0; w < 2; w++) begin
-+      page_read = page_read | ({32{sel_lane && word_sel[w]}} & lane_word[w]);
-+    end
-     for (int w = 0; w < 16; w++) begin
+@@ -514,6 +543,7 @@
        page_read = page_read | ({32{sel_global && word_sel[w]}} & global_word[w]);
        page_read = page_read | ({32{sel_port && word_sel[w]}} & port_word[w]);
+     end
++    page_read = page_read | ({32{sel_reseeds}} & reseed_count);
+   end
+ 
+   always_ff @(posedge clk) begin
 --- a/rtl/meldorf_iwf.sv
 +++ b/rtl/meldorf_iwf.sv
 @@ -166,6 +166,7 @@

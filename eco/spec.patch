@@ -4,7 +4,7 @@
  
  A delay measurement message with action type 0 or 1 gives one delay sample: the arrival stamp minus the sender's time (seconds x 10^9 + nanoseconds, modulo 2^32) minus the compensation value's integer nanoseconds. With ``CONTROL.SERVO_ENABLE`` 1, the first sample sets the servo's reference delay and its delay estimate. A later sample that differs from the estimate by more than ``SERVO_WINDOW`` ns is rejected and counted in ``SERVO_OUTLIERS``. Every other sample is counted in ``SERVO_SAMPLES``, moves the estimate by (sample - estimate) / 2^``EST_SHIFT``, and drives a PI loop on (sample - reference delay) that trims the frame timer: trim = -(error / 2^``KP_SHIFT`` + integral), where the integral adds error / 2^``KI_SHIFT`` at each sample. The trim is limited to plus or minus 2^23 - 1 units of 2^-32 ns per core cycle.
  
-+A lasting step in the delay larger than the window, such as a change of path in the network, would leave every later sample rejected. The servo therefore re-seeds on a run of rejected samples. With k = ``SERVO_GAINS.RESEED_SHIFT`` from 1 to 4 (5 to 7 act as 4), it counts consecutive rejected samples and adds up each one's difference from the estimate. That difference is sample - estimate modulo 2^32 taken as a signed 32-bit value, the same difference that the window test uses, and the sum is kept in 36 bits, which holds 16 of them without overflow. The sample that brings the count to 2^k re-seeds the servo. The reference delay and the estimate both become the estimate + (sum / 2^k) modulo 2^32, with the division rounded towards minus infinity (an arithmetic shift). This is the run's mean rounded down, measured the short way round from the estimate like the window test, and a run across the 2^32 wrap of the delay gets its true mean. The integral is kept and the proportional term restarts at zero, which makes the trim -integral, within its limit, as the re-seed takes effect. ``SERVO_RESEEDS`` counts the re-seed, and the count and sum clear. Each sample of the run is still rejected and counted in ``SERVO_OUTLIERS``, ``SERVO_DELAY`` keeps the last accepted sample, and ``STATUS.SERVO_LOCKED`` stays 1. A step of at most ``SERVO_WINDOW`` is accepted and followed by the PI loop as before.
++A lasting step in the delay larger than the window, such as a change of path in the network, would leave every later sample rejected. The servo therefore re-seeds on a run of rejected samples. With k = ``SERVO_GAINS.RESEED_SHIFT`` from 1 to 4 (5 to 7 act as 4), it counts consecutive rejected samples and adds up each one's difference from the estimate. That difference is sample - estimate modulo 2^32 taken as a signed 32-bit value, the same difference that the window test uses, and the sum is kept in 36 bits, which holds 16 of them without overflow. The sample that brings the count to 2^k re-seeds the servo. The reference delay and the estimate both become the estimate + (sum / 2^k) modulo 2^32, with the division rounded towards minus infinity (an arithmetic shift). This is the run's mean rounded down, measured the short way round from the estimate like the window test, and a run across the 2^32 wrap of the delay gets its true mean. The new reference and estimate apply from the next sample. The integral is kept and the proportional term restarts at zero, which makes the trim -integral, within its limit, as the re-seed takes effect. ``SERVO_RESEEDS`` counts the re-seed, and the count and sum clear. Each sample of the run is still rejected and counted in ``SERVO_OUTLIERS``, ``SERVO_DELAY`` keeps the last accepted sample, and ``STATUS.SERVO_LOCKED`` stays 1. A step of at most ``SERVO_WINDOW`` is accepted and followed by the PI loop as before.
 +
 +The count and sum clear on an accepted sample, while ``SERVO_ENABLE`` is 0, and on the core reset. With ``RESEED_SHIFT`` 0 a rejected sample clears them as well, so the servo behaves exactly as in release 1.1. A write to ``SERVO_GAINS`` or ``SERVO_WINDOW`` does not clear them, and a new ``RESEED_SHIFT`` applies from the next sample. A rejected sample that finds the count already at or above 2^k, as it can after ``RESEED_SHIFT`` is lowered during a run, starts a new run with a count of 1 and its own difference as the sum. Messages that give no delay sample leave the count and sum as they are.
 +
@@ -73,7 +73,7 @@
  ~~~~~
  
 -The servo reduces the sender's time to 32 bits by a pipelined multiplication of the seconds by 10^9 (13 shifted terms), subtracts it and the compensation from the arrival stamp, and runs the outlier test and the PI loop described in the interface specification. The PLL loop measures lane 0's egress FIFO fill as seen by the write side at each basic frame start. Each pipeline stage closes in one core cycle, so the servo needs no multicycle path.
-+The servo reduces the sender's time to 32 bits by a pipelined multiplication of the seconds by 10^9 (13 shifted terms), subtracts it and the compensation from the arrival stamp, and runs the outlier test and the PI loop described in the interface specification. From release 1.3 it also keeps a 4-bit count and a 36-bit sum of the current run of rejected samples. The sum adds the window test's difference in the update stage, and the re-seed loads the estimate and reference in that same stage, so a sample that follows the run at the shortest spacing is already tested against the new estimate. The PLL loop measures lane 0's egress FIFO fill as seen by the write side at each basic frame start. Each pipeline stage closes in one core cycle, so the servo needs no multicycle path.
++The servo reduces the sender's time to 32 bits by a pipelined multiplication of the seconds by 10^9 (13 shifted terms), subtracts it and the compensation from the arrival stamp, and runs the outlier test and the PI loop described in the interface specification. From release 1.3 it also keeps a 4-bit count and a 36-bit sum of the current run of rejected samples. The sum adds the window test's difference in the update stage, where the re-seeding sample also registers the run's mean. The estimate and reference take estimate + mean one cycle later, because the 36-bit add, the shift and the 32-bit add missed the core clock by 105 ps at SS in one stage on the synthesized netlist. A delay sample needs a message of at least five records (a head, three data records and an end), so samples reach the update stage at least five cycles apart, and the next sample is still tested against the new estimate. An assertion in the servo checks that no sample meets the move. The PLL loop measures lane 0's egress FIFO fill as seen by the write side at each basic frame start. Each pipeline stage closes in one core cycle, so the servo needs no multicycle path.
  
  Option switch
  ~~~~~~~~~~~~~
