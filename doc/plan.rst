@@ -541,3 +541,16 @@ Scan
 ----
 
 The flow swaps flops for scan flops after the floorplan, and stitches chains by location after global placement. Once the clock trees are built, it stitches each domain again, leaf by leaf, so that a shift path crosses between clock leaves only once every leaf or so and needs few hold buffers. Each chain stays within one clock domain, so no lockup latch is needed, and no chain ends on a synchronizer's first stage. Chains hold at most 1,000 flops. The 32 scan ports serve ``core_clk`` on chains 0 to 22, then two chains each for ``eth_rx_clk0`` and ``eth_rx_clk1`` (each domain holds its parser and its ingress FIFO storage, 1,481 flops), and one each for ``cfg_clk``, ``lane_clk0``, ``lane_clk1``, ``cpri_clk_10`` and ``cpri_clk_7``. At eight contexts the core chains hold 579 flops each. The reset synchronizers' flops, which need an asynchronous reset that no scan flop has, stay off the chains.
+
+Functional ECO
+--------------
+
+Release 1.3 (the servo re-seed) is made as a functional ECO on release 1.1's final database, which main's flow builds. The RTL, model, bench and specification changes are patches in ``eco/`` that make applies to a copy of the tracked files, so the released sources and every released stage stay as they are. The copy's build folder holds the ECO's results, and its sign-off configuration and own checks read them where the released ones read the released database.
+
+Netlist. The patched RTL is synthesized in the copy with the released synthesis script. ``eco/eco_diff.py`` then reads the released final database and the patched netlist, and simulates both with the same random values (4,096 bits) on every input port, register output and macro output. A register is changed where its next state (the D input under the AND of its clock gates' enables) differs, and new where only the patched netlist has it. For each changed or new register the tool builds the patched D and clock gate enable from the patched netlist, but stops at every patched net whose signature equals a released net, or its complement through one new inverter. A changed D whose new function only adds ones to the released D, or only removes them, keeps the released D and takes one OR or AND gate with the cheapest patched net that completes it, because the register read mux is restructured by synthesis even where its function is unchanged. A released net that feeds three or more new cells feeds them through one new buffer, so that its released driver gains one load only. The change script is applied to the released netlist and simulated again with another seed, and every register, output port and macro input must then equal the patched netlist.
+
+The re-seed RTL is written for the ECO. The counter has its own select register, and the proportional term is cleared in its own register, so that the released read mux and PI sum survive and are reused.
+
+Layout. ``eco/eco_place.tcl`` takes the fill out of the released database and applies the change script. New flops become their scan twins. New clock gates are sized and split by the tree stage's rule, and they and the new flops hang from new SLVT leaf buffers, each fed from the net above the released leaf nearest to its sinks, gates from the gate tree and flops from the register tree, so no released leaf gains a load. New flops are threaded into the nearest ``core_clk`` chains with room, and their scan enable pins go to the nearest leaves of the scan enable tree. New cells are legalized with every released cell fixed, and setup and hold are repaired on the new cells and nets alone, with released cells and nets held. ``eco/eco_route.tcl`` routes the touched nets, fills the rows and writes the final views. The script checks that no released cell moved, turned, changed master or went, and fails if one did.
+
+Sign-off. The copy's configuration includes the same locked limits and adds a ``[frozen]`` table against the released final database: ports, pins, pin order, outline and placement are kept, and only the fill may differ. Its equivalence check compares the ECO's netlist with the resynthesised patched netlist register by register, which covers the unchanged logic as well as the change.

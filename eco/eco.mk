@@ -113,3 +113,54 @@ reseed-diff: reseed-synth $(if $(ECO_FROM_RELEASE),gds)
 	  $(ECO_RELEASED_DIR)/final.odb $(RESEED_BUILD)/synth.v eco/eco_diff.py eco/dump_netlist.py -- \
 	  $(PYTHON) eco/eco_diff.py --released-db $(ECO_RELEASED_DIR)/final.odb --patched $(RESEED_BUILD)/synth.v \
 	    --libs "$(SLOW_LIBS)" --openroad $(OPENROAD) --out $(RESEED_BUILD)/eco_diff --changes $(RESEED_BUILD)/eco_changes.tcl
+
+# New cells placed, clocked, stitched and repaired with every released cell in
+# place, then the touched nets routed, the rows filled and the views written
+ECO_PLACE_SETTINGS := SLOW_LIBS FAST_LIBS TYP_LIBS DONT_USE REPAIR_MODES SETUP_MARGIN_PS HOLD_BUFFER_PCT \
+  MAX_SLVT_PCT ECO_SLEW_MARGIN_PCT ECO_HOLD_MARGIN_PS ECO_CLOCK_SLEW_PS CTS_LEAF_BUFFER CTS_CORE_TREE_VT \
+  CTS_CORE_TREE_GATES CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_GATE_FLOPS CTS_GATE_SPAN SCAN_MAX_FLOPS \
+  SCAN_DOMAINS SCAN_EN_TREE TIE_HI TIE_LO FILL_CELLS THREADS
+# What the routing clears, in order of attempts: the touched nets with their
+# neighbours' nets, then every signal net from the guides. The neighbourhood
+# routing of release 1.1's hold fix stopped on DRT-1231 after 31 minutes and
+# the full reroute took 49 (route-11).
+ECO_ROUTE_ORDER    ?= neighbours all
+export ECO_ROUTE_ORDER
+ECO_ROUTE_SETTINGS := SLOW_LIBS FAST_LIBS DONT_USE REPAIR_MODES ROUTE_MIN_LAYER CLOCK_MIN_LAYER MAX_LAYER \
+  ROUTE_ADJUSTMENT ROUTE_END_ITER ECO_NEIGHBOUR_UM ECO_ROUTE_ORDER RCX_RULES FILL_CELLS THREADS
+ECO_SCRIPTS := $(COMMON_TCL) flow/reports.tcl flow/eco.tcl eco/eco_common.tcl
+
+.PHONY: reseed-place reseed-route reseed-gds
+
+reseed-place: reseed-diff
+	@BUILD_DIR=$(RESEED_BUILD) ECO_RELEASED_ODB=$(ECO_RELEASED_DIR)/final.odb \
+	  ECO_RELEASED_CHAINS=$(ECO_RELEASED_DIR)/reports/scan_chains.txt ECO_CHANGES=$(RESEED_BUILD)/eco_changes.tcl \
+	  STAGE_SETTINGS='$(call settings,$(ECO_PLACE_SETTINGS))' $(STAGE) eco_place $(RESEED_BUILD)/eco_place.odb \
+	  $(RESEED_BUILD)/eco_diff.hash $(ECO_RELEASED_DIR)/reports/scan_chains.txt $(ECO_SCRIPTS) eco/eco_place.tcl $(SDC_ALL) -- \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit eco/eco_place.tcl
+
+reseed-route: reseed-place
+	@BUILD_DIR=$(RESEED_BUILD) STAGE_SETTINGS='$(call settings,$(ECO_ROUTE_SETTINGS))' $(STAGE) eco_route \
+	  $(RESEED_BUILD)/final.odb $(RESEED_BUILD)/eco_place.hash $(ECO_SCRIPTS) eco/eco_route.tcl $(SDC_ALL) -- \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit eco/eco_route.tcl
+
+reseed-gds: reseed-route
+	@BUILD_DIR=$(RESEED_BUILD) STAGE_SETTINGS='$(call settings,$(GDS_SETTINGS))' $(STAGE) gds $(RESEED_BUILD)/final.gds \
+	  $(RESEED_BUILD)/eco_route.hash -- $(call stream_out,$(RESEED_BUILD))
+
+# Sign-off of the ECO against the released database, then the own checks and
+# simulations on the copy's build folder. Every check runs even when an
+# earlier one fails.
+.PHONY: reseed-signoff
+
+reseed-signoff: reseed-gds
+	@status=0; \
+	(cd $(RESEED_SOURCE) && $(SIGNOFF) run $(RESEED_CONFIG) -D released=$(CURDIR)/$(ECO_RELEASED_DIR) \
+	  --out $(RESEED_OUT)/full -j $(SIGNOFF_JOBS)) || status=1; \
+	$(MAKE) --no-print-directory -C $(RESEED_SOURCE) own-checks BENCH_OUT=$(RESEED_OUT)/full || status=1; \
+	for sim in $(SIGNOFF_SIMS); do \
+	  echo "== reseed-signoff: $$sim"; \
+	  $(MAKE) --no-print-directory -C $(RESEED_SOURCE) $$sim || { status=1; echo "== reseed-signoff: $$sim failed"; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "make reseed-signoff: every check passed"; else echo "make reseed-signoff: a check failed"; fi; \
+	exit $$status
