@@ -415,8 +415,8 @@ The plan was reviewed against the requirements before design work, by reviewers 
    * - E3
      - The re-seed adds a 36-bit add, a shift and a 32-bit add in series to the servo's update stage at 1105.92 MHz, and the shortest spacing of delay samples, on which the plan's claim about the next sample rests, is not stated.
      - serious
-     - Open. The patched RTL has not been synthesized, so the stage has not been timed. If it misses, the re-seed takes a second cycle and the specification states the spacing that this needs.
-     - open: timing of the patched netlist at SS; a bench case with two samples at the shortest spacing after a re-seed
+     - The one-stage path missed by 105.2 ps at SS on the synthesized netlist, so the re-seeding sample registers the mean and the estimate and reference move one cycle later. The patched specification says that they apply from the next sample, and the plan gives the shortest spacing: a sample needs a message of five records, so samples reach the update stage at least five cycles apart. The assertion ``sample_after_reseed`` checks that no sample meets the move.
+     - synthesis timing at SS, +181.3 ps through the servo (runs/servo_reseed.rst, RTL); the assertion in every bench run of bench-5; open: a bench case with two samples at the shortest spacing after a re-seed, and the ECO's routed timing (runs/eco13.rst)
    * - E4
      - The rule for a ``RESEED_SHIFT`` lowered during a run compares a shift with a count, so the case of a count that equals the new run length is undefined, and a reading of it lets the 4-bit count wrap and the sum overflow.
      - moderate

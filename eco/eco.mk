@@ -155,7 +155,7 @@ reseed-gds: reseed-route
 
 reseed-signoff: reseed-gds
 	@status=0; \
-	(cd $(RESEED_SOURCE) && $(SIGNOFF) run $(RESEED_CONFIG) -D released=$(CURDIR)/$(ECO_RELEASED_DIR) \
+	(cd $(RESEED_SOURCE) && $(SIGNOFF) run $(RESEED_CONFIG) --record -D released=$(CURDIR)/$(ECO_RELEASED_DIR) \
 	  --out $(RESEED_OUT)/full -j $(SIGNOFF_JOBS)) || status=1; \
 	$(MAKE) --no-print-directory -C $(RESEED_SOURCE) own-checks BENCH_OUT=$(RESEED_OUT)/full || status=1; \
 	for sim in $(SIGNOFF_SIMS); do \

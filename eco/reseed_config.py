@@ -4,10 +4,12 @@
 import argparse
 import json
 import os
+import shutil
 import sys
 
 RUN = "+test=servo_reseed"
 CONFIG = "signoff/meldorf_iwf_reseed.toml"
+RECORD = "eco/signoff.csv"
 
 # The ECO against the released database. The copy's build/flow holds the
 # ECO's result, and make passes the released folder as -D released=...
@@ -53,6 +55,11 @@ def main():
     with open(os.path.join(args.source, CONFIG), "w") as f:
         f.write("\n".join(title + lines[1:]) + "\n")
         f.write(FROZEN)
+    # Judge the copy against its own sign-off record, once one is committed
+    record = os.path.join(args.source, RECORD)
+    if os.path.exists(record):
+        shutil.copyfile(record, os.path.join(args.source, "runs/signoff.csv"))
+        print(f"reseed_config: {RECORD} is the copy's sign-off record")
     print(f"reseed_config: {len(runs)} bench runs in design.json, {CONFIG} written")
 
 

@@ -81,7 +81,9 @@ With the bench of this patch, ``make reseed-defect`` now runs ``servo_reseed`` o
 RTL
 ---
 
-``eco/rtl.patch`` changes the servo, the register file and the top's wiring between them. The servo gains a 4-bit run count and a 36-bit run sum in the update stage, next to the outlier test. A rejected sample adds the window test's difference to the sum, and the sample that completes the run loads the estimate and reference with the estimate plus the sum shifted right by k, in the same stage as an accepted sample would load them. The re-seed also starts the trim stage with the proportional term forced to zero, so the trim becomes -integral. The register file gains the 3-bit field, the 32-bit counter ``SERVO_RESEEDS`` on the lane page with the same clear-and-count rule as the other counters, and ID version 2. Every new flop is in the ``core_clk`` domain. Besides the field and the counter, the only new flop is the one-bit re-seed event, which feeds the counter like the sample and outlier events.
+``eco/rtl.patch`` changes the servo, the register file and the top's wiring between them. The servo gains a 4-bit run count and a 36-bit run sum in the update stage, next to the outlier test. A rejected sample adds the window test's difference to the sum, and the sample that completes the run registers the sum shifted right by k (``reseed_mean``). One cycle later the estimate and reference both take the estimate plus that mean. The same sample clears the proportional term in its register, so the next PI sum, and the trim, is -integral. The register file gains the 3-bit field, the 32-bit counter ``SERVO_RESEEDS`` on the lane page with its own select register and the same clear-and-count rule as the other counters, and ID version 2. Every new flop is in the ``core_clk`` domain.
+
+The first version of the patch loaded the estimate and reference in the re-seeding sample's own cycle and forced the proportional term to zero at the PI sum. Synthesized with the released script and timed without wires at SS (OpenSTA on the synthesis netlist, ``func_opt10``), the one-cycle path from ``est_diff`` through the run sum, the shift and the add to the estimate missed by 105.2 ps, where the released netlist's worst path read +95.0 ps. With the move one cycle later, and the two changes below, the patched netlist reads +95.0 ps worst, as the released one, and +181.3 ps on the worst path through the servo. The later move needs the next sample to be at least two cycles away: a delay sample needs a message of at least five records, and an assertion in the servo (``sample_after_reseed``) checks it in every bench run. The other two changes are for the ECO: the cleared proportional register and the counter's own select leave the released PI sum and read mux functions in place, so the ECO reuses them (runs/eco13.rst).
 
 ``make reseed-sim THREADS=4`` builds the fully patched copy at -O0 and runs ``servo_reseed`` (run sim-1). It passed, and the sweep of the ``SERVO_RESEEDS`` clear crossed the re-seed:
 
@@ -217,10 +219,33 @@ Release 1.1 read 99.5% of lines and 99.1% of branches. Every line and branch of 
      - 4 runs fail (``regs``, both reset runs on ID, ``servo_reseed``)
      - not applicable
 
+Runs on the final patch
+-----------------------
+
+The runs above are of the first patch. After the re-seed's move was put one cycle later and the proportional term and the counter's select were changed for the ECO (RTL, above), the three sign-off runs were repeated on the final patch, each on 3 or 4 jobs beside a detailed route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Result
+   * - bench-5
+     - ``make reseed-bench RESEED_SOURCE=build/eco/work2``
+     - design 14 of 14, bench 20 of 20 (1,097 s)
+   * - mutants-5
+     - ``make reseed-mutants RESEED_SOURCE=build/eco/work2 RESEED_JOBS=3``
+     - 26 of 30 (86.7%, one more proved equivalent) and 17 of 20 (85%), pass (1,552 s)
+   * - coverage-5
+     - ``make reseed-coverage RESEED_SOURCE=build/eco/work2 RESEED_JOBS=3``
+     - lines 99.51% (1,422 of 1,429), branches 99.12% (564 of 569), pass (1,140 s)
+
+The four survivors of the first group in mutants-5 are in the scheduler, a lane reset synchronizer, the lane mux's scan input and the classifier, none in the changed files. ``servo_reseed`` passed with the moved re-seed at -O0 before the full bench (runs sim-3 to sim-5, the last with ``regs`` as well, on the counter's own select).
+
 Not run and open
 ----------------
 
-The patched design was not synthesized, so ``gatesim``, ``size``, ``equiv``, ``structure``, ``crossings``, timing and every layout check were not run on it, and ``lock`` was left out as above. The re-seed path in the update stage (a 36-bit add, a shift by up to four and a 32-bit add into the estimate) has not been timed against the 904 ps core period. The layout ECO and the review rows RV2, RV3 and RV5 belong to it and stay open.
+The layout ECO and its sign-off are in runs/eco13.rst. ``reseed-defect`` and ``reseed-bench-fails`` were not run again on the final patch, whose specification and bench patches did not change apart from the sentence on when the new reference applies.
 
 The mean of a re-seed is checked to within 4 ns of the mean as aimed, because the bench predicts a measured delay to within 2 ns only. A fault in the low bits of the run sum that moves the mean by less than that would pass, and the first accepted sample after the re-seed then takes its reference from the block. The ``SERVO_RESEEDS`` sweep checks that each clear either precedes or follows the re-seed consistently, but the bench cannot tell whether one of its 30 trials landed in exactly the re-seed's cycle.
 
