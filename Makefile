@@ -233,7 +233,7 @@ early: scan_stitch
 # The test command. The flow to scan stitch runs beside the sign-off steps,
 # then ci-flow and early run side by side on its database. Every step runs
 # and is counted, and its log goes to CI_OUT.
-CI_STEPS        := bench unit mutants coverage ci-flow early
+CI_STEPS        := bench unit mutants coverage reseed-bench ci-flow early
 CI_FLOW_STEPS   := ci-flow early
 CI_OUT          := build/ci
 # The flow runs in a folder of its own, because the sign-off steps read
@@ -246,7 +246,7 @@ CI_FLOW_ARGS     = BUILD_DIR=$(CI_OUT)/flow THREADS=$(CI_FLOW_THREADS)
 # sign-off build compiles the bench's own class on one core for most of its
 # time, so bench and coverage get one core and mutants the rest.
 CI_FLOW_THREADS := 7
-CI_THREADS      := bench=1 coverage=1 unit=1 mutants=5
+CI_THREADS      := bench=1 coverage=1 unit=1 mutants=4 reseed-bench=1
 ci_threads       = $(or $(patsubst $(1)=%,%,$(filter $(1)=%,$(CI_THREADS))),1)
 
 ci:

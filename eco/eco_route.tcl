@@ -173,6 +173,21 @@ if {$part eq "route_detail"} {
   } else {
     error "eco_route: ECO_ROUTE_CLEAR is $clear, not neighbours or all"
   }
+
+  # Drop the guides of nets left with a driver alone, the outputs of the
+  # replaced cones, since the router stops on a pin that no guide visits
+  # (DRT-0222)
+  set unloaded 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 && [llength [$net getGuides]] > 0} {
+      $net clearGuides
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr unloaded
+    }
+  }
+  log_step "guides dropped from $unloaded nets with one pin"
   set open 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {

@@ -56,7 +56,7 @@ The project needs the machine's `signoff` command (the project's sign-off), Yosy
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design and bench checks, unit test, mutants, coverage, the flow through placement with the floorplan, scan and constraint checks, and `signoff run --early`; ends with `N passed, N failed` |
+| `make ci` | the test command: lock, design and bench checks, unit test, mutants, coverage, the release 1.3 copy's design and bench checks (`reseed-bench`), the flow through placement with the floorplan, scan and constraint checks, and `signoff run --early`; ends with `N passed, N failed` |
 | `make gds` | synthesis to the routed, repaired and filled layout and its GDS (release 1.1's flow: 5 h 7 min on 8 threads in rebuild-11) |
 | `make signoff` | `make gds`, `signoff run --record`, the own checks and the netlist simulations `scan-sim`, `xprop-sim` and `switch-sim`; every check runs, and the target fails if any did |
 | `make own-checks` | the targets that `signoff` does not measure; `make own-checks-fails` shows each failing on a broken input |
@@ -65,6 +65,7 @@ The project needs the machine's `signoff` command (the project's sign-off), Yosy
 | `make handoff` | the views for chip integration in `build/handoff/`, read back |
 | `make ir-sweep` | sign-off's ir check with the feed points moved up the straps, for copies placed off the block's feed rows; `ir-sweep-fails` shows it failing |
 | `make reseed-bench` | the release 1.3 servo re-seed: applies the patches in `eco/` to a copy under `build/eco/source` and runs sign-off's design and bench checks on it; `reseed-mutants` and `reseed-coverage` do the same for mutants and coverage, `reseed-bench-fails` shows the patched bench failing on the released RTL, and `reseed-defect` shows the released servo rejecting a lasting step |
+| `make reseed-signoff` | the release 1.3 ECO on the released final database, in stages with content hashes: `reseed-synth` (the patched copy's synthesis), `reseed-diff` (the change script, eco/eco_diff.py), `reseed-place`, `reseed-route` and `reseed-gds`, then the copy's sign-off run with `[frozen]` against the released database, its own checks and simulations. `ECO_RELEASED_DIR` names another released build folder, and the released flow is then not run |
 | `make pictures` | the layout picture and the congestion map in `runs/` |
 
 ## Documents
