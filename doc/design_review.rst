@@ -340,13 +340,13 @@ The plan was reviewed against the requirements before design work, by reviewers 
    * - RV2
      - New counter flops placed on an existing clock gate count that gate's events, not their own.
      - serious
-     - Release 1.3's new registers keep the clock gates that synthesis gives them.
-     - open: equivalence and bench cases of release 1.3's ECO
+     - Release 1.3's new registers keep the clock gates that synthesis gives them, and changed registers whose enable changed (``estimate``, ``reference``) move to new gates.
+     - the netlist step's simulation of every register's next state with its gates' enables (eco-diff-7); bench-5; open: sign-off's equivalence check on the routed ECO
    * - RV3
      - The ECO's new clock pins on a released leaf, sized for 60 ps at TT with only the estimate margin, push its slew past 60 ps and move hold at FF.
      - serious
-     - Release 1.3's new gates hang from an existing branch through a leaf buffer of their own, sized by the clock slew stage's rule; no released leaf gains load.
-     - open: clock slew, skew, insertion and hold on release 1.3's database
+     - Release 1.3's new gates and flops hang from existing branch nets through BUFx12 SLVT leaf buffers of their own; no released leaf gains load.
+     - eco-13's placement (runs/eco13.rst); open: clock slew, skew, insertion and hold on the routed ECO
    * - RV4
      - A re-seed count of 0 re-seeds every outlier.
      - minor
@@ -355,8 +355,8 @@ The plan was reviewed against the requirements before design work, by reviewers 
    * - RV5
      - Whole fan-in cones of the changed read data register do not fit the ECO's size.
      - minor
-     - Release 1.3's changed registers are patched only where the patched netlist differs.
-     - open: the targets of release 1.3's ECO configuration
+     - Release 1.3's changed registers are patched only where the patched netlist differs: a read data D whose function only gains ones keeps the released cone and takes one OR gate, and the counter has its own select so that the released read mux survives.
+     - eco-diff-2 to eco-diff-6: the read mux's share fell from 581 to 222 cells (runs/eco13.rst); open: the targets of the ECO configuration, set from a routed trial
    * - RV6
      - The release 1.1 stage times (53 + 67 + 90 min of routing in 4 h 7 min) do not add up to the plan's figures.
      - minor
@@ -405,13 +405,13 @@ The plan was reviewed against the requirements before design work, by reviewers 
    * - E1
      - The plan does not describe how release 1.3 is made as an ECO: no section for the patched modules and their size, the ECO's own sign-off configuration, or an equivalence method for the changed and the unchanged logic.
      - serious
-     - Open. The plan's section on the revisions after release 1.1 gives the method in outline. The ECO section, with the configuration's ``[frozen]`` table and an equivalence run of the ECO netlist against the patched RTL and of the unchanged logic against the released netlist, comes with the ECO stage.
-     - open: release 1.3's ECO stage and its sign-off run
+     - Open in part. The plan's section Functional ECO gives the netlist step (changed and new registers by simulation signatures, reuse of every released net of equal function, verification of the change list by a second simulation), the layout step and the copy's configuration with its ``[frozen]`` table. Sign-off's equivalence check of the ECO netlist against the resynthesised patched netlist covers the unchanged logic too.
+     - the netlist step's runs eco-diff-1 to eco-diff-7 (runs/eco13.rst); open: the sign-off run of the ECO's database, which eco-13 has not reached
    * - E2
      - The new flops must join the routed ``core_clk`` tree and a scan chain after the detailed route, and neither the leaf they join nor the chain is named, while the tree's skew and clock slew margins are small.
      - serious
-     - Open in part. The new registers keep the clock gates that synthesis gives them, hung from an existing branch through a leaf buffer of their own (RV2, RV3). The chain and the check of every new clock pin against the clock slew stage's target before routing are not yet written.
-     - open: clock slew, skew, insertion and the scan shift simulation on release 1.3's database
+     - Open in part. The new registers keep the clock gates that synthesis gives them, split and sized by the tree stage's rule and hung from the branch nets above the nearest released leaves through SLVT leaf buffers of their own (RV2, RV3). The new flops join the nearest ``core_clk`` chains with room and the nearest scan enable leaves. The clock pins are not checked against the clock slew target before routing.
+     - eco-13's placement: 6 leaf buffers, 110 flops on chains 14 and 15 (runs/eco13.rst); open: clock slew, skew, insertion and the scan shift simulation on the routed ECO
    * - E3
      - The re-seed adds a 36-bit add, a shift and a 32-bit add in series to the servo's update stage at 1105.92 MHz, and the shortest spacing of delay samples, on which the plan's claim about the next sample rests, is not stated.
      - serious

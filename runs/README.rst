@@ -856,6 +856,86 @@ Each row is one run of the flow or of the testbench that decided something. Slac
      - -
      - 6 passed, 0 failed, 24.4 min
      - ci.rst
+   * - synth-13, bench-5, mutants-5, coverage-5
+     - patches of 48dc8b5
+     - release 1.3 final patch: synthesis timing without wires, sign-off's bench, mutants and coverage on the copy
+     - +95.0 (servo +181.3)
+     - -
+     - -
+     - -
+     - -
+     - bench 20 of 20; mutants 26 of 30 and 17 of 20; lines 99.51%, branches 99.12%; first patch -105.2 ps
+     - servo_reseed.rst
+   * - eco-diff-1 to eco-diff-7
+     - be953ea, ad5ed5a
+     - ECO netlist step on release 1.1's detailed route
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0 changes on the released netlist; 2,915 cells on the first patch, 1,837 on the final one (130 changed, 110 new registers), each verified by a second simulation
+     - eco13.rst
+   * - eco-place-1 to eco-place-3
+     - ad5ed5a (working tree)
+     - ECO placement on release 1.1's detailed route
+     - +6.3 (new cells)
+     - -
+     - +11.0 (FF)
+     - -
+     - -
+     - -187.6 ps before tap buffers, -14.2 ps before the second setup repair; 0 released cells moved
+     - eco13.rst
+   * - base-13
+     - ecde539
+     - release 1.1's ECO, hold fix, fill and GDS from base-12's detailed route
+     - -
+     - -
+     - +8.6 (FF)
+     - 0
+     - 0
+     - every mode within setup, hold and slew at SS and FF in the hold fix check
+     - eco13.rst
+   * - eco-13
+     - 2adb7cc
+     - release 1.3 ECO on base-13's final database: change list, placement, routing stopped
+     - +5.9 (new cells, placement)
+     - -
+     - +9.5 (FF, placement)
+     - 4,538 (touched nets)
+     - 30,811 after iteration 1
+     - 1,837 + 115 cells, 0 released cells moved; routing from stale guides did not converge
+     - eco13.rst
+   * - regr-1
+     - 2adb7cc (trial script)
+     - eco-13's placement, every net global routed again
+     - -
+     - -
+     - -
+     - 0 (26.68%)
+     - see eco13.rst
+     - the placement is routable
+     - eco13.rst
+   * - released-13
+     - ecde539
+     - sign-off run of base-13's database, -j 5 beside eco-13's routing
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 10 checks passed (lock, size, structure, design, lvs, equiv, grid, crossings, macros, placement), then the run was killed by the kernel for memory
+     - eco13.rst
+   * - ci22-reseed
+     - 2adb7cc
+     - the new CI step ``make reseed-bench THREADS=1`` on a clean clone, empty environment and home
+     - -
+     - -
+     - -
+     - -
+     - -
+     - design 14 of 14, bench 20 of 20, 21 min 51 s beside eco-13's routing
+     - ci.rst
 
 The RTL was frozen at commit 44323ba, after run gatesim-gr4 passed every gate-level bench run (signoff_partial.rst). The floorplan at 903e4a8 gives a core of 241.542 x 172.530 um and a die of 245.862 x 176.850 um (43,480.7 um2) at 52% utilization.
 

@@ -456,3 +456,16 @@ ci-21 ran ``.ci/run`` on a clean clone at 5d0031e, with release 1.1's flow back 
    == ci: all steps in 1463 s
 
 Every commit after 5d0031e changes run records and documents only.
+
+ci22-reseed
+-----------
+
+CI gains the step ``reseed-bench``: the release 1.3 copy's design and bench checks, on one core, with mutants taking four cores instead of five so that the steps still add up to 15. Run ci22-reseed ran the step alone the way CI would, ``make reseed-bench THREADS=1`` on a clean clone at 2adb7cc with an empty environment and home folder, at nice 5 beside eco-13's detailed route:
+
+::
+
+   PASS  design       14 of 14 items passed, 5 s
+   PASS  bench        20 of 20 items passed, 1308 s
+   real	21m50.729s
+
+The whole of ``.ci/run`` was not run again after this change. The step runs beside the flow to scan stitch, which took 19.5 minutes in ci-21, so CI should end near 25 minutes, but that has not been measured.

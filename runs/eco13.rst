@@ -92,3 +92,75 @@ Placement trials
      - +11.0
 
 In eco-place-1 the new cells loaded released nets that repair may not buffer: an AND3x1 of the servo's update stage drove 47 pins (409 ps), and a released path to ``integral[0]`` missed by 218.4 ps. eco-diff-7 therefore feeds such nets' new loads through one buffer, and eco-place-2's worst path became the new run sum adder into ``reseed_mean[8]``, -14.2 ps after the new cells were legalized up to 5.4 um from where repair had left them at +0.3 ps. The released cells read +24.3 ps worst on the same estimate. The placement step now repairs setup a second time after legalizing. In every trial no released cell moved, turned, changed master or was removed.
+
+ECO on the released final database (eco-13)
+--------------------------------------------
+
+Release 1.1's final database was rebuilt for the ECO in base-12's clone at ecde539 (release 1.1's record), by ``make gds`` from its detailed route on the committed 8 threads: the ECO stage (67 min in route-11), the slew swaps (130 s) and the ECO hold fix stage (6,318 s), whose neighbourhood routing stopped on DRT-1231 and whose full reroute then ended with no violation, as in route-11, then fill and GDS. Its hold fix check read every mode within setup, hold and slew at SS and FF, hold +8.6 ps at FF as route-11's hand-off views read.
+
+Run eco-13 is ``make reseed-gds ECO_RELEASED_DIR=<that build folder> ECO_ROUTE_ORDER=all THREADS=8`` in main's checkout, from 01:44. The copy's synthesis was up to date by its content hash.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+     - Time
+   * - ``eco_diff``
+     - 130 changed and 110 new registers, 1,837 cells, the same list as eco-diff-7 on the detailed route; verified with the second seed
+     - 28 s
+   * - ``eco_place``
+     - 534,523 fill cells taken out; 1,837 cells from the script, 4 gate copies, 6 leaf buffers, 102 cells from setup repair and 3 hold buffers; largest distance from the target 12.7 um; 0 of 87,386 released cells moved, turned, changed master or removed
+     - 873 s
+
+The clock and scan hook-up of eco-13:
+
+* The six new clock gates (two ``u_regs``, four ``u_servo``) were sized ICGx5 or ICGx2 for 1 to 16 flops and four were split into two copies, all in SLVT. Two new BUFx12 SLVT leaf buffers drive the 10 gate clock pins from ``clknet_3_2_0_net8372`` and ``clknet_3_3_0_net8372`` (10 to 11 and 13 to 14 loads), the nets that feed the released gate leaves 9 and 11 um away. Four drive 42 ungated flops from ``clknet_4_12__leaf_net8372_regs`` (9 to 13 loads), the net that feeds the nearest released register leaf. No released leaf buffer gained a load.
+* The 64 flops of ``estimate`` and ``reference`` left their released gates ``_65401_`` and ``_65402_`` (and their copies) for new gates, since their enable now includes the re-seed's move.
+* The 110 new flops are scan flops on chain 15 (109, after ``u_regs.ctx_air_time[127]``, 582 to 691 flops) and chain 14 (1), and their 120 scan enable pins went to 24 of the 1,055 scan enable leaf nets, none past the tree's fanout of 24.
+
+Timing at placement (placement parasitics, ps; the worst of all paths, then of the paths through new cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup before repair
+     - Setup after
+     - Hold after
+   * - func_opt10 and func_opt7, SS
+     - -800.2 / -800.2
+     - +0.3 / +5.9
+     - +14.2 / +43.4
+   * - func_opt10 and func_opt7, FF
+     - +50.5 / +50.5
+     - +161.3 / +394.7
+     - -8.3 / +9.5
+   * - scan_shift, SS
+     - +1,021.3 / +4,779.3
+     - +1,021.3 / +4,883.8
+     - +14.2 / +43.4
+
+The -8.3 ps of hold at FF is on released paths and reads the same before and after the ECO; release 1.1's extracted database meets hold there (+8.6 ps).
+
+The routing's first attempt stopped before routing: the router found 50 pins that no guide visits (DRT-0222), the outputs of released cells in the replaced cones, whose nets are left with their driver alone and still held the released guides. The route stage now drops the guides of such nets (commit 2adb7cc), and the stage was run again by the same command from 02:14 with the netlist and placement stages up to date.
+
+The second routing cleared every signal wire (``ECO_ROUTE_ORDER=all``) and routed the block from its guides: the touched nets' new guides and every other net's guides from release 1.1's global route. The touched nets alone were not tried first, because release 1.1's neighbourhood routing had just stopped on DRT-1231 after 30 minutes in the rebuild above, and the session's time allowed one routing only. The router's iterations read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - eco-13
+     - release 1.1 (route-11 and the rebuild above)
+   * - 0
+     - 51,707
+     - 25,385
+   * - 1
+     - 30,811
+     - 2,750
+   * - 2
+     - stopped at 20%
+     - 1,701
+
+The routing was not converging, and it was stopped after 57 minutes to try the cause. The global route of the touched nets had left 4,538 overflows in 1,898 congested cells around the servo and register file (``reports/eco_congestion.rpt``): it routes only the nets without wires, and it did not count the demand of the released nets, whose old guides the router then followed in the same places. A fresh global route of every net on eco-13's placement (run regr-1, ``global_route -congestion_iterations 50`` with the flow's layer adjustments, 12 threads) has no overflow at 26.68% of the resources (release 1.1: 23.97%), so the placement is routable and the stale guides are the cause.
