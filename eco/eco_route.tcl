@@ -162,14 +162,30 @@ if {$part eq "route_detail"} {
   if {$clear eq "neighbours"} {
     clear_neighbour_wires [lsort -unique [read_names $build/eco_changed.txt]]
   } elseif {$clear eq "all"} {
+    # Route every net again from a global route of the whole block. The
+    # released guides beside the touched nets' new ones crowded the servo and
+    # register file, where the router left 30,811 violations after two
+    # iterations (eco-13), and a global route of every net has no overflow.
     set cleared 0
     foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+      if {![$net isSpecial]} {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        $net clearGuides
         incr cleared
       }
     }
-    log_step "every signal wire removed ($cleared nets), the guides kept"
+    log_step "every signal wire and guide removed ($cleared nets)"
+    set ::clock_tree_built 1
+    set ::iwf_flow 1
+    read_sdc $::env(SDC_FUNC_OPT10)
+    set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(MAX_LAYER) \
+      -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_LAYER)
+    foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_iterations 50 -congestion_report_file $build/reports/eco_route_all_congestion.rpt -verbose
   } else {
     error "eco_route: ECO_ROUTE_CLEAR is $clear, not neighbours or all"
   }

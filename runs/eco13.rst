@@ -163,4 +163,14 @@ The second routing cleared every signal wire (``ECO_ROUTE_ORDER=all``) and route
      - stopped at 20%
      - 1,701
 
-The routing was not converging, and it was stopped after 57 minutes to try the cause. The global route of the touched nets had left 4,538 overflows in 1,898 congested cells around the servo and register file (``reports/eco_congestion.rpt``): it routes only the nets without wires, and it did not count the demand of the released nets, whose old guides the router then followed in the same places. A fresh global route of every net on eco-13's placement (run regr-1, ``global_route -congestion_iterations 50`` with the flow's layer adjustments, 12 threads) has no overflow at 26.68% of the resources (release 1.1: 23.97%), so the placement is routable and the stale guides are the cause.
+The routing was not converging, and it was stopped after 57 minutes to try the cause. The global route of the touched nets had left 4,538 overflows in 1,898 congested cells around the servo and register file (``reports/eco_congestion.rpt``): it routes only the nets without wires, and it did not count the demand of the released nets, whose old guides the router then followed in the same places. A fresh global route of every net on eco-13's placement (run regr-1, a trial script with ``global_route -congestion_iterations 50`` and the flow's layer adjustments, then ``detailed_route`` as the flow runs it, 12 threads) has no overflow at 26.68% of the resources (release 1.1: 23.97%), so the placement is routable. Its detailed route read 36,829 violations after iteration 0 and 11,504 after iteration 1, against eco-13's 51,707 and 30,811 and release 1.1's 25,385 and 2,750. The stale guides were therefore most of the trouble, and the ECO's route stage now routes every net again from such a global route when it clears every wire (commit after cc2dcec). The routing still converges more slowly than release 1.1's, and regr-1 was stopped with the session in iteration 2, before its violations were reported by type and place.
+
+Not done and open
+-----------------
+
+* The ECO has not been routed to zero violations, so its final views, GDS, the copy's sign-off run with ``[frozen]``, the own checks, ``scan-sim``, ``xprop-sim``, ``switch-sim`` and the hand-off views have not run on it. The ECO configuration's targets (cells added, cells moved, nets rerouted) are not set, since they are to come from a routed trial.
+* Only the touched nets were not routed: eco-13 cleared every wire because the neighbourhood routing of release 1.1's database stops on DRT-1231 (route-11, base-13), and a routing of the touched nets alone was not tried. Every route of the ECO so far reroutes the whole block, which the issue's rule on routing only the touched nets does not allow.
+* New cells are legalized with the flow's one-site padding but land where the released cells leave room, up to 12.7 um from their logic, in the densest part of the block. Where regr-1's remaining violations lie, and whether spreading the new cells or a second padding site would help, has not been read.
+* released-13, the sign-off run of base-13 with the released configuration, passed its first ten checks and was then killed by the kernel for memory beside eco-13's routing. Release 1.1's own sign-off run on route-11's identical stages (release-2) gave SIGNOFF PASS.
+* The placement's timing is on placement parasitics only. No check of the new clock pins against the clock slew target was made.
+
