@@ -163,7 +163,7 @@ The second routing cleared every signal wire (``ECO_ROUTE_ORDER=all``) and route
      - stopped at 20%
      - 1,701
 
-The routing was not converging, and it was stopped after 57 minutes to try the cause. The global route of the touched nets had left 4,538 overflows in 1,898 congested cells around the servo and register file (``reports/eco_congestion.rpt``): it routes only the nets without wires, and it did not count the demand of the released nets, whose old guides the router then followed in the same places. A fresh global route of every net on eco-13's placement (run regr-1, a trial script with ``global_route -congestion_iterations 50`` and the flow's layer adjustments, then ``detailed_route`` as the flow runs it, 12 threads) has no overflow at 26.68% of the resources (release 1.1: 23.97%), so the placement is routable. Its detailed route read 36,829 violations after iteration 0 and 11,504 after iteration 1, against eco-13's 51,707 and 30,811 and release 1.1's 25,385 and 2,750. The stale guides were therefore most of the trouble, and the ECO's route stage now routes every net again from such a global route when it clears every wire (commit after cc2dcec). The routing still converges more slowly than release 1.1's, and regr-1 was stopped with the session in iteration 2, before its violations were reported by type and place.
+The routing was not converging, and it was stopped after 57 minutes to try the cause. The global route of the touched nets had left 4,538 overflows in 1,898 congested cells around the servo and register file (``reports/eco_congestion.rpt``): it routes only the nets without wires, and it did not count the demand of the released nets, whose old guides the router then followed in the same places. A fresh global route of every net on eco-13's placement (run regr-1, a trial script with ``global_route -congestion_iterations 50`` and the flow's layer adjustments, then ``detailed_route`` as the flow runs it, 12 threads) has no overflow at 26.68% of the resources (release 1.1: 23.97%), so the placement is routable. Its detailed route read 36,829 violations after iteration 0 and 11,504 after iteration 1, against eco-13's 51,707 and 30,811 and release 1.1's 25,385 and 2,750. The stale guides were therefore most of the trouble, and the ECO's route stage now routes every net again from such a global route when it clears every wire. The routing still converges more slowly than release 1.1's, and regr-1 was stopped with the session in iteration 2, before its violations were reported by type and place.
 
 Not done and open
 -----------------
