@@ -1,4 +1,4 @@
-# Functional ECO helpers
+# Functional ECO procedures
 
 proc is_fill {master_name} {
   return [expr {$master_name in $::env(FILL_CELLS)}]

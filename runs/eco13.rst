@@ -69,7 +69,7 @@ eco-diff-7 adds 1,837 cells (1,383 in ``u_servo``, 454 in ``u_regs``), of which 
 Placement trials
 ----------------
 
-``eco/eco_place.tcl`` ran on release 1.1's detailed route with 4 threads (``/var/cache`` build folders, not in the flow), each in about 15 minutes. Timing is on placement parasitics, worst over the paths through new cells, in ps.
+``eco/eco_place.tcl`` ran on release 1.1's detailed route with 4 threads (build folders outside the checkout, not in the flow), each in about 15 minutes. Timing is on placement parasitics, worst over the paths through new cells, in ps.
 
 .. list-table::
    :header-rows: 1
