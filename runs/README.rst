@@ -936,6 +936,16 @@ Each row is one run of the flow or of the testbench that decided something. Slac
      - -
      - design 14 of 14, bench 20 of 20, 21 min 51 s beside eco-13's routing
      - ci.rst
+   * - ci23
+     - 23ea1d6
+     - ``.ci/run`` on a clean clone, empty environment and home, with the ``reseed-bench`` step, idle machine
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 7 passed, 0 failed, 28.4 min
+     - ci.rst
 
 The RTL was frozen at commit 44323ba, after run gatesim-gr4 passed every gate-level bench run (signoff_partial.rst). The floorplan at 903e4a8 gives a core of 241.542 x 172.530 um and a die of 245.862 x 176.850 um (43,480.7 um2) at 52% utilization.
 

@@ -469,3 +469,23 @@ CI gains the step ``reseed-bench``: the release 1.3 copy's design and bench chec
    real	21m50.729s
 
 The whole of ``.ci/run`` was not run again after this change. The step runs beside the flow to scan stitch, which took 19.5 minutes in ci-21, so CI should end near 25 minutes, but that has not been measured.
+
+ci23
+----
+
+ci23 ran ``.ci/run`` on a clean clone at 23ea1d6, with the ``reseed-bench`` step, an empty environment and an empty home folder, on an otherwise idle machine:
+
+::
+
+   == ci: step          result   start     end        seconds   processor s
+   == ci: scan_stitch   passed   03:56:12  04:17:49     1297          1623
+   == ci: bench         passed   03:56:12  04:13:25     1033          1031
+   == ci: unit          passed   03:56:12  03:56:54       42            41
+   == ci: mutants       passed   03:56:12  04:17:15     1263          2055
+   == ci: coverage      passed   03:56:12  04:13:49     1057          1055
+   == ci: reseed-bench  passed   03:56:12  04:18:30     1338          1373
+   == ci: ci-flow       passed   04:17:49  04:19:51      122           133
+   == ci: early         passed   04:17:49  04:24:38      409           829
+   == ci: all steps in 1706 s
+
+It ended with 7 passed, 0 failed in 28.4 minutes (``time``: 28 min 26 s), 4 minutes more than ci-21, since the new step shares the cores with the flow to scan stitch. Every later commit changes run records only.
