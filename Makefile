@@ -233,7 +233,7 @@ early: scan_stitch
 # The test command. The flow to scan stitch runs beside the sign-off steps,
 # then ci-flow and early run side by side on its database. Every step runs
 # and is counted, and its log goes to CI_OUT.
-CI_STEPS        := bench unit mutants coverage reseed-bench ci-flow early
+CI_STEPS        := bench unit mutants coverage ci-flow early
 CI_FLOW_STEPS   := ci-flow early
 CI_OUT          := build/ci
 # The flow runs in a folder of its own, because the sign-off steps read
@@ -246,7 +246,7 @@ CI_FLOW_ARGS     = BUILD_DIR=$(CI_OUT)/flow THREADS=$(CI_FLOW_THREADS)
 # sign-off build compiles the bench's own class on one core for most of its
 # time, so bench and coverage get one core and mutants the rest.
 CI_FLOW_THREADS := 7
-CI_THREADS      := bench=1 coverage=1 unit=1 mutants=4 reseed-bench=1
+CI_THREADS      := bench=1 coverage=1 unit=1 mutants=4
 ci_threads       = $(or $(patsubst $(1)=%,%,$(filter $(1)=%,$(CI_THREADS))),1)
 
 ci:
@@ -313,12 +313,11 @@ signoff: gds
 .PHONY: signoff
 
 # Frame timer unit test: 1,152 lane words in exactly 3,125 ns of timer time,
-# under trims and syncs; and the test of the ECO's held routing conversion
+# under trims and syncs
 UNIT_OUT := build/unit
 
 unit:
 	@mkdir -p $(UNIT_OUT)
-	$(PYTHON) tests/held_def_test.py
 	verilator --binary --timing --assert -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module iwf_frame_timer_tb -Mdir $(UNIT_OUT)/frame_timer \
 	  rtl/iwf_pkg.sv rtl/iwf_frame_timer.sv tests/iwf_frame_timer_tb.sv > $(UNIT_OUT)/frame_timer.build.log 2>&1
@@ -460,6 +459,26 @@ $(CELL_MODELS): tests/asap7_cells.py
 	@mkdir -p $(dir $@)
 	$(PYTHON) tests/asap7_cells.py $@
 
+# One bench run of the RTL, for work on a single case (not a sign-off run).
+# The C++ is built at -O0, in about a minute instead of the sign-off build's
+# quarter of an hour. SIM_ARGS passes more plusargs.
+SIM_OUT  := build/sim
+SIM_TEST ?= servo
+SIM_ARGS ?=
+
+sim: $(CELL_MODELS)
+	@mkdir -p $(SIM_OUT)
+	verilator --binary --timing --assert -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --timescale 1ns/1ps -MAKEFLAGS 'OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0' \
+	  --top-module meldorf_iwf_tb -Mdir $(SIM_OUT)/obj \
+	  $$($(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))') \
+	  tb/fakeram_256x128.sv $(CELL_MODELS) > $(SIM_OUT)/build.log 2>&1 || { tail -20 $(SIM_OUT)/build.log; exit 1; }
+	$(SIM_OUT)/obj/Vmeldorf_iwf_tb +test=$(SIM_TEST) +period_ns=0.904224 $(SIM_ARGS) > $(SIM_OUT)/$(SIM_TEST).log 2>&1 || true
+	@grep -v '^- ' $(SIM_OUT)/$(SIM_TEST).log | tail -12
+	@test "$$(grep -v '^- ' $(SIM_OUT)/$(SIM_TEST).log | grep -v '^$$' | tail -1)" = "BENCH PASS"
+
+.PHONY: sim
+
 # Netlist of a placed database before the final one exists, for example NETSIM_DB=build/flow/scan_stitch.odb
 netsim-netlist:
 	@mkdir -p $(NETSIM)
@@ -548,4 +567,3 @@ ir-sweep-fails:
 
 .PHONY: ir-sweep ir-sweep-fails
 
-include eco/eco.mk

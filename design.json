@@ -109,7 +109,8 @@
       "+test=servo",
       "+test=frame_sync",
       "+test=dr_timing",
-      "+test=dr_pool"
+      "+test=dr_pool",
+      "+test=servo_reseed"
     ]
   },
   "spec": "doc/interface.rst",

@@ -336,7 +336,7 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - A re-seed of the servo on one sample after a step moves the frame phase by that sample's noise, and with a count of 1 two spikes in a row re-seed onto a spike and back.
      - serious
      - Release 1.3 re-seeds to the mean of the run of 2^k rejected samples; a step of at most the window stays with the PI loop.
-     - open: bench cases of release 1.3's patch
+     - bench ``servo_reseed``: lasting step with noise, spikes of seven, steps exactly at the window
    * - RV2
      - New counter flops placed on an existing clock gate count that gate's events, not their own.
      - serious
@@ -351,7 +351,7 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - A re-seed count of 0 re-seeds every outlier.
      - minor
      - ``RESEED_SHIFT`` 0 turns the re-seed off.
-     - open: release 1.3 bench case at 0 against release 1.1's counts
+     - bench ``servo_reseed``: the lasting step at ``RESEED_SHIFT`` 0 gives release 1.1's counts
    * - RV5
      - Whole fan-in cones of the changed read data register do not fit the ECO's size.
      - minor

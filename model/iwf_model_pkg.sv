@@ -31,6 +31,7 @@ package iwf_model_pkg;
   localparam logic [11:0] R_PLL_GAINS      = 12'h038;
   localparam logic [11:0] R_PLL_WORD       = 12'h03C;
   localparam logic [11:0] R_LANE_FILL      = 12'h080;
+  localparam logic [11:0] R_SERVO_RESEEDS  = 12'h084;
 
   // port counters, 0x20 apart
   localparam logic [11:0] R_RX_FRAMES      = 12'h040;
@@ -93,7 +94,7 @@ package iwf_model_pkg;
     case (addr)
       R_ID, R_STATUS, R_TIME_NS, R_FRAME, R_TRIM, R_SERVO_DELAY, R_PLL_WORD, R_LANE_FILL: return REG_RO;
       R_CONTROL, R_SYNC_BFN, R_INC_NOMINAL, R_SERVO_WINDOW, R_SERVO_GAINS, R_PLL_NOMINAL, R_PLL_GAINS: return REG_RW;
-      R_SERVO_SAMPLES, R_SERVO_OUTLIERS: return REG_COUNTER;
+      R_SERVO_SAMPLES, R_SERVO_OUTLIERS, R_SERVO_RESEEDS: return REG_COUNTER;
       default: ;
     endcase
     if (addr >= 12'h040 && addr <= 12'h07C && (addr & 12'h01F) <= 12'h010) return REG_COUNTER;
@@ -117,7 +118,7 @@ package iwf_model_pkg;
       R_SYNC_BFN:     return 32'h0000_0FFF;
       R_INC_NOMINAL:  return 32'hFFFF_FFFF;
       R_SERVO_WINDOW: return 32'hFFFF_FFFF;
-      R_SERVO_GAINS:  return 32'h001F_1F1F;
+      R_SERVO_GAINS:  return 32'h071F_1F1F;
       R_PLL_NOMINAL:  return 32'hFFFF_FFFF;
       R_PLL_GAINS:    return 32'h0000_1F1F;
       default:        return 32'h0;
@@ -133,10 +134,10 @@ package iwf_model_pkg;
       endcase
     end
     case (addr)
-      R_ID:           return {16'h4957, 8'd1, 8'(contexts)};
+      R_ID:           return {16'h4957, 8'd2, 8'(contexts)};
       R_INC_NOMINAL:  return 32'hE77B_425F;
       R_SERVO_WINDOW: return 32'd1000;
-      R_SERVO_GAINS:  return 32'h0003_0804;
+      R_SERVO_GAINS:  return 32'h0303_0804;
       R_PLL_NOMINAL:  return 32'h8000_0000;
       R_PLL_GAINS:    return 32'h0000_0004;
       R_PLL_WORD:     return 32'h8000_0000;
@@ -314,11 +315,62 @@ package iwf_model_pkg;
     int     kp_shift = 4;
     int     ki_shift = 8;
     int     est_shift = 3;
+    int     reseed_shift = 3;
     int     samples;
     int     outliers;
+    int     reseeds;
+    int     run_count;
+    longint run_sum;
 
     function longint shift_down(longint value, int shift);
       return value >>> shift;
+    endfunction
+
+    function void limit_trim();
+      if (trim > 64'sd8388607) trim = 64'sd8388607;
+      if (trim < -64'sd8388607) trim = -64'sd8388607;
+    endfunction
+
+    function void clear_run();
+      run_count = 0;
+      run_sum = 0;
+    endfunction
+
+    // Disabling drops the reference, the integral and the run, and the trim returns to zero.
+    function void set_enable(bit value);
+      enabled = value;
+      if (value) return;
+      have_ref = 0;
+      integral = 0;
+      trim = 0;
+      clear_run();
+    endfunction
+
+    function bit outlier(longint delay);
+      return have_ref && (delay - estimate > window || estimate - delay > window);
+    endfunction
+
+    function int run_length();
+      return 1 << (reseed_shift > 4 ? 4 : reseed_shift);
+    endfunction
+
+    // count a rejected sample into the run, and re-seed at its end
+    function void reject(longint delay);
+      outliers++;
+      if (reseed_shift == 0) begin
+        clear_run();
+        return;
+      end
+      if (run_count >= run_length()) clear_run();
+      run_count++;
+      run_sum += delay - estimate;
+      if (run_count < run_length()) return;
+      estimate += shift_down(run_sum, reseed_shift > 4 ? 4 : reseed_shift);
+      ref_delay = estimate;
+      trim = -integral;
+      limit_trim();
+      reseeds++;
+      clear_run();
     endfunction
 
     // returns 1 when accepted
@@ -331,20 +383,21 @@ package iwf_model_pkg;
         estimate = delay;
         last_delay = delay;
         samples++;
+        clear_run();
         return 1;
       end
-      if (delay - estimate > window || estimate - delay > window) begin
-        outliers++;
+      if (outlier(delay)) begin
+        reject(delay);
         return 0;
       end
       samples++;
+      clear_run();
       last_delay = delay;
       estimate += shift_down(delay - estimate, est_shift);
       error = delay - ref_delay;
       integral += shift_down(error, ki_shift);
       trim = -(shift_down(error, kp_shift) + integral);
-      if (trim > 64'sd8388607) trim = 64'sd8388607;
-      if (trim < -64'sd8388607) trim = -64'sd8388607;
+      limit_trim();
       return 1;
     endfunction
   endclass

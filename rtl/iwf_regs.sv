@@ -34,6 +34,7 @@ module iwf_regs #(
   output logic [4:0]                     servo_kp_shift,
   output logic [4:0]                     servo_ki_shift,
   output logic [4:0]                     servo_est_shift,
+  output logic [2:0]                     servo_reseed_shift,
   output logic                           pll_enable,
   output logic [31:0]                    pll_nominal,
   output logic [4:0]                     pll_kp_shift,
@@ -66,6 +67,7 @@ module iwf_regs #(
   input  logic [1:0][7:0]                ev_rx_overflow,
   input  logic                           ev_servo_sample,
   input  logic                           ev_servo_outlier,
+  input  logic                           ev_servo_reseed,
   input  logic [NUM_CONTEXTS-1:0]        ev_msg,
   input  logic [NUM_CONTEXTS-1:0]        ev_seqerr,
   input  logic [NUM_CONTEXTS-1:0]        ev_overrun_wr,
@@ -101,6 +103,9 @@ module iwf_regs #(
   localparam int W_PLL_GAINS      = 14;
   localparam int W_PLL_WORD       = 15;
 
+  // lane page
+  localparam logic [3:0] W_SERVO_RESEEDS = 4'd1;
+
   // port page, port P at word 8 x P
   localparam int RX_FRAMES   = 0;
   localparam int RX_BAD      = 1;
@@ -130,7 +135,7 @@ module iwf_regs #(
   localparam logic [15:0] CTX_READ_ONLY    = 16'h0020;
 
   localparam logic [15:0] ID_CODE    = 16'h4957;
-  localparam logic [7:0]  ID_VERSION = 8'd1;
+  localparam logic [7:0]  ID_VERSION = 8'd2;
 
   // decode
   logic [5:0]   page;
@@ -138,6 +143,7 @@ module iwf_regs #(
   logic         hit_global;
   logic         hit_port;
   logic         hit_lane;
+  logic         hit_reseeds;
   logic [N-1:0] hit_ctx;
   logic         read_only;
   logic         access_ok;
@@ -148,13 +154,15 @@ module iwf_regs #(
   assign hit_global = page == PAGE_GLOBAL;
   assign hit_port   = page == PAGE_PORT && PORT_WORDS[word];
   assign hit_lane   = page == PAGE_LANE && word == 4'd0;
+  assign hit_reseeds = page == PAGE_LANE && word == W_SERVO_RESEEDS;
 
   for (genvar c = 0; c < N; c++) begin : g_hit
     assign hit_ctx[c] = page == 6'(PAGE_CTX + c) && CTX_WORDS[word];
   end
 
   assign read_only = (hit_global && GLOBAL_READ_ONLY[word]) || hit_lane || (hit_ctx != '0 && CTX_READ_ONLY[word]);
-  assign access_ok = reg_addr[1:0] == 2'b00 && (hit_global || hit_port || hit_lane || hit_ctx != '0) && !(reg_we && read_only);
+  assign access_ok = reg_addr[1:0] == 2'b00 && (hit_global || hit_port || hit_lane || hit_reseeds || hit_ctx != '0) &&
+                     !(reg_we && read_only);
 
   // Register the selects one-hot and cleared on an error. Each context word
   // gets its own select, so that no select drives more than one word in the
@@ -166,6 +174,7 @@ module iwf_regs #(
   logic               sel_global;
   logic               sel_port;
   logic               sel_lane;
+  logic               sel_reseeds;
   logic [N-1:0][15:0] sel_ctx;
 
   always_ff @(posedge clk) begin
@@ -185,6 +194,7 @@ module iwf_regs #(
       sel_global <= hit_global && access_ok;
       sel_port   <= hit_port && access_ok;
       sel_lane   <= hit_lane && access_ok;
+      sel_reseeds <= hit_reseeds && access_ok;
       for (int c = 0; c < N; c++) begin
         sel_ctx[c] <= {16{hit_ctx[c] && access_ok}} & CTX_WORDS & (16'(1) << word);
       end
@@ -193,10 +203,12 @@ module iwf_regs #(
 
   // write strobes in the access cycle
   logic [15:0]        global_write;
+  logic               reseed_clear;
   logic [1:0][4:0]    port_write;
   logic [N-1:0][15:0] ctx_write;
 
   assign global_write  = {16{access_write && sel_global}} & word_sel;
+  assign reseed_clear  = access_write && sel_reseeds;
   assign port_write[0] = {5{access_write && sel_port}} & word_sel[4:0];
   assign port_write[1] = {5{access_write && sel_port}} & word_sel[12:8];
 
@@ -264,13 +276,15 @@ module iwf_regs #(
   always_ff @(posedge clk) begin
     if (!rst_n || global_write[W_SERVO_GAINS]) begin
       if (!rst_n) begin
-        servo_kp_shift  <= 5'd4;
-        servo_ki_shift  <= 5'd8;
-        servo_est_shift <= 5'd3;
+        servo_kp_shift     <= 5'd4;
+        servo_ki_shift     <= 5'd8;
+        servo_est_shift    <= 5'd3;
+        servo_reseed_shift <= 3'd3;
       end else begin
-        servo_kp_shift  <= reg_wdata[4:0];
-        servo_ki_shift  <= reg_wdata[12:8];
-        servo_est_shift <= reg_wdata[20:16];
+        servo_kp_shift     <= reg_wdata[4:0];
+        servo_ki_shift     <= reg_wdata[12:8];
+        servo_est_shift    <= reg_wdata[20:16];
+        servo_reseed_shift <= reg_wdata[26:24];
       end
     end
   end
@@ -321,6 +335,21 @@ module iwf_regs #(
         end else begin
           servo_count[k] <= servo_count[k] + 32'd1;
         end
+      end
+    end
+  end
+
+  // re-seed counter on the lane page
+  logic [31:0] reseed_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || reseed_clear || ev_servo_reseed) begin
+      if (!rst_n) begin
+        reseed_count <= '0;
+      end else if (reseed_clear) begin
+        reseed_count <= 32'(ev_servo_reseed);
+      end else begin
+        reseed_count <= reseed_count + 32'd1;
       end
     end
   end
@@ -459,7 +488,7 @@ module iwf_regs #(
     global_word[W_INC_NOMINAL]    = inc_nominal;
     global_word[W_TRIM]           = 32'(trim);
     global_word[W_SERVO_WINDOW]   = servo_window;
-    global_word[W_SERVO_GAINS]    = {11'd0, servo_est_shift, 3'd0, servo_ki_shift, 3'd0, servo_kp_shift};
+    global_word[W_SERVO_GAINS]    = {5'd0, servo_reseed_shift, 3'd0, servo_est_shift, 3'd0, servo_ki_shift, 3'd0, servo_kp_shift};
     global_word[W_SERVO_DELAY]    = servo_delay;
     global_word[W_SERVO_SAMPLES]  = servo_count[0];
     global_word[W_SERVO_OUTLIERS] = servo_count[1];
@@ -514,6 +543,7 @@ module iwf_regs #(
       page_read = page_read | ({32{sel_global && word_sel[w]}} & global_word[w]);
       page_read = page_read | ({32{sel_port && word_sel[w]}} & port_word[w]);
     end
+    page_read = page_read | ({32{sel_reseeds}} & reseed_count);
   end
 
   always_ff @(posedge clk) begin

@@ -13,6 +13,7 @@ module iwf_servo (
   input  logic [4:0]         kp_shift,
   input  logic [4:0]         ki_shift,
   input  logic [4:0]         est_shift,
+  input  logic [2:0]         reseed_shift,
 
   input  logic               pll_enable,
   input  logic [31:0]        pll_nominal,
@@ -31,7 +32,8 @@ module iwf_servo (
   output logic [31:0]        last_delay,
   output logic               locked,
   output logic               ev_sample,
-  output logic               ev_outlier
+  output logic               ev_outlier,
+  output logic               ev_reseed
 );
 
   import iwf_pkg::*;
@@ -235,14 +237,18 @@ module iwf_servo (
   logic               outlier;
   logic               first_update;
   logic               update_valid;
+  logic               reseed;
 
   assign diff_wide   = 33'(est_diff);
   assign window_wide = signed'({1'b0, window});
 
   // Test d < -w as ~d >= w, which needs no negation ahead of the compare.
+  // The error holds between samples, so the proportional term is loaded
+  // again in the update stage, and a re-seeding sample clears it there for
+  // the PI sum of the next cycle.
   always_ff @(posedge clk) begin
     est_step     <= est_diff >>> est_shift;
-    p_term       <= error >>> kp_shift;
+    p_term       <= reseed ? 32'sd0 : error >>> kp_shift;
     i_step       <= error >>> ki_shift;
     outlier      <= !first_sample && (diff_wide > window_wide || ~diff_wide >= window_wide);
     first_update <= first_sample;
@@ -253,6 +259,57 @@ module iwf_servo (
       update_valid <= 1'b0;
     end else begin
       update_valid <= check_valid;
+    end
+  end
+
+  // run of rejected samples
+  logic [3:0]         run_count;
+  logic signed [35:0] run_sum;
+  logic signed [35:0] run_total;
+  logic signed [35:0] run_mean;
+  logic [2:0]         run_shift;
+  logic [4:0]         run_length;
+  logic               run_over;
+  logic               reject;
+  logic               reseed_apply;
+  logic signed [31:0] reseed_mean;
+
+  assign reject     = update_valid && outlier;
+  assign run_shift  = reseed_shift > 3'd4 ? 3'd4 : reseed_shift;
+  assign run_length = 5'd1 << run_shift;
+
+  // A shift lowered below the count in mid-run starts a new run, because the
+  // sum no longer divides by a power of two.
+  assign run_over     = {1'b0, run_count} >= run_length;
+  assign run_total    = (run_over ? 36'sd0 : run_sum) + 36'(est_diff);
+  assign run_mean     = run_total >>> run_shift;
+  assign reseed       = reject && run_shift != '0 && !run_over && {1'b0, run_count} + 5'd1 == run_length;
+
+  // Move the estimate and the reference one cycle after the re-seeding
+  // sample, since the sum, the shift and the add to the estimate do not fit
+  // in one cycle. Samples are at least five cycles apart, so no sample meets
+  // the pending move.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reseed_apply <= 1'b0;
+    end else begin
+      reseed_apply <= reseed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reseed) begin
+      reseed_mean <= run_mean[31:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !servo_enable || accept || reseed || (reject && run_shift == '0)) begin
+      run_count <= '0;
+      run_sum   <= '0;
+    end else if (reject) begin
+      run_count <= run_over ? 4'd1 : run_count + 4'd1;
+      run_sum   <= run_total;
     end
   end
 
@@ -268,20 +325,30 @@ module iwf_servo (
   always_ff @(posedge clk) begin
     if (accept) begin
       estimate   <= first_update ? sample : estimate + est_step;
+    end else if (reseed_apply) begin
+      estimate   <= estimate + reseed_mean;
     end
     if (accept && first_update) begin
       reference  <= sample;
+    end else if (reseed_apply) begin
+      reference  <= estimate + reseed_mean;
     end
   end
+
+  // check
+  sample_after_reseed: assert property (@(posedge clk) disable iff (!rst_n) !(reseed_apply && update_valid))
+    else $error("delay sample in the cycle of a re-seed's move");
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_delay <= '0;
       ev_sample  <= 1'b0;
       ev_outlier <= 1'b0;
+      ev_reseed  <= 1'b0;
     end else begin
       ev_sample  <= accept;
-      ev_outlier <= update_valid && outlier;
+      ev_outlier <= reject;
+      ev_reseed  <= reseed;
       if (accept) begin
         last_delay <= sample;
       end
@@ -295,7 +362,7 @@ module iwf_servo (
       integral <= '0;
       pi_valid <= 1'b0;
     end else begin
-      pi_valid <= accept;
+      pi_valid <= accept || reseed;
       if (accept) begin
         locked <= 1'b1;
       end

@@ -166,6 +166,7 @@ module meldorf_iwf #(
   logic [4:0]  servo_kp_shift;
   logic [4:0]  servo_ki_shift;
   logic [4:0]  servo_est_shift;
+  logic [2:0]  servo_reseed_shift;
   logic        pll_enable;
   logic [31:0] pll_nominal;
   logic [4:0]  pll_kp_shift;
@@ -618,6 +619,7 @@ module meldorf_iwf #(
   logic        servo_locked;
   logic        ev_servo_sample;
   logic        ev_servo_outlier;
+  logic        ev_servo_reseed;
 
   iwf_servo u_servo (
     .clk             (core_clk),
@@ -630,6 +632,7 @@ module meldorf_iwf #(
     .kp_shift        (servo_kp_shift),
     .ki_shift        (servo_ki_shift),
     .est_shift       (servo_est_shift),
+    .reseed_shift    (servo_reseed_shift),
     .pll_enable      (pll_enable),
     .pll_nominal     (pll_nominal),
     .pll_kp_shift    (pll_kp_shift),
@@ -645,7 +648,8 @@ module meldorf_iwf #(
     .last_delay      (servo_delay),
     .locked          (servo_locked),
     .ev_sample       (ev_servo_sample),
-    .ev_outlier      (ev_servo_outlier)
+    .ev_outlier      (ev_servo_outlier),
+    .ev_reseed       (ev_servo_reseed)
   );
 
   // registers
@@ -678,6 +682,7 @@ module meldorf_iwf #(
     .servo_kp_shift   (servo_kp_shift),
     .servo_ki_shift   (servo_ki_shift),
     .servo_est_shift  (servo_est_shift),
+    .servo_reseed_shift (servo_reseed_shift),
     .pll_enable       (pll_enable),
     .pll_nominal      (pll_nominal),
     .pll_kp_shift     (pll_kp_shift),
@@ -708,6 +713,7 @@ module meldorf_iwf #(
     .ev_rx_overflow   (ev_rx_overflow),
     .ev_servo_sample  (ev_servo_sample),
     .ev_servo_outlier (ev_servo_outlier),
+    .ev_servo_reseed  (ev_servo_reseed),
     .ev_msg           (ev_msg),
     .ev_seqerr        (ev_seqerr),
     .ev_overrun_wr    (ev_overrun_wr),
