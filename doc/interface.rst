@@ -186,9 +186,9 @@ Each reset is asserted asynchronously and released synchronously inside the bloc
      - the lane outputs are idle words (all zero) from the moment the reset is asserted, and the word during which it is asserted is undefined, so the PCS lane must be reset with it; lane L's clock stops after one edge; lane L restarts at the next basic frame after the reset ends, with the same latency as before; the other lane and the core are unaffected
    * - ``rst_cfg_n``
      - the register port's request side
-     - a request in progress in the core completes there, and its answer is discarded
+     - a request in progress in the core completes there, and its answer is discarded; ``csr_ack`` is low from the first ``cfg_clk`` edge after ``rst_cfg_n`` falls
 
-No port accepts a transfer while the logic behind it is in reset. The inside of the block leaves reset two to three cycles of each clock after its reset port rises, and sees another domain's reset end two to three of its own cycles later still. A request whose ``csr_req`` is high in the first ``cfg_clk`` cycle after ``rst_cfg_n`` is released is served, because it is held until ``csr_ack``. A frame whose first word comes in the first three ``eth_rx_clkP`` cycles after its port's reset ends, or after ``rst_core_n`` ends, is either received whole or ignored whole; a frame that starts later is received. A register request in the first six ``cfg_clk`` cycles after ``rst_core_n`` ends may still be answered with ``csr_err``.
+No port accepts a transfer while the logic behind it is in reset. The inside of the block leaves reset two to three cycles of each clock after its reset port rises. A request whose ``csr_req`` is high in the first ``cfg_clk`` cycle after ``rst_cfg_n`` is released is served, because it is held until ``csr_ack``. A frame whose first word comes in the first three ``eth_rx_clkP`` cycles after its port's reset ends, or in the first four after ``rst_core_n`` ends, is either received whole or ignored whole; a frame that starts later is received. A register request in the first six ``cfg_clk`` cycles after ``rst_core_n`` ends may still be answered with ``csr_err``.
 
 Ethernet receive
 ----------------
@@ -222,7 +222,7 @@ A frame is accepted as eCPRI when its EtherType is 0xAEFE, either at bytes 12 an
      - 12 to 19 (type 5)
      - signed, in units of 2^-16 ns
 
-The payload size of the common header counts the bytes after it. For type 0 it must be 4 plus 16 times the context's message length (``MSG_LEN``), and for type 5 at least 20. The frame must hold at least that many bytes, and any bytes beyond them are ignored. A frame that fails any of these checks is dropped and counted in ``RX_DROPPED``, also when the shortage shows only at its end. A frame with ``err`` set on its last word is counted in ``RX_BAD``, whatever it holds. When several enabled contexts have the PC_ID of an IQ message, the one with the lowest number takes it. An IQ message whose PC_ID matches no enabled context is counted in ``RX_UNKNOWN`` at its header, so such a frame that also ends with ``err`` counts in both. ``RX_FRAMES`` counts every frame that ends while the port and the core are out of reset.
+The payload size of the common header counts the bytes after it. For type 0 it must be 4 plus 16 times the context's message length (``MSG_LEN``), and for type 5 at least 20. The frame must hold at least that many bytes, and any bytes beyond them are ignored. A frame that fails any of these checks is dropped and counted in ``RX_DROPPED``, also when the shortage shows only at its end. A frame with ``err`` set on its last word is counted in ``RX_BAD``, whatever it holds, and not in ``RX_DROPPED``, except an IQ message whose payload size does not fit its context's ``MSG_LEN``, which is counted in ``RX_DROPPED`` at its header. When several enabled contexts have the PC_ID of an IQ message, the one with the lowest number takes it. An IQ message whose PC_ID matches no enabled context is counted in ``RX_UNKNOWN`` at its header, so such a frame that also ends with ``err`` counts in both. ``RX_FRAMES`` counts every frame that ends while the port and the core are out of reset.
 
 Each frame is stamped with the block's time (``TIME_NS``) as its first word is received.
 
@@ -231,9 +231,9 @@ Contexts
 
 A context is one antenna-carrier. Software gives it an eAxC ID, a lane, a region of the pool and a message length, a start sequence ID, an air time and a container in the lane's basic frame. The pool holds 2,048 words of 128 bits, which is four IQ samples.
 
-Placement. The region of context c starts at pool word ``BASE`` and holds ``SLOTS`` message slots of ``MSG_LEN`` words each. Word addresses wrap at 2,048. The context keeps a reference sequence ID and a reference slot, which start at ``START_SEQ`` and 0 when the context is enabled. A message with sequence ID s has the distance d = (s - reference) mod 65,536. It goes to slot (reference slot + d) mod ``SLOTS`` when d is less than ``SLOTS``, and is dropped otherwise. It is also dropped when its slot already holds a committed message, when the other port is writing that slot, or when d is 0 and the reference slot is already being played. A dropped message is counted in ``CNT_OVERRUNS`` at its end, if the end is good. A slot counts as committed from its message's good end on, and for the first 15 core cycles after that end a second message for the same slot is dropped even if the slot has already been played in that time.
+Placement. The region of context c starts at pool word ``BASE`` and holds ``SLOTS`` message slots of ``MSG_LEN`` words each. Word addresses wrap at 2,048. The regions of two enabled contexts must not overlap. The context keeps a reference sequence ID and a reference slot, which start at ``START_SEQ`` and 0 when the context is enabled. A message with sequence ID s has the distance d = (s - reference) mod 65,536. It goes to slot (reference slot + d) mod ``SLOTS`` when d is less than ``SLOTS``, and is dropped otherwise. It is also dropped when its slot already holds a committed message, when the other port is writing that slot, or when d is 0 and the reference slot is already being played. A dropped message is counted in ``CNT_OVERRUNS`` at its end, if the end is good. A slot counts as committed from its message's good end on, and for the first 15 core cycles after that end a second message for the same slot is dropped even if the slot has already been played in that time.
 
-Commit. A message is written into its slot as it arrives but counts only from its good end. At a good end (no ``err``, enough bytes) the slot is marked committed, ``CNT_MESSAGES`` counts it, and if s differs from the expected sequence ID ``CNT_SEQ_ERRORS`` counts it. The expected sequence ID becomes s + 1 at every good end, and starts at ``START_SEQ``. A message whose end is bad leaves its slot uncommitted and changes nothing else. A message whose slot started playing before its good end is counted in ``CNT_OVERRUNS`` and not committed.
+Commit. A message is written into its slot as it arrives but counts only from its good end. At a good end (no ``err``, enough bytes) the slot is marked committed, ``CNT_MESSAGES`` counts it, and if s differs from the expected sequence ID ``CNT_SEQ_ERRORS`` counts it. The expected sequence ID becomes s + 1 at every good end, and starts at ``START_SEQ``. A message whose end is bad leaves its slot uncommitted and changes nothing else. A message whose slot started playing before its good end is counted in ``CNT_OVERRUNS`` and not committed; its SEQ_ID is still compared with the expected one.
 
 Playout. At the start of the basic frame before the air time (``AIR_TIME`` minus one basic frame), the context starts reading its reference slot into its sample buffer. Each slot is played in full, in order. When a slot's first word is read, the slot is played as IQ if it is committed, and as zero samples otherwise, counting one ``CNT_UNDERRUNS``. When its last word has been read, the slot is cleared, and the reference sequence ID and slot advance by one. From the basic frame that starts at the air time on, the context sends ``LENGTH`` samples in every basic frame at sample positions ``POSITION`` to ``POSITION + LENGTH - 1`` of its lane's IQ block. Sample n of the context's playout (counting from 0 at the air time) is sample n mod (4 x ``MSG_LEN``) of message ``START_SEQ`` + n div (4 x ``MSG_LEN``). The sample buffer reads up to three words (12 samples) ahead of playout. A message that is committed while the context's playout is still more than 12 samples before its first sample always plays, and one committed after its first sample has been played never does; in between the outcome is free. Every message whose first sample is among the first 12 samples of playout must be committed before the basic frame ahead of the air time starts. The air time must lie at least two basic frames after the enable.
 
@@ -268,7 +268,7 @@ Each lane sends one 64-bit word per lane clock cycle. A basic frame is 96 words 
 
 The IQ block holds 180 samples at option 10 and 60 at option 7. X counts 0 to 255 within a hyperframe, the hyperframe number 0 to 149 within a radio frame, and BFN 0 to 4,095. A lane sends idle words (all zero, ``ctrl`` and ``bf_start`` 0) while it is not running.
 
-The lane word timing follows the frame timer, which is trimmed to the sender's time by the servo. A basic frame therefore carries exactly 96 or 32 words however the timer is trimmed. The lane stage starts sending when four words wait in its egress FIFO, so a word leaves the block about seven lane words after it was written, and that delay stays the same, within one lane word, until the lane restarts. The first word of each basic frame therefore leaves the block at a fixed phase to the frame timer.
+The lane word timing follows the frame timer, which is trimmed to the sender's time by the servo. A basic frame therefore carries exactly 96 or 32 words however the timer is trimmed. The lane stage starts sending when four words wait in its egress FIFO, so a word leaves the block about seven lane words after it was written. Until the lane restarts, that delay stays within one lane word of its start-up value with ``CONTROL.PLL_ENABLE`` 0, and within two lane words with the frequency loop on. The first word of each basic frame therefore leaves the block at a fixed phase to the frame timer. A lane whose FIFO runs dry sends idle words, discards the rest of that basic frame and starts again at the next basic frame that finds four words waiting.
 
 Option switch
 -------------
@@ -292,13 +292,13 @@ Writing 1 to ``CONTROL.SYNC_ARM`` arms frame sync. The first core cycle with ``t
 Delay servo and PLL
 -------------------
 
-A delay measurement message with action type 0 or 1 gives one delay sample: the arrival stamp minus the sender's time (seconds x 10^9 + nanoseconds, modulo 2^32) minus the compensation value's integer nanoseconds. With ``CONTROL.SERVO_ENABLE`` 1, the first sample sets the servo's reference delay and its delay estimate. A later sample that differs from the estimate by more than ``SERVO_WINDOW`` ns is rejected and counted in ``SERVO_OUTLIERS``. Every other sample is counted in ``SERVO_SAMPLES``, moves the estimate by (sample - estimate) / 2^``EST_SHIFT``, and drives a PI loop on (sample - reference delay) that trims the frame timer: trim = -(error / 2^``KP_SHIFT`` + integral), where the integral adds error / 2^``KI_SHIFT`` at each sample. The trim is limited to plus or minus 2^23 - 1 units of 2^-32 ns per core cycle.
+A delay measurement message with action type 0 or 1 gives one delay sample: the arrival stamp minus the sender's time (seconds x 10^9 + nanoseconds, modulo 2^32) minus the compensation value's integer nanoseconds, rounded down. With ``CONTROL.SERVO_ENABLE`` 1, the first sample sets the servo's reference delay and its delay estimate. A later sample that differs from the estimate by more than ``SERVO_WINDOW`` ns is rejected and counted in ``SERVO_OUTLIERS``. Every other sample is counted in ``SERVO_SAMPLES``, moves the estimate by (sample - estimate) / 2^``EST_SHIFT``, and drives a PI loop on (sample - reference delay) that trims the frame timer: trim = -(error / 2^``KP_SHIFT`` + integral), where the integral adds error / 2^``KI_SHIFT`` at each sample. The trim is limited to plus or minus 2^23 - 1 units of 2^-32 ns per core cycle. Each division by 2^k is an arithmetic shift, rounded down. The first sample is counted in ``SERVO_SAMPLES``, sets ``SERVO_DELAY`` and ``STATUS.SERVO_LOCKED``, and gives an error of 0. The trim after a sample uses the integral that includes it, and the integral saturates at the signed 32-bit range.
 
 A lasting step in the delay larger than the window, such as a change of path in the network, would leave every later sample rejected. The servo therefore re-seeds on a run of rejected samples. With k = ``SERVO_GAINS.RESEED_SHIFT`` from 1 to 4 (5 to 7 act as 4), it counts consecutive rejected samples and adds up each one's difference from the estimate. That difference is sample - estimate modulo 2^32 taken as a signed 32-bit value, the same difference that the window test uses, and the sum is kept in 36 bits, which holds 16 of them without overflow. The sample that brings the count to 2^k re-seeds the servo. The reference delay and the estimate both become the estimate + (sum / 2^k) modulo 2^32, with the division rounded towards minus infinity (an arithmetic shift). This is the run's mean rounded down, measured the short way round from the estimate like the window test, and a run across the 2^32 wrap of the delay gets its true mean. The new reference and estimate apply from the next sample. The integral is kept and the proportional term restarts at zero, which makes the trim -integral, within its limit, as the re-seed takes effect. ``SERVO_RESEEDS`` counts the re-seed, and the count and sum clear. Each sample of the run is still rejected and counted in ``SERVO_OUTLIERS``, ``SERVO_DELAY`` keeps the last accepted sample, and ``STATUS.SERVO_LOCKED`` stays 1. A step of at most ``SERVO_WINDOW`` is accepted and followed by the PI loop as before.
 
 The count and sum clear on an accepted sample, while ``SERVO_ENABLE`` is 0, and on the core reset. With ``RESEED_SHIFT`` 0 a rejected sample clears them as well, so the servo behaves exactly as in release 1.1. A write to ``SERVO_GAINS`` or ``SERVO_WINDOW`` does not clear them, and a new ``RESEED_SHIFT`` applies from the next sample. A rejected sample that finds the count already at or above 2^k, as it can after ``RESEED_SHIFT`` is lowered during a run, starts a new run with a count of 1 and its own difference as the sum. Messages that give no delay sample leave the count and sum as they are.
 
-With ``CONTROL.PLL_ENABLE`` 1, the PLL loop samples lane 0's egress FIFO fill, as the core side sees it, at every basic frame start. The first sample after lane 0 starts sending becomes the loop's target, which ``PLL_GAINS.FILL_TARGET`` reads. At every later basic frame the error is fill minus target, and ``pll_freq_word`` becomes ``PLL_NOMINAL`` plus error x 2^``PLL_KP_SHIFT`` plus an integral that adds error x 2^``PLL_KI_SHIFT`` each basic frame. A larger word raises the PLL frequency. This locks the lane clocks to the frame timer, so the egress FIFOs neither fill nor run dry, and the lane latency stays what it was at the start. While lane 0 is not sending, the loop holds its word and integral. With ``PLL_ENABLE`` 0 the word is ``PLL_NOMINAL``. ``pll_freq_update`` pulses for one cycle in the cycle after each change of ``pll_freq_word``.
+With ``CONTROL.PLL_ENABLE`` 1, the PLL loop samples lane 0's egress FIFO fill, as the core side sees it, at every basic frame start. The first sample after each start of lane 0 becomes the loop's target, which ``PLL_GAINS.FILL_TARGET`` reads. At every later basic frame the error is fill minus target, and ``pll_freq_word`` becomes ``PLL_NOMINAL`` plus error x 2^``PLL_KP_SHIFT`` plus an integral that adds error x 2^``PLL_KI_SHIFT`` each basic frame. A larger word raises the PLL frequency. This locks the lane clocks to the frame timer, so the egress FIFOs neither fill nor run dry, and the lane latency stays within the bound given in CPRI lanes. While lane 0 is not sending, the loop holds its word and integral. With ``PLL_ENABLE`` 0 the word is ``PLL_NOMINAL``. ``pll_freq_update`` pulses for one cycle in the cycle after each change of ``pll_freq_word``.
 
 Register port
 -------------
@@ -328,7 +328,7 @@ All registers are 32 bits, at byte addresses. Fields not listed read 0 and ignor
    * - 0x004
      - CONTROL
      - RW
-     - 0 OPTION (0: option 10, 1: option 7), 8 SERVO_ENABLE (0), 9 PLL_ENABLE (0), 16 SYNC_ARM (write 1 to arm, reads the arm state)
+     - 0 OPTION (0: option 10, 1: option 7), 8 SERVO_ENABLE (0), 9 PLL_ENABLE (0), 16 SYNC_ARM (write 1 to arm, 0 has no effect; reads the arm state)
    * - 0x008
      - STATUS
      - RO
@@ -444,7 +444,7 @@ All registers are 32 bits, at byte addresses. Fields not listed read 0 and ignor
    * - 0x424 + 0x40 x c
      - CNT_SEQ_ERRORS
      - counter
-     - committed messages whose SEQ_ID was not the expected one
+     - placed messages whose SEQ_ID was not the expected one, counted at their good end
    * - 0x428 + 0x40 x c
      - CNT_OVERRUNS
      - counter
