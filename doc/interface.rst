@@ -233,7 +233,7 @@ A context is one antenna-carrier. Software gives it an eAxC ID, a lane, a region
 
 Placement. The region of context c starts at pool word ``BASE`` and holds ``SLOTS`` message slots of ``MSG_LEN`` words each. Word addresses wrap at 2,048. The regions of two enabled contexts must not overlap. The context keeps a reference sequence ID and a reference slot, which start at ``START_SEQ`` and 0 when the context is enabled. A message with sequence ID s has the distance d = (s - reference) mod 65,536. It goes to slot (reference slot + d) mod ``SLOTS`` when d is less than ``SLOTS``, and is dropped otherwise. It is also dropped when its slot already holds a committed message, when the other port is writing that slot, or when d is 0 and the reference slot is already being played. A dropped message is counted in ``CNT_OVERRUNS`` at its end, if the end is good. A slot counts as committed from its message's good end on, and for the first 15 core cycles after that end a second message for the same slot is dropped even if the slot has already been played in that time.
 
-Commit. A message is written into its slot as it arrives but counts only from its good end. At a good end (no ``err``, enough bytes) the slot is marked committed, ``CNT_MESSAGES`` counts it, and if s differs from the expected sequence ID ``CNT_SEQ_ERRORS`` counts it. The expected sequence ID becomes s + 1 at every good end, and starts at ``START_SEQ``. A message whose end is bad leaves its slot uncommitted and changes nothing else. A message whose slot started playing before its good end is counted in ``CNT_OVERRUNS`` and not committed; its SEQ_ID is still compared with the expected one.
+Commit. A message is written into its slot as it arrives but counts only from its good end. At a good end (no ``err``, enough bytes) the slot is marked committed, ``CNT_MESSAGES`` counts it, and if s differs from the expected sequence ID ``CNT_SEQ_ERRORS`` counts it. The expected sequence ID becomes s + 1 at every good end, and starts at ``START_SEQ``. A message whose end is bad leaves its slot uncommitted and changes nothing else. A message whose slot started playing before its good end is counted in ``CNT_OVERRUNS`` and not committed; its SEQ_ID is still compared with the expected one. While both ports receive at line rate with frames of at least 60 bytes, a message's placement is decided at most 2 ``eth_rx_clkP`` cycles plus 16 core cycles after its port samples the word that holds its SEQ_ID, and its end takes effect (its commit or its drop) at most 3 ``eth_rx_clkP`` cycles plus 22 core cycles after its port samples the word with ``eop``. Each pool write that waits for its bank in that time adds up to two core cycles.
 
 Playout. At the start of the basic frame before the air time (``AIR_TIME`` minus one basic frame), the context starts reading its reference slot into its sample buffer. Each slot is played in full, in order. When a slot's first word is read, the slot is played as IQ if it is committed, and as zero samples otherwise, counting one ``CNT_UNDERRUNS``. When its last word has been read, the slot is cleared, and the reference sequence ID and slot advance by one. From the basic frame that starts at the air time on, the context sends ``LENGTH`` samples in every basic frame at sample positions ``POSITION`` to ``POSITION + LENGTH - 1`` of its lane's IQ block. Sample n of the context's playout (counting from 0 at the air time) is sample n mod (4 x ``MSG_LEN``) of message ``START_SEQ`` + n div (4 x ``MSG_LEN``). The sample buffer reads up to three words (12 samples) ahead of playout. A message that is committed while the context's playout is still more than 12 samples before its first sample always plays, and one committed after its first sample has been played never does; in between the outcome is free. Every message whose first sample is among the first 12 samples of playout must be committed before the basic frame ahead of the air time starts. The air time must lie at least two basic frames after the enable.
 
