@@ -455,5 +455,5 @@ The plan was reviewed against the requirements before design work, by reviewers 
    * - E11
      - Delay samples are also taken from action type 1 messages with their own timestamp, which in a two-step measurement does not carry the sender's transmit time, and with the re-seed such samples would now set the reference.
      - moderate
-     - Open. The rule dates from release 1.0 and release 1.3 does not change it. It is to be checked against the one-way delay measurement section of the eCPRI specification.
-     - open: a bench case with a two-step sender
+     - Samples are taken from action type 0 (Request) only, as in the one-way delay measurement section of the eCPRI specification. Request with Follow_Up (1), Follow_Up (5) and every other action type give none.
+     - bench ``servo``

@@ -221,7 +221,7 @@ The lane-word accumulator counts in units of 1/1,152 ns with 32 fraction bits. I
 Servo
 ~~~~~
 
-The servo reduces the sender's time to 32 bits by a pipelined multiplication of the seconds by 10^9 (13 shifted terms), subtracts it and the compensation from the arrival stamp, and runs the outlier test and the PI loop described in the interface specification. From release 1.3 it also keeps a 4-bit count and a 36-bit sum of the current run of rejected samples. The sum adds the window test's difference in the update stage, where the re-seeding sample also registers the run's mean. The estimate and reference take estimate + mean one cycle later, because the 36-bit add, the shift and the 32-bit add missed the core clock by 105 ps at SS in one stage on the synthesized netlist. A delay sample needs a message of at least five records (a head, three data records and an end), so samples reach the update stage at least five cycles apart, and the next sample is still tested against the new estimate. An assertion in the servo checks that no sample meets the move. The PLL loop measures lane 0's egress FIFO fill as seen by the write side at each basic frame start. Each pipeline stage closes in one core cycle, so the servo needs no multicycle path.
+The servo reduces the sender's time to 32 bits by a pipelined multiplication of the seconds by 10^9 (13 shifted terms), subtracts it and the compensation from the arrival stamp, and runs the outlier test and the PI loop described in the interface specification. From release 1.3 it also keeps a 4-bit count and a 36-bit sum of the current run of rejected samples. The sum adds the window test's difference in the update stage, where the re-seeding sample also registers the run's mean. The estimate and reference take estimate + mean one cycle later, because the 36-bit add, the shift and the 32-bit add missed the core clock by 105 ps at SS in one stage on the synthesized netlist. The records of the two ports' delay messages can arrive interleaved, so the classifier passes each record with its port, and the servo parses each port's message in its own registers. A good end of a Request moves the message's time, compensation and arrival stamp into its port's hold. The tree takes a held sample, port 0 first, only when the four stages that form the sender's time hold no sample, so samples reach the update stage at least five cycles apart, and the next sample is still tested against the new estimate. A message has at least five records on its port (a head, three data records and an end), so each hold is taken before its port can end the next message. Assertions in the servo check that no sample meets the move and that no sample ends on a full hold. The PLL loop measures lane 0's egress FIFO fill as seen by the write side at each basic frame start. Each pipeline stage closes in one core cycle, so the servo needs no multicycle path.
 
 Option switch
 ~~~~~~~~~~~~~

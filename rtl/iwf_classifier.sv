@@ -28,6 +28,7 @@ module iwf_classifier #(
   input  logic                           rec_ready,
 
   output logic                           dm_valid,
+  output logic                           dm_port,
   output logic [1:0]                     dm_kind,
   output logic [63:0]                    dm_data,
 
@@ -325,6 +326,7 @@ module iwf_classifier #(
     end
   end
 
+  assign dm_port = rec_port;
   assign dm_kind = rec_kind;
   assign dm_data = rec_data;
 

@@ -5,6 +5,7 @@ module iwf_servo (
   input  logic               rst_n,
 
   input  logic               dm_valid,
+  input  logic               dm_port,
   input  logic [1:0]         dm_kind,
   input  logic [63:0]        dm_data,
 
@@ -64,60 +65,126 @@ module iwf_servo (
     compress[1] = {(a[30:0] & b[30:0]) | (a[30:0] & c[30:0]) | (b[30:0] & c[30:0]), 1'b0};
   endfunction
 
-  // delay measurement records
-  logic        in_message;
-  logic [1:0]  word_index;
-  logic        action_ok;
-  logic [31:0] seconds;
-  logic [31:0] nanoseconds;
-  logic [15:0] comp_high;
-  logic [15:0] comp_low;
-  logic [31:0] stamp;
-  logic        head_record;
-  logic        data_record;
-  logic        end_record;
-  logic        sample_end;
-  logic        message_done;
+  // delay measurement records per port
+  logic [1:0]       port_record;
+  logic [1:0]       head_record;
+  logic [1:0]       data_record;
+  logic [1:0]       sample_end;
+  logic [1:0]       in_message;
+  logic [1:0][1:0]  word_index;
+  logic [1:0]       action_ok;
+  logic [1:0][31:0] port_seconds;
+  logic [1:0][31:0] port_nanoseconds;
+  logic [1:0][31:0] port_compensation;
 
-  assign head_record = dm_valid && dm_kind == REC_HEAD;
-  assign data_record = dm_valid && dm_kind == REC_DATA && in_message;
-  assign end_record  = dm_valid && dm_kind == REC_END;
-  assign sample_end  = end_record && in_message && dm_data[56 + ST_GOOD] && word_index == 2'd3 && action_ok;
+  for (genvar p = 0; p < 2; p++) begin : g_record
+    assign port_record[p] = dm_valid && dm_port == p;
+    assign head_record[p] = port_record[p] && dm_kind == REC_HEAD;
+    assign data_record[p] = port_record[p] && dm_kind == REC_DATA && in_message[p];
+    assign sample_end[p]  = port_record[p] && dm_kind == REC_END && in_message[p] && dm_data[56 + ST_GOOD] && word_index[p] == 2'd3 && action_ok[p];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_message   <= 1'b0;
-      word_index   <= '0;
-      message_done <= 1'b0;
+      in_message <= '0;
+      word_index <= '0;
     end else begin
-      message_done <= sample_end && servo_enable;
-      if (head_record) begin
-        in_message <= dm_data[63:56] == ECPRI_DM;
-        word_index <= '0;
-      end else if (dm_valid && dm_kind != REC_DATA) begin
-        in_message <= 1'b0;
-      end else if (data_record && word_index != 2'd3) begin
-        word_index <= word_index + 2'd1;
+      for (int p = 0; p < 2; p++) begin
+        if (head_record[p]) begin
+          in_message[p] <= dm_data[63:56] == ECPRI_DM;
+          word_index[p] <= '0;
+        end else if (port_record[p] && dm_kind != REC_DATA) begin
+          in_message[p] <= 1'b0;
+        end else if (data_record[p] && word_index[p] != 2'd3) begin
+          word_index[p] <= word_index[p] + 2'd1;
+        end
       end
     end
   end
 
-  // Keep the stamp of a sample only, so that a short bad message behind it
-  // cannot change it while the delay is still being formed.
+  // Take samples from Requests (action 0) only, because a Request with
+  // Follow_Up carries its t1 and tCV1 in the Follow_Up.
   always_ff @(posedge clk) begin
-    if (data_record && word_index == 2'd0) begin
-      action_ok <= dm_data[55:49] == 7'd0;
-      seconds   <= dm_data[31:0];
+    for (int p = 0; p < 2; p++) begin
+      if (data_record[p] && word_index[p] == 2'd0) begin
+        action_ok[p]    <= dm_data[55:48] == 8'd0;
+        port_seconds[p] <= dm_data[31:0];
+      end
+      if (data_record[p] && word_index[p] == 2'd1) begin
+        port_nanoseconds[p]         <= dm_data[63:32];
+        port_compensation[p][31:16] <= dm_data[15:0];
+      end
+      if (data_record[p] && word_index[p] == 2'd2) begin
+        port_compensation[p][15:0] <= dm_data[63:48];
+      end
     end
-    if (data_record && word_index == 2'd1) begin
-      nanoseconds <= dm_data[63:32];
-      comp_high   <= dm_data[15:0];
+  end
+
+  // samples held per port
+  logic [1:0]       hold_full;
+  logic [1:0][31:0] hold_seconds;
+  logic [1:0][31:0] hold_nanoseconds;
+  logic [1:0][31:0] hold_compensation;
+  logic [1:0][31:0] hold_stamp;
+  logic             issue;
+  logic             issue_port;
+  logic             message_done;
+  logic             rows_valid;
+  logic             pair_valid;
+  logic             sender_valid;
+
+  // Issue a held sample only when the one before it has left the tree, so
+  // samples stay five cycles apart as the re-seed's move needs. A message
+  // has at least five records on its port, so each hold is taken before its
+  // port can end the next message.
+  assign issue      = |hold_full && !(message_done || rows_valid || pair_valid || sender_valid);
+  assign issue_port = !hold_full[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !servo_enable) begin
+      hold_full <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        if (sample_end[p]) begin
+          hold_full[p] <= 1'b1;
+        end else if (issue && issue_port == p[0]) begin
+          hold_full[p] <= 1'b0;
+        end
+      end
     end
-    if (data_record && word_index == 2'd2) begin
-      comp_low <= dm_data[63:48];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (sample_end[p]) begin
+        hold_seconds[p]      <= port_seconds[p];
+        hold_nanoseconds[p]  <= port_nanoseconds[p];
+        hold_compensation[p] <= port_compensation[p];
+        hold_stamp[p]        <= dm_data[55:24];
+      end
     end
-    if (sample_end) begin
-      stamp <= dm_data[55:24];
+  end
+
+  // sample entering the tree
+  logic [31:0] seconds;
+  logic [31:0] nanoseconds;
+  logic [31:0] compensation;
+  logic [31:0] stamp;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !servo_enable) begin
+      message_done <= 1'b0;
+    end else begin
+      message_done <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      seconds      <= hold_seconds[issue_port];
+      nanoseconds  <= hold_nanoseconds[issue_port];
+      compensation <= hold_compensation[issue_port];
+      stamp        <= hold_stamp[issue_port];
     end
   end
 
@@ -132,9 +199,6 @@ module iwf_servo (
   logic [1:0][31:0]  level6;
   logic [1:0][31:0]  row_pair;
   logic [31:0]       sender_time;
-  logic              rows_valid;
-  logic              pair_valid;
-  logic              sender_valid;
 
   // form seconds times 10^9 as shifted copies, plus ns and integer compensation
   for (genvar i = 0; i < BILLION_BITS; i++) begin : g_term
@@ -142,7 +206,7 @@ module iwf_servo (
   end
 
   assign terms[13] = nanoseconds;
-  assign terms[14] = {comp_high, comp_low};
+  assign terms[14] = compensation;
 
   // reduce 15 rows to 5
   for (genvar i = 0; i < 5; i++) begin : g_level1
@@ -287,8 +351,8 @@ module iwf_servo (
 
   // Move the estimate and the reference one cycle after the re-seeding
   // sample, since the sum, the shift and the add to the estimate do not fit
-  // in one cycle. Samples are at least five cycles apart, so no sample meets
-  // the pending move.
+  // in one cycle. Samples are issued at least five cycles apart, so no
+  // sample meets the pending move.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reseed_apply <= 1'b0;
@@ -466,6 +530,11 @@ module iwf_servo (
   end
 
   // invariants
+  for (genvar p = 0; p < 2; p++) begin : g_hold_check
+    assert property (@(posedge clk) disable iff (!rst_n) !(sample_end[p] && servo_enable && hold_full[p] && !(issue && issue_port == p)))
+      else $error("delay sample of port %0d ended while its hold was still full", p);
+  end
+
   assert property (@(posedge clk) disable iff (!rst_n) !(sample_valid && (check_valid || update_valid)))
     else $error("delay sample entered while the estimate was being updated");
 

@@ -306,6 +306,7 @@ module meldorf_iwf #(
   logic [CTX_W-1:0] rec_ctx;
   logic             rec_ready;
   logic             dm_valid;
+  logic             dm_port;
   logic [1:0]       dm_kind;
   logic [63:0]      dm_data;
   logic [1:0]       ev_rx_frame;
@@ -335,6 +336,7 @@ module meldorf_iwf #(
     .rec_ctx        (rec_ctx),
     .rec_ready      (rec_ready),
     .dm_valid       (dm_valid),
+    .dm_port        (dm_port),
     .dm_kind        (dm_kind),
     .dm_data        (dm_data),
     .ev_rx_frame    (ev_rx_frame),
@@ -625,6 +627,7 @@ module meldorf_iwf #(
     .clk             (core_clk),
     .rst_n           (core_rst_n),
     .dm_valid        (dm_valid),
+    .dm_port         (dm_port),
     .dm_kind         (dm_kind),
     .dm_data         (dm_data),
     .servo_enable    (servo_enable),

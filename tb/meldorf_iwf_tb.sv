@@ -420,7 +420,7 @@ module meldorf_iwf_tb;
 
   function automatic void dm_sample(eth_frame f);
     if (!servo_on || servo_manual) return;
-    if (f.action > 8'd1) return;
+    if (f.action != 8'd0) return;
     if (dm_target.exists(f.meas_id)) void'(model.servo.sample(dm_target[f.meas_id]));
   endfunction
 
@@ -441,13 +441,13 @@ module meldorf_iwf_tb;
     return f;
   endfunction
 
-  // delay message whose delay, as the bench estimates the stamp, is target ns
+  // delay message whose delay, as the bench estimates the stamp, is target ns,
+  // with the sender's time counted from epoch x 2^32 ns
   int dm_next_id;
 
-  task automatic send_dm(int port, longint target, longint comp_ns = 0, int comp_frac = 0,
-                         logic [7:0] action = 8'd0);
+  function automatic eth_frame dm_frame(longint target, longint stamp, longint comp_ns = 0, int comp_frac = 0,
+                                        logic [7:0] action = 8'd0, longint epoch = 300);
     eth_frame f = new();
-    longint stamp;
     longint sender;
     longint total;
     f.msg_type = 8'd5;
@@ -456,15 +456,51 @@ module meldorf_iwf_tb;
     f.action = action;
     f.comp = (comp_ns <<< 16) + comp_frac;
     dm_target[f.meas_id] = target;
-    eth_drain(port);
-    eth_edge(port);
-    stamp = time_ns_now() + longint'(ETH_NS * 2.0);
     sender = (stamp - target - comp_ns) & 64'hFFFF_FFFF;
-    total = sender + 64'd300 * 64'h1_0000_0000;
+    total = sender + epoch * 64'h1_0000_0000;
     f.ts_sec = 48'(total / 64'd1000000000);
     f.ts_ns = 32'(total % 64'd1000000000);
-    tx_queue[port].push_back(f);
+    return f;
+  endfunction
+
+  task automatic send_dm(int port, longint target, longint comp_ns = 0, int comp_frac = 0,
+                         logic [7:0] action = 8'd0);
     eth_drain(port);
+    eth_edge(port);
+    tx_queue[port].push_back(dm_frame(target, time_ns_now() + longint'(ETH_NS * 2.0), comp_ns, comp_frac, action));
+    eth_drain(port);
+  endtask
+
+  // Request with Follow_Up, which carries no time, then its Follow_Up with t1 aimed at target ns
+  task automatic send_two_step(int port, longint target);
+    eth_frame request = new();
+    eth_frame follow_up;
+    eth_drain(port);
+    eth_edge(port);
+    follow_up = dm_frame(target, time_ns_now() + longint'(ETH_NS * 2.0), 0, 0, 8'd5);
+    request.msg_type = 8'd5;
+    request.meas_id = follow_up.meas_id;
+    request.action = 8'd1;
+    tx_queue[port].push_back(request);
+    tx_queue[port].push_back(follow_up);
+    eth_drain(port);
+  endtask
+
+  // Send count delay messages back to back on each port, port 1 starting
+  // offset Ethernet cycles after port 0. A frame padded to 60 bytes (8 words)
+  // and its 2 idle cycles take 10 cycles. Port 1's sender times lie 7 x 2^32 ns
+  // after port 0's, so a message mixed from both ports is far off either delay.
+  task automatic send_dm_both(int offset, int count, longint target0, longint target1);
+    eth_drain(0);
+    eth_drain(1);
+    @(posedge eth_rx_clk0);
+    for (int k = 0; k < count; k++)
+      tx_queue[0].push_back(dm_frame(target0, time_ns_now() + longint'(ETH_NS * (1.5 + 10.0 * k)), 0, 0, 8'd0, 300));
+    repeat (offset + 1) @(posedge eth_rx_clk1);
+    for (int k = 0; k < count; k++)
+      tx_queue[1].push_back(dm_frame(target1, time_ns_now() + longint'(ETH_NS * (1.5 + 10.0 * k)), 0, 0, 8'd0, 307));
+    eth_drain(0);
+    eth_drain(1);
   endtask
 
   // lane monitors
@@ -2253,6 +2289,69 @@ module meldorf_iwf_tb;
     check_count("SERVO_SAMPLES after the limit samples", v, model.servo.samples);
     rd(R_SERVO_OUTLIERS, v);
     check_count("SERVO_OUTLIERS after the limit samples", v, model.servo.outliers);
+
+    // With KP_SHIFT 31 and KI_SHIFT 0 the trim is minus the sum of the
+    // samples' errors, which a lost or mixed message moves.
+    say("delay messages on both ports at offsets of 0 to 6 Ethernet cycles, then 10 back to back on each");
+    write_control(32'h0);
+    wr(R_SERVO_GAINS, 32'h0003_001F);
+    model.servo.kp_shift = 31;
+    write_control(32'h100);
+    send_dm(0, 0);
+    #(150.0);
+    rd(R_SERVO_DELAY, v);
+    d0 = longint'($signed(v));
+    for (int step = 0; step < 8; step++) begin
+      int offset = step % 7;
+      int count = (step == 7) ? 10 : 1;
+      longint target0 = 200 + 10 * step;
+      longint target1 = 700 - 10 * step;
+      send_dm_both(offset, count, target0, target1);
+      #(150.0);
+      rd(R_SERVO_SAMPLES, v);
+      check_count($sformatf("SERVO_SAMPLES after %0d messages on each port at offset %0d", count, offset),
+                  v, model.servo.samples);
+      rd(R_SERVO_DELAY, v);
+      delay = longint'($signed(v)) - d0;
+      check((delay >= target0 - 4 && delay <= target0 + 4) || (delay >= target1 - 4 && delay <= target1 + 4),
+            $sformatf("SERVO_DELAY %0d ns above the reference at offset %0d, messages aimed at %0d and %0d",
+                      delay, offset, target0, target1));
+      rd(R_TRIM, v);
+      trim_tol = 3 * (model.servo.samples + 2);
+      check(longint'($signed(v)) >= model.servo.trim - trim_tol && longint'($signed(v)) <= model.servo.trim + trim_tol,
+            $sformatf("TRIM %0d at offset %0d, model %0d", $signed(v), offset, model.servo.trim));
+    end
+    rd(R_SERVO_OUTLIERS, v);
+    check_count("SERVO_OUTLIERS after the messages on both ports", v, model.servo.outliers);
+    rd(R_TRIM, v);
+    say($sformatf("%0d samples, TRIM %0d, model %0d", model.servo.samples, $signed(v), model.servo.trim));
+
+    say("Requests with Follow_Up and their Follow_Ups give no delay sample");
+    begin
+      logic [31:0] samples;
+      logic [31:0] outliers;
+      logic [31:0] last;
+      delay = model.servo.estimate;
+      wr(R_SERVO_WINDOW, 1000);
+      model.servo.window = 1000;
+      rd(R_SERVO_SAMPLES, samples);
+      rd(R_SERVO_OUTLIERS, outliers);
+      rd(R_SERVO_DELAY, last);
+      repeat (3) send_two_step(0, delay);
+      #(150.0);
+      rd(R_SERVO_SAMPLES, v);
+      check(v == samples, $sformatf("SERVO_SAMPLES %0d after three two-step measurements, was %0d", v, samples));
+      rd(R_SERVO_OUTLIERS, v);
+      check(v == outliers, $sformatf("SERVO_OUTLIERS %0d after three two-step measurements, was %0d", v, outliers));
+      rd(R_SERVO_DELAY, v);
+      check(v == last, $sformatf("SERVO_DELAY %0d after three two-step measurements, was %0d", $signed(v), $signed(last)));
+      send_dm(0, delay);
+      #(150.0);
+      rd(R_SERVO_SAMPLES, v);
+      check_count("SERVO_SAMPLES after a Request", v, model.servo.samples);
+      rd(R_SERVO_OUTLIERS, v);
+      check_count("SERVO_OUTLIERS after a Request", v, model.servo.outliers);
+    end
     write_control(32'h0);
   endtask
 
