@@ -103,7 +103,7 @@
       "+test=workload_opt7",
       "+test=option_switch",
       "+test=resets_alone",
-      "+test=resets_together",
+      "+test=resets_together +verilator+rand+reset+2 +verilator+seed+15",
       "+test=errors",
       "+test=regs",
       "+test=servo",

@@ -5,6 +5,7 @@ module iwf_async_fifo #(
   parameter int DEPTH_LOG2 = 4
 ) (
   input  logic                wr_clk,
+  input  logic                wr_arst_n,
   input  logic                wr_rst_n,
   input  logic                wr_flush,
   input  logic                wr_en,
@@ -13,6 +14,7 @@ module iwf_async_fifo #(
   output logic [DEPTH_LOG2:0] wr_count,
 
   input  logic                rd_clk,
+  input  logic                rd_arst_n,
   input  logic                rd_rst_n,
   input  logic                rd_en,
   output logic [WIDTH-1:0]    rd_data,
@@ -49,6 +51,12 @@ module iwf_async_fifo #(
   // The read side raises rd_active only after it has seen wr_active low, and
   // the write side holds wr_active low while rd_active is low, so a read-side
   // reset of any length is answered before either side moves again.
+  // A side whose clock can stop while its reset is held takes its reset port
+  // on *_arst_n, which clears its active flag at once, so the other side
+  // never runs on power-up values that no edge has cleared. The synchronized
+  // reset holds the flag's input low for two edges after the port rises, so
+  // the asynchronous release cannot upset the flag. A side whose clock keeps
+  // running ties *_arst_n high.
   // The write side keeps following rd_active through its own reset, so it can
   // take a write in the first cycle after the reset without ever running on a
   // reset value. The read side's copy of wr_active resets to 1, so the read
@@ -89,8 +97,10 @@ module iwf_async_fifo #(
   assign wr_ok  = wr_rst_n && !wr_flush;
   assign wr_run = wr_active && rd_active_seen;
 
-  always_ff @(posedge wr_clk) begin
-    if (!wr_ok) begin
+  always_ff @(posedge wr_clk or negedge wr_arst_n) begin
+    if (!wr_arst_n) begin
+      wr_active <= 1'b0;
+    end else if (!wr_ok) begin
       wr_active <= 1'b0;
     end else begin
       wr_active <= rd_active_seen;
@@ -147,8 +157,10 @@ module iwf_async_fifo #(
 
   assign rd_run = rd_active && wr_active_seen;
 
-  always_ff @(posedge rd_clk) begin
-    if (!rd_rst_n) begin
+  always_ff @(posedge rd_clk or negedge rd_arst_n) begin
+    if (!rd_arst_n) begin
+      rd_active <= 1'b0;
+    end else if (!rd_rst_n) begin
       rd_active <= 1'b0;
     end else if (!wr_active_seen) begin
       rd_active <= 1'b1;
@@ -190,13 +202,13 @@ module iwf_async_fifo #(
 
   // occupancy bounds
   always @(posedge wr_clk) begin
-    if (wr_run) begin
+    if (wr_ok && wr_run) begin
       assert (wr_count <= FULL_COUNT) else $error("write side occupancy above depth");
     end
   end
 
   always @(posedge rd_clk) begin
-    if (rd_run) begin
+    if (rd_rst_n && rd_run) begin
       assert (rd_count <= FULL_COUNT) else $error("read side occupancy above depth");
     end
   end

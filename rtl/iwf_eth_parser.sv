@@ -69,9 +69,12 @@ module iwf_eth_parser (
   logic [31:0] time_p4;
   logic [31:0] time_bin;
 
+  // The time synchronizer runs through the port's reset, so that the two
+  // edges that release the reset also fill it and the first frame taken after
+  // the reset is stamped with the time.
   iwf_sync #(.WIDTH(32)) u_sync_time (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (1'b1),
     .scan_mode (scan_mode),
     .d         (time_gray),
     .q         (time_sync)

@@ -264,6 +264,7 @@ module meldorf_iwf #(
 
   iwf_async_fifo #(.WIDTH(REC_W), .DEPTH_LOG2(4)) u_ingress0 (
     .wr_clk    (eth_rx_clk0),
+    .wr_arst_n (rst_eth0_n),
     .wr_rst_n  (eth0_rst_n),
     .wr_flush  (1'b0),
     .wr_en     (in0_wr_en),
@@ -271,6 +272,7 @@ module meldorf_iwf #(
     .wr_ready  (in0_wr_ready),
     .wr_count  (in0_wr_count),
     .rd_clk    (core_clk),
+    .rd_arst_n (1'b1),
     .rd_rst_n  (core_rst_n),
     .rd_en     (in0_pop),
     .rd_data   (in0_data),
@@ -282,6 +284,7 @@ module meldorf_iwf #(
 
   iwf_async_fifo #(.WIDTH(REC_W), .DEPTH_LOG2(4)) u_ingress1 (
     .wr_clk    (eth_rx_clk1),
+    .wr_arst_n (rst_eth1_n),
     .wr_rst_n  (eth1_rst_n),
     .wr_flush  (1'b0),
     .wr_en     (in1_wr_en),
@@ -289,6 +292,7 @@ module meldorf_iwf #(
     .wr_ready  (in1_wr_ready),
     .wr_count  (in1_wr_count),
     .rd_clk    (core_clk),
+    .rd_arst_n (1'b1),
     .rd_rst_n  (core_rst_n),
     .rd_en     (in1_pop),
     .rd_data   (in1_data),
@@ -552,6 +556,7 @@ module meldorf_iwf #(
 
   iwf_async_fifo #(.WIDTH(EGR_W), .DEPTH_LOG2(4)) u_egress0 (
     .wr_clk    (core_clk),
+    .wr_arst_n (1'b1),
     .wr_rst_n  (core_rst_n),
     .wr_flush  (egress_flush),
     .wr_en     (eg0_wr_en),
@@ -559,6 +564,7 @@ module meldorf_iwf #(
     .wr_ready  (eg0_wr_ready),
     .wr_count  (eg0_wr_count),
     .rd_clk    (lane_clk0),
+    .rd_arst_n (rst_lane0_n),
     .rd_rst_n  (lane0_rst_n),
     .rd_en     (eg0_pop),
     .rd_data   (eg0_data),
@@ -570,6 +576,7 @@ module meldorf_iwf #(
 
   iwf_async_fifo #(.WIDTH(EGR_W), .DEPTH_LOG2(4)) u_egress1 (
     .wr_clk    (core_clk),
+    .wr_arst_n (1'b1),
     .wr_rst_n  (core_rst_n),
     .wr_flush  (egress_flush),
     .wr_en     (eg1_wr_en),
@@ -577,6 +584,7 @@ module meldorf_iwf #(
     .wr_ready  (eg1_wr_ready),
     .wr_count  (eg1_wr_count),
     .rd_clk    (lane_clk1),
+    .rd_arst_n (rst_lane1_n),
     .rd_rst_n  (lane1_rst_n),
     .rd_en     (eg1_pop),
     .rd_data   (eg1_data),

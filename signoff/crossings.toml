@@ -96,8 +96,9 @@ to = [
   "u_rst_eth1.meta_reg", "u_rst_eth1.rst_q_reg", "u_rst_cfg.meta_reg", "u_rst_cfg.rst_q_reg",
   "u_rst_lane*.meta_reg", "u_rst_lane*.rst_q_reg",
   "u_lane_mux*.u_rst*.meta_reg", "u_lane_mux*.u_rst*.rst_q_reg",
+  "u_ingress*.wr_active_reg", "u_egress*.rd_active_reg",
 ]
-reason = "Each reset port asserts its iwf_reset_sync chains asynchronously, and each chain releases it on its own clock."
+reason = "Each reset port asserts its iwf_reset_sync chains asynchronously, and each chain releases it on its own clock. The receive and lane ports also clear the active flag of their FIFO side at once, because that side's clock can stop in reset, and the side's synchronized reset holds the flag's input low for two edges after the port rises."
 
 # core reset state
 [[crossing]]

@@ -14,13 +14,13 @@ module meldorf_iwf_tb;
 
   // ports
   logic        core_clk = 0;
-  logic        rst_core_n = 0;
+  logic        rst_core_n = 1;
   logic        tu_frame_sync = 0;
   logic [31:0] pll_freq_word;
   logic        pll_freq_update;
   logic        eth_rx_clk0 = 0;
   logic        eth_rx_clk1 = 0;
-  logic        rst_eth_n [2] = '{0, 0};
+  logic        rst_eth_n [2] = '{1, 1};
   logic [63:0] eth_data [2] = '{0, 0};
   logic        eth_valid [2] = '{0, 0};
   logic        eth_sop [2] = '{0, 0};
@@ -29,12 +29,12 @@ module meldorf_iwf_tb;
   logic        eth_err [2] = '{0, 0};
   logic        cpri_clk_10 = 0;
   logic        cpri_clk_7 = 0;
-  logic        rst_lane_n [2] = '{0, 0};
+  logic        rst_lane_n [2] = '{1, 1};
   logic [63:0] cpri_data [2];
   logic [7:0]  cpri_ctrl [2];
   logic        cpri_bf_start [2];
   logic        cfg_clk = 0;
-  logic        rst_cfg_n = 0;
+  logic        rst_cfg_n = 1;
   logic        csr_req = 0;
   logic        csr_we = 0;
   logic [11:0] csr_addr = 0;
@@ -441,13 +441,12 @@ module meldorf_iwf_tb;
     return f;
   endfunction
 
-  // delay message whose delay, as the bench estimates the stamp, is target ns
+  // delay message whose delay is target ns against the given arrival stamp estimate
   int dm_next_id;
 
-  task automatic send_dm(int port, longint target, longint comp_ns = 0, int comp_frac = 0,
-                         logic [7:0] action = 8'd0);
+  function automatic eth_frame dm_frame(longint target, longint stamp, longint comp_ns = 0, int comp_frac = 0,
+                                        logic [7:0] action = 8'd0);
     eth_frame f = new();
-    longint stamp;
     longint sender;
     longint total;
     f.msg_type = 8'd5;
@@ -456,14 +455,19 @@ module meldorf_iwf_tb;
     f.action = action;
     f.comp = (comp_ns <<< 16) + comp_frac;
     dm_target[f.meas_id] = target;
-    eth_drain(port);
-    eth_edge(port);
-    stamp = time_ns_now() + longint'(ETH_NS * 2.0);
     sender = (stamp - target - comp_ns) & 64'hFFFF_FFFF;
     total = sender + 64'd300 * 64'h1_0000_0000;
     f.ts_sec = 48'(total / 64'd1000000000);
     f.ts_ns = 32'(total % 64'd1000000000);
-    tx_queue[port].push_back(f);
+    return f;
+  endfunction
+
+  // The first word goes out one or two edges after the estimate is taken.
+  task automatic send_dm(int port, longint target, longint comp_ns = 0, int comp_frac = 0,
+                         logic [7:0] action = 8'd0);
+    eth_drain(port);
+    eth_edge(port);
+    tx_queue[port].push_back(dm_frame(target, time_ns_now() + longint'(ETH_NS * 2.0), comp_ns, comp_frac, action));
     eth_drain(port);
   endtask
 
@@ -1040,7 +1044,7 @@ module meldorf_iwf_tb;
   endtask
 
   // bring the block up from reset at option 10
-  task automatic bring_up();
+  task automatic bring_up(bit lanes_last);
     logic [31:0] v;
     real took;
     mon_on = 1;
@@ -1048,18 +1052,40 @@ module meldorf_iwf_tb;
       lenient_until[l] = 1.0e18;
       eth_idle(l);
     end
+
+    // Drop every reset before the first clock edge, so that the asynchronous clears act on the
+    // power-up state. The simulator sees no edge from a change made at time 0.
+    #(0.05);
+    rst_core_n = 0;
+    rst_eth_n = '{0, 0};
+    rst_lane_n = '{0, 0};
+    rst_cfg_n = 0;
     #(150.0);
-    set_reset("core", 1);
-    #(7.3);
-    set_reset("eth0", 1);
-    #(5.1);
-    set_reset("eth1", 1);
-    #(4.9);
-    set_reset("lane0", 1);
-    #(6.2);
-    set_reset("lane1", 1);
-    #(3.7);
-    set_reset("cfg", 1);
+
+    // release order
+    if (lanes_last) begin
+      say("release cfg, core and both ports together, the lanes 30 and 40 ns later");
+      set_reset("cfg", 1);
+      set_reset("eth0", 1);
+      set_reset("eth1", 1);
+      set_reset("core", 1);
+      #(30.0);
+      set_reset("lane0", 1);
+      #(10.0);
+      set_reset("lane1", 1);
+    end else begin
+      set_reset("core", 1);
+      #(7.3);
+      set_reset("eth0", 1);
+      #(5.1);
+      set_reset("eth1", 1);
+      #(4.9);
+      set_reset("lane0", 1);
+      #(6.2);
+      set_reset("lane1", 1);
+      #(3.7);
+      set_reset("cfg", 1);
+    end
     rd(R_ID, v);
     if (v[31:16] !== 16'h4957) fail($sformatf("ID reads %08h", v));
     contexts = int'(v[7:0]);
@@ -1815,6 +1841,63 @@ module meldorf_iwf_tb;
     tx_hold[port] = 0;
   endtask
 
+  // A delay message whose first word is sampled at the given edge after a port reset is either
+  // ignored whole or received with its arrival stamp, and from the fourth edge on it is received.
+  task automatic eth_reset_delay(int port, int edge_index, longint measured);
+    string       name = port ? "eth1" : "eth0";
+    logic [31:0] samples;
+    logic [31:0] outliers;
+    logic [31:0] frames;
+    logic [31:0] v;
+    eth_frame    f;
+    longint      delay;
+    int          got_frames;
+    int          got_samples;
+    int          got_outliers;
+    rd(R_SERVO_SAMPLES, samples);
+    rd(R_SERVO_OUTLIERS, outliers);
+    rd(port_reg(port, R_RX_FRAMES), frames);
+
+    // reset the quiet port
+    tx_hold[port] = 1;
+    while (tx_busy[port]) eth_edge(port);
+    set_reset(name, 0);
+    #(RESET_NS + real'($urandom_range(0, 50)));
+    eth_edge(port);
+    set_reset(name, 1);
+
+    // first word at the chosen edge, with the stamp estimate of send_dm
+    repeat (edge_index - 1) eth_edge(port);
+    f = dm_frame(500, time_ns_now() + longint'(ETH_NS));
+    tx_open[port] = 1;
+    send_frame(port, f, 1);
+    tx_hold[port] = 0;
+    #(300.0);
+
+    // outcome at the counters
+    rd(port_reg(port, R_RX_FRAMES), v);
+    got_frames = int'(v - frames);
+    rd(R_SERVO_SAMPLES, v);
+    got_samples = int'(v - samples);
+    rd(R_SERVO_OUTLIERS, v);
+    got_outliers = int'(v - outliers);
+    rd(R_SERVO_DELAY, v);
+    delay = longint'($signed(v));
+    say($sformatf("%s delay message at edge %0d: %0d frame, %0d sample, %0d outlier, SERVO_DELAY %0d",
+                  name, edge_index, got_frames, got_samples, got_outliers, delay));
+    check(got_outliers == 0 && got_samples == got_frames && (got_frames == 1 || (got_frames == 0 && edge_index <= 3)),
+          $sformatf("%s delay message at edge %0d after the reset: RX_FRAMES +%0d, SERVO_SAMPLES +%0d, SERVO_OUTLIERS +%0d",
+                    name, edge_index, got_frames, got_samples, got_outliers));
+    if (got_samples == 1)
+      check(delay >= measured - 6 && delay <= measured + 6,
+            $sformatf("%s delay message at edge %0d after the reset measured %0d ns, %0d before the reset",
+                      name, edge_index, delay, measured));
+    if (got_frames == 1) begin
+      void'(model.rx_end(port, f, open_handle[port], open_end[port]));
+      dm_sample(f);
+    end
+  endtask
+
   task automatic lane_reset_alone(int lane);
     string name = lane ? "lane1" : "lane0";
     longint phase_before;
@@ -1882,6 +1965,22 @@ module meldorf_iwf_tb;
     foreach (streams[i]) streams[i].stop = 1;
     wait_streams();
     plan_finish();
+
+    say("servo locked at 500 ns, then delay messages in the first cycles after a port reset");
+    begin
+      longint measured;
+      write_control(32'h100);
+      send_dm(0, 500);
+      send_dm(1, 500);
+      #(300.0);
+      rd(R_STATUS, v);
+      check(v[ST_SERVO_LOCKED], $sformatf("STATUS %08h, servo not locked", v));
+      rd(R_SERVO_DELAY, v);
+      measured = longint'($signed(v));
+      for (int k = 2; k <= 5; k++) eth_reset_delay(0, k, measured);
+      for (int k = 3; k <= 4; k++) eth_reset_delay(1, k, measured);
+      write_control(32'h0);
+    end
 
     say("reset core with a long frame crossing it on port 0");
     clear_port_counters(0);
@@ -2953,7 +3052,7 @@ module meldorf_iwf_tb;
       eth_sender(0);
       eth_sender(1);
     join_none
-    bring_up();
+    bring_up(test_name == "resets_together");
     case (test_name)
       "workload_opt10": workload(0, 60);
       "workload_opt7":  workload(1, 60);
