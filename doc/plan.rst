@@ -86,7 +86,7 @@ One routed database serves all three modes. The flow repairs setup with all thre
 Resets
 ------
 
-Each domain has one active-low reset port, and an ``iwf_reset_sync`` in the domain asserts asynchronously and releases after two clock edges. All other flops use a synchronous reset, because no ASAP7 scan flop has an asynchronous one. In ``scan_mode`` each reset synchronizer and each ``iwf_sync`` is bypassed by its input.
+Each domain has one active-low reset port, and an ``iwf_reset_sync`` in the domain asserts asynchronously and releases after two clock edges. All other flops use a synchronous reset, because no ASAP7 scan flop has an asynchronous one, with four exceptions. The receive clocks can stop while their port is in reset, and a lane clock stops while its lane is in reset, so the active flag of each ingress FIFO's write side and each egress FIFO's read side is also cleared at once by its raw reset port. The far side then ignores that side's pointers, which keep their power-up values until its clock runs again. The flag's input is held at 0 by the side's synchronized reset for two edges after the port rises, so the release of the asynchronous clear never meets a change of the flag. In ``scan_mode`` each reset synchronizer and each ``iwf_sync`` is bypassed by its input.
 
 A crossing whose two sides are reset apart flushes itself. Each side of an ``iwf_async_fifo`` holds its pointers at zero while its own reset, or the other side's reset seen through a synchronizer, is asserted. The egress FIFOs also take a flush from the core side, which acts as a core-side reset. A receive port in reset therefore ends its message in the core as a bad frame, and a lane in reset restarts at the next basic frame, because the lane stage drops words until it sees the first word of a basic frame.
 
@@ -540,7 +540,7 @@ The lane trees start at the muxes near the east edge and stay within 400 ps from
 Scan
 ----
 
-The flow swaps flops for scan flops after the floorplan, and stitches chains by location after global placement. Once the clock trees are built, it stitches each domain again, leaf by leaf, so that a shift path crosses between clock leaves only once every leaf or so and needs few hold buffers. Each chain stays within one clock domain, so no lockup latch is needed, and no chain ends on a synchronizer's first stage. Chains hold at most 1,000 flops. The 32 scan ports serve ``core_clk`` on chains 0 to 22, then two chains each for ``eth_rx_clk0`` and ``eth_rx_clk1`` (each domain holds its parser and its ingress FIFO storage, 1,481 flops), and one each for ``cfg_clk``, ``lane_clk0``, ``lane_clk1``, ``cpri_clk_10`` and ``cpri_clk_7``. At eight contexts the core chains hold 579 flops each. The reset synchronizers' flops, which need an asynchronous reset that no scan flop has, stay off the chains.
+The flow swaps flops for scan flops after the floorplan, and stitches chains by location after global placement. Once the clock trees are built, it stitches each domain again, leaf by leaf, so that a shift path crosses between clock leaves only once every leaf or so and needs few hold buffers. Each chain stays within one clock domain, so no lockup latch is needed, and no chain ends on a synchronizer's first stage. Chains hold at most 1,000 flops. The 32 scan ports serve ``core_clk`` on chains 0 to 22, then two chains each for ``eth_rx_clk0`` and ``eth_rx_clk1`` (each domain holds its parser and its ingress FIFO storage, 1,481 flops), and one each for ``cfg_clk``, ``lane_clk0``, ``lane_clk1``, ``cpri_clk_10`` and ``cpri_clk_7``. At eight contexts the core chains hold 579 flops each. The reset synchronizers' flops and the four FIFO active flags, which need an asynchronous reset that no scan flop has, stay off the chains.
 
 Functional ECO
 --------------

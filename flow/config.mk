@@ -93,7 +93,7 @@ SCAN_CHAINS    := 32
 SCAN_MAX_FLOPS := 1000
 # The first domain takes every chain that the others leave
 SCAN_DOMAINS   := core_clk eth_rx_clk0 eth_rx_clk1 cfg_clk lane_clk0 lane_clk1 cpri_clk_10 cpri_clk_7
-SCAN_EXCLUDE   := u_rst_* *.u_rst10.* *.u_rst7.*
+SCAN_EXCLUDE   := u_rst_* *.u_rst10.* *.u_rst7.* u_egress*.rd_active_reg u_ingress*.wr_active_reg
 
 # Placement and repair
 CLOCK_PORTS      := core_clk eth_rx_clk0 eth_rx_clk1 cfg_clk cpri_clk_10 cpri_clk_7
