@@ -288,7 +288,9 @@ module iwf_scheduler #(
     logic        ref_committed;
     logic        last;
     logic        wrap;
+    logic        air_high;
     logic        air_due;
+    logic        air_start;
     logic        close;
     logic [MAX_SLOTS-1:0] commit_set;
     logic [MAX_SLOTS-1:0] close_clear;
@@ -298,7 +300,9 @@ module iwf_scheduler #(
     assign ref_committed = committed_q[slot_q];
     assign last          = (left_q == '0);
     assign wrap          = ({1'b0, slot_q} + 6'd1 == ctx_slots[c]);
-    assign air_due       = (ctx_air_time[c] == next_frame);
+    assign air_high      = (ctx_air_time[c][27:1] == next_frame[27:1]);
+    assign air_due       = air_high && (ctx_air_time[c][0] == next_frame[0]);
+    assign air_start     = bf_x[0] || (air_high && !ctx_air_time[c][0]);
     assign close         = pick[c] && last;
     assign commit_set    = (accept && c2_sel[c]) ? slot_bit : '0;
     assign close_clear   = close ? MAX_SLOTS'(1) << slot_q : '0;
@@ -332,8 +336,16 @@ module iwf_scheduler #(
         if (bf_start && phase_q == PHASE_WAIT && air_due) begin
           phase_q <= PHASE_AHEAD;
         end
-        if (bf_start && phase_q == PHASE_AHEAD) begin
+
+        // A sync can cut the frame ahead of the air time short, so a context reading ahead plays
+        // only from a frame that starts at its air time and otherwise waits again, holding its
+        // buffer. A frame with an even X, as after a sync, is next_frame with bit 0 clear. One
+        // with an odd X has been counted on from the frame ahead, so it is the air time.
+        if (bf_start && phase_q == PHASE_AHEAD && air_start) begin
           phase_q <= PHASE_PLAY;
+        end
+        if (bf_start && phase_q == PHASE_AHEAD && !air_start && !air_due) begin
+          phase_q <= PHASE_WAIT;
         end
 
         // open, step and close the reference slot
@@ -388,6 +400,10 @@ module iwf_scheduler #(
     assign committed[c]   = committed_q;
     assign ctx_phase[c]   = phase_q;
     assign ctx_playing[c] = (phase_q == PHASE_PLAY);
+
+    // invariant
+    assert property (@(posedge clk) disable iff (!rst_n) !(bf_start && phase_q == PHASE_AHEAD && air_start) || ctx_air_time[c] == {bfn, hfn, bf_x})
+      else $error("context %0d starts to play outside its air time", c);
   end
 
   // invariants
@@ -397,7 +413,8 @@ module iwf_scheduler #(
   assert property (@(posedge clk) disable iff (!rst_n) !rd_req_valid || buf_words[rd_req_ctx] != 2'd3)
     else $error("prefetch read for a full buffer of context %0d", rd_req_ctx);
 
-  assert property (@(posedge clk) disable iff (!rst_n) !rd_req_valid || ctx_phase[rd_req_ctx][1])
+  // A pick in the frame start that sends a context back to waiting lands one cycle later.
+  assert property (@(posedge clk) disable iff (!rst_n) !rd_req_valid || ctx_phase[rd_req_ctx][1] || $past(bf_start))
     else $error("prefetch read for context %0d before it reads ahead", rd_req_ctx);
 
   assert property (@(posedge clk) disable iff (!rst_n) !(accept && reject))

@@ -2782,10 +2782,14 @@ module meldorf_iwf_tb;
       check(longint'($signed(v)) >= model.servo.trim - 8 * (k + 2) && longint'($signed(v)) <= model.servo.trim + 8 * (k + 2),
             $sformatf("TRIM %0d after the sync, model %0d", $signed(v), model.servo.trim));
     end
+
+    sync_cuts_read_ahead(8, 150, 12'h7E3, 12'h7E3);
+    sync_cuts_read_ahead(1, 260, 12'h7E4, 12'h7E4);
+    sync_cuts_read_ahead(8, 150, 12'h7E5, 12'h7E6);
   endtask
 
-  // A second sync lands a few cycles after the basic frame ahead of the air time has begun, so
-  // the contexts start to play before their buffers are full. No message is sent, so every
+  // A second sync lands around the start of the basic frame ahead of the air time, so the contexts
+  // are cut just before or just after they begin to read ahead. No message is sent, so every
   // sample they play must be zero, as the model expects of positions that it knows no context for.
   task automatic sync_into_read_ahead();
     int count = 4;
@@ -2828,6 +2832,112 @@ module meldorf_iwf_tb;
     end
 
     // let the disabled containers clear
+    #(BF_NS * 2.0);
+  endtask
+
+  // lane 0 IQ samples by X and position, for hyperframe 0 of watch_bfn
+  bit          watch_on;
+  logic [11:0] watch_bfn;
+  int          watch_x = -1;
+  int          watch_word;
+  logic [31:0] watch_iq [int];
+
+  always @(negedge cpri_clk_10) begin
+    if (!watch_on) begin
+      watch_x = -1;
+    end else if (cpri_bf_start[0] === 1'b1) begin
+      watch_x = (cpri_data[0][39:28] == watch_bfn && cpri_data[0][47:40] == 8'h0) ? int'(cpri_data[0][55:48]) : -1;
+      watch_word = 1;
+    end else if (watch_x >= 0) begin
+      if (watch_word >= lane_first_iq(0) && watch_word < lane_words(0)) begin
+        watch_iq[256 * watch_x + 2 * (watch_word - lane_first_iq(0))] = cpri_data[0][63:32];
+        watch_iq[256 * watch_x + 2 * (watch_word - lane_first_iq(0)) + 1] = cpri_data[0][31:0];
+      end
+      watch_word++;
+    end
+  end
+
+  // The air time is X air_x of BFN bfn, and a second sync cuts the frame ahead of it, about `into`
+  // core cycles in. A sync to the same BFN puts the air time air_x frames after the sync, and the
+  // context must send nothing before it and its playout samples 0 on from there. A sync to a later
+  // BFN passes the air time, and the context must send nothing.
+  task automatic sync_cuts_read_ahead(int air_x, int into, logic [11:0] bfn, logic [11:0] second_bfn);
+    int position = 20;
+    int length = 8;
+    int msg_len = 2;
+    int start_seq = 300;
+    int bad;
+    int n;
+    int expected_phase;
+    longint air;
+    longint first;
+    longint cut_at;
+    longint cycle;
+    logic [31:0] v;
+    logic [31:0] expected;
+    string first_bad;
+    ctx_session s;
+    say($sformatf("case frame sync to BFN %0d cuts the read-ahead frame of an air time at X %0d of BFN %0d",
+                  second_bfn, air_x, bfn));
+
+    // enable with four messages committed, then start the radio frame of the air time
+    wr(R_SYNC_BFN, {20'h0, bfn});
+    air = frame_unwrap(frame_index(int'(bfn), 0, air_x), longint'(bf_now()));
+    ctx_setup(0, 0, 16'h0E00, 0, msg_len, 4, start_seq, air, position, length, s);
+    for (int i = 0; i < 4; i++) tx_queue[0].push_back(iq_frame(16'h0E00, start_seq + i, msg_len, msg_seed(s.uid, i, 0)));
+    eth_drain(0);
+    write_control(control_bits | 32'h0001_0000);
+    sync_expected = 1;
+    pulse_sync(first);
+    if (second_bfn != bfn) wr(R_SYNC_BFN, {20'h0, second_bfn});
+    write_control(control_bits | 32'h0001_0000);
+
+    // The basic frame X k of the new radio frame starts 2 + 288 k core cycles after the pulse.
+    cut_at = first + 2 + longint'(CORE_PER_BF) * (air_x - 1) + into;
+    while (core_cycles < cut_at - into + 4) @(posedge core_clk);
+    rd(ctx_reg(0, C_STATE), v);
+    check(v[25:24] == 2'd2, $sformatf("context phase %0d in the frame ahead of its air time", v[25:24]));
+    check(core_cycles < cut_at - 2, $sformatf("sync cut %0d cycles late", core_cycles - cut_at + 3));
+    while (core_cycles < cut_at - 1) @(posedge core_clk);
+    watch_bfn = second_bfn;
+    watch_iq.delete();
+    watch_on = 1;
+    pulse_sync(cycle);
+    say($sformatf("sync %0d core cycles into X %0d", cycle - (first + 2 + longint'(CORE_PER_BF) * (air_x - 1)), air_x - 1));
+
+    // waiting again, or still reading ahead when the air time is the next frame
+    rd(ctx_reg(0, C_STATE), v);
+    expected_phase = (air_x == 1 && second_bfn == bfn) ? 2 : 1;
+    check(v[25:24] == 2'(expected_phase), $sformatf("context phase %0d after the sync, expected %0d", v[25:24], expected_phase));
+
+    // nothing before the air time, samples 0 on from it
+    while (!watch_iq.exists(256 * (air_x + 1) + position + length - 1) && core_cycles < cycle + CORE_PER_BF * (air_x + 3))
+      @(posedge core_clk);
+    watch_on = 0;
+    sync_expected = 0;
+    for (int x = 0; x <= air_x + 1; x++) begin
+      bad = 0;
+      for (int p = position; p < position + length; p++) begin
+        n = (x - air_x) * length + (p - position);
+        expected = (n < 0 || second_bfn != bfn) ? 32'h0 : iq_sample(msg_seed(s.uid, n / s.per_msg, 0), n % s.per_msg);
+        if (!watch_iq.exists(256 * x + p)) begin
+          fail($sformatf("no lane 0 frame X %0d after the sync", x));
+          break;
+        end
+        if (watch_iq[256 * x + p] !== expected) begin
+          if (bad == 0)
+            first_bad = $sformatf("sample %0d is %08h, expected %08h (%s)", p, watch_iq[256 * x + p], expected,
+                                  (n < 0 || second_bfn != bfn) ? "no playout" : $sformatf("playout sample %0d", n));
+          bad++;
+        end
+      end
+      if (bad != 0) fail($sformatf("X %0d after the sync: %0d samples differ, first %s", x, bad, first_bad));
+    end
+    if (second_bfn == bfn) say($sformatf("X 0 to %0d after the sync checked, playout from X %0d", air_x + 1, air_x));
+    else say($sformatf("X 0 to %0d of BFN %0d checked, nothing played", air_x + 1, second_bfn));
+
+    ctx_disable(0);
+    wr(R_SYNC_BFN, 32'h5A5);
     #(BF_NS * 2.0);
   endtask
 
