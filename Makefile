@@ -244,8 +244,8 @@ CI_FLOW_ARGS     = BUILD_DIR=$(CI_OUT)/flow THREADS=$(CI_FLOW_THREADS)
 # The flow steps share one count, since the global placement hash covers
 # THREADS. Early starts its three audits at once only from 7 cores on. A
 # sign-off build compiles the bench's own class on one core for most of its
-# time, so bench and coverage get one core and mutants the rest.
-CI_FLOW_THREADS := 7
+# time, so bench and coverage get one core, mutants four and the flow the rest.
+CI_FLOW_THREADS := 8
 CI_THREADS      := bench=1 coverage=1 unit=1 mutants=4
 ci_threads       = $(or $(patsubst $(1)=%,%,$(filter $(1)=%,$(CI_THREADS))),1)
 
