@@ -495,4 +495,6 @@ Requests that meet
    * - frame sync during playout
      - the basic frame is cut short and a new one starts; contexts keep their sample order, and a context whose air time has passed keeps playing
    * - frame sync while a context reads ahead of its air time
-     - the context keeps what it has read (a slot read as zero stays zero) and starts with sample 0 at its air time in the new count, in phase 1 until the frame ahead of it; an air time that the sync has passed comes round again when BFN wraps, and so does one that falls on the sync's first basic frame, which has no frame ahead of it
+     - the context keeps what it has read (a slot read as zero stays zero) and starts with sample 0 at its air time in the new count, in phase 1 until the frame ahead of it; an air time that the sync has passed comes round again when BFN wraps
+   * - frame sync whose first basic frame is the air time of a context that has not started reading ahead
+     - that frame has no frame ahead of it, so the context misses the air time and waits until it comes round again when BFN wraps
