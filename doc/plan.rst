@@ -545,14 +545,4 @@ The flow swaps flops for scan flops after the floorplan, and stitches chains by 
 Functional ECO
 --------------
 
-Release 1.3 (the servo re-seed) is made as a functional ECO on release 1.1's final database, which main's flow builds. The RTL, model, bench and specification changes are patches in ``eco/`` that make applies to a copy of the tracked files, so the released sources and every released stage stay as they are. The copy's build folder holds the ECO's results, and its sign-off configuration and own checks read them where the released ones read the released database.
-
-Netlist. The patched RTL is synthesized in the copy with the released synthesis script. ``eco/eco_diff.py`` then reads the released final database and the patched netlist, and simulates both with the same random values (4,096 bits) on every input port, register output and macro output. A register is changed where its next state (the D input under the AND of its clock gates' enables) differs, and new where only the patched netlist has it. For each changed or new register the tool builds the patched D and clock gate enable from the patched netlist, but stops at every patched net whose signature equals a released net, or its complement through one new inverter. A changed D whose new function only adds ones to the released D, or only removes them, keeps the released D and takes one OR or AND gate with the cheapest patched net that completes it, because the register read mux is restructured by synthesis even where its function is unchanged. A released net that feeds three or more new cells feeds them through one new buffer, so that its released driver gains one load only. The change script is applied to the released netlist and simulated again with another seed, and every register, output port and macro input must then equal the patched netlist.
-
-The re-seed RTL is written for the ECO. The counter has its own select register, and the proportional term is cleared in its own register, so that the released read mux and PI sum survive and are reused.
-
-Layout. ``eco/eco_place.tcl`` takes the fill out of the released database and applies the change script. New flops become their scan twins. New clock gates are sized and split by the tree stage's rule, and they and the new flops hang from new SLVT leaf buffers, each fed from the net above the released leaf nearest to its sinks, gates from the gate tree and flops from the register tree, so no released leaf gains a load. New flops are threaded into the nearest ``core_clk`` chains with room, and their scan enable pins go to the nearest leaves of the scan enable tree. New cells are first spread so that no 5 um bin of the core holds more cell area than 60% of its rows (``ECO_SPREAD_DENSITY``), clock cells first, each moving only if its bin is full and then to the nearest bin with room; packed into the free sites nearest their logic they had filled the bins beside the servo to 87% against a median of 41%, and the touched nets' global route overflowed there. They are then legalized with every released cell fixed, and setup and hold are repaired on the new cells and nets alone, with released cells and nets held.
-
-Routing. ``eco/eco_route.tcl`` gives the touched nets a global route beside the released guides and repairs setup and slew of the new cells on its parasitics, in two rounds with every released cell and net held, since that route runs around the released demand and is longer than the placement's estimate (eco-14: 1.8 times). It then clears the wires of the nets on the cells beside each changed cell, repair cells included. The detailed router is not let loose on the released wiring: read back with its wires, it rips up released nets wherever its repairs reach and stops on a pin without an access point (DRT-1231), which in its source means that none of the pin's access points lies inside the routing window that reached the pin. Every other routed net is therefore held: the database is written as DEF, ``eco/held_def.py`` turns each such net into a special net whose special wiring has the same shapes (segments with their end extensions, vias, and the router's patches as short segments), and a session read from that DEF routes the touched and cleared nets on their guides. Violations that the router leaves against held wiring free the held nets that they name, at most 50 a round and two rounds, which are given a global route and routed too. The routed nets' entries are then put back into the DEF of the start, which is read into the routed database, so every other net keeps its released wiring exactly. The script then fills the rows and writes the final views. It checks that no released cell moved, turned, changed master or went, and fails if one did.
-
-Sign-off. The copy's configuration includes the same locked limits and adds a ``[frozen]`` table against the released final database: ports, pins, pin order, outline and placement are kept, and only the fill may differ. Its equivalence check compares the ECO's netlist with the resynthesised patched netlist register by register, which covers the unchanged logic as well as the change.
+Release 1.3 (the servo re-seed, and the repairs of the servo's input, the reset edges and frame sync) is a new layout from its sources, built by main's flow as release 1.1 was. The re-seed was first made as a functional ECO on release 1.1's final database: a netlist step that reuses every released net of equal function, a placement with every released cell fixed, and a routing with the released wiring held as special wiring. That ECO was routed with no released cell, port or pin changed, but its routed timing missed, and the later repairs change most units. Its scripts and patches stay in ``eco/``, outside the build, and run at commit c51fa64, where ``make reseed-signoff`` builds it (runs/eco13.rst, runs/eco14.rst). The re-seed RTL keeps the form it was given for the ECO: the counter has its own select register, and the proportional term is cleared in its own register.
