@@ -192,6 +192,7 @@ module iwf_async_fifo #(
   always @(posedge wr_clk) begin
     if (wr_run) begin
       assert (wr_count <= FULL_COUNT) else $error("write side occupancy above depth");
+      assert (!(wr_en && wr_full)) else $error("write into a full FIFO, the word is lost");
     end
   end
 

@@ -8,6 +8,7 @@ module iwf_frame_timer (
   input  logic               sync_arm,
   input  logic [11:0]        sync_bfn,
   output logic               sync_armed,
+  input  logic               opt7,
 
   input  logic [31:0]        inc_nominal,
   input  logic signed [23:0] trim,
@@ -134,13 +135,9 @@ module iwf_frame_timer (
   assign word_diff = {1'b0, word_acc} + inc_wrap;
   assign word_wrap = !word_diff[44];
 
-  // A sync acts as a wrap with zero remainder in the cycle before.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word_acc  <= '0;
-      word_step <= 1'b0;
-    end else if (sync_start) begin
-      word_acc  <= {1'b0, inc_word};
       word_step <= 1'b0;
     end else begin
       word_acc  <= word_wrap ? word_diff[43:0] : word_sum;
@@ -154,8 +151,27 @@ module iwf_frame_timer (
   logic       last_word;
   logic       last_x;
   logic       last_hfn;
+  logic [2:0] skip;
+  logic [1:0] skip_add;
+  logic       skip_step;
 
   assign last_third = pos_third == 2'd2;
+
+  // A sync gives word 0 at once and drops the next natural step, at option 7
+  // the steps up to the next option-7 word. Word 0 takes that word's place,
+  // so the accumulator keeps its phase and the lanes keep their latency.
+  assign skip_add  = opt7 ? 2'd3 - pos_third : 2'd1;
+  assign skip_step = word_step && skip != 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skip <= '0;
+    end else if (sync_start) begin
+      skip <= skip + {1'b0, skip_add} - {2'd0, word_step};
+    end else if (skip_step) begin
+      skip <= skip - 3'd1;
+    end
+  end
 
   // Register the end-of-count compares to keep them off the step path.
   // Steps are at least two cycles apart, so each flag has settled before
@@ -194,10 +210,10 @@ module iwf_frame_timer (
       hfn       <= '0;
       bfn       <= sync_bfn;
     end else begin
-      step10   <= word_step;
-      step7    <= word_step & last_third;
-      bf_start <= word_step & last_word;
-      if (word_step) begin
+      step10   <= word_step & !skip_step;
+      step7    <= word_step & !skip_step & last_third;
+      bf_start <= word_step & !skip_step & last_word;
+      if (word_step && !skip_step) begin
         pos10     <= last_word ? '0 : pos10 + 7'd1;
         pos_third <= last_third ? '0 : pos_third + 2'd1;
         pos7      <= pos7 + {4'd0, last_third};
@@ -224,7 +240,7 @@ module iwf_frame_timer (
   assert property (@(posedge clk) disable iff (!rst_n) !(word_step && word_wrap))
     else $error("lane word steps in consecutive cycles");
 
-  assert property (@(posedge clk) disable iff (!rst_n) !word_step || last_word == (pos10 == LAST_POS10))
+  assert property (@(posedge clk) disable iff (!rst_n) !word_step || skip_step || last_word == (pos10 == LAST_POS10))
     else $error("end-of-frame flag read before it settled");
 
   assert property (@(posedge clk) disable iff (!rst_n) pos10 == 7'(3 * pos7 + pos_third))

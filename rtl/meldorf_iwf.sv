@@ -174,6 +174,7 @@ module meldorf_iwf #(
   logic [4:0]  pll_fill_target;
 
   // frame timer
+  logic               opt7;
   logic               sync_armed;
   logic signed [23:0] trim;
   logic               trim_valid;
@@ -195,6 +196,7 @@ module meldorf_iwf #(
     .sync_arm      (sync_arm),
     .sync_bfn      (sync_bfn),
     .sync_armed    (sync_armed),
+    .opt7          (opt7),
     .inc_nominal   (inc_nominal),
     .trim          (trim),
     .trim_valid    (trim_valid),
@@ -452,7 +454,6 @@ module meldorf_iwf #(
   );
 
   // option switchover
-  logic       opt7;
   logic       framer_run;
   logic       egress_flush;
   logic       switch_busy;

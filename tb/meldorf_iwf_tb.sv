@@ -2758,6 +2758,7 @@ module meldorf_iwf_tb;
     check(lo >= 2, $sformatf("lane frame starts %0d core cycles after the sync", lo));
 
     sync_into_read_ahead();
+    sync_keeps_latency();
 
     say("sync with a trim arriving around it");
     wr(R_SERVO_GAINS, 32'h0003_0000);
@@ -2829,6 +2830,142 @@ module meldorf_iwf_tb;
 
     // let the disabled containers clear
     #(BF_NS * 2.0);
+  endtask
+
+  // samples of one context in the order its lane sends them, from the frame at its air time on
+  bit          watch_on;
+  int          watch_sent [2];
+  int          watch_bad [2];
+  string       watch_first [2];
+  int unsigned watch_seed [2][$];
+
+  task automatic watch_samples(int lane, int position, int length, int msg_len, logic [27:0] air);
+    int word = -1;
+    int n = 0;
+    int p;
+    bit playing = 0;
+    logic [31:0] got;
+    logic [31:0] expected;
+    while (watch_on) begin
+      @(negedge cpri_clk_10);
+      if (cpri_bf_start[lane]) begin
+        word = 0;
+        if ({cpri_data[lane][39:28], cpri_data[lane][47:40], cpri_data[lane][55:48]} == air) playing = 1;
+      end else if (word >= 0) begin
+        word++;
+      end
+      if (!playing || word < lane_first_iq(0) || word >= lane_words(0)) continue;
+      for (int i = 0; i < 2; i++) begin
+        p = 2 * (word - lane_first_iq(0)) + i;
+        if (p < position || p >= position + length) continue;
+        got = i == 0 ? cpri_data[lane][63:32] : cpri_data[lane][31:0];
+        expected = 32'h0;
+        if (n / (4 * msg_len) < watch_seed[lane].size())
+          expected = iq_sample(watch_seed[lane][n / (4 * msg_len)], n % (4 * msg_len));
+        if (got !== expected) begin
+          if (watch_bad[lane] == 0)
+            watch_first[lane] = $sformatf("playout sample %0d is %08h, message sample %08h", n, got, expected);
+          watch_bad[lane]++;
+        end
+        n++;
+      end
+      watch_sent[lane] = n;
+    end
+  endtask
+
+  // Frame syncs at random phases of the basic frame during playout, with the PLL loop off. The
+  // model knows nothing of these contexts, so their samples are checked against the messages here.
+  task automatic sync_keeps_latency();
+    int count = 10;
+    int msg_len = 4;
+    int slots = 16;
+    int length = 6;
+    logic [27:0] fields = {12'h2C3, 8'h0, 8'h0};
+    logic [27:0] air = {12'h2C3, 8'h0, 8'h2};
+    longint cycle;
+    longint latency [2];
+    longint first [2];
+    longint lo [2];
+    longint hi [2];
+    int fill;
+    int fill_first [2];
+    int fill_lo [2];
+    int fill_hi [2];
+    logic [31:0] v;
+    say($sformatf("case %0d frame syncs at random phases during playout, PLL loop off", count));
+    iq_check = 0;
+    sync_expected = 1;
+    wr(R_SYNC_BFN, {20'h0, fields[27:16]});
+
+    // one context on each lane, every message sent before the air time
+    for (int c = 0; c < 2; c++) begin
+      ctx_prepare(c, 64 * c, msg_len, slots, 3000 * c + 11, 30 + 40 * c, length);
+      wr(ctx_reg(c, C_AIR_TIME), {4'h0, air});
+      wr(ctx_reg(c, C_CONTROL), {16'(16'h0D00 + c), 14'h0, 1'(c), 1'b1});
+      watch_seed[c].delete();
+      watch_sent[c] = 0;
+      watch_bad[c] = 0;
+      for (int m = 0; m < slots; m++) begin
+        watch_seed[c].push_back(msg_seed(700 + c, m, 0));
+        tx_queue[c].push_back(iq_frame(16'h0D00 + c, 3000 * c + 11 + m, msg_len, watch_seed[c][m]));
+      end
+    end
+    eth_drain(0);
+    eth_drain(1);
+    watch_on = 1;
+    for (int l = 0; l < 2; l++) begin
+      automatic int lane = l;
+      fork
+        watch_samples(lane, 30 + 40 * lane, length, msg_len, air);
+      join_none
+    end
+
+    // the first sync starts the radio frame of the air time and gives the start-up latency
+    for (int k = 0; k <= count; k++) begin
+      write_control(control_bits | 32'h0001_0000);
+      repeat ($urandom_range(1, CORE_PER_BF)) @(posedge core_clk);
+      pulse_sync(cycle);
+      while (core_cycles < cycle + (k == 0 ? 2 * CORE_PER_BF + 60 : 60)) @(posedge core_clk);
+      rd(R_LANE_FILL, v);
+      for (int l = 0; l < 2; l++) begin
+        latency[l] = sync_latency(cycle, l, fields) - 2;
+        fill = int'(l ? v[12:8] : v[4:0]);
+        if (k == 0) begin
+          first[l] = latency[l];
+          lo[l] = latency[l];
+          hi[l] = latency[l];
+          fill_first[l] = fill;
+          fill_lo[l] = fill;
+          fill_hi[l] = fill;
+        end
+        if (latency[l] < lo[l]) lo[l] = latency[l];
+        if (latency[l] > hi[l]) hi[l] = latency[l];
+        if (fill < fill_lo[l]) fill_lo[l] = fill;
+        if (fill > fill_hi[l]) fill_hi[l] = fill;
+      end
+      say($sformatf("sync %0d: lane frame start %0d and %0d core cycles after the timer's, LANE_FILL %0d and %0d",
+                    k, latency[0], latency[1], v[4:0], v[12:8]));
+    end
+
+    for (int l = 0; l < 2; l++) begin
+      say($sformatf("lane %0d: latency %0d to %0d core cycles against %0d at the first sync, LANE_FILL %0d to %0d, %0d samples in order",
+                    l, lo[l], hi[l], first[l], fill_lo[l], fill_hi[l], watch_sent[l]));
+      check(first[l] - lo[l] <= CORE_PER_BF / 96 && hi[l] - first[l] <= CORE_PER_BF / 96,
+            $sformatf("lane %0d latency moved from %0d to %0d..%0d core cycles over the syncs", l, first[l], lo[l], hi[l]));
+      check(fill_hi[l] - fill_lo[l] <= 2,
+            $sformatf("lane %0d LANE_FILL moved from %0d to %0d..%0d over the syncs", l, fill_first[l], fill_lo[l], fill_hi[l]));
+      check(watch_bad[l] == 0, $sformatf("lane %0d lost committed samples: %0d differ, first %s", l, watch_bad[l], watch_first[l]));
+      check(watch_sent[l] >= 10 * length, $sformatf("lane %0d sent only %0d samples of its context", l, watch_sent[l]));
+    end
+
+    watch_on = 0;
+    for (int c = 0; c < 2; c++) wr(ctx_reg(c, C_CONTROL), 32'h0);
+    clear_port_counters(0);
+    clear_port_counters(1);
+    wr(R_SYNC_BFN, 32'h5A5);
+    #(BF_NS * 2.0);
+    sync_expected = 0;
+    iq_check = 1;
   endtask
 
   // core clock against the CPRI clocks

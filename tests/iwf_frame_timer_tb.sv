@@ -12,6 +12,7 @@ module iwf_frame_timer_tb;
   logic               sync_arm = 1'b0;
   logic [11:0]        sync_bfn = '0;
   logic               sync_armed;
+  logic               opt7 = 1'b0;
   logic [31:0]        inc_nominal = 32'hE77B425F;
   logic signed [23:0] trim = '0;
   logic               trim_valid = 1'b0;
@@ -33,7 +34,8 @@ module iwf_frame_timer_tb;
   // model state
   longint unsigned acc;
   longint unsigned acc_prev;
-  longint unsigned acc_origin;
+  longint          word_base;
+  int              skip_left;
   logic [31:0]     inc_now;
   logic [31:0]     nominal_prev;
   bit              pend_valid [3];
@@ -46,16 +48,21 @@ module iwf_frame_timer_tb;
   longint unsigned cycle;
   int              errors;
   longint          steps_seen;
+  longint          steps7_seen;
+  bit              opt7_prev;
+  bit              count_rebase;
+  longint          count_base;
+  longint          count_base_ns;
   longint          last_step_cycle;
-  bit              skip_spacing;
+  int              skip_spacing;
   int              spacing_count [8];
   logic [31:0]     gray_prev;
   logic [31:0]     time_prev;
-  bit              regime_reset;
 
-  function automatic longint word_index(longint unsigned a, longint unsigned origin);
+  // lane words since reset, which a sync does not change
+  function automatic longint word_index(longint unsigned a);
     logic [127:0] scaled;
-    scaled = 128'(a - origin) * 128'd1152;
+    scaled = 128'(a) * 128'd1152;
     return longint'(scaled / MODULUS);
   endfunction
 
@@ -71,14 +78,26 @@ module iwf_frame_timer_tb;
     longint w;
     longint frame;
     bit     exp_step;
+    bit     natural;
+    longint count;
+    longint per_period;
     logic [6:0]  exp_pos10;
     logic [7:0]  exp_x;
     logic [7:0]  exp_hfn;
     logic [11:0] exp_bfn;
-    w = word_index(acc_prev, acc_origin);
-    exp_step = sync_step_next || (w != word_prev);
-    exp_pos10 = 7'(w % 96);
-    frame = w / 96;
+    w = word_index(acc_prev);
+    natural = w != word_prev;
+
+    // word 0 of a sync takes the place of the next word of the option in force
+    if (sync_step_next) word_base = w;
+    if (natural && skip_left > 0) begin
+      skip_left--;
+      word_base = w;
+      natural = 0;
+    end
+    exp_step = sync_step_next || natural;
+    exp_pos10 = 7'((w - word_base) % 96);
+    frame = (w - word_base) / 96;
     exp_x = 8'(frame % 256);
     exp_hfn = 8'((frame / 256) % 150);
     exp_bfn = 12'(bfn_origin + 12'(frame / 38400));
@@ -96,16 +115,28 @@ module iwf_frame_timer_tb;
     if (sync_armed !== m_armed) fail("sync_armed wrong");
     if (step10) begin
       steps_seen++;
-      if (!skip_spacing && last_step_cycle >= 0) begin
+      if (skip_spacing == 0 && last_step_cycle >= 0) begin
         if (cycle - last_step_cycle < 2 || cycle - last_step_cycle > 4) fail($sformatf("word spacing %0d", cycle - last_step_cycle));
         spacing_count[cycle - last_step_cycle]++;
       end
-      skip_spacing = 0;
+      if (skip_spacing > 0) skip_spacing--;
       last_step_cycle = longint'(cycle);
     end
-    // 1152 words in every 3125 ns since reset
-    if (regime_reset && time_ns != time_prev && time_ns % 3125 == 0) begin
-      if (steps_seen != longint'(time_ns / 3125) * 1152) fail($sformatf("%0d steps at %0d ns", steps_seen, time_ns));
+    if (step7) steps7_seen++;
+
+    // 1152 option-10 or 384 option-7 words in every 3125 ns, syncs included
+    if (opt7 != opt7_prev) count_rebase = 1;
+    opt7_prev = opt7;
+    if (skip_left == 0 && !sync_step_next && time_ns != time_prev && time_ns % 3125 == 0) begin
+      count = opt7 ? steps7_seen : steps_seen;
+      per_period = opt7 ? 384 : 1152;
+      if (count_rebase) begin
+        count_base = count;
+        count_base_ns = longint'(time_ns);
+        count_rebase = 0;
+      end else if (count - count_base != (longint'(time_ns) - count_base_ns) / 3125 * per_period) begin
+        fail($sformatf("%0d option-%0d steps in %0d ns", count - count_base, opt7 ? 7 : 10, longint'(time_ns) - count_base_ns));
+      end
     end
     gray_prev = time_gray;
     time_prev = time_ns;
@@ -121,12 +152,10 @@ module iwf_frame_timer_tb;
     acc = acc + 64'(inc_now);
     sync_step_next = 0;
     if (fire) begin
-      acc_origin = acc_prev;
       bfn_origin = sync_bfn;
-      word_prev = -1;
       sync_step_next = 1;
-      skip_spacing = 1;
-      regime_reset = 0;
+      skip_spacing = 2;
+      skip_left += opt7 ? 3 - int'(word_prev - word_base) % 3 : 1;
     end
     pend_valid[2] = pend_valid[1];
     pend_value[2] = pend_value[1];
@@ -208,11 +237,17 @@ module iwf_frame_timer_tb;
     longint unsigned wrap_end;
     errors = 0;
     steps_seen = 0;
+    steps7_seen = 0;
+    opt7_prev = 0;
+    count_rebase = 0;
+    count_base = 0;
+    count_base_ns = 0;
     last_step_cycle = -1;
     skip_spacing = 0;
     acc = 0;
     acc_prev = 0;
-    acc_origin = 0;
+    word_base = 0;
+    skip_left = 0;
     inc_now = 0;
     nominal_prev = 0;
     pend_valid = '{0, 0, 0};
@@ -224,7 +259,6 @@ module iwf_frame_timer_tb;
     cycle = 0;
     gray_prev = 0;
     time_prev = 0;
-    regime_reset = 1;
 
     repeat (20) @(negedge clk);
     @(negedge clk);
@@ -286,11 +320,31 @@ module iwf_frame_timer_tb;
     one(1'b1, 1'b0, 1'b0, '0);
     run(2000);
     random_trims(20 * 3456, 300);
+    $display("  steps %0d at %0d ns", steps_seen, time_ns);
+
+    $display("phase 6: syncs at every phase of the word grid, option 10 and option 7");
+    for (int k = 0; k < 96; k++) begin
+      opt7 = k >= 48;
+      one(1'b0, 1'b1, 1'b0, '0);
+      run(100 + k % 12);
+      one(1'b1, 1'b0, 1'b0, '0);
+      // a second sync while the first still drops steps, armed in the firing cycle
+      if (k % 4 == 3) begin
+        one(1'b0, 1'b1, 1'b0, '0);
+        run(k % 9);
+        one(1'b1, 1'b0, 1'b0, '0);
+      end
+      if (k % 8 == 7) one(1'b0, 1'b0, 1'b1, 24'($urandom_range(32'h00FFFFFE, 0)) - 24'sh7FFFFF);
+      run(200);
+    end
+    opt7 = 1'b0;
+    run(3456);
+    $display("  steps %0d at %0d ns", steps_seen, time_ns);
 
     if ($test$plusargs("short")) begin
-      $display("phase 6 skipped");
+      $display("phase 7 skipped");
     end else begin
-      $display("phase 6: X, hyperframe and BFN wrap from BFN 4095");
+      $display("phase 7: X, hyperframe and BFN wrap from BFN 4095");
       directed_sync(12'd4095, 1, 0);
       wrap_end = cycle + 64'd11200000;
       while (cycle < wrap_end) random_trims(100000, 5000);
