@@ -218,7 +218,7 @@ The nanosecond accumulator has 32 integer and 32 fraction bits and adds a regist
 
 The lane-word accumulator counts in units of 1/1,152 ns with 32 fraction bits. It adds 1,152 times the same increment every cycle and subtracts 3,125 when it passes it, and each such wrap is one option-10 lane word step. Because 1,152 lane words take exactly 3,125 ns and the two accumulators always add the same increment, the lane words never drift from the nanosecond count. The product of the increment and 1,152 (a shift and an add) is computed outside the loop, and a new trim loads both increment registers in the same cycle. The step comes nominally every 3 core cycles, and 2 or 4 cycles apart now and then when trimmed. Every step advances the option-10 word position (0 to 95), and every third the option-7 one (0 to 31). Position 0 starts a basic frame and advances X, the hyperframe number and BFN.
 
-A frame sync leaves the accumulator as it is. It gives word 0 of the new frame at once and drops the next step, or at option 7 the steps up to the next option-7 word, so word 0 takes the place of one word of the running grid and the number of words in flight does not change. That word 0 reaches the egress FIFO early by less than one lane word (nominally up to two core cycles, and eight at option 7). An egress FIFO that is written while full loses the word, and an assertion in ``iwf_async_fifo`` reports it.
+A frame sync leaves the accumulator as it is. It gives word 0 of the new frame at once and drops the next step, or at option 7 the steps up to the next option-7 word, so word 0 takes the place of one word of the running grid and the number of words in flight does not change. That word 0 reaches the egress FIFO early by less than one lane word (nominally up to two core cycles, and eight at option 7). Because a sync can come one cycle after a word 0, each framer registers the frame number together with the step and carries it with the word to the pack register. An egress FIFO that is written while full loses the word, and an assertion in ``iwf_async_fifo`` reports it.
 
 Servo
 ~~~~~

@@ -63,10 +63,11 @@ module iwf_framer #(
   assign sel_pos    = opt7 ? {2'b00, pos7} : pos10;
   assign ctrl_words = opt7 ? 7'(CW_OPT7) : 7'(CW_OPT10);
 
-  logic       in_step;
-  logic       in_first;
-  logic       in_iq;
-  logic [6:0] in_index;
+  logic        in_step;
+  logic        in_first;
+  logic        in_iq;
+  logic [6:0]  in_index;
+  logic [27:0] in_frame;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -76,10 +77,13 @@ module iwf_framer #(
     end
   end
 
+  // A sync can renumber the timer one cycle after a word 0, so each word takes
+  // the frame number of its own step and carries it to the pack stage.
   always_ff @(posedge clk) begin
     in_first <= (sel_pos == 7'd0);
     in_iq    <= (sel_pos >= ctrl_words);
     in_index <= sel_pos - ctrl_words;
+    in_frame <= {bf_x, hfn, bfn};
   end
 
   // Start writing only at word 0 after run rises, so a lane never gets a partial basic frame.
@@ -131,7 +135,7 @@ module iwf_framer #(
   logic [N-1:0] win_odd;
   logic         e0_write;
   logic         e0_first;
-  logic [27:0]  frame;
+  logic [27:0]  e0_frame;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -145,12 +149,9 @@ module iwf_framer #(
     end
   end
 
-  // The timer holds the frame number for the whole basic frame, so capture it once at word 0.
   always_ff @(posedge clk) begin
     e0_first <= in_first;
-    if (in_step && in_first) begin
-      frame <= {bf_x, hfn, bfn};
-    end
+    e0_frame <= in_frame;
   end
 
   // e1, take from the buffers and select the samples
@@ -171,6 +172,7 @@ module iwf_framer #(
 
   logic        e1_write;
   logic        e1_first;
+  logic [27:0] e1_frame;
   logic [31:0] e1_even;
   logic [31:0] e1_odd;
 
@@ -184,6 +186,7 @@ module iwf_framer #(
 
   always_ff @(posedge clk) begin
     e1_first <= e0_first;
+    e1_frame <= e0_frame;
     e1_even  <= sample_even;
     e1_odd   <= sample_odd;
   end
@@ -199,7 +202,7 @@ module iwf_framer #(
 
   always_ff @(posedge clk) begin
     if (e1_first) begin
-      fifo_wr_data <= {1'b1, 8'h80, 8'hBC, frame, 28'h0};
+      fifo_wr_data <= {1'b1, 8'h80, 8'hBC, e1_frame, 28'h0};
     end else begin
       fifo_wr_data <= {1'b0, 8'h00, e1_even, e1_odd};
     end

@@ -2759,6 +2759,7 @@ module meldorf_iwf_tb;
 
     sync_into_read_ahead();
     sync_keeps_latency();
+    sync_after_frame_start();
 
     say("sync with a trim arriving around it");
     wr(R_SERVO_GAINS, 32'h0003_0000);
@@ -2966,6 +2967,62 @@ module meldorf_iwf_tb;
     #(BF_NS * 2.0);
     sync_expected = 0;
     iq_check = 1;
+  endtask
+
+  // The sync's basic frame starts o core cycles after a natural one. The natural frame, when the
+  // sync cuts it, keeps its own number, and exactly one X 0 follows in full.
+  task automatic sync_after_frame_start();
+    logic [27:0] fields = {12'h5A5, 8'h0, 8'h0};
+    logic [27:0] next = {12'h5A5, 8'h0, 8'h1};
+    longint base [6];
+    longint cycle [6];
+    int r;
+    say("case frame sync 0 to 5 core cycles after a natural basic frame start");
+    sync_expected = 1;
+
+    // Each reference sync comes at one phase of the word grid, so the natural frame after it
+    // starts at the same offset from its own start every time.
+    for (int o = 0; o <= 5; o++) begin
+      write_control(control_bits | 32'h0001_0000);
+      do @(negedge core_clk); while (core_cycles % 3 != 0);
+      pulse_sync(base[o]);
+      write_control(control_bits | 32'h0001_0000);
+      while (core_cycles < base[o] + CORE_PER_BF + o - 1) @(posedge core_clk);
+      pulse_sync(cycle[o]);
+      while (core_cycles < cycle[o] + CORE_PER_BF + 12) @(posedge core_clk);
+    end
+    #(BF_NS * 1.2);
+    sync_expected = 0;
+
+    for (int l = 0; l < 2; l++) begin
+      for (int o = 0; o <= 5; o++) begin
+        string seen;
+        r = -1;
+        foreach (bf_log[l][i]) begin
+          if (bf_log[l][i].cycle > base[o] && frame_fields(bf_log[l][i].frame) == fields) begin
+            r = i;
+            break;
+          end
+        end
+        if (r < 0 || r + 3 >= bf_log[l].size()) begin
+          fail($sformatf("lane %0d sent too few frames after the syncs %0d cycles apart", l, cycle[o] - base[o]));
+          continue;
+        end
+        seen = "";
+        for (int j = 0; j <= 3; j++)
+          seen = {seen, $sformatf(" X %0d (%0d words)", frame_fields(bf_log[l][r + j].frame) & 8'hFF,
+                                  r + j + 1 < bf_log[l].size() ? bf_log[l][r + j + 1].prev_words : -1)};
+        if (frame_fields(bf_log[l][r + 1].frame) == next)
+          check(frame_fields(bf_log[l][r + 2].frame) == fields && frame_fields(bf_log[l][r + 3].frame) == next &&
+                bf_log[l][r + 3].prev_words == lane_words(0),
+                $sformatf("lane %0d, syncs %0d cycles apart: cut frame then%s", l, cycle[o] - base[o], seen));
+        else
+          check(frame_fields(bf_log[l][r + 1].frame) == fields && frame_fields(bf_log[l][r + 2].frame) == next &&
+                bf_log[l][r + 2].prev_words == lane_words(0),
+                $sformatf("lane %0d, syncs %0d cycles apart:%s", l, cycle[o] - base[o], seen));
+        if (l == 0) say($sformatf("syncs %0d cycles apart, lane 0 sends%s", cycle[o] - base[o], seen));
+      end
+    end
   endtask
 
   // core clock against the CPRI clocks
