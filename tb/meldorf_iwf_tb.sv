@@ -2840,7 +2840,7 @@ module meldorf_iwf_tb;
   string       watch_first [2];
   int unsigned watch_seed [2][$];
 
-  task automatic watch_samples(int lane, int position, int length, int msg_len, logic [27:0] air);
+  task automatic watch_samples(int lane, bit opt7, int position, int length, int msg_len, logic [27:0] air);
     int word = -1;
     int n = 0;
     int p;
@@ -2848,16 +2848,17 @@ module meldorf_iwf_tb;
     logic [31:0] got;
     logic [31:0] expected;
     while (watch_on) begin
-      @(negedge cpri_clk_10);
+      if (opt7) @(negedge cpri_clk_7);
+      else @(negedge cpri_clk_10);
       if (cpri_bf_start[lane]) begin
         word = 0;
         if ({cpri_data[lane][39:28], cpri_data[lane][47:40], cpri_data[lane][55:48]} == air) playing = 1;
       end else if (word >= 0) begin
         word++;
       end
-      if (!playing || word < lane_first_iq(0) || word >= lane_words(0)) continue;
+      if (!playing || word < lane_first_iq(opt7) || word >= lane_words(opt7)) continue;
       for (int i = 0; i < 2; i++) begin
-        p = 2 * (word - lane_first_iq(0)) + i;
+        p = 2 * (word - lane_first_iq(opt7)) + i;
         if (p < position || p >= position + length) continue;
         got = i == 0 ? cpri_data[lane][63:32] : cpri_data[lane][31:0];
         expected = 32'h0;
@@ -2881,6 +2882,8 @@ module meldorf_iwf_tb;
     int msg_len = 4;
     int slots = 16;
     int length = 6;
+    bit opt7 = mon_opt7[0];
+    longint lane_word = CORE_PER_BF / lane_words(opt7);
     logic [27:0] fields = {12'h2C3, 8'h0, 8'h0};
     logic [27:0] air = {12'h2C3, 8'h0, 8'h2};
     longint cycle;
@@ -2900,7 +2903,7 @@ module meldorf_iwf_tb;
 
     // one context on each lane, every message sent before the air time
     for (int c = 0; c < 2; c++) begin
-      ctx_prepare(c, 64 * c, msg_len, slots, 3000 * c + 11, 30 + 40 * c, length);
+      ctx_prepare(c, 64 * c, msg_len, slots, 3000 * c + 11, 10 + 24 * c, length);
       wr(ctx_reg(c, C_AIR_TIME), {4'h0, air});
       wr(ctx_reg(c, C_CONTROL), {16'(16'h0D00 + c), 14'h0, 1'(c), 1'b1});
       watch_seed[c].delete();
@@ -2917,7 +2920,7 @@ module meldorf_iwf_tb;
     for (int l = 0; l < 2; l++) begin
       automatic int lane = l;
       fork
-        watch_samples(lane, 30 + 40 * lane, length, msg_len, air);
+        watch_samples(lane, opt7, 10 + 24 * lane, length, msg_len, air);
       join_none
     end
 
@@ -2951,7 +2954,7 @@ module meldorf_iwf_tb;
     for (int l = 0; l < 2; l++) begin
       say($sformatf("lane %0d: latency %0d to %0d core cycles against %0d at the first sync, LANE_FILL %0d to %0d, %0d samples in order",
                     l, lo[l], hi[l], first[l], fill_lo[l], fill_hi[l], watch_sent[l]));
-      check(first[l] - lo[l] <= CORE_PER_BF / 96 && hi[l] - first[l] <= CORE_PER_BF / 96,
+      check(first[l] - lo[l] <= lane_word && hi[l] - first[l] <= lane_word,
             $sformatf("lane %0d latency moved from %0d to %0d..%0d core cycles over the syncs", l, first[l], lo[l], hi[l]));
       check(fill_hi[l] - fill_lo[l] <= 2,
             $sformatf("lane %0d LANE_FILL moved from %0d to %0d..%0d over the syncs", l, fill_first[l], fill_lo[l], fill_hi[l]));
