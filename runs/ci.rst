@@ -228,7 +228,7 @@ From these runs, the flow lane sets the CI time. The figures below come from the
      - 1 min
      - ci-r1
 
-The flow lane should end after about 27.5 minutes and the sign-off lane after about 20. The 30 minutes that CI aims at leave little room, because global placement alone takes 16 minutes and hardly shortens with more threads. The times of ci-8 and earlier were measured with the steps one after another and are not comparable.
+The flow lane should end after about 27.5 minutes and the sign-off lane after about 20. Both lanes miss the 20 minutes that CI aims at, the flow lane by far, because global placement alone takes 16 minutes and hardly shortens with more threads. The times of ci-8 and earlier were measured with the steps one after another and are not comparable.
 
 ci-9
 ----
