@@ -450,8 +450,8 @@ The plan was reviewed against the requirements before design work, by reviewers 
    * - E10
      - ``RESEED_SHIFT`` resets to 3, so software of the earlier release that writes whole ``SERVO_GAINS`` words turns the re-seed off, and the differences that software can see are not listed.
      - moderate
-     - The reset value 3 is the plan's. ``ID`` reads version 2, against 1 before. The list of differences visible to software (``SERVO_GAINS`` bits 26:24, the register at 0x084, the ``ID`` version) belongs in the integration guide with the ECO.
-     - open: reset value test of ``SERVO_GAINS``, ``ID`` and 0x084 on the patched design
+     - The reset value 3 is the plan's. ``ID`` reads version 2, against 1 before. The integration guide lists the differences that software sees (section Changes in release 1.3).
+     - bench ``regs``: every register address read after reset against the model, ``ID`` version 2, ``SERVO_GAINS`` 0x03030804 and 0x084 among them
    * - E11
      - Delay samples are also taken from action type 1 messages with their own timestamp, which in a two-step measurement does not carry the sender's transmit time, and with the re-seed such samples would now set the reference.
      - moderate

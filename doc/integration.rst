@@ -329,6 +329,33 @@ The block steers the CPRI PLL so that the lane clocks stay locked to its frame t
 
 Connect ``pll_freq_word`` to the PLL's frequency control, so that both CPRI clocks move together. The word changes at most once a basic frame, and ``pll_freq_update`` pulses for one ``core_clk`` cycle in the cycle after each change, so a PLL in another clock domain can take the word on a synchronized copy of that pulse. The loop's gains (``PLL_GAINS``) are set by software to suit the PLL's gain in hertz per step of the word, which the block does not know.
 
+Changes in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+Software written for release 1.1 sees these differences:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register or behaviour
+     - Release 1.1
+     - Release 1.3
+   * - ``ID`` bits 15:8
+     - version 1
+     - version 2
+   * - ``SERVO_GAINS`` bits 26:24
+     - read 0, writes ignored
+     - ``RESEED_SHIFT``, reset value 3, so that 8 rejected samples in a row re-seed the servo; a whole-word write of a release 1.1 value sets 0, which turns the re-seed off
+   * - 0x084
+     - no register (``csr_err``)
+     - ``SERVO_RESEEDS``, a counter
+   * - delay measurement messages with action type 1 (Request with Follow_Up)
+     - give a delay sample from their own time stamp
+     - give no sample; only action type 0 (Request) does
+   * - delay messages from both ports at once
+     - can be lost or mixed
+     - each gives its own sample
+
 Test
 ----
 
