@@ -340,13 +340,13 @@ The plan was reviewed against the requirements before design work, by reviewers 
    * - RV2
      - New counter flops placed on an existing clock gate count that gate's events, not their own.
      - serious
-     - Release 1.3's new registers keep the clock gates that synthesis gives them, and changed registers whose enable changed (``estimate``, ``reference``) move to new gates.
-     - the netlist step's simulation of every register's next state with its gates' enables (eco-diff-7); bench-5; open: sign-off's equivalence check on the routed ECO
+     - Applies to the ECO only. In the new layout synthesis gives every register its own clock gate.
+     - the netlist step's simulation of every register's next state with its gates' enables (eco-diff-7); open: sign-off's equivalence check on route-13
    * - RV3
      - The ECO's new clock pins on a released leaf, sized for 60 ps at TT with only the estimate margin, push its slew past 60 ps and move hold at FF.
      - serious
-     - Release 1.3's new gates and flops hang from existing branch nets through BUFx12 SLVT leaf buffers of their own; no released leaf gains load.
-     - eco-13's placement (runs/eco13.rst); eco-14's routed hold check (runs/eco14.rst); open: clock slew, skew and insertion on the routed ECO
+     - Applies to the ECO only. In the new layout the clock trees are built with every flop in place.
+     - eco-13's placement and eco-14's routed hold check (runs/eco13.rst, runs/eco14.rst); open: clock slew, skew and insertion on route-13
    * - RV4
      - A re-seed count of 0 re-seeds every outlier.
      - minor
@@ -355,8 +355,8 @@ The plan was reviewed against the requirements before design work, by reviewers 
    * - RV5
      - Whole fan-in cones of the changed read data register do not fit the ECO's size.
      - minor
-     - Release 1.3's changed registers are patched only where the patched netlist differs: a read data D whose function only gains ones keeps the released cone and takes one OR gate, and the counter has its own select so that the released read mux survives.
-     - eco-diff-2 to eco-diff-6: the read mux's share fell from 581 to 222 cells (runs/eco13.rst); the ECO configuration's targets set from eco-14's routed trial, frozen-1: 2,014 cells added, none removed, resized or moved, 8,751 nets rerouted (runs/eco14.rst)
+     - Applies to the ECO only, which patched only the registers whose function changed.
+     - eco-diff-2 to eco-diff-6 and frozen-1 (runs/eco13.rst, runs/eco14.rst)
    * - RV6
      - The release 1.1 stage times (53 + 67 + 90 min of routing in 4 h 7 min) do not add up to the plan's figures.
      - minor
@@ -405,18 +405,18 @@ The plan was reviewed against the requirements before design work, by reviewers 
    * - E1
      - The plan does not describe how release 1.3 is made as an ECO: no section for the patched modules and their size, the ECO's own sign-off configuration, or an equivalence method for the changed and the unchanged logic.
      - serious
-     - Open in part. The plan's section Functional ECO gives the netlist step (changed and new registers by simulation signatures, reuse of every released net of equal function, verification of the change list by a second simulation), the layout step and the copy's configuration with its ``[frozen]`` table. Sign-off's equivalence check of the ECO netlist against the resynthesised patched netlist covers the unchanged logic too.
-     - the netlist step's runs eco-diff-1 to eco-diff-7 (runs/eco13.rst); eco-14 routed the ECO with no released cell, port or pin changed (frozen-1, runs/eco14.rst); open: the sign-off run of the ECO's database, which waits on its routed timing (-601.9 ps at SS)
+     - Release 1.3 is a new layout from its sources, built by main's flow (design plan, Functional ECO). The ECO's netlist step, layout step and configuration with its ``[frozen]`` table stay in ``eco/`` and run at commit c51fa64.
+     - the ECO's runs eco-diff-1 to eco-diff-7, eco-13 and eco-14 at c51fa64 (runs/eco13.rst, runs/eco14.rst); open: route-13, release 1.3's layout, and its sign-off run
    * - E2
      - The new flops must join the routed ``core_clk`` tree and a scan chain after the detailed route, and neither the leaf they join nor the chain is named, while the tree's skew and clock slew margins are small.
      - serious
-     - Open in part. The new registers keep the clock gates that synthesis gives them, split and sized by the tree stage's rule and hung from the branch nets above the nearest released leaves through SLVT leaf buffers of their own (RV2, RV3). The new flops join the nearest ``core_clk`` chains with room and the nearest scan enable leaves. The clock pins are not checked against the clock slew target before routing.
-     - eco-13's placement: 6 leaf buffers, 110 flops on chains 14 and 15 (runs/eco13.rst); eco-14's routed check: hold +16.7 ps at SS and +5.1 ps at FF in every mode (runs/eco14.rst); open: clock slew, skew, insertion and the scan shift simulation on the routed ECO
+     - In the new layout the re-seed's flops are clocked, gated and stitched by main's flow with every other flop.
+     - open: route-13's clock tree, own clock check and scan shift simulation
    * - E3
      - The re-seed adds a 36-bit add, a shift and a 32-bit add in series to the servo's update stage at 1105.92 MHz, and the shortest spacing of delay samples, on which the plan's claim about the next sample rests, is not stated.
      - serious
      - The one-stage path missed by 105.2 ps at SS on the synthesized netlist, so the re-seeding sample registers the mean and the estimate and reference move one cycle later. The patched specification says that they apply from the next sample, and the plan gives the shortest spacing: a sample needs a message of five records, so samples reach the update stage at least five cycles apart. The assertion ``sample_after_reseed`` checks that no sample meets the move.
-     - synthesis timing at SS, +181.3 ps through the servo (runs/servo_reseed.rst, RTL); the assertion in every bench run of bench-5; open: a bench case with two samples at the shortest spacing after a re-seed, and the ECO's routed timing (runs/eco13.rst)
+     - synthesis timing at SS, +181.3 ps through the servo (runs/servo_reseed.rst, RTL); the assertion in every bench run of bench-5; bench ``servo``: both ports' messages ending 0 to 6 ``eth_rx_clk`` cycles apart, whose samples the port holds keep five cycles apart; open: a bench case with two samples at the shortest spacing after a re-seed, and route-13's routed timing
    * - E4
      - The rule for a ``RESEED_SHIFT`` lowered during a run compares a shift with a count, so the case of a count that equals the new run length is undefined, and a reading of it lets the 4-bit count wrap and the sum overflow.
      - moderate
@@ -435,7 +435,7 @@ The plan was reviewed against the requirements before design work, by reviewers 
    * - E7
      - The specification does not give the PI loop's integral width, rounding and limit, or the trim's latency after a sample, so the trim after a re-seed cannot be predicted bit-exactly, and the frame phase result for steps just under and just over the window differs without a stated intent.
      - moderate
-     - Open.
+     - Open in part. The specification now gives the rounding of each division (an arithmetic shift), the integral's saturation at the signed 32-bit range, and that the trim after a sample uses the integral that includes it.
      - open: bench cases at 0.9, 1.0 and 1.1 times the window, and a re-seed with the integral near its limit
    * - E8
      - Requests that meet a re-seed in the same cycle are partly undefined: a ``SERVO_GAINS`` or ``SERVO_WINDOW`` write in a sample's update cycle, and ``SERVO_ENABLE`` written 0 in the cycle of the re-seeding sample.
@@ -445,7 +445,7 @@ The plan was reviewed against the requirements before design work, by reviewers 
    * - E9
      - ``STATUS.SERVO_LOCKED`` and ``SERVO_DELAY`` after a re-seed are defined only when the servo had accepted a sample, not for a run that starts straight after the first sample.
      - minor
-     - Open in part. The patched specification keeps ``SERVO_DELAY`` at the last accepted sample and ``SERVO_LOCKED`` unchanged. The first sample's effect on both is not yet stated.
+     - The specification keeps ``SERVO_DELAY`` at the last accepted sample and ``SERVO_LOCKED`` unchanged through a run, and states that the first sample is counted in ``SERVO_SAMPLES`` and sets ``SERVO_DELAY`` and ``SERVO_LOCKED``.
      - open: bench case with one sample after enable followed by 2^k outliers
    * - E10
      - ``RESEED_SHIFT`` resets to 3, so software of the earlier release that writes whole ``SERVO_GAINS`` words turns the re-seed off, and the differences that software can see are not listed.
