@@ -1,7 +1,7 @@
 Meldorf-IWF design review
 =========================
 
-The plan was reviewed against the requirements before design work, by reviewers who saw only those two documents and worked concrete cases through them. A second review of the plan added R1 to R6. After the plan changed (sample buffers in the buffer manager, the PLL loop, the option switch sequencer, SEQ_ID placement from a start SEQ_ID), a fresh review of the changed plan added C1 to C10. A further change (lane outputs gated by the lane reset, chains restitched leaf by leaf after the clock trees) was reviewed the same way and added L1 to L3. The closure changes (the outline fixed at the RTL freeze, the planned size corrected from measured counts, M7 supply pairs at most 5 um apart with a drop budget, clock gates split into leaf copies with an insertion budget) were reviewed the same way and added P1 to P8. The grid change after route-8 (M8 straps on the feed-point rows, with a measured drop budget) and the SLVT clock port buffers were reviewed the same way and added G1 to G10. The changes of release 1.1 (M8 straps on a 10.8 um pitch, the ``core_clk`` tree's buffers in SLVT, and the lane clock stage that makes the lane paths' buffers inverter pairs and sizes their cells) were reviewed the same way and added N1 to N9. The second candidate for release 1.1 (the ``core_clk`` clock gates in SLVT with the tree's buffers, the lane clock stage without its size search, and a clock slew step at the start of the ECO) was reviewed the same way and added N10 to N18. The owner's plan for the revisions after release 1.1 came with its own review, RV1 to RV6. The release 1.2 flow (the clock slew stage before routing, hold repair on the global route by path class, and an ECO that routes only what it changes) was reviewed the same way and added S1 to S8. The release 1.3 change (the servo's re-seed on a run of rejected samples, made as a functional ECO) was reviewed the same way, on the plan and the interface specification with the change applied, and added E1 to E11. Each row gives the failing case as found, its severity, the fix now in the design, and the test or run that covers it. Bench runs are named by their ``+test`` value.
+The plan was reviewed against the requirements before design work, by reviewers who saw only those two documents and worked concrete cases through them. A second review of the plan added R1 to R6. After the plan changed (sample buffers in the buffer manager, the PLL loop, the option switch sequencer, SEQ_ID placement from a start SEQ_ID), a fresh review of the changed plan added C1 to C10. A further change (lane outputs gated by the lane reset, chains restitched leaf by leaf after the clock trees) was reviewed the same way and added L1 to L3. The closure changes (the outline fixed at the RTL freeze, the planned size corrected from measured counts, M7 supply pairs at most 5 um apart with a drop budget, clock gates split into leaf copies with an insertion budget) were reviewed the same way and added P1 to P8. The grid change after route-8 (M8 straps on the feed-point rows, with a measured drop budget) and the SLVT clock port buffers were reviewed the same way and added G1 to G10. The changes of release 1.1 (M8 straps on a 10.8 um pitch, the ``core_clk`` tree's buffers in SLVT, and the lane clock stage that makes the lane paths' buffers inverter pairs and sizes their cells) were reviewed the same way and added N1 to N9. The second candidate for release 1.1 (the ``core_clk`` clock gates in SLVT with the tree's buffers, the lane clock stage without its size search, and a clock slew step at the start of the ECO) was reviewed the same way and added N10 to N18. The owner's plan for the revisions after release 1.1 came with its own review, RV1 to RV6. The release 1.2 flow (the clock slew stage before routing, hold repair on the global route by path class, and an ECO that routes only what it changes) was reviewed the same way and added S1 to S8. The release 1.3 change (the servo's re-seed on a run of rejected samples, made as a functional ECO) was reviewed the same way, on the plan and the interface specification with the change applied, and added E1 to E11. Release 1.3's repairs (delay records with their port and a hold for each port in the servo, FIFO active flags cleared at once by their reset ports, the frame timer's grid kept across a frame sync, frame numbers carried with their words) and its new layout were reviewed the same way, on the plan, and added F1 to F11. Each row gives the failing case as found, its severity, the fix now in the design, and the test or run that covers it. Bench runs are named by their ``+test`` value.
 
 .. list-table::
    :header-rows: 1
@@ -457,3 +457,58 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - moderate
      - Samples are taken from action type 0 (Request) only, as in the one-way delay measurement section of the eCPRI specification. Request with Follow_Up (1), Follow_Up (5) and every other action type give none.
      - bench ``servo``
+   * - F1
+     - A port reset falls just before an edge with the write pointer at 9 (Gray 1101). The flag clears at once and that edge zeroes the pointer, a change of several bits, so the core could see a new or mixed pointer before the flag and read stale entries, a stale good end among them.
+     - serious
+     - Each side's registered copy of the other side's pointer is one stage behind the active flag's synchronizer, so a pointer that a reset clears never reaches the far side before the flag's fall; the plan now says so.
+     - bench ``resets_alone`` and ``resets_together`` (port and lane resets during traffic, a random power-up state); the FIFO's occupancy and full-write assertions in every run; open: no case sweeps a reset's fall across the edge at every pointer value
+   * - F2
+     - Release 1.3 was first asked for as a functional ECO, and as a new layout from changed sources nothing checks that its ports, pins, outline and supply feed rows, which twelve placed copies depend on, match release 1.1's.
+     - serious
+     - Release 1.3 is a new layout from release 1.1's floorplan, pin, grid and flow scripts, with the outline in the locked limits. Its pin positions and grid are to be compared with release 1.1's abstract before it is declared.
+     - open: route-13's abstract against handoff-5's
+   * - F3
+     - Lane 1 is held in reset while a switch waits for both muxes to report the new clock on, so lane 0 does not restart until lane 1's reset ends.
+     - serious
+     - None in the design. The interface specification makes a switch wait at step 3 while a lane is held in reset and go on when the reset ends.
+     - open: no bench case holds a lane in reset through a switch
+   * - F4
+     - Release 1.1's flow, which release 1.3 reuses, routes again twice after the detailed route, and the router stopped on DRT-1231 in incremental ECO routings, with no fallback in the plan.
+     - serious
+     - Release 1.1's ECO stages route the whole block again from its guides, not incrementally; the stops were seen only in incremental routings (route-12, eco-14).
+     - route-11 and rebuild-11 completed both routings; open: route-13
+   * - F5
+     - While lane 0 is held in reset, or both lanes flush in a switch, the PLL loop would read lane 0's fill as 0 or as stale values and steer the shared PLL.
+     - moderate
+     - The loop holds its word and integral while lane 0 is not sending (interface specification, Delay servo and PLL).
+     - bench ``servo``: lane 0 in reset for five basic frames, the PLL word holds
+   * - F6
+     - A hold taken in the same cycle as its port ends the next message has no slack, and the assertion that no sample ends on a full hold would fire.
+     - moderate
+     - A hold is refilled in the cycle in which it is taken: the tree registers the held sample and the hold takes the new one at the same edge, and the assertion allows that cycle.
+     - the exhaustive search of two ports' record interleavings (runs/repairs13.rst); the servo's hold assertion in every bench run; open: a formal property
+   * - F7
+     - The records of the two ports arrive interleaved, and only the servo is said to keep state for each port, so IQ words of two ports could be packed into one pool word.
+     - moderate
+     - The classifier and the pool write keep each port's message state, context, slot, address and half word apart.
+     - bench ``workload_opt10`` and ``workload_opt7``: both ports at line rate, every sample checked
+   * - F8
+     - A frame sync in the middle of a context's container leaves undefined what happens to the samples in its buffer and the frame number of the new word 0.
+     - moderate
+     - The interface specification gives both: contexts keep their sample order at a sync during playout, and word 0 carries X 0, hyperframe 0 and ``SYNC_BFN``.
+     - bench ``frame_sync``
+   * - F9
+     - A sync in the cycle of a grid step is not defined, and the stated two or eight core cycles by which word 0 comes early do not hold at the trim limits.
+     - minor
+     - The plan now bounds word 0's lead by one lane word of the option in force, and the frame timer's unit test puts syncs at every phase of the grid, the step cycle among them.
+     - ``make unit``: syncs at every grid phase at both options, double syncs among them
+   * - F10
+     - The active flags' clear pins are driven by the reset ports, and in ``scan_mode`` the flags, which are off the chains, drive far-side logic during capture.
+     - minor
+     - The clear pins are timed as the reset synchronizers' are, from the reset ports' constraints. In ``scan_mode`` the tester holds the reset ports, and the flags follow their side's bypassed reset.
+     - open: route-13's sign-off timing and scan shift simulation
+   * - F11
+     - Both ports' samples feed one estimate, so if the two paths differ by more than the window one port's samples are always rejected and its runs never reach the re-seed length.
+     - minor
+     - The interface specification now says that both ports feed the one servo and that their paths must agree within ``SERVO_WINDOW``.
+     - none: a statement of use

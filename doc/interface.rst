@@ -292,7 +292,7 @@ Writing 1 to ``CONTROL.SYNC_ARM`` arms frame sync. The first core cycle with ``t
 Delay servo and PLL
 -------------------
 
-A delay measurement message with action type 0 (Request) gives one delay sample: the arrival stamp minus the sender's time (seconds x 10^9 + nanoseconds, modulo 2^32) minus the compensation value's integer nanoseconds, rounded down. Messages with any other action type, among them Request with Follow_Up (1) and Follow_Up (5), give none. With ``CONTROL.SERVO_ENABLE`` 1, the first sample sets the servo's reference delay and its delay estimate. A later sample that differs from the estimate by more than ``SERVO_WINDOW`` ns is rejected and counted in ``SERVO_OUTLIERS``. Every other sample is counted in ``SERVO_SAMPLES``, moves the estimate by (sample - estimate) / 2^``EST_SHIFT``, and drives a PI loop on (sample - reference delay) that trims the frame timer: trim = -(error / 2^``KP_SHIFT`` + integral), where the integral adds error / 2^``KI_SHIFT`` at each sample. The trim is limited to plus or minus 2^23 - 1 units of 2^-32 ns per core cycle. Each division by 2^k is an arithmetic shift, rounded down. The first sample is counted in ``SERVO_SAMPLES``, sets ``SERVO_DELAY`` and ``STATUS.SERVO_LOCKED``, and gives an error of 0. The trim after a sample uses the integral that includes it, and the integral saturates at the signed 32-bit range.
+A delay measurement message with action type 0 (Request) gives one delay sample: the arrival stamp minus the sender's time (seconds x 10^9 + nanoseconds, modulo 2^32) minus the compensation value's integer nanoseconds, rounded down. Messages with any other action type, among them Request with Follow_Up (1) and Follow_Up (5), give none. Both ports' samples feed the one servo, so the paths from the sender to the two ports must agree within ``SERVO_WINDOW``. With ``CONTROL.SERVO_ENABLE`` 1, the first sample sets the servo's reference delay and its delay estimate. A later sample that differs from the estimate by more than ``SERVO_WINDOW`` ns is rejected and counted in ``SERVO_OUTLIERS``. Every other sample is counted in ``SERVO_SAMPLES``, moves the estimate by (sample - estimate) / 2^``EST_SHIFT``, and drives a PI loop on (sample - reference delay) that trims the frame timer: trim = -(error / 2^``KP_SHIFT`` + integral), where the integral adds error / 2^``KI_SHIFT`` at each sample. The trim is limited to plus or minus 2^23 - 1 units of 2^-32 ns per core cycle. Each division by 2^k is an arithmetic shift, rounded down. The first sample is counted in ``SERVO_SAMPLES``, sets ``SERVO_DELAY`` and ``STATUS.SERVO_LOCKED``, and gives an error of 0. The trim after a sample uses the integral that includes it, and the integral saturates at the signed 32-bit range.
 
 A lasting step in the delay larger than the window, such as a change of path in the network, would leave every later sample rejected. The servo therefore re-seeds on a run of rejected samples. With k = ``SERVO_GAINS.RESEED_SHIFT`` from 1 to 4 (5 to 7 act as 4), it counts consecutive rejected samples and adds up each one's difference from the estimate. That difference is sample - estimate modulo 2^32 taken as a signed 32-bit value, the same difference that the window test uses, and the sum is kept in 36 bits, which holds 16 of them without overflow. The sample that brings the count to 2^k re-seeds the servo. The reference delay and the estimate both become the estimate + (sum / 2^k) modulo 2^32, with the division rounded towards minus infinity (an arithmetic shift). This is the run's mean rounded down, measured the short way round from the estimate like the window test, and a run across the 2^32 wrap of the delay gets its true mean. The new reference and estimate apply from the next sample. The integral is kept and the proportional term restarts at zero, which makes the trim -integral, within its limit, as the re-seed takes effect. ``SERVO_RESEEDS`` counts the re-seed, and the count and sum clear. Each sample of the run is still rejected and counted in ``SERVO_OUTLIERS``, ``SERVO_DELAY`` keeps the last accepted sample, and ``STATUS.SERVO_LOCKED`` stays 1. A step of at most ``SERVO_WINDOW`` is accepted and followed by the PI loop as before.
 

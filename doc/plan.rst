@@ -86,7 +86,7 @@ One routed database serves all three modes. The flow repairs setup with all thre
 Resets
 ------
 
-Each domain has one active-low reset port, and an ``iwf_reset_sync`` in the domain asserts asynchronously and releases after two clock edges. All other flops use a synchronous reset, because no ASAP7 scan flop has an asynchronous one, with four exceptions. The receive clocks can stop while their port is in reset, and a lane clock stops while its lane is in reset, so the active flag of each ingress FIFO's write side and each egress FIFO's read side is also cleared at once by its raw reset port. The far side then ignores that side's pointers, which keep their power-up values until its clock runs again. The flag's input is held at 0 by the side's synchronized reset for two edges after the port rises, so the release of the asynchronous clear never meets a change of the flag. In ``scan_mode`` each reset synchronizer and each ``iwf_sync`` is bypassed by its input.
+Each domain has one active-low reset port, and an ``iwf_reset_sync`` in the domain asserts asynchronously and releases after two clock edges. All other flops use a synchronous reset, because no ASAP7 scan flop has an asynchronous one, with four exceptions. The receive clocks can stop while their port is in reset, and a lane clock stops while its lane is in reset, so the active flag of each ingress FIFO's write side and each egress FIFO's read side is also cleared at once by its raw reset port. The far side then ignores that side's pointers, which keep their power-up values until its clock runs again. Each side's registered copy of the other side's pointer is one stage behind the active flag, so a pointer that a reset clears never reaches the far side before the flag's fall. The flag's input is held at 0 by the side's synchronized reset for two edges after the port rises, so the release of the asynchronous clear never meets a change of the flag. In ``scan_mode`` each reset synchronizer and each ``iwf_sync`` is bypassed by its input.
 
 A crossing whose two sides are reset apart flushes itself. Each side of an ``iwf_async_fifo`` holds its pointers at zero while its own reset, or the other side's reset seen through a synchronizer, is asserted. The egress FIFOs also take a flush from the core side, which acts as a core-side reset. A receive port in reset therefore ends its message in the core as a bad frame, and a lane in reset restarts at the next basic frame, because the lane stage drops words until it sees the first word of a basic frame.
 
@@ -218,7 +218,7 @@ The nanosecond accumulator has 32 integer and 32 fraction bits and adds a regist
 
 The lane-word accumulator counts in units of 1/1,152 ns with 32 fraction bits. It adds 1,152 times the same increment every cycle and subtracts 3,125 when it passes it, and each such wrap is one option-10 lane word step. Because 1,152 lane words take exactly 3,125 ns and the two accumulators always add the same increment, the lane words never drift from the nanosecond count. The product of the increment and 1,152 (a shift and an add) is computed outside the loop, and a new trim loads both increment registers in the same cycle. The step comes nominally every 3 core cycles, and 2 or 4 cycles apart now and then when trimmed. Every step advances the option-10 word position (0 to 95), and every third the option-7 one (0 to 31). Position 0 starts a basic frame and advances X, the hyperframe number and BFN.
 
-A frame sync leaves the accumulator as it is. It gives word 0 of the new frame at once and drops the next step, or at option 7 the steps up to the next option-7 word, so word 0 takes the place of one word of the running grid and the number of words in flight does not change. That word 0 reaches the egress FIFO early by less than one lane word (nominally up to two core cycles, and eight at option 7). Because a sync can come one cycle after a word 0, each framer registers the frame number together with the step and carries it with the word to the pack register. An egress FIFO that is written while full loses the word, and an assertion in ``iwf_async_fifo`` reports it.
+A frame sync leaves the accumulator as it is. It gives word 0 of the new frame at once and drops the next step, or at option 7 the steps up to the next option-7 word, so word 0 takes the place of one word of the running grid and the number of words in flight does not change. That word 0 reaches the egress FIFO early by less than one lane word of the option in force. The frame timer's unit test puts syncs at every phase of the grid, the cycle of a step among them, at both options. Because a sync can come one cycle after a word 0, each framer registers the frame number together with the step and carries it with the word to the pack register. An egress FIFO that is written while full loses the word, and an assertion in ``iwf_async_fifo`` reports it.
 
 Servo
 ~~~~~
