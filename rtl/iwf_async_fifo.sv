@@ -2,7 +2,9 @@
 
 module iwf_async_fifo #(
   parameter int WIDTH      = 66,
-  parameter int DEPTH_LOG2 = 4
+  parameter int DEPTH_LOG2 = 4,
+  parameter bit WR_CLOCK_STOPS = 1'b0,
+  parameter bit RD_CLOCK_STOPS = 1'b0
 ) (
   input  logic                wr_clk,
   input  logic                wr_arst_n,
@@ -51,12 +53,12 @@ module iwf_async_fifo #(
   // The read side raises rd_active only after it has seen wr_active low, and
   // the write side holds wr_active low while rd_active is low, so a read-side
   // reset of any length is answered before either side moves again.
-  // A side whose clock can stop while its reset is held takes its reset port
-  // on *_arst_n, which clears its active flag at once, so the other side
-  // never runs on power-up values that no edge has cleared. The synchronized
-  // reset holds the flag's input low for two edges after the port rises, so
-  // the asynchronous release cannot upset the flag. A side whose clock keeps
-  // running ties *_arst_n high.
+  // A side whose clock can stop while its reset is held (*_CLOCK_STOPS) takes
+  // its reset port on *_arst_n, which clears its active flag at once, so the
+  // other side never runs on power-up values that no edge has cleared. The
+  // synchronized reset holds the flag's input low for two edges after the
+  // port rises, so the asynchronous release cannot upset the flag. The other
+  // sides keep a scan flop with a synchronous reset and ignore *_arst_n.
   // The write side keeps following rd_active through its own reset, so it can
   // take a write in the first cycle after the reset without ever running on a
   // reset value. The read side's copy of wr_active resets to 1, so the read
@@ -97,13 +99,23 @@ module iwf_async_fifo #(
   assign wr_ok  = wr_rst_n && !wr_flush;
   assign wr_run = wr_active && rd_active_seen;
 
-  always_ff @(posedge wr_clk or negedge wr_arst_n) begin
-    if (!wr_arst_n) begin
-      wr_active <= 1'b0;
-    end else if (!wr_ok) begin
-      wr_active <= 1'b0;
-    end else begin
-      wr_active <= rd_active_seen;
+  if (WR_CLOCK_STOPS) begin : g_wr_clear
+    always_ff @(posedge wr_clk or negedge wr_arst_n) begin
+      if (!wr_arst_n) begin
+        wr_active <= 1'b0;
+      end else if (!wr_ok) begin
+        wr_active <= 1'b0;
+      end else begin
+        wr_active <= rd_active_seen;
+      end
+    end
+  end else begin : g_wr_sync_reset
+    always_ff @(posedge wr_clk) begin
+      if (!wr_ok) begin
+        wr_active <= 1'b0;
+      end else begin
+        wr_active <= rd_active_seen;
+      end
     end
   end
 
@@ -157,13 +169,23 @@ module iwf_async_fifo #(
 
   assign rd_run = rd_active && wr_active_seen;
 
-  always_ff @(posedge rd_clk or negedge rd_arst_n) begin
-    if (!rd_arst_n) begin
-      rd_active <= 1'b0;
-    end else if (!rd_rst_n) begin
-      rd_active <= 1'b0;
-    end else if (!wr_active_seen) begin
-      rd_active <= 1'b1;
+  if (RD_CLOCK_STOPS) begin : g_rd_clear
+    always_ff @(posedge rd_clk or negedge rd_arst_n) begin
+      if (!rd_arst_n) begin
+        rd_active <= 1'b0;
+      end else if (!rd_rst_n) begin
+        rd_active <= 1'b0;
+      end else if (!wr_active_seen) begin
+        rd_active <= 1'b1;
+      end
+    end
+  end else begin : g_rd_sync_reset
+    always_ff @(posedge rd_clk) begin
+      if (!rd_rst_n) begin
+        rd_active <= 1'b0;
+      end else if (!wr_active_seen) begin
+        rd_active <= 1'b1;
+      end
     end
   end
 

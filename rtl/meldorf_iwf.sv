@@ -264,7 +264,7 @@ module meldorf_iwf #(
     .fifo_wr_count (in1_wr_count)
   );
 
-  iwf_async_fifo #(.WIDTH(REC_W), .DEPTH_LOG2(4)) u_ingress0 (
+  iwf_async_fifo #(.WIDTH(REC_W), .DEPTH_LOG2(4), .WR_CLOCK_STOPS(1'b1)) u_ingress0 (
     .wr_clk    (eth_rx_clk0),
     .wr_arst_n (rst_eth0_n),
     .wr_rst_n  (eth0_rst_n),
@@ -284,7 +284,7 @@ module meldorf_iwf #(
     .scan_mode (scan_mode)
   );
 
-  iwf_async_fifo #(.WIDTH(REC_W), .DEPTH_LOG2(4)) u_ingress1 (
+  iwf_async_fifo #(.WIDTH(REC_W), .DEPTH_LOG2(4), .WR_CLOCK_STOPS(1'b1)) u_ingress1 (
     .wr_clk    (eth_rx_clk1),
     .wr_arst_n (rst_eth1_n),
     .wr_rst_n  (eth1_rst_n),
@@ -557,7 +557,7 @@ module meldorf_iwf #(
     .fifo_wr_ready (eg1_wr_ready)
   );
 
-  iwf_async_fifo #(.WIDTH(EGR_W), .DEPTH_LOG2(4)) u_egress0 (
+  iwf_async_fifo #(.WIDTH(EGR_W), .DEPTH_LOG2(4), .RD_CLOCK_STOPS(1'b1)) u_egress0 (
     .wr_clk    (core_clk),
     .wr_arst_n (1'b1),
     .wr_rst_n  (core_rst_n),
@@ -577,7 +577,7 @@ module meldorf_iwf #(
     .scan_mode (scan_mode)
   );
 
-  iwf_async_fifo #(.WIDTH(EGR_W), .DEPTH_LOG2(4)) u_egress1 (
+  iwf_async_fifo #(.WIDTH(EGR_W), .DEPTH_LOG2(4), .RD_CLOCK_STOPS(1'b1)) u_egress1 (
     .wr_clk    (core_clk),
     .wr_arst_n (1'b1),
     .wr_rst_n  (core_rst_n),
