@@ -1,7 +1,7 @@
 Testbench runs
 ==============
 
-The testbench is run by ``signoff run signoff/meldorf_iwf.toml --only lock,design,bench`` (``make bench``), which builds it with Verilator and runs each of its eleven ``+test`` entries at the real clock periods. It was written from the interface specification, and its reference model (model/iwf_model_pkg.sv) is its scoreboard.
+The testbench is run by ``signoff run signoff/meldorf_iwf.toml --only lock,design,bench`` (``make bench``), which builds it with Verilator and runs each of its twelve entries (``+test`` and, for ``resets_together``, a random power-up state) at the real clock periods. It was written from the interface specification, and its reference model (model/iwf_model_pkg.sv) is its scoreboard.
 
 .. list-table::
    :header-rows: 1
@@ -19,10 +19,10 @@ The testbench is run by ``signoff run signoff/meldorf_iwf.toml --only lock,desig
      - switches 10 to 7 to 10 and a write during a switch, under traffic; frame alignment after each restart
      - pass, worst restart offset 0.15 basic frames
    * - resets_alone
-     - each reset alone in mid-traffic, with an access in the first cycle after it
+     - each reset alone in mid-traffic, with an access in the first cycle after it; delay messages at edges 2 to 5 after a port reset
      - pass (failed at ac7293c, see below)
    * - resets_together
-     - all resets at minimum length together, then 48 single resets swept over the cycles of a transfer
+     - from a random power-up state (seed 15), all resets at minimum length together with the lane resets released 30 and 40 ns later, then 48 single resets swept over the cycles of a transfer
      - pass
    * - errors
      - DR5 (1,500-byte frame bad at its end), R2 (bad FCS with a SEQ_ID that points at a committed slot), unknown eAxC, wrong EtherType, header faults, truncation, overruns, underrun
@@ -31,10 +31,10 @@ The testbench is run by ``signoff run signoff/meldorf_iwf.toml --only lock,desig
      - every register's reset value, fields, errors and counters
      - pass
    * - servo
-     - delay samples with drift and outliers, trim sign, the PLL loop against its target and its hold while lane 0 is in reset
+     - delay samples with drift and outliers, trim sign, the PLL loop against its target and its hold while lane 0 is in reset; both ports' delay messages at offsets 0 to 6 eth cycles and back to back; Request with Follow_Up pairs give no sample
      - pass
    * - frame_sync
-     - armed and unarmed syncs, BFN, a sync with a trim
+     - armed and unarmed syncs, BFN, a sync with a trim; lane latency over 10 syncs with the PLL loop off; syncs 0 to 5 cycles after a natural frame start; a read-ahead cut by a sync
      - pass
    * - dr_timing
      - DR1 (core clock 300 ppm off the CPRI clocks) and R1 (the bench's PLL model started 300 ppm off frequency)
@@ -42,10 +42,13 @@ The testbench is run by ``signoff run signoff/meldorf_iwf.toml --only lock,desig
    * - dr_pool
      - DR2 (four and eight adjacent one-sample containers, two containers in one lane word), DR3 (same-bank reads against writes), DR6 and R6 (lost and swapped SEQ_IDs across the wrap)
      - pass
+   * - servo_reseed
+     - the servo's re-seed on a lasting step, spikes, steps at the window, a run across the 2^32 wrap, ``RESEED_SHIFT`` changes and 0, resets and counter writes during a run
+     - pass
 
 Each passing run was seen to fail on a deliberately broken copy of the design or its inputs (corrupted IQ bytes, a wrong SYNC_BFN, a PLL that ignores its word, a wrong expected SEQ_ID). All eleven runs take 1.7 s of simulation together; the Verilator build takes about six minutes.
 
-Not checked by the bench: the last words of a frame in progress at an option write, containers that run past the IQ block of a new option, a register read in the same cycle as a counter event, frame sync during playout, overlapping containers and ``RX_OVERFLOW`` above zero.
+Not checked by the bench: the last words of a frame in progress at an option write, containers that run past the IQ block of a new option, a register read in the same cycle as a counter event, the lane latency across frame syncs at option 7, a switch with a lane held in reset, overlapping containers and ``RX_OVERFLOW`` above zero. The cases of release 1.3's repairs, each seen to fail on the RTL before its repair, are in runs/repairs13.rst.
 
 At commit ac7293c resets_alone failed: a frame resent in the first cycle after a receive port reset seemed to be counted in ``RX_FRAMES`` but was never committed. A trace showed that the resent frame was ignored whole, which the interface allows, and that the extra count came from the end record that the classifier makes up for the message cut by the port reset. The specification counts a frame in ``RX_FRAMES`` only when it ends while its port is out of reset, so the made-up end now counts in ``RX_BAD`` alone. With the start of the resent frame held back by one, two or three cycles in scratch copies of the bench, the frame was ignored or received whole, and every run passed. A truncated frame whose header was already dropped for its size was counted twice in ``RX_DROPPED``; that was fixed in the same change. All eleven runs pass after it.
 
