@@ -6,15 +6,15 @@ Meldorf-IWF is the eCPRI-to-CPRI interworking block of a fronthaul gateway. It r
 
 ## Status
 
-- **Release 1.1**, at commit df6c259, from the layout of run route-11 (`make signoff` from an empty build folder, finished after one added ECO stage, runs/route11.rst). Against 1.0: M8 power straps on a 10.8 um pitch, so that the IR drop stays within 3% wherever the chip's bumps fall along the straps; the `core_clk` tree's buffers and clock gates in SLVT, for 49 ps of insertion margin; the lane clock paths' buffers as inverter pairs; and an ECO step that holds register clock slew under sign-off's 60 ps at TT. The function, RTL, outline, pins and limits did not change.
-- **Sign-off command:** `signoff run --release` on route-11 gives **SIGNOFF PASS**, 29 passed, the recorded figures compared (run release-2, runs/release.rst). The full run inside `make signoff`, signoff-full-6, gave SIGNOFF PASS, 28 passed.
-- **Own checks:** 4 of 4 pass on route-11 (own-11); the scan shift and four-state reset simulations of the final netlist pass.
-- **One listed miss:** the requirements' rule that no lane clock phase be shorter than half the option-10 period, 1.3563 ns. route-11's shortest phase is 1.3473 ns at SS (at the lane 1 mux output) and 1.3463 ns at FF (at the lane 0 flops) in steady running (switch-6), from the lane clock path's remaining duty-cycle distortion, 9.0 and 10.0 ps (route-9: 33.0 ps at SS). No switch shortens a phase further, and 24 of 24 switches restart on their frame with the expected data. The miss stands in `signoff/pending` as the own row `switch_sim_pulse`, and `make switch-sim`, so `make signoff`, exits non-zero on it.
+- **Main holds release 1.3's sources**, whose layout has not been signed off. Against release 1.1 they add the servo's re-seed on a run of rejected delay samples (runs/servo_reseed.rst) and seven repairs of faults seen at the ports (runs/repairs13.rst): delay messages of both ports no longer mix or get lost, only a Request (action type 0) gives a delay sample, a frame taken just after a port reset is stamped with the block's time, a frame sync no longer adds lane latency, a frame cut by a sync keeps its number, a context reading ahead starts only at its air time after a sync, and the FIFO flags whose clock can stop in reset clear at once. The integration guide lists what software sees (section Changes in release 1.3). Every bench run passes on these sources (bench-13). Their layout, route-13, is a new run of release 1.1's flow from an empty build folder, started at 95fbc81. It had not finished at the last commit, so no sign-off, own check or simulation has run on it, and release 1.3 is not declared. The only flow setting changed for it is the scan exclusion of the two FIFO flags that have an asynchronous clear.
+- **Release 1.1**, at commit df6c259, from the layout of run route-11 (`make signoff` from an empty build folder, finished after one added ECO stage, runs/route11.rst). Against 1.0: M8 power straps on a 10.8 um pitch, so that the IR drop stays within 3% wherever the chip's bumps fall along the straps; the `core_clk` tree's buffers and clock gates in SLVT, for 49 ps of insertion margin; the lane clock paths' buffers as inverter pairs; and an ECO step that holds register clock slew under sign-off's 60 ps at TT.
+- **Sign-off command on release 1.1:** `signoff run --release` on route-11 gives **SIGNOFF PASS**, 29 passed, the recorded figures compared (run release-2, runs/release.rst). The full run inside `make signoff`, signoff-full-6, gave SIGNOFF PASS, 28 passed, and released-15 repeated SIGNOFF PASS, 29 passed, on release 1.1's final database rebuilt at ecde539 (runs/eco14.rst).
+- **Own checks on release 1.1:** 4 of 4 pass on route-11 (own-11); the scan shift and four-state reset simulations of the final netlist pass.
+- **One listed miss of release 1.1:** the requirements' rule that no lane clock phase be shorter than half the option-10 period, 1.3563 ns. route-11's shortest phase is 1.3473 ns at SS (at the lane 1 mux output) and 1.3463 ns at FF (at the lane 0 flops) in steady running (switch-6), from the lane clock path's remaining duty-cycle distortion, 9.0 and 10.0 ps (route-9: 33.0 ps at SS). No switch shortens a phase further, and 24 of 24 switches restart on their frame with the expected data. The miss stands in `signoff/pending` as the own row `switch_sim_pulse`, and `make switch-sim`, so `make signoff`, exits non-zero on it.
 - **Release 1.0**, at commit 6228d12 from route-9's layout (runs/release.rst), stays reproducible at that commit.
-- **Main** builds release 1.1's flow again. The candidate flow of release 1.2, which routes the block once (the clock trees meet the clock slew bar before routing, hold is repaired on the global route's wires by path class, and the ECO routes only the nets that it changes), is kept at commit a92c586 and is not released. Its full run, route-12 (runs/route12.rst), reached the detailed route in 1 h 51 min with 120 hold buffers at the global route and 14 after the detailed route (route-11: 301), but the ECO's routing of its 49 changed cells stopped on DRT-1231 in each of its four attempts, at flop pins 41 to 51 um from any changed cell, and the stage failed as designed after 2 h 9 min. The router stops the same way when the clean detailed route is read back and routed again with nothing changed (reroute-1), so the stops come from the router's handling of a read-back routing, not from the ECO's cells. Sign-off, the own checks and the simulations did not run on it. The flow on main has the stage hashes of release 1.1 up to the detailed route (run revert-1), and the later stages' scripts are release 1.1's.
-- **Release 1.3, in progress:** the servo re-seeds on a run of rejected delay samples, so that a lasting change of path no longer leaves every later sample rejected. The change is written as patches in `eco/` to the interface specification, the plan, the model, the testbench and the RTL, and is checked on a patched copy (runs/servo_reseed.rst): the released RTL rejects all 24 samples of a lasting step with `SERVO_LOCKED` at 1, and the final patch passes sign-off's bench, mutants and coverage on the copy (bench-5, mutants-5, coverage-5). The re-seed moves the estimate one cycle after the re-seeding sample, since the one-cycle path missed by 105 ps at SS. The ECO is a chain of make stages on the released final database (`make reseed-signoff`, plan section Functional ECO): the netlist step finds 130 changed and 110 new registers and adds 1,837 cells, verified by simulation against the resynthesised netlist, and the placement step spreads and places them with every released cell in place (eco-13, runs/eco13.rst). eco-14 (runs/eco14.rst) routed the ECO to zero violations with the released wiring held as special wiring, after the router, let loose on the released wiring, stopped twice on DRT-1231; no released cell, port or pin changed (frozen-1: 2,014 cells added, 8,751 nets rerouted). Its routed timing misses by 601.9 ps at SS, with 169 slew misses on new servo cells, since the placement step repaired the new paths on placement parasitics while their global route is 1.8 times as long. The route stage now repairs on that global route first, which took eco-15 from -468.0 to -65.1 ps at the global route; eco-15's routing had not finished when it was stopped. The ECO has not been signed off or released. The released database signs off with the released configuration (released-15: SIGNOFF PASS, 29 passed). The released sources are unchanged, and the review rows E1 to E11 are open in whole or in part (design review).
+- **The release 1.3 ECO.** The re-seed was first made as a functional ECO on release 1.1's final database (runs/eco13.rst, runs/eco14.rst). eco-14 routed it to zero violations with the released wiring held, and no released cell, port or pin changed, but its routed timing missed by 601.9 ps at SS. Its scripts and patches stay in `eco/`, outside the build and CI, and run at commit c51fa64 (`make reseed-signoff`). The candidate flow of release 1.2, whose ECO's routing stopped on DRT-1231 (runs/route12.rst), stays at commit a92c586.
 
-Figures below are from route-11's runs at b14c3c0 unless the row names another run; each run is described in `runs/`.
+Figures below are release 1.1's, from route-11's runs at b14c3c0, unless the row names another run; each run is described in `runs/`.
 
 ## Targets and results
 
@@ -56,16 +56,15 @@ The project needs the machine's `signoff` command (the project's sign-off), Yosy
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design and bench checks, unit test, mutants, coverage, the release 1.3 copy's design and bench checks (`reseed-bench`), the flow through placement with the floorplan, scan and constraint checks, and `signoff run --early`; ends with `N passed, N failed` |
+| `make ci` | the test command: lock, design and bench checks, unit test, mutants, coverage, the flow through placement with the floorplan, scan and constraint checks, and `signoff run --early`; ends with `N passed, N failed` |
 | `make gds` | synthesis to the routed, repaired and filled layout and its GDS (release 1.1's flow: 5 h 7 min on 8 threads in rebuild-11) |
 | `make signoff` | `make gds`, `signoff run --record`, the own checks and the netlist simulations `scan-sim`, `xprop-sim` and `switch-sim`; every check runs, and the target fails if any did |
 | `make own-checks` | the targets that `signoff` does not measure; `make own-checks-fails` shows each failing on a broken input |
+| `make sim` | one bench run of the RTL built at -O0, for work on one case: `SIM_TEST=frame_sync`, more plusargs in `SIM_ARGS`; not a sign-off run |
 | `make switch-sim` | the option switchover simulation of the routed netlist at SS and FF; `switch-sim-fails` shows it failing on a copy with a bypassed synchronizer, and on a 1.3562 ns phase of `cpri_clk_10` with equal rise and fall delays, against a passing 50% control |
 | `make trace-clock` | a clock's path read stage by stage, with the rise-fall spread at every sink (a reading, not a check) |
 | `make handoff` | the views for chip integration in `build/handoff/`, read back |
 | `make ir-sweep` | sign-off's ir check with the feed points moved up the straps, for copies placed off the block's feed rows; `ir-sweep-fails` shows it failing |
-| `make reseed-bench` | the release 1.3 servo re-seed: applies the patches in `eco/` to a copy under `build/eco/source` and runs sign-off's design and bench checks on it; `reseed-mutants` and `reseed-coverage` do the same for mutants and coverage, `reseed-bench-fails` shows the patched bench failing on the released RTL, and `reseed-defect` shows the released servo rejecting a lasting step |
-| `make reseed-signoff` | the release 1.3 ECO on the released final database, in stages with content hashes: `reseed-synth` (the patched copy's synthesis), `reseed-diff` (the change script, eco/eco_diff.py), `reseed-place`, `reseed-route` (the touched nets and their neighbours' nets routed with every other net's wiring held, eco/held_def.py, whose test runs in `make unit`) and `reseed-gds`, then the copy's sign-off run with `[frozen]` against the released database, its own checks and simulations. `ECO_RELEASED_DIR` names another released build folder, and the released flow is then not run |
 | `make pictures` | the layout picture and the congestion map in `runs/` |
 
 ## Documents
@@ -76,3 +75,4 @@ The project needs the machine's `signoff` command (the project's sign-off), Yosy
 - `doc/design_review.rst`: review findings and the tests or runs that answer them.
 - `runs/`: the run table (`runs/README.rst`) and a record of each run, the congestion map among them.
 - `signoff/`: the sign-off configuration, the locked limits and the list of open items.
+- `eco/`: the scripts and patches of the release 1.3 ECO on release 1.1's database, outside the build and CI; they run at commit c51fa64.
