@@ -253,7 +253,7 @@ The tolerance covers the spread of repair between runs of one netlist (route-3 a
 Synthesis
 ~~~~~~~~~
 
-The netlist that route-4 and route-5 place has 74,255 standard cells. An inverter is counted on QN when its input is a flop's QN output. The logic column includes the 257 clock gates and the 4 tie cells.
+The netlist that route-4 and route-5 place has 74,255 standard cells, in the table below. Release 1.3's netlist (route-13) has 76,085 cells and 17,296 flops: the servo's port holds and the framers' frame numbers take its servo to 1,447 flops and its framers to 318 each. An inverter is counted on QN when its input is a flop's QN output. The logic column includes the 257 clock gates and the 4 tie cells.
 
 .. list-table::
    :header-rows: 1
