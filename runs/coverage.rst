@@ -121,3 +121,8 @@ Bench and mutants
 ``signoff run signoff/meldorf_iwf.toml --only mutants --out build/cov/mutants -j 4`` passes with the extended bench. It catches 26 of 30 mutants over all modules (86.7%, bar 85%) and 17 of 20 in control logic (85%, bar 70%), against 26 and 16 before, in 1,226 s. The survivors of the first draw are the scheduler's hyperframe wrap, the second flop of a lane mux reset synchronizer, the scan test inverter and the classifier's IQ type compare, four of the five survivors that Mutation runs lists for mut3.
 
 The coverage and bench runs of cov-2 were started side by side with ``-j 2`` each, to keep to four threads. Coverage took 863 s.
+
+Release 1.3 sources (coverage-13)
+---------------------------------
+
+``make coverage`` on release 1.3's sources at 95fbc81 passed with 99.4% of lines and 99.0% of branches (bars 90%), in 1,540 s on one core beside the flow of route-13. The points left out are the option switch sequencer's two unused state codes and the ``scan_mode`` arms of the reset synchronizers and ``iwf_sync``, as before. bench-13 passed 20 of 20 items on the same sources, with 4.8 s of simulation for the twelve runs together.

@@ -46,3 +46,8 @@ The survivors of the all-modules draw in mut3:
      - the parser passes only types 0 and 5, and 5 with bit 2 cleared is still not an IQ type, so no input reaches the difference
 
 Survivors of the control draw in mut3 (the bar was met): the classifier's message-open test on the delay-measurement path, the option switch's reset of its mux select, the scheduler's d = 0 window test, and one context counter's clear.
+
+Release 1.3 sources (mutants-13)
+--------------------------------
+
+``make mutants`` (``-j 4``) on release 1.3's sources at 95fbc81 passed: 26 of 30 mutants over all modules (86.7%, bar 85%) and 16 of 20 in control logic (80%, bar 70%), in 1,731 s beside the flow of route-13. The four survivors of the all-modules draw are the four of mut3 above that no input reaches or that need a hyperframe wrap, a random power-up state of the lane mux's synchronizer or ``scan_mode``. Three survivors of the control draw are mut3's (the classifier's message-open test on the delay path, the option switch's reset of its mux select, the scheduler's d = 0 window test). The fourth is new, in the frame timer's sync logic: bit 1 of the option-7 word counter inverted where a step is not dropped (``iwf_frame_timer.sv``, ``if (word_step && !skip_step)``). No bench run syncs at option 7, so a case that does is the test it calls for.
