@@ -1066,6 +1066,56 @@ Each row is one run of the flow or of the testbench that decided something. Slac
      - 2,860 after iteration 7, stopped
      - -468.0 ps before repair; 296 cells added; 0 released cells moved
      - eco14.rst
+   * - lat-1
+     - a48e023
+     - derivation of the port to core latency bound, a cycle model and a bench copy
+     - -
+     - -
+     - -
+     - -
+     - -
+     - placement at most 2 eth cycles + 16 core cycles, end at most 3 + 22; measured 20.65 and 28.31 core cycles
+     - port_latency.rst
+   * - bench-13
+     - 95fbc81
+     - sign-off's lock, design and bench checks on release 1.3's sources
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 20 of 20 items, 90 IQ words per basic frame, 4.8 s of simulation
+     - repairs13.rst
+   * - mutants-13
+     - 95fbc81
+     - sign-off's mutant check on release 1.3's sources
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 26 of 30 all, 16 of 20 control
+     - mutants.rst
+   * - coverage-13
+     - 95fbc81
+     - sign-off's coverage check on release 1.3's sources
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 99.4% lines, 99.0% branches
+     - coverage.rst
+   * - early-13
+     - 95fbc81
+     - ``signoff run --early`` on route-13's scan stitch database, and the floorplan and scan check (ci-flow)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 5 passed; 91 of 91 floorplan and scan items
+     - route13.rst
 
 The RTL was frozen at commit 44323ba, after run gatesim-gr4 passed every gate-level bench run (signoff_partial.rst). The floorplan at 903e4a8 gives a core of 241.542 x 172.530 um and a die of 245.862 x 176.850 um (43,480.7 um2) at 52% utilization.
 
