@@ -1,0 +1,34 @@
+Release 1.3 layout (route-13)
+=============================
+
+Run route-13 builds release 1.3's sources with release 1.1's flow from an empty build folder: ``make gds`` on 8 threads at commit 95fbc81, on a 15-core machine shared with the sign-off function runs (bench-13, mutants-13, coverage-13) for its first hour. The flow's scripts and settings are release 1.1's but for the scan exclusion of the two FIFO active flags that have an asynchronous clear (``SCAN_EXCLUDE``). A first start at 0c06ac6 was stopped in global placement when its scan replacement showed four flags with a tied asynchronous clear off the chains, on the FIFO sides whose clocks keep running; commit 95fbc81 gives those sides a scan flop with a synchronous reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synth
+     - 85 s
+     - 76,085 cells, 17,296 flops; the servo 1,447 flops (1,029 before the repairs)
+   * - scan_replace
+     - 8 s
+     - 17,272 flops swapped; off the chains the 26 reset synchronizer flops and the four FIFO flags with an asynchronous clear (``u_egress0.rd_active_reg``, ``u_egress1.rd_active_reg``, ``u_ingress0.wr_active_reg``, ``u_ingress1.wr_active_reg``)
+   * - global_place
+     - 738 s
+     - 
+   * - scan_stitch
+     - 8 s
+     - 32 chains, the ``core_clk`` chains 609 flops each
+   * - place
+     - 174 s
+     - 83,104 cells, 0.2% SLVT; worst setup +11.25 ps at SS (``core_clk``, ``u_frame_timer.bf_x[2]`` to ``u_scheduler.g_ctx[5].phase_q[1]``)
+   * - clock_tree to cts
+     - 8 min
+     - hold after the tree +14.7 ps (``scan_shift``), +15.0 ps (``func_opt10``, ``func_opt7``) on the estimate; 90,218 cells, 2.2% SLVT
+   * - global_route
+     - 593 s
+     - before repair -219.7 ps setup (``u_servo.rows[142]`` QN at 677 ps of slew into ``scan_out[13]``) and -4.0 ps hold; after repair +9.3 ps setup, hold -4.0 ps left for the ECO's hold fix; 90,410 cells, 2.3% SLVT
+
+The floorplan and scan check (``make ci-flow`` on route-13's scan stitch database) passed its 91 items with no miss, and showed each of its breaks caught. ``signoff run --early`` on the same database passed 5 checks (early-13): constrained 26 of 26 and sdc 34 of 34 items, 125,459 timed endpoints and 15 exceptions.
