@@ -17,7 +17,7 @@ Run route-13 builds release 1.3's sources with release 1.1's flow from an empty 
      - 17,272 flops swapped; off the chains the 26 reset synchronizer flops and the four FIFO flags with an asynchronous clear (``u_egress0.rd_active_reg``, ``u_egress1.rd_active_reg``, ``u_ingress0.wr_active_reg``, ``u_ingress1.wr_active_reg``)
    * - global_place
      - 738 s
-     - 
+     - -72.9 ps worst setup on the placement estimate before repair, -1,902.7 ps total
    * - scan_stitch
      - 8 s
      - 32 chains, the ``core_clk`` chains 609 flops each
