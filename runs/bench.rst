@@ -16,7 +16,7 @@ The testbench is run by ``signoff run signoff/meldorf_iwf.toml --only lock,desig
      - the same at option 7
      - pass, 30.00 words per basic frame
    * - option_switch
-     - switches 10 to 7 to 10 and a write during a switch, under traffic; frame alignment after each restart
+     - switches 10 to 7 to 10 and a write during a switch, under traffic; frame alignment after each restart; a switch that waits while lane 1 is held in reset and ends after its release
      - pass, worst restart offset 0.15 basic frames
    * - resets_alone
      - each reset alone in mid-traffic, with an access in the first cycle after it; delay messages at edges 2 to 5 after a port reset
@@ -34,7 +34,7 @@ The testbench is run by ``signoff run signoff/meldorf_iwf.toml --only lock,desig
      - delay samples with drift and outliers, trim sign, the PLL loop against its target and its hold while lane 0 is in reset; both ports' delay messages at offsets 0 to 6 eth cycles and back to back; Request with Follow_Up pairs give no sample
      - pass
    * - frame_sync
-     - armed and unarmed syncs, BFN, a sync with a trim; lane latency over 10 syncs with the PLL loop off; syncs 0 to 5 cycles after a natural frame start; a read-ahead cut by a sync
+     - armed and unarmed syncs, BFN, a sync with a trim; lane latency over 10 syncs with the PLL loop off, at option 10 and at option 7; syncs 0 to 5 cycles after a natural frame start; a read-ahead cut by a sync
      - pass
    * - dr_timing
      - DR1 (core clock 300 ppm off the CPRI clocks) and R1 (the bench's PLL model started 300 ppm off frequency)
@@ -48,7 +48,7 @@ The testbench is run by ``signoff run signoff/meldorf_iwf.toml --only lock,desig
 
 Each passing run was seen to fail on a deliberately broken copy of the design or its inputs (corrupted IQ bytes, a wrong SYNC_BFN, a PLL that ignores its word, a wrong expected SEQ_ID). All eleven runs take 1.7 s of simulation together; the Verilator build takes about six minutes.
 
-Not checked by the bench: the last words of a frame in progress at an option write, containers that run past the IQ block of a new option, a register read in the same cycle as a counter event, the lane latency across frame syncs at option 7, a switch with a lane held in reset, overlapping containers and ``RX_OVERFLOW`` above zero. The cases of release 1.3's repairs, each seen to fail on the RTL before its repair, are in runs/repairs13.rst.
+Not checked by the bench: the last words of a frame in progress at an option write, containers that run past the IQ block of a new option, a register read in the same cycle as a counter event, overlapping containers, ``RX_OVERFLOW`` above zero, and a frame sync whose first basic frame is the air time of a context already reading ahead, which needs the last basic frame of a radio frame, 10 ms of simulated time, since the bench does not reach inside the design. The last case passed in a copy of the bench that counted the whole 10 ms at -O0 (525 s a run), not committed. The cases of release 1.3's repairs, each seen to fail on the RTL before its repair, are in runs/repairs13.rst.
 
 At commit ac7293c resets_alone failed: a frame resent in the first cycle after a receive port reset seemed to be counted in ``RX_FRAMES`` but was never committed. A trace showed that the resent frame was ignored whole, which the interface allows, and that the extra count came from the end record that the classifier makes up for the message cut by the port reset. The specification counts a frame in ``RX_FRAMES`` only when it ends while its port is out of reset, so the made-up end now counts in ``RX_BAD`` alone. With the start of the resent frame held back by one, two or three cycles in scratch copies of the bench, the frame was ignored or received whole, and every run passed. A truncated frame whose header was already dropped for its size was counted twice in ``RX_DROPPED``; that was fixed in the same change. All eleven runs pass after it.
 

@@ -1302,7 +1302,56 @@ module meldorf_iwf_tb;
       #(BF_NS * 10);
     end
     say($sformatf("worst restart offset from the timer %0.2f frames", switch_frac_max));
+    switch_in_lane_reset();
     plan_finish();
+  endtask
+
+  // A switch to option 7 made while lane 1 is held in reset must wait for the reset to end.
+  task automatic switch_in_lane_reset();
+    real took;
+    real reset_at;
+    real hold_end;
+    int reads = 0;
+    longint words [2];
+    logic [31:0] v;
+    say("case switch to option 7 with lane 1 held in reset");
+    restarts[0] = 0;
+    restarts[1] = 0;
+    reset_at = $realtime;
+    set_reset("lane1", 0);
+    #(RESET_NS);
+    write_control(control_bits | 32'h1);
+
+    // held at step 3 for four basic frames
+    hold_end = $realtime + 4.0 * BF_NS;
+    while ($realtime < hold_end) begin
+      rd(R_STATUS, v);
+      reads++;
+      check(v[ST_SWITCH_BUSY] == 1 && v[ST_OPTION_ACTIVE] == 0,
+            $sformatf("STATUS %08h while lane 1 is in reset, the switch did not wait", v));
+    end
+    check(restarts[0] == 0 && restarts[1] == 0,
+          $sformatf("lanes restarted %0d and %0d times while lane 1 was in reset", restarts[0], restarts[1]));
+    say($sformatf("SWITCH_BUSY 1 in %0d reads over %0.0f ns of lane reset", reads, $realtime - reset_at));
+    set_reset("lane1", 1);
+    words = mon_words_checked;
+
+    // the switch goes on after the release
+    wait_switch_done(5000.0, took);
+    rd(R_STATUS, v);
+    check(v[ST_OPTION_ACTIVE] == 1 && v[ST_SWITCH_BUSY] == 0,
+          $sformatf("STATUS %08h after lane 1 left its reset, switch not done", v));
+    say($sformatf("switch done %0.0f ns after the release", took));
+    wait_lane_frames(0, 6, 4000.0);
+    wait_lane_frames(1, 6, 4000.0);
+    check(restarts[0] == 1 && restarts[1] == 1, $sformatf("lanes restarted %0d and %0d times", restarts[0], restarts[1]));
+    check(opt_pending[0].size() == 0 && opt_pending[1].size() == 0, "a lane did not follow the option switch");
+    check(mon_opt7[0] && mon_opt7[1], "a lane restarted outside option 7");
+    check(mon_frame[0] == mon_frame[1] || mon_frame[0] == mon_frame[1] + 1 || mon_frame[0] + 1 == mon_frame[1],
+          $sformatf("lanes at frames %0d and %0d after the switch", mon_frame[0], mon_frame[1]));
+    check(mon_words_checked[0] > words[0] && mon_words_checked[1] > words[1], "no IQ words checked after the switch");
+    say($sformatf("both lanes at option 7, %0d and %0d IQ words checked since the release",
+                  mon_words_checked[0] - words[0], mon_words_checked[1] - words[1]));
   endtask
 
   bit streaming;
@@ -2886,12 +2935,12 @@ module meldorf_iwf_tb;
     tu_frame_sync = 0;
   endtask
 
-  // a frame already in the lane pipeline at the pulse may still show up after it
+  // A frame already in the lane pipeline at the pulse may still show up in the next 20 lane words.
   function automatic longint sync_latency(longint cycle, int lane, logic [27:0] fields);
     foreach (bf_log[lane][i]) begin
       if (bf_log[lane][i].cycle <= cycle) continue;
       if (frame_fields(bf_log[lane][i].frame) != fields) begin
-        if (bf_log[lane][i].cycle - cycle < 60) continue;
+        if (bf_log[lane][i].cycle - cycle < 20 * CORE_PER_BF / lane_words(mon_opt7[lane])) continue;
         fail($sformatf("lane %0d frame %0d core cycles after the sync is %07h, expected %07h", lane,
                        bf_log[lane][i].cycle - cycle, frame_fields(bf_log[lane][i].frame), fields));
         return -1;
@@ -2906,6 +2955,7 @@ module meldorf_iwf_tb;
   endfunction
 
   task automatic test_frame_sync();
+    real took;
     longint cycle;
     longint latency [$];
     longint lo, hi;
@@ -2954,6 +3004,15 @@ module meldorf_iwf_tb;
 
     sync_into_read_ahead();
     sync_keeps_latency();
+
+    // the same at option 7
+    go_option7();
+    sync_keeps_latency();
+    write_control(control_bits & ~32'h1);
+    wait_switch_done(5000.0, took);
+    wait_lane_frames(0, 2, 3000.0);
+    wait_lane_frames(1, 2, 3000.0);
+    say($sformatf("option 10 in force after %0.0f ns", took));
     sync_after_frame_start();
 
     say("sync with a trim arriving around it");
@@ -3201,7 +3260,7 @@ module meldorf_iwf_tb;
     int fill_lo [2];
     int fill_hi [2];
     logic [31:0] v;
-    say($sformatf("case %0d frame syncs at random phases during playout, PLL loop off", count));
+    say($sformatf("case %0d frame syncs at random phases during playout at option %0d, PLL loop off", count, opt7 ? 7 : 10));
     iq_check = 0;
     sync_expected = 1;
     wr(R_SYNC_BFN, {20'h0, fields[27:16]});
@@ -3234,7 +3293,7 @@ module meldorf_iwf_tb;
       write_control(control_bits | 32'h0001_0000);
       repeat ($urandom_range(1, CORE_PER_BF)) @(posedge core_clk);
       pulse_sync(cycle);
-      while (core_cycles < cycle + (k == 0 ? 2 * CORE_PER_BF + 60 : 60)) @(posedge core_clk);
+      while (core_cycles < cycle + (k == 0 ? 2 * CORE_PER_BF : 0) + 20 * lane_word) @(posedge core_clk);
       rd(R_LANE_FILL, v);
       for (int l = 0; l < 2; l++) begin
         latency[l] = sync_latency(cycle, l, fields) - 2;
