@@ -32,3 +32,41 @@ Run route-13 builds release 1.3's sources with release 1.1's flow from an empty 
      - before repair -219.7 ps setup (``u_servo.rows[142]`` QN at 677 ps of slew into ``scan_out[13]``) and -4.0 ps hold; after repair +9.3 ps setup, hold -4.0 ps left for the ECO's hold fix; 90,410 cells, 2.3% SLVT
 
 The floorplan and scan check (``make ci-flow`` on route-13's scan stitch database) passed its 91 items with no miss, and showed each of its breaks caught. ``signoff run --early`` on the same database passed 5 checks (early-13): constrained 26 of 26 and sdc 34 of 34 items, 125,459 timed endpoints and 15 exceptions.
+
+Pins against release 1.1. The pin placer places each group within its edge region by wirelength after the first global placement, so route-13's pins moved within their regions (read from its global placement database; the integration guide gives release 1.1's from handoff-5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Release 1.1 (handoff-5)
+     - route-13
+   * - ``eth0_rx_*`` (west)
+     - y 139.5 to 163.1
+     - y 88.4 to 95.1
+   * - ``eth1_rx_*`` (west)
+     - y 151.8 to 174.4
+     - y 112.3 to 123.2
+   * - receive clocks and resets (west)
+     - y 168.7 to 173.0
+     - y 134.7 to 138.3
+   * - ``cpri1_tx_*`` (east)
+     - y 88.4 to 112.2
+     - y 88.4 to 119.6
+   * - ``cpri0_tx_*`` (east)
+     - y 130.0 to 159.7
+     - y 146.2 to 169.0
+   * - lane clocks and resets (east)
+     - y 172.9 to 173.2
+     - y 159.9 to 165.3
+   * - ``cfg_clk``, ``rst_cfg_n``, ``csr_*`` (north)
+     - x 79.0 to 119.9
+     - x 100.9 to 119.9
+   * - ``tu_frame_sync``, ``core_clk``, ``rst_core_n`` (north)
+     - x 125.7 to 125.9
+     - x 120.0 to 125.9
+   * - ``pll_*`` (north)
+     - x 127.9 to 172.2
+     - x 127.9 to 178.5
+
+The scan ports did not move. Each group stays on its edge and layer, but a chip laid out for release 1.1's abstract would have to be wired again to route-13's, so route-13 as it stands cannot replace release 1.1 in place. Keeping release 1.1's pins needs their positions from release 1.1's global placement (rebuilt at df6c259) as fixed pins in the flow, a change to the flow and a new run.
