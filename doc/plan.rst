@@ -406,7 +406,7 @@ The outline was fixed at the RTL freeze and is taken as given by the floorplan: 
 
 The eight macros (16.72 x 84.0 um, pins on one edge on M4) sit in one row along the south edge, flush with the core, as four facing pairs. The left macro of a pair is mirrored (MY) so that its pins face east, and the right one is not, so both pin edges meet in a channel of 12 um. The pair's bank logic is held in its channel by a region. Pairs run west to east as banks 0-1, 2-3, 4-5 and 6-7.
 
-North of the macros, the west third holds the parsers, ingress FIFOs, classifier and write path. The middle holds the context state, scheduler, frame timer, servo and registers, next to their north pins. The east third holds the pool read register, sample buffers, framers, egress FIFOs, lane stages and lane muxes. Ethernet pins take the north half of the west edge, and CPRI pins the north half of the east edge, above the macro row. The register port, frequency word, frame sync, scan and their clocks sit on the north edge.
+North of the macros, the west third holds the parsers, ingress FIFOs, classifier and write path. The middle holds the context state, scheduler, frame timer, servo and registers, next to their north pins. The east third holds the pool read register, sample buffers, framers, egress FIFOs, lane stages and lane muxes. Ethernet pins take the north half of the west edge, and CPRI pins the north half of the east edge, above the macro row. The register port, frequency word, frame sync, scan and their clocks sit on the north edge. Release 1.0 and 1.1 placed the pins within these regions by wirelength after a first placement. From release 1.3 every signal pin is placed where release 1.1's abstract has it, from a table written from release 1.1's global placement (``flow/pins_release11.txt``, ``make pin-table``), so that release 1.3 drops into a chip laid out for release 1.1; placed by wirelength, its changed netlist moved the Ethernet pins by more than 50 um along their edge (route-13's first start, runs/route13.rst).
 
 Signals route on M1 to M7. One third of the M7 tracks stay free for the chip's buses, as routing obstructions in evenly spaced vertical stripes. The grid has M1 and M2 rails, M5 and M6 straps, M7 straps only outside the kept stripes, and M8 and M9 straps with the supply pins on M9. M5 straps cross the macros to reach their M4 supply pins.
 

@@ -68,6 +68,9 @@ TAP_CELL        := TAPCELL_ASAP7_75t_L
 TAP_DISTANCE    := 25
 PIN_LAYER_H     := M4
 PIN_LAYER_V     := M5
+# Signal pins where release 1.1's abstract has them, so that a later release
+# drops into a chip laid out for it; empty places them by side
+PIN_TABLE       := flow/pins_release11.txt
 M7_KEEP_FRACTION := 0.3333
 M7_STRIPE_COUNT := 8
 MIN_LAYER       := M1

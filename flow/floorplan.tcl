@@ -129,9 +129,13 @@ for {set k 0} {$k < $stripes} {incr k} {
 }
 log_step "M7 keeps $stripes stripes of $stripe_tracks tracks"
 
-# Place the pins by side
+# Place the pins from the pin table, or by side
 source [file join [file dirname [info script]] pins.tcl]
-place_pins_by_side 1
+if {$::env(PIN_TABLE) ne ""} {
+  place_pins_from_table $::env(PIN_TABLE)
+} else {
+  place_pins_by_side 1
+}
 
 # Insert taps and end caps
 tapcell -distance $::env(TAP_DISTANCE) \

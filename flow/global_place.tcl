@@ -8,10 +8,13 @@ load_modes func_opt10 slow
 set_wire_parasitics
 set_dont_use $::env(DONT_USE)
 
-# Place the cells without the pins, then the pins by side
+# Place the cells without the pins, then the pins by side unless the pin
+# table has placed them
 log_step "initial placement"
 global_placement -skip_io -density $::env(PLACE_DENSITY)
-place_pins_by_side 0
+if {$::env(PIN_TABLE) eq ""} {
+  place_pins_by_side 0
+}
 
 # Place again, timing-driven, with the pins fixed
 log_step "timing-driven placement"

@@ -60,3 +60,40 @@ proc place_pins_by_side {make_groups} {
   place_pins -hor_layers $::env(PIN_LAYER_H) -ver_layers $::env(PIN_LAYER_V) \
     -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 }
+
+# Place every signal pin where a pin table puts it: one line a port, with its
+# layer and box in microns, as release 1.1's abstract has them
+proc place_pins_from_table {path} {
+  set block [ord::get_db_block]
+  set placed {}
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {[llength $line] != 6} {
+      error "pin table $path: cannot read '$line'"
+    }
+    lassign $line name layer x1 y1 x2 y2
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "pin table $path: $name is not a port of the block"
+    }
+    place_pin -pin_name $name -layer $layer \
+      -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+      -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    lappend placed $name
+  }
+  close $file
+
+  # Every signal port must have its line
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$bterm getName] ni $placed} {
+      error "pin table $path: no line for port [$bterm getName]"
+    }
+  }
+  log_step "[llength $placed] pins placed from $path"
+}
+
