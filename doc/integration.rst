@@ -3,7 +3,7 @@ Meldorf-IWF integration
 
 Meldorf-IWF is delivered as a hard block of 245.862 x 176.850 um in ASAP7. It routes its signals on M1 to M7, leaves one third of the M7 tracks open for the chip in eight vertical stripes, and brings its supplies out on M9. Its ports, frame formats and registers are defined in the interface specification (Meldorf-IWF interface), and how it is built in the design plan (Meldorf-IWF design plan). This guide gives what you need to place twelve copies on a chip, feed their clocks, resets and supplies, time them, drive them from software and test them.
 
-The measured figures below are release 1.1's. They come from the routed block of run route-11 and from the runs named with each figure. Release 1.3's layout, route-13, is a new run of the same flow scripts and has not been signed off, so none of its figures is given here yet; its pins and grid have not been compared with route-11's. route-11 was built at commit 8a69a3a by ``make signoff`` from an empty build folder, and finished at b14c3c0, which added an ECO hold fix stage after the ECO; every stage before that one was kept by its content hash. Its sign-off run signoff-full-6 ended SIGNOFF PASS, and run handoff-5 wrote the views from its database. Against release 1.0's route-9 it has M8 power straps on a 10.8 um pitch (see Power), the ``core_clk`` tree's buffers and clock gates in SLVT (see Clock latency), and a pair of inverters for each buffer on the lane clock paths.
+The measured figures below are release 1.1's. They come from the routed block of run route-11 and from the runs named with each figure. Release 1.3's layout, route-13, is a new run of the same flow scripts and has not been signed off, so none of its figures is given here yet. Its signal pins are placed from a table of route-11's, and its grid is built by the same scripts. route-11 was built at commit 8a69a3a by ``make signoff`` from an empty build folder, and finished at b14c3c0, which added an ECO hold fix stage after the ECO; every stage before that one was kept by its content hash. Its sign-off run signoff-full-6 ended SIGNOFF PASS, and run handoff-5 wrote the views from its database. Against release 1.0's route-9 it has M8 power straps on a 10.8 um pitch (see Power), the ``core_clk`` tree's buffers and clock gates in SLVT (see Clock latency), and a pair of inverters for each buffer on the lane clock paths.
 
 Views
 -----

@@ -1,7 +1,7 @@
 Release 1.3 layout (route-13)
 =============================
 
-Run route-13 builds release 1.3's sources with release 1.1's flow from an empty build folder: ``make gds`` on 8 threads at commit 95fbc81, on a 15-core machine shared with the sign-off function runs (bench-13, mutants-13, coverage-13) for its first hour. The flow's scripts and settings are release 1.1's but for the scan exclusion of the two FIFO active flags that have an asynchronous clear (``SCAN_EXCLUDE``). A first start at 0c06ac6 was stopped in global placement when its scan replacement showed four flags with a tied asynchronous clear off the chains, on the FIFO sides whose clocks keep running; commit 95fbc81 gives those sides a scan flop with a synchronous reset.
+Run route-13 builds release 1.3's sources with release 1.1's flow from an empty build folder: ``make gds`` on 8 threads, on a 15-core machine shared with the sign-off function runs (bench-13, mutants-13, coverage-13) for its first hour. The flow's scripts and settings are release 1.1's but for the scan exclusion of the two FIFO active flags that have an asynchronous clear (``SCAN_EXCLUDE``). A first start at 0c06ac6 was stopped in global placement when its scan replacement showed four flags with a tied asynchronous clear off the chains, on the FIFO sides whose clocks keep running; commit 95fbc81 gives those sides a scan flop with a synchronous reset. The second start, at 95fbc81, reached the detailed route, and is the one that the table below describes. Its pins had moved against release 1.1's (the table after it), so it was stopped in its detailed route, and the third start, at 8ba904a, places every signal pin from release 1.1's pin table.
 
 .. list-table::
    :header-rows: 1
@@ -69,4 +69,4 @@ Pins against release 1.1. The pin placer places each group within its edge regio
      - x 127.9 to 172.2
      - x 127.9 to 178.5
 
-The scan ports did not move. Each group stays on its edge and layer, but a chip laid out for release 1.1's abstract would have to be wired again to route-13's, so route-13 as it stands cannot replace release 1.1 in place. Keeping release 1.1's pins needs their positions from release 1.1's global placement (rebuilt at df6c259) as fixed pins in the flow, a change to the flow and a new run.
+The scan ports did not move. Each group stays on its edge and layer, but a chip laid out for release 1.1's abstract would have to be wired again to the second start's. The flow therefore places every signal pin from a table (``flow/pins_release11.txt``, ``make pin-table``) written from release 1.1's global placement, which was rebuilt at df6c259 on 8 threads with release 1.1's stage hashes (synth 34ecc8aefbe85673 to global_place 5e33c06a02dfee6c, as in runs/release.rst). Read from the table, the pin ranges are the integration guide's to the 0.1 um that it gives. The table's reader fails on a line it cannot read, on a name that is no port and on a port without a line, each seen on a broken copy of the table. The third start's floorplan placed 480 pins from it.
