@@ -1116,6 +1116,36 @@ Each row is one run of the flow or of the testbench that decided something. Slac
      - -
      - 5 passed; 91 of 91 floorplan and scan items
      - route13.rst
+   * - bench-14
+     - b279b4d
+     - sign-off's lock, design and bench checks with the bench's switch in lane reset and option-7 sync cases
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 20 of 20 items, 4.9 s of simulation
+     - bench.rst
+   * - mutants-14
+     - b279b4d
+     - sign-off's mutant check on the same bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 26 of 30 all, 17 of 20 control
+     - mutants.rst
+   * - coverage-14
+     - b279b4d
+     - sign-off's coverage check on the same bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 99.4% lines, 99.0% branches
+     - coverage.rst
 
 The RTL was frozen at commit 44323ba, after run gatesim-gr4 passed every gate-level bench run (signoff_partial.rst). The floorplan at 903e4a8 gives a core of 241.542 x 172.530 um and a die of 245.862 x 176.850 um (43,480.7 um2) at 52% utilization.
 

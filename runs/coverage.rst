@@ -126,3 +126,5 @@ Release 1.3 sources (coverage-13)
 ---------------------------------
 
 ``make coverage`` on release 1.3's sources at 95fbc81 passed with 99.4% of lines and 99.0% of branches (bars 90%), in 1,540 s on one core beside the flow of route-13. The points left out are the option switch sequencer's two unused state codes and the ``scan_mode`` arms of the reset synchronizers and ``iwf_sync``, as before. bench-13 passed 20 of 20 items on the same sources, with 4.8 s of simulation for the twelve runs together.
+
+On the bench of commit b279b4d (a switch with a lane held in reset, the option-7 latency case) coverage-14 read the same 99.4% of lines and 99.0% of branches, and bench-14 passed 20 of 20 items with 4.9 s of simulation.
