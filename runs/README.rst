@@ -1107,7 +1107,7 @@ Each row is one run of the flow or of the testbench that decided something. Slac
      - 99.4% lines, 99.0% branches
      - coverage.rst
    * - early-13
-     - 95fbc81
+     - 95fbc81 and 8ba904a
      - ``signoff run --early`` on route-13's scan stitch database, and the floorplan and scan check (ci-flow)
      - -
      - -

@@ -70,3 +70,6 @@ Pins against release 1.1. The pin placer places each group within its edge regio
      - x 127.9 to 178.5
 
 The scan ports did not move. Each group stays on its edge and layer, but a chip laid out for release 1.1's abstract would have to be wired again to the second start's. The flow therefore places every signal pin from a table (``flow/pins_release11.txt``, ``make pin-table``) written from release 1.1's global placement, which was rebuilt at df6c259 on 8 threads with release 1.1's stage hashes (synth 34ecc8aefbe85673 to global_place 5e33c06a02dfee6c, as in runs/release.rst). Read from the table, the pin ranges are the integration guide's to the 0.1 um that it gives. The table's reader fails on a line it cannot read, on a name that is no port and on a port without a line, each seen on a broken copy of the table. The third start's floorplan placed 480 pins from it.
+
+Third start. The checks on the second start's scan stitch database were run again on the third's (8ba904a): the floorplan and scan check passed its items with no miss (480 pins, 0 misplaced, 0 off their layers), and ``signoff run --early`` passed 5 checks again, with the same 125,459 timed endpoints and 15 exceptions. Its placement read +11.72 ps at SS after repair (``core_clk``, into ``u_scheduler.g_ctx[5].committed_q[30]``), against +11.25 ps in the second start with pins by wirelength; its global placement read -70.5 ps before repair (-72.9 ps).
+
