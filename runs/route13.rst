@@ -73,3 +73,7 @@ The scan ports did not move. Each group stays on its edge and layer, but a chip 
 
 Third start. The checks on the second start's scan stitch database were run again on the third's (8ba904a): the floorplan and scan check passed its items with no miss (480 pins, 0 misplaced, 0 off their layers), and ``signoff run --early`` passed 5 checks again, with the same 125,459 timed endpoints and 15 exceptions. Its placement read +11.72 ps at SS after repair (``core_clk``, into ``u_scheduler.g_ctx[5].committed_q[30]``), against +11.25 ps in the second start with pins by wirelength; its global placement read -70.5 ps before repair (-72.9 ps).
 
+Gate-level bench on the synthesized netlist (gatesim-13). ``signoff run --only gatesim`` on route-13's ``synth.v`` with the bench of b279b4d passed all 12 runs on the synthesized netlist, each from three random starts and from all ones, in 1,806 s at ``-j 4``. Its item for the final netlist failed, as it must, because no final database existed yet; the run is not a sign-off of the final netlist.
+
+Third start, global route: +8.6 ps worst setup and +5.4 ps worst hold after repair, 90,429 cells, 2.6% SLVT. Its detailed route started at about 20:24.
+
