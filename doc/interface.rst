@@ -268,7 +268,7 @@ Each lane sends one 64-bit word per lane clock cycle. A basic frame is 96 words 
 
 The IQ block holds 180 samples at option 10 and 60 at option 7. X counts 0 to 255 within a hyperframe, the hyperframe number 0 to 149 within a radio frame, and BFN 0 to 4,095. A lane sends idle words (all zero, ``ctrl`` and ``bf_start`` 0) while it is not running.
 
-The lane word timing follows the frame timer, which is trimmed to the sender's time by the servo. A basic frame therefore carries exactly 96 or 32 words however the timer is trimmed. The lane stage starts sending when four words wait in its egress FIFO, so a word leaves the block about seven lane words after it was written. Until the lane restarts, that delay stays within one lane word of its start-up value with ``CONTROL.PLL_ENABLE`` 0, and within two lane words with the frequency loop on. The first word of each basic frame therefore leaves the block at a fixed phase to the frame timer. A lane whose FIFO runs dry sends idle words, discards the rest of that basic frame and starts again at the next basic frame that finds four words waiting.
+The lane word timing follows the frame timer, which is trimmed to the sender's time by the servo. A basic frame therefore carries exactly 96 or 32 words however the timer is trimmed. The lane stage starts sending when four words wait in its egress FIFO, so a word leaves the block about seven lane words after it was written. Until the lane restarts, that delay stays within one lane word of its start-up value with ``CONTROL.PLL_ENABLE`` 0, and within two lane words with the frequency loop on. The first word of each basic frame therefore leaves the block at a phase to the frame timer that stays within the same bound. A lane whose FIFO runs dry sends idle words, discards the rest of that basic frame and starts again at the next basic frame that finds four words waiting.
 
 Option switch
 -------------
@@ -296,7 +296,7 @@ A delay measurement message with action type 0 (Request) gives one delay sample:
 
 A lasting step in the delay larger than the window, such as a change of path in the network, would leave every later sample rejected. The servo therefore re-seeds on a run of rejected samples. With k = ``SERVO_GAINS.RESEED_SHIFT`` from 1 to 4 (5 to 7 act as 4), it counts consecutive rejected samples and adds up each one's difference from the estimate. That difference is sample - estimate modulo 2^32 taken as a signed 32-bit value, the same difference that the window test uses, and the sum is kept in 36 bits, which holds 16 of them without overflow. The sample that brings the count to 2^k re-seeds the servo. The reference delay and the estimate both become the estimate + (sum / 2^k) modulo 2^32, with the division rounded towards minus infinity (an arithmetic shift). This is the run's mean rounded down, measured the short way round from the estimate like the window test, and a run across the 2^32 wrap of the delay gets its true mean. The new reference and estimate apply from the next sample. The integral is kept and the proportional term restarts at zero, which makes the trim -integral, within its limit, as the re-seed takes effect. ``SERVO_RESEEDS`` counts the re-seed, and the count and sum clear. Each sample of the run is still rejected and counted in ``SERVO_OUTLIERS``, ``SERVO_DELAY`` keeps the last accepted sample, and ``STATUS.SERVO_LOCKED`` stays 1. A step of at most ``SERVO_WINDOW`` is accepted and followed by the PI loop as before.
 
-The count and sum clear on an accepted sample, while ``SERVO_ENABLE`` is 0, and on the core reset. With ``RESEED_SHIFT`` 0 a rejected sample clears them as well, so the servo behaves exactly as in release 1.1. A write to ``SERVO_GAINS`` or ``SERVO_WINDOW`` does not clear them, and a new ``RESEED_SHIFT`` applies from the next sample. A rejected sample that finds the count already at or above 2^k, as it can after ``RESEED_SHIFT`` is lowered during a run, starts a new run with a count of 1 and its own difference as the sum. Messages that give no delay sample leave the count and sum as they are.
+The count and sum clear on an accepted sample, while ``SERVO_ENABLE`` is 0, and on the core reset. With ``RESEED_SHIFT`` 0 a rejected sample clears them as well, so the servo never re-seeds, as in release 1.1. A write to ``SERVO_GAINS`` or ``SERVO_WINDOW`` does not clear them, and a new ``RESEED_SHIFT`` applies from the next sample. A rejected sample that finds the count already at or above 2^k, as it can after ``RESEED_SHIFT`` is lowered during a run, starts a new run with a count of 1 and its own difference as the sum. Messages that give no delay sample leave the count and sum as they are.
 
 With ``CONTROL.PLL_ENABLE`` 1, the PLL loop samples lane 0's egress FIFO fill, as the core side sees it, at every basic frame start. The first sample after each start of lane 0 becomes the loop's target, which ``PLL_GAINS.FILL_TARGET`` reads. At every later basic frame the error is fill minus target, and ``pll_freq_word`` becomes ``PLL_NOMINAL`` plus error x 2^``PLL_KP_SHIFT`` plus an integral that adds error x 2^``PLL_KI_SHIFT`` each basic frame. A larger word raises the PLL frequency. This locks the lane clocks to the frame timer, so the egress FIFOs neither fill nor run dry, and the lane latency stays within the bound given in CPRI lanes. While lane 0 is not sending, the loop holds its word and integral. With ``PLL_ENABLE`` 0 the word is ``PLL_NOMINAL``. ``pll_freq_update`` pulses for one cycle in the cycle after each change of ``pll_freq_word``.
 
