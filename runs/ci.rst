@@ -509,3 +509,22 @@ ci24 ran ``.ci/run`` on a clean clone at 94e7000 (the held routing, its test in 
    == ci: all steps in 1596 s
 
 It ended with 7 passed, 0 failed in 26.6 minutes (``time``: 26 min 37 s). The unit step now runs ``tests/held_def_test.py`` too. Every later commit changes run records, documents and the ECO configuration's targets only.
+
+ci25
+----
+
+ci25 ran ``.ci/run`` on a clean clone at 116a4cc (release 1.3's sources, the pin table, no re-seed copy step, 8 flow threads) with an empty environment and an empty home folder, at ``nice 19`` beside route-13's detailed route on 8 threads, so its times are not those of an idle machine:
+
+::
+
+   == ci: step          result   start     end        seconds   processor s
+   == ci: scan_stitch   passed   20:24:49  20:48:15     1406          2252
+   == ci: bench         passed   20:24:49  20:57:20     1951          1918
+   == ci: unit          passed   20:24:49  20:25:32       43            40
+   == ci: mutants       passed   20:24:49  21:03:57     2348          3187
+   == ci: coverage      passed   20:24:49  21:01:12     2183          2152
+   == ci: ci-flow       passed   20:48:15  20:50:24      129           123
+   == ci: early         passed   20:48:15  20:54:10      355           736
+   == ci: all steps in 2348 s
+
+It ended with 6 passed, 0 failed in 39.1 minutes. Every step took about twice its ci24 time but the flow's, which had 8 threads against 7, and mutants set the end. The 20-minute target was not timed on an idle machine at this commit.
