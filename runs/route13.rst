@@ -77,3 +77,5 @@ Gate-level bench on the synthesized netlist (gatesim-13). ``signoff run --only g
 
 Third start, global route: +8.6 ps worst setup and +5.4 ps worst hold after repair, 90,429 cells, 2.6% SLVT. Its detailed route started at about 20:24.
 
+Third start, detailed route: 0 violations after iterations that left 24,614, 2,754, 1,323, 24, 7, 7 and 0, in 3,470 s, for its first part beside the CI run ci25. The ECO stage started at about 21:14.
+
