@@ -1163,8 +1163,8 @@ Each row is one run of the flow or of the testbench that decided something. Slac
      - 0.00
      - +5.4 (global route)
      - -
-     - -
-     - 90,429 cells at the global route, 2.6% SLVT; 0 router violations
+     - 0 (router)
+     - 90,429 cells at the global route, 2.6% SLVT
      - route13.rst
 
 The RTL was frozen at commit 44323ba, after run gatesim-gr4 passed every gate-level bench run (signoff_partial.rst). The floorplan at 903e4a8 gives a core of 241.542 x 172.530 um and a die of 245.862 x 176.850 um (43,480.7 um2) at 52% utilization.
