@@ -79,3 +79,4 @@ Third start, global route: +8.6 ps worst setup and +5.4 ps worst hold after repa
 
 Third start, detailed route: 0 violations after iterations that left 24,614, 2,754, 1,323, 24, 7, 7 and 0, in 3,470 s, for its first part beside the CI run ci25. The ECO stage started at about 21:14.
 
+The layout picture of the third start's detailed route is ``runs/layout_route13.png`` (``flow/layout_picture.py`` on ``detailed_route.odb``).
