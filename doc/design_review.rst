@@ -471,7 +471,7 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - Lane 1 is held in reset while a switch waits for both muxes to report the new clock on, so lane 0 does not restart until lane 1's reset ends.
      - serious
      - None in the design. The interface specification makes a switch wait at step 3 while a lane is held in reset and go on when the reset ends.
-     - open: no bench case holds a lane in reset through a switch
+     - bench ``option_switch``: a switch written while lane 1 is held in reset keeps ``SWITCH_BUSY`` at 1 for four basic frames, ends after the release, and both lanes restart once at the new option
    * - F4
      - Release 1.1's flow, which release 1.3 reuses, routes again twice after the detailed route, and the router stopped on DRT-1231 in incremental ECO routings, with no fallback in the plan.
      - serious
