@@ -1158,13 +1158,13 @@ Each row is one run of the flow or of the testbench that decided something. Slac
      - route13.rst
    * - route-13
      - 8ba904a
-     - third start, detailed route with 0 violations; ECO running at the last commit
-     - +8.6 (global route)
+     - third start, ECO and metal-only swap done, ECO hold fix running at the last commit
+     - +19.7 (after the ECO, extracted)
      - 0.00
-     - +5.4 (global route)
+     - +7.0 at FF (after the ECO, extracted)
      - -
      - 0 (router)
-     - 90,429 cells at the global route, 2.6% SLVT
+     - 90,703 cells after the ECO, 2.7% SLVT
      - route13.rst
 
 The RTL was frozen at commit 44323ba, after run gatesim-gr4 passed every gate-level bench run (signoff_partial.rst). The floorplan at 903e4a8 gives a core of 241.542 x 172.530 um and a die of 245.862 x 176.850 um (43,480.7 um2) at 52% utilization.

@@ -82,3 +82,18 @@ Third start, detailed route: 0 violations after iterations that left 24,614, 2,7
 The layout picture of the third start's detailed route is ``runs/layout_route13.png`` (``flow/layout_picture.py`` on ``detailed_route.odb``).
 
 Third start, ECO stage (from about 21:14). On the extracted detailed route it read 18,596 register clock pins at worst 58.6 ps of slew at TT and changed three drivers, to 53.7 ps worst (``clkbuf_leaf_76_net9679`` to ``BUFx16f``, ``u_egress0._2712__6`` to ``ICGx5p33DC``, ``clkbuf_3_2_0_lane_clk1`` to ``INVx8`` SLVT). Setup repair changed 150 cells (125 new), and hold repair to its margin added 141 cells in ``func_opt10``, 7 in ``func_opt7`` and 1 in ``scan_shift``, after which the extracted route read 8.1, 8.0 and 8.2 ps of worst hold at FF, to 90,703 cells, 2.7% SLVT. It then removed every signal wire (83,202 nets), kept the guides and routed the block again.
+The ECO's routing from the guides ended with no violation in 3,749 s (iterations 24,935, 2,830, 1,503, 24, 6, 6, 0), and the stage ended after 4,786 s. Its check on the extracted routing, with the input drivers in place:
+
+::
+
+   ok   setup                  func_opt10 slow worst 19.7 ps
+   ok   hold                   func_opt10 slow worst 5.7 ps
+   MISS max_slew               func_opt10 slow 1 pins over the limit, 2 over 300 ps
+   ok   setup                  func_opt10 fast worst 194.3 ps
+   ok   hold                   func_opt10 fast worst 7.0 ps
+   ok   setup                  func_opt7 slow worst 19.7 ps
+   ok   hold                   func_opt7 fast worst 7.0 ps
+   ok   setup                  scan_shift slow worst 1087.8 ps
+   ok   hold                   scan_shift fast worst 7.0 ps
+
+The one slew miss, ``u_buffer_manager._8450_/C`` at 327.19 ps against 320 ps at SS in every mode, was mended by the metal-only swap stage (``eco_swap``, 114 s): one threshold swap, 0 pins over the limit at SS, setup +19.7 ps and hold +5.7 ps after it, 90,703 cells, 2.7% SLVT. The ECO hold fix stage (``eco_fix``) was running at the last commit, so the final database, its fill and GDS, sign-off, the own checks, the netlist simulations and the hand-off views were not made in this run, and none of its figures stands as release 1.3's.

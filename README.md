@@ -6,7 +6,7 @@ Meldorf-IWF is the eCPRI-to-CPRI interworking block of a fronthaul gateway. It r
 
 ## Status
 
-- **Main holds release 1.3's sources**, whose layout has not been signed off. Against release 1.1 they add the servo's re-seed on a run of rejected delay samples (runs/servo_reseed.rst) and seven repairs of faults seen at the ports (runs/repairs13.rst): delay messages of both ports no longer mix or get lost, only a Request (action type 0) gives a delay sample, a frame taken just after a port reset is stamped with the block's time, a frame sync no longer adds lane latency, a frame cut by a sync keeps its number, a context reading ahead starts only at its air time after a sync, and the FIFO flags whose clock can stop in reset clear at once. The integration guide lists what software sees (section Changes in release 1.3). Every bench run passes on these sources (bench-14), with 99.4% line and 99.0% branch coverage (coverage-14) and 26 of 30 and 17 of 20 mutants caught (mutants-14). Their layout, route-13, is a new run of release 1.1's flow from an empty build folder, started again at 8ba904a with every signal pin where release 1.1's abstract has it (a pin table written from release 1.1's rebuilt global placement), so that release 1.3 can replace release 1.1 in a chip. It had not finished at the last commit, so no sign-off, own check or simulation has run on it, and release 1.3 is not declared. Besides the pin table, the only flow setting changed for it is the scan exclusion of the two FIFO flags that have an asynchronous clear.
+- **Main holds release 1.3's sources**, whose layout has not been signed off. Against release 1.1 they add the servo's re-seed on a run of rejected delay samples (runs/servo_reseed.rst) and seven repairs of faults seen at the ports (runs/repairs13.rst): delay messages of both ports no longer mix or get lost, only a Request (action type 0) gives a delay sample, a frame taken just after a port reset is stamped with the block's time, a frame sync no longer adds lane latency, a frame cut by a sync keeps its number, a context reading ahead starts only at its air time after a sync, and the FIFO flags whose clock can stop in reset clear at once. The integration guide lists what software sees (section Changes in release 1.3). Every bench run passes on these sources (bench-14), with 99.4% line and 99.0% branch coverage (coverage-14) and 26 of 30 and 17 of 20 mutants caught (mutants-14). Their layout, route-13, is a new run of release 1.1's flow from an empty build folder, started again at 8ba904a with every signal pin where release 1.1's abstract has it (a pin table written from release 1.1's rebuilt global placement), so that release 1.3 can replace release 1.1 in a chip. At the last commit its ECO had routed the block again with no violation and read +19.7 ps setup at SS and +7.0 ps hold at FF on the extracted routing, and its ECO hold fix stage was running (runs/route13.rst). No sign-off, own check or netlist simulation has run on it, and release 1.3 is not declared. Besides the pin table, the only flow setting changed for it is the scan exclusion of the two FIFO flags that have an asynchronous clear.
 - **Release 1.1**, at commit df6c259, from the layout of run route-11 (`make signoff` from an empty build folder, finished after one added ECO stage, runs/route11.rst), is the signed-off release. Main no longer builds it, and it stays reproducible at that commit (rebuild-11). Against 1.0: M8 power straps on a 10.8 um pitch, so that the IR drop stays within 3% wherever the chip's bumps fall along the straps; the `core_clk` tree's buffers and clock gates in SLVT, for 49 ps of insertion margin; the lane clock paths' buffers as inverter pairs; and an ECO step that holds register clock slew under sign-off's 60 ps at TT.
 - **Sign-off command on release 1.1:** `signoff run --release` on route-11 gives **SIGNOFF PASS**, 29 passed, the recorded figures compared (run release-2, runs/release.rst). The full run inside `make signoff`, signoff-full-6, gave SIGNOFF PASS, 28 passed, and released-15 repeated SIGNOFF PASS, 29 passed, on release 1.1's final database rebuilt at ecde539 (runs/eco14.rst).
 - **Own checks on release 1.1:** 4 of 4 pass on route-11 (own-11); the scan shift and four-state reset simulations of the final netlist pass.
