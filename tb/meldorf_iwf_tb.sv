@@ -2961,6 +2961,12 @@ module meldorf_iwf_tb;
     longint lo, hi;
     logic [31:0] v;
     logic [27:0] sync_fields;
+    if ($test$plusargs("air_sync")) begin
+      sync_at_read_ahead_air(150, 12'h7E9);
+      sync_at_read_ahead_air(20, 12'h7EB);
+      return;
+    end
+
     wr(R_SYNC_BFN, 32'h5A5);
     sync_fields = {12'h5A5, 8'h0, 8'h0};
 
@@ -3203,6 +3209,91 @@ module meldorf_iwf_tb;
   int          watch_bad [2];
   string       watch_first [2];
   int unsigned watch_seed [2][$];
+
+  // The air time is X 0 of BFN bfn, and the context reads ahead in the last basic frame before it
+  // when a sync to bfn cuts that frame about `into` core cycles in. The sync's first frame is the
+  // air time, so the context must play from there with sample 0.
+  task automatic sync_at_read_ahead_air(int into, logic [11:0] bfn);
+    int position = 20;
+    int length = 8;
+    int msg_len = 2;
+    int start_seq = 600;
+    int bad;
+    int n;
+    longint air;
+    longint first;
+    longint ahead_at;
+    longint cycle;
+    logic [31:0] v;
+    logic [31:0] expected;
+    string first_bad;
+    ctx_session s;
+    say($sformatf("case frame sync %0d core cycles into the read-ahead frame of an air time at X 0 of BFN %0d, the sync's first frame",
+                  into, bfn));
+
+    // Counting from a sync to the last frame of hyperframe 149 takes 38,399 basic frames (10 ms),
+    // so the case runs only with +air_sync, outside the sign-off runs.
+    ctx_prepare(0, 0, msg_len, 4, start_seq, position, length);
+    wr(R_SYNC_BFN, {20'h0, bfn - 12'h1});
+    write_control(control_bits | 32'h0001_0000);
+    sync_expected = 1;
+    pulse_sync(first);
+    ahead_at = first + 2 + 38399 * CORE_PER_BF;
+    #((38399.0 - 7.0) * BF_NS);
+
+    // enable from X 250 with four messages committed, and arm the sync to the air time's BFN
+    while (core_cycles < ahead_at - 5 * CORE_PER_BF + 60) @(posedge core_clk);
+    air = frame_unwrap(frame_index(int'(bfn), 0, 0), longint'(bf_now()));
+    ctx_arm(0, 0, 16'h0E10, 0, msg_len, 4, start_seq, air, position, length, s);
+    for (int i = 0; i < 4; i++) tx_queue[0].push_back(iq_frame(16'h0E10, start_seq + i, msg_len, msg_seed(s.uid, i, 0)));
+    eth_drain(0);
+    wr(R_SYNC_BFN, {20'h0, bfn});
+    write_control(control_bits | 32'h0001_0000);
+    check(core_cycles < ahead_at, $sformatf("set-up ran %0d cycles into the frame ahead of the air time", core_cycles - ahead_at));
+
+    // A read takes about 130 core cycles, so the phase is read only ahead of a late sync.
+    while (core_cycles < ahead_at + 4) @(posedge core_clk);
+    if (into >= 150) begin
+      rd(ctx_reg(0, C_STATE), v);
+      check(v[25:24] == 2'd2, $sformatf("context phase %0d in the frame ahead of its air time", v[25:24]));
+      check(core_cycles < ahead_at + into - 2, $sformatf("sync cut %0d cycles late", core_cycles - ahead_at - into + 3));
+    end
+    while (core_cycles < ahead_at + into - 1) @(posedge core_clk);
+    watch_bfn = bfn;
+    watch_iq.delete();
+    watch_on = 1;
+    pulse_sync(cycle);
+    say($sformatf("sync %0d core cycles into X 255 of hyperframe 149", cycle - ahead_at));
+    rd(ctx_reg(0, C_STATE), v);
+    check(v[25:24] == 2'd3, $sformatf("context phase %0d after the sync to its air time, expected 3", v[25:24]));
+
+    // samples 0 on from the sync's X 0
+    while (!watch_iq.exists(256 * 2 + position + length - 1) && core_cycles < cycle + CORE_PER_BF * 4) @(posedge core_clk);
+    watch_on = 0;
+    sync_expected = 0;
+    for (int x = 0; x <= 2; x++) begin
+      bad = 0;
+      for (int p = position; p < position + length; p++) begin
+        n = x * length + (p - position);
+        expected = iq_sample(msg_seed(s.uid, n / s.per_msg, 0), n % s.per_msg);
+        if (!watch_iq.exists(256 * x + p)) begin
+          fail($sformatf("no lane 0 frame X %0d after the sync", x));
+          break;
+        end
+        if (watch_iq[256 * x + p] !== expected) begin
+          if (bad == 0)
+            first_bad = $sformatf("sample %0d is %08h, expected %08h (playout sample %0d)", p, watch_iq[256 * x + p], expected, n);
+          bad++;
+        end
+      end
+      if (bad != 0) fail($sformatf("X %0d after the sync: %0d samples differ, first %s", x, bad, first_bad));
+    end
+    say("X 0 to 2 after the sync checked, playout from X 0");
+
+    ctx_disable(0);
+    wr(R_SYNC_BFN, 32'h5A5);
+    #(BF_NS * 2.0);
+  endtask
 
   task automatic watch_samples(int lane, bit opt7, int position, int length, int msg_len, logic [27:0] air);
     int word = -1;
@@ -3494,6 +3585,7 @@ module meldorf_iwf_tb;
   real watchdog_ns = 400000.0;
   initial begin : watchdog
     #(1.0);
+    if ($test$plusargs("air_sync")) watchdog_ns = 25000000.0;
     #(watchdog_ns);
     fail($sformatf("watchdog after %0.0f ns", watchdog_ns));
     $display("BENCH FAIL %s", test_name);
