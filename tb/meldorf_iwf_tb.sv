@@ -2604,7 +2604,7 @@ module meldorf_iwf_tb;
   typedef enum int {
     SO_SAY, SO_RESET_VALUES, SO_GAINS, SO_WINDOW, SO_START, SO_STOP, SO_LEVEL_AT, SO_LEVEL_FROM,
     SO_SAMPLE, SO_RUN, SO_AIM, SO_COUNTS, SO_TRIM, SO_LOCKED, SO_RESEEDS, SO_MARK, SO_STEP_RESULT,
-    SO_DELTA, SO_DELAY_KEPT, SO_WRAPPED, SO_EDGE, SO_SWEEP, SO_CORE_RESET
+    SO_DELTA, SO_DELAY_KEPT, SO_WRAPPED, SO_EDGE, SO_SWEEP, SO_CORE_RESET, SO_PAIR, SO_DELAY_NEAR
   } servo_op_e;
 
   typedef struct {
@@ -2613,23 +2613,52 @@ module meldorf_iwf_tb;
     int        count;
     bit        quiet;
     string     text;
+    longint    other;
   } servo_step_t;
 
   servo_step_t servo_script [$];
 
-  function automatic void so(servo_op_e op, longint value = 0, int count = 0, bit quiet = 0, string text = "");
+  function automatic void so(servo_op_e op, longint value = 0, int count = 0, bit quiet = 0, string text = "",
+                             longint other = 0);
     servo_step_t step;
     step.op = op;
     step.value = value;
     step.count = count;
     step.quiet = quiet;
     step.text = text;
+    step.other = other;
     servo_script.push_back(step);
   endfunction
 
   // gains in the register's layout
   function automatic longint gains(int kp, int ki, int est, int reseed);
     return longint'({5'd0, 3'(reseed), 3'd0, 5'(est), 3'd0, 5'(ki), 3'd0, 5'(kp)});
+  endfunction
+
+  // RESEED_SHIFT lowered after count rejected samples. The samples after the
+  // write lie 1,500 ns past the first ones, so the re-seed's mean shows
+  // whether a new run restarted the sum.
+  function automatic void lowered_run(int old_shift, int new_shift, int count, int sign);
+    int length = 1 << new_shift;
+    int remaining = (count < length) ? length - count : length;
+    string what = $sformatf("RESEED_SHIFT %0d lowered to %0d after %0d", old_shift, new_shift, count);
+    so(SO_SAY, 0, 0, 0, $sformatf("%s rejected samples: re-seed after %0d more", what, remaining));
+    so(SO_GAINS, gains(0, 2, 3, old_shift));
+    so(SO_LEVEL_FROM, 3000 * sign);
+    so(SO_MARK);
+    so(SO_RUN, 0, count, 1);
+    so(SO_COUNTS, 0, 0, 0, {"before the write, ", what});
+    so(SO_DELTA, count, 0, 0, {"before the write, ", what}, 0);
+    so(SO_GAINS, gains(0, 2, 3, new_shift));
+    if (remaining > 1) begin
+      so(SO_RUN, 1500 * sign, remaining - 1, 1);
+      so(SO_COUNTS, 0, 0, 0, {"one short of the re-seed, ", what});
+      so(SO_DELTA, count + remaining - 1, 0, 0, {"one short of the re-seed, ", what}, 0);
+    end
+    so(SO_RUN, 1500 * sign, 1);
+    so(SO_DELTA, count + remaining, 0, 0, {"at the re-seed, ", what}, 1);
+    so(SO_DELAY_KEPT, 0, 0, 0, {"at the re-seed, ", what});
+    so(SO_AIM, 10);
   endfunction
 
   function automatic void build_servo_script();
@@ -2777,6 +2806,62 @@ module meldorf_iwf_tb;
     so(SO_RUN, 3000, 1);
     so(SO_SAMPLE, 3000 + 14);
     so(SO_LOCKED, 0, 0, 0, "at the end");
+
+    for (int shift = 1; shift <= 3; shift += 2) begin
+      so(SO_SAY, 0, 0, 0, $sformatf("one sample after the enable, then %0d rejected at RESEED_SHIFT %0d", 1 << shift, shift));
+      so(SO_STOP);
+      so(SO_GAINS, gains(0, 2, 3, shift));
+      so(SO_LEVEL_FROM, 2000);
+      so(SO_START, 0);
+      so(SO_DELAY_NEAR, 0, 0, 0, "after the first sample");
+      so(SO_LOCKED, 0, 0, 0, "after the first sample");
+      so(SO_MARK);
+      for (int k = 1; k <= (1 << shift); k++) begin
+        so(SO_SAMPLE, -2500 + 13 * k);
+        so(SO_DELAY_KEPT, 0, 0, 0, $sformatf("after %0d rejected samples", k));
+        so(SO_LOCKED, 0, 0, 0, $sformatf("after %0d rejected samples", k));
+      end
+      so(SO_DELTA, 1 << shift, 0, 0, "in the run after the first sample", 1);
+      so(SO_SAMPLE, -2500 + 20);
+      so(SO_DELTA, 1 << shift, 1, 0, "after the first sample past the re-seed", 1);
+    end
+
+    so(SO_SAY, 0, 0, 0, "re-seed at RESEED_SHIFT 1 and the next sample back to back on the same port");
+    so(SO_GAINS, gains(0, 2, 3, 1));
+    so(SO_LEVEL_FROM, 3000);
+    so(SO_MARK);
+    so(SO_SAMPLE, 0, 0, 1);
+    so(SO_PAIR, 0, -1);
+    so(SO_DELTA, 2, 1, 0, "after the pair on one port", 1);
+
+    so(SO_SAY, 0, 0, 0, "the same with the second sample at the old delay, rejected by the new reference");
+    so(SO_LEVEL_FROM, -3000);
+    so(SO_MARK);
+    so(SO_SAMPLE, 0, 0, 1);
+    so(SO_PAIR, 0, -1, 0, "", 3000);
+    so(SO_DELAY_KEPT, 0, 0, 0, "after the pair at the old delay");
+    so(SO_DELTA, 3, 0, 0, "after the pair at the old delay", 1);
+    so(SO_SAMPLE, 15);
+
+    for (int spacing = 0; spacing < 4; spacing++) begin
+      so(SO_SAY, 0, 0, 0, $sformatf("re-seed on port 0 and the next sample on port 1 %0d Ethernet cycles later", spacing));
+      so(SO_LEVEL_FROM, (spacing % 2) ? -3000 : 3000);
+      so(SO_MARK);
+      so(SO_SAMPLE, 0, 0, 1);
+      so(SO_PAIR, 0, spacing);
+      so(SO_DELTA, 2, 1, 0, $sformatf("after the pair %0d cycles apart", spacing), 1);
+    end
+
+    begin
+      int sign = 1;
+      for (int old_shift = 2; old_shift <= 4; old_shift++)
+        for (int new_shift = 1; new_shift < old_shift; new_shift++)
+          for (int count = (1 << new_shift) - 1; count <= (1 << new_shift) + 1; count++) begin
+            lowered_run(old_shift, new_shift, count, sign);
+            sign = -sign;
+          end
+      lowered_run(7, 3, 8, sign);
+    end
     so(SO_STOP);
   endfunction
 
@@ -2836,12 +2921,52 @@ module meldorf_iwf_tb;
     check(before_clear != 0 && after_clear != 0, "the sweep did not cross the re-seed");
   endtask
 
+  // Two samples as close together as the ports allow. The first ends a run and
+  // re-seeds, and the second must be judged against the new reference. A
+  // negative spacing sends both back to back on one port, 10 Ethernet cycles
+  // apart, otherwise port 1 follows port 0 by spacing cycles.
+  task automatic servo_pair(longint first, longint second, int spacing);
+    logic [31:0] v;
+    longint guess = second + dm_offset;
+    longint measured;
+    int reseeds = model.servo.reseeds;
+    string where = (spacing < 0) ? "after a pair on one port" : $sformatf("after a pair %0d cycles apart", spacing);
+    check(model.servo.run_count == model.servo.run_length() - 1,
+          $sformatf("pair sent after %0d rejected samples, not one short of the run", model.servo.run_count));
+    if (spacing < 0) begin
+      eth_drain(dm_port);
+      eth_edge(dm_port);
+      tx_queue[dm_port].push_back(dm_frame(first, time_ns_now() + longint'(ETH_NS * 2.0)));
+      tx_queue[dm_port].push_back(dm_frame(second, time_ns_now() + longint'(ETH_NS * 12.0)));
+      eth_drain(dm_port);
+    end else begin
+      send_dm_both(spacing, 1, first, second);
+    end
+    #(150.0);
+    void'(model.servo.sample(first + dm_offset));
+    check(model.servo.reseeds == reseeds + 1, "the first sample of the pair does not re-seed the model");
+    mean_open = 1;
+    if (model.servo.outlier(guess)) begin
+      void'(model.servo.sample(guess));
+    end else begin
+      rd(R_SERVO_DELAY, v);
+      measured = unwrap(v, guess);
+      check(measured >= guess - 4 && measured <= guess + 4,
+            $sformatf("SERVO_DELAY %0d after a pair whose second sample was aimed at about %0d", measured, guess));
+      settle_mean(measured);
+    end
+    check_servo_counts(where);
+    check_trim(where);
+  endtask
+
   task automatic test_servo_reseed();
     logic [31:0] v;
     longint level;
     longint marked_delay;
     int marked_outliers;
     int marked_samples;
+    int marked_reseeds;
+    longint start_offset;
     servo_step_t step;
     servo_manual = 1;
     build_servo_script();
@@ -2875,6 +3000,7 @@ module meldorf_iwf_tb;
         SO_START: begin
           write_control(control_bits | 32'h100);
           mean_open = 0;
+          start_offset = dm_offset;
           servo_sample(level + step.value);
         end
         SO_STOP: write_control(control_bits & ~32'h100);
@@ -2894,6 +3020,7 @@ module meldorf_iwf_tb;
           marked_delay = model.servo.last_delay;
           marked_outliers = model.servo.outliers;
           marked_samples = model.servo.samples;
+          marked_reseeds = model.servo.reseeds;
         end
         SO_STEP_RESULT: begin
           logic [31:0] outliers;
@@ -2907,10 +3034,18 @@ module meldorf_iwf_tb;
         SO_DELTA: begin
           check_count({"samples rejected ", step.text}, model.servo.outliers - marked_outliers, step.value);
           check_count({"samples accepted ", step.text}, model.servo.samples - marked_samples, step.count);
+          check_count({"re-seeds ", step.text}, model.servo.reseeds - marked_reseeds, step.other);
         end
         SO_DELAY_KEPT: begin
           rd(R_SERVO_DELAY, v);
-          check(v == 32'(marked_delay), $sformatf("SERVO_DELAY %0d after the re-seed, last accepted %0d", $signed(v), marked_delay));
+          check(v == 32'(marked_delay), $sformatf("SERVO_DELAY %0d %s, last accepted %0d", $signed(v),
+                                                  step.text == "" ? "after the re-seed" : step.text, marked_delay));
+        end
+        SO_DELAY_NEAR: begin
+          longint aimed = level + step.value + start_offset;
+          rd(R_SERVO_DELAY, v);
+          check(unwrap(v, aimed) >= aimed - 3 && unwrap(v, aimed) <= aimed + 3,
+                $sformatf("SERVO_DELAY %0d %s, aimed at about %0d", $signed(v), step.text, aimed));
         end
         SO_WRAPPED: begin
           rd(R_SERVO_DELAY, v);
@@ -2919,6 +3054,7 @@ module meldorf_iwf_tb;
         end
         SO_EDGE: servo_edge(step.value, step.count);
         SO_SWEEP: servo_sweep(step.count);
+        SO_PAIR: servo_pair(level + step.value, level + step.value + step.other, step.count);
         default: fail($sformatf("no servo step %0d", step.op));
       endcase
     end
