@@ -416,12 +416,12 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - The re-seed adds a 36-bit add, a shift and a 32-bit add in series to the servo's update stage at 1105.92 MHz, and the shortest spacing of delay samples, on which the plan's claim about the next sample rests, is not stated.
      - serious
      - The one-stage path missed by 105.2 ps at SS on the synthesized netlist, so the re-seeding sample registers the mean and the estimate and reference move one cycle later. The patched specification says that they apply from the next sample, and the plan gives the shortest spacing: a sample needs a message of five records, so samples reach the update stage at least five cycles apart. The assertion ``sample_after_reseed`` checks that no sample meets the move.
-     - synthesis timing at SS, +181.3 ps through the servo (runs/servo_reseed.rst, RTL); the assertion in every bench run of bench-5; bench ``servo``: both ports' messages ending 0 to 6 ``eth_rx_clk`` cycles apart, whose samples the port holds keep five cycles apart; open: a bench case with two samples at the shortest spacing after a re-seed, and route-13's routed timing
+     - synthesis timing at SS, +181.3 ps through the servo (runs/servo_reseed.rst, RTL); the assertion in every bench run of bench-5; bench ``servo``: both ports' messages ending 0 to 6 ``eth_rx_clk`` cycles apart, whose samples the port holds keep five cycles apart; bench ``servo_reseed``: a re-seeding sample followed back to back on its port and 0 to 3 cycles later on the other port, the second judged against the new reference (0 and 1 cycles reach the servo five cycles apart); open: route-13's routed timing
    * - E4
      - The rule for a ``RESEED_SHIFT`` lowered during a run compares a shift with a count, so the case of a count that equals the new run length is undefined, and a reading of it lets the 4-bit count wrap and the sum overflow.
      - moderate
      - The patched specification now states the rule on the run length 2^k: a rejected sample that finds the count at or above 2^k starts a new run with a count of 1, which is what the patched RTL (``run_over``) and the model already do. A count equal to the new 2^k therefore starts a new run and never re-seeds on a stale length.
-     - bench ``servo_reseed``: the shift lowered from 3 to 1 after two rejected samples, and from 4 to 2 after ten; open: a sweep of every old and new shift at every count, with an assertion that the count stays within 15
+     - bench ``servo_reseed``: the shift lowered from 3 to 1 after two rejected samples, from 4 to 2 after ten, from each of 2 to 4 to every lower shift after 2^k - 1, 2^k and 2^k + 1 samples of the new length, and from 7 to 3 after eight; open: the counts between those, and an assertion that the count stays within 15
    * - E5
      - The mean is rounded down, so each re-seed moves the reference down by up to 1 ns, half of it on average, and repeated re-seeds between two paths add up.
      - moderate
@@ -446,7 +446,7 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - ``STATUS.SERVO_LOCKED`` and ``SERVO_DELAY`` after a re-seed are defined only when the servo had accepted a sample, not for a run that starts straight after the first sample.
      - minor
      - The specification keeps ``SERVO_DELAY`` at the last accepted sample and ``SERVO_LOCKED`` unchanged through a run, and states that the first sample is counted in ``SERVO_SAMPLES`` and sets ``SERVO_DELAY`` and ``SERVO_LOCKED``.
-     - open: bench case with one sample after enable followed by 2^k outliers
+     - bench ``servo_reseed``: one sample after the enable, then 2 and 8 rejected samples at ``RESEED_SHIFT`` 1 and 3, with ``SERVO_DELAY`` and ``SERVO_LOCKED`` read after each
    * - E10
      - ``RESEED_SHIFT`` resets to 3, so software of the earlier release that writes whole ``SERVO_GAINS`` words turns the re-seed off, and the differences that software can see are not listed.
      - moderate

@@ -48,7 +48,7 @@ The testbench is run by ``signoff run signoff/meldorf_iwf.toml --only lock,desig
 
 Each passing run was seen to fail on a deliberately broken copy of the design or its inputs (corrupted IQ bytes, a wrong SYNC_BFN, a PLL that ignores its word, a wrong expected SEQ_ID). All eleven runs take 1.7 s of simulation together; the Verilator build takes about six minutes.
 
-Not checked by the bench: the last words of a frame in progress at an option write, containers that run past the IQ block of a new option, a register read in the same cycle as a counter event, overlapping containers, ``RX_OVERFLOW`` above zero, and a frame sync whose first basic frame is the air time of a context already reading ahead, which needs the last basic frame of a radio frame, 10 ms of simulated time, since the bench does not reach inside the design. The last case passed in a copy of the bench that counted the whole 10 ms at -O0 (525 s a run), not committed. The cases of release 1.3's repairs, each seen to fail on the RTL before its repair, are in runs/repairs13.rst.
+Not checked by the bench: the last words of a frame in progress at an option write, containers that run past the IQ block of a new option, a register read in the same cycle as a counter event, overlapping containers, ``RX_OVERFLOW`` above zero. A frame sync whose first basic frame is the air time of a context already reading ahead needs the last basic frame of a radio frame, 10 ms of simulated time, since the bench does not reach inside the design. It is therefore a case of run ``frame_sync`` that runs only with ``+air_sync`` (``make sim SIM_TEST=frame_sync SIM_ARGS=+air_sync``) and is not one of sign-off's runs. Run air-1 at 1a464d2 synced 150 and 20 core cycles into the frame ahead of an air time at X 0 of the sync's BFN and passed, with playout from the sync's X 0 and X 0 to 2 checked (20 ms simulated, 1,175 s at -O0). On a scratch copy whose scheduler starts a reading-ahead context only in a frame with an odd X, the same run failed with ``context phase 1 after the sync to its air time, expected 3`` and 14 errors. The cases of release 1.3's repairs, each seen to fail on the RTL before its repair, are in runs/repairs13.rst.
 
 At commit ac7293c resets_alone failed: a frame resent in the first cycle after a receive port reset seemed to be counted in ``RX_FRAMES`` but was never committed. A trace showed that the resent frame was ignored whole, which the interface allows, and that the extra count came from the end record that the classifier makes up for the message cut by the port reset. The specification counts a frame in ``RX_FRAMES`` only when it ends while its port is out of reset, so the made-up end now counts in ``RX_BAD`` alone. With the start of the resent frame held back by one, two or three cycles in scratch copies of the bench, the frame was ignored or received whole, and every run passed. A truncated frame whose header was already dropped for its size was counted twice in ``RX_DROPPED``; that was fixed in the same change. All eleven runs pass after it.
 

@@ -76,7 +76,7 @@ A context reading ahead of its air time started playing at the next basic frame 
            BENCH FAIL frame_sync: X 0 after the sync: 8 samples differ, first sample 20 is 77fdac71, expected 00000000 (no playout)
    after   frame_sync: X 0 to 9 after the sync checked, playout from X 8
 
-A sync whose first basic frame is itself the air time of a context reading ahead, the wrap of a passed air time (40.96 s) and a slot read as zero before the sync were not simulated.
+A sync whose first basic frame is itself the air time of a context reading ahead needs 10 ms of simulated time and runs only with ``+air_sync`` (run air-1 in bench.rst, passed). The wrap of a passed air time (40.96 s) and a slot read as zero before the sync were not simulated.
 
 Egress FIFO flags from a random power-up state
 ----------------------------------------------
