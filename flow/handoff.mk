@@ -20,7 +20,7 @@ HANDOFF_OPENROAD = HANDOFF_RUN=$(HANDOFF_RUN) THREADS=$(HANDOFF_THREADS) \
   $(OPENROAD) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_STA = sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 
-.PHONY: handoff handoff-check handoff-fails
+.PHONY: handoff handoff-check handoff-fails handoff-pins handoff-pins-fails
 
 # Read every view back; $(1) is the hand-off folder. Each check session
 # writes its own part of the report, and a missing part is a miss.
@@ -120,3 +120,18 @@ handoff-fails:
 	@if grep '^MISS' $(HANDOFF_BROKEN)/reports/check.txt | grep -v -e 'lef' -e 'func_opt7_TT' -e 'corners_func_opt7 '; then \
 	  echo "handoff-fails: views that were not broken failed too"; exit 1; \
 	fi
+
+# Every signal pin of the abstract where the pin table puts it
+handoff-pins:
+	$(PYTHON) flow/compare_pins.py $(PIN_TABLE) $(HANDOFF_DIR)/$(DESIGN).lef
+
+# The comparison must fail on a table with one pin moved by a track
+handoff-pins-fails:
+	@mkdir -p $(HANDOFF_BROKEN)
+	awk '$$1 == "core_clk" { $$3 = sprintf("%.3f", $$3 + 0.144); $$5 = sprintf("%.3f", $$5 + 0.144) } { print }' \
+	  $(PIN_TABLE) > $(HANDOFF_BROKEN)/pins_moved.txt
+	@if $(PYTHON) flow/compare_pins.py $(HANDOFF_BROKEN)/pins_moved.txt $(HANDOFF_DIR)/$(DESIGN).lef > $(HANDOFF_BROKEN)/pins.log; then \
+	  echo "handoff-pins-fails: a moved pin passed"; exit 1; \
+	fi
+	@grep '^MISS core_clk' $(HANDOFF_BROKEN)/pins.log || { echo "handoff-pins-fails: the moved pin was not named"; exit 1; }
+	@echo "handoff-pins-fails: the moved pin was caught"

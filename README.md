@@ -60,10 +60,11 @@ The project needs the machine's `signoff` command (the project's sign-off), Yosy
 | `make gds` | synthesis to the routed, repaired and filled layout and its GDS (release 1.1's flow: 5 h 7 min on 8 threads in rebuild-11) |
 | `make signoff` | `make gds`, `signoff run --record`, the own checks and the netlist simulations `scan-sim`, `xprop-sim` and `switch-sim`; every check runs, and the target fails if any did |
 | `make own-checks` | the targets that `signoff` does not measure; `make own-checks-fails` shows each failing on a broken input |
-| `make sim` | one bench run of the RTL built at -O0, for work on one case: `SIM_TEST=frame_sync`, more plusargs in `SIM_ARGS`; not a sign-off run |
+| `make sim` | one bench run of the RTL built at -O0, for work on one case: `SIM_TEST=frame_sync`, more plusargs in `SIM_ARGS` (`+air_sync` adds the 10 ms case of a sync at a reading-ahead air time, 20 min); not a sign-off run |
 | `make switch-sim` | the option switchover simulation of the routed netlist at SS and FF; `switch-sim-fails` shows it failing on a copy with a bypassed synchronizer, and on a 1.3562 ns phase of `cpri_clk_10` with equal rise and fall delays, against a passing 50% control |
 | `make trace-clock` | a clock's path read stage by stage, with the rise-fall spread at every sink (a reading, not a check) |
 | `make handoff` | the views for chip integration in `build/handoff/`, read back |
+| `make handoff-pins` | every signal pin of the hand-off abstract against the pin table (`flow/pins_release11.txt`); `handoff-pins-fails` shows it failing on a table with one pin moved by a track |
 | `make ir-sweep` | sign-off's ir check with the feed points moved up the straps, for copies placed off the block's feed rows; `ir-sweep-fails` shows it failing |
 | `make pictures` | the layout picture and the congestion map in `runs/` |
 
