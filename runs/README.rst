@@ -1036,6 +1036,16 @@ Each row is one run of the flow or of the testbench that decided something. Slac
      - -
      - 7 passed, 0 failed, 26.6 min
      - ci.rst
+   * - ci26
+     - f957883
+     - CI of the landed commit, clean clone, idle machine
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed, 34.5 min
+     - ci.rst
    * - gr-1
      - 94e7000 (trial script)
      - eco-14's touched nets' global route, timed on its parasitics

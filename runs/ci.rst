@@ -528,3 +528,8 @@ ci25 ran ``.ci/run`` on a clean clone at 116a4cc (release 1.3's sources, the pin
    == ci: all steps in 2348 s
 
 It ended with 6 passed, 0 failed in 39.1 minutes. Every step took about twice its ci24 time but the flow's, which had 8 threads against 7, and mutants set the end. The 20-minute target was not timed on an idle machine at this commit.
+
+ci26
+----
+
+ci26 is the CI run of the landed commit f957883 (ci25's sources and flow, with run records and documents changed), a clean clone on this machine with nothing else running. It passed in 2,070 s (34.5 minutes), as the landing reported it. Its step log was not kept, so its step times were not read. It misses the 20-minute target by 14.5 minutes, and takes 8 minutes more than ci24 although it has one step fewer.

@@ -40,7 +40,7 @@ Figures below are release 1.1's, from route-11's runs at b14c3c0, unless the row
 | Power on the workload | reported | 42.25 mW (24.85 mW in the SRAMs, 1.17 mW leakage) | signoff-full-6 |
 | Option switchover, final netlist with its delays | no lane clock phase under 1.3563 ns; restart on the frame boundary; no word lost | **missed**: 1.3473 ns SS, 1.3463 ns FF in steady running (route-9: 1.3233 and 1.3473 ns); 24 of 24 switches aligned, no data error | switch-6 |
 | Hand-off views | read back | 88 of 88 checks | handoff-5 |
-| CI (`make ci` on a clean clone) | 20 minutes | **missed**: 7 passed, 0 failed in 26.6 min on an idle machine (ci24 at 94e7000), of which 21 min are the flow to scan stitch and 5.6 min `signoff run --early` after it | ci24 |
+| CI (`make ci` on a clean clone) | 20 minutes | **missed**: passed in 34.5 min (ci26, the CI of f957883); 7 passed, 0 failed in 26.6 min on an idle machine at 94e7000, of which 21 min are the flow to scan stitch and 5.6 min `signoff run --early` after it | ci26; ci24 |
 | `make signoff` from an empty build folder | reported | release 1.1's flow, uninterrupted: 6 h 3 min in all, the flow 5 h 7 min on 8 threads (detailed route 69 min, ECO 85 min, ECO hold fix 94 min), the sign-off run 43 min, own checks and simulations 13 min. Release 1.2's candidate flow ran in route-12 and stopped in its ECO after 4 h (runs/route12.rst). | rebuild-11 |
 
 ## Releases
