@@ -1156,6 +1156,46 @@ Each row is one run of the flow or of the testbench that decided something. Slac
      - -
      - 99.4% lines, 99.0% branches
      - coverage.rst
+   * - bench-15
+     - 270ba5d
+     - sign-off's lock, design and bench checks with the servo re-seed cases of review rows E3, E4 and E9
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 20 of 20 items, 10.1 s of simulation
+     - bench.rst
+   * - mutants-15
+     - 270ba5d
+     - sign-off's mutant check on the same bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 26 of 30 all, 17 of 20 control
+     - mutants.rst
+   * - coverage-15
+     - 270ba5d
+     - sign-off's coverage check on the same bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 99.4% lines, 99.0% branches
+     - coverage.rst
+   * - air-1
+     - 1a464d2
+     - ``make sim SIM_TEST=frame_sync SIM_ARGS=+air_sync``: a frame sync whose first basic frame is the air time of a context reading ahead, 150 and 20 core cycles into the frame ahead
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed, 20 ms simulated in 1,175 s at -O0; failed on a scheduler that starts only at an odd X
+     - bench.rst
    * - gatesim-13
      - b279b4d
      - sign-off's gate-level bench on route-13's synthesized netlist

@@ -43,7 +43,7 @@ The testbench is run by ``signoff run signoff/meldorf_iwf.toml --only lock,desig
      - DR2 (four and eight adjacent one-sample containers, two containers in one lane word), DR3 (same-bank reads against writes), DR6 and R6 (lost and swapped SEQ_IDs across the wrap)
      - pass
    * - servo_reseed
-     - the servo's re-seed on a lasting step, spikes, steps at the window, a run across the 2^32 wrap, ``RESEED_SHIFT`` changes and 0, resets and counter writes during a run
+     - the servo's re-seed on a lasting step, spikes, steps at the window, a run across the 2^32 wrap, ``RESEED_SHIFT`` changes and 0, resets and counter writes during a run; a re-seed after one accepted sample, a sample right behind a re-seed on either port, ``RESEED_SHIFT`` lowered at the counts about the new run length
      - pass
 
 Each passing run was seen to fail on a deliberately broken copy of the design or its inputs (corrupted IQ bytes, a wrong SYNC_BFN, a PLL that ignores its word, a wrong expected SEQ_ID). All eleven runs take 1.7 s of simulation together; the Verilator build takes about six minutes.

@@ -127,4 +127,4 @@ Release 1.3 sources (coverage-13)
 
 ``make coverage`` on release 1.3's sources at 95fbc81 passed with 99.4% of lines and 99.0% of branches (bars 90%), in 1,540 s on one core beside the flow of route-13. The points left out are the option switch sequencer's two unused state codes and the ``scan_mode`` arms of the reset synchronizers and ``iwf_sync``, as before. bench-13 passed 20 of 20 items on the same sources, with 4.8 s of simulation for the twelve runs together.
 
-On the bench of commit b279b4d (a switch with a lane held in reset, the option-7 latency case) coverage-14 read the same 99.4% of lines and 99.0% of branches, and bench-14 passed 20 of 20 items with 4.9 s of simulation.
+On the bench of commit b279b4d (a switch with a lane held in reset, the option-7 latency case) coverage-14 read the same 99.4% of lines and 99.0% of branches, and bench-14 passed 20 of 20 items with 4.9 s of simulation. On the bench of 270ba5d, with the servo re-seed cases added, coverage-15 read 99.4% of lines (1,467 of 1,476) and 99.0% of branches (584 of 590), and bench-15 passed 20 of 20 items with 10.1 s of simulation, against the configuration's 40 s, beside the ECO's routing.

@@ -50,4 +50,4 @@ Survivors of the control draw in mut3 (the bar was met): the classifier's messag
 Release 1.3 sources (mutants-13)
 --------------------------------
 
-``make mutants`` (``-j 4``) on release 1.3's sources at 95fbc81 passed: 26 of 30 mutants over all modules (86.7%, bar 85%) and 16 of 20 in control logic (80%, bar 70%), in 1,731 s beside the flow of route-13. The four survivors of the all-modules draw are the four of mut3 above that no input reaches or that need a hyperframe wrap, a random power-up state of the lane mux's synchronizer or ``scan_mode``. Three survivors of the control draw are mut3's (the classifier's message-open test on the delay path, the option switch's reset of its mux select, the scheduler's d = 0 window test). The fourth is new, in the frame timer's sync logic: bit 1 of the option-7 word counter inverted where a step is not dropped (``iwf_frame_timer.sv``, ``if (word_step && !skip_step)``). No bench run synced at option 7. The bench's option-7 case of the lane latency across syncs (commit b279b4d) kills it: mutants-14 on that bench caught 26 of 30 over all modules and 17 of 20 in control logic (85%), in 1,867 s, with mut3's three control survivors left.
+``make mutants`` (``-j 4``) on release 1.3's sources at 95fbc81 passed: 26 of 30 mutants over all modules (86.7%, bar 85%) and 16 of 20 in control logic (80%, bar 70%), in 1,731 s beside the flow of route-13. The four survivors of the all-modules draw are the four of mut3 above that no input reaches or that need a hyperframe wrap, a random power-up state of the lane mux's synchronizer or ``scan_mode``. Three survivors of the control draw are mut3's (the classifier's message-open test on the delay path, the option switch's reset of its mux select, the scheduler's d = 0 window test). The fourth is new, in the frame timer's sync logic: bit 1 of the option-7 word counter inverted where a step is not dropped (``iwf_frame_timer.sv``, ``if (word_step && !skip_step)``). No bench run synced at option 7. The bench's option-7 case of the lane latency across syncs (commit b279b4d) kills it: mutants-14 on that bench caught 26 of 30 over all modules and 17 of 20 in control logic (85%), in 1,867 s, with mut3's three control survivors left. mutants-15 on the bench of 270ba5d (the servo re-seed cases of design review rows E3, E4 and E9) caught the same 26 of 30 and 17 of 20, in 3,528 s at ``-j 2`` beside the ECO's routing, with the same survivors.
