@@ -96,4 +96,17 @@ The ECO's routing from the guides ended with no violation in 3,749 s (iterations
    ok   setup                  scan_shift slow worst 1087.8 ps
    ok   hold                   scan_shift fast worst 7.0 ps
 
-The one slew miss, ``u_buffer_manager._8450_/C`` at 327.19 ps against 320 ps at SS in every mode, was mended by the metal-only swap stage (``eco_swap``, 114 s): one threshold swap, 0 pins over the limit at SS, setup +19.7 ps and hold +5.7 ps after it, 90,703 cells, 2.7% SLVT. The ECO hold fix stage (``eco_fix``) was running at the last commit, so the final database, its fill and GDS, sign-off, the own checks, the netlist simulations and the hand-off views were not made in this run, and none of its figures stands as release 1.3's.
+The one slew miss, ``u_buffer_manager._8450_/C`` at 327.19 ps against 320 ps at SS in every mode, was mended by the metal-only swap stage (``eco_swap``, 114 s): one threshold swap, 0 pins over the limit at SS, setup +19.7 ps and hold +5.7 ps after it, 90,703 cells, 2.7% SLVT. The ECO hold fix stage (``eco_fix``) was stopped with the session once, and ``make gds`` at 1a464d2, whose flow inputs equal 8ba904a's, started it again from the swap stage's database; every earlier stage read ``up to date``. Hold repair to the 15 ps margin on the extracted routing inserted 4 buffers, in ``func_opt10`` (none in the other modes). Routing them with their 84 neighbouring nets cleared stopped after 2,288 s on DRT-1231 (``u_ingress1.mem[4][1]_reg/SE`` without an access point), so the stage removed every signal wire (83,753 nets), kept the guides and routed the block again: no violation after iterations that left 24,875, 2,784, 1,516, 20, 2, 2 and 0, in 4,687 s. The stage took 7,594 s in all. Its check on the extracted routing:
+
+::
+
+   ok   setup                  func_opt10 slow worst 13.8 ps
+   ok   hold                   func_opt10 slow worst 5.6 ps
+   ok   max_slew               func_opt10 slow 0 pins over the limit, 0 over 300 ps
+   ok   setup                  func_opt10 fast worst 195.1 ps
+   ok   hold                   func_opt10 fast worst 7.9 ps
+   ok   setup                  scan_shift slow worst 1091.4 ps
+   ok   hold                   scan_shift fast worst 7.9 ps
+   == eco_fix: every mode meets setup, hold and slew at both corners
+
+``func_opt7`` read the same as ``func_opt10``. The full reroute cost 5.9 ps of setup against the ECO's routing (+19.7 ps).
