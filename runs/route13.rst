@@ -79,7 +79,7 @@ Third start, global route: +8.6 ps worst setup and +5.4 ps worst hold after repa
 
 Third start, detailed route: 0 violations after iterations that left 24,614, 2,754, 1,323, 24, 7, 7 and 0, in 3,470 s, for its first part beside the CI run ci25. The ECO stage started at about 21:14.
 
-The layout picture of the third start's detailed route is ``runs/layout_route13.png`` (``flow/layout_picture.py`` on ``detailed_route.odb``).
+The layout picture ``runs/layout_route13.png`` is of the final database (``make pictures``, ``flow/layout_picture.py`` on ``final.odb``), and the congestion map ``runs/congestion_route13.png`` and its table ``runs/congestion_route13.txt`` are of the third start's global route: no gcell over its capacity, 17,000 of 133,610 above 90% over M2 to M6, M2 76.4% used.
 
 Third start, ECO stage (from about 21:14). On the extracted detailed route it read 18,596 register clock pins at worst 58.6 ps of slew at TT and changed three drivers, to 53.7 ps worst (``clkbuf_leaf_76_net9679`` to ``BUFx16f``, ``u_egress0._2712__6`` to ``ICGx5p33DC``, ``clkbuf_3_2_0_lane_clk1`` to ``INVx8`` SLVT). Setup repair changed 150 cells (125 new), and hold repair to its margin added 141 cells in ``func_opt10``, 7 in ``func_opt7`` and 1 in ``scan_shift``, after which the extracted route read 8.1, 8.0 and 8.2 ps of worst hold at FF, to 90,703 cells, 2.7% SLVT. It then removed every signal wire (83,202 nets), kept the guides and routed the block again.
 The ECO's routing from the guides ended with no violation in 3,749 s (iterations 24,935, 2,830, 1,503, 24, 6, 6, 0), and the stage ended after 4,786 s. Lines of its check on the extracted routing (``reports/eco_timing.txt``; the other modes read the same, and every fast-corner slew line passed):
