@@ -89,6 +89,12 @@ reason = "In scan_mode the lane mux enable stages and the lane status synchroniz
 
 # reset ports
 [[crossing]]
+scheme = "other"
+from = ["rst_eth0_n", "rst_eth1_n", "rst_lane0_n", "rst_lane1_n"]
+to = ["u_ingress*.wr_active_reg", "u_egress*.rd_active_reg"]
+reason = "The receive and lane reset ports clear the active flag of their FIFO side at once, because that side's clock can stop while the port is in reset. The flag is no synchronizer stage: it feeds its side's logic, and the far side takes it through a two-flop synchronizer. Its release is synchronous, since the side's synchronized reset holds the flag's input low for two edges after the port rises. The bench's resets_alone and resets_together runs (random power-up state) check it with the FIFO's occupancy assertions."
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_eth0_n", "rst_eth1_n", "rst_cfg_n", "rst_lane0_n", "rst_lane1_n"]
 to = [
@@ -96,9 +102,8 @@ to = [
   "u_rst_eth1.meta_reg", "u_rst_eth1.rst_q_reg", "u_rst_cfg.meta_reg", "u_rst_cfg.rst_q_reg",
   "u_rst_lane*.meta_reg", "u_rst_lane*.rst_q_reg",
   "u_lane_mux*.u_rst*.meta_reg", "u_lane_mux*.u_rst*.rst_q_reg",
-  "u_ingress*.wr_active_reg", "u_egress*.rd_active_reg",
 ]
-reason = "Each reset port asserts its iwf_reset_sync chains asynchronously, and each chain releases it on its own clock. The receive and lane ports also clear the active flag of their FIFO side at once, because that side's clock can stop in reset, and the side's synchronized reset holds the flag's input low for two edges after the port rises."
+reason = "Each reset port asserts its iwf_reset_sync chains asynchronously, and each chain releases it on its own clock."
 
 # core reset state
 [[crossing]]
