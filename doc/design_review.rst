@@ -466,7 +466,7 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - Release 1.3 was first asked for as a functional ECO, and as a new layout from changed sources nothing checks that its ports, pins, outline and supply feed rows, which twelve placed copies depend on, match release 1.1's.
      - serious
      - Release 1.3 is a new layout from release 1.1's floorplan, grid and flow scripts, with the outline in the locked limits. Placed by wirelength its pins moved more than 50 um along their edges, so the flow now places every signal pin from a table written from release 1.1's rebuilt global placement.
-     - route-13's floorplan placed 480 pins from the table, whose ranges are the integration guide's (runs/route13.rst); open: route-13's abstract against handoff-5's, grid included
+     - route-13's floorplan placed 480 pins from the table, whose ranges are the integration guide's, and handoff-6's abstract of route-13 has every one of the 480 signal pins on the table's layer and box (``make handoff-pins``, 0 misses; runs/route13.rst); open: the supply pins and grid compared shape by shape with handoff-5's
    * - F3
      - Lane 1 is held in reset while a switch waits for both muxes to report the new clock on, so lane 0 does not restart until lane 1's reset ends.
      - serious

@@ -110,3 +110,39 @@ The one slew miss, ``u_buffer_manager._8450_/C`` at 327.19 ps against 320 ps at 
    == eco_fix: every mode meets setup, hold and slew at both corners
 
 ``func_opt7`` read the same as ``func_opt10``. The full reroute cost 5.9 ps of setup against the ECO's routing (+19.7 ps).
+
+Final database, fill and GDS. ``finish`` and ``gds`` took 6 minutes together, and ``make pictures`` drew the layout picture and the congestion map.
+
+Sign-off run signoff-full-7 (``make signoff``, ``signoff run signoff/meldorf_iwf.toml --record -j 11``) started at about 01:31 beside handoff-6 and the own checks. Its crossings check failed one item:
+
+::
+
+   FAIL  crossings    23 of 24 items passed, 223 s
+         fail reset/rst_core_n: rst_eth0_n to u_ingress0.wr_active_reg: stage 1 of 2 (u_ingress0.wr_active_reg)
+         must feed one flip-flop of its own clock and nothing else, and feeds clknet_0__36662_.ENA, ...
+
+The sign-off configuration had listed the four FIFO active flags, which their reset ports clear at once, under the reset scheme, which takes each of its targets as the first stage of a reset synchronizer. The flags feed their side's logic and are no such stage. An entry of their own (scheme ``other``, with its reason and the bench runs that check the flags) now takes those four crossings (8896468), and ``signoff run --only crossings`` on the same database passed 25 of 25 items (crossings-13). The configuration's change moves no figure of the layout.
+
+Hand-off views handoff-6 (``make handoff HANDOFF_RUN=route-13``): ``handoff-check: 88 passed, 0 failed`` in 721 s. Its abstract places all 480 signal pins on the pin table's layer and box (``make handoff-pins``: 0 misses), and ``make handoff-pins-fails`` caught ``core_clk`` moved by one track in a copy of the table. The views read:
+
+::
+
+   mode        corner     setup      hold
+   func_opt10  SS      13.79      2.51
+   func_opt10  FF     179.00      2.82
+   func_opt7   SS      13.79      2.51
+   scan_shift  SS    1091.43      2.51
+
+Hold at sign-off is thinner than the flow's own check read (+5.6 ps at SS and +7.9 ps at FF on ``eco_fix.spef``). The worst hold paths run from ``scan_in`` ports into the first flop of a chain (``scan_in[6]`` to ``u_regs.port_count[12]_reg/SI``, +2.8 ps at FF in ``func_opt10``), whose input delay counts from the mean clock arrival at the port registers, which sign-off computes and the flow's check approximates. Release 1.1's route-11 read +8.6 ps at FF.
+
+Own checks own-13 (``make own-checks`` on the final database) passed the floorplan and cell checks, and the clock check missed one item:
+
+::
+
+   MISS clock_skew   func_opt10 slow core_clk: 14019 sinks, arrival 219.6 to 308.3 ps, skew 88.7 ps, limit 80 ps
+                     (earliest u_buffer_manager.u_pair1.rd_side_reg/CLK)
+   ok   clock_skew   func_opt10 fast core_clk: 14019 sinks, arrival 146.3 to 210.7 ps, skew 64.4 ps, limit 80 ps
+   ok   insertion    func_opt10 slow core_clk: 308.3 ps at u_egress0.mem[1][49]_reg/CLK, limit 350 ps
+   ok   insertion    func_opt10 slow lane_clk1: 382.6 ps at u_lane_tx1.word_data[19]_reg/CLK, limit 400 ps
+
+A list of every ``core_clk`` sink's arrival at SS shows one flop early: ``u_buffer_manager.u_pair1.rd_side_reg`` at 219.6 ps, which the tree builder hung on the level-4 net ``clknet_4_2__leaf_net9679_regs`` beside eleven buffers instead of on a leaf. The next earliest sink arrives at 237.5 ps, which would leave 70.8 ps of skew. The requirements' 80 ps rule is therefore missed by 8.7 ps at SS, and stands in ``signoff/pending`` as the own row ``own_clock_skew``. A buffer ahead of the flop's clock pin would mend it, but it needs a new detailed route and sign-off run, which this release does not have. Setup and hold are met at every corner with that arrival. The own gate bound check reads the bench of the sign-off run and ran after it.
