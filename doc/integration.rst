@@ -3,12 +3,12 @@ Meldorf-IWF integration
 
 Meldorf-IWF is delivered as a hard block of 245.862 x 176.850 um in ASAP7. It routes its signals on M1 to M7, leaves one third of the M7 tracks open for the chip in eight vertical stripes, and brings its supplies out on M9. Its ports, frame formats and registers are defined in the interface specification (Meldorf-IWF interface), and how it is built in the design plan (Meldorf-IWF design plan). This guide gives what you need to place twelve copies on a chip, feed their clocks, resets and supplies, time them, drive them from software and test them.
 
-The measured figures below are release 1.1's. They come from the routed block of run route-11 and from the runs named with each figure. Release 1.3's layout, route-13, is a new run of the same flow scripts and has not been signed off, so none of its figures is given here yet. Its signal pins are placed from a table of route-11's, and its grid is built by the same scripts. route-11 was built at commit 8a69a3a by ``make signoff`` from an empty build folder, and finished at b14c3c0, which added an ECO hold fix stage after the ECO; every stage before that one was kept by its content hash. Its sign-off run signoff-full-6 ended SIGNOFF PASS, and run handoff-5 wrote the views from its database. Against release 1.0's route-9 it has M8 power straps on a 10.8 um pitch (see Power), the ``core_clk`` tree's buffers and clock gates in SLVT (see Clock latency), and a pair of inverters for each buffer on the lane clock paths.
+The measured figures below are release 1.3's. They come from the routed block of run route-13 and from the runs named with each figure. Release 1.3's sources add the servo re-seed and seven repairs to release 1.1's (see Changes in release 1.3), and its pins and grid are release 1.1's: route-13 is a run of release 1.1's flow scripts with its signal pins placed from a table of route-11's, and all 480 signal pins of its abstract were compared with that table, with 0 misses. route-13 was built at commit 8ba904a by ``make gds`` from an empty build folder. It was stopped once in its ECO hold fix stage and resumed from the swap stage's database at 1a464d2, whose flow inputs equal 8ba904a's, and every earlier stage was kept by its content hash. Its sign-off run is signoff-full-7 (see Open items), and run handoff-6 wrote the views from its database. Like route-11, and against release 1.0's route-9, it has M8 power straps on a 10.8 um pitch (see Power), the ``core_clk`` tree's buffers and clock gates in SLVT (see Clock latency), and a pair of inverters for each buffer on the lane clock paths.
 
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff/``, from the routed, filled database of the flow's ``gds`` stage. ``manifest.tsv`` lists every file with its size, SHA-256, run and commit, and ``reports/check.txt`` holds the read-back of the abstract in OpenROAD and of every model in OpenSTA. handoff-5 took every file from route-11 at commit b14c3c0 and passed 88 of 88 read-back checks.
+``make handoff`` writes the views into ``build/handoff/``, from the routed, filled database of the flow's ``gds`` stage. ``manifest.tsv`` lists every file with its size, SHA-256, run and commit, and ``reports/check.txt`` holds the read-back of the abstract in OpenROAD and of every model in OpenSTA. handoff-6 took every file from route-13 at commit 905466d and passed 88 of 88 read-back checks.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +40,7 @@ Placing the block
 Pins
 ~~~~
 
-Signal pins sit on three edges, on M4 at the west and east edges and on M5 at the north edge. The south edge has no pins, because the eight SRAMs sit along it. Each reset is placed next to its clock. The positions are the pin centres of the abstract in handoff-5, measured from the block's lower left corner. Every one of the 482 pins of handoff-5's abstract, the supply pins included, has the same layer and shape as in handoff-3, release 1.0's.
+Signal pins sit on three edges, on M4 at the west and east edges and on M5 at the north edge. The south edge has no pins, because the eight SRAMs sit along it. Each reset is placed next to its clock. The positions are the pin centres of the abstract in handoff-6, measured from the block's lower left corner. Every signal pin of handoff-6's abstract has the layer and shape of release 1.1's placement, and its supply pins are the M9 straps of release 1.1 (see Power), so the positions below did not change.
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +90,7 @@ The block's width and height are not multiples of the track pitches, so a mirror
 Routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Eight vertical stripes of M7, each 158 tracks (10.112 um) wide and running the full height of the block, are kept free for the chip's buses. The block routes nothing in them, and its own M7 straps lie between them. The abstract leaves them open, and handoff-5's read-back found no M7 obstruction of the abstract in a stripe.
+Eight vertical stripes of M7, each 158 tracks (10.112 um) wide and running the full height of the block, are kept free for the chip's buses. The block routes nothing in them, and its own M7 straps lie between them. The abstract leaves them open, and handoff-6's read-back found no M7 obstruction of the abstract in a stripe.
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +119,7 @@ Outside the stripes, M7 and every other layer up to M9 are obstructed wherever t
 Power
 ~~~~~
 
-The supply pins are the block's M9 straps, eight pairs of 1.6 um with 0.4 um between ``VSS`` and ``VDD``, on a 32.4 um pitch, running from y 2.151 to y 174.699 (handoff-5's abstract). M8 carries pairs of the same straps horizontally on a 10.8 um pitch, and M7 has pairs of 0.544 um straps at most 5 um apart between the kept stripes. Below that the grid has M5 and M6 straps on a 10.8 um pitch and M1 and M2 rails, and M5 straps cross the SRAMs down to their M4 supply pins.
+The supply pins are the block's M9 straps, eight pairs of 1.6 um with 0.4 um between ``VSS`` and ``VDD``, on a 32.4 um pitch, running from y 2.151 to y 174.699 (handoff-6's abstract). M8 carries pairs of the same straps horizontally on a 10.8 um pitch, and M7 has pairs of 0.544 um straps at most 5 um apart between the kept stripes. Below that the grid has M5 and M6 straps on a 10.8 um pitch and M1 and M2 rails, and M5 straps cross the SRAMs down to their M4 supply pins.
 
 .. list-table::
    :header-rows: 1
@@ -131,11 +131,11 @@ The supply pins are the block's M9 straps, eight pairs of 1.6 um with 0.4 um bet
    * - ``VDD``
      - 7.36, 39.76, 72.16, 104.56, 136.96, 169.36, 201.76, 234.16
 
-M8 carries 16 pairs of 1.6 um straps on a 10.8 um pitch (``PDN_M8_PITCH`` 10.8, ``PDN_M8_OFFSET`` 4.6), the lowest with ``VSS`` from y 5.96 to 7.56 and ``VDD`` from y 7.96 to 9.56, and the rest every 10.8 um above, up to ``VDD`` at y 169.96 to 171.56 (read from route-11's database). One pair in three lies on a row of the sign-off feed points, as the five pairs of release 1.0 did (``VSS`` 16.76 to 18.36, ``VDD`` 18.76 to 20.36, and every 32.4 um above), and the others lie 10.8 um either side, so that a feed point anywhere along an M9 strap is within 5.4 um of an M8 strap of its net. The M9 straps and the supply pins did not change.
+M8 carries 16 pairs of 1.6 um straps on a 10.8 um pitch (``PDN_M8_PITCH`` 10.8, ``PDN_M8_OFFSET`` 4.6), the lowest with ``VSS`` from y 5.96 to 7.56 and ``VDD`` from y 7.96 to 9.56, and the rest every 10.8 um above, up to ``VDD`` at y 169.96 to 171.56 (read from route-13's database). One pair in three lies on a row of the sign-off feed points, as the five pairs of release 1.0 did (``VSS`` 16.76 to 18.36, ``VDD`` 18.76 to 20.36, and every 32.4 um above), and the others lie 10.8 um either side, so that a feed point anywhere along an M9 strap is within 5.4 um of an M8 strap of its net. The M9 straps and the supply pins did not change.
 
-Connect the chip's supply to every M9 strap. The static IR limit is 3% on each rail, 21 mV at the 0.7 V of sign-off's IR check, and the block's drop counts against the share of it that the chip gives the block. Sign-off feeds each net at 40 points, every 32.4 um along each M9 strap from 16.2 um above its lower end, as bumps above the straps would (``signoff/power_sources.toml``). It counts about 3 mW for each SRAM, from the clock-pin energy of its Liberty view. In signoff-full-6 the block drew 42.25 mW on the workload at TT, of which 24.85 mW was in the eight SRAMs, 8.12 mW in the clock network and 1.17 mW leakage. That is about 1.5 mA at each point.
+Connect the chip's supply to every M9 strap. The static IR limit is 3% on each rail, 21 mV at the 0.7 V of sign-off's IR check, and the block's drop counts against the share of it that the chip gives the block. Sign-off feeds each net at 40 points, every 32.4 um along each M9 strap from 16.2 um above its lower end, as bumps above the straps would (``signoff/power_sources.toml``). It counts about 3 mW for each SRAM, from the clock-pin energy of its Liberty view. route-13's power figures from signoff-full-7 are not given yet. On release 1.1's route-11, in signoff-full-6, the block drew 42.25 mW on the workload at TT, of which 24.85 mW was in the eight SRAMs, 8.12 mW in the clock network and 1.17 mW leakage. That is about 1.5 mA at each point.
 
-signoff-full-6 read a static drop of 1.84% (12.9 mV) on ``VDD`` and 1.77% (12.4 mV) on ``VSS`` with the feed points on the block's rows. The worst point is at ``clkbuf_3_4_0_net8372`` (178.47, 68.85), just north of the macro row between the pairs of banks 4-5 and 6-7. route-8, whose M8 straps did not run under the feed rows, read 3.29% and 3.11% in signoff-full-3, most of it on the 11 to 21 um of M9 between each feed point and the nearest M8 strap. The Meldorf-IWF design plan (section Floorplan, Power) breaks the drop down by layer.
+signoff-full-7 read a static drop of 2.24% (15.7 mV) on ``VDD`` and 2.42% (16.9 mV) on ``VSS`` of route-13 with the feed points on the block's rows. The worst points are at ``clkbuf_leaf_101_net9679`` (58.64, 20.25) on ``VDD`` and ``clkload10`` (58.40, 19.98) on ``VSS``, in the channel between the pairs of banks 0-1 and 2-3, near the foot of the macro row. Release 1.1's route-11 read 1.84% and 1.77% in signoff-full-6. route-8, whose M8 straps did not run under the feed rows, read 3.29% and 3.11% in signoff-full-3, most of it on the 11 to 21 um of M9 between each feed point and the nearest M8 strap. The Meldorf-IWF design plan (section Floorplan, Power) breaks the drop down by layer.
 
 Place each copy so that a bump of each net lands on every M9 strap of that net, at the x positions in the table above. In y the bumps may fall anywhere along the straps. Run ir-sweep-10 moved every feed point up the straps of route-10's final database, which has the same grid, by 18 offsets from 0 to 28.21 um, in steps of at most 1.35 um over one M8 pitch and at the placements below, and sign-off's ir check read at most 2.35% (``VDD``, at 14.85 um) against the 3% limit (runs/ir_sweep.rst). A copy mirrored about the x axis (MX) sees its feed rows 10.55 um up the straps and read 1.81%, and a copy stacked above another on the bump grid sees them 14.85 um up and read 2.35%. Do not mirror a copy about the y axis (MY or R180): that swaps the ``VSS`` and ``VDD`` straps of each pair. The views were checked in R0 only (see Placement). Release 1.0's grid, with one M8 pair a feed row, read 3.62% for a mirrored copy (ir-sweep-9), and its copies had to sit unmirrored with the feed rows under the bumps. A sparser feed than one bump a strap every 32.4 um, or a supply that arrives with drop already taken, adds to the block's drop. In either case run the IR check again with your feed points (``make ir-sweep`` moves them in y).
 
@@ -181,7 +181,7 @@ Keep both CPRI clocks running whenever an option switch can happen, because each
 Clock latency
 ~~~~~~~~~~~~~
 
-The models carry each clock's insertion delay inside the block as their clock tree path arcs, from the earliest to the latest register. Build the chip's clock trees to the block's clock pins so that these latencies are allowed for. The figures are the rising-edge arcs of handoff-5's models, which carry no on-chip variation (see Timing models).
+The models carry each clock's insertion delay inside the block as their clock tree path arcs, from the earliest to the latest register. Build the chip's clock trees to the block's clock pins so that these latencies are allowed for. The figures are the rising-edge arcs of handoff-6's models, which carry no on-chip variation (see Timing models).
 
 .. list-table::
    :header-rows: 1
@@ -191,33 +191,33 @@ The models carry each clock's insertion delay inside the block as their clock tr
      - TT (ps)
      - FF (ps)
    * - ``core_clk``
-     - 207 to 271
-     - 164 to 222
-     - 139 to 196
+     - 189 to 279
+     - 150 to 223
+     - 129 to 194
    * - ``eth_rx_clk0``
-     - 188 to 228
-     - 140 to 172
-     - 112 to 140
+     - 184 to 213
+     - 138 to 160
+     - 113 to 130
    * - ``eth_rx_clk1``
-     - 183 to 222
-     - 137 to 166
-     - 110 to 133
+     - 186 to 220
+     - 139 to 164
+     - 112 to 133
    * - ``cfg_clk``
-     - 116 to 135
-     - 87 to 101
-     - 72 to 82
+     - 116 to 138
+     - 88 to 104
+     - 72 to 84
    * - ``cpri_clk_10``, with the lanes on it (``func_opt10``)
-     - 94 to 308
-     - 72 to 227
-     - 61 to 187
+     - 94 to 327
+     - 72 to 237
+     - 61 to 192
    * - ``cpri_clk_7``, with the lanes on it (``func_opt7``)
-     - 88 to 298
-     - 67 to 222
-     - 56 to 183
+     - 89 to 316
+     - 68 to 231
+     - 57 to 188
 
-The first four are the same in every mode. The CPRI clock that does not carry the lanes reaches only its enable stages, at 88 to 102 ps at SS. In ``scan_shift`` the lanes run on ``cpri_clk_10`` through the test path, at 94 to 252 ps at SS. Against release 1.0 (handoff-3), ``core_clk`` arrives 33 to 46 ps earlier at SS, since its tree's buffers and clock gates are SLVT, and the lanes' latest registers 51 ps (``func_opt10``) and 48 ps (``func_opt7``) later, since each buffer on the lane paths is now a pair of LVT inverters (design plan, Lane clock mux).
+The first four are the same in every mode. The CPRI clock that does not carry the lanes reaches only its enable stages, at 89 to 102 ps at SS. In ``scan_shift`` the lanes run on ``cpri_clk_10`` through the test path, at 94 to 260 ps at SS. Release 1.1's handoff-5 read 207 to 271 ps for ``core_clk`` at SS, and 308 ps (``func_opt10``) and 298 ps (``func_opt7``) for the lanes' latest registers.
 
-Each clock port drives its tree through an SLVT ``BUFx16f_ASAP7_75t_SL``, and the ``core_clk`` tree's buffers and clock gates are SLVT as well. With the sign-off derates, route-11's ``core_clk`` reaches its latest register at 300.6 ps at SS, inside the project's own limit of 350 ps, with 56.9 ps of skew (own checks on route-11). At FF the figures are 213.5 ps and 54.9 ps. The lane clocks reach their latest registers at 361.3 and 362.5 ps at SS (``func_opt10``), against 400 ps. Release 1.0's route-9 read 348.3 ps and 69.4 ps for ``core_clk`` and 261.9 and 286.5 ps for the lanes.
+Each clock port drives its tree through an SLVT ``BUFx16f_ASAP7_75t_SL``, and the ``core_clk`` tree's buffers and clock gates are SLVT as well. With the sign-off derates, route-13's ``core_clk`` reaches its latest register at 308.3 ps at SS, inside the project's own limit of 350 ps, but with 88.7 ps of skew, over its skew limit of 80 ps (own-13, in every mode). At FF the figures are 210.7 ps and 64.4 ps. The lane clocks reach their latest registers at 360.6 and 382.6 ps at SS (``func_opt10``), against 400 ps. Release 1.1's route-11 read 300.6 ps and 56.9 ps for ``core_clk`` and 361.3 and 362.5 ps for the lanes.
 
 Resets
 ------
@@ -248,7 +248,7 @@ The simplest bring-up starts every clock, holds all resets low for at least 100 
 Port budgets
 ------------
 
-Every port budget counts from the mean clock arrival at the block's port registers, and not from the clock pin. An input budget of 1,150 ps therefore means that the data may arrive at the pin up to 1,150 ps after its clock edge has reached the block's registers on the average. The models turn this into arcs from the clock pin. The block was closed with a ``BUFx2_ASAP7_75t_R`` driving every input and 10 fF on every output, so drive each input at least that strongly and load each output with no more. In signoff-full-6 the ``core_clk`` port registers (80 of them) had 24.8 ps of port skew at SS, against the 45.2 ps that sign-off allows.
+Every port budget counts from the mean clock arrival at the block's port registers, and not from the clock pin. An input budget of 1,150 ps therefore means that the data may arrive at the pin up to 1,150 ps after its clock edge has reached the block's registers on the average. The models turn this into arcs from the clock pin. The block was closed with a ``BUFx2_ASAP7_75t_R`` driving every input and 10 fF on every output, so drive each input at least that strongly and load each output with no more. In signoff-full-6, on release 1.1's route-11, the ``core_clk`` port registers (80 of them) had 24.8 ps of port skew at SS, against the 45.2 ps that sign-off allows. signoff-full-7's figure for route-13 is not given yet.
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +305,7 @@ Timing models
 
 Load the model of the mode and corner that you time, and time it with propagated clocks. With an ideal clock, OpenSTA takes the block's clock latency out of every clocked arc, so the outputs appear early by that latency. Each model relates the lane outputs to ``cpri_clk_10`` or ``cpri_clk_7``, since a model arc can only start at a port and the lane clocks are made inside. ``scan_mode`` has no arc in any mode, and ``scan_en`` none in the functional modes, since the constraints hold them by case analysis.
 
-The models hold no on-chip variation, because the block's 5% derates are set aside while a model is written. Apply the chip's own derates to the block's arcs as to any cell. Clock uncertainty is not in the arcs either, so the chip's own uncertainty applies. With the sign-off derates, handoff-5's timing of the block meets setup and hold in every mode and corner, at worst +17.62 ps setup at SS and +8.57 ps hold at FF. signoff-full-6 reads the same database with the input drivers in place and finds +17.6 ps setup at SS in ``func_opt10`` and ``func_opt7`` and +8.6 ps hold at FF in every mode. At SS it finds no pin over the 0.32 ns slew limit, the worst at 0.3095 ns, and at TT no register clock pin over sign-off's 60 ps, the worst at 46.9 ps.
+The models hold no on-chip variation, because the block's 5% derates are set aside while a model is written. Apply the chip's own derates to the block's arcs as to any cell. Clock uncertainty is not in the arcs either, so the chip's own uncertainty applies. With the sign-off derates, handoff-6's timing of the block meets setup and hold in every mode and corner, at worst +13.79 ps setup at SS and +2.51 ps hold at SS (+2.82 ps at FF). signoff-full-7 reads the same database with the input drivers in place and finds +13.8 ps setup at SS in ``func_opt10`` and ``func_opt7``, and +2.5 ps hold at SS and +2.8 ps at FF, worst from a ``scan_in`` port into the first flop of its chain. Release 1.1's route-11 read +17.6 ps setup at SS and +8.6 ps hold at FF. signoff-full-7 finds no pin over the 0.32 ns slew limit, the worst at 0.2905 ns at SS and 0.3100 ns at FF. At TT signoff-full-6 found no register clock pin of route-11 over sign-off's 60 ps, the worst at 46.9 ps, and signoff-full-7's figure for route-13 is not given yet.
 
 Software
 --------
@@ -359,29 +359,29 @@ Software written for release 1.1 sees these differences:
 Test
 ----
 
-In test mode ``scan_mode`` is held at 1 for the whole test. Each lane mux then passes ``cpri_clk_10`` through its test path, so no scan flop can stop or switch a lane clock, and every reset synchronizer and clock-crossing synchronizer is bypassed by its input. ``scan_en`` selects shift. Shift runs at 100 MHz on every clock port. Each of the 32 chains (16,633 scan flops in route-11) stays inside one clock domain, so it needs no lockup latch, and its ``scan_in`` and ``scan_out`` count from that domain's clock. The scan flop has only an inverted output, so a chain inverts each bit once for every flop and inverter on it. The reset synchronizers' flops are not on any chain.
+In test mode ``scan_mode`` is held at 1 for the whole test. Each lane mux then passes ``cpri_clk_10`` through its test path, so no scan flop can stop or switch a lane clock, and every reset synchronizer and clock-crossing synchronizer is bypassed by its input. ``scan_en`` selects shift. Shift runs at 100 MHz on every clock port. Each of the 32 chains (17,272 scan flops in route-13) stays inside one clock domain, so it needs no lockup latch, and its ``scan_in`` and ``scan_out`` count from that domain's clock. The scan flop has only an inverted output, so a chain inverts each bit once for every flop and inverter on it. The reset synchronizers' flops are not on any chain.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Clock
-     - Flops in route-11
+     - Flops in route-13
    * - 0 to 22
      - ``core_clk``
-     - 581 or 582 each
+     - 609 or 610 each
    * - 23, 24
      - ``eth_rx_clk0``
-     - 742 each
+     - 741 and 742
    * - 25, 26
      - ``eth_rx_clk1``
-     - 742 each
+     - 741 and 742
    * - 27
      - ``cfg_clk``
      - 85
    * - 28, 29
      - ``lane_clk0``, ``lane_clk1`` (``cpri_clk_10`` in test)
-     - 103 each
+     - 102 each
    * - 30
      - ``cpri_clk_10``
      - 4
@@ -394,9 +394,9 @@ In operation, tie ``scan_mode`` and ``scan_en`` to 0, and leave ``scan_in`` at a
 Open items
 ----------
 
-Nothing is open in sign-off. signoff-full-6 ended SIGNOFF PASS on route-11 with 28 checks passed and nothing pending: lock, size, structure, design, equiv, crossings, lvs, placement, rtl, grid, bench, coverage, macros, parasitics, electrical, slack, corners, drc, gatesim, mutants, power, ir, routing, exceptions, clocks, constrained, sdc and goals. Frozen, antenna, rebuilt, levels, faults and record did not apply. The kit has no antenna rules and no LVS deck, so neither antenna nor a full LVS has been checked. The project's own checks on route-11 passed as well.
+signoff-full-7, the sign-off run of route-13, had not ended when these figures were taken, so its verdict is not given here. Release 1.1's signoff-full-6 ended SIGNOFF PASS on route-11 with 28 checks passed and nothing pending: lock, size, structure, design, equiv, crossings, lvs, placement, rtl, grid, bench, coverage, macros, parasitics, electrical, slack, corners, drc, gatesim, mutants, power, ir, routing, exceptions, clocks, constrained, sdc and goals. Frozen, antenna, rebuilt, levels, faults and record did not apply. The kit has no antenna rules and no LVS deck, so neither antenna nor a full LVS has been checked. The project's own checks on route-13 (own-13) met every floorplan, scan and cell target, but missed the ``core_clk`` skew limit at SS (88.7 ps against 80 ps, see Clock latency), and their gate bound check, which reads signoff-full-7's report, has no verdict yet. On route-11 they had passed.
 
-What is not signed off: one requirement is not met. The requirements, and the interface specification after them (Meldorf-IWF interface, section Option switch), ask that no lane clock pulse be shorter than half a period of ``cpri_clk_10``, 1.3563 ns. Release 1.1 goes out from route-11, as release 1.0 went out from route-9, with that rule as its one listed miss: it stands in the sign-off list of open items as the own row ``switch_sim_pulse``, and ``make switch-sim`` fails on it. The sign-off command's own checks do not judge it. The shortfall is the lane clock path's steady duty-cycle distortion, read stage by stage in runs trace-1 and trace-3 (design plan, Lane clock mux).
+What is not signed off: one requirement is not met. The requirements, and the interface specification after them (Meldorf-IWF interface, section Option switch), ask that no lane clock pulse be shorter than half a period of ``cpri_clk_10``, 1.3563 ns. Release 1.1 went out from route-11, as release 1.0 went out from route-9, with that rule as its one listed miss: it stands in the sign-off list of open items as the own row ``switch_sim_pulse``, and ``make switch-sim`` fails on it. The sign-off command's own checks do not judge it. Run switch-7, the switchover simulation of route-13, has not ended, so the table gives route-11's state from switch-6. The shortfall is the lane clock path's steady duty-cycle distortion, read stage by stage in runs trace-1 and trace-3 (design plan, Lane clock mux).
 
 .. list-table::
    :header-rows: 1
