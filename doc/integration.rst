@@ -133,7 +133,7 @@ The supply pins are the block's M9 straps, eight pairs of 1.6 um with 0.4 um bet
 
 M8 carries 16 pairs of 1.6 um straps on a 10.8 um pitch (``PDN_M8_PITCH`` 10.8, ``PDN_M8_OFFSET`` 4.6), the lowest with ``VSS`` from y 5.96 to 7.56 and ``VDD`` from y 7.96 to 9.56, and the rest every 10.8 um above, up to ``VDD`` at y 169.96 to 171.56 (read from route-13's database). One pair in three lies on a row of the sign-off feed points, as the five pairs of release 1.0 did (``VSS`` 16.76 to 18.36, ``VDD`` 18.76 to 20.36, and every 32.4 um above), and the others lie 10.8 um either side, so that a feed point anywhere along an M9 strap is within 5.4 um of an M8 strap of its net. The M9 straps and the supply pins did not change.
 
-Connect the chip's supply to every M9 strap. The static IR limit is 3% on each rail, 21 mV at the 0.7 V of sign-off's IR check, and the block's drop counts against the share of it that the chip gives the block. Sign-off feeds each net at 40 points, every 32.4 um along each M9 strap from 16.2 um above its lower end, as bumps above the straps would (``signoff/power_sources.toml``). It counts about 3 mW for each SRAM, from the clock-pin energy of its Liberty view. route-13's power figures from signoff-full-7 are not given yet. On release 1.1's route-11, in signoff-full-6, the block drew 42.25 mW on the workload at TT, of which 24.85 mW was in the eight SRAMs, 8.12 mW in the clock network and 1.17 mW leakage. That is about 1.5 mA at each point.
+Connect the chip's supply to every M9 strap. The static IR limit is 3% on each rail, 21 mV at the 0.7 V of sign-off's IR check, and the block's drop counts against the share of it that the chip gives the block. Sign-off feeds each net at 40 points, every 32.4 um along each M9 strap from 16.2 um above its lower end, as bumps above the straps would (``signoff/power_sources.toml``). It counts about 3 mW for each SRAM, from the clock-pin energy of its Liberty view. In signoff-full-7 route-13 drew 43.54 mW on the workload at TT, of which 24.85 mW was in the eight SRAMs, 9.09 mW in the clock network and 1.18 mW leakage (release 1.1's route-11: 42.25 mW). That is about 1.55 mA at each point.
 
 signoff-full-7 read a static drop of 2.24% (15.7 mV) on ``VDD`` and 2.42% (16.9 mV) on ``VSS`` of route-13 with the feed points on the block's rows. The worst points are at ``clkbuf_leaf_101_net9679`` (58.64, 20.25) on ``VDD`` and ``clkload10`` (58.40, 19.98) on ``VSS``, in the channel between the pairs of banks 0-1 and 2-3, near the foot of the macro row. Release 1.1's route-11 read 1.84% and 1.77% in signoff-full-6. route-8, whose M8 straps did not run under the feed rows, read 3.29% and 3.11% in signoff-full-3, most of it on the 11 to 21 um of M9 between each feed point and the nearest M8 strap. The Meldorf-IWF design plan (section Floorplan, Power) breaks the drop down by layer.
 
@@ -248,7 +248,7 @@ The simplest bring-up starts every clock, holds all resets low for at least 100 
 Port budgets
 ------------
 
-Every port budget counts from the mean clock arrival at the block's port registers, and not from the clock pin. An input budget of 1,150 ps therefore means that the data may arrive at the pin up to 1,150 ps after its clock edge has reached the block's registers on the average. The models turn this into arcs from the clock pin. The block was closed with a ``BUFx2_ASAP7_75t_R`` driving every input and 10 fF on every output, so drive each input at least that strongly and load each output with no more. In signoff-full-6, on release 1.1's route-11, the ``core_clk`` port registers (80 of them) had 24.8 ps of port skew at SS, against the 45.2 ps that sign-off allows. signoff-full-7's figure for route-13 is not given yet.
+Every port budget counts from the mean clock arrival at the block's port registers, and not from the clock pin. An input budget of 1,150 ps therefore means that the data may arrive at the pin up to 1,150 ps after its clock edge has reached the block's registers on the average. The models turn this into arcs from the clock pin. The block was closed with a ``BUFx2_ASAP7_75t_R`` driving every input and 10 fF on every output, so drive each input at least that strongly and load each output with no more. In signoff-full-7 the ``core_clk`` port registers (80 of them) had 26.9 ps of port skew at SS, against the 45.2 ps that sign-off allows (release 1.1's route-11: 24.8 ps).
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +305,7 @@ Timing models
 
 Load the model of the mode and corner that you time, and time it with propagated clocks. With an ideal clock, OpenSTA takes the block's clock latency out of every clocked arc, so the outputs appear early by that latency. Each model relates the lane outputs to ``cpri_clk_10`` or ``cpri_clk_7``, since a model arc can only start at a port and the lane clocks are made inside. ``scan_mode`` has no arc in any mode, and ``scan_en`` none in the functional modes, since the constraints hold them by case analysis.
 
-The models hold no on-chip variation, because the block's 5% derates are set aside while a model is written. Apply the chip's own derates to the block's arcs as to any cell. Clock uncertainty is not in the arcs either, so the chip's own uncertainty applies. With the sign-off derates, handoff-6's timing of the block meets setup and hold in every mode and corner, at worst +13.79 ps setup at SS and +2.51 ps hold at SS (+2.82 ps at FF). signoff-full-7 reads the same database with the input drivers in place and finds +13.8 ps setup at SS in ``func_opt10`` and ``func_opt7``, and +2.5 ps hold at SS and +2.8 ps at FF, worst from a ``scan_in`` port into the first flop of its chain. Release 1.1's route-11 read +17.6 ps setup at SS and +8.6 ps hold at FF. signoff-full-7 finds no pin over the 0.32 ns slew limit, the worst at 0.2905 ns at SS and 0.3100 ns at FF. At TT signoff-full-6 found no register clock pin of route-11 over sign-off's 60 ps, the worst at 46.9 ps, and signoff-full-7's figure for route-13 is not given yet.
+The models hold no on-chip variation, because the block's 5% derates are set aside while a model is written. Apply the chip's own derates to the block's arcs as to any cell. Clock uncertainty is not in the arcs either, so the chip's own uncertainty applies. With the sign-off derates, handoff-6's timing of the block meets setup and hold in every mode and corner, at worst +13.79 ps setup at SS and +2.51 ps hold at SS (+2.82 ps at FF). signoff-full-7 reads the same database with the input drivers in place and finds +13.8 ps setup at SS in ``func_opt10`` and ``func_opt7``, and +2.5 ps hold at SS and +2.8 ps at FF, worst from a ``scan_in`` port into the first flop of its chain. Release 1.1's route-11 read +17.6 ps setup at SS and +8.6 ps hold at FF. signoff-full-7 finds no pin over the 0.32 ns slew limit, the worst at 0.2905 ns at SS and 0.3100 ns at FF. At TT it finds no register clock pin over sign-off's 60 ps, the worst at 52.8 ps (route-11: 46.9 ps).
 
 Software
 --------

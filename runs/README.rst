@@ -1207,14 +1207,44 @@ Each row is one run of the flow or of the testbench that decided something. Slac
      - 12 of 12 runs from three random starts and all ones; no final netlist yet
      - route13.rst
    * - route-13
-     - 8ba904a
-     - third start, ECO and metal-only swap done, ECO hold fix running at the last commit
-     - +19.7 (after the ECO, extracted)
+     - 8ba904a (resumed at 1a464d2)
+     - release 1.3's layout: third start, ECO, metal-only swap, ECO hold fix (4 buffers, the block routed again), fill and GDS
+     - +13.8 (signoff-full-7)
      - 0.00
-     - +7.0 at FF (after the ECO, extracted)
+     - +2.8 at FF, +2.5 at SS (signoff-full-7)
      - -
      - 0 (router)
-     - 90,703 cells after the ECO, 2.7% SLVT
+     - 82,876 placed cells, 2.93% SLVT; 43.54 mW; IR 2.42%
+     - route13.rst
+   * - signoff-full-7
+     - 8ba904a flow, sign-off configuration of 1a464d2
+     - ``make signoff``'s ``signoff run --record -j 11`` on route-13
+     - +13.8
+     - 0.00
+     - +2.8 at FF
+     - -
+     - 0
+     - SIGNOFF FAIL, 27 passed, failed crossings (the FIFO flags' entry)
+     - route13.rst
+   * - crossings-13
+     - 8896468
+     - ``signoff run --only crossings`` on route-13 with the FIFO flags' own entry
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 25 of 25 items
+     - route13.rst
+   * - own-13, handoff-6
+     - 1a464d2 to 8896468
+     - own checks and hand-off views of route-13, ``make handoff-pins``
+     - -
+     - -
+     - +2.5 at SS (views)
+     - -
+     - -
+     - own checks 3 of 4, ``core_clk`` skew 88.7 ps at SS missed; 88 of 88 read-back checks; 480 of 480 pins as the table
      - route13.rst
 
 The RTL was frozen at commit 44323ba, after run gatesim-gr4 passed every gate-level bench run (signoff_partial.rst). The floorplan at 903e4a8 gives a core of 241.542 x 172.530 um and a die of 245.862 x 176.850 um (43,480.7 um2) at 52% utilization.
