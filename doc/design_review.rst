@@ -506,7 +506,7 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - The active flags' clear pins are driven by the reset ports, and in ``scan_mode`` the flags, which are off the chains, drive far-side logic during capture.
      - minor
      - The clear pins are timed as the reset synchronizers' are, from the reset ports' constraints. In ``scan_mode`` the tester holds the reset ports, and the flags follow their side's bypassed reset.
-     - open: route-13's sign-off timing and scan shift simulation
+     - route-13's sign-off timing in every mode (signoff-full-7) and its scan shift simulation (``make scan-sim``: 32 chains, 101,480 bits compared), with the flags off the chains
    * - F11
      - Both ports' samples feed one estimate, so if the two paths differ by more than the window one port's samples are always rejected and its runs never reach the re-seed length.
      - minor

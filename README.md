@@ -32,7 +32,7 @@ Figures below are release 1.3's, from route-13's final database, unless the row 
 | Utilization at the floorplan, outline | 52%, 1.4:1 | 52.4%, core 241.54 x 172.53 um, die 43,480.7 um2 | own-13 |
 | M7 tracks kept free | one third | 1,264 of 3,774 (33.5%) | own-13 |
 | SLVT share | at most 32% | 2.93% | own-13 |
-| Scan chains | one clock each, at most 1,000 flops | 32 chains, at most 742 flops; SCAN_ROW | own-13, scan-sim on route-13 |
+| Scan chains | one clock each, at most 1,000 flops | 32 chains, at most 742 flops, 17,272 scan flops; the shift simulation of the final netlist passes (101,480 bits) | own-13, scan-sim on route-13 |
 | Detailed route, DRC, LVS | clean | 0 router violations; drc and lvs pass (the kit has no LVS deck and no antenna rules) | route-13, signoff-full-7 |
 | Static IR drop | 3% a rail | 2.24% VDD, 2.42% VSS with the feed points on the block's rows; with them moved along the straps at most 2.35% on route-10's grid (ir-sweep-10), not swept on route-13 | signoff-full-7, ir-sweep-10 |
 | Max slew; clock slew at TT | 0.32 ns; 60 ps at register clock pins | 0.2905 ns at SS, 0.3100 ns at FF; 52.8 ps | signoff-full-7 |
