@@ -222,8 +222,8 @@ module reset_x_tb;
     // read ID while the outputs are watched
     csr_read(12'h000, id, id_error);
     $display("reset_x_tb: ID reads 0x%08h, csr_err %b", id, id_error);
-    if (id_error !== 1'b0 || id[31:8] !== 24'h4957_01) begin
-      $display("FAIL ID read 0x%08h with csr_err %b, expected 0x495701NN and 0", id, id_error);
+    if (id_error !== 1'b0 || id[31:8] !== 24'h4957_02) begin
+      $display("FAIL ID read 0x%08h with csr_err %b, expected 0x495702NN and 0", id, id_error);
       failures++;
     end
 
