@@ -146,3 +146,8 @@ Own checks own-13 (``make own-checks`` on the final database) passed the floorpl
    ok   insertion    func_opt10 slow lane_clk1: 382.6 ps at u_lane_tx1.word_data[19]_reg/CLK, limit 400 ps
 
 A list of every ``core_clk`` sink's arrival at SS shows one flop early: ``u_buffer_manager.u_pair1.rd_side_reg`` at 219.6 ps, which the tree builder hung on the level-4 net ``clknet_4_2__leaf_net9679_regs`` beside eleven buffers instead of on a leaf. The next earliest sink arrives at 237.5 ps, which would leave 70.8 ps of skew. The requirements' 80 ps rule is therefore missed by 8.7 ps at SS, and stands in ``signoff/pending`` as the own row ``own_clock_skew``. A buffer ahead of the flop's clock pin would mend it, but it needs a new detailed route and sign-off run, which this release does not have. Setup and hold are met at every corner with that arrival. The own gate bound check reads the bench of the sign-off run and ran after it.
+
+Netlist simulations of the final database, after the own checks in ``make signoff``:
+
+- ``make scan-sim``: ``PASS scan_shift_tb: 32 chains, 101480 bits compared, 12 flops held 0 and 1``.
+- ``make xprop-sim`` failed once, on its read of ``ID`` alone: ``FAIL ID read 0x49570208 with csr_err 0, expected 0x495701NN and 0``. The simulation still expected release 1.1's version 1, and release 1.3's ``ID`` reads version 2, as the interface specification gives. With the expectation at version 2 (commit after 8896468) it passed: ``PASS reset_x_tb: 6 control outputs known from 300.0 to 2200.0 ns``, ``ID`` 0x49570208. Its failing-input target was not run again.
