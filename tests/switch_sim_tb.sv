@@ -758,7 +758,7 @@ module switch_sim_tb;
     rst_cfg_n = 1;
     repeat (8) @(posedge cfg_clk);
     rd(12'h000, v);
-    if (v[31:8] !== 24'h4957_01) fail($sformatf("ID reads %08h", v));
+    if (v[31:8] !== 24'h4957_02) fail($sformatf("ID reads %08h", v));
 
     // frame sync: frame 0 starts two core cycles after the sync is taken
     wr(12'h004, 32'h0001_0000);
