@@ -151,3 +151,15 @@ Netlist simulations of the final database, after the own checks in ``make signof
 
 - ``make scan-sim``: ``PASS scan_shift_tb: 32 chains, 101480 bits compared, 12 flops held 0 and 1``.
 - ``make xprop-sim`` failed once, on its read of ``ID`` alone: ``FAIL ID read 0x49570208 with csr_err 0, expected 0x495701NN and 0``. The simulation still expected release 1.1's version 1, and release 1.3's ``ID`` reads version 2, as the interface specification gives. With the expectation at version 2 (commit after 8896468) it passed: ``PASS reset_x_tb: 6 control outputs known from 300.0 to 2200.0 ns``, ``ID`` 0x49570208. Its failing-input target was not run again.
+- ``make switch-sim`` (switch-7) counted one error in each run beyond the pulse rule: its bench's ``ID`` read still expected release 1.1's version 1. With version 2 expected, every run passes its switch checks and misses only the pulse rule, as release 1.1 did:
+
+::
+
+   STRICT ss-A: 328172 phases under 1.3563365 ns less 1 fs, shortest 1.348337 ns, largest steady duty-cycle distortion 8.0 ps
+   PASS switch_sim_tb ss-A: 4 switches, 212 probes, shortest pulse 1.3483 ns
+   STRICT ff-A: 327752 phases under 1.3563365 ns less 1 fs, shortest 1.345337 ns, largest steady duty-cycle distortion 11.0 ps
+   PASS switch_sim_tb ff-A: 4 switches, 212 probes, shortest pulse 1.3453 ns
+
+  Runs B and C read the same at each corner, so 24 of 24 switches restart on their frame with the expected data. The shortest phase is at the lane mux outputs at SS and at the lane 0 flops at FF (route-11: 1.3473 and 1.3463 ns).
+
+Second sign-off run signoff-full-8 (``signoff run --record -j 8`` at the commit with the FIFO flags' crossing entry, started at about 03:11 beside the netlist simulations) had passed lock, size, design, structure, lvs, equiv, placement, bench and rtl at the last commit, and was still building its coverage, mutant and gate-level models.

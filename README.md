@@ -7,9 +7,9 @@ Meldorf-IWF is the eCPRI-to-CPRI interworking block of a fronthaul gateway. It r
 ## Status
 
 - **Release 1.3 on main, route-13.** Against release 1.1 its sources add the servo's re-seed on a run of rejected delay samples (runs/servo_reseed.rst) and seven repairs of faults seen at the ports (runs/repairs13.rst): delay messages of both ports no longer mix or get lost, only a Request (action type 0) gives a delay sample, a frame taken just after a port reset is stamped with the block's time, a frame sync no longer adds lane latency, a frame cut by a sync keeps its number, a context reading ahead starts only at its air time after a sync, and the FIFO flags whose clock can stop in reset clear at once. The integration guide lists what software sees (section Changes in release 1.3). Its layout, route-13, is a new run of release 1.1's flow from an empty build folder at 8ba904a, with every signal pin where release 1.1's abstract has it (a pin table written from release 1.1's rebuilt global placement; handoff-6's abstract matches it on all 480 signal pins), so that release 1.3 can replace release 1.1 in a chip (runs/route13.rst). Besides the pin table, the only flow setting changed for it is the scan exclusion of the two FIFO flags that have an asynchronous clear.
-- **Sign-off command on route-13:** SIGNOFF_FULL8_LINE
-- **Own checks on route-13:** 3 of 4 pass (own-13); the clock check misses the 80 ps skew rule (below). SIMS_LINE
-- **Listed misses of release 1.3:** `core_clk` skew at SS is 88.7 ps against the requirements' 80 ps, in every mode, from one flop, `u_buffer_manager.u_pair1.rd_side_reg`, that the tree builder hung on a level-4 net (219.6 ps against 237.5 ps for the next earliest of 14,019 sinks); at FF it is 64.4 ps. It stands in `signoff/pending` as the own row `own_clock_skew`, and `make own-checks`, so `make signoff`, exits non-zero on it. The lane clock pulse rule (no phase shorter than half the option-10 period, 1.3563 ns) stays missed as in release 1.1: SWITCH_LINE It stands in `signoff/pending` as the own row `switch_sim_pulse`.
+- **Sign-off command on route-13:** signoff-full-7, the sign-off run of `make signoff`, passed 27 checks and failed only crossings, on the configuration's entry for the FIFO flags that their reset ports clear (runs/route13.rst). With the flags' own entry (8896468) `signoff run --only crossings` passed 25 of 25 items (crossings-13). A second full run with that entry, signoff-full-8, had not ended at the last commit, so route-13 has no single SIGNOFF PASS yet, **release 1.3 is not declared**, and release 1.1 stays the signed-off release.
+- **Own checks on route-13:** 3 of 4 pass (own-13); the clock check misses the 80 ps skew rule (below). The scan shift simulation of the final netlist passes (101,480 bits), and the four-state reset simulation passes once its `ID` expectation follows the interface specification's version 2.
+- **Listed misses of release 1.3:** `core_clk` skew at SS is 88.7 ps against the requirements' 80 ps, in every mode, from one flop, `u_buffer_manager.u_pair1.rd_side_reg`, that the tree builder hung on a level-4 net (219.6 ps against 237.5 ps for the next earliest of 14,019 sinks); at FF it is 64.4 ps. It stands in `signoff/pending` as the own row `own_clock_skew`, and `make own-checks`, so `make signoff`, exits non-zero on it. The lane clock pulse rule (no phase shorter than half the option-10 period, 1.3563 ns) stays missed as in release 1.1: route-13's shortest phase is 1.3483 ns at SS (at the lane mux outputs) and 1.3453 ns at FF (at the lane 0 flops) in steady running (switch-7), from the lane clock path's duty-cycle distortion, 8.0 and 11.0 ps (route-11: 1.3473 and 1.3463 ns). No switch shortens a phase further, and 24 of 24 switches restart on their frame with the expected data. It stands in `signoff/pending` as the own row `switch_sim_pulse`.
 - **Release 1.1**, at commit df6c259, from the layout of run route-11 (runs/route11.rst), is the last release whose `signoff run --release` gave SIGNOFF PASS (release-2, runs/release.rst). Main no longer builds it, and it stays reproducible at that commit (rebuild-11). Release 1.0 is commit 6228d12 (route-9).
 - **The release 1.3 ECO.** The re-seed was first made as a functional ECO on release 1.1's final database (runs/eco13.rst, runs/eco14.rst). eco-14 routed it to zero violations with the released wiring held, and no released cell, port or pin changed, but its routed timing missed by 601.9 ps at SS. Its scripts and patches stay in `eco/`, outside the build and CI, and run at commit c51fa64 (`make reseed-signoff`). The candidate flow of release 1.2, whose ECO's routing stopped on DRT-1231 (runs/route12.rst), stays at commit a92c586.
 
@@ -37,7 +37,7 @@ Figures below are release 1.3's, from route-13's final database, unless the row 
 | Static IR drop | 3% a rail | 2.24% VDD, 2.42% VSS with the feed points on the block's rows; with them moved along the straps at most 2.35% on route-10's grid (ir-sweep-10), not swept on route-13 | signoff-full-7, ir-sweep-10 |
 | Max slew; clock slew at TT | 0.32 ns; 60 ps at register clock pins | 0.2905 ns at SS, 0.3100 ns at FF; 52.8 ps | signoff-full-7 |
 | Power on the workload | reported | 43.54 mW (24.85 mW in the SRAMs, 9.09 mW in the clock network, 1.18 mW leakage) | signoff-full-7 |
-| Option switchover, final netlist with its delays | no lane clock phase under 1.3563 ns; restart on the frame boundary; no word lost | SWITCH_ROW | switch-7 |
+| Option switchover, final netlist with its delays | no lane clock phase under 1.3563 ns; restart on the frame boundary; no word lost | **missed**: 1.3483 ns SS, 1.3453 ns FF in steady running (route-11: 1.3473 and 1.3463 ns); 24 of 24 switches aligned, no data error | switch-7 |
 | Hand-off views | read back | 88 of 88 checks; 480 of 480 signal pins where the pin table puts them | handoff-6 |
 | CI (`make ci` on a clean clone) | 20 minutes | **missed**: passed in 34.5 min (ci26, the CI of f957883); 7 passed, 0 failed in 26.6 min on an idle machine at 94e7000, of which 21 min are the flow to scan stitch and 5.6 min `signoff run --early` after it | ci26; ci24 |
 | `make signoff` from an empty build folder | reported | release 1.1's flow, uninterrupted: 6 h 3 min in all, the flow 5 h 7 min on 8 threads (rebuild-11). route-13 was stopped once; its ECO hold fix stage took 2 h 7 min, as its first routing stopped on DRT-1231 and the block was routed again. | rebuild-11, route-13 |
