@@ -394,16 +394,16 @@ In operation, tie ``scan_mode`` and ``scan_en`` to 0, and leave ``scan_in`` at a
 Open items
 ----------
 
-signoff-full-7, the sign-off run of route-13, had not ended when these figures were taken, so its verdict is not given here. Release 1.1's signoff-full-6 ended SIGNOFF PASS on route-11 with 28 checks passed and nothing pending: lock, size, structure, design, equiv, crossings, lvs, placement, rtl, grid, bench, coverage, macros, parasitics, electrical, slack, corners, drc, gatesim, mutants, power, ir, routing, exceptions, clocks, constrained, sdc and goals. Frozen, antenna, rebuilt, levels, faults and record did not apply. The kit has no antenna rules and no LVS deck, so neither antenna nor a full LVS has been checked. The project's own checks on route-13 (own-13) met every floorplan, scan and cell target, but missed the ``core_clk`` skew limit at SS (88.7 ps against 80 ps, see Clock latency), and their gate bound check, which reads signoff-full-7's report, has no verdict yet. On route-11 they had passed.
+signoff-full-7, the sign-off run of ``make signoff`` on route-13, passed 27 checks: lock, size, structure, design, equiv, lvs, placement, rtl, grid, bench, coverage, macros, parasitics, electrical, slack, corners, drc, gatesim, mutants, power, ir, routing, exceptions, clocks, constrained, sdc and goals. It failed crossings alone, on the sign-off configuration's entry for the four FIFO active flags that their reset ports clear at once. With their own entry the crossings check passed 25 of 25 items on the same database (crossings-13). A second full run with that entry, signoff-full-8, had not ended when these figures were taken, so route-13 has no single SIGNOFF PASS yet, and release 1.1's route-11 (signoff-full-6, SIGNOFF PASS, 28 checks) stays the signed-off layout. Frozen, antenna, rebuilt, levels and faults did not apply. The kit has no antenna rules and no LVS deck, so neither antenna nor a full LVS has been checked. The project's own checks on route-13 (own-13) met every floorplan, scan, cell and gate bound target, but missed the ``core_clk`` skew limit at SS (88.7 ps against 80 ps, see Clock latency), which stands as a listed miss.
 
-What is not signed off: one requirement is not met. The requirements, and the interface specification after them (Meldorf-IWF interface, section Option switch), ask that no lane clock pulse be shorter than half a period of ``cpri_clk_10``, 1.3563 ns. Release 1.1 went out from route-11, as release 1.0 went out from route-9, with that rule as its one listed miss: it stands in the sign-off list of open items as the own row ``switch_sim_pulse``, and ``make switch-sim`` fails on it. The sign-off command's own checks do not judge it. Run switch-7, the switchover simulation of route-13, has not ended, so the table gives route-11's state from switch-6. The shortfall is the lane clock path's steady duty-cycle distortion, read stage by stage in runs trace-1 and trace-3 (design plan, Lane clock mux).
+What is not signed off: one requirement is not met. The requirements, and the interface specification after them (Meldorf-IWF interface, section Option switch), ask that no lane clock pulse be shorter than half a period of ``cpri_clk_10``, 1.3563 ns. Release 1.1 went out from route-11, as release 1.0 went out from route-9, with that rule as its one listed miss: it stands in the sign-off list of open items as the own row ``switch_sim_pulse``, and ``make switch-sim`` fails on it. The sign-off command's own checks do not judge it. The table gives route-13's state from run switch-7. The shortfall is the lane clock path's steady duty-cycle distortion, read stage by stage in runs trace-1 and trace-3 (design plan, Lane clock mux).
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - State on route-11
+     - State on route-13
      - What it means for the chip
    * - switchover simulation, lane clock pulse width
-     - missed, listed. The plain 1.3563 ns rule is missed on every lane clock pin by the steady duty-cycle distortion of the lane clock path: shortest phase 1.3473 ns at SS, at the lane 1 mux output, and 1.3463 ns at FF, at the lane 0 flops, in switch-6, before any switch (route-9: 1.3233 ns at SS). Every switch in switch-6 restarts on the frame that the interface specification gives, at SS and FF, with no data error, and no switch shortens a phase further
+     - missed, listed. The plain 1.3563 ns rule is missed on every lane clock pin by the steady duty-cycle distortion of the lane clock path: shortest phase 1.3483 ns at SS, at the lane mux outputs, and 1.3453 ns at FF, at the lane 0 flops, in switch-7, before any switch (route-11: 1.3473 and 1.3463 ns in switch-6). Every switch in switch-7 restarts on the frame that the interface specification gives, at SS and FF, with no data error, and no switch shortens a phase further
      - none at the ports: the lane outputs are timed from the lane clocks as built, and the cells' minimum pulse widths are met in signoff-full-6. The lane clocks stay inside the block; the PCS lanes are clocked from the PLL outputs (see Clocks)
