@@ -396,7 +396,7 @@ Open items
 
 signoff-full-7, the sign-off run of ``make signoff`` on route-13, passed 27 checks: lock, size, structure, design, equiv, lvs, placement, rtl, grid, bench, coverage, macros, parasitics, electrical, slack, corners, drc, gatesim, mutants, power, ir, routing, exceptions, clocks, constrained, sdc and goals. It failed crossings alone, on the sign-off configuration's entry for the four FIFO active flags that their reset ports clear at once. With their own entry the crossings check passed 25 of 25 items on the same database (crossings-13). A second full run with that entry, signoff-full-8, had not ended when these figures were taken, so route-13 has no single SIGNOFF PASS yet, and release 1.1's route-11 (signoff-full-6, SIGNOFF PASS, 28 checks) stays the signed-off layout. Frozen, antenna, rebuilt, levels and faults did not apply. The kit has no antenna rules and no LVS deck, so neither antenna nor a full LVS has been checked. The project's own checks on route-13 (own-13) met every floorplan, scan, cell and gate bound target, but missed the ``core_clk`` skew limit at SS (88.7 ps against 80 ps, see Clock latency), which stands as a listed miss.
 
-What is not signed off: one requirement is not met. The requirements, and the interface specification after them (Meldorf-IWF interface, section Option switch), ask that no lane clock pulse be shorter than half a period of ``cpri_clk_10``, 1.3563 ns. Release 1.1 went out from route-11, as release 1.0 went out from route-9, with that rule as its one listed miss: it stands in the sign-off list of open items as the own row ``switch_sim_pulse``, and ``make switch-sim`` fails on it. The sign-off command's own checks do not judge it. The table gives route-13's state from run switch-7. The shortfall is the lane clock path's steady duty-cycle distortion, read stage by stage in runs trace-1 and trace-3 (design plan, Lane clock mux).
+What is not signed off: two requirements are not met on route-13. One is the 80 ps clock skew rule, missed by ``core_clk`` at SS (see Clock latency), which stands as the own row ``own_clock_skew``. The other is the rule, in the requirements and in the interface specification after them (Meldorf-IWF interface, section Option switch), that no lane clock pulse be shorter than half a period of ``cpri_clk_10``, 1.3563 ns. Releases 1.0 and 1.1 went out from route-9 and route-11 with that rule as their one listed miss: it stands in the sign-off list of open items as the own row ``switch_sim_pulse``, and ``make switch-sim`` fails on it. The sign-off command's own checks do not judge it. The table gives route-13's state from run switch-7. The shortfall is the lane clock path's steady duty-cycle distortion, read stage by stage in runs trace-1 and trace-3 (design plan, Lane clock mux).
 
 .. list-table::
    :header-rows: 1
