@@ -1236,6 +1236,26 @@ Each row is one run of the flow or of the testbench that decided something. Slac
      - -
      - 25 of 25 items
      - route13.rst
+   * - switch-7
+     - 1a464d2 to the ID fix
+     - ``make switch-sim`` on route-13's final netlist at SS and FF
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 24 of 24 switches aligned; shortest phase 1.3483 ns SS, 1.3453 ns FF, pulse rule missed
+     - route13.rst
+   * - signoff-full-8
+     - 8896468 and later
+     - a second ``signoff run --record -j 8`` on route-13 with the FIFO flags' crossing entry
+     - -
+     - -
+     - -
+     - -
+     - -
+     - not ended at the last commit (lock to rtl passed)
+     - route13.rst
    * - own-13, handoff-6
      - 1a464d2 to 8896468
      - own checks and hand-off views of route-13, ``make handoff-pins``
