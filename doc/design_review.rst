@@ -416,7 +416,7 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - The re-seed adds a 36-bit add, a shift and a 32-bit add in series to the servo's update stage at 1105.92 MHz, and the shortest spacing of delay samples, on which the plan's claim about the next sample rests, is not stated.
      - serious
      - The one-stage path missed by 105.2 ps at SS on the synthesized netlist, so the re-seeding sample registers the mean and the estimate and reference move one cycle later. The patched specification says that they apply from the next sample, and the plan gives the shortest spacing: a sample needs a message of five records, so samples reach the update stage at least five cycles apart. The assertion ``sample_after_reseed`` checks that no sample meets the move.
-     - synthesis timing at SS, +181.3 ps through the servo (runs/servo_reseed.rst, RTL); the assertion in every bench run of bench-5; bench ``servo``: both ports' messages ending 0 to 6 ``eth_rx_clk`` cycles apart, whose samples the port holds keep five cycles apart; bench ``servo_reseed``: a re-seeding sample followed back to back on its port and 0 to 3 cycles later on the other port, the second judged against the new reference (0 and 1 cycles reach the servo five cycles apart); open: route-13's routed timing
+     - synthesis timing at SS, +181.3 ps through the servo (runs/servo_reseed.rst, RTL); the assertion in every bench run of bench-5; bench ``servo``: both ports' messages ending 0 to 6 ``eth_rx_clk`` cycles apart, whose samples the port holds keep five cycles apart; bench ``servo_reseed``: a re-seeding sample followed back to back on its port and 0 to 3 cycles later on the other port, the second judged against the new reference (0 and 1 cycles reach the servo five cycles apart); route-13's routed timing, +13.8 ps setup at SS in every functional mode (signoff-full-7)
    * - E4
      - The rule for a ``RESEED_SHIFT`` lowered during a run compares a shift with a count, so the case of a count that equals the new run length is undefined, and a reading of it lets the 4-bit count wrap and the sum overflow.
      - moderate
