@@ -222,7 +222,7 @@ A frame is accepted as eCPRI when its EtherType is 0xAEFE, either at bytes 12 an
      - 12 to 19 (type 5)
      - signed, in units of 2^-16 ns
 
-The payload size of the common header counts the bytes after it. For type 0 it must be 4 plus 16 times the context's message length (``MSG_LEN``), and for type 5 at least 20. The frame must hold at least that many bytes, and any bytes beyond them are ignored. A frame that fails any of these checks is dropped and counted in ``RX_DROPPED``, also when the shortage shows only at its end. A frame with ``err`` set on its last word is counted in ``RX_BAD``, whatever it holds, and not in ``RX_DROPPED``, except an IQ message whose payload size does not fit its context's ``MSG_LEN``, which is counted in ``RX_DROPPED`` at its header. When several enabled contexts have the PC_ID of an IQ message, the one with the lowest number takes it. An IQ message whose PC_ID matches no enabled context is counted in ``RX_UNKNOWN`` at its header, so such a frame that also ends with ``err`` counts in both. ``RX_FRAMES`` counts every frame that ends while the port and the core are out of reset.
+The payload size of the common header counts the bytes after it. For type 0 it must be 4 plus 16 times the context's message length (``MSG_LEN``), and for type 5 at least 20. A type 0 payload size that is not 4 plus 16 times 1 to 127 fails the header check, whatever the PC_ID. The frame must hold at least that many bytes, and any bytes beyond them are ignored. A frame that fails any of these checks is dropped and counted in ``RX_DROPPED``, also when the shortage shows only at its end. A frame with ``err`` set on its last word is counted in ``RX_BAD``, whatever it holds, and not in ``RX_DROPPED``, except an IQ message whose payload size is 4 plus 16 times 1 to 127 but does not fit its context's ``MSG_LEN``, which is counted in ``RX_DROPPED`` at its header. When several enabled contexts have the PC_ID of an IQ message, the one with the lowest number takes it. An IQ message whose PC_ID matches no enabled context is counted in ``RX_UNKNOWN`` at its header, so such a frame that also ends with ``err`` counts in both. ``RX_FRAMES`` counts every frame that ends while the port and the core are out of reset.
 
 Each frame is stamped with the block's time (``TIME_NS``) as its first word is received.
 
