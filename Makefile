@@ -136,9 +136,9 @@ detailed_route: global_route
 
 include flow/eco.mk
 
-finish: eco_fix
+finish: eco_clock
 	@STAGE_SETTINGS='$(call settings,$(FINISH_SETTINGS))' $(STAGE) finish $(B)/final.odb \
-	  $(B)/eco_fix.hash $(COMMON_TCL) flow/reports.tcl flow/finish.tcl $(SDC_ALL) -- \
+	  $(B)/eco_clock.hash $(COMMON_TCL) flow/reports.tcl flow/finish.tcl $(SDC_ALL) -- \
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/finish.tcl
 
 # Stream out with the cells' layouts, the macros staying abstracts
@@ -396,6 +396,25 @@ trace-clock:
 	  TRACE_DERATE=$(TRACE_DERATE) TRACE_REPORT=$(OWN_REPORTS)/trace_$(TRACE_NAME).txt $(OWN_OPENROAD) flow/trace_clock.tcl
 
 .PHONY: trace-clock
+
+# Lane clock inverter thresholds tried on a routed database at both corners
+# (flow/trials/lane_vt.tcl); LANE_VT_MUX_SS and LANE_VT_MUX_FF give each lane
+# mux output's spread in ps from the switchover simulation
+LANE_VT_DB     ?= $(B)/final.odb
+LANE_VT_SPEF   ?= $(B)/final.spef
+LANE_VT_MUX_SS ?= 8 8
+LANE_VT_MUX_FF ?= 7 9
+
+lane-vt-trial:
+	@mkdir -p $(OWN_REPORTS)
+	for corner in slow fast; do \
+	  TRIAL_CORNER=$$corner TRIAL_DB=$(LANE_VT_DB) TRIAL_SPEF=$(LANE_VT_SPEF) \
+	    TRIAL_REPORT=$(OWN_REPORTS)/lane_vt_$$corner.txt $(OWN_OPENROAD) flow/trials/lane_vt.tcl > $(OWN_REPORTS)/lane_vt_$$corner.log 2>&1 & \
+	done; wait
+	$(PYTHON) flow/trials/lane_vt.py $(OWN_REPORTS)/lane_vt_slow.txt $(OWN_REPORTS)/lane_vt_fast.txt \
+	  --mux-ss $(LANE_VT_MUX_SS) --mux-ff $(LANE_VT_MUX_FF) | tee $(OWN_REPORTS)/lane_vt.txt
+
+.PHONY: lane-vt-trial
 
 # Each check must miss, naming the items, on one broken input
 expect_miss = rm -f $(OWN_SCRATCH)/$(2)*.txt; \

@@ -63,3 +63,26 @@ eco_fix: eco_swap
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/eco_fix.tcl
 
 .PHONY: eco_fix
+
+# Clock ECO on the hold-fixed database (flow/eco_clock.tcl). Every register
+# that the tree builder left on a non-leaf clock net is moved onto the nearest
+# leaf net below it. The lane clock inverters below each lane mux take the
+# thresholds of ECO_LANE_VT (root pair, then leaf pair, in path order). With
+# every inverter LVT, the lane flops of route-13 read a shortest phase of
+# 1.3453 ns at FF in the switchover simulation. The mix below, chosen from the
+# arc delays of all 81 uniform mixes at SS and FF, read 1.3473 ns (lane 0) and
+# 1.3463 ns (lane 1) at FF and 1.3473 ns at SS in the same simulation of
+# route-13 with these swaps alone (run lane-vt-1).
+ECO_LANE_VT := L SL R SL
+
+export ECO_LANE_VT
+
+ECO_CLOCK_SETTINGS := SLOW_LIBS FAST_LIBS DONT_USE REPAIR_MODES MAX_SLVT_PCT CELL_PAD_SITES ECO_LANE_VT \
+  ECO_NEIGHBOUR_UM ROUTE_MIN_LAYER CLOCK_MIN_LAYER MAX_LAYER ROUTE_ADJUSTMENT ROUTE_END_ITER RCX_RULES THREADS
+
+eco_clock: eco_fix
+	@STAGE_SETTINGS='$(call settings,$(ECO_CLOCK_SETTINGS))' $(STAGE) eco_clock $(B)/eco_clock.odb \
+	  $(B)/eco_fix.hash $(COMMON_TCL) flow/reports.tcl flow/eco.tcl flow/eco_clock.tcl $(SDC_ALL) -- \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/eco_clock.tcl
+
+.PHONY: eco_clock
