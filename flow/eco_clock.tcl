@@ -290,9 +290,15 @@ close $handle
 
 # Only the two nets of each moved register lost their wires. A pin that loses
 # its access point stops the router (DRT-1231), and then the cells on those
-# nets have their neighbours' nets cleared, and last every signal net.
+# nets have their neighbours' nets cleared, and last every signal net. With
+# ECO_ROUTE_CLEAR all, every signal net is routed again from the guides at
+# once: on route-13's database the changed nets alone read 486 violations after
+# the first iteration and 459 well into the second, as the hold fix's routing
+# of its neighbourhood did before it stopped on DRT-1231 (runs route-13 and
+# route-14).
+set attempts [expr {$::env(ECO_ROUTE_CLEAR) eq "all" ? {all} : {changed neighbours all}}]
 set routed 0
-foreach clear {changed neighbours all} {
+foreach clear $attempts {
   set start [clock seconds]
   set log $build/logs/eco_clock_route_$clear.log
   set status [run_part clock_route $log ECO_READ $build/eco_clock_edit.odb ECO_ROUTE_CLEAR $clear]
