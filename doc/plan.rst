@@ -243,6 +243,8 @@ Status of the pulse rule: not met, and not signed off. It is the one listed miss
 
 Lane clock path cells (from release 1.1). A flow stage after the scan restitch, ``lane_duty``, undoes most of that distortion without touching the RTL or the lane mux's structure. It makes each buffer on the lane clock paths, from the ``cpri_clk_10`` port through its tree and each lane tree, a pair of inverters, INVx13 then INVx6 in place of the buffer. An inverter pair whose two stages are sized apart is itself asymmetric in the opposite sense to the non-inverting cells ahead of it, so each pair takes back part of what the stages before it give. Of three attempts judged on copies of route-9's extracted database (run duty-1, runs/lane_duty.rst), inverter pairs took the largest spread at the lane flops from 32.6 to 3.6 ps at SS and from 6.8 to 3.9 ps at FF, with setup and hold unchanged; a search over sizes alone reached 5.6 and 4.9 ps; and an inverting output stage for the mux 7.3 and 1.4 ps. The stage can follow the pairs with a search that gives every cell of the paths, the mux's ICG, OR2 and AO22 among them, the size and threshold voltage of its own function that makes the summed spread over the lane flops least at SS, within 360 ps of lane insertion, 60 ps of skew and 60 ps of slew at the flops (``LANE_DUTY_SEARCH``). Run route-10 ran it: at SS the spread at the flops fell to 3.3 ps, but at FF it read 8.4 ps, and the switchover simulation read 10.0 ps at both corners, because it fits one corner's rise and fall tables alone, and a session that loads both corners mixes their latencies in the lane clocks, which are generated clocks. The search is therefore off from run route-11 on, and the stage keeps the pairs, the attempt that lowered the spread at both corners. A spread above zero still leaves one phase short of half the option-10 period, so the plain rule stays missed by the residue, and ``make switch-sim`` reads it on the routed netlist.
 
+Lane clock inverter thresholds (release 1.3). The inverter pairs were sized for route-9's loads, and on route-13 the lane flops read 1.3483 ns at SS but 1.3453 ns at FF, below release 1.1's 1.3463 ns. Each pair's first inverter drives one inverter and rises about 5 ps slower than it falls at both corners, while the leaf inverter's rise and fall differ by 6 ps at SS but under 2 ps at FF, so at FF the pairs add to the mux's own distortion. Threshold twins share a footprint, so the routed wires stand. ``make lane-vt-trial`` times all 81 mixes of LVT, SLVT and RVT over the four inverters of a lane path below its mux (the lane tree's root pair, then each leaf pair) from the arc delays at SS and FF, with wires counted equal both ways as the switchover simulation counts them (run lane-vt-1). The cells ahead of the mux are left alone, because they also set the mux outputs' phase, which bounds SS at 1.3483 ns. A mix is chosen for the best FF phase among those that keep the lane flops at SS above the mux outputs. The shortest phase is traded between the corners: a mix that gains at FF loses about three times as much at SS, where the lane flops then read their high phase short. The static model differs from the simulation by about 1 ps, so the chosen mix was simulated before the layout took it. The clock ECO stage sets that mix, LVT and SLVT for the root pair and RVT and SLVT for the leaf pairs (``ECO_LANE_VT``), and the switchover simulation of route-13 with those swaps alone read 1.3473 ns at SS and 1.3463 ns at FF, release 1.1's figures.
+
 Planned size
 ------------
 
@@ -536,6 +538,8 @@ Clock slew at the registers. Sign-off bars clock slew at 60 ps at the typical co
 Hold before routing. Release 1.1 repaired hold on the placement estimate after the tree (15 ps of margin) and not again until the ECO, which on route-11 added 251 hold buffers after the detailed route. In the candidate the global route stage repairs hold again, one mode a session at FF on the global route's wires, with a margin by path class: the largest amount by which the global route read an endpoint better than the routed extraction in est-1, plus 3 ps by which the flow's extraction reads hold better than sign-off's. Flop endpoints (flop to flop, 9.1 ps, and scan shift, 8.0 ps) take 13 ps, endpoints behind an input port (12.1 ps) 16 ps, and macro inputs (16.0 ps) 19 ps (``HOLD_ROUTE_MARGIN_PS``). Each figure is the whole margin over the constraints' hold check. Repair works to the flop margin, and the other classes get theirs by a larger hold uncertainty on their capture clock pins: a macro clock pin takes the constraints' 8 ps plus 19 - 13 ps, 14 ps in all, and a flop behind an input port path under 16 ps takes 11 ps. The same stage repairs slew on the global route's wires with the 20% margin that the ECO keeps, since route-11's ECO found 88 nets over 80% of the limit and buffered them after the routing (``ROUTE_SLEW_MARGIN_PCT``).
 
 ECO routing. On the extracted detailed route, the ECO repairs slew and setup at SS with every mode loaded, then hold at FF one mode a session, and removes only the wires of the nets whose pins it changes. If nothing changes, the detailed route stands. The router then connects those nets, but every iteration still sweeps the whole die, so the ECO's routing costs about as much as one iteration of the detailed route per iteration that it needs (16 and 15 min for the first two on route-11's database, run eco-trial-1). A pin that the router finds without an access point (DRT-1231) has its net cleared too and the routing starts again, at most four times, and the stage fails rather than route the block again. In trial-12 the router stopped so after 31 min at two flop pins of the ingress FIFO on nets that the ECO had not changed, 7 and 13 um from the nearest new cell, so each such stop costs a routing attempt, and its cause in the router has not been found. The stage then extracts the result and times every mode at SS and FF. In route-12 the ECO changed 49 cells and the router stopped so in each of its four attempts, at flop pins 41 to 51 um from the nearest changed cell, each attempt after 10 to 37 min. The router stops the same way on the clean detailed route read back with nothing changed (runs reroute-1 and reroute-2), so the stops do not come from the ECO's changes, and an ECO that changes any cell after the detailed route cannot count on routing. The candidate drops release 1.1's ECO hold fix stage.
+
+Clock ECO (release 1.3). The tree builder can hang a register on a branch net beside the buffers of the next level, where it is clocked one leaf buffer early. On route-13 one flop, ``u_buffer_manager.u_pair1.rd_side_reg``, sat so on a level-4 ``core_clk`` net 18 ps ahead of every other sink, and the skew at SS read 88.7 ps against the 80 ps limit. A stage after the ECO hold fix, ``eco_clock``, finds every register clock pin (flop, latch or macro) on a clock net that also drives tree cells, and moves it to the nearest leaf net of flops below that net. A tree cell here is a buffer, inverter or clock gate whose output drives a load, so the trees' dummy loads do not count. The search goes down through buffers and pairs of inverters only, never through a clock gate, so the register keeps its clock edge and its gating, and a macro's own clock buffer is left to its macro. The stage stops if a register has no such leaf below its net, or if any register is left on such a net. Only the two nets of each moved register lose their wires. If the router stops on DRT-1231, the nets beside the cells on those nets are cleared and routed again, and then every signal net from the guides, as release 1.1's ECO stages do. After these three attempts the stage fails. The stage then extracts and times every mode at SS and FF, as the hold fix does, and sign-off and the own clock check judge the result. It adds no timing repair, because a moved register is clocked later by no more than the skew limit, and on route-13 the flop had 468 ps of setup slack from it and 88 ps of hold slack into it at SS before the move. Gate copies on branch nets are not moved: route-13 has three, on Ethernet trees whose skew is 25.8 ps at most. The same stage sets the lane clock inverters' threshold voltages (below, Lane clock mux), which keep their outlines and wires.
 
 The lane trees start at the muxes near the east edge and stay within 400 ps from the ``cpri_clk_10`` or ``cpri_clk_7`` port. The Ethernet and ``cfg_clk`` trees are small and local to their units.
 
