@@ -539,7 +539,7 @@ Hold before routing. Release 1.1 repaired hold on the placement estimate after t
 
 ECO routing. On the extracted detailed route, the ECO repairs slew and setup at SS with every mode loaded, then hold at FF one mode a session, and removes only the wires of the nets whose pins it changes. If nothing changes, the detailed route stands. The router then connects those nets, but every iteration still sweeps the whole die, so the ECO's routing costs about as much as one iteration of the detailed route per iteration that it needs (16 and 15 min for the first two on route-11's database, run eco-trial-1). A pin that the router finds without an access point (DRT-1231) has its net cleared too and the routing starts again, at most four times, and the stage fails rather than route the block again. In trial-12 the router stopped so after 31 min at two flop pins of the ingress FIFO on nets that the ECO had not changed, 7 and 13 um from the nearest new cell, so each such stop costs a routing attempt, and its cause in the router has not been found. The stage then extracts the result and times every mode at SS and FF. In route-12 the ECO changed 49 cells and the router stopped so in each of its four attempts, at flop pins 41 to 51 um from the nearest changed cell, each attempt after 10 to 37 min. The router stops the same way on the clean detailed route read back with nothing changed (runs reroute-1 and reroute-2), so the stops do not come from the ECO's changes, and an ECO that changes any cell after the detailed route cannot count on routing. The candidate drops release 1.1's ECO hold fix stage.
 
-Clock ECO (release 1.3). The tree builder can hang a register on a branch net beside the buffers of the next level, where it is clocked one leaf buffer early. On route-13 one flop, ``u_buffer_manager.u_pair1.rd_side_reg``, sat so on a level-4 ``core_clk`` net 18 ps ahead of every other sink, and the skew at SS read 88.7 ps against the 80 ps limit. A stage after the ECO hold fix, ``eco_clock``, finds every register clock pin (flop, latch or macro) on a clock net that also drives tree cells, and moves it to the nearest leaf net of flops below that net. A tree cell here is a buffer, inverter or clock gate whose output drives a load, so the trees' dummy loads do not count. The search goes down through buffers and pairs of inverters only, never through a clock gate, so the register keeps its clock edge and its gating, and a macro's own clock buffer is left to its macro. The stage stops if a register has no such leaf below its net, or if any register is left on such a net. Only the two nets of each moved register lose their wires. If the router stops on DRT-1231, the nets beside the cells on those nets are cleared and routed again, and then every signal net from the guides, as release 1.1's ECO stages do. After these three attempts the stage fails. The stage then extracts and times every mode at SS and FF, as the hold fix does, and sign-off and the own clock check judge the result. It adds no timing repair, because a moved register is clocked later by no more than the skew limit, and on route-13 the flop had 468 ps of setup slack from it and 88 ps of hold slack into it at SS before the move. Gate copies on branch nets are not moved: route-13 has three, on Ethernet trees whose skew is 25.8 ps at most. The same stage sets the lane clock inverters' threshold voltages (below, Lane clock mux), which keep their outlines and wires.
+Clock ECO (release 1.3). The tree builder can hang a register on a branch net beside the buffers of the next level, where it is clocked one leaf buffer early. On route-13 one flop, ``u_buffer_manager.u_pair1.rd_side_reg``, sat so on a level-4 ``core_clk`` net 18 ps ahead of every other sink, and the skew at SS read 88.7 ps against the 80 ps limit. A stage after the ECO hold fix, ``eco_clock``, finds every register clock pin (flop, latch or macro) on a clock net that also drives tree cells, and moves it to the nearest leaf net of flops below that net. A tree cell here is a buffer, inverter or clock gate whose output drives a load, so the trees' dummy loads do not count. The search goes down through buffers and pairs of inverters only, never through a clock gate, so the register keeps its clock edge and its gating, and a macro's own clock buffer is left to its macro. The stage stops if a register has no such leaf below its net, or if any register is left on such a net. The stage then routes every signal net again from the global route's guides, as release 1.1's ECO stages do (``ECO_ROUTE_CLEAR`` all), and fails if that routing leaves a violation. Routing only the two nets of each moved register read 486 violations after the first iteration on route-13's database, as the hold fix's neighbourhood routing did before it stopped on DRT-1231. With ``ECO_ROUTE_CLEAR`` neighbours the stage tries those two nets first, then the nets beside the cells on them, and then every net. The stage then extracts and times every mode at SS and FF, as the hold fix does, and sign-off and the own clock check judge the result. It adds no timing repair, because a moved register is clocked later by no more than the skew limit, and on route-13 the flop had 468 ps of setup slack from it and 88 ps of hold slack into it at SS before the move. Gate copies on branch nets are not moved: route-13 has three, on Ethernet trees whose skew is 25.8 ps at most. The same stage sets the lane clock inverters' threshold voltages (below, Lane clock mux), which keep their outlines and wires.
 
 The lane trees start at the muxes near the east edge and stay within 400 ps from the ``cpri_clk_10`` or ``cpri_clk_7`` port. The Ethernet and ``cfg_clk`` trees are small and local to their units.
 
