@@ -1,7 +1,7 @@
 Meldorf-IWF design review
 =========================
 
-The plan was reviewed against the requirements before design work, by reviewers who saw only those two documents and worked concrete cases through them. A second review of the plan added R1 to R6. After the plan changed (sample buffers in the buffer manager, the PLL loop, the option switch sequencer, SEQ_ID placement from a start SEQ_ID), a fresh review of the changed plan added C1 to C10. A further change (lane outputs gated by the lane reset, chains restitched leaf by leaf after the clock trees) was reviewed the same way and added L1 to L3. The closure changes (the outline fixed at the RTL freeze, the planned size corrected from measured counts, M7 supply pairs at most 5 um apart with a drop budget, clock gates split into leaf copies with an insertion budget) were reviewed the same way and added P1 to P8. The grid change after route-8 (M8 straps on the feed-point rows, with a measured drop budget) and the SLVT clock port buffers were reviewed the same way and added G1 to G10. The changes of release 1.1 (M8 straps on a 10.8 um pitch, the ``core_clk`` tree's buffers in SLVT, and the lane clock stage that makes the lane paths' buffers inverter pairs and sizes their cells) were reviewed the same way and added N1 to N9. The second candidate for release 1.1 (the ``core_clk`` clock gates in SLVT with the tree's buffers, the lane clock stage without its size search, and a clock slew step at the start of the ECO) was reviewed the same way and added N10 to N18. The owner's plan for the revisions after release 1.1 came with its own review, RV1 to RV6. The release 1.2 flow (the clock slew stage before routing, hold repair on the global route by path class, and an ECO that routes only what it changes) was reviewed the same way and added S1 to S8. The release 1.3 change (the servo's re-seed on a run of rejected samples, made as a functional ECO) was reviewed the same way, on the plan and the interface specification with the change applied, and added E1 to E11. Release 1.3's repairs (delay records with their port and a hold for each port in the servo, FIFO active flags cleared at once by their reset ports, the frame timer's grid kept across a frame sync, frame numbers carried with their words) and its new layout were reviewed the same way, on the plan, and added F1 to F11. Each row gives the failing case as found, its severity, the fix now in the design, and the test or run that covers it. Bench runs are named by their ``+test`` value.
+The plan was reviewed against the requirements before design work, by reviewers who saw only those two documents and worked concrete cases through them. A second review of the plan added R1 to R6. After the plan changed (sample buffers in the buffer manager, the PLL loop, the option switch sequencer, SEQ_ID placement from a start SEQ_ID), a fresh review of the changed plan added C1 to C10. A further change (lane outputs gated by the lane reset, chains restitched leaf by leaf after the clock trees) was reviewed the same way and added L1 to L3. The closure changes (the outline fixed at the RTL freeze, the planned size corrected from measured counts, M7 supply pairs at most 5 um apart with a drop budget, clock gates split into leaf copies with an insertion budget) were reviewed the same way and added P1 to P8. The grid change after route-8 (M8 straps on the feed-point rows, with a measured drop budget) and the SLVT clock port buffers were reviewed the same way and added G1 to G10. The changes of release 1.1 (M8 straps on a 10.8 um pitch, the ``core_clk`` tree's buffers in SLVT, and the lane clock stage that makes the lane paths' buffers inverter pairs and sizes their cells) were reviewed the same way and added N1 to N9. The second candidate for release 1.1 (the ``core_clk`` clock gates in SLVT with the tree's buffers, the lane clock stage without its size search, and a clock slew step at the start of the ECO) was reviewed the same way and added N10 to N18. The owner's plan for the revisions after release 1.1 came with its own review, RV1 to RV6. The release 1.2 flow (the clock slew stage before routing, hold repair on the global route by path class, and an ECO that routes only what it changes) was reviewed the same way and added S1 to S8. The release 1.3 change (the servo's re-seed on a run of rejected samples, made as a functional ECO) was reviewed the same way, on the plan and the interface specification with the change applied, and added E1 to E11. Release 1.3's repairs (delay records with their port and a hold for each port in the servo, FIFO active flags cleared at once by their reset ports, the frame timer's grid kept across a frame sync, frame numbers carried with their words) and its new layout were reviewed the same way, on the plan, and added F1 to F11. The clock ECO of release 1.3's layout (registers on branch nets moved to leaves, lane clock inverter thresholds) was reviewed the same way, on the plan, and added K1 to K8. Each row gives the failing case as found, its severity, the fix now in the design, and the test or run that covers it. Bench runs are named by their ``+test`` value.
 
 .. list-table::
    :header-rows: 1
@@ -476,7 +476,7 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - Release 1.1's flow, which release 1.3 reuses, routes again twice after the detailed route, and the router stopped on DRT-1231 in incremental ECO routings, with no fallback in the plan.
      - serious
      - Release 1.1's ECO stages route the whole block again from its guides, not incrementally; the stops were seen only in incremental routings (route-12, eco-14).
-     - route-11 and rebuild-11 completed both routings; open: route-13
+     - route-11, rebuild-11 and route-13 completed both routings, and route-14's clock ECO routed the block again from its guides to 0 violations
    * - F5
      - While lane 0 is held in reset, or both lanes flush in a switch, the PLL loop would read lane 0's fill as 0 or as stale values and steer the shared PLL.
      - moderate
@@ -512,3 +512,43 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - minor
      - The interface specification now says that both ports feed the one servo and that their paths must agree within ``SERVO_WINDOW``.
      - none: a statement of use
+   * - K1
+     - A register moved to a leaf is clocked later, after the ECO hold fix, and the stage only times the result, so a setup or hold miss from the move or from the lane threshold swaps would reach sign-off unrepaired.
+     - serious
+     - None in the flow. The move delays a register by less than the skew limit, and the plan gives the moved flop's slack before the move (468 ps of setup from it, 88 ps of hold into it at SS).
+     - route-14's own check after the ECO: every mode meets setup and hold at SS and FF (+19.9 ps setup and +5.2 ps hold at SS, +7.8 ps hold at FF), and the moved flop reads 437.9 ps of setup slack from it and 59.9 ps of hold slack into it; sign-off timing in signoff-full-9
+   * - K2
+     - The router can stop on DRT-1231 even on an unchanged route, at pins far from any changed cell, so clearing the neighbours may not help, and the attempts and the end of the fallback were not stated.
+     - serious
+     - The stage routes every signal net again from the guides, as release 1.1's ECO stages do, and fails if a violation is left. Incremental attempts are kept behind a setting, since the changed nets alone read 486 violations after one iteration on route-13.
+     - route-14: the routing from the guides left 0 violations in 78 min; a first start that routed the changed nets alone was stopped at 459 violations in its second iteration
+   * - K3
+     - A dummy load counted as a tree cell would flag every flop on its leaf, and a register on a gate-tree net has no leaf below it that the search may reach, so the stage would stop on a normal tree.
+     - moderate
+     - A tree cell is a buffer, inverter or clock gate whose output drives a load, so dummy loads do not count. A register with no leaf below its net stops the stage, which the plan now says.
+     - route-14's edit session on route-13's database: one register found and moved, none left; open: no input has shown the stop on a register with no leaf below its net
+   * - K4
+     - Neither change is checked against clock slew at TT, lane insertion or the CPRI output budgets, and a moved register adds a wire and a load to its leaf after the clock slew ECO.
+     - moderate
+     - None in the stage. Sign-off reads clock slew at TT and the output budgets, and the own clock check reads insertion, skew and slew in every domain.
+     - signoff-full-9 (clock slew at TT, port budgets, slew) and own-14 (insertion, skew and slew in every domain, 144 items)
+   * - K5
+     - Every picosecond gained at FF costs about three at SS, so no mix may reach release 1.1's phase at both corners, and the plan gave no rule or figure for the chosen mix.
+     - moderate
+     - The plan gives the rule (the best FF phase among mixes that keep the lane flops at SS above the mux outputs) and the simulated figures of the chosen mix.
+     - switch-8 on route-14: 1.3473 ns at SS and 1.3463 ns at FF, release 1.1's figures
+   * - K6
+     - The choice turns on about 1 ps, less than the static model's known error against the simulation, and the root pair and the inverters left out were not named.
+     - moderate
+     - The root pair is the lane tree's below the mux, and the cells ahead of the mux are left alone because they set the mux outputs. The chosen mix was simulated on route-13 before the layout took it.
+     - run lane-vt-1: ``make switch-sim`` on route-13 with the swaps alone, 1.3473 ns at SS and 1.3463 ns at FF; switch-8 on route-14
+   * - K7
+     - The release 1.2 candidate drops the ECO hold fix, after which the clock ECO sits, and bars clock cell changes after the detailed route.
+     - minor
+     - None: the candidate is not main's flow, and the stage follows the hold fix in main's flow.
+     - none
+   * - K8
+     - A gate copy on a branch net clocks its flops one level early, and the stage neither finds nor moves it, nor tests the skew limit itself.
+     - minor
+     - None in the stage. The own clock check judges skew at every register, those behind gates among them.
+     - own-14: ``core_clk`` skew 67.3 ps at SS, 51.6 ps at FF; open: gate copies on branch nets are not searched

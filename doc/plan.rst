@@ -239,7 +239,7 @@ Each enable stage has its own ``iwf_reset_sync`` of the lane reset in its source
 
 The pulse width is measured at the mux outputs and at every lane flop's clock pin in a simulation of the routed netlist with its extracted delays at SS and FF (``make switch-sim``). A switch must make no phase shorter than the clock path makes in steady running, and the requirements' plain rule asks that no phase be shorter than half a ``cpri_clk_10`` period, 1.3563 ns.
 
-Status of the pulse rule: not met, and not signed off. It is the one listed miss of releases 1.0 and 1.1, in the own row ``switch_sim_pulse`` of the sign-off list of open items, and ``make switch-sim``, and with it ``make signoff``, fails on it. On route-11, release 1.1's layout (run switch-6), the shortest phase in steady option-10 running is 1.3473 ns at SS, at the lane 1 mux output, and 1.3463 ns at FF, at the lane 0 flops, after the lane clock stage below. On route-9, release 1.0's (run switch-4), the shortest phase in steady option-10 running, before any switch, is 1.3233 ns at SS and 1.3473 ns at FF at the lane flops, and 1.3343 ns and 1.3493 ns at the mux outputs. No switch makes a phase shorter than that, and every switch restarts on its frame with the expected data. The shortfall is the duty-cycle distortion of the lane clock path: with a 50% source, a path whose rise and fall delays differ lengthens one phase and shortens the other by the difference. Run trace-1 read it stage by stage on route-9's extracted database without derates (``make trace-clock``, runs/clock_trace.rst): at SS, of the 32.3 ps at lane 1's latest flop (32.6 ps at the worst of its 105 flops), the AO22 test mux gives 9.6 ps, the five BUFx12 levels (two in the ``cpri_clk_10`` tree, three in the lane tree) 3 to 4 ps each, 18.2 ps together, the OR2 3.0 ps, the SLVT port buffer 1.4 ps and the ICG 1.3 ps, and the port's drive takes 1.2 ps back. The static reading agrees with switch-4 within 0.4 ps at SS, while at FF the simulation reads 9.0 ps against 6.8 ps. Every stage that adds to it is a non-inverting cell whose falling output is slower than its rising one, so the stages add up rather than cancel.
+Status of the pulse rule: not met, and not signed off. It is the one listed miss of releases 1.0, 1.1 and 1.3, in the own row ``switch_sim_pulse`` of the sign-off list of open items, and ``make switch-sim``, and with it ``make signoff``, fails on it. On route-14, release 1.3's layout (run switch-8), the shortest phase in steady option-10 running is 1.3473 ns at SS, at the lane 1 mux output, and 1.3463 ns at FF, at the lane 1 flops, after the lane clock stage and the clock ECO's inverter thresholds below. route-11, release 1.1's layout, read the same figures (run switch-6). On route-9, release 1.0's (run switch-4), the shortest phase in steady option-10 running, before any switch, is 1.3233 ns at SS and 1.3473 ns at FF at the lane flops, and 1.3343 ns and 1.3493 ns at the mux outputs. No switch makes a phase shorter than that, and every switch restarts on its frame with the expected data. The shortfall is the duty-cycle distortion of the lane clock path: with a 50% source, a path whose rise and fall delays differ lengthens one phase and shortens the other by the difference. Run trace-1 read it stage by stage on route-9's extracted database without derates (``make trace-clock``, runs/clock_trace.rst): at SS, of the 32.3 ps at lane 1's latest flop (32.6 ps at the worst of its 105 flops), the AO22 test mux gives 9.6 ps, the five BUFx12 levels (two in the ``cpri_clk_10`` tree, three in the lane tree) 3 to 4 ps each, 18.2 ps together, the OR2 3.0 ps, the SLVT port buffer 1.4 ps and the ICG 1.3 ps, and the port's drive takes 1.2 ps back. The static reading agrees with switch-4 within 0.4 ps at SS, while at FF the simulation reads 9.0 ps against 6.8 ps. Every stage that adds to it is a non-inverting cell whose falling output is slower than its rising one, so the stages add up rather than cancel.
 
 Lane clock path cells (from release 1.1). A flow stage after the scan restitch, ``lane_duty``, undoes most of that distortion without touching the RTL or the lane mux's structure. It makes each buffer on the lane clock paths, from the ``cpri_clk_10`` port through its tree and each lane tree, a pair of inverters, INVx13 then INVx6 in place of the buffer. An inverter pair whose two stages are sized apart is itself asymmetric in the opposite sense to the non-inverting cells ahead of it, so each pair takes back part of what the stages before it give. Of three attempts judged on copies of route-9's extracted database (run duty-1, runs/lane_duty.rst), inverter pairs took the largest spread at the lane flops from 32.6 to 3.6 ps at SS and from 6.8 to 3.9 ps at FF, with setup and hold unchanged; a search over sizes alone reached 5.6 and 4.9 ps; and an inverting output stage for the mux 7.3 and 1.4 ps. The stage can follow the pairs with a search that gives every cell of the paths, the mux's ICG, OR2 and AO22 among them, the size and threshold voltage of its own function that makes the summed spread over the lane flops least at SS, within 360 ps of lane insertion, 60 ps of skew and 60 ps of slew at the flops (``LANE_DUTY_SEARCH``). Run route-10 ran it: at SS the spread at the flops fell to 3.3 ps, but at FF it read 8.4 ps, and the switchover simulation read 10.0 ps at both corners, because it fits one corner's rise and fall tables alone, and a session that loads both corners mixes their latencies in the lane clocks, which are generated clocks. The search is therefore off from run route-11 on, and the stage keeps the pairs, the attempt that lowered the spread at both corners. A spread above zero still leaves one phase short of half the option-10 period, so the plain rule stays missed by the residue, and ``make switch-sim`` reads it on the routed netlist.
 

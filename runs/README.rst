@@ -1046,6 +1046,16 @@ Each row is one run of the flow or of the testbench that decided something. Slac
      - -
      - passed, 34.5 min
      - ci.rst
+   * - ci27
+     - 6c739fe
+     - CI of the landed commit, clean clone
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed, 47.5 min
+     - ci.rst
    * - gr-1
      - 94e7000 (trial script)
      - eco-14's touched nets' global route, timed on its parasitics

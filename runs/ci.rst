@@ -533,3 +533,8 @@ ci26
 ----
 
 ci26 is the CI run of the landed commit f957883 (ci25's sources and flow, with run records and documents changed), a clean clone on this machine with nothing else running. It passed in 2,070 s (34.5 minutes), as the landing reported it. Its step log was not kept, so its step times were not read. It misses the 20-minute target by 14.5 minutes, and takes 8 minutes more than ci24 although it has one step fewer.
+
+ci27
+----
+
+ci27 is the CI run of the landed commit 6c739fe (route-13's run records, the FIFO flags' crossing entry and the netlist simulations' ``ID`` expectation on top of ci26's sources), a clean clone on this machine. It passed in 2,848 s (47.5 minutes), as the landing reported it. Its step log was not kept, so its step times were not read, and whether anything else ran beside it is not known. It misses the 20-minute target by 27.5 minutes.
