@@ -136,9 +136,9 @@ detailed_route: global_route
 
 include flow/eco.mk
 
-finish: eco_clock
+finish: port_hold
 	@STAGE_SETTINGS='$(call settings,$(FINISH_SETTINGS))' $(STAGE) finish $(B)/final.odb \
-	  $(B)/eco_clock.hash $(COMMON_TCL) flow/reports.tcl flow/finish.tcl $(SDC_ALL) -- \
+	  $(B)/port_hold.hash $(COMMON_TCL) flow/reports.tcl flow/finish.tcl $(SDC_ALL) -- \
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/finish.tcl
 
 # Stream out with the cells' layouts, the macros staying abstracts

@@ -541,6 +541,8 @@ ECO routing. On the extracted detailed route, the ECO repairs slew and setup at 
 
 Clock ECO (release 1.3). The tree builder can hang a register on a branch net beside the buffers of the next level, where it is clocked one leaf buffer early. On route-13 one flop, ``u_buffer_manager.u_pair1.rd_side_reg``, sat so on a level-4 ``core_clk`` net 18 ps ahead of every other sink, and the skew at SS read 88.7 ps against the 80 ps limit. A stage after the ECO hold fix, ``eco_clock``, finds every register clock pin (flop, latch or macro) on a clock net that also drives tree cells, and moves it to the nearest leaf net of flops below that net. A tree cell here is a buffer, inverter or clock gate whose output drives a load, so the trees' dummy loads do not count. The search goes down through buffers and pairs of inverters only, never through a clock gate, so the register keeps its clock edge and its gating, and a macro's own clock buffer is left to its macro. The stage stops if a register has no such leaf below its net, or if any register is left on such a net. The stage then routes every signal net again from the global route's guides, as release 1.1's ECO stages do (``ECO_ROUTE_CLEAR`` all), and fails if that routing leaves a violation. Routing only the two nets of each moved register read 486 violations after the first iteration on route-13's database, as the hold fix's neighbourhood routing did before it stopped on DRT-1231. With ``ECO_ROUTE_CLEAR`` neighbours the stage tries those two nets first, then the nets beside the cells on them, and then every net. The stage then extracts and times every mode at SS and FF, as the hold fix does, and sign-off and the own clock check judge the result. It adds no timing repair, because a moved register is clocked later by no more than the skew limit, and on route-13 the flop had 468 ps of setup slack from it and 88 ps of hold slack into it at SS before the move. Gate copies on branch nets are not moved: route-13 has three, on Ethernet trees whose skew is 25.8 ps at most. The same stage sets the lane clock inverters' threshold voltages (below, Lane clock mux), which keep their outlines and wires.
 
+Port hold (release 1.3). The port delays count from the mean clock arrival at the port registers, which the constraints measure when they are read, so the parasitics must be read first, as sign-off and the hand-off views read them. The ECO stages' own timing check reads the constraints first, and on route-14 it read +5.2 ps of hold at SS where the views read -0.4 ps, from ``scan_in[11]`` through its port buffer into the first flop of its chain. A last stage before fill, ``port_hold``, reads each mode at SS and FF in sign-off's order and takes every endpoint under 3 ps of hold (``PORT_HOLD_MARGIN_PS``). It swaps the cells of its worst hold path that drive that path alone, from the endpoint back, to slower threshold twins, which keep the outline and the wires, while each swapped cell keeps positive setup slack. The stage fails if an endpoint stays under the margin.
+
 The lane trees start at the muxes near the east edge and stay within 400 ps from the ``cpri_clk_10`` or ``cpri_clk_7`` port. The Ethernet and ``cfg_clk`` trees are small and local to their units.
 
 Scan

@@ -86,3 +86,22 @@ eco_clock: eco_fix
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/eco_clock.tcl
 
 .PHONY: eco_clock
+
+# Hold at sign-off's port reference (flow/port_hold.tcl): the parasitics are
+# read ahead of the constraints, whose port delays count from the measured
+# mean clock arrival, and each path under the margin has cells that drive it
+# alone swapped to slower threshold twins, which keep every wire. route-14's
+# views read -0.4 ps of hold at SS from scan_in[11] where the ECO's check
+# read +5.2 ps.
+PORT_HOLD_MARGIN_PS := 3
+
+export PORT_HOLD_MARGIN_PS
+
+PORT_HOLD_SETTINGS := SLOW_LIBS FAST_LIBS REPAIR_MODES MAX_SLVT_PCT PORT_HOLD_MARGIN_PS THREADS
+
+port_hold: eco_clock
+	@STAGE_SETTINGS='$(call settings,$(PORT_HOLD_SETTINGS))' $(STAGE) port_hold $(B)/port_hold.odb \
+	  $(B)/eco_clock.hash $(COMMON_TCL) flow/reports.tcl flow/port_hold.tcl $(SDC_ALL) -- \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/port_hold.tcl
+
+.PHONY: port_hold

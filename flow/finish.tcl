@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 
-load_checkpoint eco_clock
+load_checkpoint port_hold
 
 # Fill the rows
 filler_placement $::env(FILL_CELLS)
