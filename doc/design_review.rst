@@ -516,7 +516,7 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - A register moved to a leaf is clocked later, after the ECO hold fix, and the stage only times the result, so a setup or hold miss from the move or from the lane threshold swaps would reach sign-off unrepaired.
      - serious
      - None in the flow. The move delays a register by less than the skew limit, and the plan gives the moved flop's slack before the move (468 ps of setup from it, 88 ps of hold into it at SS).
-     - route-14's own check after the ECO: every mode meets setup and hold at SS and FF (+19.9 ps setup and +5.2 ps hold at SS, +7.8 ps hold at FF), and the moved flop reads 437.9 ps of setup slack from it and 59.9 ps of hold slack into it; sign-off timing in signoff-full-9
+     - route-14's own check after the ECO: every mode meets setup and hold at SS and FF (+19.9 ps setup and +5.2 ps hold at SS, +7.8 ps hold at FF), and the moved flop reads 437.9 ps of setup slack from it and 59.9 ps of hold slack into it; sign-off timing in signoff-full-10
    * - K2
      - The router can stop on DRT-1231 even on an unchanged route, at pins far from any changed cell, so clearing the neighbours may not help, and the attempts and the end of the fallback were not stated.
      - serious
@@ -531,7 +531,7 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - Neither change is checked against clock slew at TT, lane insertion or the CPRI output budgets, and a moved register adds a wire and a load to its leaf after the clock slew ECO.
      - moderate
      - None in the stage. Sign-off reads clock slew at TT and the output budgets, and the own clock check reads insertion, skew and slew in every domain.
-     - signoff-full-9 (clock slew at TT, port budgets, slew) and own-14 (insertion, skew and slew in every domain, 144 items)
+     - signoff-full-10 (clock slew at TT, port budgets, slew) and own-14 (insertion, skew and slew in every domain, 144 items)
    * - K5
      - Every picosecond gained at FF costs about three at SS, so no mix may reach release 1.1's phase at both corners, and the plan gave no rule or figure for the chosen mix.
      - moderate

@@ -3,12 +3,12 @@ Meldorf-IWF integration
 
 Meldorf-IWF is delivered as a hard block of 245.862 x 176.850 um in ASAP7. It routes its signals on M1 to M7, leaves one third of the M7 tracks open for the chip in eight vertical stripes, and brings its supplies out on M9. Its ports, frame formats and registers are defined in the interface specification (Meldorf-IWF interface), and how it is built in the design plan (Meldorf-IWF design plan). This guide gives what you need to place twelve copies on a chip, feed their clocks, resets and supplies, time them, drive them from software and test them.
 
-The measured figures below are release 1.3's. They come from the routed block of run route-13 and from the runs named with each figure. Release 1.3's sources add the servo re-seed and seven repairs to release 1.1's (see Changes in release 1.3), and its pins and grid are release 1.1's: route-13 is a run of release 1.1's flow scripts with its signal pins placed from a table of route-11's, and all 480 signal pins of its abstract were compared with that table, with 0 misses. route-13 was built at commit 8ba904a by ``make gds`` from an empty build folder. It was stopped once in its ECO hold fix stage and resumed from the swap stage's database at 1a464d2, whose flow inputs equal 8ba904a's, and every earlier stage was kept by its content hash. Its sign-off run is signoff-full-7 (see Open items), and run handoff-6 wrote the views from its database. Like route-11, and against release 1.0's route-9, it has M8 power straps on a 10.8 um pitch (see Power), the ``core_clk`` tree's buffers and clock gates in SLVT (see Clock latency), and a pair of inverters for each buffer on the lane clock paths.
+The measured figures below are release 1.3's. They come from the routed block of run route-14 and from the runs named with each figure. Release 1.3's sources add the servo re-seed and seven repairs to release 1.1's (see Changes in release 1.3), and its pins and grid are release 1.1's: route-13 is a run of release 1.1's flow scripts with its signal pins placed from a table of route-11's, and all 480 signal pins of its abstract were compared with that table, with 0 misses. route-13 was built at commit 8ba904a by ``make gds`` from an empty build folder. It was stopped once in its ECO hold fix stage and resumed from the swap stage's database at 1a464d2, whose flow inputs equal 8ba904a's, and every earlier stage was kept by its content hash. route-14 took route-13's hold-fixed database through the clock ECO stage at f2e4294 (948a17e for its routing), which moved one flop from a branch net of the ``core_clk`` tree to a leaf, set the threshold voltages of the lane trees' inverters, and routed the block again from its guides. The cells, their places and the pins are route-13's. Its sign-off run is signoff-full-10 (see Open items), and run handoff-8 wrote the views from its database. Like route-11, and against release 1.0's route-9, it has M8 power straps on a 10.8 um pitch (see Power), the ``core_clk`` tree's buffers and clock gates in SLVT (see Clock latency), and a pair of inverters for each buffer on the lane clock paths.
 
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff/``, from the routed, filled database of the flow's ``gds`` stage. ``manifest.tsv`` lists every file with its size, SHA-256, run and commit, and ``reports/check.txt`` holds the read-back of the abstract in OpenROAD and of every model in OpenSTA. handoff-6 took every file from route-13 at commit 905466d and passed 88 of 88 read-back checks.
+``make handoff`` writes the views into ``build/handoff/``, from the routed, filled database of the flow's ``gds`` stage. ``manifest.tsv`` lists every file with its size, SHA-256, run and commit, and ``reports/check.txt`` holds the read-back of the abstract in OpenROAD and of every model in OpenSTA. handoff-8 took every file from route-14 at commit a1ce2b3 and passed 88 of 88 read-back checks.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +40,7 @@ Placing the block
 Pins
 ~~~~
 
-Signal pins sit on three edges, on M4 at the west and east edges and on M5 at the north edge. The south edge has no pins, because the eight SRAMs sit along it. Each reset is placed next to its clock. The positions are the pin centres of the abstract in handoff-6, measured from the block's lower left corner. Every signal pin of handoff-6's abstract has the layer and shape of release 1.1's placement, and its supply pins are the M9 straps of release 1.1 (see Power), so the positions below did not change.
+Signal pins sit on three edges, on M4 at the west and east edges and on M5 at the north edge. The south edge has no pins, because the eight SRAMs sit along it. Each reset is placed next to its clock. The positions are the pin centres of the abstract in handoff-8, measured from the block's lower left corner. Every signal pin of handoff-8's abstract has the layer and shape of release 1.1's placement, and its supply pins are the M9 straps of release 1.1 (see Power), so the positions below did not change.
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +90,7 @@ The block's width and height are not multiples of the track pitches, so a mirror
 Routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Eight vertical stripes of M7, each 158 tracks (10.112 um) wide and running the full height of the block, are kept free for the chip's buses. The block routes nothing in them, and its own M7 straps lie between them. The abstract leaves them open, and handoff-6's read-back found no M7 obstruction of the abstract in a stripe.
+Eight vertical stripes of M7, each 158 tracks (10.112 um) wide and running the full height of the block, are kept free for the chip's buses. The block routes nothing in them, and its own M7 straps lie between them. The abstract leaves them open, and handoff-8's read-back found no M7 obstruction of the abstract in a stripe.
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +119,7 @@ Outside the stripes, M7 and every other layer up to M9 are obstructed wherever t
 Power
 ~~~~~
 
-The supply pins are the block's M9 straps, eight pairs of 1.6 um with 0.4 um between ``VSS`` and ``VDD``, on a 32.4 um pitch, running from y 2.151 to y 174.699 (handoff-6's abstract). M8 carries pairs of the same straps horizontally on a 10.8 um pitch, and M7 has pairs of 0.544 um straps at most 5 um apart between the kept stripes. Below that the grid has M5 and M6 straps on a 10.8 um pitch and M1 and M2 rails, and M5 straps cross the SRAMs down to their M4 supply pins.
+The supply pins are the block's M9 straps, eight pairs of 1.6 um with 0.4 um between ``VSS`` and ``VDD``, on a 32.4 um pitch, running from y 2.151 to y 174.699 (handoff-8's abstract). M8 carries pairs of the same straps horizontally on a 10.8 um pitch, and M7 has pairs of 0.544 um straps at most 5 um apart between the kept stripes. Below that the grid has M5 and M6 straps on a 10.8 um pitch and M1 and M2 rails, and M5 straps cross the SRAMs down to their M4 supply pins.
 
 .. list-table::
    :header-rows: 1
@@ -133,9 +133,9 @@ The supply pins are the block's M9 straps, eight pairs of 1.6 um with 0.4 um bet
 
 M8 carries 16 pairs of 1.6 um straps on a 10.8 um pitch (``PDN_M8_PITCH`` 10.8, ``PDN_M8_OFFSET`` 4.6), the lowest with ``VSS`` from y 5.96 to 7.56 and ``VDD`` from y 7.96 to 9.56, and the rest every 10.8 um above, up to ``VDD`` at y 169.96 to 171.56 (read from route-13's database). One pair in three lies on a row of the sign-off feed points, as the five pairs of release 1.0 did (``VSS`` 16.76 to 18.36, ``VDD`` 18.76 to 20.36, and every 32.4 um above), and the others lie 10.8 um either side, so that a feed point anywhere along an M9 strap is within 5.4 um of an M8 strap of its net. The M9 straps and the supply pins did not change.
 
-Connect the chip's supply to every M9 strap. The static IR limit is 3% on each rail, 21 mV at the 0.7 V of sign-off's IR check, and the block's drop counts against the share of it that the chip gives the block. Sign-off feeds each net at 40 points, every 32.4 um along each M9 strap from 16.2 um above its lower end, as bumps above the straps would (``signoff/power_sources.toml``). It counts about 3 mW for each SRAM, from the clock-pin energy of its Liberty view. In signoff-full-7 route-13 drew 43.54 mW on the workload at TT, of which 24.85 mW was in the eight SRAMs, 9.09 mW in the clock network and 1.18 mW leakage (release 1.1's route-11: 42.25 mW). That is about 1.55 mA at each point.
+Connect the chip's supply to every M9 strap. The static IR limit is 3% on each rail, 21 mV at the 0.7 V of sign-off's IR check, and the block's drop counts against the share of it that the chip gives the block. Sign-off feeds each net at 40 points, every 32.4 um along each M9 strap from 16.2 um above its lower end, as bumps above the straps would (``signoff/power_sources.toml``). It counts about 3 mW for each SRAM, from the clock-pin energy of its Liberty view. In signoff-full-10 route-14 drew 43.51 mW on the workload at TT, of which 24.85 mW was in the eight SRAMs, 9.06 mW in the clock network and 1.18 mW leakage (release 1.1's route-11: 42.25 mW). That is about 1.55 mA at each point.
 
-signoff-full-7 read a static drop of 2.24% (15.7 mV) on ``VDD`` and 2.42% (16.9 mV) on ``VSS`` of route-13 with the feed points on the block's rows. The worst points are at ``clkbuf_leaf_101_net9679`` (58.64, 20.25) on ``VDD`` and ``clkload10`` (58.40, 19.98) on ``VSS``, in the channel between the pairs of banks 0-1 and 2-3, near the foot of the macro row. Release 1.1's route-11 read 1.84% and 1.77% in signoff-full-6. route-8, whose M8 straps did not run under the feed rows, read 3.29% and 3.11% in signoff-full-3, most of it on the 11 to 21 um of M9 between each feed point and the nearest M8 strap. The Meldorf-IWF design plan (section Floorplan, Power) breaks the drop down by layer.
+signoff-full-10 read a static drop of at most 2.41% (16.9 mV) on route-14 with the feed points on the block's rows. On route-13, signoff-full-7 read 2.24% (15.7 mV) on ``VDD`` and 2.42% (16.9 mV) on ``VSS``, with the worst points at ``clkbuf_leaf_101_net9679`` (58.64, 20.25) on ``VDD`` and ``clkload10`` (58.40, 19.98) on ``VSS``, in the channel between the pairs of banks 0-1 and 2-3, near the foot of the macro row. Release 1.1's route-11 read 1.84% and 1.77% in signoff-full-6. route-8, whose M8 straps did not run under the feed rows, read 3.29% and 3.11% in signoff-full-3, most of it on the 11 to 21 um of M9 between each feed point and the nearest M8 strap. The Meldorf-IWF design plan (section Floorplan, Power) breaks the drop down by layer.
 
 Place each copy so that a bump of each net lands on every M9 strap of that net, at the x positions in the table above. In y the bumps may fall anywhere along the straps. Run ir-sweep-10 moved every feed point up the straps of route-10's final database, which has the same grid, by 18 offsets from 0 to 28.21 um, in steps of at most 1.35 um over one M8 pitch and at the placements below, and sign-off's ir check read at most 2.35% (``VDD``, at 14.85 um) against the 3% limit (runs/ir_sweep.rst). A copy mirrored about the x axis (MX) sees its feed rows 10.55 um up the straps and read 1.81%, and a copy stacked above another on the bump grid sees them 14.85 um up and read 2.35%. Do not mirror a copy about the y axis (MY or R180): that swaps the ``VSS`` and ``VDD`` straps of each pair. The views were checked in R0 only (see Placement). Release 1.0's grid, with one M8 pair a feed row, read 3.62% for a mirrored copy (ir-sweep-9), and its copies had to sit unmirrored with the feed rows under the bumps. A sparser feed than one bump a strap every 32.4 um, or a supply that arrives with drop already taken, adds to the block's drop. In either case run the IR check again with your feed points (``make ir-sweep`` moves them in y).
 
@@ -181,7 +181,7 @@ Keep both CPRI clocks running whenever an option switch can happen, because each
 Clock latency
 ~~~~~~~~~~~~~
 
-The models carry each clock's insertion delay inside the block as their clock tree path arcs, from the earliest to the latest register. Build the chip's clock trees to the block's clock pins so that these latencies are allowed for. The figures are the rising-edge arcs of handoff-6's models, which carry no on-chip variation (see Timing models).
+The models carry each clock's insertion delay inside the block as their clock tree path arcs, from the earliest to the latest register. Build the chip's clock trees to the block's clock pins so that these latencies are allowed for. The figures are the rising-edge arcs of handoff-6's models of route-13, which carry no on-chip variation (see Timing models). handoff-8's models of route-14 have not been tabulated here.
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +217,7 @@ The models carry each clock's insertion delay inside the block as their clock tr
 
 The first four are the same in every mode. The CPRI clock that does not carry the lanes reaches only its enable stages, at 89 to 102 ps at SS. In ``scan_shift`` the lanes run on ``cpri_clk_10`` through the test path, at 94 to 260 ps at SS. Release 1.1's handoff-5 read 207 to 271 ps for ``core_clk`` at SS, and 308 ps (``func_opt10``) and 298 ps (``func_opt7``) for the lanes' latest registers.
 
-Each clock port drives its tree through an SLVT ``BUFx16f_ASAP7_75t_SL``, and the ``core_clk`` tree's buffers and clock gates are SLVT as well. With the sign-off derates, route-13's ``core_clk`` reaches its latest register at 308.3 ps at SS, inside the project's own limit of 350 ps, but with 88.7 ps of skew, over its skew limit of 80 ps (own-13, in every mode). At FF the figures are 210.7 ps and 64.4 ps. The lane clocks reach their latest registers at 360.6 and 382.6 ps at SS (``func_opt10``), against 400 ps. Release 1.1's route-11 read 300.6 ps and 56.9 ps for ``core_clk`` and 361.3 and 362.5 ps for the lanes.
+Each clock port drives its tree through an SLVT ``BUFx16f_ASAP7_75t_SL``, and the ``core_clk`` tree's buffers and clock gates are SLVT as well. With the sign-off derates, route-14's ``core_clk`` reaches its latest register at 306.7 ps at SS, inside the project's own limit of 350 ps, with 67.3 ps of skew against its limit of 80 ps (own-14, in every mode). At FF the figures are 209.1 ps and 51.6 ps. The lane clocks reach their latest registers at 355.9 and 377.8 ps at SS (``func_opt10``), against 400 ps. Release 1.1's route-11 read 300.6 ps and 56.9 ps for ``core_clk`` and 361.3 and 362.5 ps for the lanes.
 
 Resets
 ------
@@ -248,7 +248,7 @@ The simplest bring-up starts every clock, holds all resets low for at least 100 
 Port budgets
 ------------
 
-Every port budget counts from the mean clock arrival at the block's port registers, and not from the clock pin. An input budget of 1,150 ps therefore means that the data may arrive at the pin up to 1,150 ps after its clock edge has reached the block's registers on the average. The models turn this into arcs from the clock pin. The block was closed with a ``BUFx2_ASAP7_75t_R`` driving every input and 10 fF on every output, so drive each input at least that strongly and load each output with no more. In signoff-full-7 the ``core_clk`` port registers (80 of them) had 26.9 ps of port skew at SS, against the 45.2 ps that sign-off allows (release 1.1's route-11: 24.8 ps).
+Every port budget counts from the mean clock arrival at the block's port registers, and not from the clock pin. An input budget of 1,150 ps therefore means that the data may arrive at the pin up to 1,150 ps after its clock edge has reached the block's registers on the average. The models turn this into arcs from the clock pin. The block was closed with a ``BUFx2_ASAP7_75t_R`` driving every input and 10 fF on every output, so drive each input at least that strongly and load each output with no more. In signoff-full-10 the ``core_clk`` port registers (80 of them) had 32.4 ps of port skew at SS, against the 45.2 ps that sign-off allows (release 1.1's route-11: 24.8 ps).
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +305,7 @@ Timing models
 
 Load the model of the mode and corner that you time, and time it with propagated clocks. With an ideal clock, OpenSTA takes the block's clock latency out of every clocked arc, so the outputs appear early by that latency. Each model relates the lane outputs to ``cpri_clk_10`` or ``cpri_clk_7``, since a model arc can only start at a port and the lane clocks are made inside. ``scan_mode`` has no arc in any mode, and ``scan_en`` none in the functional modes, since the constraints hold them by case analysis.
 
-The models hold no on-chip variation, because the block's 5% derates are set aside while a model is written. Apply the chip's own derates to the block's arcs as to any cell. Clock uncertainty is not in the arcs either, so the chip's own uncertainty applies. With the sign-off derates, handoff-6's timing of the block meets setup and hold in every mode and corner, at worst +13.79 ps setup at SS and +2.51 ps hold at SS (+2.82 ps at FF). signoff-full-7 reads the same database with the input drivers in place and finds +13.8 ps setup at SS in ``func_opt10`` and ``func_opt7``, and +2.5 ps hold at SS and +2.8 ps at FF, worst from a ``scan_in`` port into the first flop of its chain. Release 1.1's route-11 read +17.6 ps setup at SS and +8.6 ps hold at FF. signoff-full-7 finds no pin over the 0.32 ns slew limit, the worst at 0.2905 ns at SS and 0.3100 ns at FF. At TT it finds no register clock pin over sign-off's 60 ps, the worst at 52.8 ps (route-11: 46.9 ps).
+The models hold no on-chip variation, because the block's 5% derates are set aside while a model is written. Apply the chip's own derates to the block's arcs as to any cell. Clock uncertainty is not in the arcs either, so the chip's own uncertainty applies. With the sign-off derates, handoff-8's timing of the block meets setup and hold in every mode and corner, at worst +19.89 ps setup at SS and +3.69 ps hold at SS (+3.01 ps at FF). signoff-full-10 reads the same database with the input drivers in place and finds +19.9 ps setup at SS in ``func_opt10`` and ``func_opt7``, and +3.7 ps hold at SS and +3.0 ps at FF, worst from a ``scan_in`` port into the first flop of its chain. Release 1.1's route-11 read +17.6 ps setup at SS and +8.6 ps hold at FF. signoff-full-10 finds no pin over the 0.32 ns slew limit, and at TT no register clock pin over sign-off's 60 ps, the worst at 53.9 ps (route-11: 46.9 ps).
 
 Software
 --------
@@ -394,16 +394,16 @@ In operation, tie ``scan_mode`` and ``scan_en`` to 0, and leave ``scan_in`` at a
 Open items
 ----------
 
-signoff-full-7, the sign-off run of ``make signoff`` on route-13, passed 27 checks: lock, size, structure, design, equiv, lvs, placement, rtl, grid, bench, coverage, macros, parasitics, electrical, slack, corners, drc, gatesim, mutants, power, ir, routing, exceptions, clocks, constrained, sdc and goals. It failed crossings alone, on the sign-off configuration's entry for the four FIFO active flags that their reset ports clear at once. With their own entry the crossings check passed 25 of 25 items on the same database (crossings-13). A second full run with that entry, signoff-full-8, had not ended when these figures were taken, so route-13 has no single SIGNOFF PASS yet, and release 1.1's route-11 (signoff-full-6, SIGNOFF PASS, 28 checks) stays the signed-off layout. Frozen, antenna, rebuilt, levels and faults did not apply. The kit has no antenna rules and no LVS deck, so neither antenna nor a full LVS has been checked. The project's own checks on route-13 (own-13) met every floorplan, scan, cell and gate bound target, but missed the ``core_clk`` skew limit at SS (88.7 ps against 80 ps, see Clock latency), which stands as a listed miss.
+signoff-full-10, the sign-off run of ``make signoff`` on route-14, gave SIGNOFF PASS with 28 checks passed: lock, size, structure, design, crossings, equiv, grid, lvs, placement, macros, rtl, coverage, electrical, parasitics, corners, slack, bench, drc, power, mutants, routing, ir, exceptions, clocks, constrained, sdc, gatesim and goals. Frozen, antenna, rebuilt, levels, faults and record did not apply (record wrote its figures). The kit has no antenna rules and no LVS deck, so neither antenna nor a full LVS has been checked. The ``--release`` run has not been made on route-14, so release 1.1 stays the declared release. The project's own checks on route-14 (own-14) met every floorplan, scan, cell, clock and gate bound target.
 
-What is not signed off: two requirements are not met on route-13. One is the 80 ps clock skew rule, missed by ``core_clk`` at SS (see Clock latency), which stands as the own row ``own_clock_skew``. The other is the rule, in the requirements and in the interface specification after them (Meldorf-IWF interface, section Option switch), that no lane clock pulse be shorter than half a period of ``cpri_clk_10``, 1.3563 ns. Releases 1.0 and 1.1 went out from route-9 and route-11 with that rule as their one listed miss: it stands in the sign-off list of open items as the own row ``switch_sim_pulse``, and ``make switch-sim`` fails on it. The sign-off command's own checks do not judge it. The table gives route-13's state from run switch-7. The shortfall is the lane clock path's steady duty-cycle distortion, read stage by stage in runs trace-1 and trace-3 (design plan, Lane clock mux).
+What is not signed off: one requirement is not met on route-14, the rule, in the requirements and in the interface specification after them (Meldorf-IWF interface, section Option switch), that no lane clock pulse be shorter than half a period of ``cpri_clk_10``, 1.3563 ns. Releases 1.0 and 1.1 went out from route-9 and route-11 with that rule as their one listed miss: it stands in the sign-off list of open items as the own row ``switch_sim_pulse``, and ``make switch-sim`` fails on it. The sign-off command's own checks do not judge it. The table gives route-14's state from the switchover simulation of ``make signoff`` (signoff-full-10). The shortfall is the lane clock path's steady duty-cycle distortion, read stage by stage in runs trace-1 and trace-3 (design plan, Lane clock mux).
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - State on route-13
+     - State on route-14
      - What it means for the chip
    * - switchover simulation, lane clock pulse width
-     - missed, listed. The plain 1.3563 ns rule is missed on every lane clock pin by the steady duty-cycle distortion of the lane clock path: shortest phase 1.3483 ns at SS, at the lane mux outputs, and 1.3453 ns at FF, at the lane 0 flops, in switch-7, before any switch (route-11: 1.3473 and 1.3463 ns in switch-6). Every switch in switch-7 restarts on the frame that the interface specification gives, at SS and FF, with no data error, and no switch shortens a phase further
+     - missed, listed. The plain 1.3563 ns rule is missed on every lane clock pin by the steady duty-cycle distortion of the lane clock path: shortest phase 1.3473 ns at SS, at the lane 1 mux output, and 1.3463 ns at FF, at the lane 1 flops, in signoff-full-10's simulation, before any switch (route-11 the same in switch-6). Every switch in that simulation restarts on the frame that the interface specification gives, at SS and FF, with no data error, and no switch shortens a phase further
      - none at the ports: the lane outputs are timed from the lane clocks as built, and the cells' minimum pulse widths are met in signoff-full-6. The lane clocks stay inside the block; the PCS lanes are clocked from the PLL outputs (see Clocks)

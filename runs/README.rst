@@ -1264,7 +1264,7 @@ Each row is one run of the flow or of the testbench that decided something. Slac
      - -
      - -
      - -
-     - not ended at the last commit (lock to rtl passed)
+     - stopped with the session after lock to rtl passed, and not run again on route-13
      - route13.rst
    * - own-13, handoff-6
      - 1a464d2 to 8896468
@@ -1276,6 +1276,56 @@ Each row is one run of the flow or of the testbench that decided something. Slac
      - -
      - own checks 3 of 4, ``core_clk`` skew 88.7 ps at SS missed; 88 of 88 read-back checks; 480 of 480 pins as the table
      - route13.rst
+   * - lane-vt-1
+     - f2e4294
+     - ``make lane-vt-trial`` on route-13's final database, then ``make switch-sim`` on a copy with the chosen 33 threshold swaps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - L SL R SL chosen; shortest phase 1.3473 ns SS, 1.3473 and 1.3463 ns FF (route-13: 1.3483 and 1.3453 ns)
+     - route14.rst
+   * - route-14
+     - f2e4294 (routing 948a17e, port hold a1ce2b3)
+     - release 1.3's layout: route-13's hold-fixed database through the clock ECO (one flop to a leaf, 33 lane inverter thresholds, every net routed again), the port hold stage (one swap), fill and GDS
+     - +19.9 (signoff-full-10)
+     - 0.00
+     - +3.0 at FF, +3.7 at SS (signoff-full-10)
+     - -
+     - 0 (router)
+     - 82,876 placed cells, 2.95% SLVT; 43.51 mW; IR 2.41%
+     - route14.rst
+   * - signoff-full-9, handoff-7
+     - 948a17e to b26a4b3
+     - ``make signoff`` on route-14 before the port hold stage, and its views
+     - -
+     - -
+     - -0.40 at SS (views)
+     - -
+     - -
+     - sign-off stopped after lock to equiv passed, when the views read the hold miss; views 88 of 88 checks, 480 of 480 pins
+     - route14.rst
+   * - signoff-full-10
+     - a1ce2b3
+     - ``make signoff``'s ``signoff run --record -j 15`` on route-14
+     - +19.9
+     - 0.00
+     - +3.0 at FF
+     - -
+     - 0
+     - SIGNOFF PASS, 28 passed; own checks 4 of 4; scan-sim and xprop-sim pass; switch-sim misses the pulse rule only
+     - route14.rst
+   * - own-14, switch-8, handoff-8
+     - b26a4b3 to a1ce2b3
+     - own checks, switchover simulation and hand-off views of route-14
+     - -
+     - -
+     - +3.69 at SS, +3.01 at FF (views)
+     - -
+     - -
+     - own checks 4 of 4, ``core_clk`` skew 67.3 ps at SS; 24 of 24 switches aligned, shortest phase 1.3473 ns SS and 1.3463 ns FF, pulse rule missed; 88 of 88 read-back checks, 480 of 480 pins
+     - route14.rst
 
 The RTL was frozen at commit 44323ba, after run gatesim-gr4 passed every gate-level bench run (signoff_partial.rst). The floorplan at 903e4a8 gives a core of 241.542 x 172.530 um and a die of 245.862 x 176.850 um (43,480.7 um2) at 52% utilization.
 

@@ -132,4 +132,62 @@ Runs B and C read the same at each corner. The second routing moved the SS minim
      - +5.2 and +7.8 ps
      - met
 
+Hold at the ports
+-----------------
+
+The first sign-off run on route-14, signoff-full-9 (``make signoff``, from about 08:54), passed lock, size, structure, design, crossings, lvs and equiv, and was stopped when the hand-off views written beside it (handoff-7, 88 of 88 read-back checks, 480 of 480 pins on the table) read a hold miss at SS in every mode:
+
+::
+
+   mode        corner     setup      hold  #set #hold
+   func_opt10  SS      19.89     -0.40     0     1
+   func_opt10  FF     183.13      3.01     0     0
+
+   Startpoint: scan_in[11] (input port clocked by core_clk)
+   Endpoint: u_regs.ctx_cont_len[26]_reg
+     233.96 v input external delay
+     268.96 v input9880/Y (BUFx2_ASAP7_75t_L)
+     301.46 v u_regs.ctx_cont_len[26]_reg/SI (SDFHx1_ASAP7_75t_L)
+     slack -0.40
+
+Sign-off read route-13's hold as the views did (+2.5 ps), so it would have failed its slack check. The port delays count from the mean clock arrival at the port registers, which the constraints measure when they are read. The views and sign-off read the parasitics first, while the ECO stages' check reads the constraints first and read +5.2 ps on the same database. The new stage ``port_hold`` (flow/port_hold.tcl, a1ce2b3) reads each mode at SS and FF in sign-off's order and swaps cells that drive a path under 3 ps alone to slower threshold twins. On route-14 it made one swap in 442 s (``reports/port_hold.txt``):
+
+::
+
+   func_opt10 slow: input9880 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_R, slack -0.40 -> 11.72 ps
+   ok   func_opt10 slow: worst hold 3.69 ps, worst setup 19.89 ps (19.89 before), 1 swaps
+   ok   func_opt10 fast: worst hold 3.01 ps, worst setup 183.13 ps (183.13 before), 0 swaps
+
+The stage's reading was seen on this one database, the bad input: it found the miss that the ECO's check had passed. Its failure on a miss that no swap mends has not been seen on an input.
+
+Hand-off views handoff-8 (``make handoff HANDOFF_RUN=route-14`` at a1ce2b3, beside signoff-full-10): ``handoff-check: 88 passed, 0 failed`` in 833 s, and ``make handoff-pins`` found all 480 signal pins on the pin table's layer and box (0 misses). The views read:
+
+::
+
+   mode        corner     setup      hold
+   func_opt10  SS      19.89      3.69
+   func_opt10  FF     183.13      3.01
+   func_opt7   SS      19.89      3.69
+   scan_shift  SS    1094.42      3.69
+
 The layout picture ``runs/layout_route14.png`` is of the final database (``flow/layout_picture.py``). The global route, and with it the congestion map of route-13, is unchanged.
+
+Sign-off
+--------
+
+signoff-full-10 is ``make signoff`` at a1ce2b3 on route-14 with the port hold swap (``signoff run --record -j 15`` from 10:25 to 12:20, beside handoff-8 for its first 14 minutes), then the own checks and the netlist simulations:
+
+::
+
+   PASS  slack        66 of 66 items passed, 3806 s
+   PASS  ir           2 of 2 items passed, 4911 s
+   PASS  gatesim      24 of 24 items passed, 6890 s
+   SIGNOFF PASS meldorf_iwf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   own-checks: 4 passed, 0 failed
+   PASS scan_shift_tb: 32 chains, 101480 bits compared, 12 flops held 0 and 1
+   PASS reset_x_tb: 6 control outputs known from 300.0 to 2200.0 ns
+   STRICT ff-A: 327752 phases under 1.3563365 ns less 1 fs, shortest 1.346337 ns, largest steady duty-cycle distortion 10.0 ps
+   == signoff: switch-sim failed
+   make signoff: a check failed
+
+``make signoff`` exits non-zero only on the listed pulse rule: every switchover run passed its switch checks, with 1.3473 ns at SS and 1.3463 ns at FF as in switch-8. Its record wrote ``runs/signoff.csv``: setup +19.9 ps at SS, hold +3.7 ps at SS and +3.0 ps at FF, 43.51 mW, IR 2.41%, clock slew at TT 53.9 ps, port skew 32.4 ps, wire 700,817 um. The ``--release`` run was not made on route-14, so release 1.3 is not declared. The IR sweep of the feed points was not run on route-14.
